@@ -1,0 +1,605 @@
+Pompeii-RF interface
+====================
+
+Pompeii-RF delivers the source operands of the twelve issue slots of a
+six-cluster core. This note gives what is seen at the ports and at the
+registers of both levels, the top ``pompeii_rf`` and the cluster partition
+``rf_cluster``, fully enough to build a testbench from. Cycle numbers count
+core clock cycles, and "edge E(n)" is the rising edge of ``clk`` at the end of
+cycle S+n, where S is the cycle in which the scheduler drives ``sel_*``.
+
+Numbering
+---------
+
+We number everything from zero.
+
+* Cluster c (0 to 5) owns issue slots 2c and 2c+1, execution units 2c and
+  2c+1, miss lanes 2c and 2c+1, and main-file slice c.
+* Source j = 2s + k (k is 0 or 1) is operand k of slot s. Inside a cluster the
+  four sources are numbered q = 2(s mod 2) + k.
+* A register number (tag) has 9 bits. Register p lives in slice p[8:6] at
+  address p[5:0]. Numbers 384 to 511 do not exist.
+* Vectors are packed with element 0 in the low bits. Source j of
+  ``sel_src_tag`` is bits [9j+8:9j], of ``sel_src_hint`` bits [2j+1:2j], and of
+  ``opnd_data`` bits [64j+63:64j]. Result r of ``res_tag`` is bits
+  [9r+8:9r] and of ``res_data`` bits [64r+63:64r].
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.25 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, asserted asynchronously, released through a
+       two-flop synchronizer
+   * - ``sel_valid``
+     - in
+     - 12
+     - clk
+     - slot s issues an operation this cycle
+   * - ``sel_src_valid``
+     - in
+     - 24
+     - clk
+     - source j reads a register
+   * - ``sel_src_tag``
+     - in
+     - 216
+     - clk
+     - register number of source j
+   * - ``sel_src_hint``
+     - in
+     - 48
+     - clk
+     - use hint of source j (see below)
+   * - ``stall``
+     - out
+     - 1
+     - clk
+     - the ``sel_*`` inputs of this cycle are not accepted
+   * - ``res_valid``
+     - in
+     - 12
+     - clk
+     - execution unit r delivers a result this cycle
+   * - ``res_tag``
+     - in
+     - 108
+     - clk
+     - destination register of result r
+   * - ``res_data``
+     - in
+     - 768
+     - clk
+     - value of result r
+   * - ``opnd_valid``
+     - out
+     - 12
+     - clk
+     - slot s delivers its operands this cycle
+   * - ``opnd_data``
+     - out
+     - 1536
+     - clk
+     - value of source j
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - ring clock, 10 ns, asynchronous to ``clk``
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low, asserted asynchronously, released through a
+       two-flop synchronizer
+   * - ``cfg_shift``
+     - in
+     - 1
+     - cfg_clk
+     - shift the ring by one bit
+   * - ``cfg_update``
+     - in
+     - 1
+     - cfg_clk
+     - copy the ring into the held configuration
+   * - ``cfg_capture``
+     - in
+     - 1
+     - cfg_clk
+     - load status and counters into the ring
+   * - ``cfg_in``
+     - in
+     - 1
+     - cfg_clk
+     - ring input
+   * - ``cfg_out``
+     - out
+     - 1
+     - cfg_clk
+     - ring output
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 14
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 14
+     -
+     - scan chain outputs
+
+Scan chain 0 is the top's core-clock chain and chain 1 its ring chain. Chains
+2+2c and 3+2c are the core and ring chains of partition c. Scan is inserted
+after synthesis. In the RTL ``scan_out`` is tied low and ``scan_in`` and
+``scan_en`` are unused, and functional simulation holds ``scan_en`` low.
+
+Use hints
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``sel_src_hint``
+     - Meaning
+   * - 2'b00
+     - no hint
+   * - 2'b01
+     - last read of this value by this cluster
+   * - 2'b10
+     - no hint (reserved code, treated as 2'b00)
+   * - 2'b11
+     - the value will be read again by this cluster
+
+Hints steer cache replacement and train the use predictor. They never change
+an operand value.
+
+Operation flow
+--------------
+
+An operation is accepted in cycle S when ``sel_valid[s]`` is high and
+``stall`` is low. The block then delivers ``opnd_valid[s]`` high exactly once
+for it, with both sources in ``opnd_data``, in cycle S+9+H, where H is the
+number of cycles from S+1 to S+8+H in which ``stall`` is high. Operations of
+one slot leave in the order they were accepted. A source with
+``sel_src_valid`` low delivers zero. In a cycle with ``stall`` high every
+``sel_*`` input is ignored, and the scheduler presents the same operations
+again in a later cycle.
+
+A pipeline model that gives the exact output cycle: the block holds nine
+stages, SEL and O1 to O8. At each edge with ``stall`` low in the cycle before
+it, O8 takes O7, O7 takes O6 and so on, O1 takes SEL and SEL takes the
+accepted operations. At each edge with ``stall`` high, SEL and O1 to O7 keep
+their contents and O8 takes an empty group. ``opnd_*`` shows O8.
+
+The operand value of source j reading register p is the value of the last
+result with tag p that is visible to the reading cluster in the cycle in which
+its CR stage is evaluated. CR is evaluated in the first cycle after
+acceptance with ``stall`` low (cycle S+1 without stalls).
+
+* A result of unit r, with ``res_valid[r]`` high in cycle T, is visible to
+  cluster r/2 from cycle T on (first-level bypass) and to every cluster from
+  cycle T+1 on (second-level bypass, then the cache or the main file).
+* Priority among the places that hold a value: first-level bypass, then
+  second-level bypass (the results of cycle T-1), then the register cache,
+  then the main file.
+
+Rules for the scheduler and the execution units
+-----------------------------------------------
+
+The block gives correct operands only while these rules hold. The outcome of
+breaking each is stated, and the testbench asserts each rule of its own
+traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Outcome when broken
+   * - R1. A result of unit r names a register of slice r/2.
+     - The result is written into slice r/2 at address tag[5:0], and the
+       broadcast carries the full tag.
+   * - R2. A register is written at most once per allocation, and is
+       reallocated (written again) only after every reader of its old value
+       has received its operand.
+     - A reader may receive either value.
+   * - R3. A reader in cluster c of a result of another cluster that arrived
+       in cycle T has its CR in cycle T+1 or later. A reader in the producing
+       cluster has its CR in cycle T or later.
+     - A reader too early in another cluster receives the value that cluster's
+       cache or main file holds, which may belong to the register's previous
+       allocation. A reader before the result receives the older value.
+   * - R4. The results of one slice keep the burst limit: at most n + 8
+       results in any n consecutive cycles (B = 8).
+     - The write buffer may reach its high-water mark, which raises
+       ``stall`` (see below). A result that finds the buffer full is dropped
+       and counted, and its register keeps its old main-file value.
+   * - R5. Only registers that have been written since the block was powered
+       are read, and no register is read whose result was still in a write
+       buffer at a core reset.
+     - The operand is the macro's content, which is unknown.
+   * - R6. To disable cluster c, the scheduler stops selecting it and waits
+       until it has received the last result of cluster c's operations and
+       the operands of its last operation, and only then writes the enable
+       bit to 0. It selects cluster c again only after the ring reads back
+       cluster c as enabled. Registers of slice c are not read while it is
+       disabled.
+     - An operation selected while the disable is being applied can be held
+       in the stopped cluster until re-enable. A read of a disabled slice
+       returns zero.
+
+Stall
+-----
+
+``stall`` is the OR of registered requests: each partition's ``stall_req``
+flip-flop, the arbiter's deadline flip-flop and the core reset synchronizer.
+It rises for exactly these reasons:
+
+* Excess misses. A cluster's CR stage, evaluated in a cycle with ``stall``
+  low, finds more misses than its two miss lanes carry. ``stall`` is then high
+  in the next cycle, and in that cycle the lanes carry the remaining misses.
+* Port contention. A queued main-file read would miss its deadline (see
+  Arbitration). Counted by the top's contention counter.
+* Write-buffer high-water mark. A partition's write buffer holds 10 or more
+  entries after an edge. ``stall`` is high in the next cycle.
+* Core reset. ``stall`` is high while the core reset synchronizer holds the
+  core in reset, and low from the first cycle after the core reset ends
+  unless another reason holds.
+
+A CR evaluation in a cycle with ``stall`` high is discarded and raises
+nothing.
+
+Miss lanes and arbitration
+--------------------------
+
+A source that misses the bypasses and the cache needs a main-file read. In its
+CR cycle the cluster sends its misses in source order q, the first on lane
+2c and the second on lane 2c+1. Misses beyond two are sent from O1 in the
+stall cycle that follows, again first on lane 2c and second on lane 2c+1.
+
+Each lane keeps its waiting requests in a queue of four, in order. Only the
+oldest request of a lane competes. Each slice has two read ports (port 0
+reads copy A, port 1 copy B). In each cycle, for each slice, the arbiter
+grants up to two of the competing requests for that slice: lowest slack
+first, then lowest lane number. The first grant takes port 0 and the second
+port 1. A lane gets at most one grant a cycle.
+
+A request starts with slack 2 in its first arbitration cycle, which is the
+cycle after it was sent. Its slack falls by one in each cycle with ``stall``
+low in which it is not granted. Its return is merged into its operation four
+cycles after the grant, so a request granted with any slack reaches O8 in
+time. The deadline flip-flop is set at an edge when a request that is still
+waiting would have slack 0 in the next cycle, so every cycle in which a
+request with slack 0 waits is a stall cycle.
+
+A request to a disabled slice is granted at once without a port and returns
+zero.
+
+Read timing without contention, for a miss in CR cycle S+1: the request
+leaves the partition at E1, is granted at E2, the macro captures the address
+at E3, the slice output register takes the value at E4, the return crossbar
+register at E5, and the value enters the operation's operand stage at E6.
+A read waiting w cycles returns at E(6+w). Each cluster receives at most two
+returns a cycle, one per lane.
+
+Main-file writes and forwarding
+-------------------------------
+
+A result of the cluster's own units enters its write buffer at the edge that
+ends its arrival cycle. The buffer has 16 entries and drains one entry a
+cycle, oldest first, into both macros of the slice. An entry whose register
+has a newer entry in the buffer is drained without a macro write. A read
+compares its address with every buffer entry, the one draining at the same
+edge included, at the edge where the macro captures its address, and takes
+the newest matching entry in place of the macro data. When two results of one
+cluster name the same register in one cycle, the result of unit 2c+1 is the
+newer.
+
+Register cache
+--------------
+
+Each partition holds ``RC_ENTRIES`` entries (16) of tag, value, valid bit and
+a two-bit use count.
+
+* Lookup. In CR every source compares its tag with every valid entry. Hits
+  update the entry's use count by the hint of the lowest-numbered source that
+  hits it: 2'b11 sets 3, 2'b01 sets 0, other hints leave it unchanged.
+* Insertion. In cycle T+1 the cache may insert two of the twelve results of
+  cycle T, taken from the broadcast: those that the use predictor marks as
+  used by this cluster, the cluster's own two results first, then in result
+  order. Inserted entries get use count 2. Victims are chosen for the first
+  and then the second insertion: an invalid entry first (lowest index), else
+  the entry with the lowest use count (lowest index on a tie). When an
+  insertion happens, every other valid entry's use count falls by one
+  (saturating at 0).
+* Invalidation. Every broadcast result invalidates each entry with the same
+  tag that it does not replace.
+* ``rc_flush`` invalidates every entry. A core reset does too.
+* With the configuration bit ``rc_enable`` low the cache neither hits nor
+  inserts.
+
+Use predictor
+-------------
+
+Each partition holds 64 two-bit saturating counters, indexed by
+idx(p) = p[5:0] XOR {p[8:6], 3'b000}. A counter of 2 or 3 marks a register as
+used. In each CR cycle with ``stall`` low, a valid source with hint 2'b11
+increments the counter of its tag and one with hint 2'b01 decrements it; the
+lowest-numbered source wins when two sources name the same counter. Counters
+reset to 2. With the configuration bit ``pred_enable`` low every broadcast
+result counts as used.
+
+Configuration ring
+------------------
+
+The ring runs ``cfg_in``, the top segment, partition 0 to partition 5,
+``cfg_out``. Each segment is a shift register sr[N-1:0] clocked by
+``cfg_clk``. With ``cfg_shift`` high the serial input enters sr[N-1], every
+bit moves one place toward sr[0], and sr[0] feeds the next segment. ``cfg_out``
+is partition 5's sr[0]. The ring is 22 + 6 x 64 = 406 bits long.
+``cfg_shift``, ``cfg_update`` and ``cfg_capture`` are exclusive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Bits
+     - Update (write)
+     - Capture (read)
+   * - top
+     - sr[5:0]
+     - cluster enables, default 6'b111111
+     - enabled status (a partition's clock runs)
+   * - top
+     - sr[21:6]
+     - none
+     - contention stall cycles, 16 bits
+   * - partition
+     - sr[0]
+     - ``rc_enable``, default 1
+     - cache hits, bits [15:0] in sr[15:0]
+   * - partition
+     - sr[1]
+     - ``pred_enable``, default 1
+     - (as above)
+   * - partition
+     - sr[31:16]
+     - none
+     - bypass hits, 16 bits
+   * - partition
+     - sr[47:32]
+     - none
+     - misses, 16 bits
+   * - partition
+     - sr[63:48]
+     - none
+     - cycles with ``stall_req`` set, 16 bits
+
+``cfg_update`` copies the write fields into shadow registers and toggles the
+segment's update toggle. The core domain sees the toggle through a two-flop
+synchronizer and copies the shadow fields into its own copies. The enables
+reach the core through a two-flop synchronizer per bit. Updates must be at
+least two ``cfg_clk`` cycles apart.
+
+``cfg_capture`` toggles a capture request. The core domain sees it through a
+synchronizer, takes a snapshot of its counters and status, and toggles an
+acknowledge, which the ring sees through a synchronizer and then loads the
+snapshot into the shift register. ``cfg_shift`` must stay low for four
+``cfg_clk`` cycles after ``cfg_capture``. A disabled partition takes no
+snapshot, so its segment keeps the bits that were shifted into it.
+
+Counters are 16 bits, count core cycles or sources, wrap, and are cleared by a
+core reset. A source counts as a cache hit, a bypass hit or a miss once, in
+the CR cycle with ``stall`` low that decides it.
+
+Cluster enable
+--------------
+
+The top closes a partition's root clock gate when the partition's synchronized
+enable is low, its registered ``idle`` flag is set, no ``sel_valid`` or
+``res_valid`` of the cluster is high in the current cycle, and no read to or
+from slice c is queued or in the read path. It opens the gate again as soon as
+the enable is high. In the first clocked cycle after it opens, the top drives
+``rc_flush`` for one cycle, which invalidates the cache and reloads the
+partition's configuration copies from its shadow registers. The enabled status
+reads 1 from the cycle in which the gate opens.
+
+Resets
+------
+
+Core reset (``rst_n`` low) alone:
+
+* clears every valid bit, pointer, queue, counter and the write buffer, so
+  operations not yet delivered and results not yet drained are lost;
+* holds ``stall`` high and drives ``opnd_valid`` low;
+* forces every clock gate open, the partitions' root gates included;
+* returns the core copies of the enables to 1 and of the partition fields to
+  their defaults, and when it ends the partitions reload their fields from the
+  shadow registers;
+* leaves the macros' contents, the ring's shift registers and shadow
+  registers as they are.
+
+Results that arrive while the core is in reset are not accepted. The first
+cycle after the reset ends accepts ``sel_*`` and ``res_*``.
+
+Ring reset (``cfg_rst_n`` low) alone:
+
+* returns the shift registers, shadow registers and toggles of the ring to
+  their defaults and holds ``cfg_out`` low;
+* ignores ``cfg_shift``, ``cfg_update`` and ``cfg_capture``;
+* issues one update on the first ``cfg_clk`` cycle after it ends, so the core
+  copies take the defaults (every cluster enabled, both partition bits 1);
+* leaves core traffic running.
+
+Partition ports
+---------------
+
+Each partition ``rf_cluster`` (instances ``u_cluster0`` to ``u_cluster5``) has
+these ports. Timing is given at the partition pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     - north
+     - core clock from the top's root gate for this partition
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - synchronized core reset, active low, sampled synchronously
+   * - ``cluster_id``
+     - in
+     - 3
+     - north
+     - constant cluster number c
+   * - ``stall``
+     - in
+     - 1
+     - north
+     - hold SEL, CR and O1 to O7; O8 takes an empty group
+   * - ``sel_valid``, ``sel_src_valid``, ``sel_src_tag``, ``sel_src_hint``
+     - in
+     - 2, 4, 36, 8
+     - north
+     - the cluster's slice of the top's ``sel_*``
+   * - ``res_valid``, ``res_tag``, ``res_data``
+     - in
+     - 2, 18, 128
+     - south
+     - results of units 2c and 2c+1, in their arrival cycle
+   * - ``bcast_in_valid``, ``bcast_in_tag``, ``bcast_in_data``
+     - in
+     - 12, 108, 768
+     - north
+     - the registered broadcast of the previous cycle's twelve results
+   * - ``bcast_out_valid``, ``bcast_out_tag``, ``bcast_out_data``
+     - out
+     - 12, 108, 768
+     - south
+     - ``bcast_in_*`` passed through, for the partition below
+   * - ``opnd_valid``, ``opnd_data``
+     - out
+     - 2, 256
+     - south
+     - O8 of the cluster's two slots
+   * - ``miss_valid``, ``miss_tag``, ``miss_group``, ``miss_src``
+     - out
+     - 2, 18, 8, 4
+     - north
+     - one request per lane: register, operation group, source q
+   * - ``grant_valid``, ``grant_addr``
+     - in
+     - 2, 12
+     - north
+     - read of this slice on port 0 and port 1
+   * - ``slice_data``
+     - out
+     - 128
+     - north
+     - slice output register of port 0 and port 1
+   * - ``ret_valid``, ``ret_group``, ``ret_src``, ``ret_data``
+     - in
+     - 2, 8, 4, 128
+     - north
+     - returns on the cluster's two lanes
+   * - ``stall_req``
+     - out
+     - 1
+     - north
+     - registered stall request (excess misses, write-buffer high water)
+   * - ``idle``
+     - out
+     - 1
+     - north
+     - registered: SEL, O1 to O8, lanes, ``stall_req`` and write buffer
+       empty after the last edge
+   * - ``rc_flush``
+     - in
+     - 1
+     - north
+     - invalidate the cache and reload the configuration copies
+   * - ``cfg_clk``, ``cfg_rst_n``, ``cfg_shift``, ``cfg_update``,
+       ``cfg_capture``, ``cfg_in``
+     - in
+     - 1 each
+     - north
+     - ring, with ``cfg_rst_n`` already synchronized to ``cfg_clk``
+   * - ``cfg_out``
+     - out
+     - 1
+     - north
+     - ring output, sr[0]
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 2, 2
+     - north
+     - scan chain 0 (core) and 1 (ring)
+
+Partition timing:
+
+* ``miss_*`` leave registers loaded at E1 (or at the end of the stall cycle
+  for later misses). ``miss_group`` names the operation group, a four-bit
+  number that the partition gives each group entering O1, and ``miss_src``
+  the source q.
+* ``grant_*`` come from the top's grant register (E2) and reach the macros'
+  read address pins and the forwarding compare within the same cycle.
+* ``slice_data`` leaves the slice output register (E4).
+* ``ret_*`` come from the top's crossbar register (E5). The partition writes
+  ``ret_data`` into the operand stage that holds the group after the edge.
+* ``res_*`` arrive in the cycle of the top's pins, and the first-level bypass
+  takes them into O1 in the same cycle.
+* ``stall`` holds the partition pipeline in the same cycle.
+
+Main-file macro
+---------------
+
+Each slice holds two ``fakeregfile_64x64`` macros (64 words of 64 bits, one
+read and one write port), copy A for read port 0 and copy B for read port 1,
+written together. Both ports are clocked by the partition's ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Use
+   * - ``rclk``, ``ren_in``, ``raddr_in[5:0]``
+     - read: at a rising edge with ``ren_in`` high the word at ``raddr_in``
+       appears on ``rdata_out`` after the clock-to-output delay
+   * - ``rdata_out[63:0]``
+     - read data, held until the next read
+   * - ``wclk``, ``wen_in``, ``waddr_in[5:0]``, ``wdata_in[63:0]``,
+       ``wmask_in[63:0]``
+     - write: at a rising edge with ``wen_in`` high, each bit with its mask
+       bit high is written
+   * - ``VDD``, ``VSS``
+     - supply
+
+A read and a write of one address at the same edge return the old word. The
+design never relies on it, because forwarding covers that case.
