@@ -276,7 +276,7 @@ CR cycle the cluster sends its misses in source order q, the first on lane
 2c and the second on lane 2c+1. Misses beyond two are sent from O1 in the
 stall cycle that follows, again first on lane 2c and second on lane 2c+1.
 
-Each lane keeps its waiting requests in a queue of four, in order. Only the
+Each lane keeps its waiting requests in a queue of six, in order. Only the
 oldest request of a lane competes. Each slice has two read ports (port 0
 reads copy A, port 1 copy B). In each cycle, for each slice, the arbiter
 grants up to two of the competing requests for that slice: lowest slack
@@ -289,7 +289,11 @@ low in which it is not granted. Its return is merged into its operation four
 cycles after the grant, so a request granted with any slack reaches O8 in
 time. The deadline flip-flop is set at an edge when a request that is still
 waiting would have slack 0 in the next cycle, so every cycle in which a
-request with slack 0 waits is a stall cycle.
+request with slack 0 waits is a stall cycle. The deadline flip-flop is also
+set at an edge after which a lane's queue holds three or more requests. This
+bounds a lane at five requests, because after that edge at most one request
+arrives from the CR evaluation made before the stall and one more from the
+misses sent in the stall cycle.
 
 A request to a disabled slice is granted at once without a port and returns
 zero.
@@ -335,7 +339,8 @@ a two-bit use count.
   tag that it does not replace.
 * ``rc_flush`` invalidates every entry. A core reset does too.
 * With the configuration bit ``rc_enable`` low the cache neither hits nor
-  inserts.
+  inserts. Invalidation by the broadcast goes on, so no stale entry is seen
+  when the bit is set again.
 
 Use predictor
 -------------
@@ -405,7 +410,12 @@ synchronizer, takes a snapshot of its counters and status, and toggles an
 acknowledge, which the ring sees through a synchronizer and then loads the
 snapshot into the shift register. ``cfg_shift`` must stay low for four
 ``cfg_clk`` cycles after ``cfg_capture``. A disabled partition takes no
-snapshot, so its segment keeps the bits that were shifted into it.
+snapshot, so its segment keeps the bits that were shifted into it, and
+software captures only after reading back every partition it wants to read
+as enabled. During a core reset the core side follows the request toggle
+without answering it, so a capture pending at a core reset is dropped and
+must be issued again. The first ring operation after a ring reset ends must
+wait four ``cfg_clk`` cycles, for the ring's own update.
 
 Counters are 16 bits, count core cycles or sources, wrap, and are cleared by a
 core reset. A source counts as a cache hit, a bypass hit or a miss once, in

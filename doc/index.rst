@@ -1,0 +1,11 @@
+Pompeii-RF
+==========
+
+.. toctree::
+   :maxdepth: 1
+
+   plan
+   interface
+   design_review
+   integration
+   models

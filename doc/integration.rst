@@ -1,0 +1,152 @@
+Integration notes
+=================
+
+Pompeii-RF is handed over as one hardened block, ``pompeii_rf``, which
+contains six hardened copies of ``rf_cluster``. Its outline is an L of about
+315 x 285 um. The integer scheduler fills the 95 x 30 um notch at the
+northeast corner, and the execution units sit along the south edge. The
+design is described in Pompeii-RF specification, and the ports and their
+behaviour in Pompeii-RF interface.
+
+Deliverables
+------------
+
+``make views`` builds the hand-off views of both levels from the routed
+databases.
+
+==========  ===================  ==============================================
+View        Levels               Content
+==========  ===================  ==============================================
+GDS         top, partition       layout, the top with the partitions in place
+LEF         top, partition       abstract with pins, obstructions and the
+                                 notch blockage
+Liberty     top, partition       timing model per corner (SS for setup, FF
+                                 for hold)
+netlist     top, partition       Verilog after routing
+SPEF        top, partition       extracted parasitics per corner
+SDC         top, partition       constraints of modes ``func`` and ``shift``
+==========  ===================  ==============================================
+
+The partition netlist instantiates ``fakeregfile_64x64``, whose views come
+with the ASAP7 platform and are not part of the hand-off. That macro has a
+typical timing view only, so timing and power figures that include it are
+estimates.
+
+The flow also writes the pin order of each level, one file per level, which
+gives the order of the pins along each edge. The scheduler and the execution
+units should follow it, so that their wires to the notch and the south edge
+run straight.
+
+Clocks, resets and scan
+-----------------------
+
+===============  ==============================================================
+Pin              What the chip provides
+===============  ==============================================================
+``clk``          core clock, 800 MHz (1.25 ns), at the north edge of the west
+                 arm
+``cfg_clk``      ring clock, 100 MHz (10 ns), asynchronous to ``clk``, at the
+                 west edge
+``rst_n``        core reset, active low, asserted asynchronously and released
+                 through the block's synchronizer
+``cfg_rst_n``    ring reset, the same as ``rst_n`` for the ring domain
+``scan_en``      low in operation, high in scan shift
+``scan_in``,     14 chains, one per clock domain of each level, at the west
+``scan_out``     edge
+===============  ==============================================================
+
+In scan shift both clocks run at 10 ns with ``scan_en`` high. The two resets
+are independent, and each can be applied alone while the other domain keeps
+running (Pompeii-RF interface, section Resets). ``stall`` stays high while
+the core is in reset, and the first cycle with ``stall`` low accepts
+operations and results.
+
+The block was built to these port budgets, with a ``BUFx4_ASAP7_75t_R``
+driver and a 4 fF load assumed at every port:
+
+================================  =============================================
+Ports                             Budget outside the block
+================================  =============================================
+``sel_*``                         input delay 550 ps
+``res_*``                         input delay 500 ps
+``opnd_*``                        output delay 450 ps
+``stall``                         output delay 500 ps
+``cfg_*``, and every port in       40% of the 10 ns period
+``shift``
+================================  =============================================
+
+Scheduler and execution units
+-----------------------------
+
+The block gives correct operands only while the scheduler and the execution
+units keep rules R1 to R6 (Pompeii-RF interface, section Rules for the
+scheduler and the execution units). In short:
+
+* a cycle with ``stall`` high accepts nothing, and the scheduler presents the
+  same operations again,
+* a reader in another cluster has its CR no earlier than the cycle after the
+  result arrives (R3),
+* the results of one slice keep the burst limit of n + 8 in any n cycles (R4),
+* a register is read only after it has been written, and not if its result
+  was still in a write buffer at a core reset (R5),
+* a cluster is disabled and enabled only by the sequence below (R6).
+
+Ring programming
+----------------
+
+The ring is 406 bits long, made of the top segment (22 bits) and six
+partition segments (64 bits each). The bit map is in Pompeii-RF interface, section
+Configuration ring.
+
+Configuration:
+
+1. Shift 406 bits with ``cfg_shift`` high, one bit a ``cfg_clk`` cycle. The
+   first bit shifted ends in sr[0] of partition 5 and the last in sr[21] of
+   the top, so the stream runs from partition 5 to partition 0 and then the
+   top, each segment from sr[0] upward.
+2. Raise ``cfg_update`` for one cycle. Two updates must be at least two
+   ``cfg_clk`` cycles apart.
+
+Readback:
+
+1. Raise ``cfg_capture`` for one cycle.
+2. Keep ``cfg_shift`` low for four ``cfg_clk`` cycles.
+3. Shift 406 bits. ``cfg_out`` shows sr[0] of partition 5 first, in the same
+   order as the configuration stream, so one pass can read the counters and
+   shift in the next configuration.
+
+``cfg_shift``, ``cfg_update`` and ``cfg_capture`` are never raised together.
+After ``cfg_rst_n`` is released the ring waits two cycles in its reset
+synchronizer and then issues an update of its own. Wait four ``cfg_clk``
+cycles after the release before the first ring operation, so that the first
+update from outside comes two cycles after the ring's own.
+
+To disable cluster c, the scheduler stops selecting it and waits until it has
+received the last result of cluster c's operations and the operands of its
+last operation. Then the ring writes enable bit c to 0 with the other fields
+unchanged. While the cluster is disabled no register of slice c is read.
+
+To enable cluster c, the ring writes enable bit c to 1, then captures and
+reads back until the enabled status of cluster c shows 1. Only then does the
+scheduler select the cluster again.
+
+Power and bumps
+---------------
+
+The block has two supplies, VDD and VSS. Signals route up to M7, and M8 and
+M9 carry the power mesh over the whole outline except the notch, so chip
+routing does not cross the block. No pin, cell or wire of the block lies in
+the notch.
+
+VDD and VSS bumps sit on a 50 um grid over the outline in a checkerboard,
+about 34 sites, and each bump lands on the M9 straps under its pad. The
+static IR drop limit is 3% per rail at 1.25 times full-load power, measured
+from the bumps. Drop in the package and in the chip grid outside the block
+comes on top. Full-load power is estimated at about 120 mW before the first
+power run.
+
+Status
+------
+
+The design is not yet signed off. The views are built from the latest routed
+databases, and the figures measured in the runs are in the README.
