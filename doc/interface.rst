@@ -150,8 +150,9 @@ Top-level ports
 
 Scan chain 0 is the top's core-clock chain and chain 1 its ring chain. Chains
 2+2c and 3+2c are the core and ring chains of partition c. Scan is inserted
-after synthesis. In the RTL ``scan_out`` is tied low and ``scan_in`` and
-``scan_en`` are unused, and functional simulation holds ``scan_en`` low.
+after synthesis. In the RTL ``scan_out`` is tied low, ``scan_in`` is unused,
+and ``scan_en`` drives the test enable of every clock gate. Functional
+simulation holds ``scan_en`` low.
 
 Use hints
 ---------
@@ -232,7 +233,7 @@ traffic.
        results in any n consecutive cycles (B = 8).
      - The write buffer may reach its high-water mark, which raises
        ``stall`` (see below). A result that finds the buffer full is dropped
-       and counted, and its register keeps its old main-file value.
+       without a count, and its register keeps its old main-file value.
    * - R5. Only registers that have been written since the block was powered
        are read, and no register is read whose result was still in a write
        buffer at a core reset.
@@ -425,9 +426,12 @@ Cluster enable
 --------------
 
 The top closes a partition's root clock gate when the partition's synchronized
-enable is low, its registered ``idle`` flag is set, no ``sel_valid`` or
-``res_valid`` of the cluster is high in the current cycle, and no read to or
-from slice c is queued or in the read path. It opens the gate again as soon as
+enable is low, its registered ``idle`` flag is set, no ``sel_valid`` of the
+cluster is accepted and no ``res_valid`` of the cluster is high in the current
+cycle, and no read to or from slice c is queued or in the read path. A slice
+counts as disabled for reads from the cycle after its gate closes, and a
+request to it is granted once it is its lane's oldest. A read of a register
+number from 384 to 511 is answered with zero in the same way. It opens the gate again as soon as
 the enable is high. In the first clocked cycle after it opens, the top drives
 ``rc_flush`` for one cycle, which invalidates the cache and reloads the
 partition's configuration copies from its shadow registers. The enabled status

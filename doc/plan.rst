@@ -189,7 +189,8 @@ derived together.
   entries in reserve. The 9 legal entries, the mark at 10 and the 6 above it
   make up the 16.
 
-A result that finds the buffer full is dropped and counted, as rule R4 states.
+A result that finds the buffer full is dropped, as rule R4 states. The ring
+has no field that counts such drops.
 
 Arbitration, slack and deadline
 -------------------------------

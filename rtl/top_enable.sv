@@ -1,0 +1,130 @@
+// Cluster enables, disable interlock and partition root clock gates.
+module top_enable (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        stall,
+  input  logic [5:0]  enable_shadow,      // cfg_clk domain
+  input  logic        update_toggle,      // cfg_clk domain
+  input  logic [5:0]  cluster_idle,
+  input  logic [11:0] sel_valid,
+  input  logic [11:0] res_valid,
+  input  logic [5:0]  slice_busy,
+  input  logic [5:0]  slice_reading,
+  output logic [5:0]  cluster_clk,
+  output logic [5:0]  rc_flush,
+  output logic [5:0]  slice_disabled,
+  output logic [5:0]  clock_running
+);
+
+  // ENABLE CROSSING
+  logic [5:0] enable_synced;
+  logic       toggle_synced;
+
+  for (genvar c = 0; c < 6; c++) begin : gen_enable_sync
+    rf_sync #(
+      .RESET_VALUE (1'b1)
+    ) u_sync (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .async_in (enable_shadow[c]),
+      .sync_out (enable_synced[c])
+    );
+  end
+
+  rf_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_toggle_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (update_toggle),
+    .sync_out (toggle_synced)
+  );
+
+  // COPY ON UPDATE
+  // The copy is taken one cycle after the toggle is seen, because an enable
+  // bit written at the same ring edge may leave its synchronizer a cycle later.
+  // After a core reset the copy is taken twice, the second time once the
+  // synchronizers hold the shadow value.
+  logic       toggle_seen_q;
+  logic       copy_q;
+  logic [1:0] reload_q;
+  logic [5:0] enable_q;
+  logic [5:0] enable_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      toggle_seen_q <= 1'b0;
+      copy_q <= 1'b0;
+      reload_q <= 2'b11;
+    end else begin
+      toggle_seen_q <= toggle_synced;
+      copy_q <= (toggle_synced ^ toggle_seen_q) | reload_q[0];
+      reload_q <= {1'b0, reload_q[1]};
+    end
+  end
+
+  assign enable_next = copy_q ? enable_synced : enable_q;
+
+  logic copy_clk;
+
+  rf_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (copy_q | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    if (!rst_n) begin
+      enable_q <= '1;
+    end else begin
+      enable_q <= enable_synced;
+    end
+  end
+
+  // INTERLOCK
+  // Select inputs count only when stall is low, because the scheduler may
+  // drive anything on them in a stall cycle.
+  logic [5:0] closing;
+  logic [5:0] gate_enable;
+
+  always_comb begin
+    for (int c = 0; c < 6; c++) begin
+      logic traffic;
+      traffic = ((sel_valid[2*c] | sel_valid[2*c+1]) & ~stall) | res_valid[2*c] | res_valid[2*c+1];
+      closing[c] = ~enable_q[c] & cluster_idle[c] & ~traffic & ~slice_busy[c] & ~slice_reading[c];
+    end
+  end
+
+  assign gate_enable = ~closing | {6{~rst_n}};
+  assign clock_running = gate_enable;
+
+  // ROOT CLOCK GATES
+  for (genvar c = 0; c < 6; c++) begin : gen_root
+    rf_clock_gate u_root_gate (
+      .clk         (clk),
+      .enable      (gate_enable[c]),
+      .test_enable (scan_en),
+      .gated_clk   (cluster_clk[c])
+    );
+  end
+
+  // DISABLED STATUS AND FLUSH
+  // A partition that lost clock edges has missed broadcast invalidations, so
+  // its cache is flushed in the first cycle of the re-enable.
+  logic [5:0] slept_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_disabled <= '0;
+      slept_q <= '0;
+      rc_flush <= '0;
+    end else begin
+      slice_disabled <= closing;
+      slept_q <= (slept_q | closing) & ~enable_next;
+      rc_flush <= (slept_q | closing) & enable_next;
+    end
+  end
+
+endmodule

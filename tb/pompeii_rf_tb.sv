@@ -1,0 +1,1762 @@
+`timescale 1ns/1ps
+// Self-checking top-level testbench of pompeii_rf, scored by the reference model.
+module pompeii_rf_tb;
+  import rf_ref_pkg::*;
+
+  // DESIGN PORTS
+  logic          clk;
+  logic          rst_n;
+  logic [11:0]   sel_valid;
+  logic [23:0]   sel_src_valid;
+  logic [215:0]  sel_src_tag;
+  logic [47:0]   sel_src_hint;
+  logic          stall;
+  logic [11:0]   res_valid;
+  logic [107:0]  res_tag;
+  logic [767:0]  res_data;
+  logic [11:0]   opnd_valid;
+  logic [1535:0] opnd_data;
+  logic          cfg_clk;
+  logic          cfg_rst_n;
+  logic          cfg_shift;
+  logic          cfg_update;
+  logic          cfg_capture;
+  logic          cfg_in;
+  logic          cfg_out;
+  logic          scan_en;
+  logic [13:0]   scan_in;
+  logic [13:0]   scan_out;
+
+  pompeii_rf dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .sel_valid     (sel_valid),
+    .sel_src_valid (sel_src_valid),
+    .sel_src_tag   (sel_src_tag),
+    .sel_src_hint  (sel_src_hint),
+    .stall         (stall),
+    .res_valid     (res_valid),
+    .res_tag       (res_tag),
+    .res_data      (res_data),
+    .opnd_valid    (opnd_valid),
+    .opnd_data     (opnd_data),
+    .cfg_clk       (cfg_clk),
+    .cfg_rst_n     (cfg_rst_n),
+    .cfg_shift     (cfg_shift),
+    .cfg_update    (cfg_update),
+    .cfg_capture   (cfg_capture),
+    .cfg_in        (cfg_in),
+    .cfg_out       (cfg_out),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // RUN SETTINGS
+  localparam real CFG_PERIOD_NS = 10.0;
+  localparam real CFG_PHASE_NS  = 0.31;   // keeps ring edges off the core clock edges
+
+  string  test;
+  int     seed;
+  real    period_ns;
+  longint max_cycles;
+
+  // TRAFFIC MODES
+  localparam int MODE_NONE   = 0;
+  localparam int MODE_FULL   = 1;
+  localparam int MODE_RANDOM = 2;
+  localparam int MODE_BURST  = 3;
+
+  localparam int MISS_SPREAD = 0;
+  localparam int MISS_RANDOM = 1;
+  localparam int MISS_HOT    = 2;
+  localparam int MISS_DRAIN  = 3;
+
+  rf_ref     model;
+  longint    cyc;
+  bit        checks_on;
+  bit        rst_level;
+  longint    reset_release_cycle;
+
+  int        mode;
+  bit [5:0]  issue_mask;
+  bit [5:0]  result_mask;
+  bit [5:0]  read_mask;
+  bit [5:0]  quiet_mask;
+  bit        quiet_results;
+  bit        junk_on_stall;
+  bit        junk_in_reset;
+  int        issue_pct;
+  int        src_pct;
+  int        res_pct;
+  int        w_bypass1;
+  int        w_bypass2;
+  int        w_cache;
+  int        w_miss;
+  int        w_any;
+  int        miss_mode;
+  int        hot_slice;
+  int        hot_pct;
+  int        force_misses;
+  int        pool;
+  bit        tight_reuse;
+  bit        miss_budget_on;
+  int        burst_want [CLUSTERS];
+  int        slice_boost [CLUSTERS];
+
+  // Registers the planner prefers to rewrite and each cluster prefers to read
+  class reg_list;
+    logic [8:0] q [$];
+    function int size();
+      return q.size();
+    endfunction
+    function logic [8:0] take();
+      logic [8:0] p;
+      p = q[0];
+      q.delete(0);
+      return p;
+    endfunction
+    function void push(logic [8:0] p);
+      q.push_back(p);
+    endfunction
+  endclass
+
+  logic [8:0] prefer_write [$];
+  reg_list    prefer_read [CLUSTERS];
+
+  // Results planned for the next cycle and driven in this one
+  bit          plan_v  [UNITS];
+  logic [8:0]  plan_t  [UNITS];
+  logic [63:0] plan_d  [UNITS];
+  logic [11:0]  drive_rv;
+  logic [107:0] drive_rt;
+  logic [767:0] drive_rd;
+
+  // Group under construction
+  bit          b_slot [2];
+  bit          b_src  [4];
+  logic [8:0]  b_tag  [4];
+  logic [1:0]  b_hint [4];
+  bit          b_miss [4];
+  int          miss_budget [CLUSTERS];
+
+  // Figures and watchdogs
+  bit        win_active;
+  bit        win_full_load;
+  bit [5:0]  win_clusters;
+  longint    win_start;
+  longint    win_end;
+  real       win_start_ns;
+  real       win_end_ns;
+  longint    win_accepted;
+  longint    win_reads;
+  longint    win_stalls;
+  longint    stall_cycles;
+  longint    live_cycles;
+  longint    stall_run;
+  longint    full_load_errors;
+  bit        after_reset;
+  int        first_cycle_accesses;
+
+  // RING STATE
+  logic [RING_BITS-1:0] ring_now;
+  logic [RING_BITS-1:0] ring_known;
+  typedef struct packed {
+    logic [CLUSTERS-1:0][63:0] part;
+    logic [15:0]               cont;
+    longint                    cycle;
+    longint                    stalls;
+  } snapshot_t;
+
+  snapshot_t            hist [$];
+  int                   rec_left;
+  bit                   cap_on [CLUSTERS];
+  bit                   status_expect [CLUSTERS];   // enabled status the next capture must read
+  logic [63:0]          cap_part [CLUSTERS];
+  logic [15:0]          cap_cont;
+  longint               cap_cycle;
+  longint               cap_stalls;
+  int                   captures_checked;
+  int                   patterns_checked;
+
+  // UTILITIES
+  function automatic logic [63:0] counters_word(part_counters_t v);
+    return {v.stall_req, v.miss, v.bypass, v.hit};
+  endfunction
+
+  function automatic logic [63:0] random_word();
+    return {$urandom(), $urandom()};
+  endfunction
+
+  function automatic int chance(int pct);
+    return int'(($urandom() % 100) < pct);
+  endfunction
+
+  // The workload keeps half of the predictor counters high and half low
+  function automatic bit hot_index(logic [8:0] p);
+    int index;
+    index = pred_index(p);
+    return index[3] == 1'b0;
+  endfunction
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  // OUTPUT CHECKS
+  function automatic void check_outputs(logic stall_seen, logic [11:0] valid_seen, logic [1535:0] data_seen);
+    if (stall_seen !== model.stall_expected()) begin
+      bench_fail("stall", $sformatf("cycle %0d: stall is %b, expected %b", cyc, stall_seen, model.stall_expected()));
+    end
+    for (int c = 0; c < CLUSTERS; c++) begin
+      rf_group g;
+      g = model.delivered(c);
+      for (int k = 0; k < 2; k++) begin
+        int s;
+        bit expect_valid;
+        s = 2 * c + k;
+        expect_valid = (g != null) && g.slot_valid[k];
+        if (valid_seen[s] !== expect_valid) begin
+          if (expect_valid) begin
+            bench_fail("delivery", $sformatf("cycle %0d: slot %0d misses the delivery of operation %0d accepted in cycle %0d",
+                                             cyc, s, g.op_id[k], g.accept_cycle));
+          end else begin
+            bench_fail("delivery", $sformatf("cycle %0d: slot %0d raises opnd_valid with no operation due", cyc, s));
+          end
+          continue;
+        end
+        if (!expect_valid) continue;
+        for (int o = 0; o < 2; o++) begin
+          int          q;
+          int          j;
+          logic [63:0] expect_value;
+          q = 2 * k + o;
+          j = 2 * s + o;
+          expect_value = g.src_valid[q] ? g.value[q] : 64'd0;
+          if (g.src_valid[q] && !g.known[q]) continue;
+          if (data_seen[64 * j +: 64] !== expect_value) begin
+            bench_fail("operand", $sformatf("cycle %0d: source %0d (register %0d, %s, accepted %0d, CR %0d) is %h, expected %h",
+                                            cyc, j, g.tag[q], g.kind[q].name(), g.accept_cycle, g.cr_cycle,
+                                            data_seen[64 * j +: 64], expect_value));
+          end
+        end
+        if (win_active) begin
+          for (int o = 0; o < 2; o++) win_reads += g.src_valid[2 * k + o];
+        end
+      end
+    end
+  endfunction
+
+  // Figures, full-load conditions and watchdogs of one cycle
+  function automatic void observe(logic stall_seen, logic [11:0] sel_seen);
+    if (model.last_reset) begin
+      stall_run = 0;
+      after_reset = 1;
+      return;
+    end
+    if (after_reset) begin
+      after_reset = 0;
+      if (!stall_seen && sel_seen != 0 && drive_rv != 0) first_cycle_accesses++;
+    end
+    live_cycles++;
+    if (stall_seen) begin
+      stall_cycles++;
+      stall_run++;
+    end else begin
+      stall_run = 0;
+    end
+    if (stall_run > 300) begin
+      bench_fail("watchdog", $sformatf("cycle %0d: stall has been high for 300 cycles", cyc));
+      stall_run = 0;
+    end
+    if (win_active) begin
+      if (stall_seen) win_stalls++;
+      else win_accepted += $countones(sel_seen);
+    end
+  endfunction
+
+  // Full load: every enabled cluster misses exactly twice, every macro is read
+  // on both ports and written, in every cycle of the window
+  function automatic void check_full_load();
+    if (!win_active || !win_full_load) return;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      if (!win_clusters[c]) continue;
+      if (!model.cr_done[c] || model.misses_per_cluster[c] != 2 || model.grants_per_slice[c] != 2 ||
+          model.drained_per_slice[c] != 1) begin
+        full_load_errors++;
+        if (full_load_errors <= 5) begin
+          bench_fail("workload", $sformatf("cycle %0d: cluster %0d CR %0b misses %0d, slice %0d grants %0d drains %0d",
+                                           cyc, c, model.cr_done[c], model.misses_per_cluster[c], c,
+                                           model.grants_per_slice[c], model.drained_per_slice[c]));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void record_counters();
+    snapshot_t snap;
+    if (rec_left <= 0) return;
+    rec_left--;
+    for (int c = 0; c < CLUSTERS; c++) snap.part[c] = counters_word(model.counters(c));
+    snap.cont   = model.cnt_contention;
+    snap.cycle  = cyc;
+    snap.stalls = stall_cycles;
+    hist.push_back(snap);
+  endfunction
+
+  // PLANNING OF RESULTS
+  function automatic bit planned(logic [8:0] p);
+    for (int r = 0; r < UNITS; r++) begin
+      if (plan_v[r] && plan_t[r] == p) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit planned_by_other(int c, logic [8:0] p);
+    for (int r = 0; r < UNITS; r++) begin
+      if (r / 2 != c && plan_v[r] && plan_t[r] == p) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit planned_own(int c, logic [8:0] p);
+    return (plan_v[2 * c] && plan_t[2 * c] == p) || (plan_v[2 * c + 1] && plan_t[2 * c + 1] == p);
+  endfunction
+
+  // A training hint moves a counter across the used threshold
+  function automatic bit crosses(int c, int index, logic [1:0] hint);
+    return (hint == 2'b11 && model.pred[c][index] == 2'd1) || (hint == 2'b01 && model.pred[c][index] == 2'd2);
+  endfunction
+
+  // A group held in SEL by this cycle's stall has its CR next cycle. Its
+  // training must not move the used mark of a result arriving then, because
+  // the insertion would then depend on whether it sees the old or new count.
+  function automatic bit training_conflict(logic [8:0] p);
+    if (model.stall_expected()) return 0;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      rf_group g;
+      g = model.pipe[c][0];
+      if (g == null) continue;
+      for (int q = 0; q < 4; q++) begin
+        if (g.src_valid[q] && pred_index(g.tag[q]) == pred_index(p) && crosses(c, pred_index(p), g.hint[q])) return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit write_ok(logic [8:0] p);
+    return model.reg_readers[p] == 0 && !planned(p) && !training_conflict(p);
+  endfunction
+
+  function automatic void plan_one(int u, logic [8:0] p);
+    plan_v[u] = 1;
+    plan_t[u] = p;
+    plan_d[u] = random_word();
+  endfunction
+
+  function automatic int pick_result_reg(int d);
+    int base;
+    foreach (prefer_write[k]) begin
+      if (int'(prefer_write[k][8:6]) == d && write_ok(prefer_write[k])) begin
+        logic [8:0] p;
+        p = prefer_write[k];
+        prefer_write.delete(k);
+        return int'(p);
+      end
+    end
+    if (tight_reuse) begin
+      for (int a = 0; a < pool; a++) begin
+        logic [8:0] p;
+        p = 9'(d * 64 + a);
+        if (write_ok(p) && model.reg_last_delivery[p] == cyc && model.reg_written_at[p] < cyc) return int'(p);
+      end
+    end
+    base = $urandom() % pool;
+    for (int i = 0; i < pool; i++) begin
+      logic [8:0] p;
+      p = 9'(d * 64 + (base + i) % pool);
+      if (write_ok(p)) return int'(p);
+    end
+    return -1;
+  endfunction
+
+  function automatic void plan_full();
+    for (int d = 0; d < CLUSTERS; d++) begin
+      logic [8:0] p;
+      if (!result_mask[d] || !model.cfg_on[d]) continue;
+      p = 9'(d * 64 + int'((cyc + 1) % 64));
+      if (write_ok(p) && model.burst_ok(d, 1)) plan_one(2 * d + int'((cyc + 1) % 2), p);
+    end
+  endfunction
+
+  function automatic void plan_random();
+    for (int d = 0; d < CLUSTERS; d++) begin
+      int want;
+      if (!result_mask[d] || !model.cfg_on[d]) continue;
+      want = 0;
+      if (mode == MODE_BURST) begin
+        want = burst_want[d];
+      end else begin
+        for (int k = 0; k < 2; k++) want += chance(slice_boost[d] > 0 ? 100 : res_pct);
+      end
+      if (mode != MODE_BURST || !model.burst_allowed[d]) begin
+        while (want > 0 && !model.burst_ok(d, want)) want--;
+      end
+      while (want > 0 && model.wb_size(d) - int'(model.wb_size(d) > 0) + want > WB_DEPTH) want--;
+      for (int k = 0; k < want; k++) begin
+        int p;
+        int u;
+        p = pick_result_reg(d);
+        if (p < 0) break;
+        u = (want == 2) ? 2 * d + k : 2 * d + int'($urandom() % 2);
+        plan_one(u, 9'(p));
+      end
+    end
+  endfunction
+
+  // Results of reset cycles, which the block must not accept
+  function automatic void plan_junk();
+    for (int d = 0; d < CLUSTERS; d++) begin
+      logic [8:0] p;
+      if (!result_mask[d]) continue;
+      p = 9'(d * 64 + int'($urandom() % 64));
+      if (!planned(p)) plan_one(2 * d + int'($urandom() % 2), p);
+      if (model.reg_readable[p]) begin
+        for (int c = 0; c < CLUSTERS; c++) prefer_read[c].push(p);
+      end
+    end
+  endfunction
+
+  function automatic void plan_results();
+    for (int r = 0; r < UNITS; r++) plan_v[r] = 0;
+    if (model.in_reset()) begin
+      if (junk_in_reset) plan_junk();
+      return;
+    end
+    if (quiet_results) return;
+    for (int d = 0; d < CLUSTERS; d++) begin
+      if (slice_boost[d] > 0) slice_boost[d]--;
+    end
+    case (mode)
+      MODE_FULL:   plan_full();
+      MODE_RANDOM: plan_random();
+      MODE_BURST:  plan_random();
+      default: ;
+    endcase
+  endfunction
+
+  // SOURCE SELECTION
+  // Each pick targets the CR evaluation in the next cycle. The model state
+  // after this cycle's edge is exactly what that evaluation will see.
+  function automatic bit readable_slice(int d);
+    return read_mask[d] && !model.slice_off[d];
+  endfunction
+
+  function automatic bit read_ok(int c, logic [8:0] p);
+    return p < REGS && readable_slice(int'(p[8:6])) && !planned_by_other(c, p) &&
+           (model.reg_readable[p] || planned_own(c, p));
+  endfunction
+
+  function automatic int pick_bypass(int c, int own_pct);
+    logic [8:0] found [$];
+    if (chance(own_pct)) begin
+      for (int u = 2 * c; u <= 2 * c + 1; u++) begin
+        if (plan_v[u] && readable_slice(int'(plan_t[u][8:6]))) found.push_back(plan_t[u]);
+      end
+    end
+    if (found.size() == 0) begin
+      for (int r = 0; r < UNITS; r++) begin
+        if (model.bc_v[r] && read_ok(c, model.bc_t[r])) found.push_back(model.bc_t[r]);
+      end
+    end
+    if (found.size() == 0) return -1;
+    return int'(found[$urandom() % found.size()]);
+  endfunction
+
+  function automatic int pick_cache(int c);
+    logic [8:0] found [$];
+    if (!model.cfg_rc[c]) return -1;
+    for (int e = 0; e < RC_ENTRIES; e++) begin
+      logic [8:0] p;
+      p = model.rc_tag[c][e];
+      if (model.rc_valid[c][e] && read_ok(c, p) && !model.in_broadcast(p) && !planned(p)) found.push_back(p);
+    end
+    if (found.size() == 0) return -1;
+    return int'(found[$urandom() % found.size()]);
+  endfunction
+
+  // A register of slice d that misses in cluster c. With 'robust', only one
+  // that cluster c did not insert when it was last written, and recent
+  // enough that it is not rewritten before its reader completes.
+  function automatic int pick_miss(int c, int d, bit robust);
+    int base;
+    if (d < 0 || !readable_slice(d)) return -1;
+    base = $urandom() % 64;
+    for (int i = 0; i < 64; i++) begin
+      logic [8:0] p;
+      p = 9'(d * 64 + (base + i) % 64);
+      if (!model.reg_readable[p] || planned(p) || model.in_broadcast(p)) continue;
+      if (model.cfg_rc[c] && model.in_cache(c, p)) continue;
+      if (robust && (model.reg_inserted[c][p] || model.reg_written_at[p] < cyc - 48)) continue;
+      return int'(p);
+    end
+    return -1;
+  endfunction
+
+  // Misses timed so that the macro captures the address on the edge where the
+  // newest buffer entry of that register drains, or while it still waits
+  function automatic int pick_miss_drain(int c, int d);
+    int target;
+    target = model.stall_expected() ? 3 : 2;
+    for (int step = 0; step < 3; step++) begin
+      for (int k = 0; k < model.wb_size(d); k++) begin
+        logic [8:0] p;
+        p = model.wb_tag(d, k);
+        if (step == 0 && k != target) continue;
+        if (step == 1 && k < target) continue;
+        if (model.wb_newest(p) != k || !model.reg_readable[p] || planned(p) || model.in_broadcast(p)) continue;
+        if (model.cfg_rc[c] && model.in_cache(c, p)) continue;
+        if (!readable_slice(d)) continue;
+        return int'(p);
+      end
+    end
+    return pick_miss(c, d, 0);
+  endfunction
+
+  function automatic int pick_any(int c);
+    // Entries of a slice that is off wait for it to return
+    for (int n = prefer_read[c].size(); n > 0; n--) begin
+      logic [8:0] p;
+      p = prefer_read[c].take();
+      if (read_ok(c, p) && model.reg_readable[p]) return int'(p);
+      if (!readable_slice(int'(p[8:6]))) prefer_read[c].push(p);
+    end
+    for (int attempt = 0; attempt < 24; attempt++) begin
+      logic [8:0] p;
+      int d;
+      d = $urandom() % CLUSTERS;
+      if (!readable_slice(d)) continue;
+      p = 9'(d * 64 + int'($urandom() % (pool < 64 && chance(70) ? pool : 64)));
+      if (read_ok(c, p) && model.reg_readable[p]) return int'(p);
+    end
+    return -1;
+  endfunction
+
+  function automatic int readable_count();
+    int n;
+    n = 0;
+    for (int d = 0; d < CLUSTERS; d++) n += readable_slice(d);
+    return n;
+  endfunction
+
+  function automatic int readable_nth(int k);
+    for (int d = 0; d < CLUSTERS; d++) begin
+      if (readable_slice(d)) begin
+        if (k == 0) return d;
+        k--;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int miss_slice(int c, int k);
+    int n;
+    int d;
+    n = readable_count();
+    if (n == 0) return -1;
+    case (miss_mode)
+      MISS_SPREAD: d = readable_nth(int'((c + 1 + k + cyc) % n));
+      MISS_HOT:    d = (chance(hot_pct) && readable_slice(hot_slice)) ? hot_slice : readable_nth(int'($urandom() % n));
+      MISS_DRAIN: begin
+        d = -1;
+        for (int i = 0; i < CLUSTERS; i++) begin
+          int e;
+          e = (hot_slice + i) % CLUSTERS;
+          if (readable_slice(e) && miss_budget[e] > 0) begin
+            d = e;
+            break;
+          end
+        end
+      end
+      default:     d = readable_nth(int'($urandom() % n));
+    endcase
+    if (miss_budget_on && d >= 0) begin
+      if (miss_budget[d] <= 0) return -1;
+      miss_budget[d]--;
+    end
+    return d;
+  endfunction
+
+  // GROUP CONSTRUCTION
+  function automatic void clear_group();
+    for (int k = 0; k < 2; k++) b_slot[k] = 0;
+    for (int q = 0; q < 4; q++) begin
+      b_src[q]  = 0;
+      b_tag[q]  = '0;
+      b_hint[q] = '0;
+      b_miss[q] = 0;
+    end
+  endfunction
+
+  function automatic void set_source(int q, int p, logic [1:0] hint);
+    if (p < 0) begin
+      b_src[q] = 0;
+      return;
+    end
+    b_src[q]  = 1;
+    b_tag[q]  = 9'(p);
+    b_hint[q] = hint;
+  endfunction
+
+  function automatic logic [1:0] trained_hint(int p);
+    return hot_index(9'(p)) ? 2'b11 : 2'b01;
+  endfunction
+
+  function automatic void build_full(int c);
+    int members [$];
+    int n;
+    int i;
+    int d1;
+    int d2;
+    int qa;
+    int qb;
+    int phase;
+    for (int e = 0; e < CLUSTERS; e++) begin
+      if (issue_mask[e]) members.push_back(e);
+    end
+    n = members.size();
+    i = 0;
+    foreach (members[k]) if (members[k] == c) i = k;
+    phase = cyc % 64;
+    d1 = members[(i + phase) % n];
+    d2 = members[(i + phase + n / 2) % n];
+    qa = $urandom() % 3;
+    qb = qa + 1 + int'($urandom() % (3 - qa));
+    b_slot[0] = 1;
+    b_slot[1] = 1;
+    for (int q = 0; q < 4; q++) begin
+      int p;
+      p = -1;
+      if (q == qa) p = pick_miss(c, d1, 1);
+      else if (q == qb) p = pick_miss(c, d2, 1);
+      if (p < 0) p = pick_bypass(c, 25);
+      set_source(q, p, p >= 0 ? trained_hint(p) : 2'b00);
+    end
+  endfunction
+
+  function automatic void build_random(int c);
+    int total;
+    int misses;
+    total = w_bypass1 + w_bypass2 + w_cache + w_miss + w_any;
+    if (force_misses >= 0) begin
+      int order [4];
+      b_slot[0] = 1;
+      b_slot[1] = 1;
+      for (int q = 0; q < 4; q++) order[q] = q;
+      for (int q = 3; q > 0; q--) begin
+        int j;
+        int t;
+        j = $urandom() % (q + 1);
+        t = order[q];
+        order[q] = order[j];
+        order[j] = t;
+      end
+      for (int k = 0; k < force_misses; k++) b_miss[order[k]] = 1;
+      misses = 0;
+      for (int q = 0; q < 4; q++) begin
+        int p;
+        p = -1;
+        if (b_miss[q]) begin
+          int d;
+          d = miss_slice(c, misses);
+          misses++;
+          p = (miss_mode == MISS_DRAIN) ? pick_miss_drain(c, d) : pick_miss(c, d, 0);
+        end
+        if (p < 0) p = pick_bypass(c, 25);
+        if (p < 0) p = pick_cache(c);
+        set_source(q, p, 2'($urandom()));
+      end
+      return;
+    end
+    for (int k = 0; k < 2; k++) b_slot[k] = chance(issue_pct);
+    misses = 0;
+    for (int q = 0; q < 4; q++) begin
+      int p;
+      int roll;
+      if (!b_slot[q / 2] || !chance(src_pct)) continue;
+      roll = $urandom() % total;
+      p = -1;
+      if (roll < w_bypass1) p = pick_bypass(c, 100);
+      else if (roll < w_bypass1 + w_bypass2) p = pick_bypass(c, 0);
+      else if (roll < w_bypass1 + w_bypass2 + w_cache) p = pick_cache(c);
+      else if (roll < w_bypass1 + w_bypass2 + w_cache + w_miss) begin
+        int d;
+        d = miss_slice(c, misses);
+        misses++;
+        p = (miss_mode == MISS_DRAIN) ? pick_miss_drain(c, d) : pick_miss(c, d, 0);
+      end
+      if (p < 0) p = pick_any(c);
+      set_source(q, p, 2'($urandom()));
+    end
+  endfunction
+
+  // Hints are chosen so that every reading of the specification gives the
+  // same use counts: sources sharing a predictor counter carry one hint, a
+  // bypassed source with a stale cache entry of its tag carries no hint, and
+  // a cache hit carries no 'read again' hint in a cycle that also inserts.
+  function automatic void fix_hints(int c);
+    bit cr_next;
+    bit force_none [4];
+    bit allow_again [4];
+    int inserts;
+    cr_next = !model.stall_expected();
+    inserts = model.insertions_next(c);
+    for (int q = 0; q < 4; q++) begin
+      force_none[q]  = 0;
+      allow_again[q] = cr_next;
+      if (!b_src[q] || !cr_next) continue;
+      if (planned_own(c, b_tag[q]) && model.in_cache(c, b_tag[q])) force_none[q] = 1;
+      if (model.cfg_rc[c] && model.in_cache(c, b_tag[q]) && !model.in_broadcast(b_tag[q]) &&
+          !planned_own(c, b_tag[q]) && inserts > 0) begin
+        allow_again[q] = 0;
+      end
+    end
+    for (int q = 0; q < 4; q++) begin
+      logic [1:0] hint;
+      bit         seen;
+      int         index;
+      bit         any_none;
+      bit         any_block;
+      bit         plan_index;
+      if (!b_src[q]) continue;
+      index = pred_index(b_tag[q]);
+      seen = 0;
+      for (int o = 0; o < q; o++) begin
+        if (b_src[o] && pred_index(b_tag[o]) == index) seen = 1;
+      end
+      if (seen) continue;
+      hint = b_hint[q];
+      any_none = 0;
+      any_block = 0;
+      for (int o = q; o < 4; o++) begin
+        if (b_src[o] && pred_index(b_tag[o]) == index) begin
+          any_none  |= force_none[o];
+          any_block |= !allow_again[o];
+        end
+      end
+      plan_index = 0;
+      for (int r = 0; r < UNITS; r++) begin
+        if (plan_v[r] && pred_index(plan_t[r]) == index) plan_index = 1;
+      end
+      if (any_none) hint = 2'b00;
+      if (hint == 2'b11 && any_block) hint = 2'b00;
+      if (cr_next && plan_index && (hint == 2'b11 || hint == 2'b01) && crosses(c, index, hint)) hint = 2'b00;
+      for (int o = q; o < 4; o++) begin
+        if (b_src[o] && pred_index(b_tag[o]) == index) b_hint[o] = hint;
+      end
+    end
+  endfunction
+
+  // Operations presented during a stall, which the block must ignore
+  function automatic void junk_group();
+    for (int k = 0; k < 2; k++) b_slot[k] = chance(70);
+    for (int q = 0; q < 4; q++) begin
+      b_src[q]  = chance(80);
+      b_tag[q]  = 9'($urandom());
+      b_hint[q] = 2'($urandom());
+    end
+  endfunction
+
+  function automatic void build_sel(logic stall_seen, output logic [11:0] sv, output logic [23:0] ssv,
+                                    output logic [215:0] stag, output logic [47:0] shint);
+    sv    = '0;
+    ssv   = '0;
+    stag  = '0;
+    shint = '0;
+    for (int d = 0; d < CLUSTERS; d++) miss_budget[d] = 2;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      bit junk;
+      clear_group();
+      junk = stall_seen || model.last_reset;
+      if (junk) begin
+        if (!junk_on_stall) continue;
+        junk_group();
+      end else begin
+        if (!issue_mask[c] || quiet_mask[c] || !model.sched_on[c] || !model.cfg_on[c]) continue;
+        case (mode)
+          MODE_FULL:   build_full(c);
+          MODE_RANDOM: build_random(c);
+          MODE_BURST:  build_random(c);
+          default: ;
+        endcase
+        fix_hints(c);
+      end
+      for (int k = 0; k < 2; k++) begin
+        int s;
+        s = 2 * c + k;
+        sv[s] = b_slot[k];
+        for (int o = 0; o < 2; o++) begin
+          int j;
+          int q;
+          j = 2 * s + o;
+          q = 2 * k + o;
+          ssv[j]           = b_slot[k] && b_src[q];
+          stag[9 * j +: 9] = b_tag[q];
+          shint[2 * j +: 2] = b_hint[q];
+        end
+      end
+    end
+  endfunction
+
+  // CORE CYCLE
+  // Runs at the falling edge: outputs of the cycle are compared, then the
+  // inputs of the cycle are chosen and driven for the next rising edge.
+  task automatic core_cycle();
+    logic          stall_seen;
+    logic [11:0]   valid_seen;
+    logic [1535:0] data_seen;
+    logic [11:0]   sv;
+    logic [23:0]   ssv;
+    logic [215:0]  stag;
+    logic [47:0]   shint;
+
+    stall_seen = stall;
+    valid_seen = opnd_valid;
+    data_seen  = opnd_data;
+    if (checks_on) check_outputs(stall_seen, valid_seen, data_seen);
+    record_counters();
+
+    rst_n = rst_level;
+    for (int r = 0; r < UNITS; r++) begin
+      drive_rv[r]          = plan_v[r];
+      drive_rt[9 * r +: 9] = plan_v[r] ? plan_t[r] : 9'($urandom());
+      drive_rd[64 * r +: 64] = plan_v[r] ? plan_d[r] : random_word();
+    end
+    model.begin_cycle(stall_seen, rst_level, drive_rv, drive_rt, drive_rd);
+    check_full_load();
+    plan_results();
+    build_sel(stall_seen, sv, ssv, stag, shint);
+    model.accept(stall_seen, sv, ssv, stag, shint);
+    observe(stall_seen, sv);
+
+    res_valid     = drive_rv;
+    res_tag       = drive_rt;
+    res_data      = drive_rd;
+    sel_valid     = sv;
+    sel_src_valid = ssv;
+    sel_src_tag   = stag;
+    sel_src_hint  = shint;
+    cyc++;
+    if (cyc > max_cycles) begin
+      bench_fail("watchdog", $sformatf("run exceeds %0d cycles", max_cycles));
+      finish_bench();
+    end
+  endtask
+
+  // RING DRIVER
+  // Ring bit i is the bit that leaves on cfg_out after i shifts: partition 5
+  // holds bits 0 to 63, partition 0 bits 320 to 383, the top bits 384 to 405.
+  function automatic int part_base(int c);
+    return (5 - c) * 64;
+  endfunction
+
+  function automatic logic [RING_BITS-1:0] ring_config(bit [5:0] enables, bit [5:0] rc, bit [5:0] pr);
+    logic [RING_BITS-1:0] v;
+    for (int i = 0; i < RING_BITS; i++) v[i] = $urandom() % 2;
+    v[384 +: 6] = enables;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      v[part_base(c)]     = rc[c];
+      v[part_base(c) + 1] = pr[c];
+    end
+    return v;
+  endfunction
+
+  task automatic cfg_step(bit shift_bit, bit update_bit, bit capture_bit, bit data_bit, output bit out_bit);
+    @(negedge cfg_clk);
+    out_bit     = cfg_out;
+    cfg_shift   = shift_bit;
+    cfg_update  = update_bit;
+    cfg_capture = capture_bit;
+    cfg_in      = data_bit;
+  endtask
+
+  task automatic ring_shift(logic [RING_BITS-1:0] data, output logic [RING_BITS-1:0] seen);
+    bit b;
+    for (int i = 0; i < RING_BITS; i++) begin
+      cfg_step(1, 0, 0, data[i], b);
+      seen[i] = b;
+    end
+    cfg_step(0, 0, 0, 0, b);
+    ring_now   = data;
+    ring_known = '1;
+  endtask
+
+  // One update, with the results of the clusters in stop_mask ending on the
+  // cfg_clk edge before it
+  task automatic ring_update(bit [5:0] stop_mask);
+    bit b;
+    @(negedge cfg_clk);
+    result_mask = result_mask & ~stop_mask;
+    cfg_shift   = 0;
+    cfg_capture = 0;
+    cfg_update  = 1;
+    cfg_step(0, 0, 0, 0, b);
+    cfg_step(0, 0, 0, 0, b);
+  endtask
+
+  task automatic ring_capture();
+    bit b;
+    @(negedge cfg_clk);
+    cfg_shift   = 0;
+    cfg_update  = 0;
+    cfg_capture = 1;
+    for (int c = 0; c < CLUSTERS; c++) cap_on[c] = status_expect[c];
+    hist.delete();
+    rec_left = 80;
+    repeat (4) cfg_step(0, 0, 0, 0, b);
+  endtask
+
+  function automatic void check_capture(logic [RING_BITS-1:0] seen, logic [RING_BITS-1:0] prior,
+                                        logic [RING_BITS-1:0] known);
+    logic [21:0] top;
+    int          match;
+    top = seen[384 +: 22];
+    captures_checked++;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      if (top[c] !== cap_on[c]) begin
+        bench_fail("ring", $sformatf("capture %0d: enabled status of cluster %0d reads %b, expected %b",
+                                     captures_checked, c, top[c], cap_on[c]));
+      end
+    end
+    match = -1;
+    for (int k = 0; k < hist.size(); k++) begin
+      if (hist[k].cont == top[21:6]) match = k;
+    end
+    if (hist.size() == 0) begin
+      bench_fail("ring", $sformatf("capture %0d: no counter history recorded", captures_checked));
+      return;
+    end
+    if (match < 0) begin
+      bench_fail("ring", $sformatf("capture %0d: contention counter reads %0d, model %0d to %0d over the capture window",
+                                   captures_checked, top[21:6], hist[0].cont, hist[hist.size() - 1].cont));
+    end else begin
+      cap_cont   = top[21:6];
+      cap_cycle  = hist[match].cycle;
+      cap_stalls = hist[match].stalls;
+    end
+    for (int c = 0; c < CLUSTERS; c++) begin
+      logic [63:0] segment;
+      segment = seen[part_base(c) +: 64];
+      if (cap_on[c]) begin
+        match = -1;
+        for (int k = 0; k < hist.size(); k++) begin
+          if (hist[k].part[c] == segment) match = k;
+        end
+        if (match < 0) begin
+          logic [63:0] first;
+          logic [63:0] last;
+          first = hist[0].part[c];
+          last  = hist[hist.size() - 1].part[c];
+          bench_fail("ring", $sformatf("capture %0d: partition %0d reads hits %0d bypass %0d misses %0d stall_req %0d; model from %0d/%0d/%0d/%0d to %0d/%0d/%0d/%0d",
+                                       captures_checked, c, segment[15:0], segment[31:16], segment[47:32], segment[63:48],
+                                       first[15:0], first[31:16], first[47:32], first[63:48],
+                                       last[15:0], last[31:16], last[47:32], last[63:48]));
+        end else begin
+          cap_part[c] = hist[match].part[c];
+        end
+      end else begin
+        for (int i = 0; i < 64; i++) begin
+          if (known[part_base(c) + i] && segment[i] !== prior[part_base(c) + i]) begin
+            bench_fail("ring", $sformatf("capture %0d: disabled partition %0d changed ring bit %0d", captures_checked, c, i));
+            break;
+          end
+        end
+      end
+    end
+  endfunction
+
+  task automatic readback(logic [RING_BITS-1:0] next_content);
+    logic [RING_BITS-1:0] prior;
+    logic [RING_BITS-1:0] known;
+    logic [RING_BITS-1:0] seen;
+    prior = ring_now;
+    known  = ring_known;
+    ring_capture();
+    ring_shift(next_content, seen);
+    check_capture(seen, prior, known);
+  endtask
+
+  // Ring reset alone, held for a few cfg_clk cycles. Its synchronizer
+  // releases the ring two edges after cfg_rst_n rises, and the third edge
+  // carries the ring's own update, so the task returns in time for an access
+  // on the fourth edge, the first one free after the reset.
+  task automatic ring_reset_pulse();
+    @(negedge cfg_clk);
+    cfg_rst_n   = 0;
+    cfg_shift   = 0;
+    cfg_update  = 0;
+    cfg_capture = 0;
+    for (int c = 0; c < CLUSTERS; c++) status_expect[c] = 1;
+    repeat (3) @(negedge cfg_clk);
+    cfg_rst_n = 1;
+    repeat (2) @(negedge cfg_clk);
+    ring_known = '0;
+  endtask
+
+  // CONFIGURATION EVENTS
+  // The core takes a ring update a few core cycles after the cfg_clk edge, at
+  // a cycle the bench cannot know exactly. Around it the affected clusters
+  // select nothing and no results are broadcast, so the caches end in the same
+  // state whichever cycle it was.
+  task automatic settle(bit [5:0] mask);
+    int calm;
+    quiet_results = 1;
+    quiet_mask    = quiet_mask | mask;
+    calm = 0;
+    while (calm < 3) begin
+      bit busy;
+      @(posedge clk);
+      busy = !model.broadcast_empty();
+      for (int c = 0; c < CLUSTERS; c++) begin
+        if (mask[c] && model.sel_busy(c)) busy = 1;
+      end
+      calm = busy ? 0 : calm + 1;
+    end
+  endtask
+
+  task automatic resume(bit [5:0] mask);
+    quiet_results = 0;
+    quiet_mask    = quiet_mask & ~mask;
+  endtask
+
+  task automatic update_fields(bit [5:0] mask, bit [5:0] rc, bit [5:0] pr);
+    settle(mask);
+    ring_update('0);
+    wait_cycles(24);
+    for (int c = 0; c < CLUSTERS; c++) begin
+      if (mask[c]) model.set_fields(c, rc[c], pr[c]);
+    end
+    resume(mask);
+  endtask
+
+  // Rule R6: stop selecting, wait for the last operands, stop reads of the
+  // slice and then update, with the cluster's results running up to the edge
+  // before the update
+  task automatic disable_clusters(bit [5:0] mask, bit boost);
+    issue_mask = issue_mask & ~mask;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      if (!mask[c]) continue;
+      while (model.cluster_busy(c)) @(posedge clk);
+    end
+    if (boost) begin
+      for (int c = 0; c < CLUSTERS; c++) if (mask[c]) slice_boost[c] = 6;
+      wait_cycles(6);
+    end
+    read_mask = read_mask & ~mask;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      if (!mask[c]) continue;
+      while (model.reads_pending_for_slice(c)) @(posedge clk);
+    end
+    ring_update(mask);
+    for (int c = 0; c < CLUSTERS; c++) begin
+      if (!mask[c]) continue;
+      status_expect[c] = 0;
+      for (int k = 0; k < model.wb_size(c); k++) begin
+        for (int e = 0; e < CLUSTERS; e++) prefer_read[e].push(model.wb_tag(c, k));
+      end
+      model.cluster_off(c);
+    end
+  endtask
+
+  task automatic enable_clusters(bit [5:0] mask);
+    settle(mask);
+    ring_update('0);
+    for (int c = 0; c < CLUSTERS; c++) begin
+      if (mask[c]) status_expect[c] = 1;
+    end
+    wait_cycles(24);
+    for (int c = 0; c < CLUSTERS; c++) begin
+      if (mask[c]) model.cluster_on(c);
+    end
+    resume(mask);
+  endtask
+
+  // After the ring reads a cluster back as enabled, the scheduler may use it
+  function automatic void release_clusters(bit [5:0] mask);
+    for (int c = 0; c < CLUSTERS; c++) begin
+      if (!mask[c]) continue;
+      if (!cap_on[c]) bench_fail("bench", $sformatf("cluster %0d released before the ring reads it as enabled", c));
+      model.sched_on[c]  = 1;
+      model.slice_off[c] = 0;
+    end
+    issue_mask  = issue_mask | mask;
+    read_mask   = read_mask | mask;
+    result_mask = result_mask | mask;
+  endfunction
+
+  // Registers held in the caches of the given clusters become the planner's
+  // first choice for rewriting and those clusters' first choice for reading
+  function automatic void mark_stale(bit [5:0] mask);
+    for (int c = 0; c < CLUSTERS; c++) begin
+      if (!mask[c]) continue;
+      for (int e = 0; e < RC_ENTRIES; e++) begin
+        if (model.rc_valid[c][e]) begin
+          prefer_write.push_back(model.rc_tag[c][e]);
+          prefer_read[c].push(model.rc_tag[c][e]);
+        end
+      end
+    end
+  endfunction
+
+  // Results broadcast since a cycle, which disabled clusters may have taken
+  // into their caches before their clocks stopped
+  function automatic void mark_recent(bit [5:0] mask, longint since);
+    for (int p = 0; p < REGS; p++) begin
+      if (model.reg_written_at[p] < since || !model.reg_readable[p]) continue;
+      prefer_write.push_back(9'(p));
+      for (int c = 0; c < CLUSTERS; c++) begin
+        if (mask[c]) prefer_read[c].push(9'(p));
+      end
+    end
+  endfunction
+
+  // Core reset alone: no traffic in the cycle in which rst_n falls, junk
+  // operations and results while it is held, traffic from the first cycle
+  // that accepts again
+  task automatic core_reset_pulse(int low_cycles);
+    bit [5:0] saved;
+    longint   release_at;
+    saved       = issue_mask;
+    issue_mask  = '0;
+    quiet_results = 1;
+    wait_cycles(1);
+    rst_level = 0;
+    junk_in_reset = 1;
+    junk_on_stall = 1;
+    quiet_results = 0;
+    issue_mask = saved;
+    wait_cycles(low_cycles);
+    rst_level = 1;
+    release_at = cyc;
+    while (model.in_reset() || cyc < release_at + 2) @(posedge clk);
+    junk_in_reset = 0;
+  endtask
+
+  // RUN FRAMEWORK
+  task automatic start_up();
+    rst_level = 0;
+    rst_n     = 0;
+    cfg_rst_n = 0;
+    wait_cycles(16);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1;
+    wait_cycles(24);
+    rst_level = 1;
+    while (model.in_reset()) @(posedge clk);
+    reset_release_cycle = cyc;
+    wait_cycles(24);
+  endtask
+
+  task automatic traffic_defaults();
+    issue_mask    = '1;
+    result_mask   = '1;
+    read_mask     = '1;
+    issue_pct     = 80;
+    src_pct       = 90;
+    res_pct       = 45;
+    w_bypass1     = 10;
+    w_bypass2     = 25;
+    w_cache       = 30;
+    w_miss        = 20;
+    w_any         = 15;
+    miss_mode     = MISS_RANDOM;
+    force_misses  = -1;
+    pool          = 64;
+    tight_reuse   = 0;
+    junk_on_stall = 1;
+  endtask
+
+  // Every register of the enabled slices is written once, while the clusters
+  // read the previous cycle's results with hints that train the predictors
+  task automatic init_registers();
+    mode = MODE_FULL;
+    wait_cycles(66);
+  endtask
+
+  task automatic window_begin(bit full_load, bit [5:0] clusters);
+    win_active    = 1;
+    win_full_load = full_load;
+    win_clusters  = clusters;
+    win_start     = cyc;
+    win_start_ns  = $realtime;
+    win_accepted  = 0;
+    win_reads     = 0;
+    win_stalls    = 0;
+  endtask
+
+  task automatic window_end();
+    win_active  = 0;
+    win_end     = cyc;
+    win_end_ns  = $realtime;
+  endtask
+
+  task automatic drain();
+    int guard;
+    issue_mask  = '0;
+    result_mask = '0;
+    guard = 0;
+    while (guard < 400) begin
+      bit busy;
+      @(posedge clk);
+      busy = !model.lanes_empty();
+      for (int c = 0; c < CLUSTERS; c++) busy |= model.cluster_busy(c);
+      if (!busy) break;
+      guard++;
+    end
+    if (guard >= 400) bench_fail("watchdog", "operations still in flight 400 cycles after traffic stopped");
+    wait_cycles(4);
+  endtask
+
+  function automatic void require(longint value, longint least, string what);
+    $display("COVER %-26s %0d (at least %0d)", what, value, least);
+    if (value < least) bench_fail("coverage", $sformatf("%s reached %0d, needs %0d", what, value, least));
+  endfunction
+
+  function automatic void report_traffic();
+    $display("RUN %s: %0d cycles, %0d operations, %0d stall cycles, bypass %0d/%0d, cache hits %0d, misses %0d",
+             test, cyc, model.stat_accepted, stall_cycles, model.cov_bypass1, model.cov_bypass2,
+             model.cov_cache_hits, model.cov_misses);
+    $display("RUN %s: lane queue peak %0d requests, high-water cycles %0d, contention cycles %0d",
+             test, model.lane_peak, model.cov_high_water, model.cov_deadline_cycles);
+    if (model.lane_peak > LANE_DEPTH + 1) begin
+      $display("NOTE %0d requests waited on one lane, more than its queue of four and its miss register", model.lane_peak);
+    end
+    $display("FIGURE cycles %0d", cyc);
+  endfunction
+
+  function automatic void print_window(string prefix);
+    real cycles;
+    cycles = real'(win_end - win_start);
+    $display("FIGURE %sissues_per_cycle %.3f", prefix, real'(win_accepted) / cycles);
+    $display("FIGURE %sreads_per_cycle %.3f", prefix, real'(win_reads) / cycles);
+    $display("FIGURE %swindow_start_ns %.1f", prefix, win_start_ns);
+    $display("FIGURE %swindow_end_ns %.1f", prefix, win_end_ns);
+  endfunction
+
+  task automatic finish_bench();
+    if (fail_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d failures)", fail_count);
+    $finish;
+  endtask
+
+  // RUNS
+  task automatic run_workload();
+    start_up();
+    traffic_defaults();
+    issue_pct = 100;
+    src_pct   = 100;
+    init_registers();
+    wait_cycles(40);
+    window_begin(1, '1);
+    wait_cycles(1000);
+    window_end();
+    drain();
+    require(full_load_errors == 0, 1, "full-load cycles exact");
+    require(win_end - win_start - win_stalls, 1000, "window cycles without stall");
+    report_traffic();
+    print_window("");
+  endtask
+
+  // Ring integrity: a pattern shifted in comes out unchanged after exactly
+  // one ring length
+  task automatic ring_pattern_check(logic [RING_BITS-1:0] next_content);
+    logic [RING_BITS-1:0] expected;
+    logic [RING_BITS-1:0] seen;
+    expected = ring_now;
+    ring_shift(next_content, seen);
+    if (seen !== expected) begin
+      for (int i = 0; i < RING_BITS; i++) begin
+        if (seen[i] !== expected[i]) begin
+          bench_fail("ring", $sformatf("bit %0d of the pattern reads %b after %0d shifts", i, seen[i], RING_BITS));
+          break;
+        end
+      end
+    end
+    patterns_checked++;
+  endtask
+
+  task automatic run_idle();
+    logic [RING_BITS-1:0] seen;
+    start_up();
+    traffic_defaults();
+    mode       = MODE_NONE;
+    issue_mask = '0;
+    window_begin(0, '0);
+    ring_shift(ring_config('1, '1, '1), seen);
+    ring_pattern_check(ring_config('1, '1, '1));
+    ring_update('0);
+    wait_cycles(40);
+    window_end();
+    require(patterns_checked, 1, "ring patterns checked");
+    require(win_stalls == 0, 1, "idle without stall");
+    report_traffic();
+    $display("FIGURE idle_window_start_ns %.1f", win_start_ns);
+    $display("FIGURE idle_window_end_ns %.1f", win_end_ns);
+  endtask
+
+  // Counters read back exactly while the core is quiet, then again under
+  // traffic after a configuration change, and the ring read back as written
+  task automatic run_readback();
+    logic [RING_BITS-1:0] config_b;
+    start_up();
+    traffic_defaults();
+    init_registers();
+    mode = MODE_RANDOM;
+    wait_cycles(200);
+    drain();
+    readback(ring_config('1, 6'b111101, 6'b111011));
+    update_fields(6'b000110, 6'b111101, 6'b111011);
+    issue_mask  = '1;
+    result_mask = '1;
+    wait_cycles(300);
+    config_b = ring_config('1, '1, '1);
+    readback(config_b);
+    update_fields(6'b000110, '1, '1);
+    ring_pattern_check(ring_config('1, '1, '1));
+    drain();
+    require(captures_checked, 2, "captures checked");
+    require(patterns_checked, 1, "ring patterns checked");
+    report_traffic();
+  endtask
+
+  task automatic run_two_clusters();
+    logic [RING_BITS-1:0] seen;
+    logic [RING_BITS-1:0] config_two;
+    start_up();
+    traffic_defaults();
+    issue_mask  = 6'b000011;
+    result_mask = 6'b000011;
+    read_mask   = 6'b000011;
+    issue_pct   = 100;
+    src_pct     = 100;
+    mode        = MODE_FULL;
+    config_two  = ring_config(6'b000011, '1, '1);
+    ring_shift(config_two, seen);
+    disable_clusters(6'b111100, 0);
+    wait_cycles(100);
+    window_begin(1, 6'b000011);
+    readback(config_two);
+    wait_cycles(100);
+    window_end();
+    drain();
+    require(full_load_errors == 0, 1, "full-load cycles exact");
+    require(win_stalls == 0, 1, "window without stall");
+    require(captures_checked, 1, "captures checked");
+    report_traffic();
+    print_window("two_clusters_");
+  endtask
+
+  task automatic run_random();
+    logic [RING_BITS-1:0] seen;
+    logic [RING_BITS-1:0] config_a;
+    real                  sources;
+    start_up();
+    traffic_defaults();
+    init_registers();
+    mode      = MODE_RANDOM;
+    pool      = 16 + int'($urandom() % 48);
+    w_bypass1 = 15;
+    w_bypass2 = 30;
+    w_cache   = 35;
+    w_miss    = 10;
+    w_any     = 10;
+    config_a = ring_config('1, 6'b111101, 6'b101111);
+    ring_shift(config_a, seen);
+    update_fields(6'b010010, 6'b111101, 6'b101111);
+    wait_cycles(300);
+    readback(ring_config('1, '1, '1));
+    update_fields(6'b010010, '1, '1);
+    wait_cycles(300);
+    drain();
+    require(captures_checked, 1, "captures checked");
+    require(model.cov_deadline_cycles, 5, "contention stall cycles");
+    require(model.cov_excess_groups, 5, "groups with excess misses");
+    require(model.cov_cache_hits, 200, "cache hits");
+    report_traffic();
+    // Rates from the counters read over the ring, over the cycles up to the
+    // snapshot; a hit is a source served without a main-file read
+    begin
+      real hits;
+      real bypassed;
+      real missed;
+      real cycles;
+      hits     = 0;
+      bypassed = 0;
+      missed   = 0;
+      for (int c = 0; c < CLUSTERS; c++) begin
+        hits     += real'(cap_part[c][15:0]);
+        bypassed += real'(cap_part[c][31:16]);
+        missed   += real'(cap_part[c][47:32]);
+      end
+      sources = hits + bypassed + missed;
+      cycles  = real'(cap_cycle - reset_release_cycle);
+      $display("FIGURE hit_rate %.4f", (hits + bypassed) / sources);
+      $display("FIGURE cache_hit_rate %.4f", hits / sources);
+      $display("FIGURE stall_rate %.4f", real'(cap_stalls) / cycles);
+      $display("FIGURE contention_stall_rate %.4f", real'(cap_cont) / cycles);
+    end
+  endtask
+
+  task automatic run_excess_misses();
+    start_up();
+    traffic_defaults();
+    init_registers();
+    mode         = MODE_RANDOM;
+    issue_pct    = 100;
+    force_misses = 4;
+    miss_mode    = MISS_SPREAD;
+    wait_cycles(240);
+    force_misses = 3;
+    wait_cycles(120);
+    force_misses = 4;
+    miss_mode    = MISS_RANDOM;
+    wait_cycles(200);
+    force_misses = -1;
+    w_miss       = 60;
+    wait_cycles(200);
+    drain();
+    require(model.cov_excess_groups, 300, "groups with excess misses");
+    require(model.cov_discarded_cr, 150, "CR evaluations discarded");
+    report_traffic();
+  endtask
+
+  task automatic run_hot_slice();
+    start_up();
+    traffic_defaults();
+    init_registers();
+    mode         = MODE_RANDOM;
+    issue_pct    = 100;
+    force_misses = 2;
+    miss_mode    = MISS_HOT;
+    hot_slice    = 0;
+    hot_pct      = 100;
+    wait_cycles(300);
+    hot_slice    = 3;
+    hot_pct      = 60;
+    force_misses = -1;
+    w_miss       = 50;
+    wait_cycles(300);
+    hot_slice    = 5;
+    hot_pct      = 100;
+    force_misses = 4;
+    wait_cycles(200);
+    drain();
+    require(model.cov_deadline_cycles, 100, "contention stall cycles");
+    require(model.cov_slack0_grants, 50, "grants at slack 0");
+    require(model.cov_two_returns, 100, "clusters with two returns");
+    require(model.cov_queued_requests, 50, "requests queued in a lane");
+    report_traffic();
+  endtask
+
+  task automatic run_reuse();
+    start_up();
+    traffic_defaults();
+    init_registers();
+    mode        = MODE_RANDOM;
+    pool        = 8;
+    tight_reuse = 1;
+    res_pct     = 60;
+    w_bypass1   = 25;
+    w_bypass2   = 30;
+    w_cache     = 30;
+    w_miss      = 5;
+    w_any       = 10;
+    wait_cycles(1500);
+    drain();
+    require(model.cov_tight_reuse, 100, "reallocations at distance 1");
+    require(model.cov_stale_guard, 100, "bypassed stale cache entries");
+    report_traffic();
+  endtask
+
+  task automatic burst_phase(int d, int cycles, int first, int rest);
+    for (int i = 0; i < cycles; i++) begin
+      burst_want[d] = (i < first) ? 2 : rest;
+      wait_cycles(1);
+    end
+    burst_want[d] = 0;
+  endtask
+
+  task automatic run_wb_burst();
+    longint high_before;
+    start_up();
+    traffic_defaults();
+    init_registers();
+    mode           = MODE_BURST;
+    miss_mode      = MISS_DRAIN;
+    miss_budget_on = 1;
+    force_misses   = 2;
+    issue_pct      = 100;
+    for (int d = 0; d < CLUSTERS; d++) burst_want[d] = 0;
+
+    // At the burst limit: the buffer peaks at nine entries and never stalls
+    hot_slice   = 2;
+    high_before = model.cov_high_water;
+    burst_phase(2, 60, 8, 1);
+    wait_cycles(20);
+    require(model.cov_high_water - high_before == 0, 1, "limit burst without high water");
+
+    // Beyond the limit: high water raises stall while reads keep draining
+    model.burst_allowed[2] = 1;
+    burst_phase(2, 14, 14, 0);
+    wait_cycles(30);
+    model.burst_allowed[2] = 0;
+
+    hot_slice = 5;
+    model.burst_allowed[5] = 1;
+    burst_phase(5, 24, 10, 1);
+    wait_cycles(40);
+    model.burst_allowed[5] = 0;
+    drain();
+    require(model.cov_high_water, 10, "high-water cycles");
+    require(model.cov_burst_breaks, 5, "cycles beyond the burst limit");
+    require(model.cov_drain_edge, 10, "reads on the drain edge");
+    require(model.cov_forwarded, 30, "reads forwarded from the buffer");
+    require(model.cov_macro_reads, 30, "reads from the macro");
+    report_traffic();
+  endtask
+
+  task automatic run_core_reset();
+    logic [RING_BITS-1:0] seen;
+    logic [RING_BITS-1:0] config_four;
+    start_up();
+    traffic_defaults();
+    init_registers();
+    mode = MODE_RANDOM;
+    config_four = ring_config(6'b001111, '1, '1);
+    ring_shift(config_four, seen);
+    mark_stale(6'b110000);
+    disable_clusters(6'b110000, 1);
+    wait_cycles(150);
+    core_reset_pulse(5);
+    wait_cycles(12);
+    mark_recent(6'b110000, cyc - 12);
+    require(first_cycle_accesses, 1, "accesses in the first cycle after reset");
+    wait_cycles(150);
+    readback(ring_config('1, '1, '1));
+    enable_clusters(6'b110000);
+    readback(ring_config('1, '1, '1));
+    release_clusters(6'b110000);
+    w_miss = 40;
+    wait_cycles(300);
+    drain();
+    require(captures_checked, 2, "captures checked");
+    report_traffic();
+  endtask
+
+  // The configuration window of a ring reset closes while the ring already
+  // reads back, because the capture must follow the reset at once
+  task automatic close_ring_reset_window(bit [5:0] fields, bit [5:0] reenable);
+    wait_cycles(24);
+    for (int c = 0; c < CLUSTERS; c++) begin
+      if (fields[c]) model.set_fields(c, 1, 1);
+      if (reenable[c]) model.cluster_on(c);
+    end
+    resume(fields);
+  endtask
+
+  task automatic run_ring_reset();
+    logic [RING_BITS-1:0] seen;
+    start_up();
+    traffic_defaults();
+    init_registers();
+    mode    = MODE_RANDOM;
+    w_cache = 45;
+
+    // One update, then a ring reset in mid-traffic
+    ring_shift(ring_config(6'b011111, 6'b111011, 6'b110111), seen);
+    settle(6'b001100);
+    disable_clusters(6'b100000, 0);
+    wait_cycles(24);
+    model.set_fields(2, 0, 1);
+    model.set_fields(3, 1, 0);
+    resume(6'b001100);
+    wait_cycles(300);
+    settle(6'b001100);
+    ring_reset_pulse();
+    fork
+      close_ring_reset_window(6'b001100, 6'b100000);
+    join_none
+    readback(ring_config('1, 6'b101111, 6'b111101));
+    release_clusters(6'b100000);
+    wait_cycles(100);
+
+    // Two updates, then a ring reset in mid-traffic
+    settle(6'b010010);
+    ring_update('0);
+    ring_update('0);
+    wait_cycles(24);
+    model.set_fields(4, 0, 1);
+    model.set_fields(1, 1, 0);
+    resume(6'b010010);
+    wait_cycles(300);
+    settle(6'b010010);
+    ring_reset_pulse();
+    fork
+      close_ring_reset_window(6'b010010, 6'b000000);
+    join_none
+    readback(ring_config('1, '1, '1));
+    wait_cycles(100);
+    drain();
+    require(captures_checked, 2, "captures checked");
+    report_traffic();
+  endtask
+
+  task automatic run_enable();
+    logic [RING_BITS-1:0] seen;
+    start_up();
+    traffic_defaults();
+    init_registers();
+    mode    = MODE_RANDOM;
+    res_pct = 60;
+    w_cache = 40;
+    ring_shift(ring_config(6'b011011, '1, '1), seen);
+    mark_stale(6'b100100);
+    disable_clusters(6'b100100, 1);
+    w_miss = 40;
+    wait_cycles(200);
+    readback(ring_config('1, '1, '1));
+    enable_clusters(6'b100100);
+    readback(ring_config('1, '1, '1));
+    release_clusters(6'b100100);
+    wait_cycles(400);
+    drain();
+    require(captures_checked, 2, "captures checked");
+    report_traffic();
+  endtask
+
+  // TOP LEVEL
+  initial begin
+    string text;
+    test = "workload";
+    void'($value$plusargs("test=%s", test));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    period_ns = 1.25;
+    if ($value$plusargs("period_ns=%s", text)) period_ns = text.atoreal();
+    void'($urandom(seed));
+
+    clk         = 0;
+    cfg_clk     = 0;
+    rst_n       = 0;
+    cfg_rst_n   = 0;
+    cfg_shift   = 0;
+    cfg_update  = 0;
+    cfg_capture = 0;
+    cfg_in      = 0;
+    scan_en     = 0;
+    scan_in     = '0;
+    sel_valid     = '0;
+    sel_src_valid = '0;
+    sel_src_tag   = '0;
+    sel_src_hint  = '0;
+    res_valid     = '0;
+    res_tag       = '0;
+    res_data      = '0;
+
+    model = new();
+    for (int c = 0; c < CLUSTERS; c++) prefer_read[c] = new();
+    cyc = 0;
+    checks_on = 0;
+    rst_level = 0;
+    reset_release_cycle = 0;
+    mode = MODE_NONE;
+    issue_mask = '0;
+    result_mask = '0;
+    read_mask = '0;
+    quiet_mask = '0;
+    quiet_results = 0;
+    junk_on_stall = 0;
+    junk_in_reset = 0;
+    miss_budget_on = 0;
+    hot_slice = 0;
+    hot_pct = 0;
+    for (int d = 0; d < CLUSTERS; d++) begin
+      burst_want[d]  = 0;
+      slice_boost[d] = 0;
+    end
+    for (int r = 0; r < UNITS; r++) begin
+      plan_v[r] = 0;
+      plan_t[r] = '0;
+      plan_d[r] = '0;
+    end
+    win_active = 0;
+    win_full_load = 0;
+    stall_cycles = 0;
+    live_cycles = 0;
+    stall_run = 0;
+    full_load_errors = 0;
+    after_reset = 0;
+    first_cycle_accesses = 0;
+    rec_left = 0;
+    captures_checked = 0;
+    for (int c = 0; c < CLUSTERS; c++) status_expect[c] = 1;
+    patterns_checked = 0;
+    ring_now = '0;
+    ring_known = '0;
+    traffic_defaults();
+    issue_mask = '0;
+    result_mask = '0;
+    read_mask = '0;
+
+    case (test)
+      "workload":      max_cycles = 3000;
+      "idle":          max_cycles = 9000;
+      "readback":      max_cycles = 14000;
+      "two_clusters":  max_cycles = 10000;
+      "random":        max_cycles = 12000;
+      "excess_misses": max_cycles = 3000;
+      "hot_slice":     max_cycles = 3000;
+      "reuse":         max_cycles = 3000;
+      "wb_burst":      max_cycles = 3000;
+      "core_reset":    max_cycles = 16000;
+      "ring_reset":    max_cycles = 20000;
+      "enable":        max_cycles = 16000;
+      default: begin
+        $display("BENCH FAIL unknown test %s", test);
+        $finish;
+      end
+    endcase
+    $display("RUN %s seed %0d, clk %.3f ns, cfg_clk %.3f ns", test, seed, period_ns, CFG_PERIOD_NS);
+
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(CFG_PHASE_NS);
+        forever #(CFG_PERIOD_NS / 2.0) cfg_clk = ~cfg_clk;
+      end
+      forever begin
+        @(negedge clk);
+        if (cyc == 2) checks_on = 1;
+        core_cycle();
+      end
+    join_none
+
+    case (test)
+      "workload":      run_workload();
+      "idle":          run_idle();
+      "readback":      run_readback();
+      "two_clusters":  run_two_clusters();
+      "random":        run_random();
+      "excess_misses": run_excess_misses();
+      "hot_slice":     run_hot_slice();
+      "reuse":         run_reuse();
+      "wb_burst":      run_wb_burst();
+      "core_reset":    run_core_reset();
+      "ring_reset":    run_ring_reset();
+      "enable":        run_enable();
+      default: ;
+    endcase
+    finish_bench();
+  end
+
+endmodule
