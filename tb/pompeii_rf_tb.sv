@@ -84,8 +84,8 @@ module pompeii_rf_tb;
   bit [5:0]  read_mask;
   bit [5:0]  quiet_mask;
   bit        quiet_results;
-  bit        junk_on_stall;
-  bit        junk_in_reset;
+  bit        stray_on_stall;
+  bit        stray_in_reset;
   int        issue_pct;
   int        src_pct;
   int        res_pct;
@@ -101,28 +101,13 @@ module pompeii_rf_tb;
   int        pool;
   bit        tight_reuse;
   bit        miss_budget_on;
+  bit        probe_on;
   int        burst_want [CLUSTERS];
   int        slice_boost [CLUSTERS];
 
   // Registers the planner prefers to rewrite and each cluster prefers to read
-  class reg_list;
-    logic [8:0] q [$];
-    function int size();
-      return q.size();
-    endfunction
-    function logic [8:0] take();
-      logic [8:0] p;
-      p = q[0];
-      q.delete(0);
-      return p;
-    endfunction
-    function void push(logic [8:0] p);
-      q.push_back(p);
-    endfunction
-  endclass
-
   logic [8:0] prefer_write [$];
-  reg_list    prefer_read [CLUSTERS];
+  rf_tag_list prefer_read [CLUSTERS];
 
   // Results planned for the next cycle and driven in this one
   bit          plan_v  [UNITS];
@@ -152,7 +137,6 @@ module pompeii_rf_tb;
   longint    win_reads;
   longint    win_stalls;
   longint    stall_cycles;
-  longint    live_cycles;
   longint    stall_run;
   longint    full_load_errors;
   bit        after_reset;
@@ -188,8 +172,8 @@ module pompeii_rf_tb;
     return {$urandom(), $urandom()};
   endfunction
 
-  function automatic int chance(int pct);
-    return int'(($urandom() % 100) < pct);
+  function automatic bit chance(int pct);
+    return ($urandom() % 100) < pct;
   endfunction
 
   // The workload keeps half of the predictor counters high and half low
@@ -258,7 +242,6 @@ module pompeii_rf_tb;
       after_reset = 0;
       if (!stall_seen && sel_seen != 0 && drive_rv != 0) first_cycle_accesses++;
     end
-    live_cycles++;
     if (stall_seen) begin
       stall_cycles++;
       stall_run++;
@@ -397,7 +380,7 @@ module pompeii_rf_tb;
       if (mode == MODE_BURST) begin
         want = burst_want[d];
       end else begin
-        for (int k = 0; k < 2; k++) want += chance(slice_boost[d] > 0 ? 100 : res_pct);
+        for (int k = 0; k < 2; k++) want += int'(chance(slice_boost[d] > 0 ? 100 : res_pct));
       end
       if (mode != MODE_BURST || !model.burst_allowed[d]) begin
         while (want > 0 && !model.burst_ok(d, want)) want--;
@@ -415,7 +398,7 @@ module pompeii_rf_tb;
   endfunction
 
   // Results of reset cycles, which the block must not accept
-  function automatic void plan_junk();
+  function automatic void plan_stray();
     for (int d = 0; d < CLUSTERS; d++) begin
       logic [8:0] p;
       if (!result_mask[d]) continue;
@@ -430,7 +413,7 @@ module pompeii_rf_tb;
   function automatic void plan_results();
     for (int r = 0; r < UNITS; r++) plan_v[r] = 0;
     if (model.in_reset()) begin
-      if (junk_in_reset) plan_junk();
+      if (stray_in_reset) plan_stray();
       return;
     end
     if (quiet_results) return;
@@ -757,8 +740,25 @@ module pompeii_rf_tb;
     end
   endfunction
 
+  // A deliberate break of rule R6: cluster 0 misses on registers of the
+  // stopped slices, which must return zero, every fourth cycle so that each
+  // request finds its lane empty
+  function automatic void probe_group(int c);
+    if (c != 0 || cyc % 4 != 0) return;
+    b_slot[0] = 1;
+    for (int q = 0; q < 2; q++) begin
+      for (int d = 0; d < CLUSTERS; d++) begin
+        logic [8:0] p;
+        if (!model.slice_dead[d] || b_src[q]) continue;
+        if (q == 1 && b_src[0] && int'(b_tag[0][8:6]) == d) continue;
+        p = 9'(d * 64 + int'($urandom() % 64));
+        if (!model.in_cache(c, p) && !model.in_broadcast(p) && !planned(p)) set_source(q, int'(p), 2'b00);
+      end
+    end
+  endfunction
+
   // Operations presented during a stall, which the block must ignore
-  function automatic void junk_group();
+  function automatic void stray_group();
     for (int k = 0; k < 2; k++) b_slot[k] = chance(70);
     for (int q = 0; q < 4; q++) begin
       b_src[q]  = chance(80);
@@ -775,15 +775,18 @@ module pompeii_rf_tb;
     shint = '0;
     for (int d = 0; d < CLUSTERS; d++) miss_budget[d] = 2;
     for (int c = 0; c < CLUSTERS; c++) begin
-      bit junk;
+      bit stray;
       clear_group();
-      junk = stall_seen || model.last_reset;
-      if (junk) begin
-        if (!junk_on_stall) continue;
-        junk_group();
+      stray = stall_seen || model.last_reset;
+      if (stray) begin
+        if (!stray_on_stall) continue;
+        stray_group();
       end else begin
-        if (!issue_mask[c] || quiet_mask[c] || !model.sched_on[c] || !model.cfg_on[c]) continue;
-        case (mode)
+        if (probe_on) begin
+          probe_group(c);
+        end else if (!issue_mask[c] || quiet_mask[c] || !model.sched_on[c] || !model.cfg_on[c]) begin
+          continue;
+        end else case (mode)
           MODE_FULL:   build_full(c);
           MODE_RANDOM: build_random(c);
           MODE_BURST:  build_random(c);
@@ -1120,7 +1123,7 @@ module pompeii_rf_tb;
     end
   endfunction
 
-  // Core reset alone: no traffic in the cycle in which rst_n falls, junk
+  // Core reset alone: no results in the cycle in which rst_n falls, stray
   // operations and results while it is held, traffic from the first cycle
   // that accepts again
   task automatic core_reset_pulse(int low_cycles);
@@ -1131,15 +1134,15 @@ module pompeii_rf_tb;
     quiet_results = 1;
     wait_cycles(1);
     rst_level = 0;
-    junk_in_reset = 1;
-    junk_on_stall = 1;
+    stray_in_reset = 1;
+    stray_on_stall = 1;
     quiet_results = 0;
     issue_mask = saved;
     wait_cycles(low_cycles);
     rst_level = 1;
     release_at = cyc;
     while (model.in_reset() || cyc < release_at + 2) @(posedge clk);
-    junk_in_reset = 0;
+    stray_in_reset = 0;
   endtask
 
   // RUN FRAMEWORK
@@ -1173,7 +1176,7 @@ module pompeii_rf_tb;
     force_misses  = -1;
     pool          = 64;
     tight_reuse   = 0;
-    junk_on_stall = 1;
+    stray_on_stall = 1;
   endtask
 
   // Every register of the enabled slices is written once, while the clusters
@@ -1198,6 +1201,20 @@ module pompeii_rf_tb;
     win_active  = 0;
     win_end     = cyc;
     win_end_ns  = $realtime;
+  endtask
+
+  task automatic wait_idle();
+    int guard;
+    guard = 0;
+    while (guard < 400) begin
+      bit busy;
+      @(posedge clk);
+      busy = !model.lanes_empty();
+      for (int c = 0; c < CLUSTERS; c++) busy |= model.cluster_busy(c);
+      if (!busy) break;
+      guard++;
+    end
+    if (guard >= 400) bench_fail("watchdog", "operations still in flight 400 cycles after traffic stopped");
   endtask
 
   task automatic drain();
@@ -1226,8 +1243,8 @@ module pompeii_rf_tb;
     $display("RUN %s: %0d cycles, %0d operations, %0d stall cycles, bypass %0d/%0d, cache hits %0d, misses %0d",
              test, cyc, model.stat_accepted, stall_cycles, model.cov_bypass1, model.cov_bypass2,
              model.cov_cache_hits, model.cov_misses);
-    $display("RUN %s: lane queue peak %0d requests, high-water cycles %0d, contention cycles %0d",
-             test, model.lane_peak, model.cov_high_water, model.cov_deadline_cycles);
+    $display("RUN %s: lane queue peak %0d requests, high-water cycles %0d, contention cycles %0d, insertions %0d, evictions %0d",
+             test, model.lane_peak, model.cov_high_water, model.cov_deadline_cycles, model.cov_insertions, model.cov_evictions);
     if (model.lane_peak > LANE_DEPTH + 1) begin
       $display("NOTE %0d requests waited on one lane, more than its queue of four and its miss register", model.lane_peak);
     end
@@ -1625,6 +1642,26 @@ module pompeii_rf_tb;
     w_miss = 40;
     wait_cycles(200);
     readback(ring_config('1, '1, '1));
+
+    // With the slices certainly stopped, a read of them returns zero
+    begin
+      bit [5:0] saved;
+      saved      = issue_mask;
+      issue_mask = '0;
+      quiet_results = 1;
+      wait_idle();
+      for (int c = 0; c < CLUSTERS; c++) model.slice_dead[c] = !status_expect[c];
+      model.dead_probe = 1;
+      probe_on = 1;
+      wait_cycles(40);
+      probe_on = 0;
+      wait_idle();
+      model.dead_probe = 0;
+      quiet_results    = 0;
+      issue_mask       = saved;
+    end
+    require(model.cov_dead_reads, 10, "reads of stopped slices");
+
     enable_clusters(6'b100100);
     readback(ring_config('1, '1, '1));
     release_clusters(6'b100100);
@@ -1675,9 +1712,10 @@ module pompeii_rf_tb;
     read_mask = '0;
     quiet_mask = '0;
     quiet_results = 0;
-    junk_on_stall = 0;
-    junk_in_reset = 0;
+    stray_on_stall = 0;
+    stray_in_reset = 0;
     miss_budget_on = 0;
+    probe_on = 0;
     hot_slice = 0;
     hot_pct = 0;
     for (int d = 0; d < CLUSTERS; d++) begin
@@ -1692,7 +1730,6 @@ module pompeii_rf_tb;
     win_active = 0;
     win_full_load = 0;
     stall_cycles = 0;
-    live_cycles = 0;
     stall_run = 0;
     full_load_errors = 0;
     after_reset = 0;
@@ -1729,6 +1766,11 @@ module pompeii_rf_tb;
     $display("RUN %s seed %0d, clk %.3f ns, cfg_clk %.3f ns", test, seed, period_ns, CFG_PERIOD_NS);
 
     fork
+      begin
+        #(real'(max_cycles) * period_ns * 1.5);
+        bench_fail("watchdog", $sformatf("simulation time passes %0.0f ns", real'(max_cycles) * period_ns * 1.5));
+        finish_bench();
+      end
       forever #(period_ns / 2.0) clk = ~clk;
       begin
         #(CFG_PHASE_NS);

@@ -2,7 +2,6 @@
 package rf_ref_pkg;
 
   localparam int CLUSTERS   = 6;
-  localparam int SLOTS      = 12;
   localparam int UNITS      = 12;
   localparam int LANES      = 12;
   localparam int REGS       = 384;
@@ -35,7 +34,6 @@ package rf_ref_pkg;
 
   // ERROR REPORTING
   int unsigned fail_count = 0;
-  longint      fail_cycle = -1;
 
   function automatic void bench_fail(string kind, string text);
     fail_count++;
@@ -161,6 +159,22 @@ package rf_ref_pkg;
     endfunction
   endclass
 
+  class rf_tag_list;
+    logic [8:0] q [$];
+    function int size();
+      return q.size();
+    endfunction
+    function logic [8:0] take();
+      logic [8:0] p;
+      p = q[0];
+      q.delete(0);
+      return p;
+    endfunction
+    function void push(logic [8:0] p);
+      q.push_back(p);
+    endfunction
+  endclass
+
   // REFERENCE MODEL
   class rf_ref;
     longint      cycle;
@@ -195,9 +209,12 @@ package rf_ref_pkg;
     bit          cfg_pred [CLUSTERS];
     bit          cfg_on   [CLUSTERS];
 
-    // Scheduler view for rule R6
-    bit          sched_on  [CLUSTERS];
-    bit          slice_off [CLUSTERS];
+    // Scheduler view for rule R6, and slices whose clock has certainly
+    // stopped, which a deliberate probe may read
+    bit          sched_on   [CLUSTERS];
+    bit          slice_off  [CLUSTERS];
+    bit          slice_dead [CLUSTERS];
+    bit          dead_probe;
 
     // Write buffers, miss lanes and flops
     rf_buffer    wb       [CLUSTERS];
@@ -242,6 +259,7 @@ package rf_ref_pkg;
     longint      cov_tight_reuse;
     longint      cov_insertions;
     longint      cov_evictions;
+    longint      cov_dead_reads;
     int          grants_per_slice [CLUSTERS];
     int          misses_per_cluster [CLUSTERS];
     int          drained_per_slice [CLUSTERS];
@@ -284,10 +302,12 @@ package rf_ref_pkg;
         cfg_on[c]        = 1;
         sched_on[c]      = 1;
         slice_off[c]     = 0;
+        slice_dead[c]    = 0;
         burst_level[c]   = 0;
         burst_allowed[c] = 0;
       end
       next_op = 1;
+      dead_probe = 0;
       clear_stats();
       clear_core();
       sync1 = 0;
@@ -318,6 +338,7 @@ package rf_ref_pkg;
       cov_tight_reuse     = 0;
       cov_insertions      = 0;
       cov_evictions       = 0;
+      cov_dead_reads      = 0;
       lane_peak           = 0;
     endfunction
 
@@ -445,10 +466,6 @@ package rf_ref_pkg;
       return found;
     endfunction
 
-    function int pred_value(int c, logic [8:0] p);
-      return int'(pred[c][pred_index(p)]);
-    endfunction
-
     function bit pred_used(int c, logic [8:0] p);
       return !cfg_pred[c] || pred[c][pred_index(p)] >= 2'd2;
     endfunction
@@ -508,7 +525,8 @@ package rf_ref_pkg;
 
     // Re-enable: the first clocked cycle flushes the cache
     function void cluster_on(int c);
-      cfg_on[c] = 1;
+      cfg_on[c]     = 1;
+      slice_dead[c] = 0;
       for (int e = 0; e < RC_ENTRIES; e++) rc_valid[c][e] = 0;
       for (int p = 0; p < REGS; p++) reg_inserted[c][p] = 0;
     endfunction
@@ -676,6 +694,19 @@ package rf_ref_pkg;
       bit head [LANES];
       for (int c = 0; c < CLUSTERS; c++) returns[c] = 0;
       for (int l = 0; l < LANES; l++) head[l] = lane[l].size() != 0;
+      for (int l = 0; l < LANES; l++) begin
+        if (head[l] && slice_dead[lane[l].at(0).slice]) begin
+          rf_request req;
+          rf_group   g;
+          req = lane[l].at(0);
+          lane[l].drop();
+          head[l] = 0;
+          g = req.group;
+          g.open_requests = g.open_requests - 1;
+          if (cycle + 4 > g.last_merge) g.last_merge = cycle + 4;
+          returns[l / 2]++;
+        end
+      end
       for (int d = 0; d < CLUSTERS; d++) begin
         int taken;
         taken = 0;
@@ -752,7 +783,7 @@ package rf_ref_pkg;
             continue;
           end
           p = g.tag[q];
-          if (slice_off[int'(p[8:6])]) begin
+          if (slice_off[int'(p[8:6])] && !dead_probe) begin
             bench_fail("rule R6", $sformatf("cycle %0d: cluster %0d reads register %0d of disabled slice %0d", cycle, c, p, p[8:6]));
           end
           own = -1;
@@ -794,6 +825,11 @@ package rf_ref_pkg;
               cnt[c].miss++;
               cov_misses++;
               misses.push_back(q);
+              if (slice_dead[int'(p[8:6])]) begin
+                g.value[q] = '0;
+                g.known[q] = 1;
+                cov_dead_reads++;
+              end
             end
           end
           begin
