@@ -322,7 +322,7 @@ newer.
 Register cache
 --------------
 
-Each partition holds ``RC_ENTRIES`` entries (16) of tag, value, valid bit and
+Each partition holds ``RC_ENTRIES`` entries (12) of tag, value, valid bit and
 a two-bit use count.
 
 * Lookup. In CR every source compares its tag with every valid entry. Hits

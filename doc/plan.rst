@@ -3,7 +3,7 @@ Pompeii-RF specification
 
 Pompeii-RF delivers the source operands for the twelve issue slots of a
 six-cluster out-of-order core. Each cluster has two issue slots, two execution
-units and one partition ``rf_cluster``. The partition contains a 16-entry
+units and one partition ``rf_cluster``. The partition contains a 12-entry
 register cache with four read ports, a use predictor that decides which
 results the cache takes, the first-level bypass, a write buffer, and a slice
 of 64 registers of the 384-entry main file. The slice is stored twice, in two
@@ -264,9 +264,12 @@ twelve broadcast results), which is 4 x (16 + 14) compares per partition.
   bit ``rc_enable`` low the cache neither hits nor inserts.
 
 The exact rules are in Pompeii-RF interface, section Register cache. The
-cache size is the parameter that moves the area most. We plan 16 entries, and
-the first synthesis gives the area at which the architects choose between 12
-and 24. The random run gives the hit rate and stall rate for that choice.
+cache size is the parameter that moves the area most. The first synthesis
+gave 40,345 cells at 16 entries and 37,529 at 12, against a plan of 26,000,
+so we take ``RC_ENTRIES`` = 12, the accepted size nearest the plan, and correct
+the planned partition size instead of cutting function. The run record of the
+trial netlist gives the counts, and the random run gives the hit rate and stall
+rate at this size.
 
 Use predictor and hint code
 ---------------------------

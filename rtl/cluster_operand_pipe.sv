@@ -153,7 +153,7 @@ module cluster_operand_pipe (
 
   // OUTPUTS
 
-  assign opnd_valid      = stage_valid_q[2*STAGES-1 -: 2] & {2{rst_n}};
+  assign opnd_valid      = stage_valid_q[2*STAGES-1 -: 2];
   assign opnd_data       = stage_data[256*(STAGES-1) +: 256];
   assign next_group      = group_count_q;
   assign o1_group        = stage_group_q[3:0];

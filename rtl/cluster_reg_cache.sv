@@ -1,6 +1,6 @@
 // Register cache of the cluster, filled from the result broadcast.
 module cluster_reg_cache #(
-  parameter int RC_ENTRIES = 16
+  parameter int RC_ENTRIES = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,

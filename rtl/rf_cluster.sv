@@ -1,6 +1,6 @@
 // Cluster partition: register cache, bypass, write buffer and main-file slice of one cluster.
 module rf_cluster #(
-  parameter int RC_ENTRIES = 16
+  parameter int RC_ENTRIES = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,6 +1,71 @@
 include = "signoff/rf_cluster.limits.toml"
 design = "designs/rf_cluster.json"
 
+[files]
+synth = "build/rf_cluster/results/asap7/rf_cluster/base/1_2_yosys.v"
+odb = "build/rf_cluster/results/asap7/rf_cluster/base/6_final.odb"
+gds = "build/rf_cluster/results/asap7/rf_cluster/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rf_cluster_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rf_cluster_shift.sdc"]
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
+
+# PORT BUDGETS
+# The partition's budgets are the project's own, derived in the specification from the top's
+# budgets and wire lengths.
+
+[[timing.port]]
+name = ["sel_*"]
+modes = ["func"]
+input_ns = [0.0, 0.85]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["func"]
+input_ns = [0.0, 0.63]
+
+[[timing.port]]
+name = ["bcast_in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["stall"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["grant_*", "ret_*", "rst_n", "rc_flush", "cluster_id*"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["bcast_out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.66]
+
+[[timing.port]]
+name = ["opnd_*", "miss_*", "slice_data*", "stall_req", "idle"]
+modes = ["func"]
+output_ns = [0.0, 1.01]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"

@@ -5,7 +5,7 @@ package rf_ref_pkg;
   localparam int UNITS      = 12;
   localparam int LANES      = 12;
   localparam int REGS       = 384;
-  localparam int RC_ENTRIES = 16;
+  localparam int RC_ENTRIES = 12;
   localparam int WB_DEPTH   = 16;
   localparam int WB_HIGH    = 10;
   localparam int BURST      = 8;

@@ -1,0 +1,46 @@
+# Pompeii-RF build: simulation, models, flow stages of both levels, sign-off
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+THREADS ?= 4
+
+export TMPDIR := /tmp
+
+help:
+	@echo "targets: bench model ci signoff views and the flow stages in flow/flow.mk and flow/top.mk"
+
+# FUNCTION
+
+bench:
+	signoff run signoff/pompeii_rf.toml --only lock,design,bench --out build/signoff/bench-pompeii_rf
+	signoff run signoff/rf_cluster.toml --only lock,design,bench --out build/signoff/bench-rf_cluster
+
+model:
+	$(MAKE) -C model
+
+# CONTINUOUS INTEGRATION
+# Three streams side by side: 5 + 5 simulation threads and the 4-thread partition flow
+
+SIGNOFF_CI = signoff run -j 5 --only lock,design,bench,coverage,mutants
+CLUSTER_PLACED = build/rf_cluster/results/asap7/rf_cluster/base/3_place.odb
+TOP_SYNTH = build/pompeii_rf/results/asap7/pompeii_rf/base/1_2_yosys.v
+
+ci:
+	$(MAKE) --no-print-directory -j 3 ci-top ci-cluster ci-flow
+
+ci-top:
+	$(SIGNOFF_CI) signoff/pompeii_rf.toml --out build/signoff/ci-pompeii_rf
+	$(MAKE) --no-print-directory pompeii_rf-synth
+	signoff run signoff/pompeii_rf.toml --early $(TOP_SYNTH) --out build/signoff/ci-early-pompeii_rf
+
+ci-cluster:
+	$(SIGNOFF_CI) signoff/rf_cluster.toml --out build/signoff/ci-rf_cluster
+
+ci-flow:
+	$(MAKE) --no-print-directory rf_cluster-ci
+	signoff run signoff/rf_cluster.toml --early $(CLUSTER_PLACED) --out build/signoff/ci-early-rf_cluster
+	$(MAKE) --no-print-directory rf_cluster-check-bad-floorplan
+
+-include flow/flow.mk
+-include flow/top.mk
+
+.PHONY: help bench model ci ci-top ci-cluster ci-flow

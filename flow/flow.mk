@@ -1,0 +1,58 @@
+FLOW_HOME ?= /opt/orfs/flow
+RF_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+RF_CLUSTER_WORK    ?= $(RF_ROOT)/build/rf_cluster
+RF_CLUSTER_VARIANT ?= base
+RF_CLUSTER_RESULTS  = $(RF_CLUSTER_WORK)/results/asap7/rf_cluster/$(RF_CLUSTER_VARIANT)
+
+# DFFHQx4 has no scan twin. The list goes on the command line because the platform assigns it outright.
+RF_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Synthesis maps to LVT and RVT only, so that SLVT cells come from timing repair on critical paths
+RF_SYNTH_DONT_USE = $(RF_DONT_USE) *_ASAP7_75t_SL
+
+RF_CLUSTER_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(RF_ROOT)/flow/rf_cluster/config.mk \
+	WORK_HOME=$(RF_CLUSTER_WORK) FLOW_VARIANT=$(RF_CLUSTER_VARIANT) \
+	NUM_CORES=4 DONT_USE_CELLS='$(RF_DONT_USE)'
+
+.PHONY: rf_cluster-synth rf_cluster-floorplan rf_cluster-place rf_cluster-checks rf_cluster-ci rf_cluster-clean rf_cluster-check-bad-floorplan
+
+rf_cluster-synth:
+	$(RF_CLUSTER_ORFS) DONT_USE_CELLS='$(RF_SYNTH_DONT_USE)' synth
+	$(RF_CLUSTER_ORFS) run RUN_SCRIPT=$(RF_ROOT)/flow/common/cell_report.tcl \
+		RF_REPORT_DB=1_synth.odb RUN_LOG_NAME_STEM=1_cells
+
+rf_cluster-floorplan: rf_cluster-synth
+	$(RF_CLUSTER_ORFS) floorplan
+
+rf_cluster-place: rf_cluster-floorplan
+	$(RF_CLUSTER_ORFS) place
+
+rf_cluster-checks:
+	$(RF_CLUSTER_ORFS) run RUN_SCRIPT=$(RF_ROOT)/flow/common/check_placed.tcl \
+		RF_CHECK_DB=3_place.odb RF_SDC_FILE=$(RF_ROOT)/constraints/rf_cluster_func.sdc \
+		RUN_LOG_NAME_STEM=3_checks
+	$(RF_CLUSTER_ORFS) run RUN_SCRIPT=$(RF_ROOT)/scripts/check_floorplan.tcl \
+		RF_CHECK_DESIGN=$(RF_CLUSTER_RESULTS)/2_floorplan.odb RF_CHECK_STAGE=floorplan \
+		RUN_LOG_NAME_STEM=2_floorplan_check
+	$(RF_CLUSTER_ORFS) run RUN_SCRIPT=$(RF_ROOT)/scripts/check_floorplan.tcl \
+		RF_CHECK_DESIGN=$(RF_CLUSTER_RESULTS)/3_place.odb RF_CHECK_STAGE=placed \
+		RUN_LOG_NAME_STEM=3_floorplan_check
+
+rf_cluster-ci: rf_cluster-place
+	$(MAKE) --no-print-directory -f $(RF_ROOT)/flow/flow.mk rf_cluster-checks
+
+# ORFS does not track the hook scripts, so a changed hook needs this before the next run
+rf_cluster-clean:
+	rm -rf $(RF_CLUSTER_WORK)/*/asap7/rf_cluster/$(RF_CLUSTER_VARIANT)
+
+# The floorplan check must reject a known bad floorplan
+rf_cluster-check-bad-floorplan:
+	@if $(RF_CLUSTER_ORFS) run RUN_SCRIPT=$(RF_ROOT)/scripts/check_floorplan.tcl \
+		RF_CHECK_DESIGN=$(RF_ROOT)/tests/cases/rf_cluster_bad_floorplan.def RF_CHECK_STAGE=floorplan \
+		RUN_LOG_NAME_STEM=2_bad_floorplan_check; then \
+		echo "floorplan check accepted tests/cases/rf_cluster_bad_floorplan.def"; exit 1; \
+	else \
+		echo "floorplan check rejected tests/cases/rf_cluster_bad_floorplan.def as expected"; \
+	fi

@@ -1,0 +1,59 @@
+RF_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+RF_FLOW    := $(RF_PROJECT)/flow
+
+export RF_FLOW_COMMON = $(RF_FLOW)/common
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = rf_cluster
+export DESIGN_NICKNAME = rf_cluster
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(wildcard $(RF_PROJECT)/rtl/*_pkg.sv) \
+                        $(RF_PROJECT)/rtl/rf_cluster.sv \
+                        $(wildcard $(RF_PROJECT)/rtl/cluster_*.sv) \
+                        $(RF_PROJECT)/rtl/rf_main_slice.sv \
+                        $(RF_PROJECT)/rtl/rf_clock_gate.sv \
+                        $(RF_PROJECT)/rtl/rf_sync.sv
+export SDC_FILE              = $(RF_PROJECT)/constraints/rf_cluster_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+
+# Synthesis maps against the slow corner. The first Vt listed gives the flops and clock buffers.
+export CORNER        = WC
+export ASAP7_USE_VT  = LVT RVT SLVT
+
+# The stock adder map (FAx1, HAxp5) is slow at this clock. ORFS runs its own ABC pass after synth.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+export ABC_AREA       = 0
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# CORNERS
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+export DIE_AREA           = 0 0 112.32 112.32           # 6,056 um2 of cells and macros at 50%
+export CORE_AREA          = 1.08 1.08 111.24 111.24
+export POST_FLOORPLAN_TCL = $(RF_FLOW)/rf_cluster/floorplan.tcl
+export MACRO_ROWS_HALO_X  = 2
+export MACRO_ROWS_HALO_Y  = 2
+export PDN_TCL            = $(RF_FLOW)/rf_cluster/pdn.tcl
+export POST_PDN_TCL       = $(RF_FLOW)/rf_cluster/pins.tcl
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M6
+export LAYER_PARASITICS_FILE = $(RF_FLOW_COMMON)/parasitics.tcl
+
+# PLACEMENT
+export PLACE_DENSITY      = 0.60
+export POST_RESIZE_TCL    = $(RF_FLOW_COMMON)/repair_placed.tcl
+export POST_DETAIL_PLACE_TCL = $(RF_FLOW_COMMON)/report_placed.tcl
+export TNS_END_PERCENT    = 100
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 20
+export SKIP_REPORT_METRICS = 1
