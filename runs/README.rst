@@ -1,0 +1,51 @@
+Runs
+====
+
+One row per run that decided something. Slacks are in ps at the slow corner
+(setup) and the fast corner (hold), from the flow's own timer unless the row
+says signoff. Placement rows use ideal clocks and estimated parasitics, so
+their hold figure is before any hold repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - R1
+     - rf_cluster
+     - placement
+     - -277.1
+     - -553.9
+     - -26.9
+     - not run
+     - not run
+     - 5,651 cells, 112.3 x 112.3 die
+     - trial_netlist.rst
+   * - R2
+     - rf_cluster
+     - synthesis only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 5,533 (12 entries), 6,829 (24 entries)
+     - trial_netlist.rst
+   * - R3
+     - rf_cluster
+     - placement
+     - +1.2
+     - 0.0
+     - -28.7
+     - not run
+     - not run
+     - 5,087 cells at synthesis, 112.3 x 112.3 die
+     - trial_netlist.rst
