@@ -15,6 +15,7 @@ bench:
 	signoff run signoff/rf_cluster.toml --only lock,design,bench --out build/signoff/bench-rf_cluster
 
 model:
+	command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)
 	$(MAKE) -C model
 
 # CONTINUOUS INTEGRATION

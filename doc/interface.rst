@@ -226,9 +226,10 @@ traffic.
    * - R3. A reader in cluster c of a result of another cluster that arrived
        in cycle T has its CR in cycle T+1 or later. A reader in the producing
        cluster has its CR in cycle T or later.
-     - A reader too early in another cluster receives the value that cluster's
-       cache or main file holds, which may belong to the register's previous
-       allocation. A reader before the result receives the older value.
+     - A reader too early in another cluster receives an older value of the
+       register, from the broadcast register, its cache or the main file,
+       which may belong to the register's previous allocation. A reader
+       before the result receives the older value.
    * - R4. The results of one slice keep the burst limit: at most n + 8
        results in any n consecutive cycles (B = 8).
      - The write buffer may reach its high-water mark, which raises
@@ -316,8 +317,9 @@ has a newer entry in the buffer is drained without a macro write. A read
 compares its address with every buffer entry, the one draining at the same
 edge included, at the edge where the macro captures its address, and takes
 the newest matching entry in place of the macro data. When two results of one
-cluster name the same register in one cycle, the result of unit 2c+1 is the
-newer.
+cluster name the same register in one cycle (which breaks rule R2), the
+result of unit 2c+1 is the newer, in the write buffer and in both bypass
+levels.
 
 Register cache
 --------------
