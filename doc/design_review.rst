@@ -184,6 +184,6 @@ Found while writing the specification
        Lane 11 loses every slack tie, and held requests keep their slack, so
        its queue of four reaches six by E6 and overflows.
      - serious
-     - Queues of six, and the deadline flip-flop is also set while any lane's
-       queue holds three or more requests, which bounds a lane at five.
+     - Queues of six, which the derivation in the specification and the
+       pipeline model show to be enough.
      - ``hot_slice``, pipeline model

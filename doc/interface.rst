@@ -291,11 +291,11 @@ low in which it is not granted. Its return is merged into its operation four
 cycles after the grant, so a request granted with any slack reaches O8 in
 time. The deadline flip-flop is set at an edge when a request that is still
 waiting would have slack 0 in the next cycle, so every cycle in which a
-request with slack 0 waits is a stall cycle. The deadline flip-flop is also
-set at an edge after which a lane's queue holds three or more requests. This
-bounds a lane at five requests, because after that edge at most one request
-arrives from the CR evaluation made before the stall and one more from the
-misses sent in the stall cycle.
+request with slack 0 waits is a stall cycle. A lane never holds more than
+six requests. Its oldest request waits through at most two cycles with
+``stall`` low, and while it waits the lane receives at most one CR miss in
+each of those cycles and one O1 miss in the stall cycle after each of them
+and after the cycle that sent the oldest request.
 
 A request to a disabled slice is granted at once without a port and returns
 zero.

@@ -231,14 +231,15 @@ stall keeps the waiting read in time:
   misses of an excess-miss group can join. Each stall cycle grants up to two
   waiting reads of each contended slice, so the deadline stall ends.
 
-Slack alone does not bound a lane's queue. With every cluster missing four
-times into slice 0 in cycles 1, 3 and 5, lane 11 loses every slack tie to the
-lower lanes, and requests held behind others keep their higher slack, so its
-queue reaches six by E6. We therefore also set the deadline flip-flop at an
-edge after which any lane's queue holds three or more requests. After that
-edge at most two more requests can reach the lane (one from the CR evaluation
-made before the stall, one from the misses sent in the stall cycle), so a
-lane never holds more than five, and the queue has six entries.
+A lane's queue needs six entries. With every cluster missing four times into
+slice 0 in cycles 1, 3 and 5, lane 11 loses every slack tie to the lower
+lanes, and its queue reaches six by E6. Six is also enough. The oldest
+request of a lane waits through at most two cycles with ``stall`` low, because
+its slack would reach 0. While it waits, the lane receives at most one CR miss
+in each of those two cycles, and one O1 miss in the stall cycle after each of
+them and after the cycle that sent the oldest request, which is five requests
+behind the oldest. The pipeline model confirms that four and five overflow and
+six does not.
 
 The pipeline model checks these rules cycle by cycle.
 

@@ -66,11 +66,20 @@ module pompeii_rf_tb;
   localparam int MODE_FULL   = 1;
   localparam int MODE_RANDOM = 2;
   localparam int MODE_BURST  = 3;
+  localparam int MODE_DRILL  = 4;
 
   localparam int MISS_SPREAD = 0;
   localparam int MISS_RANDOM = 1;
   localparam int MISS_HOT    = 2;
   localparam int MISS_DRAIN  = 3;
+
+  localparam int DRILL_IDLE    = 0;
+  localparam int DRILL_RESULTS = 1;
+  localparam int DRILL_LOOKUP  = 2;
+
+  // Entries left at use count 2 before a double insertion, lower index first
+  localparam int DRILL_PAIRS [12][2] = '{'{0, 2}, '{8, 9}, '{1, 2}, '{3, 8}, '{2, 6}, '{6, 8},
+                                         '{0, 1}, '{4, 10}, '{5, 11}, '{7, 8}, '{2, 3}, '{9, 11}};
 
   rf_ref     model;
   longint    cyc;
@@ -102,6 +111,7 @@ module pompeii_rf_tb;
   bit        tight_reuse;
   bit        miss_budget_on;
   bit        probe_on;
+  int        probe_cluster;
   int        burst_want [CLUSTERS];
   int        slice_boost [CLUSTERS];
 
@@ -124,6 +134,20 @@ module pompeii_rf_tb;
   logic [1:0]  b_hint [4];
   bit          b_miss [4];
   int          miss_budget [CLUSTERS];
+
+  // Cache drill: the step asked of the next core cycle and its settings
+  int          drill_step;
+  int          drill_results;
+  int          drill_unit;
+  int          drill_phase;
+  int          drill_entry [CLUSTERS][4];
+  int          drill_fresh [CLUSTERS][4];
+  logic [1:0]  drill_hint  [CLUSTERS][4];
+  bit          drill_miss  [CLUSTERS][4];
+  logic [8:0]  drill_new   [CLUSTERS][2];
+  int          drill_probes;
+  int          drill_pairs_set;
+  int          drill_fresh_hits;
 
   // Figures and watchdogs
   bit        win_active;
@@ -424,6 +448,7 @@ module pompeii_rf_tb;
       MODE_FULL:   plan_full();
       MODE_RANDOM: plan_random();
       MODE_BURST:  plan_random();
+      MODE_DRILL:  plan_drill();
       default: ;
     endcase
   endfunction
@@ -740,11 +765,11 @@ module pompeii_rf_tb;
     end
   endfunction
 
-  // A deliberate break of rule R6: cluster 0 misses on registers of the
-  // stopped slices, which must return zero, every fourth cycle so that each
-  // request finds its lane empty
+  // A deliberate break of rule R6: one enabled cluster misses on registers of
+  // the stopped slices, which must return zero, every fourth cycle so that
+  // each request finds its lane empty
   function automatic void probe_group(int c);
-    if (c != 0 || cyc % 4 != 0) return;
+    if (c != probe_cluster || cyc % 4 != 0) return;
     b_slot[0] = 1;
     for (int q = 0; q < 2; q++) begin
       for (int d = 0; d < CLUSTERS; d++) begin
@@ -754,6 +779,88 @@ module pompeii_rf_tb;
         p = 9'(d * 64 + int'($urandom() % 64));
         if (!model.in_cache(c, p) && !model.in_broadcast(p) && !planned(p)) set_source(q, int'(p), 2'b00);
       end
+    end
+  endfunction
+
+  // CACHE DRILL
+  // Directed steps on the caches of every cluster at once, with no other
+  // traffic. A probe pairs two cache lookups with two certain misses, so a
+  // lookup that misses where the model hits raises stall.
+  function automatic bit drill_free(logic [8:0] p);
+    if (!write_ok(p)) return 0;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      if (model.in_cache(c, p)) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic void plan_drill();
+    int base;
+    if (drill_step != DRILL_RESULTS) return;
+    drill_step = DRILL_IDLE;
+    base = $urandom() % 64;
+
+    // One result, inserted by every cluster
+    if (drill_results == 1) begin
+      int d;
+      d = drill_unit / 2;
+      for (int a = 0; a < 64; a++) begin
+        logic [8:0] p;
+        bit         used;
+        p = 9'(d * 64 + (base + a) % 64);
+        used = 1;
+        for (int c = 0; c < CLUSTERS; c++) begin
+          if (model.cfg_on[c] && !model.pred_used(c, p)) used = 0;
+        end
+        if (used && drill_free(p) && model.burst_ok(d, 1)) begin
+          plan_one(drill_unit, p);
+          return;
+        end
+      end
+      return;
+    end
+
+    // Two own results per cluster, with different predictor counters
+    for (int d = 0; d < CLUSTERS; d++) begin
+      int found;
+      if (!model.cfg_on[d] || !model.burst_ok(d, 2) || model.wb_size(d) + 2 > WB_HIGH - 2) continue;
+      found = 0;
+      for (int a = 0; a < 64 && found < 2; a++) begin
+        logic [8:0] p;
+        p = 9'(d * 64 + (base + a) % 64);
+        if (!model.pred_used(d, p) || !drill_free(p)) continue;
+        if (found == 1 && pred_index(p) == pred_index(drill_new[d][0])) continue;
+        drill_new[d][found] = p;
+        found++;
+      end
+      if (found == 2) begin
+        plan_one(2 * d, drill_new[d][0]);
+        plan_one(2 * d + 1, drill_new[d][1]);
+      end
+    end
+  endfunction
+
+  function automatic void build_drill(int c);
+    if (drill_step != DRILL_LOOKUP) return;
+    for (int q = 0; q < 4; q++) begin
+      int p;
+      p = -1;
+      if (drill_miss[c][q]) begin
+        p = pick_miss(c, (c + drill_phase + 3 * (q / 2)) % CLUSTERS, 0);
+      end else begin
+        int e;
+        e = drill_entry[c][q];
+        if (drill_fresh[c][q] >= 0) e = model.cache_lookup(c, drill_new[c][drill_fresh[c][q]]);
+        if (e >= 0 && model.rc_valid[c][e] && read_ok(c, model.rc_tag[c][e]) &&
+            !model.in_broadcast(model.rc_tag[c][e]) && !planned(model.rc_tag[c][e])) begin
+          p = int'(model.rc_tag[c][e]);
+          drill_probes += int'(drill_hint[c][q] == 2'b00);
+          drill_fresh_hits += int'(drill_fresh[c][q] >= 0);
+        end
+      end
+      if (p < 0) continue;
+      b_slot[q / 2] = 1;
+      set_source(q, p, drill_miss[c][q] ? 2'b00 : drill_hint[c][q]);
     end
   endfunction
 
@@ -790,6 +897,7 @@ module pompeii_rf_tb;
           MODE_FULL:   build_full(c);
           MODE_RANDOM: build_random(c);
           MODE_BURST:  build_random(c);
+          MODE_DRILL:  build_drill(c);
           default: ;
         endcase
         fix_hints(c);
@@ -809,6 +917,7 @@ module pompeii_rf_tb;
         end
       end
     end
+    if (drill_step == DRILL_LOOKUP && !stall_seen && !model.last_reset) drill_step = DRILL_IDLE;
   endfunction
 
   // CORE CYCLE
@@ -992,17 +1101,22 @@ module pompeii_rf_tb;
   // Ring reset alone, held for a few cfg_clk cycles. Its synchronizer
   // releases the ring two edges after cfg_rst_n rises, and the third edge
   // carries the ring's own update, so the task returns in time for an access
-  // on the fourth edge, the first one free after the reset.
-  task automatic ring_reset_pulse();
+  // on the fourth edge, the first one free after the reset. With 'shifting'
+  // set, cfg_shift and cfg_in stay high up to the second edge, which the ring
+  // must ignore.
+  task automatic ring_reset_pulse(bit shifting);
     @(negedge cfg_clk);
     cfg_rst_n   = 0;
-    cfg_shift   = 0;
+    cfg_shift   = shifting;
     cfg_update  = 0;
     cfg_capture = 0;
+    cfg_in      = shifting;
     for (int c = 0; c < CLUSTERS; c++) status_expect[c] = 1;
     repeat (3) @(negedge cfg_clk);
     cfg_rst_n = 1;
     repeat (2) @(negedge cfg_clk);
+    cfg_shift = 0;
+    cfg_in    = 0;
     ring_known = '0;
   endtask
 
@@ -1143,6 +1257,160 @@ module pompeii_rf_tb;
     release_at = cyc;
     while (model.in_reset() || cyc < release_at + 2) @(posedge clk);
     stray_in_reset = 0;
+  endtask
+
+  // CACHE DRILL STEPS
+  task automatic drill_do(int step);
+    drill_step = step;
+    while (drill_step != DRILL_IDLE) @(posedge clk);
+    @(posedge clk);
+  endtask
+
+  function automatic void drill_clear();
+    for (int c = 0; c < CLUSTERS; c++) begin
+      for (int q = 0; q < 4; q++) begin
+        drill_entry[c][q] = -1;
+        drill_fresh[c][q] = -1;
+        drill_hint[c][q]  = 2'b00;
+        drill_miss[c][q]  = 0;
+      end
+    end
+  endfunction
+
+  task automatic drill_insert(int results, int unit);
+    drill_results = results;
+    drill_unit    = unit;
+    drill_do(DRILL_RESULTS);
+  endtask
+
+  function automatic bit drill_full();
+    for (int c = 0; c < CLUSTERS; c++) begin
+      for (int e = 0; e < RC_ENTRIES; e++) begin
+        if (!model.rc_valid[c][e]) return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Lookups of the chosen entries with one hint, entry e from source
+  // (e + rotate) mod 4, so that successive rounds use every source
+  task automatic drill_touch(bit [RC_ENTRIES-1:0] pick [CLUSTERS], logic [1:0] hint, int rotate);
+    bit [RC_ENTRIES-1:0] left [CLUSTERS];
+    bit                  more;
+    left = pick;
+    more = 1;
+    while (more) begin
+      more = 0;
+      drill_clear();
+      for (int c = 0; c < CLUSTERS; c++) begin
+        for (int e = 0; e < RC_ENTRIES; e++) begin
+          int q;
+          q = (e + rotate) % 4;
+          if (left[c][e] && drill_entry[c][q] < 0) begin
+            drill_entry[c][q] = e;
+            drill_hint[c][q]  = hint;
+            left[c][e]        = 0;
+          end
+        end
+        if (left[c] != 0) more = 1;
+      end
+      drill_do(DRILL_LOOKUP);
+    end
+  endtask
+
+  // Every valid entry of every cache, two a cycle beside two misses
+  task automatic drill_probe();
+    int entries [CLUSTERS][RC_ENTRIES];
+    int count [CLUSTERS];
+    int steps;
+    steps = 0;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      count[c] = 0;
+      for (int e = 0; e < RC_ENTRIES; e++) begin
+        if (model.rc_valid[c][e]) begin
+          entries[c][count[c]] = e;
+          count[c]++;
+        end
+      end
+      if ((count[c] + 1) / 2 > steps) steps = (count[c] + 1) / 2;
+    end
+    for (int k = 0; k < steps; k++) begin
+      drill_clear();
+      for (int c = 0; c < CLUSTERS; c++) begin
+        drill_miss[c][0] = 1;
+        drill_miss[c][2] = 1;
+        if (2 * k < count[c]) drill_entry[c][1] = entries[c][2 * k];
+        if (2 * k + 1 < count[c]) drill_entry[c][3] = entries[c][2 * k + 1];
+      end
+      drill_phase++;
+      drill_do(DRILL_LOOKUP);
+    end
+  endtask
+
+  // Use counts of 3 everywhere except entries a and b at 2
+  function automatic bit drill_pair_ready(int c, int a, int b);
+    for (int e = 0; e < RC_ENTRIES; e++) begin
+      if (!model.rc_valid[c][e]) return 0;
+      if (model.rc_count[c][e] != ((e == a || e == b) ? 2'd2 : 2'd3)) return 0;
+    end
+    return 1;
+  endfunction
+
+  // One round of the drill on every cluster, with a probe of every entry after each insertion
+  task automatic drill_round(int r);
+    bit [RC_ENTRIES-1:0] pick [CLUSTERS];
+    int                  pair_low [CLUSTERS];
+    int                  pair_high [CLUSTERS];
+
+    // Full caches
+    for (int n = 0; n < 8 && !drill_full(); n++) drill_insert(2, 0);
+
+    // All counts to 3, then a single insertion ages them to 2
+    for (int c = 0; c < CLUSTERS; c++) pick[c] = '1;
+    drill_touch(pick, 2'b11, r);
+    drill_insert(1, (2 * r + 3) % UNITS);
+    drill_probe();
+
+    // Double insertion into the two entries left at 2
+    for (int c = 0; c < CLUSTERS; c++) begin
+      pair_low[c]  = DRILL_PAIRS[(2 * c + r) % 12][0];
+      pair_high[c] = DRILL_PAIRS[(2 * c + r) % 12][1];
+      pick[c] = '1;
+      pick[c][pair_low[c]]  = 0;
+      pick[c][pair_high[c]] = 0;
+    end
+    drill_touch(pick, 2'b11, r + 1);
+    for (int c = 0; c < CLUSTERS; c++) drill_pairs_set += drill_pair_ready(c, pair_low[c], pair_high[c]);
+    drill_insert(2, 0);
+
+    // Opposite hints on the new entries in the cycle after their insertion
+    drill_clear();
+    for (int c = 0; c < CLUSTERS; c++) begin
+      drill_fresh[c][r % 4]       = 0;
+      drill_hint[c][r % 4]        = 2'b11;
+      drill_fresh[c][(r + 1) % 4] = 1;
+      drill_hint[c][(r + 1) % 4]  = 2'b01;
+    end
+    drill_do(DRILL_LOOKUP);
+    drill_probe();
+
+    // Single insertion into the entry set to 0
+    drill_insert(1, (2 * r + 8) % UNITS);
+    drill_probe();
+  endtask
+
+  task automatic cache_drill(int rounds);
+    int saved_mode;
+    saved_mode = mode;
+    mode = MODE_DRILL;
+    wait_idle();
+    wait_cycles(2);
+    for (int r = 0; r < rounds; r++) drill_round(r);
+    wait_idle();
+    mode = saved_mode;
+    require(drill_pairs_set, 3 * rounds, "cache victim pairs set up");
+    require(drill_fresh_hits, CLUSTERS * rounds, "hints on entries being filled");
+    require(drill_probes, 200 * rounds, "cache entries probed");
   endtask
 
   // RUN FRAMEWORK
@@ -1380,6 +1648,7 @@ module pompeii_rf_tb;
     start_up();
     traffic_defaults();
     init_registers();
+    cache_drill(4);
     mode      = MODE_RANDOM;
     pool      = 16 + int'($urandom() % 48);
     w_bypass1 = 15;
@@ -1583,6 +1852,7 @@ module pompeii_rf_tb;
 
   task automatic run_ring_reset();
     logic [RING_BITS-1:0] seen;
+    logic [RING_BITS-1:0] reset_content;
     start_up();
     traffic_defaults();
     init_registers();
@@ -1590,7 +1860,7 @@ module pompeii_rf_tb;
     w_cache = 45;
 
     // One update, then a ring reset in mid-traffic
-    ring_shift(ring_config(6'b011111, 6'b111011, 6'b110111), seen);
+    ring_shift(ring_config(6'b011111, 6'b111011, 6'b110111), reset_content);
     settle(6'b001100);
     disable_clusters(6'b100000, 0);
     wait_cycles(24);
@@ -1599,7 +1869,7 @@ module pompeii_rf_tb;
     resume(6'b001100);
     wait_cycles(300);
     settle(6'b001100);
-    ring_reset_pulse();
+    ring_reset_pulse(0);
     fork
       close_ring_reset_window(6'b001100, 6'b100000);
     join_none
@@ -1617,14 +1887,28 @@ module pompeii_rf_tb;
     resume(6'b010010);
     wait_cycles(300);
     settle(6'b010010);
-    ring_reset_pulse();
+    ring_reset_pulse(0);
     fork
       close_ring_reset_window(6'b010010, 6'b000000);
     join_none
     readback(ring_config('1, '1, '1));
     wait_cycles(100);
     drain();
+
+    // A shift during the reset and its release leaves the ring as the
+    // reset at start-up did
+    ring_reset_pulse(1);
+    ring_shift(ring_config('1, '1, '1), seen);
+    for (int i = 0; i < RING_BITS; i++) begin
+      if (seen[i] !== reset_content[i]) begin
+        bench_fail("ring", $sformatf("bit %0d reads %b after a ring reset with cfg_shift high, %b after the reset at start-up",
+                                     i, seen[i], reset_content[i]));
+        break;
+      end
+    end
+    patterns_checked++;
     require(captures_checked, 2, "captures checked");
+    require(patterns_checked, 1, "ring contents after reset checked");
     report_traffic();
   endtask
 
@@ -1636,9 +1920,9 @@ module pompeii_rf_tb;
     mode    = MODE_RANDOM;
     res_pct = 60;
     w_cache = 40;
-    ring_shift(ring_config(6'b011011, '1, '1), seen);
-    mark_stale(6'b100100);
-    disable_clusters(6'b100100, 1);
+    ring_shift(ring_config(6'b011010, '1, '1), seen);
+    mark_stale(6'b100101);
+    disable_clusters(6'b100101, 1);
     w_miss = 40;
     wait_cycles(200);
     readback(ring_config('1, '1, '1));
@@ -1650,7 +1934,10 @@ module pompeii_rf_tb;
       issue_mask = '0;
       quiet_results = 1;
       wait_idle();
-      for (int c = 0; c < CLUSTERS; c++) model.slice_dead[c] = !status_expect[c];
+      for (int c = CLUSTERS - 1; c >= 0; c--) begin
+        model.slice_dead[c] = !status_expect[c];
+        if (status_expect[c]) probe_cluster = c;
+      end
       model.dead_probe = 1;
       probe_on = 1;
       wait_cycles(40);
@@ -1662,9 +1949,9 @@ module pompeii_rf_tb;
     end
     require(model.cov_dead_reads, 10, "reads of stopped slices");
 
-    enable_clusters(6'b100100);
+    enable_clusters(6'b100101);
     readback(ring_config('1, '1, '1));
-    release_clusters(6'b100100);
+    release_clusters(6'b100101);
     wait_cycles(400);
     drain();
     require(captures_checked, 2, "captures checked");
@@ -1716,6 +2003,19 @@ module pompeii_rf_tb;
     stray_in_reset = 0;
     miss_budget_on = 0;
     probe_on = 0;
+    probe_cluster = 0;
+    drill_step = DRILL_IDLE;
+    drill_results = 0;
+    drill_unit = 0;
+    drill_phase = 0;
+    drill_probes = 0;
+    drill_pairs_set = 0;
+    drill_fresh_hits = 0;
+    drill_clear();
+    for (int c = 0; c < CLUSTERS; c++) begin
+      drill_new[c][0] = '0;
+      drill_new[c][1] = '0;
+    end
     hot_slice = 0;
     hot_pct = 0;
     for (int d = 0; d < CLUSTERS; d++) begin
