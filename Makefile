@@ -30,8 +30,6 @@ ci:
 
 ci-top:
 	$(SIGNOFF_CI) signoff/pompeii_rf.toml --out build/signoff/ci-pompeii_rf
-	$(MAKE) --no-print-directory pompeii_rf-synth
-	signoff run signoff/pompeii_rf.toml --early $(TOP_SYNTH) --out build/signoff/ci-early-pompeii_rf
 
 ci-cluster:
 	$(SIGNOFF_CI) signoff/rf_cluster.toml --out build/signoff/ci-rf_cluster
@@ -40,8 +38,22 @@ ci-flow:
 	$(MAKE) --no-print-directory rf_cluster-ci
 	signoff run signoff/rf_cluster.toml --early $(CLUSTER_PLACED) --out build/signoff/ci-early-rf_cluster
 	$(MAKE) --no-print-directory rf_cluster-check-bad-floorplan
+	$(MAKE) --no-print-directory rf_cluster-placed-views
+	$(MAKE) --no-print-directory pompeii_rf-synth RF_CLUSTER_VIEWS=$(CURDIR)/build/rf_cluster/placed_views
+	signoff run signoff/pompeii_rf.toml --early $(TOP_SYNTH) -D views=build/rf_cluster/placed_views --out build/signoff/ci-early-pompeii_rf
+
+# Early partition views from the placed database, for the top's synthesis in CI
+rf_cluster-placed-views:
+	mkdir -p build/rf_cluster/placed_views
+	for corner in slow fast typical; do \
+	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rf_cluster/config.mk \
+	    WORK_HOME=$(CURDIR)/build/rf_cluster FLOW_VARIANT=base NUM_CORES=4 \
+	    run RUN_SCRIPT=$(CURDIR)/flow/common/write_placed_views.tcl RF_VIEW_CORNER=$$corner \
+	    RF_VIEWS_DIR=$(CURDIR)/build/rf_cluster/placed_views RUN_LOG_NAME_STEM=3_placed_views_$$corner || exit 1; \
+	done
+
 
 -include flow/flow.mk
 -include flow/top.mk
 
-.PHONY: help bench model ci ci-top ci-cluster ci-flow
+.PHONY: help bench model ci ci-top ci-cluster ci-flow rf_cluster-placed-views

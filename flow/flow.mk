@@ -4,6 +4,7 @@ RF_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 RF_CLUSTER_WORK    ?= $(RF_ROOT)/build/rf_cluster
 RF_CLUSTER_VARIANT ?= base
 RF_CLUSTER_RESULTS  = $(RF_CLUSTER_WORK)/results/asap7/rf_cluster/$(RF_CLUSTER_VARIANT)
+RF_CLUSTER_VIEWS    = $(RF_CLUSTER_WORK)/views
 
 # DFFHQx4 has no scan twin. The list goes on the command line because the platform assigns it outright.
 RF_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -14,9 +15,11 @@ RF_SYNTH_DONT_USE = $(RF_DONT_USE) *_ASAP7_75t_SL
 RF_CLUSTER_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(RF_ROOT)/flow/rf_cluster/config.mk \
 	WORK_HOME=$(RF_CLUSTER_WORK) FLOW_VARIANT=$(RF_CLUSTER_VARIANT) \
-	NUM_CORES=4 DONT_USE_CELLS='$(RF_DONT_USE)'
+	NUM_CORES=6 DONT_USE_CELLS='$(RF_DONT_USE)'
 
 .PHONY: rf_cluster-synth rf_cluster-floorplan rf_cluster-place rf_cluster-checks rf_cluster-ci rf_cluster-clean rf_cluster-check-bad-floorplan
+.PHONY: rf_cluster-cts rf_cluster-grt rf_cluster-route rf_cluster-finish rf_cluster-views rf_cluster-picture
+.PHONY: rf_cluster-scan-sim rf_cluster-scan-sim-broken
 
 rf_cluster-synth:
 	$(RF_CLUSTER_ORFS) DONT_USE_CELLS='$(RF_SYNTH_DONT_USE)' synth
@@ -28,6 +31,45 @@ rf_cluster-floorplan: rf_cluster-synth
 
 rf_cluster-place: rf_cluster-floorplan
 	$(RF_CLUSTER_ORFS) place
+
+rf_cluster-cts: rf_cluster-place
+	$(RF_CLUSTER_ORFS) cts
+
+rf_cluster-grt: rf_cluster-cts
+	$(RF_CLUSTER_ORFS) grt
+
+rf_cluster-route: rf_cluster-grt
+	$(RF_CLUSTER_ORFS) route
+
+rf_cluster-finish: rf_cluster-route
+	$(RF_CLUSTER_ORFS) finish
+
+# Views for the top, each corner in a session of its own
+rf_cluster-views: rf_cluster-finish
+	mkdir -p $(RF_CLUSTER_VIEWS)
+	$(RF_CLUSTER_ORFS) run RUN_SCRIPT=$(RF_ROOT)/flow/common/write_views.tcl \
+		RF_VIEW_CORNER=slow RF_VIEWS_DIR=$(RF_CLUSTER_VIEWS) RUN_LOG_NAME_STEM=7_views_slow
+	$(RF_CLUSTER_ORFS) run RUN_SCRIPT=$(RF_ROOT)/flow/common/write_views.tcl \
+		RF_VIEW_CORNER=fast RF_VIEWS_DIR=$(RF_CLUSTER_VIEWS) RUN_LOG_NAME_STEM=7_views_fast
+	cp $(RF_CLUSTER_RESULTS)/6_final.v $(RF_CLUSTER_VIEWS)/rf_cluster.v
+	cp $(RF_CLUSTER_RESULTS)/6_final.spef $(RF_CLUSTER_VIEWS)/rf_cluster.spef
+	cp $(RF_CLUSTER_RESULTS)/6_final.gds $(RF_CLUSTER_VIEWS)/rf_cluster.gds
+
+rf_cluster-picture:
+	$(RF_CLUSTER_ORFS) run RUN_SCRIPT=$(RF_ROOT)/flow/common/routed_picture.tcl \
+		RF_PICTURE_FILE=$(RF_CLUSTER_WORK)/rf_cluster_routed.png RUN_LOG_NAME_STEM=7_picture \
+		OPENROAD_CMD='$$(OPENROAD_EXE) -gui -exit -no_init -threads 6'
+
+# SCAN SHIFT
+# The chains of the final netlist shift a pattern with scan_en high. The broken case plants a chain
+# one flop short, which the simulation must catch.
+rf_cluster-scan-sim:
+	python3 $(RF_ROOT)/scripts/scan_shift_sim.py --netlist $(RF_CLUSTER_RESULTS)/6_final.v \
+		--work $(RF_CLUSTER_WORK)/scan_sim
+
+rf_cluster-scan-sim-broken:
+	python3 $(RF_ROOT)/scripts/scan_shift_sim.py --netlist $(RF_CLUSTER_RESULTS)/6_final.v \
+		--work $(RF_CLUSTER_WORK)/scan_sim_broken --break-chain
 
 rf_cluster-checks:
 	$(RF_CLUSTER_ORFS) run RUN_SCRIPT=$(RF_ROOT)/flow/common/check_placed.tcl \

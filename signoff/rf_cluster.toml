@@ -8,11 +8,35 @@ gds = "build/rf_cluster/results/asap7/rf_cluster/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/rf_cluster_func.sdc"]
+sdc = ["constraints/rf_cluster_func.sdc", "constraints/rf_cluster_scan_off.sdc"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rf_cluster_shift.sdc"]
+
+# CLOCK CROSSINGS
+# The ring and the core talk over toggles on two-flop synchronizers. Held fields cross only when a
+# synchronized toggle selects them.
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.update_toggle_q*", "u_ring.capture_toggle_q*"]
+reason = "update and capture toggles of the ring, each on a two-flop synchronizer of the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.ack_toggle_q*"]
+reason = "capture acknowledge of the core, on a two-flop synchronizer of the ring clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.rc_enable_shadow_q*", "u_ring.pred_enable_shadow_q*"]
+reason = "held shadow fields, copied into the core once the update toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.snapshot*"]
+reason = "counter snapshot, loaded into the ring once the acknowledge has passed its synchronizer"
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -38,8 +38,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-export DIE_AREA           = 0 0 112.32 112.32           # 6,056 um2 of cells and macros at 50%
-export CORE_AREA          = 1.08 1.08 111.24 111.24
+export DIE_AREA           = 0 0 107.73 107.73           # 5,555 um2 of cells and macros at 50%
+export CORE_AREA          = 1.08 1.08 106.65 106.65
 export POST_FLOORPLAN_TCL = $(RF_FLOW)/rf_cluster/floorplan.tcl
 export MACRO_ROWS_HALO_X  = 2
 export MACRO_ROWS_HALO_Y  = 2
@@ -51,9 +51,24 @@ export LAYER_PARASITICS_FILE = $(RF_FLOW_COMMON)/parasitics.tcl
 
 # PLACEMENT
 export PLACE_DENSITY      = 0.60
+export POST_GLOBAL_PLACE_TCL = $(RF_FLOW)/rf_cluster/scan_chains.tcl
 export POST_RESIZE_TCL    = $(RF_FLOW_COMMON)/repair_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(RF_FLOW_COMMON)/report_placed.tcl
 export TNS_END_PERCENT    = 100
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 20
+# Hold is repaired 10 ps past zero. Flat timing at the top reads hold inside a block 4 to 6 ps worse,
+# and the rest covers the step from estimated to extracted parasitics.
+export HOLD_SLACK_MARGIN  = 10
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# Timing is repaired in the hook after the SDC has been read again on the built tree
+export RF_FUNC_SDC            = $(RF_PROJECT)/constraints/rf_cluster_func.sdc
+export PRE_CTS_TCL            = $(RF_FLOW)/rf_cluster/cts_pre.tcl
+export POST_CTS_TCL           = $(RF_FLOW)/rf_cluster/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# ROUTING AND FINISH
+export POST_GLOBAL_ROUTE_TCL  = $(RF_FLOW_COMMON)/report_routed.tcl
+export POST_FINAL_REPORT_TCL  = $(RF_FLOW_COMMON)/report_final.tcl

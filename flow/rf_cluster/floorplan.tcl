@@ -46,3 +46,7 @@ set pin_edge_a [expr {$core_left + $macro_width + $keepout}]
 set pin_edge_b [expr {$copy_b_x - $keepout}]
 create_blockage -region [list $pin_edge_a $band_bottom [expr {$pin_edge_a + $band}] $core_top] -soft
 create_blockage -region [list [expr {$pin_edge_b - $band}] $band_bottom $pin_edge_b $core_top] -soft
+
+# SCAN FLOPS
+# The swap comes before placement, so that placement and repair see the scan flops' size and timing
+source $::env(RF_FLOW_COMMON)/scan_swap.tcl

@@ -1,0 +1,2 @@
+# Functional mode holds scan_en low, and the shift mode times the scan paths
+set_case_analysis 0 [get_ports scan_en]

@@ -1,0 +1,77 @@
+POMPEII_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export POMPEII_FLOW := $(POMPEII_ROOT)/flow/pompeii_rf
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = pompeii_rf
+export DESIGN_NICKNAME  = pompeii_rf
+
+# SOURCES
+POMPEII_RF_RTL ?= $(POMPEII_ROOT)/rtl/pompeii_rf.sv \
+                  $(sort $(wildcard $(POMPEII_ROOT)/rtl/top_*.sv)) \
+                  $(POMPEII_ROOT)/rtl/rf_clock_gate.sv \
+                  $(POMPEII_ROOT)/rtl/rf_sync.sv \
+                  $(POMPEII_ROOT)/rtl/rf_reset_sync.sv
+export VERILOG_FILES      = $(POMPEII_RF_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(POMPEII_ROOT)/constraints/pompeii_rf_func.sdc
+
+# PARTITION VIEWS
+# Until the partition has views, synthesis reads its RTL only for the ports and keeps it a black box
+RF_CLUSTER_VIEWS ?= $(POMPEII_ROOT)/build/rf_cluster/views
+ifneq ($(wildcard $(RF_CLUSTER_VIEWS)/rf_cluster.lef),)
+export ADDITIONAL_LEFS += $(RF_CLUSTER_VIEWS)/rf_cluster.lef
+export ADDITIONAL_LIBS += $(RF_CLUSTER_VIEWS)/rf_cluster_slow.lib
+export ADDITIONAL_GDS  += $(RF_CLUSTER_VIEWS)/rf_cluster.gds
+RF_CLUSTER_SLOW_LIB = $(RF_CLUSTER_VIEWS)/rf_cluster_slow.lib
+RF_CLUSTER_FAST_LIB = $(RF_CLUSTER_VIEWS)/rf_cluster_fast.lib
+else
+export VERILOG_FILES   += $(POMPEII_ROOT)/rtl/rf_cluster.sv \
+                          $(sort $(wildcard $(POMPEII_ROOT)/rtl/cluster_*.sv)) \
+                          $(POMPEII_ROOT)/rtl/rf_main_slice.sv \
+                          $(POMPEII_ROOT)/rtl/models/fakeregfile_64x64.v
+export SYNTH_BLACKBOXES = rf_cluster
+endif
+
+# CORNERS AND LIBRARIES
+# The first threshold flavour gives the flip-flops and the clock buffers.
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(RF_CLUSTER_SLOW_LIB)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(RF_CLUSTER_FAST_LIB)
+
+# SYNTHESIS
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+
+# FLOORPLAN
+# Die and partition slots are derived in the floorplan notes: three columns of 95.04 um
+# partitions with 10.368 um channels on the 1.728 um track grid, an 8.1 um south strip,
+# a 10.26 um channel between the rows, a 50.22 um band and a 29.97 um notch.
+export DIE_AREA           = 0 0 316.224 288.63
+export CORE_AREA          = 0.432 0.54 315.792 288.09
+export NOTCH_AREA         = 221.184 258.66 316.224 288.63
+export PARTITION_ORIGIN   = 5.184 8.1
+export PARTITION_CHANNEL  = 10.368 10.26
+export POST_FLOORPLAN_TCL = $(POMPEII_FLOW)/floorplan.tcl
+export IO_CONSTRAINTS     = $(POMPEII_FLOW)/pins.tcl
+export MACRO_ROWS_HALO_X  = 1.08
+export MACRO_ROWS_HALO_Y  = 1.08
+
+# POWER GRID
+export PDN_TCL      = $(POMPEII_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(POMPEII_FLOW)/pdn_finish.tcl
+
+# PLACEMENT
+# The placer's own congestion estimate counts the partitions' blocked layers as overflow
+# over most of the die and then diverges, so placement is timing driven only and the
+# congestion is judged by a global route after placement.
+export PLACE_DENSITY          = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL  = $(POMPEII_FLOW)/port_buffers.tcl
+export POST_DETAIL_PLACE_TCL  = $(POMPEII_FLOW)/repair_setup.tcl
+
+# ROUTING
+export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL     = $(POMPEII_FLOW)/fastroute.tcl

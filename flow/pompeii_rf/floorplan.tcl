@@ -1,0 +1,114 @@
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+
+# NOTCH
+# The scheduler sits in the notch, so nothing of the top may land there: no rows, a hard
+# placement blockage and an obstruction on every routing and cut layer.
+lassign $::env(NOTCH_AREA) notch_x0 notch_y0 notch_x1 notch_y1
+set notch [list [expr {round($notch_x0 * $dbu)}] [expr {round($notch_y0 * $dbu)}] \
+                [expr {round($notch_x1 * $dbu)}] [expr {round($notch_y1 * $dbu)}]]
+lassign $notch nx0 ny0 nx1 ny1
+
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $ny0 || [$box yMin] >= $ny1 || [$box xMax] <= $nx0} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set origin [$row getOrigin]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  set sites [expr {($nx0 - [lindex $origin 0]) / $spacing}]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $spacing
+  }
+}
+
+odb::dbBlockage_create $block $nx0 $ny0 $nx1 $ny1
+foreach layer [$tech getLayers] {
+  if {[$layer getType] in {ROUTING CUT}} {
+    odb::dbObstruction_create $block $layer $nx0 $ny0 $nx1 $ny1
+  }
+}
+
+# PARTITIONS
+# u_cluster0 to u_cluster2 form the south row from west to east, u_cluster3 to u_cluster5
+# the north row. Every copy keeps R0, so its results and operands face south.
+lassign $::env(PARTITION_ORIGIN) origin_x origin_y
+lassign $::env(PARTITION_CHANNEL) channel_x channel_y
+set first_row [lindex [$block getRows] 0]
+lassign [$first_row getOrigin] row_x0 row_y0
+set site_grid [$first_row getSpacing]
+set row_grid [[$first_row getSite] getHeight]
+
+# x also keeps the partition's pins on the top's vertical tracks up to M7
+set track_grid 1
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getDirection] eq "VERTICAL" && [$layer getRoutingLevel] <= 7} {
+    set pitch [$layer getPitchX]
+    set divisor $track_grid
+    set remainder $pitch
+    while {$remainder} {
+      lassign [list $remainder [expr {$divisor % $remainder}]] divisor remainder
+    }
+    set track_grid [expr {$track_grid / $divisor * $pitch}]
+  }
+}
+
+for {set index 0} {$index < 6} {incr index} {
+  set inst [$block findInst u_cluster$index]
+  if {$inst eq "NULL"} {
+    utl::error FLW 1 "u_cluster$index is missing from the netlist"
+  }
+  set master [$inst getMaster]
+  set width [expr {[$master getWidth] / double($dbu)}]
+  set height [expr {[$master getHeight] / double($dbu)}]
+  set column [expr {$index % 3}]
+  set row [expr {$index / 3}]
+  set x [expr {$origin_x + $column * ($width + $channel_x)}]
+  set y [expr {$origin_y + $row * ($height + $channel_y)}]
+  set x_dbu [expr {round($x * $dbu)}]
+  set y_dbu [expr {round($y * $dbu)}]
+  if {($x_dbu - $row_x0) % $site_grid || ($y_dbu - $row_y0) % $row_grid || $x_dbu % $track_grid} {
+    utl::error FLW 2 "u_cluster$index at ($x, $y) is off the placement and track grid"
+  }
+  if {$x + $width > $notch_x1 || ($y + $height > $notch_y0)} {
+    utl::error FLW 3 "u_cluster$index does not fit the outline below the band"
+  }
+  place_macro -macro_name u_cluster$index -location [list $x $y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+}
+
+set north_top [expr {[[[$block findInst u_cluster3] getBBox] yMax] / double($dbu)}]
+set east_edge [expr {[[[$block findInst u_cluster2] getBBox] xMax] / double($dbu)}]
+utl::info FLW 4 [format "band %.2f um, channels %.3f and %.2f um, east strip %.3f um" \
+  [expr {$notch_y0 - $north_top}] $channel_x $channel_y [expr {$notch_x1 - $east_edge}]]
+if {$channel_x > 12 || $channel_y > 12} {
+  utl::error FLW 5 "channels wider than 12 um"
+}
+
+# CHANNELS
+# Soft blockages keep the placer's clusters of top logic out of the channels between and
+# beside the partitions, which the broadcast, select and crossbar nets need for routing.
+# Port buffers, repeaters and legalization may still use the rows there.
+set west [[$block findInst u_cluster0] getBBox]
+set east [[$block findInst u_cluster5] getBBox]
+set south_y [[[$block findInst u_cluster0] getBBox] yMin]
+set north_y [[[$block findInst u_cluster3] getBBox] yMax]
+set core [$block getCoreArea]
+set channels [list [list [$core xMin] $south_y [$west xMin] $north_y] \
+                   [list [$east xMax] $south_y [$core xMax] $north_y]]
+for {set column 0} {$column < 2} {incr column} {
+  set left [[$block findInst u_cluster$column] getBBox]
+  set right [[$block findInst u_cluster[expr {$column + 1}]] getBBox]
+  lappend channels [list [$left xMax] $south_y [$right xMin] $north_y]
+}
+lappend channels [list [$west xMin] [[[$block findInst u_cluster0] getBBox] yMax] \
+                       [$east xMax] [[[$block findInst u_cluster3] getBBox] yMin]]
+foreach channel $channels {
+  set blockage [odb::dbBlockage_create $block {*}$channel]
+  $blockage setSoft
+}

@@ -1,0 +1,32 @@
+# TOP LEVEL POMPEII_RF
+# The platform sets DONT_USE_CELLS after the design configuration, so the list is given on
+# the command line. DFFHQx4 has no scan twin and stays out of synthesis.
+POMPEII_RF_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+POMPEII_RF_WORK    ?= $(CURDIR)/build/pompeii_rf
+POMPEII_RF_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                      DESIGN_CONFIG=$(CURDIR)/flow/pompeii_rf/config.mk \
+                      WORK_HOME=$(POMPEII_RF_WORK) \
+                      NUM_CORES=4 \
+                      DONT_USE_CELLS='$(POMPEII_RF_DONT_USE)'
+POMPEII_RF_RESULTS  = $(POMPEII_RF_WORK)/results/asap7/pompeii_rf/base
+
+.PHONY: pompeii_rf-synth pompeii_rf-floorplan pompeii_rf-place pompeii_rf-place-report pompeii_rf-bumps
+
+pompeii_rf-synth:
+	$(POMPEII_RF_ORFS) synth
+
+pompeii_rf-floorplan: pompeii_rf-synth
+	$(POMPEII_RF_ORFS) floorplan
+
+pompeii_rf-place: pompeii_rf-floorplan
+	$(POMPEII_RF_ORFS) place
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) pompeii_rf-place-report
+
+# Slack, worst paths, a global route kept only for its congestion report, and a picture
+pompeii_rf-place-report:
+	$(POMPEII_RF_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pompeii_rf/report_place.tcl RUN_LOG_NAME_STEM=3_6_report_place
+
+# Feed points of the VDD and VSS bumps for the sign-off drop analysis
+pompeii_rf-bumps: pompeii_rf-floorplan
+	BUMP_ODB=$(POMPEII_RF_RESULTS)/2_floorplan.odb BUMP_OUT=$(POMPEII_RF_WORK)/power_sources.toml \
+	  openroad -exit -no_init $(CURDIR)/scripts/bump_sources.tcl
