@@ -75,7 +75,8 @@
  "spec": "doc/interface.rst",
  "model": "tb/rf_ref_pkg.sv",
  "macros": [
-  "fakeregfile_64x64"
+  "fakeregfile_64x64",
+  "rf_cluster"
  ],
  "platform": "asap7",
  "flow": {

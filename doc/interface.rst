@@ -433,11 +433,18 @@ cluster is accepted and no ``res_valid`` of the cluster is high in the current
 cycle, and no read to or from slice c is queued or in the read path. A slice
 counts as disabled for reads from the cycle after its gate closes, and a
 request to it is granted once it is its lane's oldest. A read of a register
-number from 384 to 511 is answered with zero in the same way. It opens the gate again as soon as
-the enable is high. In the first clocked cycle after it opens, the top drives
-``rc_flush`` for one cycle, which invalidates the cache and reloads the
-partition's configuration copies from its shadow registers. The enabled status
-reads 1 from the cycle in which the gate opens.
+number from 384 to 511 is answered with zero in the same way. The top opens
+the gate again as soon as the enable is high. In the first clocked cycle after
+it opens, the top drives ``rc_flush`` for one cycle, which invalidates the
+cache and reloads the partition's configuration copies from its shadow
+registers, so updates written while the partition was stopped take effect.
+The enabled status reads 1 from the cycle in which the gate opens.
+
+Because the ``idle`` flag shows the state after the last edge and the current
+cycle's accepted selects are part of the condition, an accepted operation is
+never held in a stopped partition, even when the scheduler breaks rule R6 for
+selection. A result of the cluster that arrives after the gate has closed is
+broadcast to the other clusters but is not written into the stopped slice.
 
 Resets
 ------

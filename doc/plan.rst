@@ -484,8 +484,22 @@ gated.
 Main sizes
 ----------
 
-The figures in this section come before synthesis and are estimates. The
-first synthesis and floorplan runs replace them.
+The first synthesis and floorplan of the partition (runs R1 to R3 in the run
+table) replace the estimates below, which are kept for comparison.
+
+* The partition synthesizes to 37,490 cells with 12 cache entries (5,715
+  flip-flops behind 99 clock gates), 5,087 um2 of cells and 468 um2 of macros.
+  The planned 26,000 cells undercounted the operand pipeline, the write
+  buffer and the broadcast compare.
+* At 50% starting utilization the core needs (5,087 + 468) / 0.5 = 11,110
+  um2, a square of 105.57 um (391 rows of 0.27 um), and the partition die is
+  107.73 x 107.73 um with 1.08 um of margin on each side.
+* With partitions of 107.73 um, three columns, two 10.37 um channels and
+  5.18 um of rows at each side give a die width of about 354 um, and the
+  height grows to about 314 um. The top floorplan of the trial run still uses
+  the planned 95 um slots and must be re-derived before the top is routed.
+
+The estimates made before synthesis follow.
 
 Cells per partition with ``RC_ENTRIES`` = 16:
 

@@ -49,3 +49,24 @@ their hold figure is before any hold repair.
      - not run
      - 5,087 cells at synthesis, 112.3 x 112.3 die
      - trial_netlist.rst
+   * - T1
+     - pompeii_rf
+     - placement
+     - +13.3
+     - 0.0
+     - -12.1
+     - checked after placement, see record
+     - not run
+     - 18,079 own cells, 316.2 x 288.6 die
+     - top_trial.rst
+   * - R4
+     - rf_cluster
+     - global route
+     - -13.7
+     - -177.6
+     - +10.0
+     - see record
+     - not run
+     - scan flops, clock tree, 107.73 x 107.73 die
+     - partition_back_end.rst
+
