@@ -25,6 +25,8 @@ SIGNOFF_CI = signoff run -j 5 --only lock,design,bench,coverage,mutants
 CLUSTER_PLACED = build/rf_cluster/results/asap7/rf_cluster/base/3_place.odb
 TOP_SYNTH = build/pompeii_rf/results/asap7/pompeii_rf/base/1_2_yosys.v
 
+# The flow's own Makefile runs its stage steps as goals of one make, which is only safe
+# without parallel jobs, so every call into it carries -j1.
 ci:
 	$(MAKE) --no-print-directory -j 3 ci-top ci-cluster ci-flow
 
@@ -46,7 +48,7 @@ ci-flow:
 rf_cluster-placed-views:
 	mkdir -p build/rf_cluster/placed_views
 	for corner in slow fast typical; do \
-	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rf_cluster/config.mk \
+	  $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rf_cluster/config.mk \
 	    WORK_HOME=$(CURDIR)/build/rf_cluster FLOW_VARIANT=base NUM_CORES=4 \
 	    run RUN_SCRIPT=$(CURDIR)/flow/common/write_placed_views.tcl RF_VIEW_CORNER=$$corner \
 	    RF_VIEWS_DIR=$(CURDIR)/build/rf_cluster/placed_views RUN_LOG_NAME_STEM=3_placed_views_$$corner || exit 1; \

@@ -12,7 +12,7 @@ RF_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # Synthesis maps to LVT and RVT only, so that SLVT cells come from timing repair on critical paths
 RF_SYNTH_DONT_USE = $(RF_DONT_USE) *_ASAP7_75t_SL
 
-RF_CLUSTER_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+RF_CLUSTER_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(RF_ROOT)/flow/rf_cluster/config.mk \
 	WORK_HOME=$(RF_CLUSTER_WORK) FLOW_VARIANT=$(RF_CLUSTER_VARIANT) \
 	NUM_CORES=6 DONT_USE_CELLS='$(RF_DONT_USE)'

@@ -3,7 +3,7 @@
 # the command line. DFFHQx4 has no scan twin and stays out of synthesis.
 POMPEII_RF_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 POMPEII_RF_WORK    ?= $(CURDIR)/build/pompeii_rf
-POMPEII_RF_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+POMPEII_RF_ORFS     = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                       DESIGN_CONFIG=$(CURDIR)/flow/pompeii_rf/config.mk \
                       WORK_HOME=$(POMPEII_RF_WORK) \
                       NUM_CORES=4 \
