@@ -1,0 +1,57 @@
+Partition back end: scan, clock tree and global route
+=====================================================
+
+R4 continues the partition from its placement at 12 entries on the resized
+107.73 um die, with scan inserted and the clock tree built.
+
+Scan
+----
+
+Every one of the 5,715 flip-flops is swapped to ``SDFHx1`` before placement,
+so that placement and repair see its size and timing, and two chains are
+stitched by location after global placement. ``SDFHx1`` has only an inverted
+output, so each chain inverts at every stage.
+
+.. code-block:: text
+
+   Scan chain 0 clock clk in scan_in[0] out scan_out[0] length 5642 inversions 5642 wire 21885 um
+   Scan chain 1 clock cfg_clk in scan_in[1] out scan_out[1] length 73 inversions 73 wire 105 um
+
+Clock tree
+----------
+
+The macros' clock pins are taken off the net while the tree is built and
+hung on the register tree afterwards. Clock wires are estimated on M5. Timing
+is repaired after the SDC has been read again on the built tree:
+
+.. code-block:: text
+
+   setup slow WNS     -0.7 ps  TNS       -1.3 ps
+   hold  slow WNS     14.9 ps  TNS        0.0 ps
+   setup fast WNS     83.8 ps  TNS        0.0 ps
+   hold  fast WNS      9.9 ps  TNS        0.0 ps
+
+Global route
+------------
+
+Global routing finds no overflow, with M3 the fullest layer at 59%:
+
+.. code-block:: text
+
+   M2   298923  156561  52.38%  0 / 0 / 0
+   M3   418480  247238  59.08%  0 / 0 / 0
+   M5   314577  164841  52.40%  0 / 0 / 0
+   Total wirelength: 467357 um
+   setup slow WNS    -13.7 ps  TNS     -177.6 ps
+   hold  fast WNS     10.0 ps  TNS        0.0 ps
+
+The setup loss from the tree to global route comes from routed wire on the
+late first-level bypass paths into O1 and the miss lanes, the same endpoints
+that limit placement. The repair after global route started from 1,990
+endpoints with setup violations and stopped at the figures above, and it
+inserted 146 hold buffers.
+
+Not finished in this session: detailed routing was started with zero overflow
+and about 14 ps of setup to recover; the GDS, the partition's final views,
+the scan shift simulation of the final netlist and the whole sign-off run
+were not reached.
