@@ -260,8 +260,9 @@ dict for {bus bits} $buses {
   }
 }
 
-# SCAN-READY FLOPS
-# Every flip-flop must have a scan twin for the later swap: DFFHQN to SDFH, DFFLQN to SDFL
+# SCAN FLOPS
+# Every flip-flop is a scan flop already (SDFH, SDFL) or has a scan twin for the swap: DFFHQN to
+# SDFH, DFFLQN to SDFL
 set dont_use_dffhqx4 0
 foreach pattern $::env(DONT_USE_CELLS) {
   if {[string match $pattern DFFHQx4_ASAP7_75t_L]} {
@@ -277,15 +278,15 @@ foreach inst $cells {
   set master_name [[$inst getMaster] getName]
   if {[string match ICG* $master_name]} {
     incr gates
-  } elseif {[string match DFFHQN* $master_name] || [string match DFFLQN* $master_name]} {
+  } elseif {[regexp {^(DFFHQN|DFFLQN|SDFH|SDFL)} $master_name]} {
     incr flops
   } elseif {[regexp {^(DFF|DHL|DLL|SDF|ASYNC)} $master_name]} {
     fail "scan: [$inst getName] is a $master_name, which has no scan twin"
   }
 }
-puts "scan-ready flip-flops $flops, clock gates $gates"
+puts "scan or scan-ready flip-flops $flops, clock gates $gates"
 if {$flops == 0} {
-  fail "scan: no DFFHQN or DFFLQN flip-flops in the design"
+  fail "scan: no scan or scan-ready flip-flops in the design"
 }
 
 # VERDICT

@@ -38,8 +38,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-export DIE_AREA           = 0 0 107.73 107.73           # 5,555 um2 of cells and macros at 50%
-export CORE_AREA          = 1.08 1.08 106.65 106.65
+export DIE_AREA           = 0 0 111.51 111.51           # 5,971 um2 of cells (scan flops in) and macros at 50%
+export CORE_AREA          = 1.08 1.08 110.43 110.43
 export POST_FLOORPLAN_TCL = $(RF_FLOW)/rf_cluster/floorplan.tcl
 export MACRO_ROWS_HALO_X  = 2
 export MACRO_ROWS_HALO_Y  = 2
