@@ -491,12 +491,13 @@ table) replace the estimates below, which are kept for comparison.
   flip-flops behind 99 clock gates), 5,087 um2 of cells and 468 um2 of macros.
   The planned 26,000 cells undercounted the operand pipeline, the write
   buffer and the broadcast compare.
-* At 50% starting utilization the core needs (5,087 + 468) / 0.5 = 11,110
-  um2, a square of 105.57 um (391 rows of 0.27 um), and the partition die is
-  107.73 x 107.73 um with 1.08 um of margin on each side.
-* With partitions of 107.73 um, three columns, two 10.37 um channels and
-  5.18 um of rows at each side give a die width of about 354 um, and the
-  height grows to about 314 um. The top floorplan of the trial run still uses
+* Scan flops are swapped in at the floorplan, which brings the cells to
+  5,503 um2. At 50% starting utilization the core needs (5,503 + 468) / 0.5 =
+  11,942 um2, a square of 109.35 um (405 rows of 0.27 um), and the partition
+  die is 111.51 x 111.51 um with 1.08 um of margin on each side.
+* With partitions of 111.51 um, three columns, two 10.37 um channels and
+  5.18 um of rows at each side give a die width of about 366 um, and the
+  height grows to about 323 um. The top floorplan of the trial run still uses
   the planned 95 um slots and must be re-derived before the top is routed.
 
 The estimates made before synthesis follow.

@@ -69,4 +69,13 @@ their hold figure is before any hold repair.
      - not run
      - scan flops, clock tree, 107.73 x 107.73 die
      - partition_back_end.rst
-
+   * - R5
+     - rf_cluster
+     - floorplan (CI)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 5,503 cells with scan flops, 111.51 x 111.51 die
+     - partition_back_end.rst

@@ -55,3 +55,20 @@ Not finished in this session: detailed routing was started with zero overflow
 and about 14 ps of setup to recover; the GDS, the partition's final views,
 the scan shift simulation of the final netlist and the whole sign-off run
 were not reached.
+
+R5: die size with scan flops
+----------------------------
+
+The clean CI run after R4 failed the floorplan check, as it should:
+
+.. code-block:: text
+
+   utilization 53.6 % (cells 5503 um2, macros 468 um2, core 105.6 x 105.6 um)
+   FAIL utilization: 53.6 % at the floorplan, the target is 50 % within 3 points
+   FAIL scan: idle$_DFF_P_ is a SDFHx1_ASAP7_75t_L, which has no scan twin
+
+The die of R3 was sized before the scan swap moved to the floorplan. The
+partition is now sized with its scan flops: (5,503 + 468) / 0.5 = 11,942 um2,
+a 109.35 um core of 405 rows and a 111.51 um die. The check also counted the
+swapped flops as flops without a scan twin, and now accepts SDFH and SDFL. R4
+was run on the 107.73 um die and is not repeated on the new one yet.

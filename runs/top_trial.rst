@@ -20,9 +20,9 @@ difference, and the specification's planned size is corrected to that figure.
 
 Open after this run:
 
-* The measured partition is 107.73 um square, so the slots, the outline
-  (about 354 x 314 um) and the pin positions have to be derived again before
-  the top is routed.
+* The measured partition is 111.51 um square with its scan flops (run R5),
+  so the slots, the outline (about 366 x 323 um) and the pin positions have
+  to be derived again before the top is routed.
 * The top's clock tree, routing, IR drop and the flat timing of both levels
   were not run.
 
