@@ -245,8 +245,10 @@ traffic.
        bit to 0. It selects cluster c again only after the ring reads back
        cluster c as enabled. Registers of slice c are not read while it is
        disabled.
-     - An operation selected while the disable is being applied can be held
-       in the stopped cluster until re-enable. A read of a disabled slice
+     - An operation selected after the disable is written is still
+       delivered, because the gate closes only in a cycle without an accepted
+       select (see Cluster enable). A result that arrives after the gate has
+       closed is not written into the slice. A read of a disabled slice
        returns zero.
 
 Stall

@@ -128,7 +128,7 @@ its group, which stands for the four-bit group number.
      - 6
    * - Lane queue
      - 6 requests
-     - 4 in the specification (see below)
+     - 6, as in the specification (see below)
    * - Stages
      - SEL, O1 to O8
      - SEL, O1 to O8
@@ -207,8 +207,8 @@ Lane queue depth
    with a waiting request of slack 0 is a stall cycle. While it waits the lane
    takes at most one CR miss in each of those two cycles, and one O1 miss in
    the stall cycle after each of them and after the cycle that sent the oldest
-   request. That is five requests behind the oldest. The specification must
-   give each lane a queue of six.
+   request. That is five requests behind the oldest, so each lane needs a queue
+   of six, which the specification now gives.
 
 Two results to one register in one cycle
    The interface specification says which of them is newer only in its
@@ -236,11 +236,10 @@ Forwarding
    drain oldest first (case V8).
 
 Too early a reader
-   Under R3 the specification says a reader too early in another cluster
-   receives the value of its cache or main file. The model shows it can also
-   receive the previous allocation from the broadcast, when that allocation
-   was written in the cycle before (case V5). The outcome should read "an
-   older value of the register".
+   The model shows that a reader too early in another cluster can also receive
+   the previous allocation from the broadcast, when that allocation was
+   written in the cycle before (case V5). The specification's outcome of R3
+   now reads "an older value of the register".
 
 Returns never reach O8
    A request has slack 0 only in stall cycles, so when it is granted with

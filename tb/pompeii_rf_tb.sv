@@ -114,6 +114,21 @@ module pompeii_rf_tb;
   int        probe_cluster;
   int        burst_want [CLUSTERS];
   int        slice_boost [CLUSTERS];
+  int        rewrite_pct;
+
+  // Directed reads: registers rewritten while a cache was off, and own
+  // results that a cache still running by its old fields would hold
+  bit          stale_on;
+  int          stale_cluster;
+  longint      stale_from;
+  longint      stale_to;
+  rf_tag_list  stale_list;
+  int          stale_reads;
+  bit          ghost_on;
+  int          ghost_cluster;
+  int          ghost_reads;
+  int          ghost_train;
+  int          ghost_groups;
 
   // Registers the planner prefers to rewrite and each cluster prefers to read
   logic [8:0] prefer_write [$];
@@ -363,6 +378,13 @@ module pompeii_rf_tb;
 
   function automatic int pick_result_reg(int d);
     int base;
+    if (rewrite_pct > 0) begin
+      if (chance(rewrite_pct)) begin
+        for (int k = model.wb_size(d) - 1; k >= 0; k--) begin
+          if (write_ok(model.wb_tag(d, k))) return int'(model.wb_tag(d, k));
+        end
+      end
+    end
     foreach (prefer_write[k]) begin
       if (int'(prefer_write[k][8:6]) == d && write_ok(prefer_write[k])) begin
         logic [8:0] p;
@@ -782,6 +804,76 @@ module pompeii_rf_tb;
     end
   endfunction
 
+  // A register whose cache entry of cluster c was invalidated while the
+  // cache was off is read once the cache is back on. The read must miss.
+  function automatic void stale_source(int c);
+    if (!stale_on || c != stale_cluster) return;
+    for (int n = stale_list.size(); n > 0; n--) begin
+      logic [8:0] p;
+      p = stale_list.take();
+      if (model.reg_written_at[p] <= stale_from || model.reg_written_at[p] >= stale_to) continue;
+      if (!read_ok(c, p) || !model.reg_readable[p] || model.in_broadcast(p) || planned(p)) begin
+        stale_list.push(p);
+        continue;
+      end
+      if (model.in_cache(c, p)) begin
+        bench_fail("bench", $sformatf("cycle %0d: register %0d rewritten with the cache of cluster %0d off is still cached",
+                                      cyc, p, c));
+      end
+      b_slot[0] = 1;
+      set_source(0, int'(p), 2'b00);
+      stale_reads++;
+      return;
+    end
+  endfunction
+
+  // Own results of the last few cycles, which cluster c inserts first when
+  // its cache runs and its predictor marks them. With the cache off they
+  // miss, and other misses make up three, so a hit among them would show as
+  // a missing stall.
+  function automatic void ghost_sources(int c);
+    int found;
+    int filled;
+    if (!ghost_on || c != ghost_cluster) return;
+    found = 0;
+
+    // Training first, so that the old fields would mark own results as
+    // used. Two misses at most, because a group behind an excess-miss stall
+    // carries no hints.
+    for (int q = 0; q < 4; q++) b_hint[q] = 2'b11;
+    if (ghost_train > 0) begin
+      ghost_train--;
+      for (int q = 0; q < 4; q++) b_src[q] = 0;
+      for (int p = c * 64; p < c * 64 + 64 && found < 2; p++) begin
+        if (model.pred[c][pred_index(9'(p))] >= 2'd2) continue;
+        if (!read_ok(c, 9'(p)) || !model.reg_readable[p] || model.in_broadcast(9'(p)) || planned(9'(p))) continue;
+        b_slot[found / 2] = 1;
+        set_source(found, p, 2'b11);
+        found++;
+      end
+      return;
+    end
+    for (int p = c * 64; p < c * 64 + 64 && found < 3; p++) begin
+      if (model.reg_written_at[p] < cyc - 6 || model.reg_written_at[p] > cyc - 2) continue;
+      if (!read_ok(c, 9'(p)) || !model.reg_readable[p] || model.in_broadcast(9'(p)) || planned(9'(p))) continue;
+      b_slot[found / 2] = 1;
+      set_source(found, p, 2'b11);
+      ghost_reads += int'(model.pred[c][pred_index(9'(p))] >= 2'd2);
+      found++;
+    end
+    if (found == 0) return;
+    filled = found;
+    for (int q = found; q < 3; q++) begin
+      int p;
+      p = pick_miss(c, (c + 1 + q) % CLUSTERS, 0);
+      if (p < 0) continue;
+      b_slot[q / 2] = 1;
+      set_source(q, p, 2'b00);
+      filled++;
+    end
+    ghost_groups += int'(filled == 3);
+  endfunction
+
   // CACHE DRILL
   // Directed steps on the caches of every cluster at once, with no other
   // traffic. A probe pairs two cache lookups with two certain misses, so a
@@ -891,15 +983,20 @@ module pompeii_rf_tb;
       end else begin
         if (probe_on) begin
           probe_group(c);
-        end else if (!issue_mask[c] || quiet_mask[c] || !model.sched_on[c] || !model.cfg_on[c]) begin
+        end else if (!issue_mask[c] || quiet_mask[c] || !model.cfg_on[c] ||
+                     (!model.sched_on[c] && !model.race_select[c])) begin
           continue;
-        end else case (mode)
-          MODE_FULL:   build_full(c);
-          MODE_RANDOM: build_random(c);
-          MODE_BURST:  build_random(c);
-          MODE_DRILL:  build_drill(c);
-          default: ;
-        endcase
+        end else begin
+          case (mode)
+            MODE_FULL:   build_full(c);
+            MODE_RANDOM: build_random(c);
+            MODE_BURST:  build_random(c);
+            MODE_DRILL:  build_drill(c);
+            default: ;
+          endcase
+          stale_source(c);
+          ghost_sources(c);
+        end
         fix_hints(c);
       end
       for (int k = 0; k < 2; k++) begin
@@ -1185,8 +1282,10 @@ module pompeii_rf_tb;
     end
   endtask
 
-  task automatic enable_clusters(bit [5:0] mask);
-    settle(mask);
+  // Fields written while a partition is stopped take effect when its gate
+  // opens, together with those of running partitions in 'fields'
+  task automatic enable_clusters(bit [5:0] mask, bit [5:0] fields = '0, bit [5:0] rc = '1, bit [5:0] pr = '1);
+    settle(mask | fields);
     ring_update('0);
     for (int c = 0; c < CLUSTERS; c++) begin
       if (mask[c]) status_expect[c] = 1;
@@ -1194,8 +1293,38 @@ module pompeii_rf_tb;
     wait_cycles(24);
     for (int c = 0; c < CLUSTERS; c++) begin
       if (mask[c]) model.cluster_on(c);
+      if (mask[c] || fields[c]) model.set_fields(c, rc[c], pr[c]);
     end
-    resume(mask);
+    resume(mask | fields);
+  endtask
+
+  // A disable written while the scheduler still selects the cluster. The top
+  // must finish every accepted operation before it stops the cluster, so
+  // only the selection part of rule R6 is waived, and only in this window.
+  task automatic race_disable(int c, int cycles);
+    int     saved_pct;
+    longint raced;
+    read_mask[c] = 0;
+    for (int k = 0; k < model.wb_size(c); k++) begin
+      for (int e = 0; e < CLUSTERS; e++) prefer_read[e].push(model.wb_tag(c, k));
+    end
+    while (model.reads_pending_for_slice(c)) @(posedge clk);
+    saved_pct = issue_pct;
+    issue_pct = 100;
+    model.race_select[c] = 1;
+    model.sched_on[c]    = 0;
+    ring_update('0);
+    status_expect[c] = 0;
+    raced = model.race_accepted;
+    wait_cycles(cycles);
+    issue_mask[c]  = 0;
+    result_mask[c] = 0;
+    model.race_select[c] = 0;
+    issue_pct = saved_pct;
+    require(model.race_accepted - raced, cycles / 4, "groups selected after the disable");
+    while (model.cluster_busy(c) || model.wb_size(c) != 0) @(posedge clk);
+    model.cluster_off(c);
+    wait_cycles(8);
   endtask
 
   // After the ring reads a cluster back as enabled, the scheduler may use it
@@ -1513,9 +1642,6 @@ module pompeii_rf_tb;
              model.cov_cache_hits, model.cov_misses);
     $display("RUN %s: lane queue peak %0d requests, high-water cycles %0d, contention cycles %0d, insertions %0d, evictions %0d",
              test, model.lane_peak, model.cov_high_water, model.cov_deadline_cycles, model.cov_insertions, model.cov_evictions);
-    if (model.lane_peak > LANE_DEPTH + 1) begin
-      $display("NOTE %0d requests waited on one lane, more than its queue of four and its miss register", model.lane_peak);
-    end
     $display("FIGURE cycles %0d", cyc);
   endfunction
 
@@ -1600,17 +1726,31 @@ module pompeii_rf_tb;
     wait_cycles(200);
     drain();
     readback(ring_config('1, 6'b111101, 6'b111011));
-    update_fields(6'b000110, 6'b111101, 6'b111011);
+
+    // Entries of cluster 1 when its cache goes off are rewritten first
     issue_mask  = '1;
     result_mask = '1;
+    update_fields(6'b000110, 6'b111101, 6'b111011);
+    stale_cluster = 1;
+    stale_from    = cyc;
+    for (int e = 0; e < RC_ENTRIES; e++) begin
+      if (model.rc_valid[1][e]) begin
+        prefer_write.push_back(model.rc_tag[1][e]);
+        stale_list.push(model.rc_tag[1][e]);
+      end
+    end
     wait_cycles(300);
     config_b = ring_config('1, '1, '1);
     readback(config_b);
     update_fields(6'b000110, '1, '1);
+    stale_to = cyc;
+    stale_on = 1;
     ring_pattern_check(ring_config('1, '1, '1));
+    stale_on = 0;
     drain();
     require(captures_checked, 2, "captures checked");
     require(patterns_checked, 1, "ring patterns checked");
+    require(stale_reads, 4, "reads after cache off and on");
     report_traffic();
   endtask
 
@@ -1741,6 +1881,7 @@ module pompeii_rf_tb;
     require(model.cov_slack0_grants, 50, "grants at slack 0");
     require(model.cov_two_returns, 100, "clusters with two returns");
     require(model.cov_queued_requests, 50, "requests queued in a lane");
+    require(model.lane_peak, LANE_DEPTH, "lane queue peak");
     report_traffic();
   endtask
 
@@ -1782,6 +1923,7 @@ module pompeii_rf_tb;
     miss_budget_on = 1;
     force_misses   = 2;
     issue_pct      = 100;
+    rewrite_pct    = 30;
     for (int d = 0; d < CLUSTERS; d++) burst_want[d] = 0;
 
     // At the burst limit: the buffer peaks at nine entries and never stalls
@@ -1808,6 +1950,8 @@ module pompeii_rf_tb;
     require(model.cov_drain_edge, 10, "reads on the drain edge");
     require(model.cov_forwarded, 30, "reads forwarded from the buffer");
     require(model.cov_macro_reads, 30, "reads from the macro");
+    require(model.cov_double_match, 5, "reads with two buffer matches");
+    require(model.cov_double_drained, 5, "reads after two entries drained");
     report_traffic();
   endtask
 
@@ -1925,7 +2069,9 @@ module pompeii_rf_tb;
     disable_clusters(6'b100101, 1);
     w_miss = 40;
     wait_cycles(200);
-    readback(ring_config('1, '1, '1));
+
+    // New fields for stopped partitions 0 and 2, updated twice while stopped
+    readback(ring_config(6'b011010, 6'b111110, 6'b111010));
 
     // With the slices certainly stopped, a read of them returns zero
     begin
@@ -1948,13 +2094,39 @@ module pompeii_rf_tb;
       issue_mask       = saved;
     end
     require(model.cov_dead_reads, 10, "reads of stopped slices");
+    ring_update('0);
+    ring_update('0);
 
-    enable_clusters(6'b100101);
-    readback(ring_config('1, '1, '1));
+    // Re-enable with the new fields: partition 0 neither hits nor inserts,
+    // partition 2 inserts every result
+    ring_shift(ring_config('1, 6'b111110, 6'b111010), seen);
+    enable_clusters(6'b100101, 6'b000000, 6'b111110, 6'b111010);
+    readback(ring_config(6'b111101, 6'b111110, 6'b111010));
     release_clusters(6'b100101);
+    begin
+      logic [15:0] hits_before;
+      hits_before   = model.cnt[0].hit;
+      ghost_cluster = 0;
+      ghost_train   = 100;
+      ghost_on      = 1;
+      wait_cycles(400);
+      ghost_on      = 0;
+      require(ghost_reads, 40, "own results read, cache off");
+      require(ghost_groups, 20, "their groups with three misses");
+      require(model.cnt[0].hit == hits_before, 1, "no cache hits with the cache off");
+    end
+
+    // Disable of cluster 1 while it is still selected, read back as disabled
+    race_disable(1, 60);
+    readback(ring_config('1, '1, '1));
+
+    // Cluster 1 back, partitions 0 and 2 to their defaults
+    enable_clusters(6'b000010, 6'b000101, '1, '1);
+    readback(ring_config('1, '1, '1));
+    release_clusters(6'b000010);
     wait_cycles(400);
     drain();
-    require(captures_checked, 2, "captures checked");
+    require(captures_checked, 4, "captures checked");
     report_traffic();
   endtask
 
@@ -2018,6 +2190,18 @@ module pompeii_rf_tb;
     end
     hot_slice = 0;
     hot_pct = 0;
+    rewrite_pct = 0;
+    stale_list = new();
+    stale_on = 0;
+    stale_cluster = 0;
+    stale_from = 0;
+    stale_to = 0;
+    stale_reads = 0;
+    ghost_on = 0;
+    ghost_cluster = 0;
+    ghost_reads = 0;
+    ghost_train = 0;
+    ghost_groups = 0;
     for (int d = 0; d < CLUSTERS; d++) begin
       burst_want[d]  = 0;
       slice_boost[d] = 0;
@@ -2057,7 +2241,7 @@ module pompeii_rf_tb;
       "wb_burst":      max_cycles = 3000;
       "core_reset":    max_cycles = 16000;
       "ring_reset":    max_cycles = 20000;
-      "enable":        max_cycles = 16000;
+      "enable":        max_cycles = 30000;
       default: begin
         $display("BENCH FAIL unknown test %s", test);
         $finish;

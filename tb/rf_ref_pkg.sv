@@ -9,7 +9,7 @@ package rf_ref_pkg;
   localparam int WB_DEPTH   = 16;
   localparam int WB_HIGH    = 10;
   localparam int BURST      = 8;
-  localparam int LANE_DEPTH = 4;
+  localparam int LANE_DEPTH = 6;
   localparam int RING_BITS  = 22 + 6 * 64;
 
   typedef enum int {
@@ -216,6 +216,11 @@ package rf_ref_pkg;
     bit          slice_dead [CLUSTERS];
     bit          dead_probe;
 
+    // Selection that races a disable already written, which the top must
+    // still complete before it stops the cluster
+    bit          race_select [CLUSTERS];
+    longint      race_accepted;
+
     // Write buffers, miss lanes and flops
     rf_buffer    wb       [CLUSTERS];
     rf_queue     lane     [LANES];
@@ -237,6 +242,9 @@ package rf_ref_pkg;
     // Rule R4 tracking: largest excess of results over cycles ending now
     int          burst_level   [CLUSTERS];
     bit          burst_allowed [CLUSTERS];
+
+    // Registers with two entries in their write buffer at once, and the older value
+    bit          reg_double    [REGS];
 
     // Figures and coverage
     longint      stat_accepted;
@@ -260,6 +268,8 @@ package rf_ref_pkg;
     longint      cov_insertions;
     longint      cov_evictions;
     longint      cov_dead_reads;
+    longint      cov_double_match;
+    longint      cov_double_drained;
     int          grants_per_slice [CLUSTERS];
     int          misses_per_cluster [CLUSTERS];
     int          drained_per_slice [CLUSTERS];
@@ -305,7 +315,12 @@ package rf_ref_pkg;
         slice_dead[c]    = 0;
         burst_level[c]   = 0;
         burst_allowed[c] = 0;
+        race_select[c]   = 0;
       end
+      for (int p = 0; p < REGS; p++) begin
+        reg_double[p] = 0;
+      end
+      race_accepted = 0;
       next_op = 1;
       dead_probe = 0;
       clear_stats();
@@ -339,6 +354,8 @@ package rf_ref_pkg;
       cov_insertions      = 0;
       cov_evictions       = 0;
       cov_dead_reads      = 0;
+      cov_double_match    = 0;
+      cov_double_drained  = 0;
       lane_peak           = 0;
     endfunction
 
@@ -685,6 +702,10 @@ package rf_ref_pkg;
     function void push_request(rf_request req);
       lane[req.lane].push(req);
       if (lane[req.lane].size() > lane_peak) lane_peak = lane[req.lane].size();
+      if (lane[req.lane].size() > LANE_DEPTH) begin
+        bench_fail("model", $sformatf("cycle %0d: lane %0d holds %0d requests, more than its queue of %0d",
+                                      cycle, req.lane, lane[req.lane].size(), LANE_DEPTH));
+      end
       if (lane[req.lane].size() > 1) cov_queued_requests++;
     endfunction
 
@@ -921,14 +942,21 @@ package rf_ref_pkg;
       foreach (captured[k]) begin
         int d;
         int found;
+        int found_count;
         d = captured[k].slice;
         found = -1;
+        found_count = 0;
         for (int i = 0; i < wb[d].size(); i++) begin
-          if (wb[d].at(i).tag[5:0] == captured[k].tag[5:0]) found = i;
+          if (wb[d].at(i).tag[5:0] == captured[k].tag[5:0]) begin
+            found = i;
+            found_count++;
+          end
         end
         if (found < 0) cov_macro_reads++;
         else cov_forwarded++;
         if (found == 0) cov_drain_edge++;
+        if (found_count > 1) cov_double_match++;
+        if (found < 0 && reg_double[captured[k].tag]) cov_double_drained++;
       end
       for (int d = 0; d < CLUSTERS; d++) begin
         if (wb[d].size() != 0) begin
@@ -937,6 +965,12 @@ package rf_ref_pkg;
         end
         for (int u = 2 * d; u <= 2 * d + 1; u++) begin
           if (res_v[u]) begin
+            int older;
+            older = -1;
+            for (int i = 0; i < wb[d].size(); i++) begin
+              if (wb[d].at(i).tag == res_t[u]) older = i;
+            end
+            reg_double[res_t[u]] = older >= 0;
             if (wb[d].size() < WB_DEPTH) begin
               wb[d].push(wb_entry_t'{tag: res_t[u], data: res_d[u]});
             end else begin
@@ -983,9 +1017,10 @@ package rf_ref_pkg;
       for (int c = 0; c < CLUSTERS; c++) begin
         rf_group g;
         if (!sv[2 * c] && !sv[2 * c + 1]) continue;
-        if (!sched_on[c] || !cfg_on[c]) begin
+        if (!cfg_on[c] || (!sched_on[c] && !race_select[c])) begin
           bench_fail("rule R6", $sformatf("cycle %0d: cluster %0d selected while disabled", last_cycle, c));
         end
+        if (!sched_on[c] && race_select[c]) race_accepted++;
         g = new(c);
         g.accept_cycle = last_cycle;
         for (int k = 0; k < 2; k++) begin

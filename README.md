@@ -27,8 +27,8 @@ come from `signoff run --only bench` on the commit that carries this README.
 | --- | --- | --- | --- |
 | Issues per cycle, full load | 12 | 12.0 | bench `workload` |
 | Operand reads per cycle, full load | 24 | 24.0 | bench `workload` |
-| Hit rate, random traffic | none | 0.724 (cache alone 0.345) | bench `random` |
-| Stall rate, random traffic | none | 0.179, contention alone 0.010 | bench `random` |
+| Hit rate, random traffic | none | 0.728 (cache alone 0.355) | bench `random` |
+| Stall rate, random traffic | none | 0.158, contention alone 0.010 | bench `random` |
 | Core clock, partition | 1.25 ns, 40 ps uncertainty, 5% OCV | WNS -13.7 ps, TNS -177.6 ps at SS after global route | R4 |
 | Core clock, top | as above | WNS +13.3 ps at SS after placement, ideal clocks | T1 |
 | Hold at FF | no violation | partition +10.0 ps after global route | R4 |
@@ -37,7 +37,7 @@ come from `signoff run --only bench` on the commit that carries this README.
 | SLVT share | at most 25% of cells | 0.1% of the partition after placement | R3 |
 | Partition utilization at floorplan | 50% | 49.9% with scan flops on a 111.51 um die | R5 sizing |
 | Flip-flops behind clock gates | at least 90% | 99.0% partition, 96.4% top (RTL count) | RTL |
-| Mutants caught | 26 of 30, 14 of 20 control | partition 29 and 19, top 28 and 17 | bench |
+| Mutants caught | 26 of 30, 14 of 20 control | partition 29 and 19, top 29 and 17 | bench |
 | Line and branch coverage | 90% | 100% | bench |
 | Idle power ratio | at most 15% of full load | not measured | open |
 | Two-cluster power ratio | at most 45% of full load | not measured | open |
