@@ -148,8 +148,12 @@ Second review
      - serious
      - Rule R6. The scheduler stops selecting the cluster and receives its
        last result before it writes the disable, and selects it again only
-       after readback shows it enabled.
-     - rule R6 asserted by the testbench, ``enable``
+       after readback shows it enabled. The interlock also closes the gate
+       only in a cycle without an accepted select and with the idle flag of
+       the last edge, so an accepted operation is never held.
+     - rule R6 asserted by the testbench; ``enable`` keeps selecting a
+       cluster after its disable is written and checks every operation is
+       delivered once
    * - DR-15
      - Bypass sits in CR ahead of seven waiting stages, so a dependent
        operation in the same cluster can be selected only about nine cycles
