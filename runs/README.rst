@@ -67,7 +67,7 @@ their hold figure is before any hold repair.
      - +10.0
      - see record
      - not run
-     - scan flops, clock tree, 107.73 x 107.73 die
+     - scan flops, clock tree, 112.32 x 112.32 die
      - partition_back_end.rst
    * - R5
      - rf_cluster
@@ -79,3 +79,13 @@ their hold figure is before any hold repair.
      - not run
      - 5,503 cells with scan flops, 111.51 x 111.51 die
      - partition_back_end.rst
+   * - T2
+     - pompeii_rf
+     - placement
+     - -312.6
+     - -2,302
+     - +0.09
+     - 203,483 at the post-placement global route
+     - not run
+     - 30,180 placed cells, 368.1 x 324.8 die
+     - top_trial.rst

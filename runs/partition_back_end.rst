@@ -1,8 +1,10 @@
 Partition back end: scan, clock tree and global route
 =====================================================
 
-R4 continues the partition from its placement at 12 entries on the resized
-107.73 um die, with scan inserted and the clock tree built.
+R4 continues the partition from its placement at 12 entries, with scan
+inserted and the clock tree built. It was started on the 112.32 um die of R1
+(45.8% effective utilization at the floorplan), before the resize of R3
+reached its configuration.
 
 Scan
 ----
@@ -67,8 +69,9 @@ The clean CI run after R4 failed the floorplan check, as it should:
    FAIL utilization: 53.6 % at the floorplan, the target is 50 % within 3 points
    FAIL scan: idle$_DFF_P_ is a SDFHx1_ASAP7_75t_L, which has no scan twin
 
-The die of R3 was sized before the scan swap moved to the floorplan. The
+The die of R3 (107.73 um) was sized before the scan swap moved to the
+floorplan. The
 partition is now sized with its scan flops: (5,503 + 468) / 0.5 = 11,942 um2,
 a 109.35 um core of 405 rows and a 111.51 um die. The check also counted the
 swapped flops as flops without a scan twin, and now accepts SDFH and SDFL. R4
-was run on the 107.73 um die and is not repeated on the new one yet.
+was run on the 112.32 um die and is not repeated on the new one yet.

@@ -52,7 +52,7 @@ for {set index $first} {$index + 1 < [llength $m6_straps]} {incr index} {
   }
   lappend gaps [list $low $high [expr {$high - $low}]]
 }
-set margin 0.3
+set margin 0.25
 set gaps [lsort -real -decreasing -index 2 $gaps]
 if {[llength $gaps] >= 2 && [lindex $gaps 1 2] >= $m8_width + 2 * $margin} {
   lassign [lindex $gaps 0] low high

@@ -14,11 +14,11 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_c
 report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 \
   -digits 1 > $reports/3_6_place_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_6_place_electrical.rpt
-report_design_area > $reports/3_6_place_area.rpt
+report_design_area
 exec cat $reports/3_6_place_slack.rpt >@ stdout
 
 # CONGESTION
-# A global route that is not kept, with the platform's layer adjustments.
+# A global route that is not kept, with the flow's layer adjustments and few iterations.
 source $::env(FASTROUTE_TCL)
 global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $reports/3_6_place_congestion.rpt -verbose
 

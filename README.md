@@ -10,7 +10,7 @@ registered result broadcast that forms the second bypass level. The block is
 built in ASAP7 at 800 MHz with OpenROAD-flow-scripts and the project's own Tcl
 hooks.
 
-![Top level after its trial placement, with stand-in partition views](doc/pompeii_rf_placed.png)
+![Top level after placement with early partition views, run T2](doc/pompeii_rf_placed.png)
 
 **Status: not signed off.** Both levels have been placed at full size and the
 partition has been taken through the clock tree and global routing. No whole
@@ -30,7 +30,7 @@ come from `signoff run --only bench` on the commit that carries this README.
 | Hit rate, random traffic | none | 0.728 (cache alone 0.355) | bench `random` |
 | Stall rate, random traffic | none | 0.158, contention alone 0.010 | bench `random` |
 | Core clock, partition | 1.25 ns, 40 ps uncertainty, 5% OCV | WNS -13.7 ps, TNS -177.6 ps at SS after global route | R4 |
-| Core clock, top | as above | WNS +13.3 ps at SS after placement, ideal clocks | T1 |
+| Core clock, top | as above | WNS -312.6 ps at SS after placement with early partition views (scan enable and broadcast paths) | T2 |
 | Hold at FF | no violation | partition +10.0 ps after global route | R4 |
 | Partition cells | 26,000 planned, 52,000 limit | 37,490 at synthesis | R3 |
 | Top cells, own logic | 15,000 planned, 30,000 limit | 18,079 at synthesis | T1 |
@@ -42,7 +42,7 @@ come from `signoff run --only bench` on the commit that carries this README.
 | Idle power ratio | at most 15% of full load | not measured | open |
 | Two-cluster power ratio | at most 45% of full load | not measured | open |
 | Static IR drop | 3% at 1.25 times full load | not measured | open |
-| Channels between partitions | at most 12 um | 10.37 um | T1 |
+| Channels between partitions | at most 12 um | 10.37 um between columns, 11.88 um between rows | T2 |
 
 ## Using the repository
 
