@@ -497,8 +497,9 @@ table) replace the estimates below, which are kept for comparison.
   die is 111.51 x 111.51 um with 1.08 um of margin on each side.
 * With partitions of 111.51 um, three columns, two 10.37 um channels and
   5.18 um of rows at each side give a die width of about 366 um, and the
-  height grows to about 323 um. The top floorplan of the trial run still uses
-  the planned 95 um slots and must be re-derived before the top is routed.
+  height grows to about 323 um. The top floorplan of run T2 was derived from
+  the 112.32 um partition of R4 (368.064 x 324.81 um) and must be derived
+  again from the final partition before the top is routed.
 
 The estimates made before synthesis follow.
 
