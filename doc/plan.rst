@@ -493,13 +493,11 @@ table) replace the estimates below, which are kept for comparison.
   buffer and the broadcast compare.
 * Scan flops are swapped in at the floorplan, which brings the cells to
   5,503 um2. At 50% starting utilization the core needs (5,503 + 468) / 0.5 =
-  11,942 um2, a square of 109.35 um (405 rows of 0.27 um), and the partition
-  die is 111.51 x 111.51 um with 1.08 um of margin on each side.
-* With partitions of 111.51 um, three columns, two 10.37 um channels and
-  5.18 um of rows at each side give a die width of about 366 um, and the
-  height grows to about 323 um. The top floorplan of run T2 was derived from
-  the 112.32 um partition of R4 (368.064 x 324.81 um) and must be derived
-  again from the final partition before the top is routed.
+  11,942 um2, a square of 109.35 um. We keep the 112.32 um die of run R4
+  instead (a 110.16 um core, 49.2% at the floorplan). It is a whole number
+  of the 1.728 um lattice on which the top's slots are laid, and the top
+  floorplan of run T2 was derived from it, so the top needs no new
+  derivation.
 
 The estimates made before synthesis follow.
 

@@ -38,8 +38,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-export DIE_AREA           = 0 0 111.51 111.51           # 5,971 um2 of cells (scan flops in) and macros at 50%
-export CORE_AREA          = 1.08 1.08 110.43 110.43
+export DIE_AREA           = 0 0 112.32 112.32           # 5,971 um2 of cells (scan flops in) and macros at 49%
+export CORE_AREA          = 1.08 1.08 111.24 111.24
 export POST_FLOORPLAN_TCL = $(RF_FLOW)/rf_cluster/floorplan.tcl
 export MACRO_ROWS_HALO_X  = 2
 export MACRO_ROWS_HALO_Y  = 2
@@ -70,5 +70,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
 # ROUTING AND FINISH
+export PRE_GLOBAL_ROUTE_TCL   = $(RF_FLOW_COMMON)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(RF_FLOW_COMMON)/report_routed.tcl
 export POST_FINAL_REPORT_TCL  = $(RF_FLOW_COMMON)/report_final.tcl
