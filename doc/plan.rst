@@ -576,8 +576,11 @@ notch                        (220, 255)  95 x 30, blocked
 
 * The top band spans the full width above the north row and below the notch
   line, so each north-row partition has top area right above it. It holds
-  the arbiter and the crossbar at its middle and the broadcast register spread
-  along it.
+  the arbiter and the crossbar at its middle, and one copy of the broadcast
+  register above each column. A single copy for the band missed the south
+  row's ``bcast_in`` budget by 125 ps in run T2, because its nets spanned all
+  three columns before they reached the north row's feedthrough. The copies
+  add about 1,800 flip-flops.
 * The west arm holds the ring, the enables and the reset logic.
 * Strips of rows along the south edge and the notch edges hold the port
   buffers.

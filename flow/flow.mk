@@ -51,6 +51,8 @@ rf_cluster-views: rf_cluster-finish
 		RF_VIEW_CORNER=slow RF_VIEWS_DIR=$(RF_CLUSTER_VIEWS) RUN_LOG_NAME_STEM=7_views_slow
 	$(RF_CLUSTER_ORFS) run RUN_SCRIPT=$(RF_ROOT)/flow/common/write_views.tcl \
 		RF_VIEW_CORNER=fast RF_VIEWS_DIR=$(RF_CLUSTER_VIEWS) RUN_LOG_NAME_STEM=7_views_fast
+	$(RF_CLUSTER_ORFS) run RUN_SCRIPT=$(RF_ROOT)/flow/common/write_views.tcl \
+		RF_VIEW_CORNER=typical RF_VIEWS_DIR=$(RF_CLUSTER_VIEWS) RUN_LOG_NAME_STEM=7_views_typical
 	cp $(RF_CLUSTER_RESULTS)/6_final.v $(RF_CLUSTER_VIEWS)/rf_cluster.v
 	cp $(RF_CLUSTER_RESULTS)/6_final.spef $(RF_CLUSTER_VIEWS)/rf_cluster.spef
 	cp $(RF_CLUSTER_RESULTS)/6_final.gds $(RF_CLUSTER_VIEWS)/rf_cluster.gds

@@ -51,21 +51,26 @@ module pompeii_rf (
   assign stall = |cluster_stall_req | deadline | ~core_rst_n;
 
   // RESULT BROADCAST
-  logic [11:0]  bcast_valid;
-  logic [107:0] bcast_tag;
-  logic [767:0] bcast_data;
+  // Each column has its own copy of the broadcast register above it. One copy for the whole band
+  // missed the south row's bcast_in budget by 125 ps, because its nets spanned the three columns
+  // ahead of the north row's feedthrough.
+  logic [11:0]  bcast_valid [3];
+  logic [107:0] bcast_tag [3];
+  logic [767:0] bcast_data [3];
 
-  top_broadcast u_broadcast (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .res_valid   (res_valid),
-    .res_tag     (res_tag),
-    .res_data    (res_data),
-    .bcast_valid (bcast_valid),
-    .bcast_tag   (bcast_tag),
-    .bcast_data  (bcast_data)
-  );
+  for (genvar column = 0; column < 3; column++) begin : gen_broadcast
+    top_broadcast u_broadcast (
+      .clk         (clk),
+      .rst_n       (core_rst_n),
+      .scan_en     (scan_en),
+      .res_valid   (res_valid),
+      .res_tag     (res_tag),
+      .res_data    (res_data),
+      .bcast_valid (bcast_valid[column]),
+      .bcast_tag   (bcast_tag[column]),
+      .bcast_data  (bcast_data[column])
+    );
+  end
 
   // MISS ARBITRATION
   logic [11:0]  miss_valid;
@@ -344,9 +349,9 @@ module pompeii_rf (
     .res_valid       (res_valid[7:6]),
     .res_tag         (res_tag[71:54]),
     .res_data        (res_data[511:384]),
-    .bcast_in_valid  (bcast_valid),
-    .bcast_in_tag    (bcast_tag),
-    .bcast_in_data   (bcast_data),
+    .bcast_in_valid  (bcast_valid[0]),
+    .bcast_in_tag    (bcast_tag[0]),
+    .bcast_in_data   (bcast_data[0]),
     .bcast_out_valid (relay_valid[0]),
     .bcast_out_tag   (relay_tag[0]),
     .bcast_out_data  (relay_data[0]),
@@ -391,9 +396,9 @@ module pompeii_rf (
     .res_valid       (res_valid[9:8]),
     .res_tag         (res_tag[89:72]),
     .res_data        (res_data[639:512]),
-    .bcast_in_valid  (bcast_valid),
-    .bcast_in_tag    (bcast_tag),
-    .bcast_in_data   (bcast_data),
+    .bcast_in_valid  (bcast_valid[1]),
+    .bcast_in_tag    (bcast_tag[1]),
+    .bcast_in_data   (bcast_data[1]),
     .bcast_out_valid (relay_valid[1]),
     .bcast_out_tag   (relay_tag[1]),
     .bcast_out_data  (relay_data[1]),
@@ -438,9 +443,9 @@ module pompeii_rf (
     .res_valid       (res_valid[11:10]),
     .res_tag         (res_tag[107:90]),
     .res_data        (res_data[767:640]),
-    .bcast_in_valid  (bcast_valid),
-    .bcast_in_tag    (bcast_tag),
-    .bcast_in_data   (bcast_data),
+    .bcast_in_valid  (bcast_valid[2]),
+    .bcast_in_tag    (bcast_tag[2]),
+    .bcast_in_data   (bcast_data[2]),
     .bcast_out_valid (relay_valid[2]),
     .bcast_out_tag   (relay_tag[2]),
     .bcast_out_data  (relay_data[2]),

@@ -1,4 +1,5 @@
 // Registered broadcast of the twelve results, the second bypass level.
+(* keep_hierarchy *)
 module top_broadcast (
   input  logic         clk,
   input  logic         rst_n,

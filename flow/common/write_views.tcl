@@ -6,7 +6,12 @@ source $::env(PLATFORM_TCL)
 set corner $::env(RF_VIEW_CORNER)
 set views $::env(RF_VIEWS_DIR)
 define_corners $corner
-foreach lib_file $::env([string toupper $corner]_LIB_FILES) {
+if {$corner eq "typical"} {
+  set lib_files [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+} else {
+  set lib_files $::env([string toupper $corner]_LIB_FILES)
+}
+foreach lib_file $lib_files {
   read_liberty -corner $corner $lib_file
 }
 read_db $::env(RESULTS_DIR)/6_final.odb

@@ -1,5 +1,6 @@
 POMPEII_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export POMPEII_FLOW := $(POMPEII_ROOT)/flow/pompeii_rf
+export RF_FLOW_COMMON = $(POMPEII_ROOT)/flow/common
 
 export PLATFORM         = asap7
 export DESIGN_NAME      = pompeii_rf
@@ -70,7 +71,7 @@ export POST_PDN_TCL = $(POMPEII_FLOW)/pdn_finish.tcl
 # congestion is judged by a global route after placement.
 export PLACE_DENSITY          = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL  = $(POMPEII_FLOW)/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL  = $(POMPEII_FLOW)/scan_chains.tcl
 export POST_DETAIL_PLACE_TCL  = $(POMPEII_FLOW)/repair_setup.tcl
 
 # ROUTING

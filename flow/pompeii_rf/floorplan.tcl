@@ -112,3 +112,6 @@ foreach channel $channels {
   set blockage [odb::dbBlockage_create $block {*}$channel]
   $blockage setSoft
 }
+
+# SCAN FLOPS
+source $::env(RF_FLOW_COMMON)/scan_swap.tcl

@@ -1,0 +1,8 @@
+source $::env(RF_FLOW_COMMON)/scan_stitch.tcl
+
+# Chain 0 runs on the core clock, chain 1 on the ring clock. The partitions hold chains 2 to 13.
+stitch_scan_chains {{clk scan_in[0] scan_out[0]} {cfg_clk scan_in[1] scan_out[1]}} \
+  BUFx2_ASAP7_75t_L $::env(REPORTS_DIR)/3_scan_chains.rpt
+source $::env(RF_FLOW_COMMON)/global_connect.tcl
+
+source $::env(POMPEII_FLOW)/port_buffers.tcl

@@ -35,7 +35,7 @@ come from `signoff run --only bench` on the commit that carries this README.
 | Partition cells | 26,000 planned, 52,000 limit | 37,490 at synthesis | R3 |
 | Top cells, own logic | 15,000 planned, 30,000 limit | 18,079 at synthesis | T1 |
 | SLVT share | at most 25% of cells | 0.1% of the partition after placement | R3 |
-| Partition utilization at floorplan | 50% | 49.9% with scan flops on a 111.51 um die | R5 sizing |
+| Partition utilization at floorplan | 50% | 49.2% with scan flops on a 112.32 um die | R5 sizing, die kept at 112.32 um |
 | Flip-flops behind clock gates | at least 90% | 99.0% partition, 96.4% top (RTL count) | RTL |
 | Mutants caught | 26 of 30, 14 of 20 control | partition 29 and 19, top 29 and 17 | bench |
 | Line and branch coverage | 90% | 100% | bench |
