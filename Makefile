@@ -57,5 +57,6 @@ rf_cluster-placed-views:
 
 -include flow/flow.mk
 -include flow/top.mk
+-include flow/checks.mk
 
 .PHONY: help bench model ci ci-top ci-cluster ci-flow rf_cluster-placed-views

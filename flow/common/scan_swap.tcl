@@ -5,9 +5,15 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set swapped 0
 set twin_counts [dict create]
+set reset_synchronizer_flops {}
 
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  # Reset synchronizers keep their asynchronous flops, which have no scan twin, and stay out of the chains
+  if {[string match DFFASRHQN* $master_name] && [string match *_reset.* [$inst getName]]} {
+    lappend reset_synchronizer_flops [$inst getName]
+    continue
+  }
   if {![regexp {^DFF([HL])QN(x\d+)(_ASAP7_75t_\w+)$} $master_name -> edge drive flavour]} {
     if {[regexp {^(DFF|DHL|DLL|ASYNC)} $master_name]} {
       utl::error FLW 930 "[$inst getName] is a $master_name, which has no scan twin"
@@ -45,4 +51,7 @@ if {$swapped == 0} {
 }
 dict for {master_name count} $twin_counts {
   utl::info FLW 933 "Scan swap: $count flip-flops now $master_name"
+}
+if {[llength $reset_synchronizer_flops] > 0} {
+  utl::info FLW 934 "Scan swap: [llength $reset_synchronizer_flops] reset synchronizer flip-flops left without scan: $reset_synchronizer_flops"
 }
