@@ -6,7 +6,7 @@ THREADS ?= 4
 export TMPDIR := /tmp
 
 help:
-	@echo "targets: bench model ci signoff views and the flow stages in flow/flow.mk and flow/top.mk"
+	@echo "targets: bench model ci signoff, the flow stages in flow/flow.mk and flow/top.mk, the own checks in flow/*.mk"
 
 # FUNCTION
 
@@ -54,9 +54,39 @@ rf_cluster-placed-views:
 	    RF_VIEWS_DIR=$(CURDIR)/build/rf_cluster/placed_views RUN_LOG_NAME_STEM=3_placed_views_$$corner || exit 1; \
 	done
 
+# SIGN-OFF
+# Both levels from the RTL to GDS, the partition's views for the top, the sign-off command on both
+# levels, and the project's own checks on the final netlists. The checks run on after a failure
+# (-k), and the target fails if any of them did.
+SIGNOFF_FINAL = CHECK_STAGE=6_final
+
+signoff:
+	$(MAKE) --no-print-directory rf_cluster-views
+	$(MAKE) --no-print-directory pompeii_rf-finish pompeii_rf-bumps
+	$(MAKE) --no-print-directory -k signoff-runs own-checks own-checks-bad
+
+signoff-runs: signoff-rf_cluster signoff-pompeii_rf
+
+signoff-rf_cluster:
+	signoff run -j 8 signoff/rf_cluster.toml --out build/signoff/rf_cluster
+
+signoff-pompeii_rf:
+	signoff run -j 8 signoff/pompeii_rf.toml --out build/signoff/pompeii_rf
+
+own-checks:
+	$(MAKE) --no-print-directory -k $(SIGNOFF_FINAL) rf_cluster-checks rf_cluster-scan-sim pompeii_rf-scan-sim \
+	  four-state clock-gate-coverage slvt-share flat-timing power-ratios ir-total
+
+own-checks-bad:
+	$(MAKE) --no-print-directory -k rf_cluster-check-bad-floorplan rf_cluster-scan-sim-broken \
+	  pompeii_rf-scan-sim-broken four-state-bad clock-gate-coverage-bad slvt-share-bad flat-timing-bad \
+	  power-ratios-bad ir-total-bad
 
 -include flow/flow.mk
 -include flow/top.mk
 -include flow/checks.mk
+-include flow/scan.mk
+-include flow/power.mk
+-include flow/levels.mk
 
-.PHONY: help bench model ci ci-top ci-cluster ci-flow rf_cluster-placed-views
+.PHONY: help bench model ci ci-top ci-cluster ci-flow rf_cluster-placed-views signoff signoff-runs signoff-rf_cluster signoff-pompeii_rf own-checks own-checks-bad

@@ -18,6 +18,7 @@ if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
 } else {
   set_multicycle_path 8 -setup -from [get_ports scan_en]
   set_multicycle_path 7 -hold -from [get_ports scan_en]
+  set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks cfg_clk]
 }
 
 # DRIVERS AND LOADS

@@ -11,16 +11,29 @@ POMPEII_RF_ORFS     = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile 
 POMPEII_RF_RESULTS  = $(POMPEII_RF_WORK)/results/asap7/pompeii_rf/base
 
 .PHONY: pompeii_rf-synth pompeii_rf-floorplan pompeii_rf-place pompeii_rf-place-report pompeii_rf-bumps
+.PHONY: pompeii_rf-cts pompeii_rf-grt pompeii_rf-route pompeii_rf-finish
 
+# Synthesis maps to LVT and RVT only, so that SLVT cells come from timing repair on critical paths
 pompeii_rf-synth:
-	$(POMPEII_RF_ORFS) synth
+	$(POMPEII_RF_ORFS) DONT_USE_CELLS='$(POMPEII_RF_DONT_USE) *_ASAP7_75t_SL' synth
 
 pompeii_rf-floorplan: pompeii_rf-synth
 	$(POMPEII_RF_ORFS) floorplan
 
 pompeii_rf-place: pompeii_rf-floorplan
 	$(POMPEII_RF_ORFS) place
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) pompeii_rf-place-report
+
+pompeii_rf-cts: pompeii_rf-place
+	$(POMPEII_RF_ORFS) cts
+
+pompeii_rf-grt: pompeii_rf-cts
+	$(POMPEII_RF_ORFS) grt
+
+pompeii_rf-route: pompeii_rf-grt
+	$(POMPEII_RF_ORFS) route
+
+pompeii_rf-finish: pompeii_rf-route
+	$(POMPEII_RF_ORFS) finish
 
 # Slack, worst paths, a global route kept only for its congestion report, and a picture
 pompeii_rf-place-report:
@@ -28,5 +41,5 @@ pompeii_rf-place-report:
 
 # Feed points of the VDD and VSS bumps for the sign-off drop analysis
 pompeii_rf-bumps: pompeii_rf-floorplan
-	BUMP_ODB=$(POMPEII_RF_RESULTS)/2_floorplan.odb BUMP_OUT=$(POMPEII_RF_WORK)/power_sources.toml \
+	BUMP_ODB=$(POMPEII_RF_RESULTS)/2_floorplan.odb BUMP_OUT=$(CURDIR)/signoff/pompeii_rf_power.toml \
 	  openroad -exit -no_init $(CURDIR)/scripts/bump_sources.tcl

@@ -1,4 +1,4 @@
-include = "signoff/pompeii_rf.limits.toml"
+include = ["signoff/pompeii_rf.limits.toml", "signoff/pompeii_rf_power.toml"]
 design = "design.json"
 
 [vars]

@@ -73,7 +73,22 @@ export PLACE_DENSITY          = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(POMPEII_FLOW)/scan_chains.tcl
 export POST_DETAIL_PLACE_TCL  = $(POMPEII_FLOW)/repair_setup.tcl
+export LAYER_PARASITICS_FILE  = $(RF_FLOW_COMMON)/parasitics.tcl
+export TNS_END_PERCENT        = 100
+export HOLD_SLACK_MARGIN      = 10
+export SKIP_REPORT_METRICS    = 1
 
-# ROUTING
-export MAX_ROUTING_LAYER = M7
-export FASTROUTE_TCL     = $(POMPEII_FLOW)/fastroute.tcl
+# CLOCK TREE
+# Timing is repaired in the hook after the SDC has been read again on the built tree
+export RF_FUNC_SDC            = $(POMPEII_ROOT)/constraints/pompeii_rf_func.sdc
+export POST_CTS_TCL           = $(POMPEII_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# ROUTING AND FINISH
+export MAX_ROUTING_LAYER     = M7
+export FASTROUTE_TCL         = $(POMPEII_FLOW)/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(RF_FLOW_COMMON)/report_routed.tcl
+export PRE_FINAL_REPORT_TCL  = $(POMPEII_FLOW)/final_layers.tcl
+export POST_FINAL_REPORT_TCL = $(RF_FLOW_COMMON)/report_final.tcl
+export GDS_ALLOW_EMPTY       = fake.*

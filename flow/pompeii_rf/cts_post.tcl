@@ -1,0 +1,15 @@
+source $::env(RF_FLOW_COMMON)/stage_report.tcl
+
+# TIMING ON THE BUILT TREE
+# Port budgets count from the registers' mean clock arrival, which exists only now
+set ::clock_tree_built 1
+read_sdc $::env(RF_FUNC_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+source $::env(RF_FLOW_COMMON)/global_connect.tcl
+
+estimate_parasitics -placement
+report_stage 4_cts
