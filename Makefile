@@ -54,6 +54,16 @@ rf_cluster-placed-views:
 	    RF_VIEWS_DIR=$(CURDIR)/build/rf_cluster/placed_views RUN_LOG_NAME_STEM=3_placed_views_$$corner || exit 1; \
 	done
 
+# Views of the globally routed partition, with its built tree, for the top's flow ahead of the routed views
+rf_cluster-grt-views:
+	mkdir -p build/rf_cluster/grt_views
+	for corner in slow fast typical; do \
+	  $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rf_cluster/config.mk \
+	    WORK_HOME=$(CURDIR)/build/rf_cluster FLOW_VARIANT=base NUM_CORES=4 \
+	    run RUN_SCRIPT=$(CURDIR)/flow/common/write_placed_views.tcl RF_VIEW_CORNER=$$corner RF_VIEW_STAGE=5_1_grt \
+	    RF_VIEWS_DIR=$(CURDIR)/build/rf_cluster/grt_views RUN_LOG_NAME_STEM=5_grt_views_$$corner || exit 1; \
+	done
+
 # SIGN-OFF
 # Both levels from the RTL to GDS, the partition's views for the top, the sign-off command on both
 # levels, and the project's own checks on the final netlists. The checks run on after a failure
@@ -89,4 +99,4 @@ own-checks-bad:
 -include flow/power.mk
 -include flow/levels.mk
 
-.PHONY: help bench model ci ci-top ci-cluster ci-flow rf_cluster-placed-views signoff signoff-runs signoff-rf_cluster signoff-pompeii_rf own-checks own-checks-bad
+.PHONY: help bench model ci ci-top ci-cluster ci-flow rf_cluster-placed-views rf_cluster-grt-views signoff signoff-runs signoff-rf_cluster signoff-pompeii_rf own-checks own-checks-bad

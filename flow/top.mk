@@ -13,8 +13,18 @@ POMPEII_RF_RESULTS  = $(POMPEII_RF_WORK)/results/asap7/pompeii_rf/base
 .PHONY: pompeii_rf-synth pompeii_rf-floorplan pompeii_rf-place pompeii_rf-place-report pompeii_rf-bumps
 .PHONY: pompeii_rf-cts pompeii_rf-grt pompeii_rf-route pompeii_rf-finish
 
+# The flow reads the partition's LEF without its M6 obstruction, which the floorplan puts back
+# as an obstruction of the top
+RF_CLUSTER_VIEWS ?= $(CURDIR)/build/rf_cluster/views
+
+.PHONY: pompeii_rf-flow-lef
+pompeii_rf-flow-lef:
+	if [ -f $(RF_CLUSTER_VIEWS)/rf_cluster.lef ]; then \
+	  python3 scripts/flow_lef.py $(RF_CLUSTER_VIEWS)/rf_cluster.lef $(RF_CLUSTER_VIEWS)/rf_cluster_flow.lef; \
+	fi
+
 # Synthesis maps to LVT and RVT only, so that SLVT cells come from timing repair on critical paths
-pompeii_rf-synth:
+pompeii_rf-synth: pompeii_rf-flow-lef
 	$(POMPEII_RF_ORFS) DONT_USE_CELLS='$(POMPEII_RF_DONT_USE) *_ASAP7_75t_SL' synth
 
 pompeii_rf-floorplan: pompeii_rf-synth

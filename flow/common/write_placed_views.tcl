@@ -15,7 +15,10 @@ if {$corner eq "typical"} {
 foreach lib_file $lib_files {
   read_liberty -corner $corner $lib_file
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+# Early views come from the placed database with ideal clocks, or from the globally routed one
+# with the built tree, whose clock latency is close to the routed partition's
+set stage [expr {[info exists ::env(RF_VIEW_STAGE)] ? $::env(RF_VIEW_STAGE) : "3_place"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
 
 # CONSTRAINTS WITHOUT PORT DRIVERS
 set sdc_in [open $::env(RF_FUNC_SDC)]
@@ -30,10 +33,19 @@ set view_sdc $views/rf_cluster_views_$corner.sdc
 set sdc_out [open $view_sdc w]
 puts $sdc_out [join $kept "\n"]
 close $sdc_out
+if {$stage eq "5_1_grt"} {
+  set ::clock_tree_built 1
+}
 read_sdc $view_sdc
 
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+if {$stage eq "5_1_grt"} {
+  set_propagated_clock [all_clocks]
+  set_clock_latency -source 0 [all_clocks]
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -scene $corner -library_name rf_cluster_$corner -cell_name rf_cluster $views/rf_cluster_$corner.lib
 
 if {$corner eq "slow"} {

@@ -20,7 +20,8 @@ export SDC_FILE           = $(POMPEII_ROOT)/constraints/pompeii_rf_func.sdc
 # Until the partition has views, synthesis reads its RTL only for the ports and keeps it a black box
 RF_CLUSTER_VIEWS ?= $(POMPEII_ROOT)/build/rf_cluster/views
 ifneq ($(wildcard $(RF_CLUSTER_VIEWS)/rf_cluster.lef),)
-export ADDITIONAL_LEFS += $(RF_CLUSTER_VIEWS)/rf_cluster.lef
+export RF_CLUSTER_LEF   = $(RF_CLUSTER_VIEWS)/rf_cluster.lef
+export ADDITIONAL_LEFS += $(RF_CLUSTER_VIEWS)/rf_cluster_flow.lef
 export ADDITIONAL_LIBS += $(RF_CLUSTER_VIEWS)/rf_cluster_slow.lib
 export ADDITIONAL_GDS  += $(RF_CLUSTER_VIEWS)/rf_cluster.gds
 RF_CLUSTER_SLOW_LIB = $(RF_CLUSTER_VIEWS)/rf_cluster_slow.lib
@@ -68,8 +69,10 @@ export POST_PDN_TCL = $(POMPEII_FLOW)/pdn_finish.tcl
 # PLACEMENT
 # The placer's own congestion estimate counts the partitions' blocked layers as overflow
 # over most of the die and then diverges, so placement is timing driven only and the
-# congestion is judged by a global route after placement.
-export PLACE_DENSITY          = 0.55
+# congestion is judged by a global route after placement. The top's cells fill about 9% of
+# the area outside the partitions, and a low target density spreads the crossbar and arbiter,
+# which at 0.55 crowded the band above the middle column.
+export PLACE_DENSITY          = 0.35
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(POMPEII_FLOW)/scan_chains.tcl
 export POST_DETAIL_PLACE_TCL  = $(POMPEII_FLOW)/repair_setup.tcl

@@ -113,5 +113,28 @@ foreach channel $channels {
   $blockage setSoft
 }
 
+# PARTITION M6 OBSTRUCTION
+# The global router blocks the layer above each obstruction of a macro, so the partition's M6
+# obstruction would also take M7, the top's only routing layer over the partitions. The flow reads
+# the partition's LEF without it, and the same rectangles become obstructions of the top here,
+# which block M6 alone.
+set lef [open $::env(RF_CLUSTER_LEF)]
+set lef_text [read $lef]
+close $lef
+if {![regexp {\n  OBS\n.*?    LAYER M6 ;\n((?:     RECT [^\n]*\n)+)} $lef_text -> m6_rects]} {
+  utl::error FLW 6 "$::env(RF_CLUSTER_LEF) has no M6 obstruction"
+}
+set m6 [$tech findLayer M6]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [$inst getOrient] ne "R0"} {
+    continue
+  }
+  lassign [$inst getLocation] inst_x inst_y
+  foreach {-> x0 y0 x1 y1} [regexp -all -inline {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $m6_rects] {
+    odb::dbObstruction_create $block $m6 [expr {$inst_x + round($x0 * $dbu)}] [expr {$inst_y + round($y0 * $dbu)}] \
+      [expr {$inst_x + round($x1 * $dbu)}] [expr {$inst_y + round($y1 * $dbu)}]
+  }
+}
+
 # SCAN FLOPS
 source $::env(RF_FLOW_COMMON)/scan_swap.tcl
