@@ -46,6 +46,11 @@ if {$stage eq "5_1_grt"} {
 } else {
   estimate_parasitics -placement
 }
+# The top's tree leads each partition's clock pin by this mean latency of its registers
+set latency [open $views/rf_cluster_latency_$corner.txt w]
+puts $latency [format %.1f [mean_clock_arrival clk]]
+close $latency
+
 write_timing_model -scene $corner -library_name rf_cluster_$corner -cell_name rf_cluster $views/rf_cluster_$corner.lib
 
 if {$corner eq "slow"} {

@@ -21,6 +21,7 @@ export SDC_FILE           = $(POMPEII_ROOT)/constraints/pompeii_rf_func.sdc
 RF_CLUSTER_VIEWS ?= $(POMPEII_ROOT)/build/rf_cluster/views
 ifneq ($(wildcard $(RF_CLUSTER_VIEWS)/rf_cluster.lef),)
 export RF_CLUSTER_LEF   = $(RF_CLUSTER_VIEWS)/rf_cluster.lef
+export RF_CLUSTER_LATENCY = $(RF_CLUSTER_VIEWS)/rf_cluster_latency_slow.txt
 export ADDITIONAL_LEFS += $(RF_CLUSTER_VIEWS)/rf_cluster_flow.lef
 export ADDITIONAL_LIBS += $(RF_CLUSTER_VIEWS)/rf_cluster_slow.lib
 export ADDITIONAL_GDS  += $(RF_CLUSTER_VIEWS)/rf_cluster.gds

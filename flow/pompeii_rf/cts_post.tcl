@@ -5,6 +5,8 @@ source $::env(RF_FLOW_COMMON)/stage_report.tcl
 set ::clock_tree_built 1
 read_sdc $::env(RF_FUNC_SDC)
 source $::env(LAYER_PARASITICS_FILE)
+source $::env(POMPEII_FLOW)/partition_clocks.tcl
+balance_partition_clocks $::env(RF_CLUSTER_LATENCY)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
