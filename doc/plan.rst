@@ -425,6 +425,13 @@ macros' clock pins are taken off the tree during clock tree synthesis and
 hung on the register tree afterwards, to avoid a separate macro tree whose
 arrival differs from the registers'.
 
+At the top the partitions' registers lie their own tree's latency behind the
+partition clock pin (258 ps at SS in the partition's globally routed views).
+After the top's tree is built, each root gate moves from its leaf net to the
+tree net whose arrival, plus the gate and its branch, puts the partition's
+registers nearest the mean arrival of the top's registers. The partition's
+views record the latency, so the move follows each new set of views.
+
 Macro read enables rise only for granted reads, and write enables only for
 drains that write.
 
@@ -474,6 +481,14 @@ Setup is checked at SS, 0.63 V and 100 C with 5% OCV, and hold at SS and FF.
 The setup uncertainty is 40 ps and the hold uncertainty 10 ps. The macro has a
 typical view only, so its delays are derated by 10% and each figure that
 rests on it is an estimate.
+
+In ``func`` the sign-off holds ``scan_en`` at 0. The implementation flow
+leaves it free, so that shift paths also get hold repair, and times its setup
+with eight core periods (10 ns), the shift period at which ``shift`` mode
+signs it off. The partitions' scan flops ask about 670 ps of setup on
+``scan_en``, which one core period cannot give. The relaxation is safe
+because ``scan_en`` is static in operation, and ``shift`` mode times every
+path from it at its real period.
 
 The two domains meet only at the enable synchronizers, the update and capture
 toggles and the fields they qualify. Those paths are held to one core period
