@@ -24,8 +24,15 @@ def main():
     obstruction, removed = pattern.subn("", match.group(1))
     if removed != 1:
         sys.exit(f"flow_lef: expected one {arguments.layer} obstruction in {arguments.lef}, found {removed}")
+    # An unchanged copy keeps its date, so that the flow does not redo its stages
+    result = text[:match.start(1)] + obstruction + text[match.end(1):]
+    try:
+        if open(arguments.out).read() == result:
+            return
+    except OSError:
+        pass
     with open(arguments.out, "w") as out:
-        out.write(text[:match.start(1)] + obstruction + text[match.end(1):])
+        out.write(result)
 
 
 if __name__ == "__main__":

@@ -38,7 +38,7 @@ proc balance_partition_clocks {latency_file} {
 
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  set mean [mean_clock_arrival clk]
+  set mean [mean_clock_arrival clk slow]
   set root_net [[$block findBTerm clk] getNet]
 
   # Nets of the ungated tree and their arrival
