@@ -191,3 +191,29 @@ Found while writing the specification
      - Queues of six, which the derivation in the specification and the
        pipeline model show to be enough.
      - ``hot_slice``, pipeline model
+
+Found in the first full pass of the flow
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-18
+     - A root gate must be clocked the partition's own tree latency (258 ps at
+       SS) ahead of the partition's registers, while its enable depends in
+       the same cycle on ``sel_valid`` and ``res_valid``, which arrive 550
+       and 500 ps after the top's registers. With the registers of both
+       levels aligned, the enable path misses by about 370 ps at SS.
+     - serious
+     - Open. Either the interlock decides a cycle earlier from registered
+       selects, with the select path held back for one cycle after a
+       disable, or the root gate moves into the partition behind its own
+       tree. Both change the interlock's cycle behaviour, so the models and
+       the ``enable`` run must follow.
+     - run T3, flow timing after the clock tree
