@@ -18,6 +18,36 @@ sdc = ["constraints/pompeii_rf_func.sdc"]
 name = "shift"
 sdc = ["constraints/pompeii_rf_shift.sdc"]
 
+# CLOCK CROSSINGS
+# The ring and the core meet at the enable and toggle synchronizers and at the capture handshake.
+# The resets enter through reset synchronizers of their own clocks.
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "core and ring resets, each through a two-flop reset synchronizer of its clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.enable_shadow*", "u_ring.update_toggle*"]
+reason = "cluster enables and the update toggle, ring to core, each bit on a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.capture_request_q*"]
+reason = "capture request toggle, ring to core, on a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.capture_ack_q*"]
+reason = "capture acknowledge toggle, core to ring, on a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.snapshot_q*"]
+reason = "counter snapshot, held while the acknowledge passes its synchronizer and loaded into the ring after it"
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
