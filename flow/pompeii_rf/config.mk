@@ -93,6 +93,9 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 export MAX_ROUTING_LAYER     = M7
 export FASTROUTE_TCL         = $(POMPEII_FLOW)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RF_FLOW_COMMON)/report_routed.tcl
+# In T3 the repair after global routing stopped for over 20 minutes on one net with 10,019 nets to
+# go. Timing is repaired after the tree and closed by ECO on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_FINAL_REPORT_TCL  = $(POMPEII_FLOW)/final_layers.tcl
 export POST_FINAL_REPORT_TCL = $(RF_FLOW_COMMON)/report_final.tcl
 export GDS_ALLOW_EMPTY       = fake.*
