@@ -92,6 +92,7 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 # ROUTING AND FINISH
 export MAX_ROUTING_LAYER     = M7
 export FASTROUTE_TCL         = $(POMPEII_FLOW)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(POMPEII_FLOW)/partition_obstructions.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RF_FLOW_COMMON)/report_routed.tcl
 # In T3 the repair after global routing stopped for over 20 minutes on one net with 10,019 nets to
 # go. Timing is repaired after the tree and closed by ECO on the routed database.
