@@ -59,8 +59,7 @@ rf_cluster-views: rf_cluster-finish
 
 rf_cluster-picture:
 	$(RF_CLUSTER_ORFS) run RUN_SCRIPT=$(RF_ROOT)/flow/common/routed_picture.tcl \
-		RF_PICTURE_FILE=$(RF_CLUSTER_WORK)/rf_cluster_routed.png RUN_LOG_NAME_STEM=7_picture \
-		OPENROAD_CMD='$$(OPENROAD_EXE) -gui -exit -no_init -threads 6'
+		RF_PICTURE_FILE=$(RF_CLUSTER_WORK)/rf_cluster_routed.png RUN_LOG_NAME_STEM=7_picture
 
 # SCAN SHIFT
 # The chains of the final netlist shift a pattern with scan_en high. The broken case plants a chain

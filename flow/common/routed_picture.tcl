@@ -1,14 +1,4 @@
 read_db $::env(RESULTS_DIR)/6_final.odb
 
-gui::clear_highlights -1
-gui::clear_selections
-gui::fit
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
-save_image -width 1600 $::env(RF_PICTURE_FILE)
+set ::picture_file $::env(RF_PICTURE_FILE)
+gui::show "source $::env(RF_FLOW_COMMON)/picture_view.tcl" false
