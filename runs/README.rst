@@ -89,3 +89,23 @@ their hold figure is before any hold repair.
      - not run
      - 30,180 placed cells, 368.1 x 324.8 die
      - top_trial.rst
+   * - R6
+     - rf_cluster
+     - GDS and views
+     - -36.2
+     - -4,836.8
+     - +1.8
+     - 0 at global route
+     - 0 router violations after five passes
+     - 39,946 cells, 5,911.7 um2 of cells, 53.0%
+     - full_pass.rst
+   * - T3
+     - pompeii_rf
+     - clock tree, global route
+     - -366.1 (root-gate enables)
+     - -3,041.0
+     - +9.9
+     - 0 before the routed partition's obstructions were added
+     - not run
+     - 25,786 cells at synthesis
+     - full_pass.rst
