@@ -29,8 +29,64 @@ on M2 to M6), which leaves no overflow:
    M5   314577  192427   61.17%   0 / 0 / 0
    M6   264240   34046   12.88%   0 / 0 / 0
 
-Detailed routing on eight threads is slow. The first pass took 36 minutes and
-left 17,973 violations, the second 3,940.
+Detailed routing on eight threads took 3 h 21 min. The first three passes
+took 36 to 68 minutes each and left 17,973, 3,940 and 3,453 violations, most
+of them M2 end-of-line rules in the southern third, where the operand and
+result pins meet the densest logic. The fourth pass left 5 and the sixth none.
+
+Finish, views and the flow's own final report:
+
+.. code-block:: text
+
+   setup slow WNS    -36.2 ps  TNS    -4836.8 ps
+   hold  slow WNS      8.7 ps  TNS        0.0 ps
+   setup fast WNS     81.0 ps  TNS        0.0 ps
+   hold  fast WNS      1.8 ps  TNS        0.0 ps
+   standard cells 39,946, cell area 5,911.7 um2, utilization 53.0 %
+   SLVT share 3.7 %, flip-flops behind gates 98.9 %
+
+The views were written one corner a session. The registers' mean clock
+latency is 251.1 ps at SS, 185.3 ps at TT and 147.3 ps at FF, against 257.9
+ps at SS in the views of the global route. The routed partition obstructs
+0.313 to 111.773 um in x on M1 to M6, wider than the 1.08 to 111.24 um of the
+earlier views, because routing reaches into the die's margins.
+
+.. image:: ../doc/rf_cluster_routed.png
+
+Sign-off of the partition
+-------------------------
+
+A whole ``signoff run`` on the routed partition (58 minutes on four threads)
+ended in SIGNOFF FAIL with 24 checks passed and four failed:
+
+.. code-block:: text
+
+   FAIL  slack       setup/func/SS -0.029535 ns, bcast_in_tag[18] to u_reg_cache.entry_use_q[22]; 390 of 11685 endpoints miss
+                     output_setup/func/SS -0.036196 ns, bcast_in_data[330] to bcast_out_data[330]; 162 of 1311 endpoints miss
+   FAIL  electrical  slew/func/SS 401 pins over; worst u_reg_cache.g_copy[2].payload_q[60]/SE 0.7291 ns (at most 0.32)
+   FAIL  ir          drop/VDD 1.3711 % (at most 0.6), 8.64 mV at u_main_slice.u_copy_b
+                     drop/VSS 1.2754 % (at most 0.6), 8.04 mV at u_main_slice.u_copy_b
+   ERROR record      runs/signoff.csv has no row for rf_cluster
+
+Hold is met at every corner (+2.2 ps at FF). Routing, DRC (36 of 144
+windows), LVS by tracing, equivalence with the synthesized netlist, the RTL
+check, crossings, gate-level simulation of all twelve runs from four starts,
+mutants, coverage and power passed. Power at full load is 28.4 mW, of which
+14.0 mW is the two macros' stated figure. The misses are listed in the
+pending file with their causes. The setup misses are two budget questions
+(the bcast_in compare and the feedthrough), the slew misses lie on the scan
+enable, and the drop sits at the main-file macros.
+
+Own checks on the routed partition:
+
+.. code-block:: text
+
+   chain 0: length 5642, 5706 bits checked, 0 wrong
+   chain 1: length 73, 137 bits checked, 0 wrong
+   SCAN SHIFT PASS
+   four_state rf_cluster netlist 0 unknown outputs (736 cycles checked)
+   clock_gate_coverage rf_cluster 0.989 (5653 of 5715 flops)
+   slvt_share rf_cluster 0.037 (1477 of 39946 standard cells)
 
 T3: top level
 -------------
@@ -102,3 +158,36 @@ A root gate must be clocked the partition's latency ahead of the partition's
 registers, while its enable depends on ``sel_valid`` and ``res_valid`` of the
 same cycle. This is an architecture miss, not a placement one, and is listed
 as DR-18 in the review table.
+
+T3 was first routed globally with the views of the partition's global route,
+with no overflow after 30 congestion iterations (1,665,489 um). The routed
+partition's wider obstruction then had to be added as obstructions of the top
+before global routing, which was run again with the same result: no overflow
+on any layer.
+
+.. code-block:: text
+
+   M2   1113806   384065   34.48%   0 / 0 / 0
+   M3   1472084   583636   39.65%   0 / 0 / 0
+   M4   1106003   418865   37.87%   0 / 0 / 0
+   M5   1091706   345315   31.63%   0 / 0 / 0
+   M6    757757   261397   34.50%   0 / 0 / 0
+   M7   2805436   695726   24.80%   0 / 0 / 0
+
+The repair that the flow runs after global routing stalled for over 20
+minutes on one net with 10,019 nets to go in the first attempt, so it is left
+out, and timing is to be closed by ECO after routing.
+
+Detailed routing of the top on ten threads reached 20% of its first pass
+(4,559 violations) in 25 minutes and was stopped at the end of the session.
+The top has no GDS, no final views-based report and no ``signoff run`` yet,
+and the flat timing, the power ratios on final netlists, the summed IR drop
+and the top's scan shift on a final netlist wait for it.
+
+Not done in this pass
+---------------------
+
+* The top's detailed routing, finish, GDS and whole sign-off run.
+* The ECO stages for the partition's setup and slew misses.
+* A denser grid over the partition's macros for its drop.
+* DR-18, which needs a change to the interlock.

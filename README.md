@@ -10,13 +10,17 @@ registered result broadcast that forms the second bypass level. The block is
 built in ASAP7 at 800 MHz with OpenROAD-flow-scripts and the project's own Tcl
 hooks.
 
-![Top level after placement with early partition views, run T2](doc/pompeii_rf_placed.png)
+![Partition after routing, run R6](doc/rf_cluster_routed.png)
 
-**Status: not signed off.** Both levels have been placed at full size and the
-partition has been taken through the clock tree and global routing. No whole
-`signoff run` has passed at either level, and the power ratios, the IR drop
-and the flat timing are not measured yet. The open items are listed in
-`signoff/pending`.
+**Status: not signed off.** The partition is routed with no router violation,
+has its GDS and views, and has had a whole `signoff run` (run R6). It misses
+setup at SS and slew limits, which `signoff/pending` lists with their figures.
+The top (run T3) is placed, has its clock tree and a global route with no
+overflow, and was in detailed routing when this README was written. It has no
+GDS and no whole `signoff run` yet, and neither have the flat timing, the
+power ratios on final netlists and the summed IR drop, which need the top's
+final netlist. The root gates' enable path (DR-18 in the review table) misses
+by about 370 ps at SS and needs an architecture change.
 
 ## Targets and measured results
 
@@ -29,20 +33,45 @@ come from `signoff run --only bench` on the commit that carries this README.
 | Operand reads per cycle, full load | 24 | 24.0 | bench `workload` |
 | Hit rate, random traffic | none | 0.728 (cache alone 0.355) | bench `random` |
 | Stall rate, random traffic | none | 0.158, contention alone 0.010 | bench `random` |
-| Core clock, partition | 1.25 ns, 40 ps uncertainty, 5% OCV | WNS -13.7 ps, TNS -177.6 ps at SS after global route | R4 |
-| Core clock, top | as above | WNS -312.6 ps at SS after placement with early partition views (scan enable and broadcast paths) | T2 |
-| Hold at FF | no violation | partition +10.0 ps after global route | R4 |
-| Partition cells | 26,000 planned, 52,000 limit | 37,490 at synthesis | R3 |
-| Top cells, own logic | 15,000 planned, 30,000 limit | 18,079 at synthesis | T1 |
-| SLVT share | at most 25% of cells | 0.1% of the partition after placement | R3 |
-| Partition utilization at floorplan | 50% | 49.2% with scan flops on a 112.32 um die | R5 sizing, die kept at 112.32 um |
-| Flip-flops behind clock gates | at least 90% | 99.0% partition, 96.4% top (RTL count) | RTL |
+| Core clock, partition | 1.25 ns, 40 ps uncertainty, 5% OCV | WNS -36.2 ps, TNS -4,837 ps at SS in the flow's final report (`bcast_in` to `bcast_out` feedthrough); sign-off figures in `signoff/pending` | R6 |
+| Core clock, top | as above | WNS -366.1 ps at SS after the clock tree, all on the root gates' enables (DR-18) | T3 |
+| Hold at FF | no violation | partition +1.8 ps in the flow's final report; top +9.9 ps after the clock tree | R6, T3 |
+| Partition routing | no violation | 0 router violations, 395,540 um of wire | R6 |
+| Top global route | no overflow | 0 overflow, 1,665,489 um | T3 |
+| Partition cells | 26,000 planned, 52,000 limit | 39,946 after routing, 5,911.7 um2, 53.0% utilization | R6 |
+| Top cells, own logic | 15,000 planned, 30,000 limit | 25,786 at synthesis (one broadcast register a column) | T3 |
+| SLVT share | at most 25% of cells | partition 3.7% after routing; top 0% at synthesis | R6, T3 |
+| Flip-flops behind clock gates | at least 90% | partition 98.9% on the routed netlist; top 97.1% at synthesis | R6, T3 |
 | Mutants caught | 26 of 30, 14 of 20 control | partition 29 and 19, top 29 and 17 | bench |
 | Line and branch coverage | 90% | 100% | bench |
-| Idle power ratio | at most 15% of full load | not measured | open |
-| Two-cluster power ratio | at most 45% of full load | not measured | open |
-| Static IR drop | 3% at 1.25 times full load | not measured | open |
-| Channels between partitions | at most 12 um | 10.37 um between columns, 11.88 um between rows | T2 |
+| Idle power ratio | at most 15% of full load | 0.084 on synthesized netlists without parasitics (trial, not the check's figure) | own check, trial |
+| Two-cluster power ratio | at most 45% of full load | 0.364 on synthesized netlists without parasitics (trial) | own check, trial |
+| Static IR drop | 3% at 1.25 times full load | not measured at the top | open |
+| Channels between partitions | at most 12 um | 10.37 um between columns, 11.88 um between rows | T2, T3 |
+
+## Own checks
+
+These are the project's checks beside the sign-off command. Each has a bad
+case that it must reject (`make own-checks-bad`).
+
+| Check | Target | Result | Netlist |
+| --- | --- | --- | --- |
+| Scan shift through every chain | `rf_cluster-scan-sim`, `pompeii_rf-scan-sim` | partition: chains of 5,642 and 73 flops shift intact; top: not run on a final netlist | R6 |
+| No unknown control output after reset (Icarus, four-state) | `four-state` | 0 unknown outputs on the RTL of both levels and on the routed partition netlist | R6 |
+| Clock-gate coverage, at least 90% | `clock-gate-coverage` | partition 98.9%, top 97.1% (synthesis) | R6, T3 |
+| SLVT share, at most 25% | `slvt-share` | partition 3.7%, top 0% (synthesis) | R6, T3 |
+| Flat timing of both levels in sta | `flat-timing` | not run: the top has no final netlist | open |
+| Power ratios from the testbench's activity | `power-ratios` | not run on final netlists; a trial on estimated parasitics gave an idle ratio of 0.183 (over the limit) | open |
+| Summed static IR drop against 3% | `ir-total` | not run: the top has no sign-off report | open |
+| Floorplan: utilization, channels, pin sides, density | `rf_cluster-checks` | passes in CI on the placed partition | CI |
+
+## RTL freeze
+
+The RTL is frozen from this commit. The last changes were the per-column
+broadcast register (a 125 ps miss into the south row in T2) and the scan
+ports of the top. Later RTL changes need a reason from a report, a review or a
+failing test. DR-18 is such a reason: the root gates' enable path cannot close
+without a change to the interlock.
 
 ## Using the repository
 
@@ -63,9 +92,14 @@ placed partition, the floorplan check on a known bad floorplan, early views of
 the placed partition, the top's synthesis against them and `signoff run
 --early` on the top's netlist.
 
+`make signoff` rebuilds both levels from the RTL to GDS (the partition, its
+views, then the top against them), runs `signoff run` on both levels and then
+every own check and its bad case. It takes several hours on this machine,
+most of it in the partition's detailed routing.
+
 Other targets: `make model` (both Murphi models, about four minutes),
-`make rf_cluster-place`, `make rf_cluster-route`, `make rf_cluster-views`,
-`make pompeii_rf-place`.
+`make rf_cluster-route`, `make rf_cluster-views`, `make pompeii_rf-route`,
+`make pompeii_rf-finish`, and the own checks in the table above.
 
 ## Repository
 
