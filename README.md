@@ -16,8 +16,8 @@ hooks.
 has its GDS and views, and has had a whole `signoff run` (run R6). It misses
 setup at SS and slew limits, which `signoff/pending` lists with their figures.
 The top (run T3) is placed, has its clock tree and a global route with no
-overflow, and was in detailed routing when this README was written. It has no
-GDS and no whole `signoff run` yet, and neither have the flat timing, the
+overflow, and its detailed routing was stopped 20% into the first pass. It has
+no GDS and no whole `signoff run` yet, and neither have the flat timing, the
 power ratios on final netlists and the summed IR drop, which need the top's
 final netlist. The root gates' enable path (DR-18 in the review table) misses
 by about 370 ps at SS and needs an architecture change.
