@@ -74,8 +74,9 @@ check, crossings, gate-level simulation of all twelve runs from four starts,
 mutants, coverage and power passed. Power at full load is 28.4 mW, of which
 14.0 mW is the two macros' stated figure. The misses are listed in the
 pending file with their causes. The setup misses are two budget questions
-(the bcast_in compare and the feedthrough), the slew misses lie on the scan
-enable, and the drop sits at the main-file macros.
+(the bcast_in compare and the feedthrough), the slew misses lie on leaf nets
+of the scan-enable tree with up to 181 pins (``net9138`` feeds the cache
+copies), and the drop sits at the main-file macros.
 
 Own checks on the routed partition:
 
