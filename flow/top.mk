@@ -11,7 +11,7 @@ POMPEII_RF_ORFS     = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile 
 POMPEII_RF_RESULTS  = $(POMPEII_RF_WORK)/results/asap7/pompeii_rf/base
 
 .PHONY: pompeii_rf-synth pompeii_rf-floorplan pompeii_rf-place pompeii_rf-place-report pompeii_rf-bumps
-.PHONY: pompeii_rf-cts pompeii_rf-grt pompeii_rf-route pompeii_rf-finish
+.PHONY: pompeii_rf-cts pompeii_rf-grt pompeii_rf-route pompeii_rf-finish pompeii_rf-picture
 
 # The flow reads the partition's LEF without its M6 obstruction, which the floorplan puts back
 # as an obstruction of the top
@@ -53,3 +53,10 @@ pompeii_rf-place-report:
 pompeii_rf-bumps: pompeii_rf-floorplan
 	BUMP_ODB=$(POMPEII_RF_RESULTS)/2_floorplan.odb BUMP_OUT=$(CURDIR)/signoff/pompeii_rf_power.toml \
 	  openroad -exit -no_init $(CURDIR)/scripts/bump_sources.tcl
+
+# Picture of a stage's database, 4_cts by default
+POMPEII_RF_PICTURE_STAGE ?= 4_cts
+pompeii_rf-picture:
+	$(POMPEII_RF_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pompeii_rf/stage_picture.tcl \
+	  RF_PICTURE_STAGE=$(POMPEII_RF_PICTURE_STAGE) RF_PICTURE_FILE=$(POMPEII_RF_WORK)/pompeii_rf_$(POMPEII_RF_PICTURE_STAGE).png \
+	  RUN_LOG_NAME_STEM=7_picture

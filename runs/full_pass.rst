@@ -142,6 +142,10 @@ A trial without the insertion delay (``-no_insertion_delay``) gave a mean of
 356 ps, but the gated branches to the partitions then put their registers
 150 to 300 ps late, so it was dropped.
 
+The top after its clock tree (T3):
+
+.. image:: ../doc/pompeii_rf_cts.png
+
 After the tree, setup fails only into the root gates' enables:
 
 .. code-block:: text
