@@ -33,10 +33,10 @@ come from `signoff run --only bench` on the commit that carries this README.
 | Operand reads per cycle, full load | 24 | 24.0 | bench `workload` |
 | Hit rate, random traffic | none | 0.728 (cache alone 0.355) | bench `random` |
 | Stall rate, random traffic | none | 0.158, contention alone 0.010 | bench `random` |
-| Core clock, partition | 1.25 ns, 40 ps uncertainty, 5% OCV | WNS -36.2 ps, TNS -4,837 ps at SS in the flow's final report (`bcast_in` to `bcast_out` feedthrough); sign-off figures in `signoff/pending` | R6 |
+| Core clock, partition | 1.25 ns, 40 ps uncertainty, 5% OCV | sign-off: setup -29.5 ps at SS (390 endpoints, `bcast_in` compare), outputs -36.2 ps (`bcast_in` to `bcast_out` feedthrough); +40.8 ps at TT | R6 |
 | Core clock, top | as above | WNS -366.1 ps at SS after the clock tree, all on the root gates' enables (DR-18) | T3 |
-| Hold at FF | no violation | partition +1.8 ps in the flow's final report; top +9.9 ps after the clock tree | R6, T3 |
-| Partition routing | no violation | 0 router violations, 395,540 um of wire | R6 |
+| Hold at FF | no violation | partition +2.2 ps at sign-off; top +9.9 ps after the clock tree | R6, T3 |
+| Partition routing and DRC | no violation | 0 router violations, 395,540 um of wire; DRC clean on the 36 of 144 windows that sign-off ran; LVS by tracing clean | R6 |
 | Top global route | no overflow | 0 overflow, 1,665,489 um | T3 |
 | Partition cells | 26,000 planned, 52,000 limit | 39,946 after routing, 5,911.7 um2, 53.0% utilization | R6 |
 | Top cells, own logic | 15,000 planned, 30,000 limit | 25,786 at synthesis (one broadcast register a column) | T3 |
@@ -44,9 +44,10 @@ come from `signoff run --only bench` on the commit that carries this README.
 | Flip-flops behind clock gates | at least 90% | partition 98.9% on the routed netlist; top 97.1% at synthesis | R6, T3 |
 | Mutants caught | 26 of 30, 14 of 20 control | partition 29 and 19, top 29 and 17 | bench |
 | Line and branch coverage | 90% | 100% | bench |
+| Partition power, full load, SS | none | 28.4 mW, 14.0 mW of it the macros' stated figure (estimate) | R6 |
 | Idle power ratio | at most 15% of full load | 0.084 on synthesized netlists without parasitics (trial, not the check's figure) | own check, trial |
 | Two-cluster power ratio | at most 45% of full load | 0.364 on synthesized netlists without parasitics (trial) | own check, trial |
-| Static IR drop | 3% at 1.25 times full load | not measured at the top | open |
+| Static IR drop | 3% at 1.25 times full load (partition 0.6% at full load) | partition 1.37% at full load, at a main-file macro; top not measured | R6 |
 | Channels between partitions | at most 12 um | 10.37 um between columns, 11.88 um between rows | T2, T3 |
 
 ## Own checks
