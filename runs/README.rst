@@ -1,6 +1,10 @@
 Runs
 ====
 
+``signoff.csv`` holds the sign-off figures of each level's last recorded
+run. The sign-off command writes it with ``--record``, and its record check
+holds later runs to it.
+
 One row per run that decided something. Slacks are in ps at the slow corner
 (setup) and the fast corner (hold), from the flow's own timer unless the row
 says signoff. Placement rows use ideal clocks and estimated parasitics, so

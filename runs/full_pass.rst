@@ -73,7 +73,9 @@ windows), LVS by tracing, equivalence with the synthesized netlist, the RTL
 check, crossings, gate-level simulation of all twelve runs from four starts,
 mutants, coverage and power passed. Power at full load is 28.4 mW, of which
 14.0 mW is the two macros' stated figure. The misses are listed in the
-pending file with their causes. The setup misses are two budget questions
+pending file with their causes. A second run of the checks that give the main
+figures, with ``--record``, wrote them to ``runs/signoff.csv`` and repeated
+the slack and drop figures exactly. The setup misses are two budget questions
 (the bcast_in compare and the feedthrough), the slew misses lie on leaf nets
 of the scan-enable tree with up to 181 pins (``net9138`` feeds the cache
 copies), and the drop sits at the main-file macros.
