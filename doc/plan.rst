@@ -772,7 +772,7 @@ RTL freeze
 ----------
 
 The RTL of both levels is frozen after the first full pass of the flow. Its
-last changes were one broadcast register a column and the top's scan ports.
+last change was one broadcast register a column.
 A later change needs a reason from a report, a review or a failing test, and
 DR-18 (the root gates' enable path) is one that is open.
 

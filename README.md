@@ -68,9 +68,8 @@ case that it must reject (`make own-checks-bad`).
 
 ## RTL freeze
 
-The RTL is frozen from this commit. The last changes were the per-column
-broadcast register (a 125 ps miss into the south row in T2) and the scan
-ports of the top. Later RTL changes need a reason from a report, a review or a
+The RTL is frozen from this commit. The last change was the per-column
+broadcast register, for a 125 ps miss into the south row in T2. Later RTL changes need a reason from a report, a review or a
 failing test. DR-18 is such a reason: the root gates' enable path cannot close
 without a change to the interlock.
 
