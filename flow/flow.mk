@@ -44,32 +44,56 @@ rf_cluster-route: rf_cluster-grt
 rf_cluster-finish: rf_cluster-route
 	$(RF_CLUSTER_ORFS) finish
 
-# Views for the top, each corner in a session of its own
-rf_cluster-views: rf_cluster-finish
+# ECO ON THE ROUTED DATABASE
+# A variant of its own starts from the base flow's final database, repairs slew and timing with the
+# extracted parasitics and reroutes only the touched nets (flow/common/eco.tcl); the stock final
+# report and GDS stages then run on it. The views and sign-off read this variant.
+RF_CLUSTER_ECO      = $(RF_CLUSTER_WORK)/results/asap7/rf_cluster/eco
+RF_CLUSTER_ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(RF_ROOT)/flow/rf_cluster/config.mk \
+	WORK_HOME=$(RF_CLUSTER_WORK) FLOW_VARIANT=eco \
+	NUM_CORES=4 DONT_USE_CELLS='$(RF_DONT_USE)'
+
+.PHONY: rf_cluster-eco rf_cluster-eco-probe rf_cluster-eco-input
+rf_cluster-eco-input: rf_cluster-finish
+	mkdir -p $(RF_CLUSTER_ECO)
+	for ext in odb sdc spef; do cp $(RF_CLUSTER_RESULTS)/6_final.$$ext $(RF_CLUSTER_ECO)/6_eco_in.$$ext; done
+	cp $(RF_CLUSTER_RESULTS)/6_final.sdc $(RF_CLUSTER_ECO)/6_final.sdc
+	cp $(RF_CLUSTER_RESULTS)/1_2_yosys.v $(RF_CLUSTER_ECO)/1_2_yosys.v
+
+rf_cluster-eco: rf_cluster-eco-input
+	$(RF_CLUSTER_ECO_ORFS) run RUN_SCRIPT=$(RF_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(RF_CLUSTER_ECO_ORFS) do-6_report do-gds
+
+# The edits alone, reported without routing
+rf_cluster-eco-probe: rf_cluster-eco-input
+	$(RF_CLUSTER_ECO_ORFS) run RUN_SCRIPT=$(RF_ROOT)/flow/common/eco.tcl RF_ECO_PROBE=1 \
+		RUN_LOG_NAME_STEM=6_0_eco_probe
+
+# Views for the top from the ECO variant, each corner in a session of its own
+rf_cluster-views: rf_cluster-eco
 	mkdir -p $(RF_CLUSTER_VIEWS)
-	$(RF_CLUSTER_ORFS) run RUN_SCRIPT=$(RF_ROOT)/flow/common/write_views.tcl \
-		RF_VIEW_CORNER=slow RF_VIEWS_DIR=$(RF_CLUSTER_VIEWS) RUN_LOG_NAME_STEM=7_views_slow
-	$(RF_CLUSTER_ORFS) run RUN_SCRIPT=$(RF_ROOT)/flow/common/write_views.tcl \
-		RF_VIEW_CORNER=fast RF_VIEWS_DIR=$(RF_CLUSTER_VIEWS) RUN_LOG_NAME_STEM=7_views_fast
-	$(RF_CLUSTER_ORFS) run RUN_SCRIPT=$(RF_ROOT)/flow/common/write_views.tcl \
-		RF_VIEW_CORNER=typical RF_VIEWS_DIR=$(RF_CLUSTER_VIEWS) RUN_LOG_NAME_STEM=7_views_typical
-	cp $(RF_CLUSTER_RESULTS)/6_final.v $(RF_CLUSTER_VIEWS)/rf_cluster.v
-	cp $(RF_CLUSTER_RESULTS)/6_final.spef $(RF_CLUSTER_VIEWS)/rf_cluster.spef
-	cp $(RF_CLUSTER_RESULTS)/6_final.gds $(RF_CLUSTER_VIEWS)/rf_cluster.gds
+	for corner in slow fast typical; do \
+	  $(RF_CLUSTER_ECO_ORFS) run RUN_SCRIPT=$(RF_ROOT)/flow/common/write_views.tcl \
+	    RF_VIEW_CORNER=$$corner RF_VIEWS_DIR=$(RF_CLUSTER_VIEWS) RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
+	done
+	cp $(RF_CLUSTER_ECO)/6_final.v $(RF_CLUSTER_VIEWS)/rf_cluster.v
+	cp $(RF_CLUSTER_ECO)/6_final.spef $(RF_CLUSTER_VIEWS)/rf_cluster.spef
+	cp $(RF_CLUSTER_ECO)/6_final.gds $(RF_CLUSTER_VIEWS)/rf_cluster.gds
 
 rf_cluster-picture:
-	$(RF_CLUSTER_ORFS) run RUN_SCRIPT=$(RF_ROOT)/flow/common/routed_picture.tcl \
+	$(RF_CLUSTER_ECO_ORFS) run RUN_SCRIPT=$(RF_ROOT)/flow/common/routed_picture.tcl \
 		RF_PICTURE_FILE=$(RF_CLUSTER_WORK)/rf_cluster_routed.png RUN_LOG_NAME_STEM=7_picture
 
 # SCAN SHIFT
 # The chains of the final netlist shift a pattern with scan_en high. The broken case plants a chain
 # one flop short, which the simulation must catch.
 rf_cluster-scan-sim:
-	python3 $(RF_ROOT)/scripts/scan_shift_sim.py --netlist $(RF_CLUSTER_RESULTS)/6_final.v \
+	python3 $(RF_ROOT)/scripts/scan_shift_sim.py --netlist $(RF_CLUSTER_ECO)/6_final.v \
 		--work $(RF_CLUSTER_WORK)/scan_sim
 
 rf_cluster-scan-sim-broken:
-	python3 $(RF_ROOT)/scripts/scan_shift_sim.py --netlist $(RF_CLUSTER_RESULTS)/6_final.v \
+	python3 $(RF_ROOT)/scripts/scan_shift_sim.py --netlist $(RF_CLUSTER_ECO)/6_final.v \
 		--work $(RF_CLUSTER_WORK)/scan_sim_broken --break-chain
 
 rf_cluster-checks:

@@ -45,6 +45,28 @@ pompeii_rf-route: pompeii_rf-grt
 pompeii_rf-finish: pompeii_rf-route
 	$(POMPEII_RF_ORFS) finish
 
+# ECO ON THE ROUTED TOP
+# The same script as the partition's ECO (flow/common/eco.tcl), in a variant of its own that starts
+# from the finished database; not yet part of the sign-off chain. The probe reports the edits
+# without routing.
+POMPEII_RF_ECO      = $(POMPEII_RF_WORK)/results/asap7/pompeii_rf/eco
+POMPEII_RF_ECO_ORFS = $(POMPEII_RF_ORFS) FLOW_VARIANT=eco
+
+.PHONY: pompeii_rf-eco pompeii_rf-eco-input pompeii_rf-eco-probe
+pompeii_rf-eco-input: pompeii_rf-finish
+	mkdir -p $(POMPEII_RF_ECO)
+	for ext in odb sdc spef; do cp $(POMPEII_RF_RESULTS)/6_final.$$ext $(POMPEII_RF_ECO)/6_eco_in.$$ext; done
+	cp $(POMPEII_RF_RESULTS)/6_final.sdc $(POMPEII_RF_ECO)/6_final.sdc
+	cp $(POMPEII_RF_RESULTS)/1_2_yosys.v $(POMPEII_RF_ECO)/1_2_yosys.v
+
+pompeii_rf-eco: pompeii_rf-eco-input
+	$(POMPEII_RF_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(POMPEII_RF_ECO_ORFS) do-6_report do-gds
+
+pompeii_rf-eco-probe: pompeii_rf-eco-input
+	$(POMPEII_RF_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RF_ECO_PROBE=1 \
+	  RUN_LOG_NAME_STEM=6_0_eco_probe
+
 # Slack, worst paths, a global route kept only for its congestion report, and a picture
 pompeii_rf-place-report:
 	$(POMPEII_RF_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pompeii_rf/report_place.tcl RUN_LOG_NAME_STEM=3_6_report_place

@@ -1,5 +1,8 @@
 include = ["signoff/pompeii_rf.limits.toml", "signoff/pompeii_rf_power.toml"]
 design = "design.json"
+# The top reads six routed partitions flat on a 368 x 325 um die: its tools get four times the
+# default time-outs
+patience = 4
 
 [vars]
 # CI points this at the early views of the placed partition

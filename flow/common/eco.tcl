@@ -1,0 +1,136 @@
+# ECO ON A ROUTED DATABASE
+# Reads a routed database copied into this flow variant as 6_eco_in.odb and .sdc, with the base
+# flow's extraction as 6_eco_in.spef when there is one and a fresh extraction when there is not.
+# Repairs slew at the sign-off limit, setup at the slow corner and hold at the fast corner with
+# the extracted parasitics, legalizes only the new and resized cells, reroutes the nets whose pins
+# changed, and writes 6_1_fill.odb and 6_1_fill.sdc (the input's constraints, unchanged) for the
+# stock final report and GDS stages of the variant.
+# RF_ECO_PROBE=1 stops after the edits and reports what they did, without routing.
+# RF_ECO_SETUP_MARGIN and RF_ECO_HOLD_MARGIN (ps) set the repair margins; RF_ECO_SETUP_PASSES,
+# when given, bounds the setup repair's passes.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_in.odb 6_eco_in.sdc
+set spef $::env(RESULTS_DIR)/6_eco_in.spef
+if {![file exists $spef]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(RF_FLOW_COMMON)/stage_report.tcl
+
+proc eco_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set block [ord::get_db_block]
+proc eco_report {tag} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  puts [format "ECO %-7s setup slow %8.1f ps TNS %10.1f ps, hold fast %7.1f ps TNS %9.1f ps, slew misses %d" \
+    $tag \
+    [expr {1e12 * [sta::worst_slack_scene $slow max]}] \
+    [expr {1e12 * [sta::total_negative_slack_scene_cmd $slow max]}] \
+    [expr {1e12 * [sta::worst_slack_scene $fast min]}] \
+    [expr {1e12 * [sta::total_negative_slack_scene_cmd $fast min]}] \
+    [sta::max_slew_violation_count]]
+}
+
+# The sign-off limit on slew is 0.32 ns on every pin; the repair aims 20 ps below it. No fanout
+# limit: one of 32 was tried on the partition in a probe, buffered 241 nets, most of them on the
+# bcast_in compare, and took setup from -36 to -392 ps.
+set_max_transition 300 [current_design]
+eco_report before
+
+# STATE BEFORE THE EDITS
+# Master and location of every instance, so that the changed ones can be found afterwards
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Electrical repair first, then setup with a margin for the extraction difference to sign-off,
+# then hold on the fast corner
+repair_design -slew_margin 5 -cap_margin 5 -verbose
+eco_report design
+set setup_args [list -setup -setup_margin [eco_env RF_ECO_SETUP_MARGIN 15] -repair_tns 100 -verbose]
+if {[eco_env RF_ECO_SETUP_PASSES ""] ne ""} {
+  lappend setup_args -max_passes $::env(RF_ECO_SETUP_PASSES)
+}
+repair_timing {*}$setup_args
+eco_report setup
+repair_timing -hold -hold_margin [eco_env RF_ECO_HOLD_MARGIN 8] -verbose
+eco_report hold
+
+# LEGALIZE ONLY WHAT CHANGED
+# Unchanged cells are locked while the detailed placer runs, so that only new and resized cells move
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed master or moved lose their wires and are routed again
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+      && [lindex $before($name) 1] ne [$inst getLocation]} {
+    lappend changed $inst
+    incr moved
+  }
+}
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+puts "ECO: [llength $changed] new, resized or moved instances ($moved moved), [dict size $nets] nets to reroute"
+if {[eco_env RF_ECO_PROBE 0]} {
+  report_stage 6_eco_probe
+  exit
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+# The routing layers and the global router's adjustments are those the database carries from the
+# floorplan and global routing stages
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+if {![design_is_routed]} {
+  error "ECO: the design has unrouted nets"
+}
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
