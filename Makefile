@@ -41,7 +41,7 @@ ci-flow:
 	signoff run signoff/rf_cluster.toml --early $(CLUSTER_PLACED) --out build/signoff/ci-early-rf_cluster
 	$(MAKE) --no-print-directory rf_cluster-check-bad-floorplan
 	$(MAKE) --no-print-directory rf_cluster-placed-views
-	$(MAKE) --no-print-directory pompeii_rf-synth RF_CLUSTER_VIEWS=$(CURDIR)/build/rf_cluster/placed_views
+	$(MAKE) --no-print-directory pompeii_rf-synth POMPEII_RF_EARLY_VIEWS=$(CURDIR)/build/rf_cluster/placed_views
 	signoff run signoff/pompeii_rf.toml --early $(TOP_SYNTH) -D views=build/rf_cluster/placed_views --out build/signoff/ci-early-pompeii_rf
 
 # Early partition views from the placed database, for the top's synthesis in CI
@@ -55,7 +55,7 @@ rf_cluster-placed-views:
 	done
 
 # Views of the globally routed partition, with its built tree, for the top's flow ahead of the routed views
-rf_cluster-grt-views:
+rf_cluster-grt-views: rf_cluster-grt
 	mkdir -p build/rf_cluster/grt_views
 	for corner in slow fast typical; do \
 	  $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rf_cluster/config.mk \
@@ -70,8 +70,11 @@ rf_cluster-grt-views:
 # (-k), and the target fails if any of them did.
 SIGNOFF_FINAL = CHECK_STAGE=6_final
 
+# The top runs to its detailed route against the globally routed partition's views while the
+# partition is routed and finished; the top's finish then reads the finished partition's views.
 signoff:
-	$(MAKE) --no-print-directory rf_cluster-views
+	$(MAKE) --no-print-directory rf_cluster-grt-views
+	$(MAKE) --no-print-directory -j 2 rf_cluster-views pompeii_rf-route
 	$(MAKE) --no-print-directory pompeii_rf-finish pompeii_rf-bumps
 	$(MAKE) --no-print-directory -k signoff-runs own-checks own-checks-bad
 
@@ -84,12 +87,12 @@ signoff-pompeii_rf:
 	signoff run -j 8 signoff/pompeii_rf.toml --out build/signoff/pompeii_rf
 
 own-checks:
-	$(MAKE) --no-print-directory -k $(SIGNOFF_FINAL) rf_cluster-checks rf_cluster-scan-sim pompeii_rf-scan-sim \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_FINAL) rf_cluster-checks rf_cluster-scan-sim pompeii_rf-scan-sim pompeii_rf-envelope-check \
 	  four-state clock-gate-coverage slvt-share flat-timing power-ratios ir-total
 
 own-checks-bad:
 	$(MAKE) --no-print-directory -k rf_cluster-check-bad-floorplan rf_cluster-scan-sim-broken \
-	  pompeii_rf-scan-sim-broken four-state-bad clock-gate-coverage-bad slvt-share-bad flat-timing-bad \
+	  pompeii_rf-scan-sim-broken pompeii_rf-envelope-check-bad four-state-bad clock-gate-coverage-bad slvt-share-bad flat-timing-bad \
 	  power-ratios-bad ir-total-bad
 
 -include flow/flow.mk

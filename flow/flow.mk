@@ -12,10 +12,13 @@ RF_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # Synthesis maps to LVT and RVT only, so that SLVT cells come from timing repair on critical paths
 RF_SYNTH_DONT_USE = $(RF_DONT_USE) *_ASAP7_75t_SL
 
-RF_CLUSTER_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+# Thread counts are pinned so that a run repeats exactly: six up to global routing, eight for
+# detailed routing
+RF_CLUSTER_ORFS_AT = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(RF_ROOT)/flow/rf_cluster/config.mk \
 	WORK_HOME=$(RF_CLUSTER_WORK) FLOW_VARIANT=$(RF_CLUSTER_VARIANT) \
-	NUM_CORES=6 DONT_USE_CELLS='$(RF_DONT_USE)'
+	DONT_USE_CELLS='$(RF_DONT_USE)' NUM_CORES=
+RF_CLUSTER_ORFS = $(RF_CLUSTER_ORFS_AT)6
 
 .PHONY: rf_cluster-synth rf_cluster-floorplan rf_cluster-place rf_cluster-checks rf_cluster-ci rf_cluster-clean rf_cluster-check-bad-floorplan
 .PHONY: rf_cluster-cts rf_cluster-grt rf_cluster-route rf_cluster-finish rf_cluster-views rf_cluster-picture
@@ -39,20 +42,22 @@ rf_cluster-grt: rf_cluster-cts
 	$(RF_CLUSTER_ORFS) grt
 
 rf_cluster-route: rf_cluster-grt
-	$(RF_CLUSTER_ORFS) route
+	$(RF_CLUSTER_ORFS_AT)8 route
 
 rf_cluster-finish: rf_cluster-route
 	$(RF_CLUSTER_ORFS) finish
 
 # ECO ON THE ROUTED DATABASE
-# A variant of its own starts from the base flow's final database, repairs slew and timing with the
-# extracted parasitics and reroutes only the touched nets (flow/common/eco.tcl); the stock final
-# report and GDS stages then run on it. The views and sign-off read this variant.
+# A variant of its own starts from the base flow's final database and repairs timing with the
+# extracted parasitics (flow/common/eco.tcl); the stock final report and GDS stages then run on it.
+# The views and sign-off read this variant. RF_ECO_MODE=swap, the default, makes threshold swaps
+# only, which need no routing; RF_ECO_MODE=reroute also buffers and resizes and routes again.
+RF_ECO_MODE ?= swap
 RF_CLUSTER_ECO      = $(RF_CLUSTER_WORK)/results/asap7/rf_cluster/eco
 RF_CLUSTER_ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(RF_ROOT)/flow/rf_cluster/config.mk \
 	WORK_HOME=$(RF_CLUSTER_WORK) FLOW_VARIANT=eco \
-	NUM_CORES=4 DONT_USE_CELLS='$(RF_DONT_USE)'
+	NUM_CORES=4 DONT_USE_CELLS='$(RF_DONT_USE)' RF_ECO_MODE=$(RF_ECO_MODE)
 
 .PHONY: rf_cluster-eco rf_cluster-eco-probe rf_cluster-eco-input
 rf_cluster-eco-input: rf_cluster-finish

@@ -3,54 +3,87 @@
 # the command line. DFFHQx4 has no scan twin and stays out of synthesis.
 POMPEII_RF_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 POMPEII_RF_WORK    ?= $(CURDIR)/build/pompeii_rf
-POMPEII_RF_ORFS     = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Thread counts are pinned so that a run repeats exactly: four up to global routing, seven for
+# detailed routing, which runs beside the partition's eight
+POMPEII_RF_ORFS_AT  = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                       DESIGN_CONFIG=$(CURDIR)/flow/pompeii_rf/config.mk \
                       WORK_HOME=$(POMPEII_RF_WORK) \
-                      NUM_CORES=4 \
-                      DONT_USE_CELLS='$(POMPEII_RF_DONT_USE)'
+                      DONT_USE_CELLS='$(POMPEII_RF_DONT_USE)' \
+                      NUM_CORES=
+POMPEII_RF_ORFS     = $(POMPEII_RF_ORFS_AT)4
 POMPEII_RF_RESULTS  = $(POMPEII_RF_WORK)/results/asap7/pompeii_rf/base
 
 .PHONY: pompeii_rf-synth pompeii_rf-floorplan pompeii_rf-place pompeii_rf-place-report pompeii_rf-bumps
 .PHONY: pompeii_rf-cts pompeii_rf-grt pompeii_rf-route pompeii_rf-finish pompeii_rf-picture
 
-# The flow reads the partition's LEF without its M6 obstruction, which the floorplan puts back
-# as an obstruction of the top
-RF_CLUSTER_VIEWS ?= $(CURDIR)/build/rf_cluster/views
+# PARTITION VIEWS
+# The top is synthesized, placed, clocked and routed against the views of the globally routed
+# partition (rf_cluster-grt-views), so that it does not wait for the partition's detailed routing.
+# Global routing obstructs the partition's routing envelope (scripts/envelope_lef.py): the whole
+# partition outline on every layer that the partition routes, which holds whatever the partition's
+# router does inside its die. Finish reads the views of the finished partition (rf_cluster-views),
+# and pompeii_rf-envelope-check confirms that their obstructions lie within the envelope.
+# The flow reads the partition's LEF without its M6 obstruction, which the floorplan puts back as
+# an obstruction of the top.
+RF_CLUSTER_VIEWS     ?= $(CURDIR)/build/rf_cluster/views
+POMPEII_RF_EARLY_VIEWS ?= $(CURDIR)/build/rf_cluster/grt_views
+POMPEII_RF_EARLY     = RF_CLUSTER_VIEWS=$(POMPEII_RF_EARLY_VIEWS) \
+                       RF_CLUSTER_OBS_LEF=$(POMPEII_RF_EARLY_VIEWS)/rf_cluster_envelope.lef
 
-.PHONY: pompeii_rf-flow-lef
+.PHONY: pompeii_rf-flow-lef pompeii_rf-envelope-check
 pompeii_rf-flow-lef:
-	if [ -f $(RF_CLUSTER_VIEWS)/rf_cluster.lef ]; then \
-	  python3 scripts/flow_lef.py $(RF_CLUSTER_VIEWS)/rf_cluster.lef $(RF_CLUSTER_VIEWS)/rf_cluster_flow.lef; \
+	for views in $(POMPEII_RF_EARLY_VIEWS) $(RF_CLUSTER_VIEWS); do \
+	  if [ -f $$views/rf_cluster.lef ]; then \
+	    python3 scripts/flow_lef.py $$views/rf_cluster.lef $$views/rf_cluster_flow.lef || exit 1; \
+	  fi; \
+	done
+	if [ -f $(POMPEII_RF_EARLY_VIEWS)/rf_cluster.lef ]; then \
+	  python3 scripts/envelope_lef.py $(POMPEII_RF_EARLY_VIEWS)/rf_cluster.lef $(POMPEII_RF_EARLY_VIEWS)/rf_cluster_envelope.lef; \
+	fi
+
+pompeii_rf-envelope-check:
+	python3 scripts/envelope_lef.py --check $(RF_CLUSTER_VIEWS)/rf_cluster.lef $(POMPEII_RF_EARLY_VIEWS)/rf_cluster_envelope.lef
+
+# The check must reject a block routed past its outline and on a layer that the envelope leaves free
+.PHONY: pompeii_rf-envelope-check-bad
+pompeii_rf-envelope-check-bad:
+	mkdir -p build/envelope_bad
+	python3 scripts/envelope_lef.py tests/cases/envelope_block.lef build/envelope_bad/envelope.lef
+	@if python3 scripts/envelope_lef.py --check tests/cases/envelope_routed_bad.lef build/envelope_bad/envelope.lef; then \
+	  echo "envelope check accepted tests/cases/envelope_routed_bad.lef"; exit 1; \
+	else \
+	  echo "envelope check rejected tests/cases/envelope_routed_bad.lef as expected"; \
 	fi
 
 # Synthesis maps to LVT and RVT only, so that SLVT cells come from timing repair on critical paths
 pompeii_rf-synth: pompeii_rf-flow-lef
-	$(POMPEII_RF_ORFS) DONT_USE_CELLS='$(POMPEII_RF_DONT_USE) *_ASAP7_75t_SL' synth
+	$(POMPEII_RF_ORFS) $(POMPEII_RF_EARLY) DONT_USE_CELLS='$(POMPEII_RF_DONT_USE) *_ASAP7_75t_SL' synth
 
 pompeii_rf-floorplan: pompeii_rf-synth
-	$(POMPEII_RF_ORFS) floorplan
+	$(POMPEII_RF_ORFS) $(POMPEII_RF_EARLY) floorplan
 
 pompeii_rf-place: pompeii_rf-floorplan
-	$(POMPEII_RF_ORFS) place
+	$(POMPEII_RF_ORFS) $(POMPEII_RF_EARLY) place
 
 pompeii_rf-cts: pompeii_rf-place
-	$(POMPEII_RF_ORFS) cts
+	$(POMPEII_RF_ORFS) $(POMPEII_RF_EARLY) cts
 
 pompeii_rf-grt: pompeii_rf-cts
-	$(POMPEII_RF_ORFS) grt
+	$(POMPEII_RF_ORFS) $(POMPEII_RF_EARLY) grt
 
 pompeii_rf-route: pompeii_rf-grt
-	$(POMPEII_RF_ORFS) route
+	$(POMPEII_RF_ORFS_AT)7 $(POMPEII_RF_EARLY) route
 
-pompeii_rf-finish: pompeii_rf-route
+pompeii_rf-finish: pompeii_rf-route pompeii_rf-envelope-check
 	$(POMPEII_RF_ORFS) finish
 
 # ECO ON THE ROUTED TOP
 # The same script as the partition's ECO (flow/common/eco.tcl), in a variant of its own that starts
 # from the finished database; not yet part of the sign-off chain. The probe reports the edits
-# without routing.
+# without routing or writing.
 POMPEII_RF_ECO      = $(POMPEII_RF_WORK)/results/asap7/pompeii_rf/eco
-POMPEII_RF_ECO_ORFS = $(POMPEII_RF_ORFS) FLOW_VARIANT=eco
+RF_ECO_MODE        ?= swap
+POMPEII_RF_ECO_ORFS = $(POMPEII_RF_ORFS) FLOW_VARIANT=eco RF_ECO_MODE=$(RF_ECO_MODE)
 
 .PHONY: pompeii_rf-eco pompeii_rf-eco-input pompeii_rf-eco-probe
 pompeii_rf-eco-input: pompeii_rf-finish

@@ -1,11 +1,20 @@
 # ECO ON A ROUTED DATABASE
 # Reads a routed database copied into this flow variant as 6_eco_in.odb and .sdc, with the base
-# flow's extraction as 6_eco_in.spef when there is one and a fresh extraction when there is not.
-# Repairs slew at the sign-off limit, setup at the slow corner and hold at the fast corner with
-# the extracted parasitics, legalizes only the new and resized cells, reroutes the nets whose pins
-# changed, and writes 6_1_fill.odb and 6_1_fill.sdc (the input's constraints, unchanged) for the
-# stock final report and GDS stages of the variant.
-# RF_ECO_PROBE=1 stops after the edits and reports what they did, without routing.
+# flow's extraction as 6_eco_in.spef when there is one and a fresh extraction when there is not,
+# repairs timing with the extracted parasitics and writes 6_1_fill.odb and 6_1_fill.sdc (the
+# input's constraints, unchanged) for the stock final report and GDS stages of the variant.
+#
+# RF_ECO_MODE selects the edits:
+#   swap     (default) setup repair by threshold swaps only. In the kit's LEF, the three threshold
+#            flavours of a cell differ only in their threshold-implant obstruction, so a swap leaves
+#            every pin and wire where it was and the routed database needs no routing. The script
+#            stops with an error if any edit is not such a swap.
+#   reroute  slew repair at the sign-off limit, setup at the slow corner and hold at the fast
+#            corner with buffering, sizing and cloning, legalization of the new and resized cells,
+#            and detailed routing. The detailed router then routes the whole design again (on the
+#            partition its first pass took as long as a first route), so this mode is kept for
+#            runs with the time for it.
+# RF_ECO_PROBE=1 stops after the edits and reports what they did, without routing or writing.
 # RF_ECO_SETUP_MARGIN and RF_ECO_HOLD_MARGIN (ps) set the repair margins; RF_ECO_SETUP_PASSES,
 # when given, bounds the setup repair's passes.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -54,6 +63,54 @@ eco_report before
 array set before {}
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+set mode [eco_env RF_ECO_MODE swap]
+if {$mode eq "swap"} {
+  set setup_args [list -setup -setup_margin [eco_env RF_ECO_SETUP_MARGIN 15] -repair_tns 100 \
+    -sequence vt_swap -skip_last_gasp -verbose]
+  if {[eco_env RF_ECO_SETUP_PASSES ""] ne ""} {
+    lappend setup_args -max_passes $::env(RF_ECO_SETUP_PASSES)
+  }
+  repair_timing {*}$setup_args
+  eco_report swap
+  # Every edit must be a threshold swap of a cell in place: same instances, same base cell,
+  # same location and orientation
+  set swaps 0
+  set count 0
+  foreach inst [$block getInsts] {
+    incr count
+    set name [$inst getName]
+    if {![info exists before($name)]} {
+      error "ECO swap: new instance $name ([[$inst getMaster] getName])"
+    }
+    lassign $before($name) old_master old_location
+    set new_master [[$inst getMaster] getName]
+    if {$old_location ne [$inst getLocation]} {
+      error "ECO swap: $name moved"
+    }
+    if {$old_master ne $new_master} {
+      set pattern {^(.*)_ASAP7_75t_(L|R|SL)$}
+      if {![regexp $pattern $old_master -> old_base] || ![regexp $pattern $new_master -> new_base]
+          || $old_base ne $new_base} {
+        error "ECO swap: $name changed from $old_master to $new_master, not a threshold swap"
+      }
+      incr swaps
+    }
+  }
+  if {$count != [array size before]} {
+    error "ECO swap: [expr {[array size before] - $count}] instances removed"
+  }
+  puts "ECO: $swaps threshold swaps, no new, moved or resized instance, no net to reroute"
+  if {[eco_env RF_ECO_PROBE 0]} {
+    report_stage 6_eco_probe
+    exit
+  }
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  file copy -force $::env(RESULTS_DIR)/6_eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+} elseif {$mode ne "reroute"} {
+  error "RF_ECO_MODE must be swap or reroute, not $mode"
 }
 
 remove_fillers

@@ -97,6 +97,13 @@ export POST_GLOBAL_ROUTE_TCL = $(RF_FLOW_COMMON)/report_routed.tcl
 # In T3 the repair after global routing stopped for over 20 minutes on one net with 10,019 nets to
 # go. Timing is repaired after the tree and closed by ECO on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The detailed router is bounded to its first pass: in T4 that pass took 2 h 13 min on eight
+# threads and left 31,530 violations, and the second ran at about 10% in ten minutes, so a
+# converged route does not fit a working session. The route is dirty and its violations are
+# listed. Antennas are repaired after global routing; the repair after detailed routing, which
+# routes the design again for every diode it adds, is left out with the bound.
+export DETAILED_ROUTE_END_ITERATION = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_FINAL_REPORT_TCL  = $(POMPEII_FLOW)/final_layers.tcl
 export POST_FINAL_REPORT_TCL = $(RF_FLOW_COMMON)/report_final.tcl
 export GDS_ALLOW_EMPTY       = fake.*

@@ -1,10 +1,16 @@
 # PARTITION OBSTRUCTIONS
-# The routed partition's obstructions, read from its LEF, become obstructions of the top on each
-# routing layer. The flow's copy of the LEF lacks M6 (see the floorplan), and views written before
-# the partition was routed obstruct less than the routed partition does.
+# The partition's obstructions become obstructions of the top on each routing layer. They are read
+# from RF_CLUSTER_OBS_LEF, the partition's routing envelope (the whole outline on every layer that
+# the partition routes, scripts/envelope_lef.py), when it is given, and from the partition's LEF
+# otherwise. The flow's copy of the LEF lacks M6 (see the floorplan), and views written before the
+# partition was routed obstruct less than the routed partition does.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
+if {[info exists ::env(RF_CLUSTER_OBS_LEF)] && $::env(RF_CLUSTER_OBS_LEF) ne ""} {
+  set ::env(RF_CLUSTER_LEF) $::env(RF_CLUSTER_OBS_LEF)
+}
+utl::info FLW 64 "Partition obstructions from $::env(RF_CLUSTER_LEF)"
 set lef [open $::env(RF_CLUSTER_LEF)]
 set lef_text [read $lef]
 close $lef
