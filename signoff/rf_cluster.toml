@@ -3,8 +3,8 @@ design = "designs/rf_cluster.json"
 
 [files]
 synth = "build/rf_cluster/results/asap7/rf_cluster/base/1_2_yosys.v"
-odb = "build/rf_cluster/results/asap7/rf_cluster/eco/6_final.odb"
-gds = "build/rf_cluster/results/asap7/rf_cluster/eco/6_final.gds"
+odb = "build/rf_cluster/results/asap7/rf_cluster/base/6_final.odb"
+gds = "build/rf_cluster/results/asap7/rf_cluster/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -72,7 +72,12 @@ if {$mode eq "swap"} {
   if {[eco_env RF_ECO_SETUP_PASSES ""] ne ""} {
     lappend setup_args -max_passes $::env(RF_ECO_SETUP_PASSES)
   }
+  # The resizer's edits notify the global router, which must be in incremental mode for them
+  # (without it, a swap crashed in the router's callback); the reroute of the touched nets is
+  # global only and leaves the detailed wires as they are
+  global_route -start_incremental
   repair_timing {*}$setup_args
+  global_route -end_incremental
   eco_report swap
   # Every edit must be a threshold swap of a cell in place: same instances, same base cell,
   # same location and orientation

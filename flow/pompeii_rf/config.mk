@@ -99,10 +99,12 @@ export POST_GLOBAL_ROUTE_TCL = $(RF_FLOW_COMMON)/report_routed.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 # The detailed router is bounded to its first pass: in T4 that pass took 2 h 13 min on eight
 # threads and left 31,530 violations, and the second ran at about 10% in ten minutes, so a
-# converged route does not fit a working session. The route is dirty and its violations are
-# listed. Antennas are repaired after global routing; the repair after detailed routing, which
-# routes the design again for every diode it adds, is left out with the bound.
-export DETAILED_ROUTE_END_ITERATION = 1
+# converged route does not fit a working session. The router counts its passes from 0 and stops
+# after the one numbered here (in T5, a bound of 1 began a second pass). The route is dirty and
+# its violations are listed. Antennas are repaired after global routing; the repair after
+# detailed routing, which routes the design again for every diode it adds, is left out with the
+# bound.
+export DETAILED_ROUTE_END_ITERATION = 0
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_FINAL_REPORT_TCL  = $(POMPEII_FLOW)/final_layers.tcl
 export POST_FINAL_REPORT_TCL = $(RF_FLOW_COMMON)/report_final.tcl
