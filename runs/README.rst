@@ -113,3 +113,43 @@ their hold figure is before any hold repair.
      - not run
      - 25,786 cells at synthesis
      - full_pass.rst
+   * - R7
+     - rf_cluster
+     - ECO edits; reroute lost with the build machine
+     - +11.2 (probe, flow's timer)
+     - 0.0 (probe)
+     - +8.2 (probe)
+     - not run
+     - 1,766 router violations in the third pass when lost
+     - 1,177 changed instances
+     - full_pass.rst
+   * - T4
+     - pompeii_rf
+     - first detailed-routing pass
+     - not run
+     - not run
+     - not run
+     - 0 at global route (T3)
+     - 31,530 router violations after the first pass
+     - 1,540,017 um of wire, 690,650 vias
+     - full_pass.rst
+   * - R8
+     - rf_cluster
+     - GDS and views (R6 rebuilt)
+     - -36.2
+     - -4,836.8
+     - +1.8
+     - 0 at global route
+     - 0 router violations
+     - 39,946 cells, as R6
+     - full_pass.rst
+   * - T5
+     - pompeii_rf
+     - global route, first detailed-routing pass
+     - -441.7 (root-gate enables)
+     - -43,474.7
+     - -55.5
+     - 0 against the routing envelope
+     - 31,524 router violations after the first pass; no routed database
+     - 1,652,046 um at global route
+     - full_pass.rst

@@ -191,10 +191,193 @@ The top has no GDS, no final views-based report and no ``signoff run`` yet,
 and the flat timing, the power ratios on final netlists, the summed IR drop
 and the top's scan shift on a final netlist wait for it.
 
+R7: ECO on the routed partition
+-------------------------------
+
+The partition's setup and slew misses of R6 are repaired on the routed
+database by a scripted stage, ``flow/common/eco.tcl``, in a flow variant of
+its own (``eco``): the base flow's final database and extraction are read, slew
+is repaired against 0.30 ns (the sign-off limit is 0.32 ns), setup at the slow
+corner with a 15 ps margin and hold at the fast corner with an 8 ps margin,
+only the new and resized cells are legalized, and the nets on changed cells
+lose their wires and are routed again. The stock final report and GDS stages
+then run in that variant, and the views, the sign-off files and the own
+checks read it.
+
+A probe of the edits without routing, with the flow's own timer:
+
+.. code-block:: text
+
+   ECO before  setup slow    -36.2 ps TNS    -4836.8 ps, hold fast     1.8 ps, slew misses 474
+   ECO design  setup slow    -36.2 ps TNS    -4117.8 ps, hold fast     1.8 ps, slew misses 0
+   ECO setup   setup slow     11.2 ps TNS        0.0 ps, hold fast     1.8 ps, slew misses 0
+   ECO hold    setup slow     11.2 ps TNS        0.0 ps, hold fast     8.2 ps, slew misses 0
+   ECO: 1177 new, resized or moved instances (0 moved), 2657 nets to reroute
+
+The slew repair buffered 13 nets (the scan-enable leaves). The setup repair
+swapped 1,109 cells to a faster threshold, upsized 98, cloned 8 and swapped
+pins on 35. The hold repair added 23 buffers. A first probe with a fanout
+limit of 32 buffered 241 nets, most of them on the ``bcast_in`` compare, and
+took setup to -392 ps, so the repair keys on slew alone.
+
+The detailed router treats the ECO as a new route of the whole partition:
+its first pass took as long as R6's and left 11,051 violations, against
+17,973 in R6, and its third pass had reached 10% with 1,766 violations when
+the build machine was replaced. The run and every build result of R6 and T3
+were lost with it, so R7 has no routed database. Its edits are kept as the
+``reroute`` mode of the ECO stage, for a run with the time for a full route.
+
+T4: top detailed routing
+------------------------
+
+T4 continues T3 from its global route. With eight threads, the first pass of
+the detailed router took 2 h 13 min and left 31,530 violations, most of them
+on M2:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    589      0    406      0     46      0     54      0
+   EOL                  0   2162      0    539      0    382      0     40      0     10      0     32
+   Metal Spacing       13    924      0   1398      0   1009      0    274      0    199      0     63
+   Recheck              6   1652      0   1271      0    908      0    245      0     64      0     27
+   Short                0   3483    173    890     20    943     56    197      3    116      4      3
+   eolKeepOut           0   9504      0   1741      0   1786      0    162      0     29      0    107
+
+   Total wire length = 1540017 um, 690,650 vias
+
+The second pass ran at about 10% in ten minutes, so the route could not have
+converged within the session, and the run was stopped. A second attempt,
+bounded to the first pass (``DETAILED_ROUTE_END_ITERATION=1``) on ten
+threads, had reached 90% of that pass with 25,116 violations when the build
+machine was replaced, and was lost with it.
+
+R8 and T5: both levels again, side by side
+------------------------------------------
+
+The build machine was replaced after R7 and T4, and every build result was
+rebuilt from the committed files. Two changes shorten the path to a routed
+top.
+
+* The top no longer waits for the partition's detailed routing. It is
+  synthesized, placed, clocked and routed against the views of the globally
+  routed partition, as T3 was, and global routing obstructs the partition's
+  routing envelope: on every layer that the partition routes (M1 to M6), the
+  whole 112.32 um outline, written by ``scripts/envelope_lef.py`` from the
+  partition's LEF. The partition's router stays inside its die, so the routed
+  partition obstructs no more than that; the same script checks this on the
+  finished partition's LEF before the top's finish, which reads the finished
+  partition's views. Against R6's routed obstruction (0.313 to 111.773 um in
+  x) the envelope takes 0.31 um more of each channel on M1 to M6.
+* The ECO stage makes threshold swaps only by default. In the kit's LEF the
+  three threshold flavours of a cell differ only in their threshold-implant
+  obstruction, so a swap moves no pin and the routed database needs no
+  routing. The stage stops with an error if any edit is not such a swap. On
+  the partition's global route, as a trial with the flow's estimated
+  parasitics, the swaps alone took setup from -28.1 to -24.8 ps and the
+  violating endpoints from 1,118 to 397: they do not reach the worst paths,
+  which R7's upsizing and cloning did.
+
+The top's detailed routing is bounded to its first pass in the flow
+configuration (see T4), and antennas are repaired after global routing only.
+
+R8 repeats R6 exactly: 39,946 cells after the tree, no overflow at global
+route (477,237 um), detailed routing on eight threads in 3 h 17 min with
+17,973 violations after the first pass and none at the end, 395,540 um of
+wire, and the same final report (setup at SS -36.2 ps, TNS -4,836.8 ps, hold
+at FF +1.8 ps). The finished partition's LEF obstructs 0.313 to 111.773 um
+in x on M1 to M6, as R6's did, and lies within the envelope:
+
+.. code-block:: text
+
+   ENVELOPE PASS: 6 routing-layer obstructions of build/rf_cluster/views/rf_cluster.lef
+   lie within build/rf_cluster/grt_views/rf_cluster_envelope.lef, pins and SIZE equal
+
+The threshold-swap ECO on R8's final database, with the flow's own final
+report on the result:
+
+.. code-block:: text
+
+   ECO before  setup slow    -36.2 ps TNS    -4836.8 ps, hold fast     1.8 ps
+   ECO swap    setup slow    -27.8 ps TNS     -686.8 ps, hold fast     1.8 ps
+   ECO: 974 threshold swaps, no new, moved or resized instance, no net to reroute
+
+   final report (6_report of the eco variant)
+   setup slow WNS    -23.8 ps  TNS     -552.9 ps
+   hold  slow WNS    -24.1 ps  TNS    -2503.9 ps
+   setup fast WNS     88.1 ps  TNS        0.0 ps
+   hold  fast WNS    -19.2 ps  TNS    -2676.5 ps
+   SLVT share 6.1 % (2,451 of 39,946 standard cells)
+
+The swaps gained 12 ps of setup and nine tenths of its TNS, but the repair
+does not guard hold, and hold, met before, now misses by 19 to 24 ps at both
+corners. The swapped partition is therefore not used: the views, the
+sign-off files and the own checks read R8's base database, and the ECO stays
+a target of its own outside the sign-off chain until a swap that keeps hold
+is found. The first attempt of the swap crashed in the global router's
+callback (signal 11 in ``GlobalRouter::addDirtyNet`` under
+``dbInst::swapMaster``); the stage now puts the global router in incremental
+mode around the repair.
+
+T5 is the top of T3 rebuilt. Its placement and tree repeat T3's (the six
+partition clock pins at 515 to 564 ps, the registers at 764 to 822 ps), and
+its global route against the envelope took 38 minutes with 30 congestion
+iterations and ended with no overflow and no antenna violation:
+
+.. code-block:: text
+
+   M2   1097070   382049   34.82%   0 / 0 / 0
+   M3   1450414   576231   39.73%   0 / 0 / 0
+   M4   1091999   420888   38.54%   0 / 0 / 0
+   M5   1076734   337662   31.36%   0 / 0 / 0
+   M6    748297   259069   34.62%   0 / 0 / 0
+   M7   2805436   696636   24.83%   0 / 0 / 0
+   Total wirelength: 1,652,046 um
+
+   setup slow WNS   -441.7 ps  TNS   -43474.7 ps
+   hold  slow WNS    -12.6 ps  TNS      -40.4 ps
+   setup fast WNS    -67.1 ps  TNS     -157.6 ps
+   hold  fast WNS    -55.5 ps  TNS    -3951.0 ps
+
+The worst setup paths are still the root gates' enables (DR-18, from
+``sel_valid[7]`` into ``u_enable.gen_root[3].u_root_gate.u_icg``). Hold at
+FF misses from the partitions into the return crossbar's registers: the
+worst path leaves ``u_cluster4``, whose clock pin the root gate reaches at
+255 ps, takes 220 ps to ``slice_data[78]`` and 49 ps more to
+``u_return_xbar.gen_lane[8].data_q[14]``, whose clock arrives at 562 ps. The
+tree was balanced at SS, where the top's chain of delay buffers and the
+partition's own tree scale differently, and the flow's repair after global
+routing is left out (see T3), so these misses wait for an ECO after routing. The first pass of the
+detailed router, on seven threads beside the partition's routing, took
+2 h 00 min and left 31,524 violations (1,530,864 um of wire, 679,444 vias),
+close to T4's:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    564      0    420      0     77      0     70      0
+   EOL                  0   2164      0    530      0    365      0     56      0     16      0     56
+   Metal Spacing        8    896      0   1411      0   1073      0    249      0    248      0     86
+   Recheck              8   1448      0   1166      0    824      0    212      0     47      0     18
+   Short                0   3449    140    853     18    983     55    223      3    163      2      5
+   eolKeepOut           0   9687      0   1823      0   1684      0    213      0     39      0    172
+
+The bound of 1 then began a second pass, since the router counts its passes
+from 0. That pass and the top's finish would not have ended within the
+working session (T4's second pass ran at about 10% in ten minutes), so the
+run was stopped without a routed database, and the bound is now 0. The top has no routed database, no
+GDS and no ``signoff run`` from T5.
+
 Not done in this pass
 ---------------------
 
-* The top's detailed routing, finish, GDS and whole sign-off run.
-* The ECO stages for the partition's setup and slew misses.
+* The top's routed database, finish, GDS and whole sign-off run, and with
+  them the flat timing, the power ratios on final netlists, the summed IR
+  drop and the top's scan shift on a final netlist. With the bound of 0, the
+  top's route is about three hours after the partition's global route.
+* An ECO that closes the partition's setup and slew misses and keeps hold:
+  the swaps alone break hold (R8), and the reroute mode routes the whole
+  partition again (R7).
+* The top's hold misses into the return crossbar, for an ECO after routing.
 * A denser grid over the partition's macros for its drop.
 * DR-18, which needs a change to the interlock.

@@ -13,14 +13,17 @@ hooks.
 ![Partition after routing, run R6](doc/rf_cluster_routed.png)
 
 **Status: not signed off.** The partition is routed with no router violation,
-has its GDS and views, and has had a whole `signoff run` (run R6). It misses
-setup at SS and slew limits, which `signoff/pending` lists with their figures.
-The top (run T3) is placed, has its clock tree and a global route with no
-overflow, and its detailed routing was stopped 20% into the first pass. It has
-no GDS and no whole `signoff run` yet, and neither have the flat timing, the
-power ratios on final netlists and the summed IR drop, which need the top's
-final netlist. The root gates' enable path (DR-18 in the review table) misses
-by about 370 ps at SS and needs an architecture change.
+has its GDS and views, and has had a whole `signoff run` (run R6, repeated
+exactly by the rebuild R8). It misses setup at SS, slew limits and its IR
+drop share, which `signoff/pending` lists with their figures. The top (run
+T5) is placed, has its clock tree and a global route with no overflow, and
+the first pass of its detailed routing left 31,524 violations; the run was
+stopped in its second pass without a routed database. It has no GDS and no
+whole `signoff run` yet, and neither have the flat timing, the power ratios
+on final netlists and the summed IR drop, which need the top's final netlist.
+The root gates' enable path (DR-18 in the review table) misses by about 440
+ps at SS after global routing and needs an architecture change; hold at FF
+misses by 55 ps into the return crossbar and waits for an ECO after routing.
 
 ## Targets and measured results
 
@@ -34,10 +37,10 @@ come from `signoff run --only bench` on the commit that carries this README.
 | Hit rate, random traffic | none | 0.728 (cache alone 0.355) | bench `random` |
 | Stall rate, random traffic | none | 0.158, contention alone 0.010 | bench `random` |
 | Core clock, partition | 1.25 ns, 40 ps uncertainty, 5% OCV | sign-off: setup -29.5 ps at SS (390 endpoints, `bcast_in` compare), outputs -36.2 ps (`bcast_in` to `bcast_out` feedthrough); +40.8 ps at TT | R6 |
-| Core clock, top | as above | WNS -366.1 ps at SS after the clock tree, all on the root gates' enables (DR-18) | T3 |
-| Hold at FF | no violation | partition +2.2 ps at sign-off; top +9.9 ps after the clock tree | R6, T3 |
+| Core clock, top | as above | WNS -441.7 ps at SS after global routing, on the root gates' enables (DR-18); -366.1 ps after the clock tree | T5, T3 |
+| Hold at FF | no violation | partition +2.2 ps at sign-off; top -55.5 ps after global routing (return crossbar), +9.9 ps after the clock tree | R6, T5, T3 |
 | Partition routing and DRC | no violation | 0 router violations, 395,540 um of wire; DRC clean on the 36 of 144 windows that sign-off ran; LVS by tracing clean | R6 |
-| Top global route | no overflow | 0 overflow, 1,665,489 um | T3 |
+| Top global route | no overflow | 0 overflow, 1,652,046 um, against the partitions' routing envelope; first detailed-routing pass 31,524 violations | T5 |
 | Partition cells | 26,000 planned, 52,000 limit | 39,946 after routing, 5,911.7 um2, 53.0% utilization | R6 |
 | Top cells, own logic | 15,000 planned, 30,000 limit | 25,786 at synthesis (one broadcast register a column) | T3 |
 | SLVT share | at most 25% of cells | partition 3.7% after routing; top 0% at synthesis | R6, T3 |
@@ -65,6 +68,7 @@ case that it must reject (`make own-checks-bad`).
 | Power ratios from the testbench's activity | `power-ratios` | not run on final netlists; a trial on estimated parasitics gave an idle ratio of 0.183 (over the limit) | open |
 | Summed static IR drop against 3% | `ir-total` | not run: the top has no sign-off report | open |
 | Floorplan: utilization, channels, pin sides, density | `rf_cluster-checks` | passes in CI on the placed partition | CI |
+| Finished partition within the routing envelope that the top was routed against | `pompeii_rf-envelope-check` | passes: the obstructions of R8's LEF (0.313 to 111.773 um in x, M1 to M6) lie within the 112.32 um outline | R8 |
 
 ## RTL freeze
 
@@ -92,10 +96,16 @@ placed partition, the floorplan check on a known bad floorplan, early views of
 the placed partition, the top's synthesis against them and `signoff run
 --early` on the top's netlist.
 
-`make signoff` rebuilds both levels from the RTL to GDS (the partition, its
-views, then the top against them), runs `signoff run` on both levels and then
-every own check and its bad case. It takes several hours on this machine,
-most of it in the partition's detailed routing.
+`make signoff` rebuilds both levels from the RTL to GDS, runs `signoff run`
+on both levels and then every own check and its bad case. The partition runs
+to its global route and writes views of it; the top then runs to its detailed
+route against those views and the partition's routing envelope (the whole
+outline on every layer the partition routes) while the partition is routed,
+finished and given its final views; the top's finish
+reads the final views after checking that their obstructions lie within the
+envelope. It takes most of a working day on this machine: about an hour to
+the partition's global route, then about three hours of detailed routing at
+each level side by side.
 
 Other targets: `make model` (both Murphi models, about four minutes),
 `make rf_cluster-route`, `make rf_cluster-views`, `make pompeii_rf-route`,
