@@ -52,8 +52,8 @@ rf_cluster-finish: rf_cluster-route
 # extracted parasitics (flow/common/eco.tcl); the stock final report and GDS stages then run on it.
 # RF_ECO_MODE=swap, the default, makes threshold swaps only, which need no routing;
 # RF_ECO_MODE=reroute also buffers and resizes and routes again. Neither is part of the sign-off
-# chain: in R8 the swaps took setup at SS from -36.2 to -23.8 ps but hold at FF from +1.8 to
-# -19.2 ps, since the setup repair does not guard hold, and the reroute is a full route.
+# chain yet: the swaps (R8: setup at SS -36.2 to -27.8 ps, hold unchanged) have had no sign-off
+# run, and the reroute is a full route.
 RF_ECO_MODE ?= swap
 RF_ECO_VARIANT     ?= eco
 RF_CLUSTER_ECO      = $(RF_CLUSTER_WORK)/results/asap7/rf_cluster/$(RF_ECO_VARIANT)

@@ -275,8 +275,7 @@ top.
   routing. The stage stops with an error if any edit is not such a swap. On
   the partition's global route, as a trial with the flow's estimated
   parasitics, the swaps alone took setup from -28.1 to -24.8 ps and the
-  violating endpoints from 1,118 to 397: they do not reach the worst paths,
-  which R7's upsizing and cloning did.
+  violating endpoints from 1,118 to 397.
 
 The top's detailed routing is bounded to its first pass in the flow
 configuration (see T4), and antennas are repaired after global routing only.
@@ -301,23 +300,33 @@ report on the result:
    ECO before  setup slow    -36.2 ps TNS    -4836.8 ps, hold fast     1.8 ps
    ECO swap    setup slow    -27.8 ps TNS     -686.8 ps, hold fast     1.8 ps
    ECO: 974 threshold swaps, no new, moved or resized instance, no net to reroute
+   ECO: 974 swaps applied to the routed database, 40885 signal nets keep their wires
 
    final report (6_report of the eco variant)
-   setup slow WNS    -23.8 ps  TNS     -552.9 ps
-   hold  slow WNS    -24.1 ps  TNS    -2503.9 ps
-   setup fast WNS     88.1 ps  TNS        0.0 ps
-   hold  fast WNS    -19.2 ps  TNS    -2676.5 ps
-   SLVT share 6.1 % (2,451 of 39,946 standard cells)
+   setup slow WNS    -27.8 ps  TNS     -686.8 ps
+   hold  slow WNS      8.7 ps  TNS        0.0 ps
+   setup fast WNS     82.0 ps  TNS        0.0 ps
+   hold  fast WNS      1.8 ps  TNS        0.0 ps
+   SLVT share 6.1 % (2,451 of 39,946 standard cells), utilization 53.0 %
 
-The swaps gained 12 ps of setup and nine tenths of its TNS, but the repair
-does not guard hold, and hold, met before, now misses by 19 to 24 ps at both
-corners. The swapped partition is therefore not used: the views, the
-sign-off files and the own checks read R8's base database, and the ECO stays
-a target of its own outside the sign-off chain until a swap that keeps hold
-is found. The first attempt of the swap crashed in the global router's
-callback (signal 11 in ``GlobalRouter::addDirtyNet`` under
-``dbInst::swapMaster``); the stage now puts the global router in incremental
-mode around the repair.
+The swaps gain 8.4 ps of setup at SS and six sevenths of its TNS, and leave
+hold as it was. They do not reach the worst paths (the ``bcast_in`` compare
+and the feedthrough), which R7's upsizing and cloning did.
+
+Two faults of the stage were found on the way. Without the global router in
+incremental mode, the first swap crashed in the router's callback (signal 11
+in ``GlobalRouter::addDirtyNet`` under ``dbInst::swapMaster``). With it, the
+touched nets lost their detailed wires: the second attempt's database had
+2,280 signal nets without wires, and its final report, read on those
+unrouted nets, showed hold misses of 19 to 24 ps at both corners that were
+not the swaps' doing. The stage now finds the swaps with the resizer and
+applies them to a fresh copy of the routed database, outside the router and
+the timer, and stops if any signal net is left without wires; the third
+attempt above kept all 40,885.
+
+The swapped partition has had no ``signoff run``, so the views, the sign-off
+files and the own checks still read R8's base database, and the ECO stays a
+target of its own until a sign-off run on it is recorded.
 
 T5 is the top of T3 rebuilt. Its placement and tree repeat T3's (the six
 partition clock pins at 515 to 564 ps, the registers at 764 to 822 ps), and
@@ -375,9 +384,10 @@ Not done in this pass
   them the flat timing, the power ratios on final netlists, the summed IR
   drop and the top's scan shift on a final netlist. With the bound of 0, the
   top's route is about three hours after the partition's global route.
-* An ECO that closes the partition's setup and slew misses and keeps hold:
-  the swaps alone break hold (R8), and the reroute mode routes the whole
-  partition again (R7).
+* A sign-off run on the swapped partition, which would then enter the chain,
+  and an ECO for the rest of its setup and its slew misses: the swaps alone
+  leave -27.8 ps (R8), and the reroute mode routes the whole partition again
+  (R7).
 * The top's hold misses into the return crossbar, for an ECO after routing.
 * A denser grid over the partition's macros for its drop.
 * DR-18, which needs a change to the interlock.

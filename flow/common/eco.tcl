@@ -7,8 +7,10 @@
 # RF_ECO_MODE selects the edits:
 #   swap     (default) setup repair by threshold swaps only. In the kit's LEF, the three threshold
 #            flavours of a cell differ only in their threshold-implant obstruction, so a swap leaves
-#            every pin and wire where it was and the routed database needs no routing. The script
-#            stops with an error if any edit is not such a swap.
+#            every pin and wire where it was and the routed database needs no routing. The swaps
+#            are found by the resizer and applied to a fresh copy of the routed database. The
+#            script stops with an error if any edit is not such a swap or any signal net is left
+#            without wires.
 #   reroute  slew repair at the sign-off limit, setup at the slow corner and hold at the fast
 #            corner with buffering, sizing and cloning, legalization of the new and resized cells,
 #            and detailed routing. The detailed router then routes the whole design again (on the
@@ -73,11 +75,12 @@ if {$mode eq "swap"} {
     lappend setup_args -max_passes $::env(RF_ECO_SETUP_PASSES)
   }
   # The resizer's edits notify the global router, which must be in incremental mode for them
-  # (without it, a swap crashed in the router's callback); the reroute of the touched nets is
-  # global only and leaves the detailed wires as they are
+  # (without it, a swap crashed in the router's callback), and in that mode the touched nets lose
+  # their detailed wires (2,280 nets in R8). The swaps are therefore found here and then applied to
+  # a fresh copy of the routed database, outside the router and the timer, where a swap keeps
+  # every wire.
   global_route -start_incremental
   repair_timing {*}$setup_args
-  global_route -end_incremental
   eco_report swap
   # Every edit must be a threshold swap of a cell in place: same instances, same base cell,
   # same location and orientation
@@ -111,7 +114,38 @@ if {$mode eq "swap"} {
     report_stage 6_eco_probe
     exit
   }
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  set fresh [odb::dbDatabase_create]
+  odb::read_db $fresh $::env(RESULTS_DIR)/6_eco_in.odb
+  set fresh_block [[$fresh getChip] getBlock]
+  set applied 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set new_master [[$inst getMaster] getName]
+    if {[lindex $before($name) 0] eq $new_master} continue
+    set target [$fresh_block findInst $name]
+    set master [$fresh findMaster $new_master]
+    if {$target eq "NULL" || $master eq "NULL"} {
+      error "ECO swap: $name or $new_master missing from the fresh database"
+    }
+    $target swapMaster $master
+    incr applied
+  }
+  set unwired 0
+  set wired 0
+  foreach net [$fresh_block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      incr unwired
+    } else {
+      incr wired
+    }
+  }
+  if {$unwired} {
+    error "ECO swap: $unwired signal nets without wires after the swaps"
+  }
+  puts "ECO: $applied swaps applied to the routed database, $wired signal nets keep their wires"
+  odb::write_db $fresh $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force $::env(RESULTS_DIR)/6_eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
   exit
 } elseif {$mode ne "reroute"} {
