@@ -50,10 +50,10 @@ rf_cluster-finish: rf_cluster-route
 # ECO ON THE ROUTED DATABASE
 # A variant of its own starts from the base flow's final database and repairs timing with the
 # extracted parasitics (flow/common/eco.tcl); the stock final report and GDS stages then run on it.
-# RF_ECO_MODE=swap, the default, makes threshold swaps only, which need no routing;
-# RF_ECO_MODE=reroute also buffers and resizes and routes again. Neither is part of the sign-off
-# chain yet: the swaps (R8: setup at SS -36.2 to -27.8 ps, hold unchanged) have had no sign-off
-# run, and the reroute is a full route.
+# The views, the sign-off files and the own checks read this variant. RF_ECO_MODE=swap, the
+# default, makes threshold swaps only, which need no routing (R8: setup at SS -36.2 to -27.8 ps in
+# the flow's timer, hold unchanged); RF_ECO_MODE=reroute also buffers and resizes and routes
+# again, which is a full route.
 RF_ECO_MODE ?= swap
 RF_ECO_VARIANT     ?= eco
 RF_CLUSTER_ECO      = $(RF_CLUSTER_WORK)/results/asap7/rf_cluster/$(RF_ECO_VARIANT)
@@ -78,30 +78,30 @@ rf_cluster-eco-probe: rf_cluster-eco-input
 	$(RF_CLUSTER_ECO_ORFS) run RUN_SCRIPT=$(RF_ROOT)/flow/common/eco.tcl RF_ECO_PROBE=1 \
 		RUN_LOG_NAME_STEM=6_0_eco_probe
 
-# Views for the top from the finished partition, each corner in a session of its own
-rf_cluster-views: rf_cluster-finish
+# Views for the top from the ECO variant, each corner in a session of its own
+rf_cluster-views: rf_cluster-eco
 	mkdir -p $(RF_CLUSTER_VIEWS)
 	for corner in slow fast typical; do \
-	  $(RF_CLUSTER_ORFS_AT)4 run RUN_SCRIPT=$(RF_ROOT)/flow/common/write_views.tcl \
+	  $(RF_CLUSTER_ECO_ORFS) run RUN_SCRIPT=$(RF_ROOT)/flow/common/write_views.tcl \
 	    RF_VIEW_CORNER=$$corner RF_VIEWS_DIR=$(RF_CLUSTER_VIEWS) RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
 	done
-	cp $(RF_CLUSTER_RESULTS)/6_final.v $(RF_CLUSTER_VIEWS)/rf_cluster.v
-	cp $(RF_CLUSTER_RESULTS)/6_final.spef $(RF_CLUSTER_VIEWS)/rf_cluster.spef
-	cp $(RF_CLUSTER_RESULTS)/6_final.gds $(RF_CLUSTER_VIEWS)/rf_cluster.gds
+	cp $(RF_CLUSTER_ECO)/6_final.v $(RF_CLUSTER_VIEWS)/rf_cluster.v
+	cp $(RF_CLUSTER_ECO)/6_final.spef $(RF_CLUSTER_VIEWS)/rf_cluster.spef
+	cp $(RF_CLUSTER_ECO)/6_final.gds $(RF_CLUSTER_VIEWS)/rf_cluster.gds
 
 rf_cluster-picture:
-	$(RF_CLUSTER_ORFS) run RUN_SCRIPT=$(RF_ROOT)/flow/common/routed_picture.tcl \
+	$(RF_CLUSTER_ECO_ORFS) run RUN_SCRIPT=$(RF_ROOT)/flow/common/routed_picture.tcl \
 		RF_PICTURE_FILE=$(RF_CLUSTER_WORK)/rf_cluster_routed.png RUN_LOG_NAME_STEM=7_picture
 
 # SCAN SHIFT
 # The chains of the final netlist shift a pattern with scan_en high. The broken case plants a chain
 # one flop short, which the simulation must catch.
 rf_cluster-scan-sim:
-	python3 $(RF_ROOT)/scripts/scan_shift_sim.py --netlist $(RF_CLUSTER_RESULTS)/6_final.v \
+	python3 $(RF_ROOT)/scripts/scan_shift_sim.py --netlist $(RF_CLUSTER_ECO)/6_final.v \
 		--work $(RF_CLUSTER_WORK)/scan_sim
 
 rf_cluster-scan-sim-broken:
-	python3 $(RF_ROOT)/scripts/scan_shift_sim.py --netlist $(RF_CLUSTER_RESULTS)/6_final.v \
+	python3 $(RF_ROOT)/scripts/scan_shift_sim.py --netlist $(RF_CLUSTER_ECO)/6_final.v \
 		--work $(RF_CLUSTER_WORK)/scan_sim_broken --break-chain
 
 rf_cluster-checks:

@@ -1,7 +1,7 @@
 # BOTH LEVELS TOGETHER
 LEVELS_BUILD         ?= build/levels
 FLAT_TOP_RESULTS     ?= build/pompeii_rf/results/asap7/pompeii_rf/base
-FLAT_CLUSTER_RESULTS ?= build/rf_cluster/results/asap7/rf_cluster/base
+FLAT_CLUSTER_RESULTS ?= build/rf_cluster/results/asap7/rf_cluster/eco
 
 # FLAT TIMING
 # Each mode and corner is an sta session of its own, two sessions of two threads at a time

@@ -153,3 +153,13 @@ their hold figure is before any hold repair.
      - 31,524 router violations after the first pass; no routed database
      - 1,652,046 um at global route
      - full_pass.rst
+   * - R9
+     - rf_cluster
+     - threshold-swap ECO on R8, GDS, signoff
+     - -0.12 (signoff)
+     - -0.12 (signoff)
+     - +2.2 (signoff)
+     - unchanged from R8
+     - 0 router violations; wires of all 40,885 signal nets kept
+     - 39,946 cells, SLVT 6.1%
+     - full_pass.rst

@@ -292,6 +292,23 @@ in x on M1 to M6, as R6's did, and lies within the envelope:
    ENVELOPE PASS: 6 routing-layer obstructions of build/rf_cluster/views/rf_cluster.lef
    lie within build/rf_cluster/grt_views/rf_cluster_envelope.lef, pins and SIZE equal
 
+A whole ``signoff run`` on R8 (27 minutes on ten threads) repeated R6's
+figures exactly and ended in SIGNOFF FAIL with 24 checks passed, the
+slack, electrical and drop misses open on the pending list, and one check
+failed:
+
+.. code-block:: text
+
+   OPEN  electrical   slew/func/SS 401 pins over; worst u_reg_cache.g_copy[2].payload_q[60]/SE 0.7291 ns (at most 0.32)
+   OPEN  slack        setup/func/SS -0.029535 ns, bcast_in_tag[18] to u_reg_cache.entry_use_q[22]; 390 of 11685 endpoints miss
+                      output_setup/func/SS -0.036196 ns, bcast_in_data[330] to bcast_out_data[330]; 162 of 1311 endpoints miss
+   OPEN  ir           drop/VDD 1.3711 % (at most 0.6), drop/VSS 1.2754 %, at u_main_slice.u_copy_b
+   FAIL  record       19 figures are not in runs/signoff.csv (--record writes them): bench_cache_hit_rate, ...
+
+The record held every figure that R6 had written; the nineteen it lacked are
+the bench's, which R6's recording run had left out. A second whole run with
+``--record`` writes them.
+
 The threshold-swap ECO on R8's final database, with the flow's own final
 report on the result:
 
@@ -324,9 +341,37 @@ applies them to a fresh copy of the routed database, outside the router and
 the timer, and stops if any signal net is left without wires; the third
 attempt above kept all 40,885.
 
-The swapped partition has had no ``signoff run``, so the views, the sign-off
-files and the own checks still read R8's base database, and the ECO stays a
-target of its own until a sign-off run on it is recorded.
+Sign-off's timer, in a run of the timing and electrical checks alone on the
+swapped partition, found setup at SS within 0.12 ps of closing and the
+feedthrough met:
+
+.. code-block:: text
+
+   FAIL  slack   setup/func/SS -0.000119 ns, stall to u_operand_pipe.g_stage[6].g_source[1].u_gate.u_icg/ENA;
+                 1 of 11685 endpoints miss
+                 pending/output_setup/func/SS: nothing fails under the pending row: remove the row
+
+The swapped partition (R9) therefore replaces the base database in the
+chain: the views, the sign-off files (the ``layout`` entry of the partition's
+configuration) and the own checks read the ``eco`` variant. A whole
+``signoff run`` on R9 with ``--record`` (about 16 minutes on fourteen
+threads) wrote its figures, the bench's among them, to ``runs/signoff.csv``,
+and ended in SIGNOFF FAIL with 24 checks passed:
+
+.. code-block:: text
+
+   FAIL  slack        setup/func/SS -0.000119 ns, stall to u_operand_pipe.g_stage[6].g_source[1].u_gate.u_icg/ENA;
+                      1 of 11685 endpoints miss
+                      pending/output_setup/func/SS: nothing fails under the pending row: remove the row
+   OPEN  electrical   slew/func/SS 401 pins over (scan-enable leaves, as R6)
+   OPEN  ir           drop/VDD 1.3711 %, drop/VSS 1.2754 % (as R6)
+   hold slack 2.2 ps, power 28.59 mW, wire 395,541 um
+
+The slack check failed on the stale pending row of the feedthrough, which the
+swaps closed; the row is removed, so the slack miss that remains is the one
+endpoint, on the pending list. The own checks on R9's netlist: the scan shift
+passes on both chains, the four-state simulation finds no unknown output in
+736 cycles, clock-gate coverage is 98.9% and the SLVT share 6.1%.
 
 T5 is the top of T3 rebuilt. Its placement and tree repeat T3's (the six
 partition clock pins at 515 to 564 ps, the registers at 764 to 822 ps), and
@@ -384,9 +429,8 @@ Not done in this pass
   them the flat timing, the power ratios on final netlists, the summed IR
   drop and the top's scan shift on a final netlist. With the bound of 0, the
   top's route is about three hours after the partition's global route.
-* A sign-off run on the swapped partition, which would then enter the chain,
-  and an ECO for the rest of its setup and its slew misses: the swaps alone
-  leave -27.8 ps (R8), and the reroute mode routes the whole partition again
+* An ECO for the swapped partition's slew misses and its last setup miss
+  that keeps its routing: the reroute mode routes the whole partition again
   (R7).
 * The top's hold misses into the return crossbar, for an ECO after routing.
 * A denser grid over the partition's macros for its drop.

@@ -1,10 +1,15 @@
 include = "signoff/rf_cluster.limits.toml"
 design = "designs/rf_cluster.json"
 
+[vars]
+# The flow variant whose layout is judged: eco, the threshold-swap ECO on the routed database
+# that the views are written from, or base, the routed database before it
+layout = "eco"
+
 [files]
 synth = "build/rf_cluster/results/asap7/rf_cluster/base/1_2_yosys.v"
-odb = "build/rf_cluster/results/asap7/rf_cluster/base/6_final.odb"
-gds = "build/rf_cluster/results/asap7/rf_cluster/base/6_final.gds"
+odb = "build/rf_cluster/results/asap7/rf_cluster/$layout/6_final.odb"
+gds = "build/rf_cluster/results/asap7/rf_cluster/$layout/6_final.gds"
 
 [[mode]]
 name = "func"
