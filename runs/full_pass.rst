@@ -354,7 +354,7 @@ feedthrough met:
 The swapped partition (R9) therefore replaces the base database in the
 chain: the views, the sign-off files (the ``layout`` entry of the partition's
 configuration) and the own checks read the ``eco`` variant. A whole
-``signoff run`` on R9 with ``--record`` (about 16 minutes on fourteen
+``signoff run`` on R9 with ``--record`` (21 minutes on fourteen
 threads) wrote its figures, the bench's among them, to ``runs/signoff.csv``,
 and ended in SIGNOFF FAIL with 24 checks passed:
 
