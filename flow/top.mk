@@ -3,8 +3,10 @@
 # the command line. DFFHQx4 has no scan twin and stays out of synthesis.
 POMPEII_RF_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 POMPEII_RF_WORK    ?= $(CURDIR)/build/pompeii_rf
-# Thread counts are pinned so that a run repeats exactly: four up to global routing, seven for
-# detailed routing, which runs beside the partition's eight
+# Thread counts are pinned so that a run repeats exactly: four up to global routing, and for
+# detailed routing seven by default, since in `make signoff` it runs beside the partition's eight.
+# A route that has the machine to itself may be given more (POMPEII_RF_ROUTE_THREADS); the run
+# record names the count.
 POMPEII_RF_ORFS_AT  = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                       DESIGN_CONFIG=$(CURDIR)/flow/pompeii_rf/config.mk \
                       WORK_HOME=$(POMPEII_RF_WORK) \
@@ -12,6 +14,7 @@ POMPEII_RF_ORFS_AT  = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile 
                       NUM_CORES=
 POMPEII_RF_ORFS     = $(POMPEII_RF_ORFS_AT)4
 POMPEII_RF_RESULTS  = $(POMPEII_RF_WORK)/results/asap7/pompeii_rf/base
+POMPEII_RF_ROUTE_THREADS ?= 7
 
 .PHONY: pompeii_rf-synth pompeii_rf-floorplan pompeii_rf-place pompeii_rf-place-report pompeii_rf-bumps
 .PHONY: pompeii_rf-cts pompeii_rf-grt pompeii_rf-route pompeii_rf-finish pompeii_rf-picture
@@ -72,10 +75,15 @@ pompeii_rf-grt: pompeii_rf-cts
 	$(POMPEII_RF_ORFS) $(POMPEII_RF_EARLY) grt
 
 pompeii_rf-route: pompeii_rf-grt
-	$(POMPEII_RF_ORFS_AT)7 $(POMPEII_RF_EARLY) route
+	$(POMPEII_RF_ORFS_AT)$(POMPEII_RF_ROUTE_THREADS) $(POMPEII_RF_EARLY) route
 
+# The routed database was made against the early views, which are older than the final ones that
+# the synthesis step lists among its inputs: the routed stage is held as made (-o), so that finish
+# neither synthesizes nor routes again. The flow's LEF of the final views is written here, since
+# they do not exist when the top is synthesized.
 pompeii_rf-finish: pompeii_rf-route pompeii_rf-envelope-check
-	$(POMPEII_RF_ORFS) finish
+	python3 scripts/flow_lef.py $(RF_CLUSTER_VIEWS)/rf_cluster.lef $(RF_CLUSTER_VIEWS)/rf_cluster_flow.lef
+	$(POMPEII_RF_ORFS) -o $(POMPEII_RF_RESULTS)/5_route.odb -o $(POMPEII_RF_RESULTS)/5_route.sdc finish
 
 # ECO ON THE ROUTED TOP
 # The same script as the partition's ECO (flow/common/eco.tcl), in a variant of its own that starts
