@@ -88,10 +88,12 @@ pompeii_rf-finish: pompeii_rf-route pompeii_rf-envelope-check
 # ECO ON THE ROUTED TOP
 # The same script as the partition's ECO (flow/common/eco.tcl), in a variant of its own that starts
 # from the finished database; not yet part of the sign-off chain. The probe reports the edits
-# without routing or writing.
+# without routing or writing. The modes hold and reroute route again, with the route's thread
+# count.
 POMPEII_RF_ECO      = $(POMPEII_RF_WORK)/results/asap7/pompeii_rf/eco
 RF_ECO_MODE        ?= swap
-POMPEII_RF_ECO_ORFS = $(POMPEII_RF_ORFS) FLOW_VARIANT=eco RF_ECO_MODE=$(RF_ECO_MODE)
+POMPEII_RF_ECO_ARGS = FLOW_VARIANT=eco RF_ECO_MODE=$(RF_ECO_MODE)
+POMPEII_RF_ECO_ORFS = $(POMPEII_RF_ORFS) $(POMPEII_RF_ECO_ARGS)
 
 .PHONY: pompeii_rf-eco pompeii_rf-eco-input pompeii_rf-eco-probe
 pompeii_rf-eco-input: pompeii_rf-finish
@@ -101,7 +103,8 @@ pompeii_rf-eco-input: pompeii_rf-finish
 	cp $(POMPEII_RF_RESULTS)/1_2_yosys.v $(POMPEII_RF_ECO)/1_2_yosys.v
 
 pompeii_rf-eco: pompeii_rf-eco-input
-	$(POMPEII_RF_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(POMPEII_RF_ORFS_AT)$(POMPEII_RF_ROUTE_THREADS) $(POMPEII_RF_ECO_ARGS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(POMPEII_RF_ECO_ORFS) do-6_report do-gds
 
 pompeii_rf-eco-probe: pompeii_rf-eco-input

@@ -16,6 +16,9 @@
 #            and detailed routing. The detailed router then routes the whole design again (on the
 #            partition its first pass took as long as a first route), so this mode is kept for
 #            runs with the time for it.
+#   hold     as reroute, with hold repair at the fast corner as its only edit.
+# The detailed router stops after the pass that DETAILED_ROUTE_END_ITERATION names, when the
+# configuration sets it, as in the stock route stage.
 # RF_ECO_PROBE=1 stops after the edits and reports what they did, without routing or writing.
 # RF_ECO_SETUP_MARGIN and RF_ECO_HOLD_MARGIN (ps) set the repair margins; RF_ECO_SETUP_PASSES,
 # when given, bounds the setup repair's passes.
@@ -148,8 +151,8 @@ if {$mode eq "swap"} {
   odb::write_db $fresh $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force $::env(RESULTS_DIR)/6_eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
   exit
-} elseif {$mode ne "reroute"} {
-  error "RF_ECO_MODE must be swap or reroute, not $mode"
+} elseif {$mode ni {reroute hold}} {
+  error "RF_ECO_MODE must be swap, reroute or hold, not $mode"
 }
 
 remove_fillers
@@ -157,14 +160,16 @@ global_route -start_incremental
 
 # Electrical repair first, then setup with a margin for the extraction difference to sign-off,
 # then hold on the fast corner
-repair_design -slew_margin 5 -cap_margin 5 -verbose
-eco_report design
-set setup_args [list -setup -setup_margin [eco_env RF_ECO_SETUP_MARGIN 15] -repair_tns 100 -verbose]
-if {[eco_env RF_ECO_SETUP_PASSES ""] ne ""} {
-  lappend setup_args -max_passes $::env(RF_ECO_SETUP_PASSES)
+if {$mode eq "reroute"} {
+  repair_design -slew_margin 5 -cap_margin 5 -verbose
+  eco_report design
+  set setup_args [list -setup -setup_margin [eco_env RF_ECO_SETUP_MARGIN 15] -repair_tns 100 -verbose]
+  if {[eco_env RF_ECO_SETUP_PASSES ""] ne ""} {
+    lappend setup_args -max_passes $::env(RF_ECO_SETUP_PASSES)
+  }
+  repair_timing {*}$setup_args
+  eco_report setup
 }
-repair_timing {*}$setup_args
-eco_report setup
 repair_timing -hold -hold_margin [eco_env RF_ECO_HOLD_MARGIN 8] -verbose
 eco_report hold
 
@@ -221,7 +226,11 @@ global_route -end_incremental
 
 # The routing layers and the global router's adjustments are those the database carries from the
 # floorplan and global routing stages
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1]
+if {[eco_env DETAILED_ROUTE_END_ITERATION ""] ne ""} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
