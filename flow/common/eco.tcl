@@ -17,6 +17,8 @@
 #            partition its first pass took as long as a first route), so this mode is kept for
 #            runs with the time for it.
 #   hold     as reroute, with hold repair at the fast corner as its only edit.
+#   design_hold  as reroute without the setup repair: slew and capacitance, then hold. For a
+#            design whose setup misses need a change that an ECO cannot make.
 # The detailed router stops after the pass that DETAILED_ROUTE_END_ITERATION names, when the
 # configuration sets it, as in the stock route stage.
 # RF_ECO_PROBE=1 stops after the edits and reports what they did, without routing or writing.
@@ -151,8 +153,8 @@ if {$mode eq "swap"} {
   odb::write_db $fresh $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force $::env(RESULTS_DIR)/6_eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
   exit
-} elseif {$mode ni {reroute hold}} {
-  error "RF_ECO_MODE must be swap, reroute or hold, not $mode"
+} elseif {$mode ni {reroute hold design_hold}} {
+  error "RF_ECO_MODE must be swap, reroute, hold or design_hold, not $mode"
 }
 
 remove_fillers
@@ -160,9 +162,11 @@ global_route -start_incremental
 
 # Electrical repair first, then setup with a margin for the extraction difference to sign-off,
 # then hold on the fast corner
-if {$mode eq "reroute"} {
+if {$mode in {reroute design_hold}} {
   repair_design -slew_margin 5 -cap_margin 5 -verbose
   eco_report design
+}
+if {$mode eq "reroute"} {
   set setup_args [list -setup -setup_margin [eco_env RF_ECO_SETUP_MARGIN 15] -repair_tns 100 -verbose]
   if {[eco_env RF_ECO_SETUP_PASSES ""] ne ""} {
     lappend setup_args -max_passes $::env(RF_ECO_SETUP_PASSES)

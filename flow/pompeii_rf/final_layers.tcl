@@ -2,3 +2,32 @@
 # These are the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# THE FINISHED PARTITION'S ABSTRACT
+# The top is placed and routed against the globally routed partition's abstract, read without its
+# M6 obstruction (which the floorplan makes an obstruction of the top), beside an obstruction of
+# the whole outline on every layer that the partition routes. The finish stage checks that the
+# finished partition's LEF lies within that envelope, with the same pins and size; here the six
+# copies take the finished partition's LEF as their master, so that the final database carries the
+# abstract of the partition that the GDS holds. A swap keeps each copy's place and every wire.
+set db [ord::get_db]
+if {[$db findLib rf_cluster] eq "NULL"} {
+  read_lef -library $::env(RF_CLUSTER_LEF)
+}
+set final_lib [$db findLib rf_cluster]
+if {$final_lib eq "NULL" || [set final_master [$final_lib findMaster rf_cluster]] eq "NULL"} {
+  utl::error FLW 80 "No rf_cluster master read from $::env(RF_CLUSTER_LEF)"
+}
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ne "rf_cluster" || $master eq $final_master} {
+    continue
+  }
+  set location [$inst getLocation]
+  if {![$inst swapMaster $final_master] || [$inst getLocation] ne $location} {
+    utl::error FLW 81 "[$inst getName] could not take the finished partition's abstract in place"
+  }
+  incr swapped
+}
+utl::info FLW 82 "$swapped partition copies take the abstract of $::env(RF_CLUSTER_LEF)"
