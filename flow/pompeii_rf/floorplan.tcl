@@ -4,7 +4,10 @@ set dbu [$block getDbUnitsPerMicron]
 
 # NOTCH
 # The scheduler sits in the notch, so nothing of the top may land there: no rows, a hard
-# placement blockage and an obstruction on every routing and cut layer.
+# placement blockage and an obstruction on every routing and cut layer. The row whose top edge
+# is the notch's lower edge ends at the notch too: its top rail would run along that edge, where
+# the obstruction stops every strap short of it, and would be fed from the west end alone (in T6
+# the ground rail there dropped 102 mV at its east end).
 lassign $::env(NOTCH_AREA) notch_x0 notch_y0 notch_x1 notch_y1
 set notch [list [expr {round($notch_x0 * $dbu)}] [expr {round($notch_y0 * $dbu)}] \
                 [expr {round($notch_x1 * $dbu)}] [expr {round($notch_y1 * $dbu)}]]
@@ -12,7 +15,7 @@ lassign $notch nx0 ny0 nx1 ny1
 
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $ny0 || [$box yMin] >= $ny1 || [$box xMax] <= $nx0} {
+  if {[$box yMax] < $ny0 || [$box yMin] >= $ny1 || [$box xMax] <= $nx0} {
     continue
   }
   set name [$row getName]
