@@ -81,7 +81,15 @@ pompeii_rf-route: pompeii_rf-grt
 # the synthesis step lists among its inputs: the routed stage is held as made (-o), so that finish
 # neither synthesizes nor routes again. The flow's LEF of the final views is written here, since
 # they do not exist when the top is synthesized.
-pompeii_rf-finish: pompeii_rf-route pompeii_rf-envelope-check
+# The views must be those of the finished partition: their GDS is a copy of its GDS (T6 was
+# finished with views written from an earlier ECO attempt).
+RF_CLUSTER_FINAL_GDS ?= $(CURDIR)/build/rf_cluster/results/asap7/rf_cluster/eco/6_final.gds
+.PHONY: pompeii_rf-views-check
+pompeii_rf-views-check:
+	cmp $(RF_CLUSTER_VIEWS)/rf_cluster.gds $(RF_CLUSTER_FINAL_GDS) || \
+	  (echo "$(RF_CLUSTER_VIEWS) does not hold the finished partition's GDS: make rf_cluster-views"; exit 1)
+
+pompeii_rf-finish: pompeii_rf-route pompeii_rf-envelope-check pompeii_rf-views-check
 	python3 scripts/flow_lef.py $(RF_CLUSTER_VIEWS)/rf_cluster.lef $(RF_CLUSTER_VIEWS)/rf_cluster_flow.lef
 	$(POMPEII_RF_ORFS) -o $(POMPEII_RF_RESULTS)/5_route.odb -o $(POMPEII_RF_RESULTS)/5_route.sdc finish
 
@@ -102,7 +110,7 @@ pompeii_rf-eco-input: pompeii_rf-finish
 	cp $(POMPEII_RF_RESULTS)/6_final.sdc $(POMPEII_RF_ECO)/6_final.sdc
 	cp $(POMPEII_RF_RESULTS)/1_2_yosys.v $(POMPEII_RF_ECO)/1_2_yosys.v
 
-pompeii_rf-eco: pompeii_rf-eco-input
+pompeii_rf-eco: pompeii_rf-eco-input pompeii_rf-views-check
 	$(POMPEII_RF_ORFS_AT)$(POMPEII_RF_ROUTE_THREADS) $(POMPEII_RF_ECO_ARGS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(POMPEII_RF_ECO_ORFS) do-6_report do-gds
