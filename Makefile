@@ -87,12 +87,12 @@ signoff-pompeii_rf:
 	signoff run -j 8 signoff/pompeii_rf.toml --out build/signoff/pompeii_rf
 
 own-checks:
-	$(MAKE) --no-print-directory -k $(SIGNOFF_FINAL) rf_cluster-checks rf_cluster-scan-sim pompeii_rf-scan-sim pompeii_rf-envelope-check \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_FINAL) rf_cluster-checks rf_cluster-scan-sim pompeii_rf-scan-sim pompeii_rf-envelope-check pompeii_rf-views-check \
 	  four-state clock-gate-coverage slvt-share flat-timing power-ratios ir-total
 
 own-checks-bad:
 	$(MAKE) --no-print-directory -k rf_cluster-check-bad-floorplan rf_cluster-scan-sim-broken \
-	  pompeii_rf-scan-sim-broken pompeii_rf-envelope-check-bad four-state-bad clock-gate-coverage-bad slvt-share-bad flat-timing-bad \
+	  pompeii_rf-scan-sim-broken pompeii_rf-envelope-check-bad pompeii_rf-views-check-bad four-state-bad clock-gate-coverage-bad slvt-share-bad flat-timing-bad \
 	  power-ratios-bad ir-total-bad
 
 -include flow/flow.mk

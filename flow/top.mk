@@ -89,6 +89,15 @@ pompeii_rf-views-check:
 	cmp $(RF_CLUSTER_VIEWS)/rf_cluster.gds $(RF_CLUSTER_FINAL_GDS) || \
 	  (echo "$(RF_CLUSTER_VIEWS) does not hold the finished partition's GDS: make rf_cluster-views"; exit 1)
 
+# The check must reject views whose GDS is not the finished partition's
+.PHONY: pompeii_rf-views-check-bad
+pompeii_rf-views-check-bad:
+	@if $(MAKE) --no-print-directory pompeii_rf-views-check RF_CLUSTER_FINAL_GDS=$(CURDIR)/tests/cases/envelope_block.lef; then \
+	  echo "views check accepted a GDS other than the finished partition's"; exit 1; \
+	else \
+	  echo "views check rejected a GDS other than the finished partition's, as expected"; \
+	fi
+
 pompeii_rf-finish: pompeii_rf-route pompeii_rf-envelope-check pompeii_rf-views-check
 	python3 scripts/flow_lef.py $(RF_CLUSTER_VIEWS)/rf_cluster.lef $(RF_CLUSTER_VIEWS)/rf_cluster_flow.lef
 	$(POMPEII_RF_ORFS) -o $(POMPEII_RF_RESULTS)/5_route.odb -o $(POMPEII_RF_RESULTS)/5_route.sdc finish

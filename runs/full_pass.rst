@@ -422,6 +422,136 @@ working session (T4's second pass ran at about 10% in ten minutes), so the
 run was stopped without a routed database, and the bound is now 0. The top has no routed database, no
 GDS and no ``signoff run`` from T5.
 
+T6: the top routed, finished and signed off
+-------------------------------------------
+
+T6 routes T5's global route (the same database) with the router bounded to
+its first pass, on thirteen threads with the machine to itself
+(``POMPEII_RF_ROUTE_THREADS=13``). The pass took 1 h 04 min and gave T5's
+result exactly: 31,524 violations, 1,530,864 um of wire and 679,444 vias, as
+on seven threads, so the thread count does not change the route. Finish
+(fill, GDS merge with the partition's GDS, final report) took 10 minutes.
+The layout (``doc/pompeii_rf_routed.png``, from ``make pompeii_rf-picture
+POMPEII_RF_PICTURE_STAGE=6_final``) shows the top's logic in the strip above
+the partitions, M7 over the partitions and the channels, and the notch
+empty.
+
+Two faults in the chain showed up on the way and are mended in the flow:
+
+* Finish began the whole top flow again: synthesis lists the partition's
+  Liberty among its inputs, and the final views are newer than the early
+  ones that the top was routed against. Finish now holds the routed stage as
+  made (``-o``) and writes the flow LEF of the final views itself, which the
+  chain had never written.
+* Sign-off's macro check found that the six copies kept the abstract of the
+  globally routed partition (obstructions from 1.08 um of the edge, no M6),
+  not the finished LEF's (0.313 um, M1 to M6). The final report's hook now
+  swaps the copies to the finished LEF in place; a trial on T6's database
+  kept every place and every wire (44,008 signal nets).
+
+The flow's final report (views of the partition as then in
+``build/rf_cluster/views``, see below):
+
+.. code-block:: text
+
+   setup slow WNS   -432.1 ps  TNS   -59396.4 ps
+   hold  slow WNS    -31.7 ps  TNS     -173.5 ps
+   setup fast WNS    -90.5 ps  TNS     -496.5 ps
+   hold  fast WNS    -72.7 ps  TNS    -3222.0 ps
+
+A whole ``signoff run`` on T6 with ``--record`` (eight threads, 79 minutes;
+the deck's check ended last, at 4,719 s, and the mutants at 3,272 s) ended in SIGNOFF FAIL with 20 checks
+passed (among them design, grid, crossings, equiv, parasitics, corners,
+bench, coverage, mutants, power, gatesim, exceptions, sdc) and nine failed:
+
+.. code-block:: text
+
+   FAIL  macros       lef/rf_cluster: 12 differences from the LEF that the layout was made with
+   FAIL  electrical   slew/func/SS: 5294 pins over; worst gen_broadcast[0].u_broadcast/gen_result[5].data_q[48]/D 1.054 ns (at most 0.32)
+                      capacitance/func/SS: 3 pins over; worst _20636_/Y 60 fF (at most 46.08)
+   FAIL  slack        setup/func/SS: -0.45546 ns, sel_valid[6] to u_enable.gen_root[3].u_root_gate.u_icg/ENA; 1302 of 18543 endpoints miss
+                      setup/func/TT: -0.19971 ns, res_data[732] to gen_broadcast[0].u_broadcast/gen_result[11].data_q[28]/D
+                      setup/func/FF: -0.10524 ns, the same path
+                      hold/func/FF: -0.072662 ns, u_cluster4/slice_data[78] to u_return_xbar.gen_lane[8].data_q[14]/D; 191 of 18542 endpoints miss
+                      hold/func/SS -0.0317 ns (10 endpoints), hold/func/TT -0.0596 ns (72), the same in shift
+   FAIL  clocks       slew/func/TT: 204.44 ps (at most 60), gen_broadcast[2].u_broadcast/gen_result[8].data_q[27]/CLK; 76 of 5426 pins over
+   FAIL  ir           drop/VDD: 2.4468 % (at most 1.8), 15.4 mV at (334.665, 294.57)
+                      drop/VSS: 16.23 % (at most 1.8), 102 mV at (334.206, 294.84)
+   FAIL  lvs          shorts: 1061 shorts (VDD to VSS among them), traced in the GDS; rf_cluster not checked inside
+   FAIL  routing      36 of 40 rules, e.g. Lef58EolKeepOut/M2 9666, Lef58CutSpacingTable/V3 560, Cut_Short/V2 129
+   FAIL  drc          18 of 21 rules on 245 of 1221 windows, 2104 violations, e.g. M4.S.2 666, M4.AUX.3 504, M4.S.1 404
+   FAIL  levels       rf_cluster: no run of its own has judged this GDS
+   figures: 37,942 cells (5,521 um2), 68.6% utilization, power 34.5 mW (the top's own cells),
+            wire 1,530,864 um
+
+Causes, as read from the reports:
+
+* Setup at SS is DR-18's root-gate enable path, as after the tree. At TT and
+  FF the worst paths are the broadcast registers' inputs from the
+  partitions' result ports, whose slews reach 1 ns: the flow's repair after
+  global routing is left out (T3), and nothing repaired the slew of the long
+  result wires since the tree.
+* Hold misses from the partitions' read ports into the return crossbar, as
+  after global routing.
+* The clock slew misses are the leaves of the broadcast registers' gated
+  clocks.
+* The drop on VSS is one rail: the top rail of the last full row below the
+  notch runs along the notch's lower edge, where the notch's obstruction
+  stops every strap short of it, and east of the notch's corner the cells'
+  ground pins were fed through 95 um of their own M1 from the west (the drop
+  rises from 5 mV at x = 260 um to 102 mV at the east edge). The VDD drop
+  is at the same place. The floorplan now ends that row at the notch; T6
+  was made before that change.
+* Shorts, routing and deck violations are the first pass's unrepaired
+  violations.
+* The levels check is right: the views that the top was finished with were
+  not the finished partition's. They had been written from an earlier
+  attempt of the partition's swap ECO (the one whose touched nets lost their
+  wires, see R9), and not again after the attempt that stands. The flow now
+  checks that the views' GDS is the finished partition's before the top's
+  finish and ECO; on T6's views that check failed:
+
+  .. code-block:: text
+
+     build/rf_cluster/views/rf_cluster.gds build/rf_cluster/results/asap7/rf_cluster/eco/6_final.gds differ: byte 18, line 1
+     build/rf_cluster/views does not hold the finished partition's GDS: make rf_cluster-views
+
+  The own checks below read the finished partition's netlist and SPEF, not
+  the views, and are not affected; the top's timing in the flow and in
+  sign-off used the stale views' Liberty.
+
+The own checks on T6's final netlist with R9's:
+
+.. code-block:: text
+
+   scan shift      SCAN SHIFT PASS: 14 chains (5,388 and 34 flops of the top, 5,642 and 73 of each copy), 0 wrong bits
+   clock gates     pompeii_rf 0.971 (5269 of 5426 flops), rf_cluster 0.989
+   SLVT share      pompeii_rf 0.022 (851 of 37942 standard cells), rf_cluster 0.061
+
+   flat timing (277,630 leaf instances, every loaded net annotated)
+   mode   corner  setup WNS    setup TNS   hold WNS     hold TNS
+   func   SS         -446.6    -865594.1      -47.3      -1587.2
+   func   FF         -101.0      -1804.0      -80.2     -16196.1
+   shift  SS         1050.8          0.0      -47.3      -1260.0
+   shift  FF         1153.8          0.0      -80.2      -4899.6
+
+   power ratios (standard cells at SS, the bench's activity, 100% of pins annotated)
+   full_load_power_mw 127.84 (standard cells, SS, estimate, abstract macro model)
+   idle_power_ratio 0.202 (limit 0.15) FAIL, 25.84 mW
+   two_clusters_power_ratio 0.440 (limit 0.45) pass, 56.25 mW
+
+Flat timing finds what the views hide: hold at SS misses by 47.3 ps from the
+top's broadcast registers into the partitions' cache payload flops (for
+example ``gen_broadcast[2].u_broadcast/gen_result[4].data_q[61]`` to
+``u_cluster5/u_reg_cache.g_copy[4].payload_q[61]``), where sign-off, timing
+the partition by its Liberty view, reads the top's worst hold at SS as 31.7
+ps into the return crossbar. Its setup TNS at SS (-865.6 ns, against
+sign-off's -72.5 ns) includes endpoints inside the copies, which the views do
+not time; it has not been broken down. In the idle case the flops hardly switch (4.6 uW of sequential
+switching power) while combinational switching is 10.9 mW of the 25.8: the
+idle case's inputs still toggle into combinational logic. Which inputs, and
+whether the specification's idle case allows that, is not yet traced.
+
 Not done in this pass
 ---------------------
 

@@ -1,4 +1,32 @@
 name,figure,value
+pompeii_rf,bench_cache_hit_rate,0.3552
+pompeii_rf,bench_contention_stall_rate,0.0101
+pompeii_rf,bench_cycles,1184
+pompeii_rf,bench_hit_rate,0.7278
+pompeii_rf,bench_idle_window_end_ns,8299.4
+pompeii_rf,bench_idle_window_start_ns,81.9
+pompeii_rf,bench_issues_per_cycle,12
+pompeii_rf,bench_reads_per_cycle,24
+pompeii_rf,bench_stall_rate,0.1576
+pompeii_rf,bench_two_clusters_issues_per_cycle,4
+pompeii_rf,bench_two_clusters_reads_per_cycle,8
+pompeii_rf,bench_two_clusters_window_end_ns,8544.4
+pompeii_rf,bench_two_clusters_window_start_ns,4304.4
+pompeii_rf,bench_window_end_ns,1464.4
+pompeii_rf,bench_window_start_ns,214.4
+pompeii_rf,cell_area_um2,5521.15
+pompeii_rf,core_area_um2,118874
+pompeii_rf,die_area_um2,119551
+pompeii_rf,excepted_endpoints,124
+pompeii_rf,exceptions,10
+pompeii_rf,hold_slack_ns,-0.072662
+pompeii_rf,max_delays_ns,1.25
+pompeii_rf,period_ns,1.25
+pompeii_rf,power_mw,34.4825
+pompeii_rf,setup_slack_ns,-0.455456
+pompeii_rf,synth_cells,25784
+pompeii_rf,timed_endpoints,40222
+pompeii_rf,wire_length_um,1.53086e+06
 rf_cluster,bench_cache_hit_rate,0.3552
 rf_cluster,bench_contention_stall_rate,0.0101
 rf_cluster,bench_cycles,1184

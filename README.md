@@ -12,19 +12,21 @@ hooks.
 
 ![Partition after routing, run R6](doc/rf_cluster_routed.png)
 
-**Status: not signed off.** The partition is routed with no router violation,
-has its GDS and views, and has had a whole `signoff run` after a
-threshold-swap ECO on its routed database (run R9). It misses setup at SS by
-0.12 ps on one endpoint, the slew limit on the scan-enable leaves and its IR
-drop share, which `signoff/pending` lists with their figures. The top (run
-T5) is placed, has its clock tree and a global route with no overflow, and
-the first pass of its detailed routing left 31,524 violations; the run was
-stopped in its second pass without a routed database. It has no GDS and no
-whole `signoff run` yet, and neither have the flat timing, the power ratios
-on final netlists and the summed IR drop, which need the top's final netlist.
-The root gates' enable path (DR-18 in the review table) misses by about 440
-ps at SS after global routing and needs an architecture change; hold at FF
-misses by 55 ps into the return crossbar and waits for an ECO after routing.
+![Top after routing, run T6](doc/pompeii_rf_routed.png)
+
+**Status: not signed off.** Both levels are routed, have a GDS and have had a
+whole `signoff run`. The partition (run R9, after a threshold-swap ECO on
+its routed database) misses setup at SS by 0.12 ps on one endpoint, the slew
+limit on its scan-enable leaves and its IR drop share. The top (run T6) is
+routed with the detailed router's first pass only, so its GDS carries that
+pass's violations (1,061 shorts traced by sign-off); it misses setup at SS
+by 455 ps on the root gates' enables (DR-18 in the review table, which needs
+an architecture change), hold at FF by 73 ps into the return crossbar, the
+slew limit on the result wires into the broadcast registers, and its drop
+limit at one rail along the notch, for which the floorplan is mended. T6 was
+finished with partition views from an earlier ECO attempt, which sign-off's
+levels check caught. Every miss is in `signoff/pending` with its figure and
+cause, and `runs/full_pass.rst` holds the records.
 
 ## Targets and measured results
 
@@ -38,20 +40,21 @@ come from `signoff run --only bench` on the commit that carries this README.
 | Hit rate, random traffic | none | 0.728 (cache alone 0.355) | bench `random` |
 | Stall rate, random traffic | none | 0.158, contention alone 0.010 | bench `random` |
 | Core clock, partition | 1.25 ns, 40 ps uncertainty, 5% OCV | sign-off: setup -0.12 ps at SS (1 endpoint, `stall` into an operand stage's clock-gate enable) after threshold swaps; outputs met; before the swaps -29.5 ps (390 endpoints) and -36.2 ps on the feedthrough | R9, R6 |
-| Core clock, top | as above | WNS -441.7 ps at SS after global routing, on the root gates' enables (DR-18); -366.1 ps after the clock tree | T5, T3 |
-| Hold at FF | no violation | partition +2.2 ps at sign-off (R9); top -55.5 ps after global routing (return crossbar), +9.9 ps after the clock tree | R6, T5, T3 |
+| Core clock, top | as above | sign-off: setup -455.5 ps at SS on the root gates' enables (DR-18), 1,302 of 18,543 endpoints; -199.7 ps at TT and -105.2 ps at FF on the result wires into the broadcast registers; flat timing -446.6 ps at SS | T6 |
+| Hold at FF | no violation | partition +2.2 ps at sign-off; top -72.7 ps at sign-off (191 endpoints into the return crossbar), -80.2 ps flat; flat hold at SS -47.3 ps from the broadcast registers into the partitions | R9, T6 |
 | Partition routing and DRC | no violation | 0 router violations, 395,540 um of wire; DRC clean on the 36 of 144 windows that sign-off ran; LVS by tracing clean | R6 |
-| Top global route | no overflow | 0 overflow, 1,652,046 um, against the partitions' routing envelope; first detailed-routing pass 31,524 violations | T5 |
+| Top routing and DRC | no overflow, no violation | 0 overflow at global route against the partitions' routing envelope; the router's first pass only: 31,524 violations, 1,530,864 um; sign-off traced 1,061 shorts, and the deck found 2,104 violations on 245 of 1,221 windows | T5, T6 |
 | Partition cells | 26,000 planned, 52,000 limit | 39,946 after routing, 5,911.7 um2, 53.0% utilization | R6 |
-| Top cells, own logic | 15,000 planned, 30,000 limit | 25,786 at synthesis (one broadcast register a column) | T3 |
-| SLVT share | at most 25% of cells | partition 6.1% after the swaps (3.7% before); top 0% at synthesis | R9, T3 |
-| Flip-flops behind clock gates | at least 90% | partition 98.9% on the routed netlist; top 97.1% at synthesis | R6, T3 |
+| Top cells, own logic | 15,000 planned, 30,000 limit | 25,784 at synthesis, 37,942 after routing (5,521 um2), 68.6% utilization with the partitions | T6 |
+| SLVT share | at most 25% of cells | partition 6.1% after the swaps (3.7% before); top 2.2% after routing | R9, T6 |
+| Flip-flops behind clock gates | at least 90% | partition 98.9%, top 97.1%, both on routed netlists | R9, T6 |
 | Mutants caught | 26 of 30, 14 of 20 control | partition 29 and 19, top 29 and 17 | bench |
 | Line and branch coverage | 90% | 100% | bench |
 | Partition power, full load, SS | none | 28.6 mW, 14.0 mW of it the macros' stated figure (estimate) | R9 |
-| Idle power ratio | at most 15% of full load | 0.084 on synthesized netlists without parasitics (trial, not the check's figure) | own check, trial |
-| Two-cluster power ratio | at most 45% of full load | 0.364 on synthesized netlists without parasitics (trial) | own check, trial |
-| Static IR drop | 3% at 1.25 times full load (partition 0.6% at full load) | partition 1.37% at full load, at a main-file macro; top not measured | R6 |
+| Top power, full load | none | sign-off 34.5 mW for the top's own cells; standard cells of both levels at SS 127.8 mW (own check, estimate) | T6 |
+| Idle power ratio | at most 15% of full load | 0.202 (25.8 of 127.8 mW), missed; estimate on the abstract macro model | own check on T6 and R9 |
+| Two-cluster power ratio | at most 45% of full load | 0.440 (56.3 of 127.8 mW); estimate on the abstract macro model | own check on T6 and R9 |
+| Static IR drop | 3% at 1.25 times full load (partition 0.6% at full load) | partition 1.37% at full load, at a main-file macro; top 16.23% on VSS and 2.45% on VDD at one rail along the notch (floorplan since mended) | R9, T6 |
 | Channels between partitions | at most 12 um | 10.37 um between columns, 11.88 um between rows | T2, T3 |
 
 ## Own checks
@@ -61,14 +64,15 @@ case that it must reject (`make own-checks-bad`).
 
 | Check | Target | Result | Netlist |
 | --- | --- | --- | --- |
-| Scan shift through every chain | `rf_cluster-scan-sim`, `pompeii_rf-scan-sim` | partition: chains of 5,642 and 73 flops shift intact; top: not run on a final netlist | R9 |
+| Scan shift through every chain | `rf_cluster-scan-sim`, `pompeii_rf-scan-sim` | partition: chains of 5,642 and 73 flops shift intact; top: all 14 chains (5,388 and 34 top flops, 5,642 and 73 in each copy) shift intact | R9, T6 |
 | No unknown control output after reset (Icarus, four-state) | `four-state` | 0 unknown outputs on the RTL of both levels and on the routed partition netlist after the swaps | R9 |
-| Clock-gate coverage, at least 90% | `clock-gate-coverage` | partition 98.9%, top 97.1% (synthesis) | R9, T3 |
-| SLVT share, at most 25% | `slvt-share` | partition 6.1%, top 0% (synthesis) | R9, T3 |
-| Flat timing of both levels in sta | `flat-timing` | not run: the top has no final netlist | open |
-| Power ratios from the testbench's activity | `power-ratios` | not run on final netlists; a trial on estimated parasitics gave an idle ratio of 0.183 (over the limit) | open |
+| Clock-gate coverage, at least 90% | `clock-gate-coverage` | partition 98.9%, top 97.1% | R9, T6 |
+| SLVT share, at most 25% | `slvt-share` | partition 6.1%, top 2.2% | R9, T6 |
+| Flat timing of both levels in sta | `flat-timing` | fails: setup -446.6 ps at SS (DR-18), hold -47.3 ps at SS into the partitions and -80.2 ps at FF into the return crossbar | T6, R9 |
+| Power ratios from the testbench's activity | `power-ratios` | fails: idle 0.202 (limit 0.15), two clusters 0.440 (limit 0.45), every pin annotated | T6, R9 |
 | Summed static IR drop against 3% | `ir-total` | not run: the top has no sign-off report | open |
 | Floorplan: utilization, channels, pin sides, density | `rf_cluster-checks` | passes in CI on the placed partition | CI |
+| Partition views hold the finished partition's GDS | `pompeii_rf-views-check` | rejected T6's views, written from an earlier ECO attempt; rerun after `rf_cluster-views` | T6 |
 | Finished partition within the routing envelope that the top was routed against | `pompeii_rf-envelope-check` | passes: the obstructions of R8's LEF (0.313 to 111.773 um in x, M1 to M6) lie within the 112.32 um outline | R8 |
 
 ## RTL freeze
