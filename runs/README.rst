@@ -163,3 +163,13 @@ their hold figure is before any hold repair.
      - 0 router violations; wires of all 40,885 signal nets kept
      - 39,946 cells, SLVT 6.1%
      - full_pass.rst
+   * - T6
+     - pompeii_rf
+     - detailed route (first pass), finish, GDS, signoff
+     - -455.5 (signoff, root-gate enables)
+     - -72,470 (signoff)
+     - -72.7 (signoff)
+     - 0 at global route (T5)
+     - 31,524 router violations; 1,061 shorts and 2,104 deck violations (245 of 1,221 windows) in signoff
+     - 37,942 cells, 5,521 um2, 68.6% with the partitions
+     - full_pass.rst
