@@ -549,8 +549,14 @@ ps into the return crossbar. Its setup TNS at SS (-865.6 ns, against
 sign-off's -72.5 ns) includes endpoints inside the copies, which the views do
 not time; it has not been broken down. In the idle case the flops hardly switch (4.6 uW of sequential
 switching power) while combinational switching is 10.9 mW of the 25.8: the
-idle case's inputs still toggle into combinational logic. Which inputs, and
-whether the specification's idle case allows that, is not yet traced.
+idle case's inputs still toggle into combinational logic. The bench drives a
+random tag and random data on every result port whose valid bit is low
+(``core_cycle`` in ``tb/pompeii_rf_tb.sv``), so in the idle case 876 input
+bits change every cycle into the top's input buffers and result wires. That
+is the likely source, read in the bench and not yet measured net by net.
+Isolating the result data by its valid bit at the ports (an RTL change) or a
+bench that holds invalid results still would remove it; the specification's
+idle case does not say which the block may assume.
 
 Not done in this pass
 ---------------------
