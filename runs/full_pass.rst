@@ -558,16 +558,74 @@ Isolating the result data by its valid bit at the ports (an RTL change) or a
 bench that holds invalid results still would remove it; the specification's
 idle case does not say which the block may assume.
 
+T7: T6 finished again with the finished partition's views
+---------------------------------------------------------
+
+The partition's views were written again from R9 (``make rf_cluster-views``,
+each corner in a session of its own; the clock latencies stayed at 251.1,
+147.3 and 185.3 ps), after which the views check passes. T7 is T6's routed
+database finished again with them: the six copies take the finished
+partition's abstract in the final report's hook (``FLW-0082: 6 partition
+copies take the abstract of build/rf_cluster/views/rf_cluster.lef``) and
+the GDS merges R9's GDS. The netlist is T6's byte for byte and the SPEF
+differs only in its date line, so the own checks above hold for T7 as they
+stand. The flow's final report moved only in its totals:
+
+.. code-block:: text
+
+   setup slow WNS   -432.1 ps  TNS   -58987.2 ps
+   hold  slow WNS    -31.7 ps  TNS     -173.5 ps
+   setup fast WNS    -90.5 ps  TNS     -496.5 ps
+   hold  fast WNS    -72.7 ps  TNS    -3236.8 ps
+
+T8: an ECO on the routed top, stopped before routing
+----------------------------------------------------
+
+The ECO stage's ``design_hold`` mode (slew and capacitance repair, then hold
+repair, then routing of the touched nets; no setup repair, since the worst
+setup path needs DR-18's change) was run on T6's final database with the
+stale views:
+
+.. code-block:: text
+
+   ECO before  setup slow   -432.1 ps TNS   -59396.4 ps, hold fast   -72.7 ps TNS   -3222.0 ps, slew misses 7818
+   ECO design  setup slow   -391.0 ps TNS   -28178.6 ps, hold fast   -76.9 ps TNS   -3755.4 ps, slew misses 1640
+   ECO hold    setup slow   -391.0 ps TNS   -28019.1 ps, hold fast     8.0 ps TNS       0.0 ps, slew misses 1640
+   ECO: 4567 new, resized or moved instances (0 moved), 7719 nets to reroute
+
+(2,855 buffers in 2,497 nets and 546 resized cells for slew, 1,166 hold
+buffers; slew is counted against 0.30 ns, 20 ps inside the limit.) The
+repairs would take setup at SS from -432 to -391 ps and halve its TNS,
+and close hold at FF in the flow's timer. The global router's incremental
+update of the 7,719 nets then ran for about 75 minutes on one thread in its maze
+routing without reaching the detailed router, and the run was stopped so
+that the session could land; T8 has no database. A top ECO needs either a
+bounded incremental global route or a first probe of its cost.
+
+R9's whole ``signoff run`` again (eight threads, 30 minutes, without
+``--record``), now that the stale pending row is gone: SIGNOFF OPEN, 25
+checks passed, the record check held all 30 figures to R9's, and the three
+open checks are the pending rows (setup -0.12 ps at SS on one endpoint,
+slew on 401 to 429 scan-enable pins, drop 1.37% and 1.28%). The top's levels
+check needs this run on the GDS in the views.
+
 Not done in this pass
 ---------------------
 
-* The top's routed database, finish, GDS and whole sign-off run, and with
-  them the flat timing, the power ratios on final netlists, the summed IR
-  drop and the top's scan shift on a final netlist. With the bound of 0, the
-  top's route is about three hours after the partition's global route.
+* A converged detailed route of the top: the router runs its first pass only
+  (about an hour on thirteen threads), so the top's GDS carries that pass's
+  shorts and spacing violations.
+* A top ECO for slew and hold that reaches the router (T8 stopped in the
+  incremental global route), and with it the return crossbar's hold misses
+  and the result wires' slew.
+* The top rebuilt from its floorplan with the row along the notch ended, for
+  the drop at that rail.
 * An ECO for the swapped partition's slew misses and its last setup miss
   that keeps its routing: the reroute mode routes the whole partition again
   (R7).
-* The top's hold misses into the return crossbar, for an ECO after routing.
 * A denser grid over the partition's macros for its drop.
 * DR-18, which needs a change to the interlock.
+* The idle power ratio: isolation of invalid result data, or a ruling on the
+  idle case's inputs.
+* The hold misses that flat timing finds from the broadcast registers into
+  the partitions, which the partition's views do not show.

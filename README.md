@@ -108,9 +108,12 @@ route against those views and the partition's routing envelope (the whole
 outline on every layer the partition routes) while the partition is routed,
 finished, given its threshold-swap ECO and its final views; the top's finish
 reads the final views after checking that their obstructions lie within the
-envelope. It takes most of a working day on this machine: about an hour to
+envelope and that their GDS is the finished partition's, and gives the six
+copies the finished partition's abstract. It takes most of a working day on this machine: about an hour to
 the partition's global route, then about three hours of detailed routing at
-each level side by side.
+each level side by side. The top's detailed routing takes seven threads
+there; on a machine that has nothing else to do, `POMPEII_RF_ROUTE_THREADS=13`
+took an hour for the same route (T6).
 
 Other targets: `make model` (both Murphi models, about four minutes),
 `make rf_cluster-route`, `make rf_cluster-views`, `make pompeii_rf-route`,
