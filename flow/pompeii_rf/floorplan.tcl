@@ -139,5 +139,24 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ROOT CLOCK GATES
+# Each of the six root gates drives a partition's clock pin, across the channel. As ICGx1 (the
+# RTL's clock-gate cell), the gate of u_cluster5 gave that pin 517 ps of slew and 585 ps of
+# arrival at SS in T7, and the partition's first clock buffer then took 148 ps in flat timing,
+# which the partition's views do not model. On T7's parasitics ICGx4 gave 187 ps and 446 ps.
+set root_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set roots 0
+foreach inst [$block getInsts] {
+  if {[string match {u_enable.gen_root*.u_root_gate.u_icg} [$inst getName]]} {
+    if {$root_master eq "NULL" || ![$inst swapMaster $root_master]} {
+      utl::error FLW 30 "[$inst getName] could not take ICGx4_ASAP7_75t_R"
+    }
+    incr roots
+  }
+}
+if {$roots != 6} {
+  utl::error FLW 31 "found $roots root clock gates, not 6"
+}
+
 # SCAN FLOPS
 source $::env(RF_FLOW_COMMON)/scan_swap.tcl
