@@ -578,6 +578,27 @@ stand. The flow's final report moved only in its totals:
    setup fast WNS    -90.5 ps  TNS     -496.5 ps
    hold  fast WNS    -72.7 ps  TNS    -3236.8 ps
 
+The flat hold misses into the partitions come from the root gates. The
+flat path at SS from ``gen_broadcast[2].u_broadcast/gen_result[4].data_q[61]``
+to ``u_cluster5/u_reg_cache.g_copy[4].payload_q[61]`` shows the capture
+clock leaving ``u_enable.gen_root[5].u_root_gate.u_icg`` (ICGx1, 31.7 fF of
+load) with 502 ps of slew and 289 ps of delay, and the partition's first
+clock buffer then taking 148 ps for that slew; the partition's views take
+the clock pin's arrival but not the slow edge behind it. A probe on T7's
+database and parasitics (``replace_cell`` of the six root gates, timing
+only):
+
+.. code-block:: text
+
+   u_cluster5/clk  ICGx1: slew 516.5 ps, arrival 585.0 ps   ICGx4: slew 187.1 ps, arrival 446.1 ps
+   u_cluster0/clk  ICGx1: slew 245.5 ps, arrival 500.1 ps   ICGx4: slew 245.5 ps, arrival 495.8 ps
+   worst path from u_cluster5 into a root gate's enable: -357.7 ps with ICGx1, -222.3 ps with ICGx4
+
+At u_cluster0 the gate sees 1.7 fF, and the slew at the pin comes from the
+wire (81.6 ps of wire delay), which a larger gate does not change; that wire
+has not yet been examined. The floorplan now makes the six root gates ICGx4;
+the top has not been rebuilt with it.
+
 T8: an ECO on the routed top, stopped before routing
 ----------------------------------------------------
 
