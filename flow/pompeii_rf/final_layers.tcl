@@ -30,4 +30,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   incr swapped
 }
+# The early abstract goes, so that the database holds one master of the name (sign-off's macro
+# check compares the first master it finds with the LEF)
+foreach lib [$db getLibs] {
+  set master [$lib findMaster rf_cluster]
+  if {$master ne "NULL" && $master ne $final_master} {
+    odb::dbMaster_destroy $master
+  }
+}
+if {[$db findMaster rf_cluster] ne $final_master} {
+  utl::error FLW 83 "an early rf_cluster abstract is still in the database"
+}
 utl::info FLW 82 "$swapped partition copies take the abstract of $::env(RF_CLUSTER_LEF)"
