@@ -578,6 +578,42 @@ stand. The flow's final report moved only in its totals:
    setup fast WNS    -90.5 ps  TNS     -496.5 ps
    hold  fast WNS    -72.7 ps  TNS    -3236.8 ps
 
+A whole ``signoff run`` on T7 with ``--record`` (ten threads, 66 minutes,
+after R9's run again below) ended in SIGNOFF OPEN: 20 checks passed, and
+every failed item is on the pending list. Against T6, the levels check now
+finds the partition's own run on the GDS in the views (open, since that run
+is open), and power counts each copy with its own run's power:
+
+.. code-block:: text
+
+   level       mode   corner  setup WNS / TNS (endpoints)      hold WNS / TNS (endpoints)
+   pompeii_rf  func   SS      -455.46 / -71,980.0 ps (1290)    -31.70 / -173.5 ps (10)
+   pompeii_rf  func   TT      -199.71 / -4,198.0 ps (57)       -59.63 / -930.3 ps (72)
+   pompeii_rf  func   FF      -105.24 / -763.8 ps (22)         -72.66 / -2,968.0 ps (192)
+   pompeii_rf  shift  SS/TT/FF  +1061.9 / +1122.3 / +1156.1 ps   as func
+   OPEN  macros  lef/rf_cluster: 12 differences from the LEF that the layout was made with
+   OPEN  levels  rf_cluster: build/signoff/rf_cluster/report.json says OPEN
+   OPEN  ir      drop/VDD 2.6656 %, drop/VSS 16.325 % (the notch rail)
+   figures: power 206.0 mW (the top's cells and six copies at 28.6 mW), drop 16.3%,
+            2,104 deck violations, 1,061 shorts, 37,942 cells, 68.6% utilization
+
+The macro check still failed: the copies had the finished abstract, but
+the early master stayed in the database under the same name, and sign-off
+compares the first master of that name that it finds. The hook now removes
+the early master and stops if another remains; the final report of T7 was
+made again with it, and a run of the macro check alone on the result is
+below.
+
+The summed drop (``make ir-total``) on the two sign-off reports:
+
+.. code-block:: text
+
+   level       full load      mV   x 1.25  ir check
+   partition      1.371%    8.64   1.714%  open
+   top           16.325%  102.85  20.406%  open
+   total                          22.120%  limit 3.00%
+   ir total: FAIL, 22.120% exceeds 3.00% by 19.120%
+
 The flat hold misses into the partitions come from the root gates. The
 flat path at SS from ``gen_broadcast[2].u_broadcast/gen_result[4].data_q[61]``
 to ``u_cluster5/u_reg_cache.g_copy[4].payload_q[61]`` shows the capture

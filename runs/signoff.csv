@@ -22,8 +22,8 @@ pompeii_rf,exceptions,10
 pompeii_rf,hold_slack_ns,-0.072662
 pompeii_rf,max_delays_ns,1.25
 pompeii_rf,period_ns,1.25
-pompeii_rf,power_mw,34.4825
-pompeii_rf,setup_slack_ns,-0.455456
+pompeii_rf,power_mw,206.035
+pompeii_rf,setup_slack_ns,-0.455462
 pompeii_rf,synth_cells,25784
 pompeii_rf,timed_endpoints,40222
 pompeii_rf,wire_length_um,1.53086e+06

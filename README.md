@@ -12,21 +12,22 @@ hooks.
 
 ![Partition after routing, run R6](doc/rf_cluster_routed.png)
 
-![Top after routing, run T6](doc/pompeii_rf_routed.png)
+![Top after routing, run T6 (T7 is the same layout)](doc/pompeii_rf_routed.png)
 
 **Status: not signed off.** Both levels are routed, have a GDS and have had a
-whole `signoff run`. The partition (run R9, after a threshold-swap ECO on
-its routed database) misses setup at SS by 0.12 ps on one endpoint, the slew
-limit on its scan-enable leaves and its IR drop share. The top (run T6) is
-routed with the detailed router's first pass only, so its GDS carries that
-pass's violations (1,061 shorts traced by sign-off); it misses setup at SS
-by 455 ps on the root gates' enables (DR-18 in the review table, which needs
-an architecture change), hold at FF by 73 ps into the return crossbar, the
-slew limit on the result wires into the broadcast registers, and its drop
-limit at one rail along the notch, for which the floorplan is mended. T6 was
-finished with partition views from an earlier ECO attempt, which sign-off's
-levels check caught. Every miss is in `signoff/pending` with its figure and
-cause, and `runs/full_pass.rst` holds the records.
+whole `signoff run`, each ending in SIGNOFF OPEN: every failed item is on
+`signoff/pending` with its figure and cause. The partition (run R9, after a
+threshold-swap ECO on its routed database) misses setup at SS by 0.12 ps on
+one endpoint, the slew limit on its scan-enable leaves and its IR drop
+share. The top (runs T6 and T7: routed once, finished again with the
+finished partition's views) is routed with the detailed router's first pass
+only, so its GDS carries that pass's violations (1,061 shorts traced by
+sign-off); it misses setup at SS by 455 ps on the root gates' enables (DR-18
+in the review table, which needs an architecture change), hold at FF by 73
+ps into the return crossbar, the slew limit on the result wires into the
+broadcast registers, and its drop limit at one rail along the notch. The
+floorplan is since mended for that rail and for the root gates' drive, and
+not yet rebuilt. `runs/full_pass.rst` holds the records.
 
 ## Targets and measured results
 
@@ -40,8 +41,8 @@ come from `signoff run --only bench` on the commit that carries this README.
 | Hit rate, random traffic | none | 0.728 (cache alone 0.355) | bench `random` |
 | Stall rate, random traffic | none | 0.158, contention alone 0.010 | bench `random` |
 | Core clock, partition | 1.25 ns, 40 ps uncertainty, 5% OCV | sign-off: setup -0.12 ps at SS (1 endpoint, `stall` into an operand stage's clock-gate enable) after threshold swaps; outputs met; before the swaps -29.5 ps (390 endpoints) and -36.2 ps on the feedthrough | R9, R6 |
-| Core clock, top | as above | sign-off: setup -455.5 ps at SS on the root gates' enables (DR-18), 1,302 of 18,543 endpoints; -199.7 ps at TT and -105.2 ps at FF on the result wires into the broadcast registers; flat timing -446.6 ps at SS | T6 |
-| Hold at FF | no violation | partition +2.2 ps at sign-off; top -72.7 ps at sign-off (191 endpoints into the return crossbar), -80.2 ps flat; flat hold at SS -47.3 ps from the broadcast registers into the partitions | R9, T6 |
+| Core clock, top | as above | sign-off: setup -455.5 ps at SS on the root gates' enables (DR-18), 1,290 of 18,543 endpoints; -199.7 ps at TT and -105.2 ps at FF on the result wires into the broadcast registers; flat timing -446.6 ps at SS | T7 |
+| Hold at FF | no violation | partition +2.2 ps at sign-off; top -72.7 ps at sign-off (192 endpoints into the return crossbar), -80.2 ps flat; flat hold at SS -47.3 ps from the broadcast registers into the partitions | R9, T7 |
 | Partition routing and DRC | no violation | 0 router violations, 395,540 um of wire; DRC clean on the 36 of 144 windows that sign-off ran; LVS by tracing clean | R6 |
 | Top routing and DRC | no overflow, no violation | 0 overflow at global route against the partitions' routing envelope; the router's first pass only: 31,524 violations, 1,530,864 um; sign-off traced 1,061 shorts, and the deck found 2,104 violations on 245 of 1,221 windows | T5, T6 |
 | Partition cells | 26,000 planned, 52,000 limit | 39,946 after routing, 5,911.7 um2, 53.0% utilization | R6 |
@@ -51,11 +52,32 @@ come from `signoff run --only bench` on the commit that carries this README.
 | Mutants caught | 26 of 30, 14 of 20 control | partition 29 and 19, top 29 and 17 | bench |
 | Line and branch coverage | 90% | 100% | bench |
 | Partition power, full load, SS | none | 28.6 mW, 14.0 mW of it the macros' stated figure (estimate) | R9 |
-| Top power, full load | none | sign-off 34.5 mW for the top's own cells; standard cells of both levels at SS 127.8 mW (own check, estimate) | T6 |
+| Top power, full load | none | sign-off 206.0 mW with the six copies at their own runs' 28.6 mW (34.5 mW the top's own cells, T6); standard cells of both levels at SS 127.8 mW (own check, estimate) | T7, T6 |
 | Idle power ratio | at most 15% of full load | 0.202 (25.8 of 127.8 mW), missed; estimate on the abstract macro model | own check on T6 and R9 |
 | Two-cluster power ratio | at most 45% of full load | 0.440 (56.3 of 127.8 mW); estimate on the abstract macro model | own check on T6 and R9 |
-| Static IR drop | 3% at 1.25 times full load (partition 0.6% at full load) | partition 1.37% at full load, at a main-file macro; top 16.23% on VSS and 2.45% on VDD at one rail along the notch (floorplan since mended) | R9, T6 |
+| Static IR drop | 3% at 1.25 times full load (partition 0.6% at full load) | 22.1% summed at 1.25 times full load: partition 1.37% at a main-file macro, top 16.3% on VSS and 2.67% on VDD at one rail along the notch (floorplan since mended) | R9, T7 |
 | Channels between partitions | at most 12 um | 10.37 um between columns, 11.88 um between rows | T2, T3 |
+
+Sign-off slack by mode and corner, WNS / TNS in ps with the failing
+endpoints (R9 for the partition, T7 for the top):
+
+| Level | Mode | Corner | Setup | Hold |
+| --- | --- | --- | --- | --- |
+| rf_cluster | func | SS | -0.12 / -0.12 (1) | +8.97 / 0 |
+| rf_cluster | func | TT | +87.27 / 0 | +5.93 / 0 |
+| rf_cluster | func | FF | +122.37 / 0 | +2.20 / 0 |
+| rf_cluster | shift | SS | +1050.8 / 0 | +8.97 / 0 |
+| rf_cluster | shift | TT | +1118.1 / 0 | +5.93 / 0 |
+| rf_cluster | shift | FF | +1153.8 / 0 | +2.20 / 0 |
+| pompeii_rf | func | SS | -455.46 / -71,980 (1,290) | -31.70 / -173.5 (10) |
+| pompeii_rf | func | TT | -199.71 / -4,198 (57) | -59.63 / -930.3 (72) |
+| pompeii_rf | func | FF | -105.24 / -763.8 (22) | -72.66 / -2,968 (192) |
+| pompeii_rf | shift | SS | +1061.9 / 0 | -31.70 / -173.5 (10) |
+| pompeii_rf | shift | TT | +1122.3 / 0 | -59.63 / -930.3 (72) |
+| pompeii_rf | shift | FF | +1156.1 / 0 | -72.66 / -2,968 (192) |
+
+The top's figures time each partition by its Liberty view; flat timing is in
+the own checks below.
 
 ## Own checks
 
@@ -70,7 +92,7 @@ case that it must reject (`make own-checks-bad`).
 | SLVT share, at most 25% | `slvt-share` | partition 6.1%, top 2.2% | R9, T6 |
 | Flat timing of both levels in sta | `flat-timing` | fails: setup -446.6 ps at SS (DR-18), hold -47.3 ps at SS into the partitions and -80.2 ps at FF into the return crossbar | T6, R9 |
 | Power ratios from the testbench's activity | `power-ratios` | fails: idle 0.202 (limit 0.15), two clusters 0.440 (limit 0.45), every pin annotated | T6, R9 |
-| Summed static IR drop against 3% | `ir-total` | not run: the top has no sign-off report | open |
+| Summed static IR drop against 3% | `ir-total` | fails: 22.12% at 1.25 times full load (partition 1.71%, top 20.41%) | R9, T7 |
 | Floorplan: utilization, channels, pin sides, density | `rf_cluster-checks` | passes in CI on the placed partition | CI |
 | Partition views hold the finished partition's GDS | `pompeii_rf-views-check` | rejected T6's views, written from an earlier ECO attempt; rerun after `rf_cluster-views` | T6 |
 | Finished partition within the routing envelope that the top was routed against | `pompeii_rf-envelope-check` | passes: the obstructions of R8's LEF (0.313 to 111.773 um in x, M1 to M6) lie within the 112.32 um outline | R8 |
