@@ -173,3 +173,23 @@ their hold figure is before any hold repair.
      - 31,524 router violations; 1,061 shorts and 2,104 deck violations (245 of 1,221 windows) in signoff
      - 37,942 cells, 5,521 um2, 68.6% with the partitions
      - full_pass.rst
+   * - T7
+     - pompeii_rf
+     - T6 finished again with R9's views, signoff (OPEN)
+     - -455.5 (signoff)
+     - -71,980 (signoff)
+     - -72.7 (signoff)
+     - as T6
+     - as T6
+     - as T6; power 206.0 mW with the copies
+     - full_pass.rst
+   * - T8
+     - pompeii_rf
+     - ECO (slew, capacitance, hold) on T6, stopped in the incremental global route
+     - -391.0 (flow timer, before routing)
+     - -28,019.1
+     - +8.0 (flow timer, before routing)
+     - not reached
+     - not reached
+     - 2,855 + 1,166 buffers, 546 resized; no database
+     - full_pass.rst
