@@ -601,8 +601,16 @@ The macro check still failed: the copies had the finished abstract, but
 the early master stayed in the database under the same name, and sign-off
 compares the first master of that name that it finds. The hook now removes
 the early master and stops if another remains; the final report of T7 was
-made again with it, and a run of the macro check alone on the result is
-below.
+made again with it, and the macro check alone on the result
+(``signoff run --only macros``, its own output folder) passes that item:
+
+.. code-block:: text
+
+   FAIL  macros       7 of 8 items passed, 251 s
+         fail pending/lef/rf_cluster: nothing fails under the pending row pompeii_rf:macros:lef/rf_cluster: remove the row
+
+and the row is removed. The whole run above was made on the database
+before this; the layout and GDS are the same.
 
 The summed drop (``make ir-total``) on the two sign-off reports:
 
