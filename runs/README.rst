@@ -193,3 +193,13 @@ their hold figure is before any hold repair.
      - not reached
      - 2,855 + 1,166 buffers, 546 resized; no database
      - full_pass.rst
+   * - T9
+     - pompeii_rf
+     - clock tree, with the notch row and ICGx4 root gates
+     - -257.8
+     - -1,606.5
+     - +10.0
+     - not run
+     - not run
+     - 38,386 cells, SLVT 2.0%
+     - full_pass.rst

@@ -674,6 +674,30 @@ open checks are the pending rows (setup -0.12 ps at SS on one endpoint,
 slew on 401 to 429 scan-enable pins, drop 1.37% and 1.28%). The top's levels
 check needs this run on the GDS in the views.
 
+T9: the top's floorplan, placement and tree again with both floorplan fixes
+--------------------------------------------------------------------------
+
+T9 runs the top from T5's synthesized netlist through its clock tree with
+the committed flow (four threads, in a work area of its own, so that the
+build area keeps T7): the row along the notch ends at the notch, and the six
+root gates are ICGx4. Against T3/T5 after the tree:
+
+.. code-block:: text
+
+                      T9 (ICGx4)              T3 and T5 (ICGx1)
+   setup slow WNS     -257.8 ps  TNS -1606.5   -366.1 ps  TNS -3041.0
+   hold  slow WNS      +22.8 ps                 +12.9 ps
+   setup fast WNS      +92.9 ps                 +33.3 ps
+   hold  fast WNS      +10.0 ps                  +9.9 ps
+   partition clock pins  434 to 490 ps          506 to 564 ps
+   top registers' mean   693 ps                 772 ps
+   standard cells        38,386 (SLVT 2.0%)     37,942 (SLVT 2.2%)
+
+The worst path is still DR-18's, now from ``res_valid[4]`` into
+``u_enable.gen_root[2].u_root_gate.u_icg``, 108 ps shorter than before.
+T9 stops after the tree: its global and detailed routing, finish and
+sign-off are for the next session, and the build area still holds T7.
+
 Not done in this pass
 ---------------------
 
@@ -683,8 +707,8 @@ Not done in this pass
 * A top ECO for slew and hold that reaches the router (T8 stopped in the
   incremental global route), and with it the return crossbar's hold misses
   and the result wires' slew.
-* The top rebuilt from its floorplan with the row along the notch ended, for
-  the drop at that rail.
+* The top routed and signed off with both floorplan fixes (T9 reached the
+  clock tree), for the drop at the notch rail and the root gates' slew.
 * An ECO for the swapped partition's slew misses and its last setup miss
   that keeps its routing: the reroute mode routes the whole partition again
   (R7).
