@@ -5,6 +5,11 @@ Runs
 run. The sign-off command writes it with ``--record``, and its record check
 holds later runs to it.
 
+Commits of this pass's last runs: R9 was made at 3918696. T6 was routed
+and finished at 67a9e43. T7 was finished with the flow of 71ade9f, signed
+off at d0f09b1, and its final report made again at 6dc2baa. T8 ran at
+a420669, T9 at df37032. README's figures name these runs.
+
 One row per run that decided something. Slacks are in ps at the slow corner
 (setup) and the fast corner (hold), from the flow's own timer unless the row
 says signoff. Placement rows use ideal clocks and estimated parasitics, so
