@@ -200,11 +200,11 @@ their hold figure is before any hold repair.
      - full_pass.rst
    * - T9
      - pompeii_rf
-     - clock tree, with the notch row and ICGx4 root gates
-     - -257.8
-     - -1,606.5
-     - +10.0
+     - global route, with the notch row and ICGx4 root gates
+     - -378.6 (-257.8 after the tree)
+     - -77,313.3
+     - -52.0
+     - 0
      - not run
-     - not run
-     - 38,386 cells, SLVT 2.0%
+     - 38,386 cells, SLVT 2.0%; 1,650,028 um
      - full_pass.rst

@@ -674,8 +674,8 @@ open checks are the pending rows (setup -0.12 ps at SS on one endpoint,
 slew on 401 to 429 scan-enable pins, drop 1.37% and 1.28%). The top's levels
 check needs this run on the GDS in the views.
 
-T9: the top's floorplan, placement and tree again with both floorplan fixes
---------------------------------------------------------------------------
+T9: the top's floorplan, placement, tree and global route again with both floorplan fixes
+----------------------------------------------------------------------------------------
 
 T9 runs the top from T5's synthesized netlist through its clock tree with
 the committed flow (four threads, in a work area of its own, so that the
@@ -695,8 +695,24 @@ root gates are ICGx4. Against T3/T5 after the tree:
 
 The worst path is still DR-18's, now from ``res_valid[4]`` into
 ``u_enable.gen_root[2].u_root_gate.u_icg``, 108 ps shorter than before.
-T9 stops after the tree: its global and detailed routing, finish and
-sign-off are for the next session, and the build area still holds T7.
+
+T9's global route (31 minutes, four threads) has no overflow either
+(1,650,028 um, against T5's 1,652,046). Its timing in the flow's timer,
+against T5's at the same stage:
+
+.. code-block:: text
+
+                      T9                          T5
+   setup slow WNS     -378.6 ps  TNS -77313.3     -441.7 ps  TNS -43474.7
+   hold  slow WNS       -5.9 ps  TNS    -12.5      -12.6 ps  TNS    -40.4
+   setup fast WNS     -108.5 ps  TNS   -408.9      -67.1 ps  TNS   -157.6
+   hold  fast WNS      -52.0 ps  TNS  -7796.8      -55.5 ps  TNS  -3951.0
+
+The worst setup path gains 63 ps (from ``u_cluster0`` into a root gate's
+enable), but setup TNS at SS, setup at FF and hold TNS at FF are worse than
+T5's; the paths behind those totals have not yet been read. T9 stops after
+global routing: its detailed routing, finish and sign-off are for the next
+session, and the build area still holds T7.
 
 Not done in this pass
 ---------------------
@@ -707,8 +723,9 @@ Not done in this pass
 * A top ECO for slew and hold that reaches the router (T8 stopped in the
   incremental global route), and with it the return crossbar's hold misses
   and the result wires' slew.
-* The top routed and signed off with both floorplan fixes (T9 reached the
-  clock tree), for the drop at the notch rail and the root gates' slew.
+* The top routed and signed off with both floorplan fixes (T9 reached
+  global routing), for the drop at the notch rail and the root gates' slew,
+  and the reading of T9's worse totals at global route.
 * An ECO for the swapped partition's slew misses and its last setup miss
   that keeps its routing: the reroute mode routes the whole partition again
   (R7).

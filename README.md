@@ -27,8 +27,9 @@ in the review table, which needs an architecture change), hold at FF by 73
 ps into the return crossbar, the slew limit on the result wires into the
 broadcast registers, and its drop limit at one rail along the notch. The
 floorplan is since mended for that rail and for the root gates' drive; with
-both, the top's setup at SS after the clock tree is 108 ps better (T9), and
-it has not yet been routed with them. `runs/full_pass.rst` holds the records.
+both, the top's worst setup at SS is 108 ps better after the clock tree and
+63 ps better after global routing (T9, no overflow), though its totals at
+global routing are worse, and it has not yet been detailed-routed with them. `runs/full_pass.rst` holds the records.
 
 ## Targets and measured results
 
