@@ -211,9 +211,13 @@ Found in the first full pass of the flow
        and 500 ps after the top's registers. With the registers of both
        levels aligned, the enable path misses by about 370 ps at SS.
      - serious
-     - Open. Either the interlock decides a cycle earlier from registered
-       selects, with the select path held back for one cycle after a
-       disable, or the root gate moves into the partition behind its own
-       tree. Both change the interlock's cycle behaviour, so the models and
-       the ``enable`` run must follow.
-     - run T3, flow timing after the clock tree
+     - The interlock decides in one cycle whether the gate is open in the
+       next, and a register drives each root gate's enable. The gate now
+       closes a cycle later, and an operation selected in a cycle in which
+       the gate is closed, which rule R6 forbids, is lost; the
+       specification's cluster enable section and rule R6 say so. The
+       visibility model lets the gate close at the edge of any cycle
+       without a select, which includes every closing of the new interlock
+       in which the scheduler keeps rule R6.
+     - run T3, flow timing after the clock tree; ``enable``, ``core_reset``
+       and ``ring_reset`` runs

@@ -245,11 +245,13 @@ traffic.
        bit to 0. It selects cluster c again only after the ring reads back
        cluster c as enabled. Registers of slice c are not read while it is
        disabled.
-     - An operation selected after the disable is written is still
-       delivered, because the gate closes only in a cycle without an accepted
-       select (see Cluster enable). A result that arrives after the gate has
-       closed is not written into the slice. A read of a disabled slice
-       returns zero.
+     - An operation selected after the disable is written is delivered
+       while the gate is open. The gate closes only in the cycle after one
+       with the partition idle and no accepted select, and an operation
+       selected in a cycle in which the gate is closed is lost (see Cluster
+       enable). A result that arrives in a cycle in which the gate is closed
+       is not written into the slice. A read of a disabled slice returns
+       zero.
 
 Stall
 -----
@@ -429,23 +431,34 @@ the CR cycle with ``stall`` low that decides it.
 Cluster enable
 --------------
 
-The top closes a partition's root clock gate when the partition's synchronized
-enable is low, its registered ``idle`` flag is set, no ``sel_valid`` of the
-cluster is accepted and no ``res_valid`` of the cluster is high in the current
-cycle, and no read to or from slice c is queued or in the read path. A slice
-counts as disabled for reads from the cycle after its gate closes, and a
-request to it is granted once it is its lane's oldest. A read of a register
-number from 384 to 511 is answered with zero in the same way. The top opens
-the gate again as soon as the enable is high. In the first clocked cycle after
-it opens, the top drives ``rc_flush`` for one cycle, which invalidates the
-cache and reloads the partition's configuration copies from its shadow
-registers, so updates written while the partition was stopped take effect.
-The enabled status reads 1 from the cycle in which the gate opens.
+The top decides in each cycle whether a partition's root clock gate is open
+in the next cycle. It closes the gate for the next cycle when, in the current
+cycle, the partition's synchronized enable is low, its registered ``idle``
+flag is set, no ``sel_valid`` of the cluster is accepted, no ``res_valid`` of
+the cluster is high, and no read to or from slice c is queued or in the read
+path. The decision is registered because the root gate is clocked the
+partition's own tree latency ahead of the top's registers, too early for the
+select and result inputs of the same cycle (Pompeii-RF design review, DR-18).
+A slice counts as disabled for reads in every cycle in which its gate is
+closed, and a request to it is granted once it is its lane's oldest. A read of
+a register number from 384 to 511 is answered with zero in the same way. The
+top opens the gate again from the cycle after the one in which the enable is
+high, or in which a select or result of the cluster arrives. In the first
+clocked cycle after it opens, the top drives ``rc_flush`` for one cycle, which
+invalidates the cache and reloads the partition's configuration copies from
+its shadow registers, so updates written while the partition was stopped take
+effect. The enabled status reads 1 from the cycle in which the gate opens.
 
-Because the ``idle`` flag shows the state after the last edge and the current
-cycle's accepted selects are part of the condition, an accepted operation is
-never held in a stopped partition, even when the scheduler breaks rule R6 for
-selection. A result of the cluster that arrives after the gate has closed is
+Because the ``idle`` flag shows the state after the last edge and the
+accepted selects of the cycle before are part of the condition, an operation
+selected while the gate is open is never held in a stopped partition. An
+operation selected in a cycle in which the gate is closed, which rule R6
+forbids, is lost: the gate opens for the cycle after it, but the operation is
+not captured. After the disable is written, the gate can close only once the
+partition has been idle for a cycle with no select, so a scheduler that
+selects the cluster again before its last operation has left the operand
+stages and its write buffer has drained keeps it running. A result
+of the cluster that arrives in a cycle in which the gate is closed is
 broadcast to the other clusters but is not written into the stopped slice.
 
 Resets

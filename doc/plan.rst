@@ -330,8 +330,9 @@ Cluster enable and disable
 --------------------------
 
 The six cluster enables live in the top segment. Each partition's root clock
-gate sits in the top beside the partition's clock pin. The top closes it only
-when all of these hold:
+gate sits in the top beside the partition's clock pin. A register drives its
+enable: the top closes the gate for the next cycle only when all of these hold
+in the current one:
 
 * the synchronized enable is low,
 * the partition's registered ``idle`` flag is set (SEL, O1 to O8, the lanes,
@@ -339,10 +340,14 @@ when all of these hold:
 * no ``sel_valid`` or ``res_valid`` of the cluster is high in the cycle,
 * no read to or from the slice is queued or in the read path.
 
-The gate opens as soon as the enable is high again. In the first clocked cycle
-after it opens the top drives ``rc_flush`` for one cycle, and the enabled
-status reads 1 from the cycle in which the gate opens. A read of a disabled
-slice returns zero.
+The gate is clocked the partition's tree latency ahead of the top's registers,
+so an enable computed in the same cycle from the select and result inputs,
+which arrive 550 and 500 ps after the top's registers, cannot reach it in time
+(DR-18). The gate opens from the cycle after the enable is high again. In the
+first clocked cycle after it opens the top drives ``rc_flush`` for one cycle,
+and the enabled status reads 1 from the cycle in which the gate opens. A slice
+counts as disabled in every cycle in which its gate is closed, and a read of a
+disabled slice returns zero.
 
 The second review of the plan added two rules (Design review, section Second
 review).
@@ -772,9 +777,10 @@ RTL freeze
 ----------
 
 The RTL of both levels is frozen after the first full pass of the flow. Its
-last change was one broadcast register a column.
-A later change needs a reason from a report, a review or a failing test, and
-DR-18 (the root gates' enable path) is one that is open.
+last change is the registered enable of the root gates (DR-18), whose reason is
+the sign-off timing report of run T7: setup at SS missed by 455.5 ps from
+``sel_valid`` into a root gate's enable. A later change needs a reason from a
+report, a review or a failing test.
 
 Dependent issue distance (open question)
 ----------------------------------------

@@ -85,9 +85,13 @@ module top_enable (
 
   // INTERLOCK
   // Select inputs count only when stall is low, because the scheduler may
-  // drive anything on them in a stall cycle.
+  // drive anything on them in a stall cycle. The interlock decides in one
+  // cycle whether the gate is open in the next: a root gate is clocked the
+  // partition's tree latency ahead of the top's registers, so its enable
+  // comes from a register and not from the select and result inputs of the
+  // same cycle.
   logic [5:0] closing;
-  logic [5:0] gate_enable;
+  logic [5:0] gate_open_q;
 
   always_comb begin
     for (int c = 0; c < 6; c++) begin
@@ -97,33 +101,45 @@ module top_enable (
     end
   end
 
-  assign gate_enable = ~closing | {6{~rst_n}};
-  assign clock_running = gate_enable;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gate_open_q <= '1;
+    end else begin
+      gate_open_q <= ~closing;
+    end
+  end
+
+  assign clock_running = gate_open_q;
 
   // ROOT CLOCK GATES
   for (genvar c = 0; c < 6; c++) begin : gen_root
     rf_clock_gate u_root_gate (
       .clk         (clk),
-      .enable      (gate_enable[c]),
+      .enable      (gate_open_q[c] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (cluster_clk[c])
     );
   end
 
   // DISABLED STATUS AND FLUSH
-  // A partition that lost clock edges has missed broadcast invalidations, so
-  // its cache is flushed in the first cycle of the re-enable.
+  // A slice counts as disabled for reads in every cycle in which its gate is
+  // closed. A partition that lost clock edges has missed broadcast
+  // invalidations, so its cache is flushed in the first cycle in which its
+  // gate is open again.
   logic [5:0] slept_q;
+  logic [5:0] flush_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slice_disabled <= '0;
       slept_q <= '0;
+      flush_q <= '0;
       rc_flush <= '0;
     end else begin
       slice_disabled <= closing;
       slept_q <= (slept_q | closing) & ~enable_next;
-      rc_flush <= (slept_q | closing) & enable_next;
+      flush_q <= (slept_q | closing) & enable_next;
+      rc_flush <= flush_q;
     end
   end
 
