@@ -432,10 +432,23 @@ arrival differs from the registers'.
 
 At the top the partitions' registers lie their own tree's latency behind the
 partition clock pin (258 ps at SS in the partition's globally routed views).
-After the top's tree is built, each root gate moves from its leaf net to the
-tree net whose arrival, plus the gate and its branch, puts the partition's
-registers nearest the mean arrival of the top's registers. The partition's
-views record the latency, so the move follows each new set of views.
+Each root gate (ICGx4) sits just north of its partition's clock pin, which lies
+in the middle of the partition's north edge, so the gated clock runs a few
+micrometres. The wire ahead of the gate is long, and clock buffers every 60 um
+along the channels carry it. After the top's tree is built:
+
+* each gate is first fed from the clock port's net, which gives the earliest
+  its partition's registers can be; where that is later than the mean arrival
+  of the top's registers, the top's tree moves behind delay buffers at its
+  root until every partition can reach the mean with 10 ps to spare;
+* each gate then hangs on the tree net whose arrival, plus the buffered wire
+  from that net's driver and the gate, puts the partition's registers nearest
+  the mean, and a second pass corrects the estimate by the measured error.
+
+The partition's views record the latency, so the choice follows each new set
+of views. In T9, with the gates where the placer put them (in the band, about
+280 um up), the south row's gated clock crossed 135 um of channels and reached
+``u_cluster2/clk`` with 298 ps of slew at FF.
 
 Macro read enables rise only for granted reads, and write enables only for
 drains that write.

@@ -93,9 +93,10 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 export MAX_ROUTING_LAYER     = M7
 export FASTROUTE_TCL         = $(POMPEII_FLOW)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(POMPEII_FLOW)/partition_obstructions.tcl
-export POST_GLOBAL_ROUTE_TCL = $(RF_FLOW_COMMON)/report_routed.tcl
+export POST_GLOBAL_ROUTE_TCL = $(POMPEII_FLOW)/grt_repair.tcl
 # In T3 the repair after global routing stopped for over 20 minutes on one net with 10,019 nets to
-# go. Timing is repaired after the tree and closed by ECO on the routed database.
+# go. Timing is repaired after the tree and closed by ECO on the routed database; the hook after
+# global routing repairs slew and capacitance only.
 export SKIP_INCREMENTAL_REPAIR = 1
 # The detailed router is bounded to its first pass: in T4 that pass took 2 h 13 min on eight
 # threads and left 31,530 violations, and the second ran at about 10% in ten minutes, so a

@@ -1,3 +1,9 @@
+# ROOT GATES
+# Before the resizer buffers the gated clock nets, each root gate moves to its partition's clock pin
+source $::env(POMPEII_FLOW)/partition_clocks.tcl
+source $::env(POMPEII_FLOW)/root_gates.tcl
+place_root_gates 1.0
+
 source $::env(RF_FLOW_COMMON)/scan_stitch.tcl
 
 # Chain 0 runs on the core clock, chain 1 on the ring clock. The partitions hold chains 2 to 13.

@@ -101,10 +101,14 @@ case that it must reject (`make own-checks-bad`).
 
 ## RTL freeze
 
-The RTL is frozen from this commit. The last change was the per-column
-broadcast register, for a 125 ps miss into the south row in T2. Later RTL changes need a reason from a report, a review or a
-failing test. DR-18 is such a reason: the root gates' enable path cannot close
-without a change to the interlock.
+The RTL is frozen. Its last change is the registered enable of the
+partitions' root clock gates (DR-18 in the review table), whose reason is
+T7's sign-off timing report: setup at SS missed by 455.5 ps from `sel_valid`
+into a root gate's enable, which is clocked the partition's tree latency ahead
+of the top's registers. The interlock now decides a cycle ahead, so a gate
+closes one cycle later, and the specification's cluster enable section and
+rule R6 say what that changes. Later RTL changes need a reason from a report,
+a review or a failing test.
 
 ## Using the repository
 
