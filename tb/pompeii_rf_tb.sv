@@ -201,6 +201,7 @@ module pompeii_rf_tb;
   longint               cap_stalls;
   int                   captures_checked;
   int                   patterns_checked;
+  int                   dropped_checked;
 
   // UTILITIES
   function automatic logic [63:0] counters_word(part_counters_t v);
@@ -1369,9 +1370,8 @@ module pompeii_rf_tb;
   // Core reset alone: no results in the cycle in which rst_n falls, stray
   // operations and results while it is held, traffic from the first cycle
   // that accepts again
-  task automatic core_reset_pulse(int low_cycles);
+  task automatic core_reset_assert();
     bit [5:0] saved;
-    longint   release_at;
     saved       = issue_mask;
     issue_mask  = '0;
     quiet_results = 1;
@@ -1381,11 +1381,52 @@ module pompeii_rf_tb;
     stray_on_stall = 1;
     quiet_results = 0;
     issue_mask = saved;
-    wait_cycles(low_cycles);
+  endtask
+
+  task automatic core_reset_release();
+    longint release_at;
     rst_level = 1;
     release_at = cyc;
     while (model.in_reset() || cyc < release_at + 2) @(posedge clk);
     stray_in_reset = 0;
+  endtask
+
+  task automatic core_reset_pulse(int low_cycles);
+    core_reset_assert();
+    wait_cycles(low_cycles);
+    core_reset_release();
+  endtask
+
+  // A capture issued while the core is in reset is pending at the core reset
+  // and is dropped, so every partition segment keeps the bits it held before
+  // the capture. The core reset holds until the shift has begun. The caller
+  // asserts the core reset.
+  task automatic capture_in_core_reset(logic [RING_BITS-1:0] prior, logic [RING_BITS-1:0] known,
+                                       logic [RING_BITS-1:0] next_content);
+    logic [RING_BITS-1:0] seen;
+    bit                   b;
+    @(negedge cfg_clk);
+    cfg_shift   = 0;
+    cfg_update  = 0;
+    cfg_capture = 1;
+    repeat (4) cfg_step(0, 0, 0, 0, b);
+    fork
+      ring_shift(next_content, seen);
+      begin
+        wait_cycles(40);
+        core_reset_release();
+      end
+    join
+    dropped_checked++;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      for (int i = 0; i < 64; i++) begin
+        if (known[part_base(c) + i] && seen[part_base(c) + i] !== prior[part_base(c) + i]) begin
+          bench_fail("ring", $sformatf("capture %0d during a core reset: partition %0d changed ring bit %0d",
+                                       dropped_checked, c, i));
+          break;
+        end
+      end
+    end
   endtask
 
   // CACHE DRILL STEPS
@@ -2051,8 +2092,17 @@ module pompeii_rf_tb;
       end
     end
     patterns_checked++;
+
+    // A ring reset while the core is in reset, and a capture on the first
+    // free edge after it: the capture is dropped and the partition segments
+    // keep the contents of the ring reset
+    core_reset_assert();
+    ring_reset_pulse(0);
+    capture_in_core_reset(reset_content, '1, ring_config('1, '1, '1));
+    wait_cycles(40);
     require(captures_checked, 2, "captures checked");
     require(patterns_checked, 1, "ring contents after reset checked");
+    require(dropped_checked, 1, "captures during a core reset");
     report_traffic();
   endtask
 
@@ -2222,6 +2272,7 @@ module pompeii_rf_tb;
     captures_checked = 0;
     for (int c = 0; c < CLUSTERS; c++) status_expect[c] = 1;
     patterns_checked = 0;
+    dropped_checked = 0;
     ring_now = '0;
     ring_known = '0;
     traffic_defaults();
@@ -2240,7 +2291,7 @@ module pompeii_rf_tb;
       "reuse":         max_cycles = 3000;
       "wb_burst":      max_cycles = 3000;
       "core_reset":    max_cycles = 16000;
-      "ring_reset":    max_cycles = 20000;
+      "ring_reset":    max_cycles = 24000;
       "enable":        max_cycles = 30000;
       default: begin
         $display("BENCH FAIL unknown test %s", test);
