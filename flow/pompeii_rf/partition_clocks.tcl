@@ -61,6 +61,7 @@ proc balance_partition_clocks {latency_file buffer_cell spacing_um delay_cell ma
   }
   set tolerance_ps 10.0
   set passes 5
+  set sources [dict create]
 
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -82,13 +83,22 @@ proc balance_partition_clocks {latency_file buffer_cell spacing_um delay_cell ma
       lappend tree_loads $iterm
     }
   }
+  # Each gate leaves its leaf net and stays unconnected while it is not being measured: a gate
+  # left on the port's net with its long wire slowed the whole tree by about 80 ps in the first
+  # T10 attempt, so the partitions balanced against that slow tree came out early. The mean
+  # counts the top's registers only.
+  set gates [dict create]
+  foreach partition $partitions {
+    set gate_pin [[partition_root_gate $partition] findITerm CLK]
+    dict set gates [$partition getName] $gate_pin
+    $gate_pin disconnect
+  }
   set late -1e9
   set rate [dict create]
+  set gate_delays [dict create]
   foreach partition $partitions {
-    set gate [partition_root_gate $partition]
-    set gate_pin [$gate findITerm CLK]
+    set gate_pin [dict get $gates [$partition getName]]
     set prefix clkbuf_root_[string map {. _ / _ [ _ ] _} [$partition getName]]
-    $gate_pin disconnect
     $gate_pin connect $root_net
     buffer_clock_wire $gate_pin $buffer_cell $spacing_um $prefix
     estimate_parasitics -placement
@@ -96,10 +106,15 @@ proc balance_partition_clocks {latency_file buffer_cell spacing_um delay_cell ma
     set length [clock_wire_length $root_net $gate_pin $boxes]
     set wire [expr {[macro_clock_arrival $gate_pin] - [net_load_arrival $root_net]}]
     dict set rate [$partition getName] [expr {$length > 1.0 ? $wire / $length : 0.45}]
+    dict set gate_delays [$partition getName] [expr {[macro_clock_arrival [$partition findITerm clk]] - [macro_clock_arrival $gate_pin]}]
     utl::info FLW 55 [format "%s: registers at %.0f ps at the earliest, the top's mean at %.0f ps; %.0f ps over %.0f um of buffered wire" \
       [$partition getName] $earliest $mean $wire $length]
     set late [expr {max($late, $earliest - $mean)}]
+    remove_clock_chain $gate_pin $prefix
+    $gate_pin disconnect
   }
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival clk slow]
 
   # DELAY AT THE TREE'S ROOT
   set count 0
@@ -135,13 +150,6 @@ proc balance_partition_clocks {latency_file buffer_cell spacing_um delay_cell ma
   utl::info FLW 58 [format "%d delay buffers at the tree's root: the top's mean from %.0f to %.0f ps; the latest partition could be %.0f ps from the mean at the earliest" \
     $count $start_mean $mean $late]
 
-  # The trial chains go before the tree's nets are listed, so that none is chosen or destroyed in use
-  foreach partition $partitions {
-    set gate_pin [[partition_root_gate $partition] findITerm CLK]
-    remove_clock_chain $gate_pin clkbuf_root_[string map {. _ / _ [ _ ] _} [$partition getName]]
-  }
-  estimate_parasitics -placement
-
   # Nets of the ungated tree and their arrival
   set tree_nets [list $root_net]
   foreach tree_buffer [macro_clock_tree_buffers $root_net] {
@@ -154,11 +162,10 @@ proc balance_partition_clocks {latency_file buffer_cell spacing_um delay_cell ma
 
   foreach partition $partitions {
     set clock_pin [$partition findITerm clk]
-    set gate [partition_root_gate $partition]
-    set gate_pin [$gate findITerm CLK]
+    set gate_pin [dict get $gates [$partition getName]]
     set prefix clkbuf_root_[string map {. _ / _ [ _ ] _} [$partition getName]]
     set ps_per_um [dict get $rate [$partition getName]]
-    set gate_delay [expr {[macro_clock_arrival $clock_pin] - [macro_clock_arrival $gate_pin]}]
+    set gate_delay [dict get $gate_delays [$partition getName]]
     set target [expr {$mean - $latency}]
     set lengths {}
     foreach net $tree_nets {
@@ -184,7 +191,9 @@ proc balance_partition_clocks {latency_file buffer_cell spacing_um delay_cell ma
       if {$pick eq ""} break
       lappend tried $pick
       remove_clock_chain $gate_pin $prefix
-      $gate_pin disconnect
+      if {[$gate_pin getNet] ne "NULL"} {
+        $gate_pin disconnect
+      }
       $gate_pin connect $pick
       buffer_clock_wire $gate_pin $buffer_cell $spacing_um $prefix
       estimate_parasitics -placement
@@ -207,8 +216,15 @@ proc balance_partition_clocks {latency_file buffer_cell spacing_um delay_cell ma
       buffer_clock_wire $gate_pin $buffer_cell $spacing_um $prefix
       estimate_parasitics -placement
     }
-    set after [macro_clock_arrival $clock_pin]
+    dict set sources [$partition getName] [$best_net getName]
+  }
+
+  # Final alignment, with every gate in place
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival clk slow]
+  foreach partition $partitions {
+    set after [macro_clock_arrival [$partition findITerm clk]]
     utl::info FLW 53 [format "%s: clock pin at %.0f ps, registers at %.0f ps against the top's mean of %.0f ps, gate fed from %s" \
-      [$partition getName] $after [expr {$after + $latency}] $mean [$best_net getName]]
+      [$partition getName] $after [expr {$after + $latency}] $mean [dict get $sources [$partition getName]]]
   }
 }

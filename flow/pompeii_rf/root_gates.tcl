@@ -233,6 +233,9 @@ proc buffer_clock_wire {load buffer_cell spacing_um prefix} {
 proc remove_clock_chain {load prefix} {
   while {1} {
     set net [$load getNet]
+    if {$net eq "NULL"} {
+      return
+    }
     set buffer ""
     foreach iterm [$net getITerms] {
       if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [string match ${prefix}_* [[$iterm getInst] getName]]} {
