@@ -221,3 +221,20 @@ Found in the first full pass of the flow
        in which the scheduler keeps rule R6.
      - run T3, flow timing after the clock tree; ``enable``, ``core_reset``
        and ``ring_reset`` runs
+   * - DR-19
+     - A partition's core reset clears its capture acknowledge toggle
+       (``cluster_ring.sv``). After an odd number of captures since the last
+       ring reset, that looks like an acknowledge to the ring side, so a
+       capture pending at a core reset is answered with the old snapshot
+       instead of being dropped, as the specification's configuration ring
+       section says. Seen in a scratch run of the bench with a capture issued
+       during a core reset after one earlier capture: all six partitions
+       loaded an old snapshot. The top's segment has no core reset on that
+       side and compares the acknowledge with the request.
+     - moderate
+     - Open. The fix is in the partition's RTL (the core side keeps its
+       acknowledge through a core reset, as the top's segment does), which
+       needs the partition's flow again. The bench's check for this case
+       is not in the bench, since it fails on the present RTL.
+     - none yet; the ``ring_reset`` run checks the case after a ring reset,
+       where the toggle is already 0

@@ -714,6 +714,70 @@ T5's; the paths behind those totals have not yet been read. T9 stops after
 global routing: its detailed routing, finish and sign-off are for the next
 session, and the build area still holds T7.
 
+Probes on T9's global route and T7's idle power
+-----------------------------------------------
+
+On T9's global-route database, ``repair_design`` with global-route
+parasitics (slew and capacitance margins of 10%), legalization and an
+incremental global route, in one session of four threads:
+
+.. code-block:: text
+
+                       after global route   after repair_design   after the incremental route
+   slew and cap misses      3963                  9                      9
+   setup slow WNS        -378.6 ps TNS -77313   -355.5 ps TNS -53773   -357.7 ps TNS -53531
+   setup fast WNS        -108.5 ps              +38.2 ps               +65.1 ps
+   hold  fast WNS         -52.0 ps TNS  -7797    -57.1 ps TNS  -7845    -57.4 ps TNS  -7829
+
+The repair took six minutes and the incremental route 19 seconds, so the top's
+hook after global routing now runs it. T9's worst hold path at FF
+(``res_data[257]`` into ``u_cluster2``) ends at a partition clock pin with 298
+ps of slew, which makes the partition's hold time 93 ps: the root gates were
+placed in the band, about 280 um above the south row's clock pins, and the
+gated clock crossed 135 um of channels to reach them.
+
+On the final netlists of T6 and R9 and the idle activity of the power check's
+run on them, the power check's own STA script,
+with a report of every top-level instance, splits the idle standard-cell power
+of 25.8 mW as: the top's placement, wire and port buffers on its input wires
+12.9 mW (7,149, 1,484 and 1,105 cells), the six partitions' cells 10.9 mW, and
+the top's registers, broadcast, arbiter and crossbar logic under 1 mW. The
+bench drives random tag and data on result ports whose valid is low.
+
+T10: the top with the registered root-gate enable, gates at the clock pins and slew repair after global routing
+------------------------------------------------------------------------------------------------------------
+
+T10 runs the top from synthesis with three changes (four threads up to global
+routing, in a work area of its own): the root gates' enable comes from a
+register (DR-18); each root gate moves to its partition's clock pin after
+global placement, and after the tree the wire from the chosen tree net to the
+gate gets BUFx12 clock buffers every 60 um along the channels; and the hook
+after global routing repairs slew and capacitance.
+
+The first attempt at the tree balanced the partitions while the gates not yet
+handled hung on the clock port's net with their long wires, which slowed the
+whole tree. Its hook reported the partitions' registers within 15 ps of the
+top's mean, but a fresh session on its database found the clock pins at 332
+to 379 ps against the 443 to 468 ps it had reported, so the partitions were 75
+to 120 ps early; setup at SS after the tree was -295.9 ps. The gates now stay
+unconnected until their own pass, and the hook reports the alignment once all
+six are in place. The second attempt, whose tree T10 keeps:
+
+.. code-block:: text
+
+                      T10                       T9
+   setup slow WNS     -219.5 ps  TNS -1219.7    -257.8 ps  TNS -1606.5
+   hold  slow WNS      +23.9 ps                  +22.8 ps
+   setup fast WNS      +76.4 ps                  +92.9 ps
+   hold  fast WNS       +9.8 ps                  +10.0 ps
+   partitions' registers  695 to 715 ps against the top's mean of 710 ps
+   standard cells     37,154 (SLVT 1.5%), 5,472.1 um2, utilization 68.5%
+
+No root-gate enable path is among the worst any more. The worst path is
+``res_valid[9]`` from the south edge into ``u_cluster4``, a north-row
+partition, whose view asks 190 ps of setup on that pin; the top's wire there
+takes 362 ps.
+
 Not done in this pass
 ---------------------
 
