@@ -234,7 +234,9 @@ Found in the first full pass of the flow
      - moderate
      - Open. The fix is in the partition's RTL (the core side keeps its
        acknowledge through a core reset, as the top's segment does), which
-       needs the partition's flow again. The bench's check for this case
-       is not in the bench, since it fails on the present RTL.
-     - none yet; the ``ring_reset`` run checks the case after a ring reset,
-       where the toggle is already 0
+       needs the partition's flow again. The bench's test for this case,
+       ``capture_in_reset``, is kept out of the listed tests, since it
+       fails on the present RTL.
+     - ``make bench-known-misses`` (fails while the defect shows: six
+       partitions load an old snapshot); the ``ring_reset`` run checks the
+       case after a ring reset, where the toggle is already 0

@@ -2106,6 +2106,25 @@ module pompeii_rf_tb;
     report_traffic();
   endtask
 
+  // One capture since the ring reset, so the capture count is odd, then a
+  // capture in the first cfg_clk cycle of a core reset: the capture is
+  // dropped and every partition segment keeps the bits shifted in before it
+  task automatic run_capture_in_reset();
+    start_up();
+    traffic_defaults();
+    init_registers();
+    mode = MODE_RANDOM;
+    wait_cycles(200);
+    drain();
+    readback(ring_config('1, '1, '1));
+    core_reset_assert();
+    capture_in_core_reset(ring_now, ring_known, ring_config('1, '1, '1));
+    wait_cycles(40);
+    require(captures_checked, 1, "captures checked");
+    require(dropped_checked, 1, "captures during a core reset");
+    report_traffic();
+  endtask
+
   task automatic run_enable();
     logic [RING_BITS-1:0] seen;
     start_up();
@@ -2293,6 +2312,7 @@ module pompeii_rf_tb;
       "core_reset":    max_cycles = 16000;
       "ring_reset":    max_cycles = 24000;
       "enable":        max_cycles = 30000;
+      "capture_in_reset": max_cycles = 9000;
       default: begin
         $display("BENCH FAIL unknown test %s", test);
         $finish;
@@ -2331,6 +2351,7 @@ module pompeii_rf_tb;
       "core_reset":    run_core_reset();
       "ring_reset":    run_ring_reset();
       "enable":        run_enable();
+      "capture_in_reset": run_capture_in_reset();
       default: ;
     endcase
     finish_bench();

@@ -146,6 +146,7 @@ took an hour for the same route (T6).
 Other targets: `make model` (both Murphi models, about four minutes),
 `make rf_cluster-route`, `make rf_cluster-views`, `make pompeii_rf-route`,
 `make pompeii_rf-finish`, and the own checks in the table above.
+`make bench-known-misses` runs the bench test `capture_in_reset`, which is not among the listed tests, and fails while the open defect DR-19 (a capture during a core reset answered with an old snapshot) still shows.
 
 ## Repository
 
