@@ -778,6 +778,29 @@ No root-gate enable path is among the worst any more. The worst path is
 partition, whose view asks 190 ps of setup on that pin; the top's wire there
 takes 362 ps.
 
+T10's global route has no overflow (1,666,342 um; 52 minutes, 21 of the
+router's extra iterations against T9's 14). The hook after it then found
+1,210 slew violations and inserted 1,264 buffers in 1,122 nets (20 minutes;
+the incremental route and legalization took under a minute). In the flow's
+timer after the hook:
+
+.. code-block:: text
+
+                      T10                         T9 (no repair after global route)
+   setup slow WNS     -214.3 ps  TNS -75007.4     -378.6 ps  TNS -77313.3
+   hold  slow WNS      -64.8 ps  TNS  -2519.3       -5.9 ps  TNS    -12.5
+   setup fast WNS      +96.9 ps                   -108.5 ps
+   hold  fast WNS      -48.6 ps  TNS  -5134.4      -52.0 ps  TNS  -7796.8
+   standard cells     38,418 (SLVT 1.4%), 5,831.6 um2, utilization 68.8%
+
+The worst setup paths run from ``u_cluster3``'s miss outputs through the
+arbiter's ranking into a lane entry's clock-gate enable (about a dozen gates
+after a 446 ps clock-to-output of the partition's view), then the result
+wires into the broadcast registers (-178.1 ps). The hold misses at SS include
+the ring's ``auto_update_q`` into the enable shadow registers (-28 ps), which
+the tree met. The flow's repair after global routing covers slew and
+capacitance only, so these wait for an ECO on the routed database.
+
 Not done in this pass
 ---------------------
 
