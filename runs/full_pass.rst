@@ -744,6 +744,38 @@ of 25.8 mW as: the top's placement, wire and port buffers on its input wires
 the top's registers, broadcast, arbiter and crossbar logic under 1 mW. The
 bench drives random tag and data on result ports whose valid is low.
 
+Surviving mutants
+-----------------
+
+The mutation check passes on both levels but named five surviving control
+mutants. One got a better test: the top's survivor 94 (a partition's capture
+acknowledge reset to 1) is now caught by ``ring_reset``, which holds the core
+in reset across a ring reset and issues a capture on the first free edge. For
+the other four, reading the RTL and the specification finds no case that the
+ports can show under the specification's rules; this is reasoning and one
+probe run, not a proof:
+
+* Top 103 (``top_lane_queue.sv`` line 63, entry 5 of lane 7 always given the
+  new-request slack): entry 5 can hold a slack below 2 only if the sixth
+  request arrives while the head has waited less than two non-stall cycles,
+  which the lane's bound rules out (specification, Arbitration, slack and
+  deadline). A probe over all twelve runs saw lane 7 full 84 times in
+  ``hot_slice`` and never with entry 5 below slack 2.
+* Top 107 (``cluster_write_buffer.sv`` line 47, the second result written in
+  a reset cycle): the entry written is never valid, since the reset clears
+  the valid bits, and forwarding and drains read valid entries only. A scratch
+  run driving two results of every cluster in every reset cycle passed on the
+  mutant.
+* Partition 10 (the clock gate of cache copy register 9 held open): the copy
+  register is read only in the cycle after a fill that opens the real gate.
+* Partition 92 (``rf_sync.sv`` line 14, the ring-side acknowledge
+  synchronizer's first stage inverted): a change is detected the same way;
+  the one false change falls on the third ``cfg_clk`` edge after a ring
+  reset, when the specification bars a capture.
+
+The probe that found survivor 94's case also found DR-19 (design review), a
+defect of the present RTL: ``make bench-known-misses`` shows it.
+
 T10: the top with the registered root-gate enable, gates at the clock pins and slew repair after global routing
 ------------------------------------------------------------------------------------------------------------
 

@@ -51,7 +51,7 @@ come from `signoff run --only bench` on the commit that carries this README.
 | Top cells, own logic | 15,000 planned, 30,000 limit | 25,784 at synthesis, 37,942 after routing (5,521 um2), 68.6% utilization with the partitions | T6 |
 | SLVT share | at most 25% of cells | partition 6.1% after the swaps (3.7% before); top 2.2% after routing | R9, T6 |
 | Flip-flops behind clock gates | at least 90% | partition 98.9%, top 97.1%, both on routed netlists | R9, T6 |
-| Mutants caught | 26 of 30, 14 of 20 control | partition 29 and 19, top 29 and 17 | bench |
+| Mutants caught | 26 of 30, 14 of 20 control | partition 29 and 19, top 30 and 18; the four survivors (partition 10 and 92, top 103 and 107) change nothing seen at the ports under the specification's rules, by reading of the RTL and a probe run, not by proof (`runs/full_pass.rst`) | bench |
 | Line and branch coverage | 90% | 100% | bench |
 | Partition power, full load, SS | none | 28.6 mW, 14.0 mW of it the macros' stated figure (estimate) | R9 |
 | Top power, full load | none | sign-off 206.0 mW with the six copies at their own runs' 28.6 mW (34.5 mW the top's own cells, T6); standard cells of both levels at SS 127.8 mW (own check, estimate) | T7, T6 |
