@@ -8,7 +8,10 @@ holds later runs to it.
 Commits of this pass's last runs: R9 was made at 3918696. T6 was routed
 and finished at 67a9e43. T7 was finished with the flow of 71ade9f, signed
 off at d0f09b1, and its final report made again at 6dc2baa. T8 ran at
-a420669, T9 at df37032. README's figures name these runs.
+a420669, T9 at df37032. T10 was synthesized at 5739dea, taken from its tree
+on with the flow of 26495d6, and signed off with the committed tree of
+7fb5470 and the pending list of the commit that records it. README's figures
+name these runs.
 
 One row per run that decided something. Slacks are in ps at the slow corner
 (setup) and the fast corner (hold), from the flow's own timer unless the row
@@ -207,4 +210,14 @@ their hold figure is before any hold repair.
      - 0
      - not run
      - 38,386 cells, SLVT 2.0%; 1,650,028 um
+     - full_pass.rst
+   * - T10
+     - pompeii_rf
+     - from synthesis (registered root-gate enable, gates at the clock pins, slew repair after global routing) to GDS; signoff (FAIL: two new items, then pending)
+     - -265.8 (signoff; -219.5 after the tree)
+     - -89,460 (signoff)
+     - -49.7 (signoff; -60.4 at SS)
+     - 0
+     - 2,365 on 245 of 1,221 windows; 1,159 shorts
+     - 38,418 cells, SLVT 1.4%; 1,540,040 um; power 207.0 mW
      - full_pass.rst

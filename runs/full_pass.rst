@@ -833,24 +833,72 @@ the ring's ``auto_update_q`` into the enable shadow registers (-28 ps), which
 the tree met. The flow's repair after global routing covers slew and
 capacitance only, so these wait for an ECO on the routed database.
 
+T10's detailed route (first pass only, 13 threads, 79 minutes) left 32,694
+violations and 1,540,040 um of wire (T6: 31,524 and 1,530,864 um). Finish
+with R9's final views took 10 minutes; its report in the flow's timer: setup
+-262.3 ps at SS and -3.7 ps at FF, hold -64.0 ps at SS and -49.7 ps at FF.
+
+T10's whole ``signoff run`` (eleven threads, 57 minutes, with ``--record``):
+SIGNOFF FAIL, 21 checks passed. Two failed items were new and not yet on the
+pending list, so the run fails rather than stays open: setup of the stall
+output at SS (-14.6 ps, ``u_cluster2``'s ``stall_req``) and the clock skew of
+the port registers (120.4 ps at SS against 62.5 ps, 678 of 2,692, the
+broadcast registers' gated leaves). Both are now pending rows; a run of the
+slack and clocks groups alone on the same database follows below.
+
+.. code-block:: text
+
+                      T10 (sign-off)                          T7 (sign-off)
+   setup func SS      -265.8 ps  TNS -89,460 (1,609 ends)     -455.5 ps  TNS -71,980 (1,290)
+   setup func TT      -109.9 ps  TNS    -390 (13)             -199.7 ps
+   setup func FF        -9.4 ps  (1)                          -105.2 ps
+   hold SS / TT / FF   -60.4 / -46.2 / -49.7 ps (78/164/241)  -31.7 / -59.6 / -72.7 ps
+   slew over 0.32 ns   1,267 pins at SS (worst 0.535 ns)      5,294 (worst 1.054 ns)
+   capacitance         passes                                 3 pins over
+   clock slew TT       131.0 ps at 46 pins (return crossbar)  204 ps at 76 (broadcast)
+   port skew           120.4 ps at SS, 678 registers          passed
+   IR drop VSS / VDD   2.97% / 2.28% at full load             16.3% / 2.67%
+   LVS shorts          1,159                                  1,061
+   routing rules       36 of 40 broken, 26,376 listed         36 of 40
+   DRC                 2,365 on 245 of 1,221 windows          2,104
+   power               207.0 mW (35.4 mW the top's cells)     206.0 mW
+   cells               38,418, 5,831.6 um2, 68.8%             37,942, 5,521 um2, 68.6%
+
+The root gates' enables, T7's worst paths, are met. The worst setup paths are
+the result wires from the south edge into the broadcast registers and the
+partitions' miss outputs through the arbiter's ranking into its clock-gate
+enables; the worst hold paths run from ``res_data`` into the middle column's
+broadcast registers and between broadcast registers along the scan chain,
+where the gated leaves arrive up to 121 ps after the registers' mean (the
+port-skew item). Why those leaves are late has not been read yet.
+
+Own checks on T10's and R9's final netlists:
+
+* flat timing fails: setup -238.4 ps at SS (``u_cluster2``'s miss register
+  into the arbiter's slice clock-gate enable), hold -117.7 ps at SS and -78.3
+  ps at FF from ``res_data`` into the broadcast registers, all inside the top.
+  The hold misses into the partitions that T6 showed (-47.3 ps at SS) are gone.
+* scan shift passes on all 14 chains (5,400 and 34 top flops, 5,642 and 73 in
+  each copy);
+* clock gates cover 96.9% of the top's flops; SLVT is 1.4% of its cells;
+* the power ratios: full load 128.84 mW of standard cells at SS, idle 0.203
+  (fails), two clusters 0.441 (passes), every pin annotated, estimates on the
+  abstract macro model;
+* the summed IR drop is 5.42% at 1.25 times full load (top 3.71%, partition
+  1.71%), against 22.12% with T7.
+
 Not done in this pass
 ---------------------
 
 * A converged detailed route of the top: the router runs its first pass only
-  (about an hour on thirteen threads), so the top's GDS carries that pass's
-  shorts and spacing violations.
-* A top ECO for slew and hold that reaches the router (T8 stopped in the
-  incremental global route), and with it the return crossbar's hold misses
-  and the result wires' slew.
-* The top routed and signed off with both floorplan fixes (T9 reached
-  global routing), for the drop at the notch rail and the root gates' slew,
-  and the reading of T9's worse totals at global route.
-* An ECO for the swapped partition's slew misses and its last setup miss
-  that keeps its routing: the reroute mode routes the whole partition again
-  (R7).
-* A denser grid over the partition's macros for its drop.
-* DR-18, which needs a change to the interlock.
-* The idle power ratio: isolation of invalid result data, or a ruling on the
-  idle case's inputs.
-* The hold misses that flat timing finds from the broadcast registers into
-  the partitions, which the partition's views do not show.
+  (79 minutes on thirteen threads in T10), so the top's GDS carries that
+  pass's shorts and spacing violations.
+* An ECO on the routed top for setup (result wires, arbiter), hold (broadcast
+  registers), slew and the broadcast registers' late gated leaves; T8 showed
+  that the incremental global route of thousands of nets does not fit a
+  session.
+* An ECO for the partition's slew misses and its last setup miss that keeps
+  its routing, and a denser grid over its macros for its drop.
+* DR-19, whose fix is in the partition's RTL.
+* The idle power ratio: isolation of invalid result data at the ports, or a
+  ruling on the idle case's inputs.

@@ -12,24 +12,27 @@ hooks.
 
 ![Partition after routing, run R6](doc/rf_cluster_routed.png)
 
-![Top after routing, run T6 (T7 is the same layout)](doc/pompeii_rf_routed.png)
+![Top after routing, run T10](doc/pompeii_rf_routed.png)
 
 **Status: not signed off.** Both levels are routed, have a GDS and have had a
-whole `signoff run`, each ending in SIGNOFF OPEN: every failed item is on
-`signoff/pending` with its figure and cause. The partition (run R9, after a
-threshold-swap ECO on its routed database) misses setup at SS by 0.12 ps on
-one endpoint, the slew limit on its scan-enable leaves and its IR drop
-share. The top (runs T6 and T7: routed once, finished again with the
-finished partition's views) is routed with the detailed router's first pass
-only, so its GDS carries that pass's violations (1,061 shorts traced by
-sign-off); it misses setup at SS by 455 ps on the root gates' enables (DR-18
-in the review table, which needs an architecture change), hold at FF by 73
-ps into the return crossbar, the slew limit on the result wires into the
-broadcast registers, and its drop limit at one rail along the notch. The
-floorplan is since mended for that rail and for the root gates' drive; with
-both, the top's worst setup at SS is 108 ps better after the clock tree and
-63 ps better after global routing (T9, no overflow), though its totals at
-global routing are worse, and it has not yet been detailed-routed with them. `runs/full_pass.rst` holds the records.
+whole `signoff run`; every failed item is on `signoff/pending` with its figure
+and cause. The partition (run R9, after a threshold-swap ECO on its routed
+database) ends in SIGNOFF OPEN: it misses setup at SS by 0.12 ps on one
+endpoint, the slew limit on its scan-enable leaves and its IR drop share. The
+top (run T10, rebuilt from synthesis after the RTL's last change, DR-18's
+registered root-gate enable, with the root gates at the partitions' clock
+pins and slew repair after global routing) is routed with the detailed
+router's first pass only, so its GDS carries that pass's violations (1,159
+shorts traced by sign-off). Against T7 it no longer misses on the root gates'
+enables: setup at SS is -265.8 ps (T7 -455.5) on the result wires into the
+broadcast registers and the partitions' miss outputs into the arbiter, setup
+at FF -9.4 ps (T7 -105.2), hold -60.4 ps at SS and -49.7 ps at FF into and
+between the broadcast registers, slew over the limit at 1,267 pins (T7
+5,294), and the drop 2.97% on VSS (T7 16.3%). Its whole run ends in SIGNOFF FAIL, because two new failing items (the
+stall output's setup at SS, by 14.6 ps, and the port registers' clock skew,
+120 ps against 62.5 ps) were not yet on the pending list; they are now.
+`runs/full_pass.rst` holds the records; DR-19, a defect found in this pass, is
+open (`make bench-known-misses`).
 
 ## Targets and measured results
 
@@ -43,25 +46,25 @@ come from `signoff run --only bench` on the commit that carries this README.
 | Hit rate, random traffic | none | 0.728 (cache alone 0.355) | bench `random` |
 | Stall rate, random traffic | none | 0.158, contention alone 0.010 | bench `random` |
 | Core clock, partition | 1.25 ns, 40 ps uncertainty, 5% OCV | sign-off: setup -0.12 ps at SS (1 endpoint, `stall` into an operand stage's clock-gate enable) after threshold swaps; outputs met; before the swaps -29.5 ps (390 endpoints) and -36.2 ps on the feedthrough | R9, R6 |
-| Core clock, top | as above | sign-off: setup -455.5 ps at SS on the root gates' enables (DR-18), 1,290 of 18,543 endpoints; -199.7 ps at TT and -105.2 ps at FF on the result wires into the broadcast registers; flat timing -446.6 ps at SS | T7 |
-| Hold at FF | no violation | partition +2.2 ps at sign-off; top -72.7 ps at sign-off (192 endpoints into the return crossbar), -80.2 ps flat; flat hold at SS -47.3 ps from the broadcast registers into the partitions | R9, T7 |
+| Core clock, top | as above | sign-off: setup -265.8 ps at SS, 1,609 of 18,567 endpoints, on the result wires into the broadcast registers and the partitions' miss outputs into the arbiter; -110.0 ps at TT, -9.4 ps at FF; stall output -14.6 ps at SS; flat timing -238.4 ps at SS (T7: -455.5 ps on the root gates' enables, which DR-18's change removed) | T10 |
+| Hold at FF | no violation | partition +2.2 ps at sign-off; top -49.7 ps at sign-off (241 endpoints, into and between the broadcast registers; -60.4 ps at SS), -78.3 ps flat; no flat hold miss into the partitions | R9, T10 |
 | Partition routing and DRC | no violation | 0 router violations, 395,540 um of wire; DRC clean on the 36 of 144 windows that sign-off ran; LVS by tracing clean | R6 |
-| Top routing and DRC | no overflow, no violation | 0 overflow at global route against the partitions' routing envelope; the router's first pass only: 31,524 violations, 1,530,864 um; sign-off traced 1,061 shorts, and the deck found 2,104 violations on 245 of 1,221 windows | T5, T6 |
+| Top routing and DRC | no overflow, no violation | 0 overflow at global route against the partitions' routing envelope; the router's first pass only: 32,694 violations, 1,540,040 um; sign-off traced 1,159 shorts, and the deck found 2,365 violations on the 245 of 1,221 windows it ran | T10 |
 | Partition cells | 26,000 planned, 52,000 limit | 39,946 after routing, 5,911.7 um2, 53.0% utilization | R6 |
-| Top cells, own logic | 15,000 planned, 30,000 limit | 25,784 at synthesis, 37,942 after routing (5,521 um2), 68.6% utilization with the partitions | T6 |
-| SLVT share | at most 25% of cells | partition 6.1% after the swaps (3.7% before); top 2.2% after routing | R9, T6 |
-| Flip-flops behind clock gates | at least 90% | partition 98.9%, top 97.1%, both on routed netlists | R9, T6 |
+| Top cells, own logic | 15,000 planned, 30,000 limit | 25,918 at synthesis, 38,418 after routing (5,831.6 um2), 68.8% utilization with the partitions | T10 |
+| SLVT share | at most 25% of cells | partition 6.1% after the swaps (3.7% before); top 1.4% after routing | R9, T10 |
+| Flip-flops behind clock gates | at least 90% | partition 98.9%, top 96.9%, both on routed netlists | R9, T10 |
 | Mutants caught | 26 of 30, 14 of 20 control | partition 29 and 19, top 30 and 18; the four survivors (partition 10 and 92, top 103 and 107) change nothing seen at the ports under the specification's rules, by reading of the RTL and a probe run, not by proof (`runs/full_pass.rst`) | bench |
 | Line and branch coverage | 90% | 100% | bench |
 | Partition power, full load, SS | none | 28.6 mW, 14.0 mW of it the macros' stated figure (estimate) | R9 |
-| Top power, full load | none | sign-off 206.0 mW with the six copies at their own runs' 28.6 mW (34.5 mW the top's own cells, T6); standard cells of both levels at SS 127.8 mW (own check, estimate) | T7, T6 |
-| Idle power ratio | at most 15% of full load | 0.202 (25.8 of 127.8 mW), missed; estimate on the abstract macro model | own check on T6 and R9 |
-| Two-cluster power ratio | at most 45% of full load | 0.440 (56.3 of 127.8 mW); estimate on the abstract macro model | own check on T6 and R9 |
-| Static IR drop | 3% at 1.25 times full load (partition 0.6% at full load) | 22.1% summed at 1.25 times full load: partition 1.37% at a main-file macro, top 16.3% on VSS and 2.67% on VDD at one rail along the notch (floorplan since mended) | R9, T7 |
+| Top power, full load | none | sign-off 207.0 mW with the six copies at their own runs' 28.6 mW (35.4 mW the top's own cells); standard cells of both levels at SS 128.84 mW (own check, estimate) | T10 |
+| Idle power ratio | at most 15% of full load | 0.203 (26.14 of 128.84 mW), missed; half of it the top's buffers on its input wires carrying the bench's random data on invalid result ports (by instance on T6); estimate on the abstract macro model | own check on T10 and R9 |
+| Two-cluster power ratio | at most 45% of full load | 0.441 (56.85 of 128.84 mW); estimate on the abstract macro model | own check on T10 and R9 |
+| Static IR drop | 3% at 1.25 times full load (partition 0.6% at full load) | 5.42% summed at 1.25 times full load: partition 1.37% at a main-file macro, top 2.97% on VSS (east strip) and 2.28% on VDD at full load against its 1.8% (T7: 16.3% on the rail along the notch, since ended) | R9, T10 |
 | Channels between partitions | at most 12 um | 10.37 um between columns, 11.88 um between rows | T2, T3 |
 
 Sign-off slack by mode and corner, WNS / TNS in ps with the failing
-endpoints (R9 for the partition, T7 for the top):
+endpoints (R9 for the partition, T10 for the top):
 
 | Level | Mode | Corner | Setup | Hold |
 | --- | --- | --- | --- | --- |
@@ -71,12 +74,12 @@ endpoints (R9 for the partition, T7 for the top):
 | rf_cluster | shift | SS | +1050.8 / 0 | +8.97 / 0 |
 | rf_cluster | shift | TT | +1118.1 / 0 | +5.93 / 0 |
 | rf_cluster | shift | FF | +1153.8 / 0 | +2.20 / 0 |
-| pompeii_rf | func | SS | -455.46 / -71,980 (1,290) | -31.70 / -173.5 (10) |
-| pompeii_rf | func | TT | -199.71 / -4,198 (57) | -59.63 / -930.3 (72) |
-| pompeii_rf | func | FF | -105.24 / -763.8 (22) | -72.66 / -2,968 (192) |
-| pompeii_rf | shift | SS | +1061.9 / 0 | -31.70 / -173.5 (10) |
-| pompeii_rf | shift | TT | +1122.3 / 0 | -59.63 / -930.3 (72) |
-| pompeii_rf | shift | FF | +1156.1 / 0 | -72.66 / -2,968 (192) |
+| pompeii_rf | func | SS | -265.83 / -89,460 (1,609) | -60.40 / -1,708 (78) |
+| pompeii_rf | func | TT | -109.94 / -390.2 (13) | -46.16 / -2,295 (164) |
+| pompeii_rf | func | FF | -9.37 / -9.4 (1) | -49.72 / -4,307 (241) |
+| pompeii_rf | shift | SS | +1066.4 / 0 | -60.40 / -1,708 (78) |
+| pompeii_rf | shift | TT | +1126.6 / 0 | -46.16 / -2,295 (164) |
+| pompeii_rf | shift | FF | +1159.3 / 0 | -49.72 / -4,307 (241) |
 
 The top's figures time each partition by its Liberty view; flat timing is in
 the own checks below.
@@ -88,13 +91,13 @@ case that it must reject (`make own-checks-bad`).
 
 | Check | Target | Result | Netlist |
 | --- | --- | --- | --- |
-| Scan shift through every chain | `rf_cluster-scan-sim`, `pompeii_rf-scan-sim` | partition: chains of 5,642 and 73 flops shift intact; top: all 14 chains (5,388 and 34 top flops, 5,642 and 73 in each copy) shift intact | R9, T6 |
+| Scan shift through every chain | `rf_cluster-scan-sim`, `pompeii_rf-scan-sim` | partition: chains of 5,642 and 73 flops shift intact; top: all 14 chains (5,400 and 34 top flops, 5,642 and 73 in each copy) shift intact | R9, T10 |
 | No unknown control output after reset (Icarus, four-state) | `four-state` | 0 unknown outputs on the RTL of both levels and on the routed partition netlist after the swaps | R9 |
-| Clock-gate coverage, at least 90% | `clock-gate-coverage` | partition 98.9%, top 97.1% | R9, T6 |
-| SLVT share, at most 25% | `slvt-share` | partition 6.1%, top 2.2% | R9, T6 |
-| Flat timing of both levels in sta | `flat-timing` | fails: setup -446.6 ps at SS (DR-18), hold -47.3 ps at SS into the partitions and -80.2 ps at FF into the return crossbar | T6, R9 |
-| Power ratios from the testbench's activity | `power-ratios` | fails: idle 0.202 (limit 0.15), two clusters 0.440 (limit 0.45), every pin annotated | T6, R9 |
-| Summed static IR drop against 3% | `ir-total` | fails: 22.12% at 1.25 times full load (partition 1.71%, top 20.41%) | R9, T7 |
+| Clock-gate coverage, at least 90% | `clock-gate-coverage` | partition 98.9%, top 96.9% | R9, T10 |
+| SLVT share, at most 25% | `slvt-share` | partition 6.1%, top 1.4% | R9, T10 |
+| Flat timing of both levels in sta | `flat-timing` | fails: setup -238.4 ps at SS (a partition's miss register into the arbiter), hold -117.7 ps at SS and -78.3 ps at FF into the broadcast registers, within the top; no hold miss into the partitions (T6: -47.3 ps) | T10, R9 |
+| Power ratios from the testbench's activity | `power-ratios` | fails: idle 0.203 (limit 0.15), two clusters 0.441 (limit 0.45), every pin annotated | T10, R9 |
+| Summed static IR drop against 3% | `ir-total` | fails: 5.42% at 1.25 times full load (partition 1.71%, top 3.71%) | R9, T10 |
 | Floorplan: utilization, channels, pin sides, density | `rf_cluster-checks` | passes in CI on the placed partition | CI |
 | Partition views hold the finished partition's GDS | `pompeii_rf-views-check` | rejected T6's views, written from an earlier ECO attempt; rerun after `rf_cluster-views` | T6 |
 | Finished partition within the routing envelope that the top was routed against | `pompeii_rf-envelope-check` | passes: the obstructions of R8's LEF (0.313 to 111.773 um in x, M1 to M6) lie within the 112.32 um outline | R8 |
