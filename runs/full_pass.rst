@@ -843,8 +843,9 @@ SIGNOFF FAIL, 21 checks passed. Two failed items were new and not yet on the
 pending list, so the run fails rather than stays open: setup of the stall
 output at SS (-14.6 ps, ``u_cluster2``'s ``stall_req``) and the clock skew of
 the port registers (120.4 ps at SS against 62.5 ps, 678 of 2,692, the
-broadcast registers' gated leaves). Both are now pending rows; a run of the
-slack and clocks groups alone on the same database follows below.
+broadcast registers' gated leaves). Both are now pending rows, and a run of the
+slack and clocks groups alone on the same database (``--only slack,clocks``,
+eight threads, 21 minutes) says OPEN for both: every failed item is pending.
 
 .. code-block:: text
 

@@ -30,7 +30,9 @@ at FF -9.4 ps (T7 -105.2), hold -60.4 ps at SS and -49.7 ps at FF into and
 between the broadcast registers, slew over the limit at 1,267 pins (T7
 5,294), and the drop 2.97% on VSS (T7 16.3%). Its whole run ends in SIGNOFF FAIL, because two new failing items (the
 stall output's setup at SS, by 14.6 ps, and the port registers' clock skew,
-120 ps against 62.5 ps) were not yet on the pending list; they are now.
+120 ps against 62.5 ps) were not yet on the pending list; with them added,
+a run of the slack and clocks groups alone on the same database says OPEN for
+both.
 `runs/full_pass.rst` holds the records; DR-19, a defect found in this pass, is
 open (`make bench-known-misses`).
 
