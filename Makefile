@@ -6,43 +6,13 @@ THREADS ?= 4
 export TMPDIR := /tmp
 
 help:
-	@echo "targets: bench bench-known-misses model ci signoff, the flow stages in flow/flow.mk and flow/top.mk, the own checks in flow/*.mk"
+	@echo "targets: bench model ci signoff, the flow stages in flow/flow.mk and flow/top.mk, the own checks in flow/*.mk"
 
 # FUNCTION
 
 bench:
 	signoff run signoff/pompeii_rf.toml --only lock,design,bench --out build/signoff/bench-pompeii_rf
 	signoff run signoff/rf_cluster.toml --only lock,design,bench --out build/signoff/bench-rf_cluster
-
-# Bench runs of open design-review defects, outside the listed tests because they fail on the
-# present RTL: capture_in_reset shows DR-19. The target fails while a defect still shows.
-MISSES_DIR     = build/known_misses
-MISSES_SOURCES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
-MISSES_PERIOD  = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-MISSES_GATES   = $(shell grep -ohE '\bICG\w+_ASAP7_75t_\w+' $(MISSES_SOURCES) | sort -u)
-
-bench-known-misses:
-	@mkdir -p $(MISSES_DIR)
-	@python3 -c 'import sys; sys.path.insert(0, "scripts"); from scan_shift_sim import CLOCK_GATE_MODEL; \
-	  print("".join(CLOCK_GATE_MODEL.format(name=cell) for cell in sys.argv[1:]), end="")' \
-	  $(MISSES_GATES) > $(MISSES_DIR)/clock_gates.v
-	@echo "building the bench in $(MISSES_DIR)"
-	@verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
-	  --top-module pompeii_rf_tb -Itb -Irtl --Mdir $(MISSES_DIR)/obj -o bench \
-	  $(MISSES_DIR)/clock_gates.v rtl/models/fakeregfile_64x64.v $(MISSES_SOURCES) \
-	  > $(MISSES_DIR)/build.log 2>&1 || { tail -20 $(MISSES_DIR)/build.log; echo "the bench does not build, see $(MISSES_DIR)/build.log"; exit 2; }
-	@log=$(MISSES_DIR)/capture_in_reset.log; \
-	$(MISSES_DIR)/obj/bench +verilator+seed+1 +test=capture_in_reset +period_ns=$(MISSES_PERIOD) > $$log 2>&1; \
-	status=$$?; \
-	grep -E '^(BENCH|COVER)' $$log; \
-	if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
-	  echo "DR-19 no longer reproduces: +test=capture_in_reset passes ($$log)"; \
-	elif grep -qE '^BENCH FAIL \[ring\] capture [0-9]+ during a core reset' $$log; then \
-	  echo "known miss DR-19 is still present: +test=capture_in_reset fails ($$log)"; exit 1; \
-	else \
-	  echo "+test=capture_in_reset fails for another reason than DR-19 (exit $$status, $$log)"; exit 2; \
-	fi
 
 model:
 	command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)
@@ -132,4 +102,4 @@ own-checks-bad:
 -include flow/power.mk
 -include flow/levels.mk
 
-.PHONY: help bench bench-known-misses model ci ci-top ci-cluster ci-flow rf_cluster-placed-views rf_cluster-grt-views signoff signoff-runs signoff-rf_cluster signoff-pompeii_rf own-checks own-checks-bad
+.PHONY: help bench model ci ci-top ci-cluster ci-flow rf_cluster-placed-views rf_cluster-grt-views signoff signoff-runs signoff-rf_cluster signoff-pompeii_rf own-checks own-checks-bad

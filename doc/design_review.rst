@@ -232,11 +232,15 @@ Found in the first full pass of the flow
        loaded an old snapshot. The top's segment has no core reset on that
        side and compares the acknowledge with the request.
      - moderate
-     - Open. The fix is in the partition's RTL (the core side keeps its
-       acknowledge through a core reset, as the top's segment does), which
-       needs the partition's flow again. The bench's test for this case,
-       ``capture_in_reset``, is kept out of the listed tests, since it
-       fails on the present RTL.
-     - ``make bench-known-misses`` (fails while the defect shows: six
-       partitions load an old snapshot); the ``ring_reset`` run checks the
-       case after a ring reset, where the toggle is already 0
+     - The core side of the handshake takes the ring reset, through a
+       two-flop synchronizer of its own in the core clock
+       (``u_ring_reset_sync``), in place of the core reset. A core reset
+       no longer touches the acknowledge: through it the core side follows
+       the request toggle and takes no snapshot, so a capture pending at a
+       core reset is dropped. Its request synchronizer takes no reset, since
+       the request toggle is 0 through a ring reset. The crossing is listed
+       for sign-off as a synchroniser.
+     - the last part of the ``core_reset`` run (a third capture, then a
+       capture in a core reset), which fails on the RTL before the fix:
+       partitions 1 to 5 change their ring bits; the ``ring_reset`` run
+       checks the case after a ring reset

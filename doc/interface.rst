@@ -421,7 +421,9 @@ snapshot, so its segment keeps the bits that were shifted into it, and
 software captures only after reading back every partition it wants to read
 as enabled. During a core reset the core side follows the request toggle
 without answering it, so a capture pending at a core reset is dropped and
-must be issued again. The first ring operation after a ring reset ends must
+must be issued again. Only a ring reset clears the core side of the capture
+handshake, through a two-flop synchronizer of the core clock; a core reset
+leaves the acknowledge as it is. The first ring operation after a ring reset ends must
 wait four ``cfg_clk`` cycles, for the ring's own update.
 
 Counters are 16 bits, count core cycles or sources, wrap, and are cleared by a

@@ -509,10 +509,14 @@ because ``scan_en`` is static in operation, and ``shift`` mode times every
 path from it at its real period.
 
 The two domains meet only at the enable synchronizers, the update and capture
-toggles and the fields they qualify. Those paths are held to one core period
-(1.25 ns) by a maximum-delay constraint. The partition's ``clk`` pin receives
-the core clock from its root gate in the top, and its ``cfg_clk`` is not
-gated.
+toggles and the fields they qualify, and, in each partition, the ring reset's
+synchronizer on the core side of the capture handshake (DR-19). Those paths
+are held to one core period (1.25 ns) by a maximum-delay constraint. In the
+partition's own constraints the ring reset port is a false path into the
+core clock, since it reaches only that synchronizer's first stage; at the
+top the wire to it is held by the top's maximum delay. The partition's
+``clk`` pin receives the core clock from its root gate in the top, and its
+``cfg_clk`` is not gated.
 
 Main sizes
 ----------
@@ -765,35 +769,40 @@ The top-level testbench is self-checking and tests the partitions where they
 stand. Its twelve runs should take under 40 s together, so that CI can run
 them on every landing.
 
-==================  ===========================================================
-Run                 Traffic and result
-==================  ===========================================================
-``workload``        full load, prints ``FIGURE issues_per_cycle`` (goal 12) and
-                    ``FIGURE reads_per_cycle`` (goal 24), activity for power
-``idle``            no issue, ring shifting, idle power ratio
-``two_clusters``    clusters 0 and 1 at full load, power ratio
-``random``          random traffic with reuse, hit rate, stall rate and
-                    contention stalls apart
-``excess_misses``   each cluster misses four times in consecutive cycles
-``hot_slice``       misses crowd one slice, deadline stalls
-``reuse``           reallocation at the shortest legal distance
-``wb_burst``        results at and beyond the burst limit, reads on the drain
-                    edge
-``core_reset``      core reset alone in mid-traffic, with clusters disabled
-``ring_reset``      ring reset alone after one and after two updates
-``enable``          disable and re-enable with traffic in flight and updates
-                    while disabled
-``readback``        counters and status over the ring
-==================  ===========================================================
+======================  =======================================================
+Run                     Traffic and result
+======================  =======================================================
+``workload``            full load, prints ``FIGURE issues_per_cycle`` (goal 12) and
+                        ``FIGURE reads_per_cycle`` (goal 24), activity for power
+``idle``                no issue, ring shifting, idle power ratio
+``two_clusters``        clusters 0 and 1 at full load, power ratio
+``random``              random traffic with reuse, hit rate, stall rate and
+                        contention stalls apart
+``excess_misses``       each cluster misses four times in consecutive cycles
+``hot_slice``           misses crowd one slice, deadline stalls
+``reuse``               reallocation at the shortest legal distance
+``wb_burst``            results at and beyond the burst limit, reads on the drain
+                        edge
+``core_reset``          core reset alone in mid-traffic, with clusters disabled;
+                        a capture in a core reset after an odd number of
+                        captures is dropped (DR-19)
+``ring_reset``          ring reset alone after one and after two updates
+``enable``              disable and re-enable with traffic in flight and updates
+                        while disabled
+``readback``            counters and status over the ring
+======================  =======================================================
 
 RTL freeze
 ----------
 
 The RTL of both levels is frozen after the first full pass of the flow. Its
-last change is the registered enable of the root gates (DR-18), whose reason is
-the sign-off timing report of run T7: setup at SS missed by 455.5 ps from
-``sel_valid`` into a root gate's enable. A later change needs a reason from a
-report, a review or a failing test.
+last change is the partition's capture acknowledge (DR-19), whose reason is a
+failing bench test: a bench run saw a capture pending at a core reset
+answered with an old snapshot. The change before it is the
+registered enable of the root gates (DR-18), whose reason is the sign-off
+timing report of run T7: setup at SS missed by 455.5 ps from ``sel_valid``
+into a root gate's enable. A later change needs a reason from a report, a
+review or a failing test.
 
 Dependent issue distance (open question)
 ----------------------------------------

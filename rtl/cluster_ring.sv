@@ -161,21 +161,34 @@ module cluster_ring (
   assign pred_enable = pred_enable_q;
 
   // CAPTURE HANDSHAKE, CORE SIDE
+  // The ring reset, not the core reset, clears this side, so that a core reset never changes the
+  // acknowledge. During a core reset the core side follows the request toggle without answering
+  // it, and a capture pending then is dropped. The ring reset reaches the core clock through its
+  // own synchronizer.
 
+  logic ring_reset_sync_n;
   logic capture_sync;
   logic capture_seen_q;
 
+  rf_sync u_ring_reset_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (cfg_rst_n),
+    .sync_out (ring_reset_sync_n)
+  );
+
+  // The request toggle is zero through a ring reset, so this synchronizer needs no reset
   rf_sync u_capture_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .async_in (capture_toggle_q),
     .sync_out (capture_sync)
   );
 
-  assign capture_take = (capture_sync != capture_seen_q);
+  assign capture_take = rst_n && (capture_sync != capture_seen_q);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!ring_reset_sync_n) begin
       capture_seen_q <= 1'b0;
       ack_toggle_q   <= 1'b0;
     end else begin

@@ -34,6 +34,11 @@ from = ["u_ring.ack_toggle_q*"]
 reason = "capture acknowledge of the core, on a two-flop synchronizer of the ring clock"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["cfg_rst_n"]
+reason = "ring reset, on a two-flop synchronizer of the core clock that clears the core side of the capture handshake"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ring.rc_enable_shadow_q*", "u_ring.pred_enable_shadow_q*"]
 reason = "held shadow fields, copied into the core once the update toggle has passed its synchronizer"

@@ -2020,7 +2020,17 @@ module pompeii_rf_tb;
     w_miss = 40;
     wait_cycles(300);
     drain();
-    require(captures_checked, 2, "captures checked");
+
+    // A third capture, so the count since the ring reset is odd, then a
+    // capture in the first cfg_clk cycle of a core reset: the capture is
+    // dropped and every partition segment keeps the bits shifted in before it
+    // (DR-19)
+    readback(ring_config('1, '1, '1));
+    core_reset_assert();
+    capture_in_core_reset(ring_now, ring_known, ring_config('1, '1, '1));
+    wait_cycles(40);
+    require(captures_checked, 3, "captures checked");
+    require(dropped_checked, 1, "captures during a core reset");
     report_traffic();
   endtask
 
@@ -2102,25 +2112,6 @@ module pompeii_rf_tb;
     wait_cycles(40);
     require(captures_checked, 2, "captures checked");
     require(patterns_checked, 1, "ring contents after reset checked");
-    require(dropped_checked, 1, "captures during a core reset");
-    report_traffic();
-  endtask
-
-  // One capture since the ring reset, so the capture count is odd, then a
-  // capture in the first cfg_clk cycle of a core reset: the capture is
-  // dropped and every partition segment keeps the bits shifted in before it
-  task automatic run_capture_in_reset();
-    start_up();
-    traffic_defaults();
-    init_registers();
-    mode = MODE_RANDOM;
-    wait_cycles(200);
-    drain();
-    readback(ring_config('1, '1, '1));
-    core_reset_assert();
-    capture_in_core_reset(ring_now, ring_known, ring_config('1, '1, '1));
-    wait_cycles(40);
-    require(captures_checked, 1, "captures checked");
     require(dropped_checked, 1, "captures during a core reset");
     report_traffic();
   endtask
@@ -2309,10 +2300,9 @@ module pompeii_rf_tb;
       "hot_slice":     max_cycles = 3000;
       "reuse":         max_cycles = 3000;
       "wb_burst":      max_cycles = 3000;
-      "core_reset":    max_cycles = 16000;
+      "core_reset":    max_cycles = 20000;
       "ring_reset":    max_cycles = 24000;
       "enable":        max_cycles = 30000;
-      "capture_in_reset": max_cycles = 9000;
       default: begin
         $display("BENCH FAIL unknown test %s", test);
         $finish;
@@ -2351,7 +2341,6 @@ module pompeii_rf_tb;
       "core_reset":    run_core_reset();
       "ring_reset":    run_ring_reset();
       "enable":        run_enable();
-      "capture_in_reset": run_capture_in_reset();
       default: ;
     endcase
     finish_bench();

@@ -148,8 +148,20 @@ proc attach_macro_clocks {buffer_name gap_um reach_um} {
         lappend candidates [list $distance $tree_buffer]
       }
     }
+    # R10's tree left no buffer within reach of one macro: the nearest five then serve, and the
+    # measured arrival below judges them like any other
     if {[llength $candidates] == 0} {
-      utl::error FLW 964 "No buffer of the [$root_net getName] tree lies within $reach_um um of $inst_name"
+      set all {}
+      foreach tree_buffer [macro_clock_tree_buffers $root_net] {
+        lassign [$tree_buffer getLocation] x y
+        lappend all [list [expr {abs($x - $spot_x) + abs($y - $pin_y)}] $tree_buffer]
+      }
+      if {[llength $all] == 0} {
+        utl::error FLW 964 "The [$root_net getName] tree has no buffer for $inst_name"
+      }
+      set candidates [lrange [lsort -integer -index 0 $all] 0 4]
+      utl::warn FLW 968 [format "No buffer of the %s tree lies within %.0f um of %s; the nearest lies %.1f um away" \
+        [$root_net getName] $reach_um $inst_name [expr {[lindex $candidates 0 0] / double($dbu)}]]
     }
     set candidates [lsort -integer -index 0 $candidates]
 

@@ -33,8 +33,9 @@ stall output's setup at SS, by 14.6 ps, and the port registers' clock skew,
 120 ps against 62.5 ps) were not yet on the pending list; with them added,
 a run of the slack and clocks groups alone on the same database says OPEN for
 both.
-`runs/full_pass.rst` holds the records; DR-19, a defect found in this pass, is
-open (`make bench-known-misses`).
+`runs/full_pass.rst` holds the records. DR-19, a defect found in this pass,
+is fixed in the partition's RTL after T10; the bench's `core_reset` run now
+ends with the failing case, and fails on the RTL before the fix.
 
 ## Targets and measured results
 
@@ -106,14 +107,20 @@ case that it must reject (`make own-checks-bad`).
 
 ## RTL freeze
 
-The RTL is frozen. Its last change is the registered enable of the
-partitions' root clock gates (DR-18 in the review table), whose reason is
-T7's sign-off timing report: setup at SS missed by 455.5 ps from `sel_valid`
-into a root gate's enable, which is clocked the partition's tree latency ahead
-of the top's registers. The interlock now decides a cycle ahead, so a gate
-closes one cycle later, and the specification's cluster enable section and
-rule R6 say what that changes. Later RTL changes need a reason from a report,
-a review or a failing test.
+The RTL is frozen. Its last change is DR-19 in the review table, the
+partition's capture acknowledge, whose reason is a failing bench test: with a
+capture issued during a core reset after an odd number of captures, a bench
+run saw all six partitions load an old snapshot, where the
+specification's configuration ring section says the capture is dropped. The
+core side of the capture handshake now takes the ring reset, through a
+synchronizer of its own, in place of the core reset. The change before it is
+the registered enable of the partitions' root clock gates (DR-18), whose
+reason is T7's sign-off timing report: setup at SS missed by 455.5 ps from
+`sel_valid` into a root gate's enable, which is clocked the partition's tree
+latency ahead of the top's registers. The interlock now decides a cycle
+ahead, so a gate closes one cycle later, and the specification's cluster
+enable section and rule R6 say what that changes. Later RTL changes need a
+reason from a report, a review or a failing test.
 
 ## Using the repository
 
@@ -151,7 +158,6 @@ took an hour for the same route (T6).
 Other targets: `make model` (both Murphi models, about four minutes),
 `make rf_cluster-route`, `make rf_cluster-views`, `make pompeii_rf-route`,
 `make pompeii_rf-finish`, and the own checks in the table above.
-`make bench-known-misses` runs the bench test `capture_in_reset`, which is not among the listed tests, and fails while the open defect DR-19 (a capture during a core reset answered with an old snapshot) still shows.
 
 ## Repository
 
