@@ -128,6 +128,16 @@ pompeii_rf-eco-probe: pompeii_rf-eco-input
 	$(POMPEII_RF_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RF_ECO_PROBE=1 \
 	  RUN_LOG_NAME_STEM=6_0_eco_probe
 
+# Probe of moving the stage clock gates on a fresh tree of the placed top (flow/pompeii_rf/gated_branches.tcl)
+GATED_TOLERANCE ?= 20
+GATED_RADIUS    ?= 40
+GATED_PASSES    ?= 4
+.PHONY: pompeii_rf-gated-probe
+pompeii_rf-gated-probe:
+	$(POMPEII_RF_ORFS) $(POMPEII_RF_EARLY) run RUN_SCRIPT=$(CURDIR)/flow/pompeii_rf/gated_probe.tcl \
+	  GATED_TOLERANCE=$(GATED_TOLERANCE) GATED_RADIUS=$(GATED_RADIUS) GATED_PASSES=$(GATED_PASSES) \
+	  RUN_LOG_NAME_STEM=4_gated_probe_$(GATED_RADIUS)
+
 # Slack, worst paths, a global route kept only for its congestion report, and a picture
 pompeii_rf-place-report:
 	$(POMPEII_RF_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pompeii_rf/report_place.tcl RUN_LOG_NAME_STEM=3_6_report_place
