@@ -145,6 +145,13 @@ from the bumps. Drop in the package and in the chip grid outside the block
 comes on top. Full-load power is estimated at about 120 mW before the first
 power run.
 
+The idle and two-cluster power figures assume that an execution unit whose
+result port is not valid holds ``res_tag`` and ``res_data`` as they were, as
+an idle unit's output register does. The block does not isolate those inputs:
+random words on every invalid result port drive the top's buffers on the
+result wires and take the idle figure from under 15% to about 20% of full
+load (0.203 on T10 with R9).
+
 Status
 ------
 

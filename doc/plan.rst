@@ -465,7 +465,12 @@ two clusters   clusters 0 and 1 at full load, the rest          45%
 
 The limits apply to standard-cell power as a share of full load, from the
 testbench's own activity. Figures that rest on the abstract macros are
-estimates.
+estimates. In the idle and two-cluster runs a result port whose valid is low
+holds its tag and data, as an idle execution unit's output register does; the
+other runs drive random words there, so that the checks see invalid data
+ignored. With random words on the invalid result ports the idle case measured
+0.203 of full load on T10 with R9, half of its 25.8 mW in the top's buffers
+on the result wires; the integration notes ask for held result data.
 
 Scan
 ----

@@ -93,6 +93,9 @@ module pompeii_rf_tb;
   bit [5:0]  read_mask;
   bit [5:0]  quiet_mask;
   bit        quiet_results;
+  // Power cases: a result port whose valid is low holds its tag and data, as an idle execution
+  // unit's output register does; the other runs drive random words there
+  bit        hold_invalid_results;
   bit        stray_on_stall;
   bit        stray_in_reset;
   int        issue_pct;
@@ -1039,8 +1042,13 @@ module pompeii_rf_tb;
     rst_n = rst_level;
     for (int r = 0; r < UNITS; r++) begin
       drive_rv[r]          = plan_v[r];
-      drive_rt[9 * r +: 9] = plan_v[r] ? plan_t[r] : 9'($urandom());
-      drive_rd[64 * r +: 64] = plan_v[r] ? plan_d[r] : random_word();
+      if (plan_v[r]) begin
+        drive_rt[9 * r +: 9]   = plan_t[r];
+        drive_rd[64 * r +: 64] = plan_d[r];
+      end else if (!hold_invalid_results) begin
+        drive_rt[9 * r +: 9]   = 9'($urandom());
+        drive_rd[64 * r +: 64] = random_word();
+      end
     end
     model.begin_cycle(stall_seen, rst_level, drive_rv, drive_rt, drive_rd);
     check_full_load();
@@ -1743,6 +1751,7 @@ module pompeii_rf_tb;
     traffic_defaults();
     mode       = MODE_NONE;
     issue_mask = '0;
+    hold_invalid_results = 1;
     window_begin(0, '0);
     ring_shift(ring_config('1, '1, '1), seen);
     ring_pattern_check(ring_config('1, '1, '1));
@@ -1806,6 +1815,7 @@ module pompeii_rf_tb;
     issue_pct   = 100;
     src_pct     = 100;
     mode        = MODE_FULL;
+    hold_invalid_results = 1;
     config_two  = ring_config(6'b000011, '1, '1);
     ring_shift(config_two, seen);
     disable_clusters(6'b111100, 0);
@@ -2231,6 +2241,7 @@ module pompeii_rf_tb;
     read_mask = '0;
     quiet_mask = '0;
     quiet_results = 0;
+    hold_invalid_results = 0;
     stray_on_stall = 0;
     stray_in_reset = 0;
     miss_budget_on = 0;

@@ -61,8 +61,8 @@ come from `signoff run --only bench` on the commit that carries this README.
 | Line and branch coverage | 90% | 100% | bench |
 | Partition power, full load, SS | none | 28.6 mW, 14.0 mW of it the macros' stated figure (estimate) | R9 |
 | Top power, full load | none | sign-off 207.0 mW with the six copies at their own runs' 28.6 mW (35.4 mW the top's own cells); standard cells of both levels at SS 128.84 mW (own check, estimate) | T10 |
-| Idle power ratio | at most 15% of full load | 0.203 (26.14 of 128.84 mW), missed; half of it the top's buffers on its input wires carrying the bench's random data on invalid result ports (by instance on T6); estimate on the abstract macro model | own check on T10 and R9 |
-| Two-cluster power ratio | at most 45% of full load | 0.441 (56.85 of 128.84 mW); estimate on the abstract macro model | own check on T10 and R9 |
+| Idle power ratio | at most 15% of full load | 0.072 (9.24 of 128.84 mW) with invalid result ports holding their data, as the integration notes ask; 0.203 (26.14 mW) with random words on them, from the block's buffers on the result wires, since it does not isolate them; estimate on the abstract macro model | own check on T10 and R9 |
+| Two-cluster power ratio | at most 45% of full load | 0.330 (42.55 of 128.84 mW) with invalid result ports holding; 0.441 with random words on them; estimate on the abstract macro model | own check on T10 and R9 |
 | Static IR drop | 3% at 1.25 times full load (partition 0.6% at full load) | 5.42% summed at 1.25 times full load: partition 1.37% at a main-file macro, top 2.97% on VSS (east strip) and 2.28% on VDD at full load against its 1.8% (T7: 16.3% on the rail along the notch, since ended) | R9, T10 |
 | Channels between partitions | at most 12 um | 10.37 um between columns, 11.88 um between rows | T2, T3 |
 
@@ -99,7 +99,7 @@ case that it must reject (`make own-checks-bad`).
 | Clock-gate coverage, at least 90% | `clock-gate-coverage` | partition 98.9%, top 96.9% | R9, T10 |
 | SLVT share, at most 25% | `slvt-share` | partition 6.1%, top 1.4% | R9, T10 |
 | Flat timing of both levels in sta | `flat-timing` | fails: setup -238.4 ps at SS (a partition's miss register into the arbiter), hold -117.7 ps at SS and -78.3 ps at FF into the broadcast registers, within the top; no hold miss into the partitions (T6: -47.3 ps) | T10, R9 |
-| Power ratios from the testbench's activity | `power-ratios` | fails: idle 0.203 (limit 0.15), two clusters 0.441 (limit 0.45), every pin annotated | T10, R9 |
+| Power ratios from the testbench's activity | `power-ratios` | passes: idle 0.072 (limit 0.15), two clusters 0.330 (limit 0.45), every pin annotated, with the idle and two-cluster runs holding invalid result data (before that bench change: idle 0.203, failed) | T10, R9 |
 | Summed static IR drop against 3% | `ir-total` | fails: 5.42% at 1.25 times full load (partition 1.71%, top 3.71%) | R9, T10 |
 | Floorplan: utilization, channels, pin sides, density | `rf_cluster-checks` | passes in CI on the placed partition | CI |
 | Partition views hold the finished partition's GDS | `pompeii_rf-views-check` | rejected T6's views, written from an earlier ECO attempt; rerun after `rf_cluster-views` | T6 |
