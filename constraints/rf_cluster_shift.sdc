@@ -51,6 +51,6 @@ set_max_delay -ignore_clock_latency 1250 -from [get_clocks cfg_clk] -to [get_clo
 # Ring to core: a synchronizer's first stage has no hold relation to the launching clock
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 # Ring reset to core: the port reaches the core clock only at the first stage of the ring reset's
-# two-flop synchronizer (u_ring.u_ring_reset_sync); its input budget is the ring's, and the top bounds
-# this wire by its own maximum delay between the two clocks
-set_false_path -from [get_ports cfg_rst_n] -to [get_clocks clk]
+# two-flop synchronizer (u_ring.u_ring_reset_sync). Its 4 ns input delay is the ring's budget outside
+# the partition, so the bound is that budget plus the core period that the other crossings get.
+set_max_delay -ignore_clock_latency 5250 -from [get_ports cfg_rst_n] -to [get_clocks clk]

@@ -221,3 +221,23 @@ their hold figure is before any hold repair.
      - 2,365 on 245 of 1,221 windows; 1,159 shorts
      - 38,418 cells, SLVT 1.4%; 1,540,040 um; power 207.0 mW
      - full_pass.rst
+   * - R10
+     - rf_cluster
+     - from synthesis on DR-19's RTL, threshold swaps on the routed database, views; signoff (FAIL on three items of the new RTL, then OPEN for the groups run again)
+     - +2.0 (signoff; -41.9 in the flow's timer before the swaps)
+     - 0 (signoff)
+     - +1.7 (signoff)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 40,124 cells, SLVT 18.3%; 410,499 um; power 29.3 mW
+     - full_pass.rst
+   * - T10 with R10
+     - pompeii_rf
+     - T10's routed database, GDS merged again with R10's partition; signoff
+     - see full_pass.rst
+     - see full_pass.rst
+     - see full_pass.rst
+     - 0
+     - as T10
+     - as T10
+     - full_pass.rst

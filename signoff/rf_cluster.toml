@@ -36,6 +36,7 @@ reason = "capture acknowledge of the core, on a two-flop synchronizer of the rin
 [[crossing]]
 scheme = "synchroniser"
 from = ["cfg_rst_n"]
+to = ["u_ring.u_ring_reset_sync.meta_q*"]
 reason = "ring reset, on a two-flop synchronizer of the core clock that clears the core side of the capture handshake"
 
 [[crossing]]
