@@ -34,7 +34,12 @@ set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # RING PORTS AND SCAN CHAIN 1 (cfg_clk)
-set ring_inputs [get_ports {cfg_rst_n cfg_shift cfg_update cfg_capture cfg_in scan_in[1]}]
+set ring_inputs [get_ports {cfg_shift cfg_update cfg_capture cfg_in scan_in[1]}]
+# The ring reset comes straight from the top's ring reset synchronizer, so its budget is 600 ps; it
+# also reaches the core clock at the ring reset's own synchronizer (u_ring.u_ring_reset_sync),
+# which the bound between the clocks below holds to one core period
+set_input_delay {*}$ring -max 600 [get_ports cfg_rst_n]
+set_input_delay {*}$ring -min 0 [get_ports cfg_rst_n]
 set ring_outputs [get_ports {cfg_out scan_out[1]}]
 set_input_delay {*}$ring -max 4000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
@@ -50,7 +55,3 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_max_delay -ignore_clock_latency 1250 -from [get_clocks cfg_clk] -to [get_clocks clk]
 # Ring to core: a synchronizer's first stage has no hold relation to the launching clock
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
-# Ring reset to core: the port reaches the core clock only at the first stage of the ring reset's
-# two-flop synchronizer (u_ring.u_ring_reset_sync). Its 4 ns input delay is the ring's budget outside
-# the partition, so the bound is that budget plus the core period that the other crossings get.
-set_max_delay -ignore_clock_latency 5250 -from [get_ports cfg_rst_n] -to [get_clocks clk]
