@@ -59,6 +59,10 @@ export SETUP_SLACK_MARGIN = 0
 # Hold is repaired 10 ps past zero. Flat timing at the top reads hold inside a block 4 to 6 ps worse,
 # and the rest covers the step from estimated to extracted parasitics.
 export HOLD_SLACK_MARGIN  = 10
+# Slew is repaired 20% inside the limit, at placement and after global routing. R10 repaired to the
+# 0.32 ns limit itself on estimated wires and left 152 pins over it at SS after routing (worst 0.374 ns,
+# 17% over), most of them scan-enable pins
+export SLEW_MARGIN        = 20
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
