@@ -223,7 +223,7 @@ their hold figure is before any hold repair.
      - full_pass.rst
    * - R10
      - rf_cluster
-     - from synthesis on DR-19's RTL, threshold swaps on the routed database, views; signoff (FAIL on three items of the new RTL, then OPEN for the groups run again)
+     - from synthesis on DR-19's RTL, threshold swaps on the routed database, views; signoff (FAIL on three items of the new RTL, corrected after the run)
      - +2.0 (signoff; -41.9 in the flow's timer before the swaps)
      - 0 (signoff)
      - +1.7 (signoff)
@@ -233,10 +233,10 @@ their hold figure is before any hold repair.
      - full_pass.rst
    * - T10 with R10
      - pompeii_rf
-     - T10's routed database, GDS merged again with R10's partition; signoff
-     - see full_pass.rst
-     - see full_pass.rst
-     - see full_pass.rst
+     - T10's routed database, GDS merged again with R10's partition; signoff started, no verdict (the machine was replaced during the run)
+     - not reached
+     - not reached
+     - not reached
      - 0
      - as T10
      - as T10

@@ -23,8 +23,8 @@ at SS, +1.7 ps hold at FF) and misses only the slew limit at 152 pins and its
 IR drop share at a main-file macro. Its whole run ended in SIGNOFF FAIL on
 three items that its new RTL brought: a pending setup row with nothing left
 under it, and the new ring reset crossing, whose entry and bound were then
-corrected; a run of the crossings, slack, electrical and IR groups then says
-OPEN. The top is T10 (rebuilt from synthesis after DR-18's registered
+corrected (the ring reset's bound in the constraints after the run; R11
+repeats the partition with them). The top is T10 (rebuilt from synthesis after DR-18's registered
 root-gate enable, with the root gates at the partitions' clock pins and slew
 repair after global routing), routed with the detailed router's first pass
 only, so its GDS carries that pass's violations (1,159 shorts traced by
