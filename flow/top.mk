@@ -133,10 +133,11 @@ GATED_TOLERANCE ?= 20
 GATED_RADIUS    ?= 40
 GATED_PASSES    ?= 4
 .PHONY: pompeii_rf-gated-probe
+GATED_TAG ?= $(GATED_RADIUS)
 pompeii_rf-gated-probe:
 	$(POMPEII_RF_ORFS) $(POMPEII_RF_EARLY) run RUN_SCRIPT=$(CURDIR)/flow/pompeii_rf/gated_probe.tcl \
 	  GATED_TOLERANCE=$(GATED_TOLERANCE) GATED_RADIUS=$(GATED_RADIUS) GATED_PASSES=$(GATED_PASSES) \
-	  RUN_LOG_NAME_STEM=4_gated_probe_$(GATED_RADIUS)
+	  GATED_CTS_ARGS='$(GATED_CTS_ARGS)' RUN_LOG_NAME_STEM=4_gated_probe_$(GATED_TAG)
 
 # Slack, worst paths, a global route kept only for its congestion report, and a picture
 pompeii_rf-place-report:
