@@ -742,6 +742,8 @@ top to partition        one cycle, register to register    each end within a
                                                            boundary
 ring ports              40% of 10 ns outside (4 ns)        also each port in
                                                            ``shift``
+``cfg_rst_n``           600 ps outside, from the top's     also a crossing
+                        ring reset synchronizer            into ``clk``
 domain crossings        1.25 ns maximum delay              see Clocking
 ======================  =================================  ====================
 

@@ -83,6 +83,15 @@ modes = ["func"]
 input_ns = [0.0, 0.35]
 
 [[timing.port]]
+name = ["cfg_rst_n"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.6]
+# The ring reset comes straight from the top's ring reset synchronizer and also crosses into the core
+# clock at the partition's own synchronizer, whose bound is one core period (1.25 ns) from that
+# register; 0.6 ns of it lies outside the partition, where the other ring inputs get 40% of the
+# ring period
+
+[[timing.port]]
 name = ["bcast_out_*"]
 modes = ["func"]
 output_ns = [0.0, 0.66]
