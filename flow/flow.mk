@@ -57,10 +57,19 @@ rf_cluster-finish: rf_cluster-route
 RF_ECO_MODE ?= swap
 RF_ECO_VARIANT     ?= eco
 RF_CLUSTER_ECO      = $(RF_CLUSTER_WORK)/results/asap7/rf_cluster/$(RF_ECO_VARIANT)
+# The edits are steered by sign-off's functional mode, which holds scan_en low: the flow's own SDC
+# leaves it free, and its budget on the scan enable made the SE pins the worst endpoints that the
+# ECO saw in R11 (-49.2 ps), which sign-off times only in shift at 10 ns. The lane clock gate, which
+# the resizer may not choose (ICG* is not for use), goes to LVT like the flops: with it in RVT, R11
+# missed setup at SS by 1.9 ps at sign-off from stall into its enable, and the swap probe with
+# sign-off's parasitics read -2.2 ps as built and -0.5 ps with the swap, hold unchanged.
+RF_ECO_SDC   ?= $(RF_ROOT)/constraints/rf_cluster_scan_off.sdc
+RF_ECO_SWAPS ?= u_select.u_lane_gate.u_icg:ICGx1_ASAP7_75t_L
 RF_CLUSTER_ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(RF_ROOT)/flow/rf_cluster/config.mk \
 	WORK_HOME=$(RF_CLUSTER_WORK) FLOW_VARIANT=$(RF_ECO_VARIANT) \
-	NUM_CORES=4 DONT_USE_CELLS='$(RF_DONT_USE)' RF_ECO_MODE=$(RF_ECO_MODE)
+	NUM_CORES=4 DONT_USE_CELLS='$(RF_DONT_USE)' RF_ECO_MODE=$(RF_ECO_MODE) \
+	RF_ECO_SDC='$(RF_ECO_SDC)' RF_ECO_SWAPS='$(RF_ECO_SWAPS)'
 
 .PHONY: rf_cluster-eco rf_cluster-eco-probe rf_cluster-eco-input
 rf_cluster-eco-input: rf_cluster-finish
@@ -131,3 +140,14 @@ rf_cluster-check-bad-floorplan:
 	else \
 		echo "floorplan check rejected tests/cases/rf_cluster_bad_floorplan.def as expected"; \
 	fi
+
+# SWAP PROBE
+# Reports the final database's worst setup and hold with sign-off's parasitics and functional-mode
+# case analysis, as built and with each swap of RF_PROBE_SWAPS (flow/common/swap_probe.tcl)
+RF_SIGNOFF_OUT ?= $(RF_ROOT)/build/signoff/rf_cluster
+.PHONY: rf_cluster-swap-probe
+rf_cluster-swap-probe:
+	$(RF_CLUSTER_ECO_ORFS) run RUN_SCRIPT=$(RF_ROOT)/flow/common/swap_probe.tcl \
+	  RF_PROBE_SDC=$(RF_ROOT)/constraints/rf_cluster_scan_off.sdc \
+	  RF_PROBE_SPEF_SLOW=$(RF_SIGNOFF_OUT)/parasitics/SS.spef RF_PROBE_SPEF_FAST=$(RF_SIGNOFF_OUT)/parasitics/FF.spef \
+	  RF_PROBE_SWAPS='$(RF_PROBE_SWAPS)' RUN_LOG_NAME_STEM=7_swap_probe

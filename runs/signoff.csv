@@ -42,16 +42,16 @@ rf_cluster,bench_two_clusters_window_end_ns,8544.4
 rf_cluster,bench_two_clusters_window_start_ns,4304.4
 rf_cluster,bench_window_end_ns,1464.4
 rf_cluster,bench_window_start_ns,214.4
-rf_cluster,cell_area_um2,5926.03
+rf_cluster,cell_area_um2,5938.61
 rf_cluster,core_area_um2,12135.2
 rf_cluster,die_area_um2,12615.8
-rf_cluster,excepted_endpoints,282
-rf_cluster,exceptions,12
-rf_cluster,hold_slack_ns,0.001696
+rf_cluster,excepted_endpoints,280
+rf_cluster,exceptions,10
+rf_cluster,hold_slack_ns,0.002509
 rf_cluster,max_delays_ns,1.25
 rf_cluster,period_ns,1.25
-rf_cluster,power_mw,29.2883
-rf_cluster,setup_slack_ns,0.001992
-rf_cluster,synth_cells,37577
-rf_cluster,timed_endpoints,25998
-rf_cluster,wire_length_um,410499
+rf_cluster,power_mw,28.666
+rf_cluster,setup_slack_ns,-0.001874
+rf_cluster,synth_cells,37588
+rf_cluster,timed_endpoints,26000
+rf_cluster,wire_length_um,406338

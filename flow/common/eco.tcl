@@ -21,6 +21,8 @@
 #            design whose setup misses need a change that an ECO cannot make.
 # The detailed router stops after the pass that DETAILED_ROUTE_END_ITERATION names, when the
 # configuration sets it, as in the stock route stage.
+# RF_ECO_SDC adds SDC files that steer the edits (see below), and RF_ECO_SWAPS lists threshold swaps
+# made ahead of the resizer's in swap mode.
 # RF_ECO_PROBE=1 stops after the edits and reports what they did, without routing or writing.
 # RF_ECO_SETUP_MARGIN and RF_ECO_HOLD_MARGIN (ps) set the repair margins; RF_ECO_SETUP_PASSES,
 # when given, bounds the setup repair's passes.
@@ -34,6 +36,13 @@ if {![file exists $spef]} {
 }
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
+}
+# RF_ECO_SDC names further SDC files read on top of the input's, such as the case analysis of the
+# functional mode that sign-off applies; they steer the edits only, and 6_1_fill.sdc stays the input's
+if {[info exists ::env(RF_ECO_SDC)]} {
+  foreach file $::env(RF_ECO_SDC) {
+    read_sdc $file
+  }
 }
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -85,6 +94,17 @@ if {$mode eq "swap"} {
   # a fresh copy of the routed database, outside the router and the timer, where a swap keeps
   # every wire.
   global_route -start_incremental
+  # RF_ECO_SWAPS lists threshold swaps (INSTANCE:MASTER) of cells that the resizer may not choose,
+  # such as clock gates, made ahead of its own; the check below holds them to threshold swaps too
+  foreach swap [eco_env RF_ECO_SWAPS ""] {
+    lassign [split $swap :] name master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "ECO swap: RF_ECO_SWAPS names $name, which the design does not hold"
+    }
+    replace_cell $name $master
+    puts "ECO: $name swapped to $master as listed"
+  }
   repair_timing {*}$setup_args
   eco_report swap
   # Every edit must be a threshold swap of a cell in place: same instances, same base cell,

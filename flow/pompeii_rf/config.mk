@@ -88,6 +88,12 @@ export RF_FUNC_SDC            = $(POMPEII_ROOT)/constraints/pompeii_rf_func.sdc
 export POST_CTS_TCL           = $(POMPEII_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# The tree builder runs without sink clustering. With it (the stock options), it clustered the stage
+# clock gates with registers into leaf nets and left their branches late, which made T10's port skew
+# and its hold misses into the broadcast registers. The gated-branch probe on T11's placement read
+# 61 gated branches more than 30 ps from the registers' mean (worst 74 ps) with the stock options
+# and 20 (worst 51 ps) without clustering, at the same mean latency (720 and 717 ps).
+export CTS_ARGS = -repair_clock_nets -buf_list {$(CTS_BUF_LIST)}
 
 # ROUTING AND FINISH
 export MAX_ROUTING_LAYER     = M7

@@ -5,12 +5,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 repair_clock_inverters
 set_dont_use $::env(DONT_USE_CELLS)
-# GATED_CTS_ARGS adds options of the tree builder (such as -balance_levels) to the flow's own
-set extra {}
-if {[info exists ::env(GATED_CTS_ARGS)]} {
-  set extra $::env(GATED_CTS_ARGS)
+# GATED_CTS_ARGS, when given, replaces the tree builder's options that the flow uses (buffer list aside)
+set cts_args {-sink_clustering_enable -repair_clock_nets}
+if {[info exists ::env(GATED_CTS_ARGS)] && $::env(GATED_CTS_ARGS) ne ""} {
+  set cts_args $::env(GATED_CTS_ARGS)
 }
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) {*}$extra
+clock_tree_synthesis {*}$cts_args -buf_list $::env(CTS_BUF_LIST)
 set ::clock_tree_built 1
 read_sdc $::env(RF_FUNC_SDC)
 source $::env(LAYER_PARASITICS_FILE)
