@@ -10,8 +10,9 @@ and finished at 67a9e43. T7 was finished with the flow of 71ade9f, signed
 off at d0f09b1, and its final report made again at 6dc2baa. T8 ran at
 a420669, T9 at df37032. T10 was synthesized at 5739dea, taken from its tree
 on with the flow of 26495d6, and signed off with the committed tree of
-7fb5470 and the pending list of the commit that records it. README's figures
-name these runs.
+7fb5470 and the pending list of the commit that records it. R11 was built
+to global route at 4bfbe7e, routed, finished and given its final ECO and
+sign-off run with the flow of 5836c5c. README's figures name these runs.
 
 One row per run that decided something. Slacks are in ps at the slow corner
 (setup) and the fast corner (hold), from the flow's own timer unless the row
@@ -240,4 +241,14 @@ their hold figure is before any hold repair.
      - 0
      - as T10
      - as T10
+     - full_pass.rst
+   * - R11
+     - rf_cluster
+     - from synthesis (ring reset budget, slew margin), threshold swaps steered by the functional mode, views; signoff OPEN (slew, IR)
+     - +6.0 (signoff; -49.2 in the flow's timer before the swaps)
+     - 0 (signoff)
+     - +2.5 (signoff)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 40,305 cells, SLVT 6.6%; 407,271 um; power 28.7 mW
      - full_pass.rst

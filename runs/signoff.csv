@@ -47,11 +47,11 @@ rf_cluster,core_area_um2,12135.2
 rf_cluster,die_area_um2,12615.8
 rf_cluster,excepted_endpoints,280
 rf_cluster,exceptions,10
-rf_cluster,hold_slack_ns,0.002509
+rf_cluster,hold_slack_ns,0.002528
 rf_cluster,max_delays_ns,1.25
 rf_cluster,period_ns,1.25
-rf_cluster,power_mw,28.666
-rf_cluster,setup_slack_ns,-0.001874
+rf_cluster,power_mw,28.7222
+rf_cluster,setup_slack_ns,0.005966
 rf_cluster,synth_cells,37588
 rf_cluster,timed_endpoints,26000
 rf_cluster,wire_length_um,406338

@@ -10,26 +10,26 @@ registered result broadcast that forms the second bypass level. The block is
 built in ASAP7 at 800 MHz with OpenROAD-flow-scripts and the project's own Tcl
 hooks.
 
-![Partition after routing, run R10](doc/rf_cluster_routed.png)
+![Partition after routing, run R11](doc/rf_cluster_routed.png)
 
 ![Top after routing, run T10](doc/pompeii_rf_routed.png)
 
 **Status: not signed off.** Both levels are routed, have a GDS and have had a
 whole `signoff run`; every failed item is on `signoff/pending` with its figure
-and cause. The partition (run R10, rebuilt from synthesis after the RTL's
-last change, DR-19's fix of the capture handshake, then a threshold-swap ECO
-on its routed database) meets setup and hold at every corner (+2.0 ps setup
-at SS, +1.7 ps hold at FF) and misses only the slew limit at 152 pins and its
-IR drop share at a main-file macro. Its whole run ended in SIGNOFF FAIL on
-three items that its new RTL brought: a pending setup row with nothing left
-under it, and the new ring reset crossing, whose entry and bound were then
-corrected (the ring reset's bound in the constraints after the run; R11
-repeats the partition with them). The top is T10 (rebuilt from synthesis after DR-18's registered
+and cause. The partition (run R11, rebuilt from synthesis on the frozen RTL with the ring
+reset's input budget, a slew margin in the flow and a threshold-swap ECO
+steered by the functional mode) meets setup and hold at every corner (+6.0 ps
+setup at SS on the feedthrough, +2.5 ps hold at FF), and its whole sign-off
+run ends SIGNOFF OPEN: it misses only the slew limit at 86 scan-enable pins
+and its IR drop share at a main-file macro, both on the pending list. Its
+routed netlist fails the project's four-state check at `scan_out[0]`, whose
+chain ends on a register without reset. The top is T10 (rebuilt from synthesis after DR-18's registered
 root-gate enable, with the root gates at the partitions' clock pins and slew
 repair after global routing), routed with the detailed router's first pass
 only, so its GDS carries that pass's violations (1,159 shorts traced by
-sign-off); its GDS was merged again with R10's partition, while its database
-still carries R9's LEF of the partition. Setup at SS is -265.8 ps on the
+sign-off), made against R9's views. T11, the top with R11's views, a tree
+built without sink clustering and hold repair after global routing, was
+running when this was written (`runs/full_pass.rst`). T10's setup at SS is -265.8 ps on the
 result wires into the broadcast registers and the partitions' miss outputs
 into the arbiter, hold -60.4 ps at SS and -49.7 ps at FF into and between the
 broadcast registers, whose gated clock branches the tree builder balanced
@@ -49,18 +49,18 @@ come from `signoff run --only bench` on the commit that carries this README.
 | Operand reads per cycle, full load | 24 | 24.0 | bench `workload` |
 | Hit rate, random traffic | none | 0.728 (cache alone 0.355) | bench `random` |
 | Stall rate, random traffic | none | 0.158, contention alone 0.010 | bench `random` |
-| Core clock, partition | 1.25 ns, 40 ps uncertainty, 5% OCV | sign-off: setup +2.0 ps at SS (`stall` into an operand stage), outputs met (+3.4 ps on the feedthrough), after 570 threshold swaps; the flow's timer read -41.9 ps before them | R10 |
+| Core clock, partition | 1.25 ns, 40 ps uncertainty, 5% OCV | sign-off: setup +7.6 ps at SS (`stall` into an operand stage's clock-gate enable), outputs +6.0 ps on the feedthrough, after 1,980 threshold swaps steered by the functional mode; the flow's timer read -49.2 ps before them | R11 |
 | Core clock, top | as above | sign-off: setup -265.8 ps at SS, 1,609 of 18,567 endpoints, on the result wires into the broadcast registers and the partitions' miss outputs into the arbiter; -110.0 ps at TT, -9.4 ps at FF; stall output -14.6 ps at SS; flat timing -238.4 ps at SS (T7: -455.5 ps on the root gates' enables, which DR-18's change removed) | T10 |
-| Hold at FF | no violation | partition +1.7 ps at sign-off (R10); top -49.7 ps at sign-off (241 endpoints, into and between the broadcast registers; -60.4 ps at SS), -78.3 ps flat; no flat hold miss into the partitions | R9, T10 |
-| Partition routing and DRC | no violation | 0 router violations after six passes (2 h 22 min on 12 threads), 410,499 um of wire; DRC and LVS by tracing pass at sign-off | R10 |
+| Hold at FF | no violation | partition +2.5 ps at sign-off (R11); top -49.7 ps at sign-off (241 endpoints, into and between the broadcast registers; -60.4 ps at SS), -78.3 ps flat; no flat hold miss into the partitions | R11, T10 |
+| Partition routing and DRC | no violation | 0 router violations after eight passes (49 min on 12 threads), 407,271 um of wire; DRC and LVS by tracing pass at sign-off | R11 |
 | Top routing and DRC | no overflow, no violation | 0 overflow at global route against the partitions' routing envelope; the router's first pass only: 32,694 violations, 1,540,040 um; sign-off traced 1,159 shorts, and the deck found 2,365 violations on the 245 of 1,221 windows it ran | T10 |
-| Partition cells | 26,000 planned, 52,000 limit | 40,124 after routing, 5,926.0 um2 | R10 |
+| Partition cells | 26,000 planned, 52,000 limit | 40,305 after routing, 5,938.6 um2 | R11 |
 | Top cells, own logic | 15,000 planned, 30,000 limit | 25,918 at synthesis, 38,418 after routing (5,831.6 um2), 68.8% utilization with the partitions | T10 |
-| SLVT share | at most 25% of cells | partition 18.3% after the swaps (16.9% before); top 1.4% after routing | R10, T10 |
-| Flip-flops behind clock gates | at least 90% | partition 98.9%, top 96.9%, both on routed netlists | R10, T10 |
+| SLVT share | at most 25% of cells | partition 6.6% after the swaps (1.7% at global route); top 1.4% after routing | R11, T10 |
+| Flip-flops behind clock gates | at least 90% | partition 98.9%, top 96.9%, both on routed netlists | R11, T10 |
 | Mutants caught | 26 of 30, 14 of 20 control | partition 29 and 19, top 30 and 18; the four survivors (partition 10 and 92, top 103 and 107) change nothing seen at the ports under the specification's rules, by reading of the RTL and a probe run, not by proof (`runs/full_pass.rst`) | bench |
 | Line and branch coverage | 90% | 100% | bench |
-| Partition power, full load, SS | none | 29.3 mW at sign-off, with the macros' stated figure (estimate) | R10 |
+| Partition power, full load, SS | none | 28.7 mW at sign-off, with the macros' stated figure (estimate) | R11 |
 | Top power, full load | none | sign-off 207.0 mW with the six copies at their own runs' 28.6 mW (35.4 mW the top's own cells); standard cells of both levels at SS 128.84 mW (own check, estimate) | T10 |
 | Idle power ratio | at most 15% of full load | 0.072 (9.24 of 128.84 mW) with invalid result ports holding their data, as the integration notes ask; 0.203 (26.14 mW) with random words on them, from the block's buffers on the result wires, since it does not isolate them; estimate on the abstract macro model | own check on T10 and R9 |
 | Two-cluster power ratio | at most 45% of full load | 0.330 (42.55 of 128.84 mW) with invalid result ports holding; 0.441 with random words on them; estimate on the abstract macro model | own check on T10 and R9 |
@@ -68,16 +68,16 @@ come from `signoff run --only bench` on the commit that carries this README.
 | Channels between partitions | at most 12 um | 10.37 um between columns, 11.88 um between rows | T2, T3 |
 
 Sign-off slack by mode and corner, WNS / TNS in ps with the failing
-endpoints (R10 for the partition, T10 for the top):
+endpoints (R11 for the partition, T10 for the top):
 
 | Level | Mode | Corner | Setup | Hold |
 | --- | --- | --- | --- | --- |
-| rf_cluster | func | SS | +1.99 / 0 | +21.04 / 0 |
-| rf_cluster | func | TT | +89.89 / 0 | +9.54 / 0 |
-| rf_cluster | func | FF | +117.75 / 0 | +1.70 / 0 |
-| rf_cluster | shift | SS | +1034.1 / 0 | +21.04 / 0 |
-| rf_cluster | shift | TT | +1105.8 / 0 | +9.54 / 0 |
-| rf_cluster | shift | FF | +1144.9 / 0 | +1.70 / 0 |
+| rf_cluster | func | SS | +5.97 / 0 | +6.75 / 0 |
+| rf_cluster | func | TT | +51.36 / 0 | +5.78 / 0 |
+| rf_cluster | func | FF | +76.45 / 0 | +2.53 / 0 |
+| rf_cluster | shift | SS | +387.0 / 0 | +6.75 / 0 |
+| rf_cluster | shift | TT | +464.4 / 0 | +5.78 / 0 |
+| rf_cluster | shift | FF | +508.3 / 0 | +2.53 / 0 |
 | pompeii_rf | func | SS | -265.83 / -89,460 (1,609) | -60.40 / -1,708 (78) |
 | pompeii_rf | func | TT | -109.94 / -390.2 (13) | -46.16 / -2,295 (164) |
 | pompeii_rf | func | FF | -9.37 / -9.4 (1) | -49.72 / -4,307 (241) |
@@ -95,10 +95,10 @@ case that it must reject (`make own-checks-bad`).
 
 | Check | Target | Result | Netlist |
 | --- | --- | --- | --- |
-| Scan shift through every chain | `rf_cluster-scan-sim`, `pompeii_rf-scan-sim` | partition: chains of 5,644 and 73 flops shift intact (R10); top: all 14 chains (5,400 and 34 top flops, 5,642 and 73 in each copy) shift intact (T10 with R9; not run again with R10) | R10, T10 |
-| No unknown control output after reset (Icarus, four-state) | `four-state` | 0 unknown outputs on the RTL of both levels (after DR-19's fix) and on the routed partition netlist after the swaps | R10 |
-| Clock-gate coverage, at least 90% | `clock-gate-coverage` | partition 98.9%, top 96.9% | R10, T10 |
-| SLVT share, at most 25% | `slvt-share` | partition 18.3%, top 1.4% | R10, T10 |
+| Scan shift through every chain | `rf_cluster-scan-sim`, `pompeii_rf-scan-sim` | partition: chains of 5,644 and 73 flops shift intact (R11); top: all 14 chains (5,400 and 34 top flops, 5,642 and 73 in each copy) shift intact (T10 with R9; not run again with R11) | R11, T10 |
+| No unknown control output after reset (Icarus, four-state) | `four-state` | 0 unknown outputs on the RTL of both levels; fails on R11's routed partition netlist: `scan_out[0]` is unknown in 78 of 736 cycles, since the stitching by location ended chain 0 on `u_select.lane_group_q[1]`, which has no reset (R10's netlist passed) | R11 |
+| Clock-gate coverage, at least 90% | `clock-gate-coverage` | partition 98.9%, top 96.9% | R11, T10 |
+| SLVT share, at most 25% | `slvt-share` | partition 6.6%, top 1.4% | R11, T10 |
 | Flat timing of both levels in sta | `flat-timing` | fails: setup -238.4 ps at SS (a partition's miss register into the arbiter), hold -117.7 ps at SS and -78.3 ps at FF into the broadcast registers, within the top; no hold miss into the partitions (T6: -47.3 ps) | T10, R9 |
 | Power ratios from the testbench's activity | `power-ratios` | passes: idle 0.072 (limit 0.15), two clusters 0.330 (limit 0.45), every pin annotated, with the idle and two-cluster runs holding invalid result data (before that bench change: idle 0.203, failed) | T10, R9 |
 | Summed static IR drop against 3% | `ir-total` | fails: 5.42% at 1.25 times full load (partition 1.71%, top 3.71%) | R9, T10 |
