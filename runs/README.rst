@@ -12,7 +12,8 @@ a420669, T9 at df37032. T10 was synthesized at 5739dea, taken from its tree
 on with the flow of 26495d6, and signed off with the committed tree of
 7fb5470 and the pending list of the commit that records it. R11 was built
 to global route at 4bfbe7e, routed, finished and given its final ECO and
-sign-off run with the flow of 5836c5c. README's figures name these runs.
+sign-off run with the flow of 5836c5c. T11 ran with the flow of 5836c5c.
+README's figures name these runs.
 
 One row per run that decided something. Slacks are in ps at the slow corner
 (setup) and the fast corner (hold), from the flow's own timer unless the row
@@ -251,4 +252,14 @@ their hold figure is before any hold repair.
      - 0
      - 0 router violations; DRC and LVS pass
      - 40,305 cells, SLVT 6.6%; 407,271 um; power 28.7 mW
+     - full_pass.rst
+   * - T11
+     - pompeii_rf
+     - from synthesis against R11's global-route views, tree without sink clustering, hold repair after global routing; global route (detailed route running when recorded)
+     - -210.9 (after global routing; -38.5 after the tree)
+     - -39,221.4
+     - -9.9 (fast; +26.7 slow)
+     - 0
+     - not run
+     - 39,101 cells, SLVT 1.4%, 5,892.7 um2
      - full_pass.rst
