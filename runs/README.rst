@@ -255,11 +255,11 @@ their hold figure is before any hold repair.
      - full_pass.rst
    * - T11
      - pompeii_rf
-     - from synthesis against R11's global-route views, tree without sink clustering, hold repair after global routing; global route (detailed route running when recorded)
-     - -210.9 (after global routing; -38.5 after the tree)
-     - -39,221.4
-     - -9.9 (fast; +26.7 slow)
+     - from synthesis against R11's global-route views, tree without sink clustering, hold repair after global routing, first-pass route, finish with R11's final views; signoff (FAIL: the ring reset's new crossing and stale pending rows, then corrected)
+     - -252.8 (signoff; -210.9 after global routing, -38.5 after the tree)
+     - -63,680 (signoff)
+     - -16.7 (signoff, FF; SS and TT pass)
      - 0
-     - not run
-     - 39,101 cells, SLVT 1.4%, 5,892.7 um2
+     - 20 of 23 deck rules broken on 245 of 1,221 windows; 1,161 shorts
+     - 39,101 cells at global routing, SLVT 1.4%; 1,538,939 um
      - full_pass.rst

@@ -14,19 +14,19 @@ pompeii_rf,bench_two_clusters_window_end_ns,8544.4
 pompeii_rf,bench_two_clusters_window_start_ns,4304.4
 pompeii_rf,bench_window_end_ns,1464.4
 pompeii_rf,bench_window_start_ns,214.4
-pompeii_rf,cell_area_um2,5831.62
+pompeii_rf,cell_area_um2,5892.65
 pompeii_rf,core_area_um2,118874
 pompeii_rf,die_area_um2,119551
-pompeii_rf,excepted_endpoints,124
+pompeii_rf,excepted_endpoints,148
 pompeii_rf,exceptions,10
-pompeii_rf,hold_slack_ns,-0.060402
+pompeii_rf,hold_slack_ns,-0.016658
 pompeii_rf,max_delays_ns,1.25
 pompeii_rf,period_ns,1.25
-pompeii_rf,power_mw,206.971
-pompeii_rf,setup_slack_ns,-0.265826
+pompeii_rf,power_mw,207.998
+pompeii_rf,setup_slack_ns,-0.252791
 pompeii_rf,synth_cells,25918
 pompeii_rf,timed_endpoints,40270
-pompeii_rf,wire_length_um,1.54004e+06
+pompeii_rf,wire_length_um,1.53894e+06
 rf_cluster,bench_cache_hit_rate,0.3552
 rf_cluster,bench_contention_stall_rate,0.0101
 rf_cluster,bench_cycles,1184

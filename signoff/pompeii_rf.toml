@@ -32,6 +32,12 @@ modes = ["func"]
 reason = "core and ring resets, each through a two-flop reset synchronizer of its clock"
 
 [[crossing]]
+scheme = "other"
+from = ["u_ring_reset.rst_out_n"]
+to = ["u_cluster*.cfg_rst_n"]
+reason = "ring reset into each partition, whose own two-flop synchronizer of the core clock (u_ring.u_ring_reset_sync) takes it into the core clock; the partition's sign-off run checks that synchronizer under its cfg_rst_n entry"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.enable_shadow*", "u_ring.update_toggle*"]
 reason = "cluster enables and the update toggle, ring to core, each bit on a two-flop synchronizer"

@@ -12,7 +12,7 @@ hooks.
 
 ![Partition after routing, run R11](doc/rf_cluster_routed.png)
 
-![Top after routing, run T10](doc/pompeii_rf_routed.png)
+![Top after routing, run T11](doc/pompeii_rf_routed.png)
 
 **Status: not signed off.** Both levels are routed, have a GDS and have had a
 whole `signoff run`; every failed item is on `signoff/pending` with its figure
@@ -23,18 +23,18 @@ setup at SS on the feedthrough, +2.5 ps hold at FF), and its whole sign-off
 run ends SIGNOFF OPEN: it misses only the slew limit at 86 scan-enable pins
 and its IR drop share at a main-file macro, both on the pending list. Its
 routed netlist fails the project's four-state check at `scan_out[0]`, whose
-chain ends on a register without reset. The top is T10 (rebuilt from synthesis after DR-18's registered
-root-gate enable, with the root gates at the partitions' clock pins and slew
-repair after global routing), routed with the detailed router's first pass
-only, so its GDS carries that pass's violations (1,159 shorts traced by
-sign-off), made against R9's views. T11, the top with R11's views, a tree
-built without sink clustering and hold repair after global routing, was
-running when this was written (`runs/full_pass.rst`). T10's setup at SS is -265.8 ps on the
-result wires into the broadcast registers and the partitions' miss outputs
-into the arbiter, hold -60.4 ps at SS and -49.7 ps at FF into and between the
-broadcast registers, whose gated clock branches the tree builder balanced
-unevenly, slew over the limit at 1,267 pins, and the drop 2.97% on VSS.
-`runs/full_pass.rst` holds the records. DR-19, a defect found in this pass,
+chain ends on a register without reset. The top is T11 (rebuilt from synthesis against R11's views, with its clock
+tree built without sink clustering and hold repaired after global routing),
+routed with the detailed router's first pass only, so its GDS carries that
+pass's violations (1,161 shorts traced by sign-off). Its whole run ended
+SIGNOFF FAIL on the ring reset's new crossing into the partitions and on
+pending rows that no longer failed; both were corrected afterwards, and no
+run has been made since. Setup at SS is -252.8 ps on the result wires into
+the broadcast registers, hold -16.7 ps at FF at 7 endpoints (T10: -49.7 ps
+at 241, and -60.4 ps at SS), port skew now passes (T10: 120.4 ps), clock
+slew misses at 15 pins, slew at 1,337 pins, and the drop is 3.19% on VSS.
+The targets table below keeps T10's figures for the top where T11 has
+not been summarized into it. `runs/full_pass.rst` holds the records. DR-19, a defect found in this pass,
 is fixed in the partition's RTL; the bench's `core_reset` run now ends with
 the failing case, and fails on the RTL before the fix.
 
