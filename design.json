@@ -5,8 +5,10 @@
   "rtl/rf_sync.sv",
   "rtl/rf_reset_sync.sv",
   "rtl/rf_main_slice.sv",
+  "rtl/cluster_bcast_pick.sv",
   "rtl/cluster_select.sv",
   "rtl/cluster_bypass.sv",
+  "rtl/cluster_late_capture.sv",
   "rtl/cluster_reg_cache.sv",
   "rtl/cluster_use_predictor.sv",
   "rtl/cluster_operand_pipe.sv",

@@ -167,12 +167,16 @@ Use hints
    * - 2'b01
      - last read of this value by this cluster
    * - 2'b10
-     - no hint (reserved code, treated as 2'b00)
+     - from bypass: the source takes its value from the late bypass capture
+       (section Late bypass capture) and raises no miss in CR
    * - 2'b11
      - the value will be read again by this cluster
 
-Hints steer cache replacement and train the use predictor. They never change
-an operand value.
+Codes 2'b01 and 2'b11 steer cache replacement and train the use predictor,
+and never change an operand value. Code 2'b10 neither trains the predictor
+nor changes a cache entry's use count (it counts as no hint there). It
+changes where the source's value comes from, as the section Late bypass
+capture states.
 
 Operation flow
 --------------
@@ -192,17 +196,20 @@ it, O8 takes O7, O7 takes O6 and so on, O1 takes SEL and SEL takes the
 accepted operations. At each edge with ``stall`` high, SEL and O1 to O7 keep
 their contents and O8 takes an empty group. ``opnd_*`` shows O8.
 
-The operand value of source j reading register p is the value of the last
-result with tag p that is visible to the reading cluster in the cycle in which
-its CR stage is evaluated. CR is evaluated in the first cycle after
-acceptance with ``stall`` low (cycle S+1 without stalls).
+The operand value of a source without hint 2'b10 (an unhinted source)
+reading register p is the value of the last result with tag p that is
+visible to the reading cluster in the cycle in which its CR stage is
+evaluated. CR is evaluated in the first cycle after acceptance with
+``stall`` low (cycle S+1 without stalls). The value of a source with hint
+2'b10 (a hinted source) is given in the section Late bypass capture.
 
 * A result of unit r, with ``res_valid[r]`` high in cycle T, is visible to
   cluster r/2 from cycle T on (first-level bypass) and to every cluster from
   cycle T+1 on (second-level bypass, then the cache or the main file).
 * Priority among the places that hold a value: first-level bypass, then
   second-level bypass (the results of cycle T-1), then the register cache,
-  then the main file.
+  then the main file. Among the twelve broadcast results the highest result
+  number wins.
 
 Rules for the scheduler and the execution units
 -----------------------------------------------
@@ -221,15 +228,32 @@ traffic.
        broadcast carries the full tag.
    * - R2. A register is written at most once per allocation, and is
        reallocated (written again) only after every reader of its old value
-       has received its operand.
+       has received its operand. An unhinted reader has received it when
+       its operand leaves on ``opnd_*``, and a hinted reader at the end of
+       its capture cycle C (section Late bypass capture), so the next result
+       with that tag arrives in cycle C+1 or later.
      - A reader may receive either value.
-   * - R3. A reader in cluster c of a result of another cluster that arrived
-       in cycle T has its CR in cycle T+1 or later. A reader in the producing
-       cluster has its CR in cycle T or later.
+   * - R3. An unhinted reader in cluster c of a result of another cluster
+       that arrived in cycle T has its CR in cycle T+1 or later. An
+       unhinted reader in the producing cluster has its CR in cycle T or
+       later.
      - A reader too early in another cluster receives an older value of the
        register, from the broadcast register, its cache or the main file,
        which may belong to the register's previous allocation. A reader
        before the result receives the older value.
+   * - R7. A hinted reader of a result that arrives in cycle T has its
+       capture in cycle T (producing cluster) or T+1 (any cluster). For a
+       one-cycle producer that is acceptance while the producer is in O1
+       (producing cluster) or O2 (other cluster), whatever stalls follow.
+       No reader is accepted in the window between the two kinds of
+       service: with no stall after acceptance, S from T-6 to T-2 in the
+       producing cluster and from T-6 to T-1 in another cluster. Hint 2'b10
+       is used only at the capture distances.
+     - A hinted reader whose capture misses its result keeps what its CR
+       found in the bypass levels or the cache, and zero where CR found
+       none. It never reads the main file. An unhinted reader in the window
+       has its CR before the result is visible, which R3 forbids, and
+       receives the older value as stated there.
    * - R4. The results of one slice keep the burst limit: at most n + 8
        results in any n consecutive cycles (B = 8).
      - The write buffer may reach its high-water mark, which raises
@@ -252,6 +276,126 @@ traffic.
        enable). A result that arrives in a cycle in which the gate is closed
        is not written into the slice. A read of a disabled slice returns
        zero.
+
+Late bypass capture
+-------------------
+
+A source with hint 2'b10 (a hinted source) takes its value from a second
+capture of both bypass levels, the bypass capture, near the end of the
+pipeline. CR treats a hinted source as it treats any source (tag compare
+against both bypass levels and the cache, the value carried in O1 to O7),
+except that it raises no miss. A source with ``sel_src_valid`` low is never
+captured and delivers zero.
+
+The bypass capture is aligned with a producer that leaves ``opnd_*`` one
+cycle before its result arrives (a one-cycle unit), and it follows that
+producer through stalls. The producer stands two groups ahead of the reader
+in the same cluster, and three groups ahead in the same position of another
+cluster's pipeline, so the two hold together while the producer is in O7 or
+earlier. The capture of a hinted source of a group accepted in cycle S
+therefore runs in cycle
+
+  C = S + 8 + H_c,
+
+where H_c is the number of cycles with ``stall`` high among those in which
+the group is in SEL to O5 (the register belongs to the reader's own slice,
+``tag[8:6]`` equal to the cluster number) or in SEL to O4 (another slice).
+Stalls after that do not move the capture, because the producer has then
+left. Without stalls C = S + 8. The capture compares the source's tag with the
+cluster's own results arriving in cycle C (first level, unit 2c+1 before unit
+2c) and with the registered broadcast in cycle C, which holds the results of
+cycle C-1 (second level, highest result number first, the same order as in
+CR). On a match the value is written, at the edge that ends cycle C, into the
+operand stage that holds the group after that edge. That stage is O8 when
+``stall`` was low in every cycle from S+1 to C, and otherwise O5, O6 or O7. A
+held group keeps the captured value until it leaves. Without a match the
+source keeps what CR found: the first-level bypass, the second-level bypass
+or the cache, in that order, and zero where CR found none.
+
+Each group gets its number (the one ``miss_group`` carries) at the edge at
+which it enters O1. The capture records at acceptance the number that the
+group will take, which is the number of the group in SEL plus one when SEL
+holds a group and that number otherwise, and finds the group by it.
+
+Distances for a result of cluster c that arrives in cycle T and a reader
+accepted in cycle S, with no stall after the reader's acceptance (a stall in
+the capture's window moves the capture and a one-cycle producer alike, and a
+stall before CR only makes an unhinted reader's CR later):
+
+.. list-table::
+   :header-rows: 1
+
+   * - S - T
+     - Unhinted reader, cluster c
+     - Unhinted reader, other cluster
+     - Hinted reader, cluster c
+     - Hinted reader, other cluster
+   * - -9 or less
+     - previous allocation (R2)
+     - previous allocation (R2)
+     - previous allocation (R2)
+     - previous allocation (R2)
+   * - -8
+     - not served (R3)
+     - not served (R3)
+     - served, first level at the capture
+     - not served (R7), keeps CR's value
+   * - -7
+     - not served (R3)
+     - not served (R3)
+     - served, second level at the capture
+     - served, second level at the capture
+   * - -6 to -2
+     - not served (R7 window)
+     - not served (R7 window)
+     - not served (R7 window)
+     - not served (R7 window)
+   * - -1
+     - served, first level in CR
+     - not served (R7 window)
+     - outside R7, first level in CR
+     - not served (R7 window)
+   * - 0
+     - served, second level in CR
+     - served, second level in CR
+     - outside R7, second level in CR
+     - outside R7, second level in CR
+   * - 1 or more
+     - served, cache or main file
+     - served, cache or main file
+     - outside R7, cache, else zero
+     - outside R7, cache, else zero
+
+"Keeps CR's value" and "outside R7" mean that the capture finds nothing and
+the source keeps what CR found, which can be the previous allocation's value
+or zero.
+
+For a producer with L cycles from leaving ``opnd_*`` to its result (L of 2 or
+more), the scheduler accepts the hinted reader so that S + 8 = T
+(producing cluster) or S + 8 = T + 1 (other cluster) with T counted from the
+producer's actual departure. A stall in the last L - 1 cycles of the
+capture's window then holds the reader but not the producer, which breaks
+R7, and the scheduler must replay that reader. A select refused by ``stall``
+is not an acceptance. The scheduler plans the reader again from the
+producer's actual position, since the stall that refused the select also
+held a producer that was in O7 or earlier.
+
+A dependent chain issues every two cycles in one cluster with one-cycle
+units: an operation accepted in S leaves on ``opnd_*`` in S+9, its result
+arrives in S+10, and a hinted reader in the same cluster is accepted in S+2
+(in S+3 in another cluster), whatever stalls follow.
+
+What the resets and a disable do to a capture in flight:
+
+* A core reset empties SEL, O1 to O8 and the capture's tag pipelines, so a
+  group in flight is dropped with its capture, as every group is.
+* A ring reset alone does not touch the core-domain pipeline or the bypass
+  capture.
+* A cluster's gate closes only in a cycle after one in which its ``idle``
+  flag is set and no select is accepted. A capture runs before its group
+  leaves O8, so no capture is in flight when the gate closes.
+* ``rc_enable`` and ``pred_enable`` do not affect the bypass capture, which
+  never reads the cache.
 
 Stall
 -----
@@ -428,7 +572,9 @@ wait four ``cfg_clk`` cycles, for the ring's own update.
 
 Counters are 16 bits, count core cycles or sources, wrap, and are cleared by a
 core reset. A source counts as a cache hit, a bypass hit or a miss once, in
-the CR cycle with ``stall`` low that decides it.
+the CR cycle with ``stall`` low that decides it. A valid hinted source
+counts as a bypass hit there, whatever CR and its capture find, since it
+raises no miss.
 
 Cluster enable
 --------------

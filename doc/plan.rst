@@ -57,7 +57,9 @@ E4     MFO    partition  slice output register takes the forwarded value or
                          the macro data
 E5     XBR    top        return crossbar register of the lane
 E6     merge  partition  returned value written into the group's operand stage
-E8     O8     partition  operand register, driven on ``opnd_*`` in cycle S+9
+E8     O8     partition  operand register, driven on ``opnd_*`` in cycle S+9;
+                         bypass capture of hinted sources (cycle S+8 without
+                         stalls) into the stage that holds the group
 =====  =====  =========  ======================================================
 
 The hit path from SEL to O1 is the one-cycle path that the requirements fix.
@@ -729,6 +731,10 @@ one-cycle, SEL to O1    1,250 − 40 − about 60 OCV,         24 paths under th
 ``res_*`` to O1         500 ps input delay and up to       tag compare drives
                         130 ps of top wire, about 580 ps   only the last mux
                         left                               level into O1
+``res_*`` to O8         500 ps input delay and up to       bypass capture, the
+                        130 ps of top wire, about 580 ps   own-result compare
+                        left                               drives the last mux
+                                                           level into O5 to O8
 ``sel_*`` to SEL        550 ps input delay and up to       SEL sits at the
                         300 ps of wire to C0, about        partition pins
                         360 ps left
@@ -797,37 +803,76 @@ Run                     Traffic and result
 ``enable``              disable and re-enable with traffic in flight and updates
                         while disabled
 ``readback``            counters and status over the ring
+``bypass_distance``     dependent chains at the shortest hinted distance, every
+                        arrival-to-acceptance distance with stalls of each
+                        cause before the capture, a hinted select refused by
+                        ``stall``
 ======================  =======================================================
+
+The late bypass capture added the thirteenth run, ``bypass_distance``, and
+changed three: ``workload`` gives a share of its sources hint 2'b10 at the
+capture distance and still issues 12 operations and reads 24 sources a cycle,
+and ``enable`` clears ``rc_enable`` by a ring update in mid-traffic (DR-24).
 
 RTL freeze
 ----------
 
-The RTL of both levels is frozen after the first full pass of the flow. Its
-last change is the partition's capture acknowledge (DR-19), whose reason is a
-failing bench test: a bench run saw a capture pending at a core reset
-answered with an old snapshot. The change before it is the
-registered enable of the root gates (DR-18), whose reason is the sign-off
-timing report of run T7: setup at SS missed by 455.5 ps from ``sel_valid``
-into a root gate's enable. A later change needs a reason from a report, a
-review or a failing test.
+The RTL of both levels was frozen after the first full pass of the flow, with
+the partition's capture acknowledge (DR-19) as its last change. The freeze
+was reopened for exactly two changes, each with its reason. The late bypass
+capture (below) answers review case DR-15, the dependent issue distance. The
+result inputs given repeater sites (section Result wires) answer the sign-off
+timing report of run T11: setup at SS missed by 252.8 ps, and slew at 1,337
+pins, on result wires that ran about 290 um over the partitions into the
+broadcast registers. After these, an RTL change again needs a reason from a
+report, a review or a failing test.
 
-Dependent issue distance (open question)
-----------------------------------------
+Late bypass capture (DR-15)
+---------------------------
 
-The requirements fix one cycle from the select register through tag compare,
-cache read and first-level bypass into O1, and require a main-file read to
-reach the operand register no more than eight cycles after select. The design
-meets both with a single bypass point in CR, ahead of the seven stages O2 to
-O8 that wait for main-file reads. This is the plan's pipeline as the
-requirements fix it.
+With both bypass levels only in CR, ahead of seven stages that wait for
+main-file reads, a dependent operation in the producing cluster could be
+selected only about nine cycles after its producer (review case DR-15 in
+Pompeii-RF design review). The review of the change (RV-1 to RV-13 there)
+moved the capture from a fixed eighth cycle to one aligned with the
+producer. A second capture of both bypass levels at the end
+of the pipeline serves sources that the scheduler marks with hint 2'b10
+("from bypass"). CR stays as it was: tag compare, cache read, both bypass
+levels into O1, misses onto the lanes, the value carried in O1 to O7. A
+hinted source raises no miss.
 
-Its cost is the dependent issue distance. An operation selected in cycle S
-leaves on ``opnd_*`` in S+9. If its result arrives in the next cycle (S+10), a
-dependent operation in the same cluster needs its CR in S+10 or later, so it
-can be selected in S+9 at the earliest. In another cluster it can be selected
-in S+10. A chain of dependent operations in one cluster therefore issues about
-once every nine cycles, plus any execution latency beyond one cycle, and the
-throughput of twelve issues a cycle needs independent work.
+* A tag pipeline of eight stages per source takes the hinted tag and the
+  group number at acceptance. Its first stages hold with the pipeline while
+  the group is in SEL to O5 (a register of the own slice) or SEL to O4
+  (another slice), and the rest run in real cycles. A one-cycle producer
+  stands two groups ahead in the own cluster and three in another, so this
+  is exactly the time during which a stall holds the producer too. The
+  capture therefore meets the result whatever stalls follow acceptance:
+  stalls while the producer is held move both (review case RV-1), and
+  stalls after it has left move neither (DR-20).
+* The capture compares the four hinted tags with the two own results of its
+  cycle and the twelve broadcast results of the registered broadcast, 56
+  compares, and selects one of 14 values per source. Its structure is CR's:
+  the broadcast compare and select settle early, and the own-result compare
+  drives only the last mux level.
+* The value is written like a main-file return, into whichever operand
+  stage holds the group after the edge: O8 without a stall, so the
+  one-cycle path runs from the tag pipeline through the tag compare and the
+  first-level bypass into the register that drives ``opnd_*``. Otherwise the
+  group is in O5, O6 or O7, so only those stages and O8 take the capture as
+  one more write input, and the SEL to O1 path is unchanged.
 
-This is an open architecture question for the core's architects. It is not
-changed in this design, and no test covers it.
+The exact distances at which hinted and unhinted readers are served, the
+window in which the scheduler accepts no reader (rule R7), rule R2 counted
+from the capture for hinted sources, the replay a producer of longer latency
+can need, and what resets and a disable do to a capture in flight are in
+Pompeii-RF interface, section Late bypass capture.
+A dependent chain in one cluster now issues every two cycles with a
+one-cycle execution unit, and every three cycles across clusters.
+
+Retention of cache entries, a second cache read and changes to ``stall``,
+the lanes, arbitration and the return are not needed, and none were made.
+The cache is read only in CR, so clearing ``rc_enable`` between a reader's
+CR and its capture changes nothing (DR-24). Moving the read to the end frees
+no operand register, because a main-file return still merges into whichever
+stage holds its group (DR-23).

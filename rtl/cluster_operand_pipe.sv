@@ -13,6 +13,11 @@ module cluster_operand_pipe (
   input  logic [3:0]   ret_src,
   input  logic [127:0] ret_data,
 
+  input  logic [3:0]   capture_valid,
+  input  logic [15:0]  capture_group,
+  input  logic [3:0]   capture_hit,
+  input  logic [255:0] capture_data,
+
   output logic [1:0]   opnd_valid,
   output logic [255:0] opnd_data,
   output logic [3:0]   next_group,
@@ -96,6 +101,24 @@ module cluster_operand_pipe (
     end
   end
 
+  // CAPTURE MATCH
+
+  // A capture finds its group in O5, O6 or O7, so only those stages take a capture input
+  localparam int CAPTURE_FIRST = 4;
+
+  logic [3:0] capture_stage [STAGES-1];
+
+  always_comb begin
+    for (int k = 0; k < STAGES-1; k++) begin
+      for (int q = 0; q < 4; q++) begin
+        capture_stage[k][q] = (k >= CAPTURE_FIRST)
+                           && capture_valid[q]
+                           && (stage_group_q[4*k +: 4] == capture_group[4*q +: 4])
+                           && stage_valid_q[2*k + q/2];
+      end
+    end
+  end
+
   // OPERAND DATA
 
   logic [256*STAGES-1:0] stage_data;
@@ -106,31 +129,38 @@ module cluster_operand_pipe (
     for (genvar q = 0; q < 4; q++) begin : g_source
       logic        take_ret0;
       logic        take_ret1;
+      logic        take_capture;
       logic        keep_prev;
+      logic        keep_own;
+      logic [63:0] merged_data;
       logic [63:0] prev_data;
       logic        data_enable;
       logic        data_clk;
       logic [63:0] data_q;
 
       if (k == 0) begin : g_first
-        assign take_ret0   = stall && source_hit[0][q];
-        assign take_ret1   = stall && source_hit[1][q];
-        assign keep_prev   = !stall;
-        assign prev_data   = cr_data[64*q +: 64];
-        assign data_enable = stall ? (source_hit[0][q] || source_hit[1][q]) : slot_valid[q/2];
+        assign take_ret0    = stall && source_hit[0][q];
+        assign take_ret1    = stall && source_hit[1][q];
+        assign take_capture = stall && capture_stage[0][q];
+        assign keep_prev    = !stall;
+        assign prev_data    = cr_data[64*q +: 64];
+        assign data_enable  = stall ? (source_hit[0][q] || source_hit[1][q] || capture_stage[0][q])
+                                    : slot_valid[q/2];
       end else if (k == STAGES-1) begin : g_last
-        assign take_ret0   = source_hit[2*k-2][q];
-        assign take_ret1   = source_hit[2*k-1][q];
-        assign keep_prev   = !source_hit[2*k-2][q] && !source_hit[2*k-1][q];
-        assign prev_data   = stage_data[256*(k-1) + 64*q +: 64];
-        assign data_enable = !stall && stage_valid_q[2*(k-1) + q/2];
+        assign take_ret0    = source_hit[2*k-2][q];
+        assign take_ret1    = source_hit[2*k-1][q];
+        assign take_capture = capture_stage[k-1][q];
+        assign keep_prev    = !source_hit[2*k-2][q] && !source_hit[2*k-1][q];
+        assign prev_data    = stage_data[256*(k-1) + 64*q +: 64];
+        assign data_enable  = !stall && stage_valid_q[2*(k-1) + q/2];
       end else begin : g_middle
-        assign take_ret0   = stall ? source_hit[2*k][q] : source_hit[2*k-2][q];
-        assign take_ret1   = stall ? source_hit[2*k+1][q] : source_hit[2*k-1][q];
-        assign keep_prev   = !stall && !source_hit[2*k-2][q] && !source_hit[2*k-1][q];
-        assign prev_data   = stage_data[256*(k-1) + 64*q +: 64];
-        assign data_enable = stall ? (source_hit[2*k][q] || source_hit[2*k+1][q])
-                                   : stage_valid_q[2*(k-1) + q/2];
+        assign take_ret0    = stall ? source_hit[2*k][q] : source_hit[2*k-2][q];
+        assign take_ret1    = stall ? source_hit[2*k+1][q] : source_hit[2*k-1][q];
+        assign take_capture = stall ? capture_stage[k][q] : capture_stage[k-1][q];
+        assign keep_prev    = !stall && !source_hit[2*k-2][q] && !source_hit[2*k-1][q];
+        assign prev_data    = stage_data[256*(k-1) + 64*q +: 64];
+        assign data_enable  = stall ? (source_hit[2*k][q] || source_hit[2*k+1][q] || capture_stage[k][q])
+                                    : stage_valid_q[2*(k-1) + q/2];
       end
 
       rf_clock_gate u_gate (
@@ -140,11 +170,21 @@ module cluster_operand_pipe (
         .gated_clk   (data_clk)
       );
 
-      // Lanes never meet on one operand
+      // A held group whose capture finds nothing keeps its value. Lanes never meet on one operand,
+      // and a hinted source never has a return, so the capture meets neither.
+      assign keep_own = stall && take_capture;
+
+      assign merged_data = ({64{take_ret1}} & ret_data[127:64])
+                         | ({64{take_ret0}} & ret_data[63:0])
+                         | ({64{keep_prev}} & prev_data)
+                         | ({64{keep_own}} & data_q);
+
       always_ff @(posedge data_clk) begin
-        data_q <= ({64{take_ret1}} & ret_data[127:64])
-                | ({64{take_ret0}} & ret_data[63:0])
-                | ({64{keep_prev}} & prev_data);
+        if (take_capture && capture_hit[q]) begin
+          data_q <= capture_data[64*q +: 64];
+        end else begin
+          data_q <= merged_data;
+        end
       end
 
       assign stage_data[256*k + 64*q +: 64] = data_q;

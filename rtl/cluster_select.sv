@@ -98,9 +98,11 @@ module cluster_select (
   end
 
   logic [3:0] src_live;
+  logic [3:0] hinted_live;
 
   for (genvar q = 0; q < 4; q++) begin : g_live
-    assign src_live[q] = slot_valid_q[q/2] && src_valid_q[q];
+    assign src_live[q]    = slot_valid_q[q/2] && src_valid_q[q];
+    assign hinted_live[q] = src_live[q] && (src_hint_q[2*q +: 2] == 2'b10);
   end
 
   assign slot_valid   = slot_valid_q;
@@ -110,28 +112,18 @@ module cluster_select (
 
   // SECOND-LEVEL BYPASS
 
-  logic [11:0] bcast_match [4];
-  logic [11:0] bcast_pick [4];
-  logic [3:0]  bcast_hit;
+  logic [3:0]   bcast_hit;
+  logic [255:0] bcast_pick_data;
 
-  always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      for (int r = 0; r < 12; r++) begin
-        bcast_match[q][r] = src_live[q] && bcast_valid[r] && (bcast_tag[9*r +: 9] == src_tag_q[9*q +: 9]);
-      end
-    end
-  end
-
-  // Highest result number wins
-  always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      bcast_hit[q] = 1'b0;
-      for (int r = 11; r >= 0; r--) begin
-        bcast_pick[q][r] = bcast_match[q][r] && !bcast_hit[q];
-        bcast_hit[q]     = bcast_hit[q] || bcast_match[q][r];
-      end
-    end
-  end
+  cluster_bcast_pick u_bcast_pick (
+    .src_live    (src_live),
+    .src_tag     (src_tag_q),
+    .bcast_valid (bcast_valid),
+    .bcast_tag   (bcast_tag),
+    .bcast_data  (bcast_data),
+    .hit         (bcast_hit),
+    .data        (bcast_pick_data)
+  );
 
   // EARLY VALUE
 
@@ -139,10 +131,8 @@ module cluster_select (
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      early_data[64*q +: 64] = {64{cache_hit[q] && !bcast_hit[q]}} & cache_data[64*q +: 64];
-      for (int r = 0; r < 12; r++) begin
-        early_data[64*q +: 64] = early_data[64*q +: 64] | ({64{bcast_pick[q][r]}} & bcast_data[64*r +: 64]);
-      end
+      early_data[64*q +: 64] = ({64{cache_hit[q] && !bcast_hit[q]}} & cache_data[64*q +: 64])
+                             | bcast_pick_data[64*q +: 64];
     end
   end
 
@@ -153,8 +143,8 @@ module cluster_select (
   logic [3:0] miss;
   logic [3:0] bypass_hit;
 
-  assign early_miss = src_live & ~bcast_hit & ~cache_hit;
-  assign bypass_hit = src_live & (bcast_hit | res_hit);
+  assign early_miss = src_live & ~hinted_live & ~bcast_hit & ~cache_hit;
+  assign bypass_hit = src_live & (bcast_hit | res_hit | hinted_live);
 
   // The own results arrive late. Their compare is a module of its own, which steers only the
   // last mux level into O1 and the miss bits.

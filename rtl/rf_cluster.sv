@@ -79,6 +79,11 @@ module rf_cluster #(
   logic [3:0]   count_cache;
   logic [3:0]   count_miss;
   logic         sel_empty_next;
+  logic [3:0]   accept_group;
+  logic [3:0]   capture_valid;
+  logic [15:0]  capture_group;
+  logic [3:0]   capture_hit;
+  logic [255:0] capture_data;
 
   cluster_select u_select (
     .clk              (clk),
@@ -113,6 +118,34 @@ module rf_cluster #(
     .count_cache      (count_cache),
     .count_miss       (count_miss),
     .sel_empty_next   (sel_empty_next)
+  );
+
+  // LATE BYPASS CAPTURE
+
+  // An accepted group takes the number after the one that leaves SEL at the same edge
+  assign accept_group = next_group + 4'(|slot_valid);
+
+  cluster_late_capture u_late_capture (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .stall         (stall),
+    .cluster_id    (cluster_id),
+    .sel_valid     (sel_valid),
+    .sel_src_valid (sel_src_valid),
+    .sel_src_tag   (sel_src_tag),
+    .sel_src_hint  (sel_src_hint),
+    .accept_group  (accept_group),
+    .res_valid     (res_valid),
+    .res_tag       (res_tag),
+    .res_data      (res_data),
+    .bcast_valid   (bcast_in_valid),
+    .bcast_tag     (bcast_in_tag),
+    .bcast_data    (bcast_in_data),
+    .capture_valid (capture_valid),
+    .capture_group (capture_group),
+    .capture_hit   (capture_hit),
+    .capture_data  (capture_data)
   );
 
   // REGISTER CACHE AND USE PREDICTOR
@@ -171,6 +204,10 @@ module rf_cluster #(
     .ret_group       (ret_group),
     .ret_src         (ret_src),
     .ret_data        (ret_data),
+    .capture_valid   (capture_valid),
+    .capture_group   (capture_group),
+    .capture_hit     (capture_hit),
+    .capture_data    (capture_data),
     .opnd_valid      (opnd_valid),
     .opnd_data       (opnd_data),
     .next_group      (next_group),
