@@ -36,6 +36,14 @@ set_input_delay {*}$core -min 0 [get_ports bcast_in_*]
 set_output_delay {*}$core -max 660 [get_ports bcast_out_*]
 set_output_delay {*}$core -min 0 [get_ports bcast_out_*]
 
+# COLUMN FEEDTHROUGH (clk)
+# Each lane is a top wire that crosses the partition. Half a cycle on either side leaves 210 ps for
+# the crossing, which some lanes need for top paths of a whole cycle.
+set_input_delay {*}$core -max 500 [get_ports feed_*_in*]
+set_input_delay {*}$core -min 0 [get_ports feed_*_in*]
+set_output_delay {*}$core -max 500 [get_ports feed_*_out*]
+set_output_delay {*}$core -min 0 [get_ports feed_*_out*]
+
 # MISS LANES AND MAIN-FILE READS (clk)
 set_input_delay {*}$core -max 350 [get_ports {grant_* ret_*}]
 set_input_delay {*}$core -min 0 [get_ports {grant_* ret_*}]

@@ -26,8 +26,8 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival cfg_clk]
 
 # CORE PORTS AND SCAN CHAIN 0 (clk)
-set core_inputs [get_ports {sel_* res_* bcast_in_* grant_* ret_* stall rst_n rc_flush cluster_id* scan_in[0]}]
-set core_outputs [get_ports {opnd_* bcast_out_* miss_* slice_data* stall_req idle scan_out[0]}]
+set core_inputs [get_ports {sel_* res_* bcast_in_* feed_*_in* grant_* ret_* stall rst_n rc_flush cluster_id* scan_in[0]}]
+set core_outputs [get_ports {opnd_* bcast_out_* feed_*_out* miss_* slice_data* stall_req idle scan_out[0]}]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 4000 $core_outputs

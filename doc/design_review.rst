@@ -158,11 +158,12 @@ Second review
      - Bypass sits in CR ahead of seven waiting stages, so a dependent
        operation in the same cluster can be selected only about nine cycles
        after its producer.
-     - open question
-     - None in this design. The plan places the requirements' one-cycle
-       path from the select register in front of O1. The cost is stated in the specification and
-       left to the core's architects.
-     - no test
+     - serious
+     - First left to the core's architects. After the first full pass a
+       second capture of both bypass levels was added for sources with hint
+       2'b10 (specification, section Late bypass capture), and a chain now
+       issues every two cycles in one cluster.
+     - ``reuse`` (bypass distances), pipeline model
    * - DR-16
      - A disabled partition misses configuration updates, and toggle parity
        can hide the miss after re-enable.
@@ -244,3 +245,170 @@ Found in the first full pass of the flow
        capture in a core reset), which fails on the RTL before the fix:
        partitions 1 to 5 change their ring bits; the ``ring_reset`` run
        checks the case after a ring reset
+
+Late bypass capture
+-------------------
+
+The capture was first planned at a fixed cycle S+8 counted in real cycles.
+A review of that plan raised DR-20 to DR-24, and a second review of the
+changed specification, by a reviewer who had no part in it and read only the
+requirements and the specification, worked concrete cases through it and
+raised RV-1 to RV-13. The specification carries every fix below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-20
+     - A stall after the producer has left pushes a bypass reader past its
+       bypass cycle. P (cluster 0) leaves in 109 and its result arrives in
+       110. D (cluster 1, hinted, accepted in 103) is due in 111, but a
+       stall in 110 holds D, so it reaches its operand stage when the
+       broadcast register holds the results of 111.
+     - serious
+     - The capture runs from a tag pipeline whose last stages never hold,
+       and writes into whichever stage holds the group.
+     - ``reuse`` (bypass distances) with stalls of each cause after the producer
+       has left; pipeline model
+   * - DR-21
+     - With CR deciding hits seven cycles before the operand stage, a
+       reader that sees a result on the first-level bypass in CR counts a
+       hit, the predictor does not insert it, and a later stage finds
+       nothing. A reader whose CR hits the previous allocation's entry finds
+       it invalidated before its operand stage.
+     - serious
+     - CR and its data path stay as they were, so every value seen in CR is
+       carried in O1 to O7. Only hinted sources take the capture.
+     - ``reuse``, the CR bypass runs, ``reuse`` (bypass distances)
+   * - DR-22
+     - Result wires into broadcast registers in a south strip: copy 0 takes
+       clusters 2 and 5 from at least 132 um away, and 888 nets run
+       lengthwise past each column boundary, about 24 um of M4 and M6 at
+       full use and about 40 um at 60%.
+     - serious
+     - Two structures, chosen and derived in the specification's section
+       Result wires.
+     - top global route without overflow, placed-top floorplan check,
+       setup at SS on the result paths
+   * - DR-23
+     - Moving the read to the end frees no operand register, because a
+       main-file return merges into whichever stage holds its group, and
+       the change adds logic. At 50% the partition needs a larger die.
+     - moderate
+     - The capture's cells are counted at synthesis (R12: 46,642 cells
+       against 37,490 without it) and the outline is derived again.
+     - synthesis cell count, utilization check, ``die_area_um2`` goal
+   * - DR-24
+     - Clearing ``rc_enable`` between a reader's CR and a late cache read
+       loses a cache hit that raised no main-file read.
+     - moderate
+     - No late cache read. The cache is read only in CR.
+     - ``enable`` with a ring update that clears ``rc_enable`` in
+       mid-traffic
+   * - RV-1
+     - A stall after acceptance delays the result but not a capture at a
+       fixed S+8. A one-cycle producer P is accepted in 10 (result due in
+       20) and a hinted reader R in 12. R's own excess misses stall cycle
+       14, P holds in O3, and its result arrives in 21, while the capture
+       runs in 20 and finds nothing. No scheduler can keep the rule, since
+       the stall follows acceptance.
+     - serious
+     - The tag pipeline holds with the pipeline while the group is in SEL
+       to O5 (own slice) or SEL to O4 (other slice), which is exactly the
+       time a one-cycle producer two or three groups ahead is held too, and
+       runs in real cycles after that (DR-20). A producer of longer latency
+       can still be missed by a stall in its last cycles, and the
+       specification makes the scheduler replay that reader.
+     - ``reuse`` (bypass distances) with stalls of each cause in every cycle of the
+       window; pipeline model
+   * - RV-2
+     - R2 counted from a fixed capture let a new allocation's result arrive
+       while a reader that lost its hint in a long stall still had its CR
+       ahead, so it read the new value.
+     - serious
+     - The capture now runs while the group is in O5 to O7 at the latest,
+       so no group is in SEL at its capture and no hint is lost. R2 counts
+       from the capture cycle C, which follows the stalls.
+     - ``reuse`` and ``reuse`` (bypass distances) with a new allocation in C+1
+   * - RV-3
+     - Two allocations of one register one cycle apart, and a stall that
+       holds only the second producer: the second reader's fixed capture
+       found the first value in the broadcast.
+     - serious
+     - Covered by the fix of RV-1: the second reader's capture is held by
+       the same stall as its producer.
+     - ``reuse`` (bypass distances)
+   * - RV-4
+     - The rule for a refused select treated the reader as late, but the
+       same stall holds a producer that is still in the pipeline. Following
+       the text could put a reader of another cluster in the R7 window. The
+       producing cluster's unhinted service starts at S - T = -1, not 0.
+     - moderate
+     - The specification plans a refused reader again from the producer's
+       actual position, and the table gives -1.
+     - ``reuse`` (bypass distances) with a refused hinted select
+   * - RV-5
+     - No timing budget was stated for the capture path from ``res_*``.
+       The extra write input on O1 lengthened the requirements' one-cycle
+       path into O1.
+     - moderate
+     - A budget row for ``res_*`` to O8. The capture writes only O5 to O8,
+       so the path into O1 is unchanged.
+     - partition sign-off timing at SS
+   * - RV-6
+     - The capture's area was not counted. By estimate the partition
+       would start at about 55% utilization.
+     - moderate
+     - Counted at synthesis, and the outline derived again at 50%
+       (specification, Main sizes).
+     - utilization check, ``die_area_um2`` goal
+   * - RV-7
+     - "O8 without a stall in S+8" sent a group held by a stall in S+2 to
+       O8, where it is in O7.
+     - minor
+     - The text names O8 only when no stall came after acceptance.
+     - ``reuse`` (bypass distances)
+   * - RV-8
+     - Three cells of the distance table were wrong or missing (S - T = -8
+       in another cluster, -9 or less, and the served value after a lost
+       hint).
+     - minor
+     - Table corrected and extended.
+     - ``reuse`` (bypass distances)
+   * - RV-9
+     - Capture and counting of a hinted source with ``sel_src_valid`` low,
+       and of a source that lost its hint, were not stated.
+     - minor
+     - Only valid sources are captured and counted. No hint is lost.
+     - ``reuse`` (bypass distances, hinted sources with ``sel_src_valid``
+       low), ``enable`` (counters read back)
+   * - RV-10
+     - "Capture" named both the bypass capture and the ring's counter
+       capture.
+     - minor
+     - The new mechanism is the bypass capture where both could be meant.
+     - none needed
+   * - RV-11
+     - A result of a stopped cluster was presented as normal traffic,
+       though only a broken R6 allows it.
+     - minor
+     - The sentence was removed. R6 gives the outcome.
+     - none needed
+   * - RV-12
+     - The group number that the tag pipeline takes at acceptance was not
+       defined, since a group gets its number in O1.
+     - minor
+     - The specification defines the number recorded at acceptance.
+     - ``reuse`` (bypass distances)
+   * - RV-13
+     - The second-level priority was stated only for the capture, not for
+       CR.
+     - minor
+     - One order for both: the highest result number wins.
+     - ``reuse`` (bypass distances)
+

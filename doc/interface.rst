@@ -343,7 +343,8 @@ stall before CR only makes an unhinted reader's CR later):
    * - -7
      - not served (R3)
      - not served (R3)
-     - served, second level at the capture
+     - served, second level at the capture, if no stall comes while the
+       group is in O5
      - served, second level at the capture
    * - -6 to -2
      - not served (R7 window)
@@ -375,7 +376,11 @@ more), the scheduler accepts the hinted reader so that S + 8 = T
 (producing cluster) or S + 8 = T + 1 (other cluster) with T counted from the
 producer's actual departure. A stall in the last L - 1 cycles of the
 capture's window then holds the reader but not the producer, which breaks
-R7, and the scheduler must replay that reader. A select refused by ``stall``
+R7, and the scheduler must replay that reader. A hinted reader in the producing cluster at S - T = -7 has its producer three
+groups ahead, while the capture of an own-slice register follows a producer
+two groups ahead, so a stall while the reader is in O5 moves the capture past
+the second level. The scheduler uses -8 in the producing cluster and replays
+a -7 reader after such a stall. A select refused by ``stall``
 is not an acceptance. The scheduler plans the reader again from the
 producer's actual position, since the stall that refused the select also
 held a producer that was in O7 or earlier.

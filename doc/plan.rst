@@ -543,6 +543,19 @@ table) replace the estimates below, which are kept for comparison.
   floorplan of run T2 was derived from it, so the top needs no new
   derivation.
 
+With the late bypass capture (run R12) the partition synthesizes to 46,642
+cells, 6,099 um2 of cells and 468 um2 of macros. Without the capture it had
+37,490 cells and 5,087 um2, so the capture adds about 9,150 cells against the
+5,000 planned, because its four 14:1 selects, the tag pipelines and the held
+value select took more than the estimate. ``RC_ENTRIES`` stays at 12, the
+lower end of its range and the value nearest the planned cell count. Scan
+flops add about 450 um2, so at 50% starting utilization the core needs about
+(6,550 + 468) / 0.5 = 14,036 um2. The die is 120.15 um square (a 117.99 um
+core, 445 rows, 14,436 um2 against the goal of 14,500 um2), and the floorplan
+of R12 reports 7,023 um2 of cells and macros at 50% utilization. The die is no
+longer a multiple of the 1.728 um lattice of the first top floorplan, so the
+top derives its slots again from it.
+
 The estimates made before synthesis follow.
 
 Cells per partition with ``RC_ENTRIES`` = 16:
@@ -793,7 +806,11 @@ Run                     Traffic and result
                         contention stalls apart
 ``excess_misses``       each cluster misses four times in consecutive cycles
 ``hot_slice``           misses crowd one slice, deadline stalls
-``reuse``               reallocation at the shortest legal distance
+``reuse``               reallocation at the shortest legal distance, then the
+                        bypass distances: dependent chains at the shortest
+                        hinted distance, every arrival-to-acceptance
+                        distance with stalls of each cause in the capture's
+                        window, hinted selects refused by ``stall``
 ``wb_burst``            results at and beyond the burst limit, reads on the drain
                         edge
 ``core_reset``          core reset alone in mid-traffic, with clusters disabled;
@@ -803,16 +820,78 @@ Run                     Traffic and result
 ``enable``              disable and re-enable with traffic in flight and updates
                         while disabled
 ``readback``            counters and status over the ring
-``bypass_distance``     dependent chains at the shortest hinted distance, every
-                        arrival-to-acceptance distance with stalls of each
-                        cause before the capture, a hinted select refused by
-                        ``stall``
 ======================  =======================================================
 
-The late bypass capture added the thirteenth run, ``bypass_distance``, and
-changed three: ``workload`` gives a share of its sources hint 2'b10 at the
-capture distance and still issues 12 operations and reads 24 sources a cycle,
-and ``enable`` clears ``rc_enable`` by a ring update in mid-traffic (DR-24).
+The late bypass capture changed four runs. ``reuse`` goes on after its
+reallocations with the bypass distances, since the sign-off command allows
+twelve runs. ``workload`` gives a quarter of its sources hint 2'b10 at the
+capture distance and still issues 12 operations and reads 24 sources a cycle.
+``enable`` clears ``rc_enable`` by a ring update in mid-traffic (DR-24), and
+``core_reset`` carries hinted traffic across the reset.
+
+Result wires
+------------
+
+Run T11 missed setup at SS by 252.8 ps, and slew at 1,337 pins, on result
+wires that ran about 290 um from the south-edge ports over the partitions into
+the broadcast registers in the band. The top can place no repeater over a
+partition, so we now require a repeater site at least every 100 um on every
+top wire that crosses a partition or runs along a channel.
+
+A partition is 120.15 um tall, so every top wire that crosses one needs a
+repeater inside it, whatever the broadcast registers' place. That is true of
+the north row's ``res_*`` and ``opnd_*``, which reach the south edge over the
+south row, and of the south row's band-side pins (``sel_*``, ``grant_*``,
+``ret_*``, ``miss_*``, ``slice_data``, control, ring and scan), which reach
+the band over the north row. Each partition therefore has two feedthrough
+buses, ``feed_north_*`` (461 lanes, south edge to north edge) and
+``feed_south_*`` (258 lanes, north edge to south edge), which the partition
+passes straight through and its flow buffers. The top decides which of its
+wires use them.
+
+We compared the two places for the broadcast registers:
+
+* A south strip keeps the result wires short, but each copy takes all twelve
+  results, so 888 nets run lengthwise past each column boundary. M4 and M6
+  give 36.4 horizontal tracks per micron, which needs about 24 um of strip at
+  full use and about 40 um at 60%. The die grows by about 40 um in height, to
+  about 392 x 381 um or 149,000 um2 against the goal of 132,000 um2, and the
+  feedthrough is still needed for the wires above.
+* A column feedthrough keeps the registers in the band. The results of both
+  clusters of a column (296 nets) climb through the south and the north
+  partition into the band above the column, and run along the band to the
+  other two copies. That is the same lengthwise demand as the strip, but in
+  the band, where run T11 already carried it with no overflow at global
+  routing. The die stays at the band's height, about 392 x 341 um or
+  133,300 um2.
+
+We chose the column feedthrough, because the strip's 40 um does not fit the
+goal and the feedthrough is needed in both. The north cluster's own results
+reach its first-level bypass through the south partition.
+
+Top paths and their lengths on the floorplan (the slack at SS is filled in
+from run T12's global routing):
+
+==========================================  =========  ===================================
+Path                                        Length     Repeater sites
+==========================================  =========  ===================================
+result port to broadcast register           up to      two partitions' feedthroughs, the
+(column 0 to the copy above column 2)       510 um     band every 100 um
+broadcast register to the farthest CR and   about      north partition's broadcast
+capture (south row)                         190 um     feedthrough
+north row ``res_*`` (first level)           about      south partition's feedthrough
+                                            135 um
+north row ``opnd_*``                        about      south partition's feedthrough
+                                            135 um
+south row miss lanes into the arbiter       up to      north partition's feedthrough, the
+                                            330 um     band
+crossbar to the south row's lanes           up to      band, north partition's
+                                            330 um     feedthrough
+==========================================  =========  ===================================
+
+Partition edges carry 2,013 pins (south) and 1,994 (north) on 118 um of
+core, about 17 per micron, on 2,426 pin slots per edge (every other M3 and M5
+track outside the macros and straps), which is 83% of the slots.
 
 RTL freeze
 ----------

@@ -19,11 +19,11 @@ module cluster_late_capture (
   input  logic [11:0]  bcast_valid,
   input  logic [107:0] bcast_tag,
   input  logic [767:0] bcast_data,
+  input  logic [255:0] held_data,        // the group's operand values before the capture
 
   output logic [3:0]   capture_valid,    // hinted sources whose capture runs this cycle
   output logic [15:0]  capture_group,
-  output logic [3:0]   capture_hit,
-  output logic [255:0] capture_data
+  output logic [255:0] capture_data      // the value to write, the held one without a match
 );
 
   localparam int DEPTH     = 8;
@@ -131,9 +131,18 @@ module cluster_late_capture (
 
   // FIRST LEVEL
 
-  // The own results arrive late, so their compare steers only the last mux level, as in CR
-  logic [3:0] res_hit;
-  logic [3:0] miss;
+  // The own results arrive late, so their compare steers only the last mux level, as in CR. The
+  // fallback to the held value sits ahead of it, so that no late match bit fans out to the
+  // operand stages.
+  logic [255:0] early_data;
+  logic [3:0]   res_hit;
+  logic [3:0]   miss;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      early_data[64*q +: 64] = bcast_hit[q] ? bcast_pick_data[64*q +: 64] : held_data[64*q +: 64];
+    end
+  end
 
   cluster_bypass u_bypass (
     .src_live   (capture_valid),
@@ -141,13 +150,11 @@ module cluster_late_capture (
     .res_valid  (res_valid),
     .res_tag    (res_tag),
     .res_data   (res_data),
-    .early_data (bcast_pick_data),
+    .early_data (early_data),
     .early_miss (capture_valid & ~bcast_hit),
     .cr_data    (capture_data),
     .res_hit    (res_hit),
     .miss       (miss)
   );
-
-  assign capture_hit = capture_valid & ~miss;
 
 endmodule

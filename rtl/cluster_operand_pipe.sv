@@ -15,8 +15,8 @@ module cluster_operand_pipe (
 
   input  logic [3:0]   capture_valid,
   input  logic [15:0]  capture_group,
-  input  logic [3:0]   capture_hit,
   input  logic [255:0] capture_data,
+  output logic [255:0] held_data,
 
   output logic [1:0]   opnd_valid,
   output logic [255:0] opnd_data,
@@ -131,7 +131,6 @@ module cluster_operand_pipe (
       logic        take_ret1;
       logic        take_capture;
       logic        keep_prev;
-      logic        keep_own;
       logic [63:0] merged_data;
       logic [63:0] prev_data;
       logic        data_enable;
@@ -170,17 +169,14 @@ module cluster_operand_pipe (
         .gated_clk   (data_clk)
       );
 
-      // A held group whose capture finds nothing keeps its value. Lanes never meet on one operand,
-      // and a hinted source never has a return, so the capture meets neither.
-      assign keep_own = stall && take_capture;
-
+      // Lanes never meet on one operand, and a hinted source never has a return, so the capture
+      // meets neither
       assign merged_data = ({64{take_ret1}} & ret_data[127:64])
                          | ({64{take_ret0}} & ret_data[63:0])
-                         | ({64{keep_prev}} & prev_data)
-                         | ({64{keep_own}} & data_q);
+                         | ({64{keep_prev}} & prev_data);
 
       always_ff @(posedge data_clk) begin
-        if (take_capture && capture_hit[q]) begin
+        if (take_capture) begin
           data_q <= capture_data[64*q +: 64];
         end else begin
           data_q <= merged_data;
@@ -188,6 +184,19 @@ module cluster_operand_pipe (
       end
 
       assign stage_data[256*k + 64*q +: 64] = data_q;
+    end
+  end
+
+  // HELD VALUES
+
+  // The operand values of the group whose capture runs, wherever it stands
+  always_comb begin
+    held_data = '0;
+    for (int k = CAPTURE_FIRST; k < STAGES-1; k++) begin
+      for (int q = 0; q < 4; q++) begin
+        held_data[64*q +: 64] = held_data[64*q +: 64]
+                              | ({64{capture_stage[k][q]}} & stage_data[256*k + 64*q +: 64]);
+      end
     end
   end
 

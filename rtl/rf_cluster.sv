@@ -1,6 +1,8 @@
 // Cluster partition: register cache, bypass, write buffer and main-file slice of one cluster.
 module rf_cluster #(
-  parameter int RC_ENTRIES = 12
+  parameter int RC_ENTRIES = 12,
+  parameter int FEED_NORTH = 461,
+  parameter int FEED_SOUTH = 258
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -22,6 +24,11 @@ module rf_cluster #(
   output logic [11:0]  bcast_out_valid,
   output logic [107:0] bcast_out_tag,
   output logic [767:0] bcast_out_data,
+
+  input  logic [FEED_NORTH-1:0] feed_north_in,    // south edge
+  output logic [FEED_NORTH-1:0] feed_north_out,   // north edge
+  input  logic [FEED_SOUTH-1:0] feed_south_in,    // north edge
+  output logic [FEED_SOUTH-1:0] feed_south_out,   // south edge
 
   output logic [1:0]   opnd_valid,
   output logic [255:0] opnd_data,
@@ -63,6 +70,13 @@ module rf_cluster #(
   assign bcast_out_tag   = bcast_in_tag;
   assign bcast_out_data  = bcast_in_data;
 
+  // COLUMN FEEDTHROUGH
+
+  // Top wires that cross the partition pass through it, so that the partition's flow gives them
+  // repeaters. Which top signals use the lanes is the top's choice.
+  assign feed_north_out = feed_north_in;
+  assign feed_south_out = feed_south_in;
+
   // SELECT AND CR
 
   logic [1:0]   slot_valid;
@@ -82,7 +96,7 @@ module rf_cluster #(
   logic [3:0]   accept_group;
   logic [3:0]   capture_valid;
   logic [15:0]  capture_group;
-  logic [3:0]   capture_hit;
+  logic [255:0] held_data;
   logic [255:0] capture_data;
 
   cluster_select u_select (
@@ -142,9 +156,9 @@ module rf_cluster #(
     .bcast_valid   (bcast_in_valid),
     .bcast_tag     (bcast_in_tag),
     .bcast_data    (bcast_in_data),
+    .held_data     (held_data),
     .capture_valid (capture_valid),
     .capture_group (capture_group),
-    .capture_hit   (capture_hit),
     .capture_data  (capture_data)
   );
 
@@ -206,8 +220,8 @@ module rf_cluster #(
     .ret_data        (ret_data),
     .capture_valid   (capture_valid),
     .capture_group   (capture_group),
-    .capture_hit     (capture_hit),
     .capture_data    (capture_data),
+    .held_data       (held_data),
     .opnd_valid      (opnd_valid),
     .opnd_data       (opnd_data),
     .next_group      (next_group),

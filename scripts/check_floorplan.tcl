@@ -216,7 +216,7 @@ foreach bterm [$block getBTerms] {
   } else {
     set side other
   }
-  if {[regexp {^(res_|opnd_|bcast_out_)} $name]} {
+  if {[regexp {^(res_|opnd_|bcast_out_|feed_north_in|feed_south_out)} $name]} {
     set wanted south
   } else {
     set wanted north
@@ -231,8 +231,9 @@ foreach bterm [$block getBTerms] {
 }
 
 dict for {name place} $pins {
-  if {[regexp {^bcast_in_(.*)$} $name -> rest]} {
-    set partner bcast_out_$rest
+  if {[regexp {^(bcast|feed_north|feed_south)_(in|out)(.*)$} $name -> stem side rest] &&
+      (($stem eq "bcast" && $side eq "in") || ($stem ne "bcast" && $side eq "out"))} {
+    set partner ${stem}_[expr {$side eq "in" ? "out" : "in"}]$rest
     if {![dict exists $pins $partner]} {
       fail "pins: $name has no $partner"
     } elseif {[dict get $pins $partner] ne $place} {
@@ -248,7 +249,7 @@ dict for {name place} $pins {
   }
 }
 dict for {bus bits} $buses {
-  set word_size [expr {[string match *_data $bus] ? 64 : [llength $bits]}]
+  set word_size [expr {[string match *_data $bus] || [string match feed_* $bus] ? 64 : [llength $bits]}]
   set previous {}
   foreach entry [lsort -integer -index 0 $bits] {
     lassign $entry bit x

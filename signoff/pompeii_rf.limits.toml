@@ -88,3 +88,7 @@ min = 12.0
 [[goal]]
 figure = "bench_reads_per_cycle"   # FIGURE reads_per_cycle of the full-load workload
 min = 24.0
+
+[[goal]]
+figure = "die_area_um2"            # bounding box of the L: six partitions at 50% starting utilization, channels of at most 12 um, band and strips
+max = 132000

@@ -38,3 +38,7 @@ top_supply_layer = "M6"
 [power]
 corner = "SS"
 macro_mw.fakeregfile_64x64 = 2.5   # a read and a write every cycle
+
+[[goal]]
+figure = "die_area_um2"            # outline at 50% starting utilization with the late bypass capture (about 118 um square)
+max = 14500

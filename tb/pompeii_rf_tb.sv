@@ -67,6 +67,7 @@ module pompeii_rf_tb;
   localparam int MODE_RANDOM = 2;
   localparam int MODE_BURST  = 3;
   localparam int MODE_DRILL  = 4;
+  localparam int MODE_DIST   = 5;
 
   localparam int MISS_SPREAD = 0;
   localparam int MISS_RANDOM = 1;
@@ -76,6 +77,26 @@ module pompeii_rf_tb;
   localparam int DRILL_IDLE    = 0;
   localparam int DRILL_RESULTS = 1;
   localparam int DRILL_LOOKUP  = 2;
+
+  // Distance classes, from the arrival T of the result a source means to
+  // read to its acceptance S
+  localparam int ROLE_NONE       = 0;
+  localparam int ROLE_OWN8       = 1;   // hinted, S-T = -8, producing cluster
+  localparam int ROLE_ANY7       = 2;   // hinted, S-T = -7
+  localparam int ROLE_OWN1       = 3;   // unhinted, S-T = -1, producing cluster
+  localparam int ROLE_ZERO       = 4;   // unhinted, S-T = 0
+  localparam int ROLE_LATER      = 5;   // unhinted, S-T of 1 or more
+  localparam int ROLE_OUT_OTHER8 = 6;   // hinted outside rule R7 from here on
+  localparam int ROLE_OUT_WINDOW = 7;
+  localparam int ROLE_OUT_OWN1   = 8;
+  localparam int ROLE_OUT_ZERO   = 9;
+  localparam int ROLE_OUT_LATER  = 10;
+  localparam int ROLES           = 11;
+
+  localparam string ROLE_NAME [ROLES] = '{"none", "own -8", "any -7", "own -1", "0", "later",
+                                         "other -8", "window", "hinted -1", "hinted 0", "hinted later"};
+  localparam string BIN_NAME [8] = '{"own -8", "own -7", "other -7", "own -1", "own 0", "other 0", "own later", "other later"};
+  localparam string CAUSE_NAME [3] = '{"excess", "contention", "high-water"};
 
   // Entries left at use count 2 before a double insertion, lower index first
   localparam int DRILL_PAIRS [12][2] = '{'{0, 2}, '{8, 9}, '{1, 2}, '{3, 8}, '{2, 6}, '{6, 8},
@@ -151,6 +172,10 @@ module pompeii_rf_tb;
   logic [8:0]  b_tag  [4];
   logic [1:0]  b_hint [4];
   bit          b_miss [4];
+  int          b_role [4];
+  longint      b_target [4];
+  bit          b_exempt [4];
+  rf_booking   b_booking [4];
   int          miss_budget [CLUSTERS];
 
   // Cache drill: the step asked of the next core cycle and its settings
@@ -183,6 +208,59 @@ module pompeii_rf_tb;
   longint    full_load_errors;
   bit        after_reset;
   int        first_cycle_accesses;
+
+  // Hinted traffic: results promised to waiting readers, the latest hinted
+  // reader of each register, and what the groups of this cycle read and train
+  rf_booking   bookings [$];
+  int          hint_seq [REGS];
+  bit          built_plain [REGS];
+  bit          built_train [64];
+  int          hint_pct;
+  bit          hints_paused;
+  bit          strip_booked_training;
+  longint      win_hinted;
+
+  // Results of the last 64 cycles, and the operands seen in this one
+  longint        past_cycle [64];
+  bit            past_v [64][UNITS];
+  logic [8:0]    past_t [64][UNITS];
+  logic [63:0]   past_d [64][UNITS];
+  logic [11:0]   seen_valid;
+  logic [1535:0] seen_data;
+  rf_group       seen_group [CLUSTERS];
+
+  // Distance run: stall events, refused hinted reads and probes
+  int          fresh_next [CLUSTERS];
+  int          excess_left;
+  int          excess_cluster;
+  int          hot_left;
+  int          hot_clusters;
+  int          high_phase;
+  int          high_slice;
+  int          high_len;
+  int          high_count;
+  bit          tight_on;
+  bit          own7_on;
+  bit          gaps_on;
+  bit          outside_on;
+  rf_group     refused_producer [CLUSTERS];
+  int          dist_bins [8][3][3];
+  int          role_seen [ROLES];
+  longint      intent_checked;
+  int          chain_links;
+  int          tight_booked;
+  int          split_pairs;
+  int          refused_hinted;
+  int          replanned;
+  int          invalid_hinted;
+
+  // Cache cleared in mid-traffic: the cluster and the reads that must now miss
+  bit          rc_window_on;
+  int          rc_window_cluster;
+  bit          cold_on;
+  bit          cold_keep;      // registers the cluster still caches are not written
+  int          cold_cluster;
+  int          cold_groups;
 
   // RING STATE
   logic [RING_BITS-1:0] ring_now;
@@ -260,6 +338,7 @@ module pompeii_rf_tb;
           q = 2 * k + o;
           j = 2 * s + o;
           expect_value = g.src_valid[q] ? g.value[q] : 64'd0;
+          if (g.src_valid[q] && g.role[q] != ROLE_NONE) check_intent(g, q);
           if (g.src_valid[q] && !g.known[q]) continue;
           if (data_seen[64 * j +: 64] !== expect_value) begin
             bench_fail("operand", $sformatf("cycle %0d: source %0d (register %0d, %s, accepted %0d, CR %0d) is %h, expected %h",
@@ -268,9 +347,98 @@ module pompeii_rf_tb;
           end
         end
         if (win_active) begin
-          for (int o = 0; o < 2; o++) win_reads += g.src_valid[2 * k + o];
+          for (int o = 0; o < 2; o++) begin
+            win_reads  += g.src_valid[2 * k + o];
+            win_hinted += g.src_valid[2 * k + o] && g.hint[2 * k + o] == 2'b10;
+          end
         end
       end
+    end
+  endfunction
+
+  // The value of result tag p in cycle t, from the results driven
+  function automatic bit past_value(longint t, logic [8:0] p, output logic [63:0] value);
+    int slot;
+    bit found;
+    value = '0;
+    found = 0;
+    if (t < 0 || t > cyc) return 0;
+    slot = int'(t % 64);
+    if (past_cycle[slot] != t) return 0;
+    for (int r = 0; r < UNITS; r++) begin
+      if (past_v[slot][r] && past_t[slot][r] == p) begin
+        value = past_d[slot][r];
+        found = 1;
+      end
+    end
+    return found;
+  endfunction
+
+  // The table of distances, applied to what the model expects: a served
+  // source carries the value of the result it was placed to read, and a
+  // hinted source outside rule R7 carries what its CR found, else zero
+  function automatic void check_intent(rf_group g, int q);
+    logic [63:0] want;
+    bit          found;
+    bit          own;
+    int          role;
+    longint      aim;
+    string       text;
+    role  = g.role[q];
+    aim   = promised(g.booking[q]) ? g.booking[q].at : g.target[q];
+    found = past_value(aim, g.tag[q], want);
+    own   = int'(g.tag[q][8:6]) == g.cluster;
+    text  = $sformatf("cycle %0d: cluster %0d source %0d (%s, register %0d, accepted %0d, result %0d, %s)",
+                      cyc, g.cluster, q, ROLE_NAME[role], g.tag[q], g.accept_cycle, aim, g.kind[q].name());
+    intent_checked++;
+    role_seen[role]++;
+    if (role >= ROLE_OUT_OTHER8) begin
+
+      // Outside rule R7 the source keeps what its CR found: the result once
+      // it was visible there, else an older value or zero
+      bit visible;
+      visible = aim >= 0 && g.cr_cycle >= aim + ((own || role == ROLE_OUT_OWN1) ? 0 : 1);
+      if (g.kind[q] == SRC_LATE1 || g.kind[q] == SRC_LATE2) begin
+        bench_fail("distance", $sformatf("%s is captured", text));
+      end else if (g.cr_kind[q] == SRC_ZERO) begin
+        if (g.value[q] !== '0) bench_fail("distance", $sformatf("%s expects %h where its CR found nothing", text, g.value[q]));
+      end else if (visible) begin
+        if (!found || g.value[q] !== want) bench_fail("distance", $sformatf("%s expects %h, the result holds %h", text, g.value[q], want));
+      end else if (found && g.value[q] === want) begin
+        bench_fail("distance", $sformatf("%s expects the value of a result its CR could not see", text));
+      end
+      if (g.cr_cycle == g.accept_cycle + 1 &&
+          ((role == ROLE_OUT_OWN1 && g.cr_kind[q] != SRC_BYPASS1) || (role == ROLE_OUT_ZERO && g.cr_kind[q] != SRC_BYPASS2))) begin
+        bench_fail("distance", $sformatf("%s finds %s in CR", text, g.cr_kind[q].name()));
+      end
+    end else if (!found) begin
+      bench_fail("distance", $sformatf("%s names no result", text));
+    end else if (g.value[q] !== want) begin
+      bench_fail("distance", $sformatf("%s expects %h, the result holds %h", text, g.value[q], want));
+    end
+    if (role == ROLE_OWN8 && g.kind[q] != SRC_LATE1) bench_fail("distance", $sformatf("%s is not taken from the first level at its capture", text));
+    if (role == ROLE_ANY7 && g.kind[q] != SRC_LATE2) bench_fail("distance", $sformatf("%s is not taken from the second level at its capture", text));
+    count_bin(g, q, role, own);
+  endfunction
+
+  // Readers by class, cause and number of stall cycles of that cause
+  // between acceptance and capture
+  function automatic void count_bin(rf_group g, int q, int role, bit own);
+    int group;
+    int count [3];
+    case (role)
+      ROLE_OWN8:  group = 0;
+      ROLE_ANY7:  group = own ? 1 : 2;
+      ROLE_OWN1:  group = 3;
+      ROLE_ZERO:  group = own ? 4 : 5;
+      ROLE_LATER: group = own ? 6 : 7;
+      default:    return;
+    endcase
+    count[0] = g.stall_excess;
+    count[1] = g.stall_contention;
+    count[2] = g.stall_high;
+    for (int cause = 0; cause < 3; cause++) begin
+      if (count[cause] >= 1 && count[cause] <= 3) dist_bins[group][cause][count[cause] - 1]++;
     end
   endfunction
 
@@ -370,8 +538,194 @@ module pompeii_rf_tb;
     return 0;
   endfunction
 
+  // BOOKED RESULTS
+  // A hinted reader is aligned with a one-cycle producer two groups ahead in
+  // its own cluster or three in another, whose result is then promised: it
+  // arrives one cycle after the producer's operands leave. Full-load traffic
+  // has no stalls and promises its fixed pattern by cycle instead.
+  function automatic rf_booking booking_at(longint t, int d);
+    rf_booking b;
+    b = null;
+    foreach (bookings[k]) begin
+      if (!promised(b) && !present(bookings[k].producer) && bookings[k].at == t && bookings[k].unit / 2 == d) b = bookings[k];
+    end
+    return b;
+  endfunction
+
+  function automatic rf_booking booking_of(rf_group g);
+    rf_booking b;
+    b = null;
+    foreach (bookings[k]) begin
+      if (!promised(b) && bookings[k].producer == g) b = bookings[k];
+    end
+    return b;
+  endfunction
+
+  // The group in stage k (SEL is 0) during this cycle. After an edge with
+  // stall low it has moved on one stage in the model.
+  function automatic rf_group stage_now(int c, int k, bit held);
+    rf_group g;
+    g = null;
+    if (k + int'(!held) <= 8) g = model.pipe[c][k + int'(!held)];
+    return g;
+  endfunction
+
+  // A promised write that has not arrived by the next cycle, which no new
+  // reader of the register's present value may outlast
+  function automatic bit booked_later(logic [8:0] p);
+    foreach (bookings[k]) begin
+      if (bookings[k].tag == p && (bookings[k].at < 0 || bookings[k].at > cyc + 1)) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit booked_index(int index);
+    foreach (bookings[k]) begin
+      if (pred_index(bookings[k].tag) == index) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit trains(logic [1:0] hint);
+    return hint == 2'b11 || hint == 2'b01;
+  endfunction
+
+  // Register p may be promised to the result of a producer accepted in
+  // accepting cycle 'seq' once no unhinted reader of its present value waits
+  // and every hinted one was accepted no later than seq + 1: its capture then
+  // falls before the new result whatever stalls follow (rule R2). No group
+  // that may have its CR with the result may train its predictor counter.
+  function automatic bit can_book(logic [8:0] p, int seq);
+    if (p >= REGS) return 0;
+    if (!model.cfg_on[int'(p[8:6])] || model.reg_readers[p] != 0 || built_plain[p] || hint_seq[p] > seq + 1) return 0;
+    if (rc_window_on && model.pred_used(rc_window_cluster, p)) return 0;
+    if (cold_keep && model.in_cache(cold_cluster, p)) return 0;
+    for (int q = 0; q < 4; q++) begin
+      if (b_src[q] && b_hint[q] != 2'b10 && b_tag[q] == p) return 0;
+    end
+    foreach (bookings[k]) begin
+      if (bookings[k].tag == p && bookings[k].seq >= seq) return 0;
+    end
+
+    // Only stalls can hold a group's CR until the result, and only traffic
+    // that trains its predictors beside stalls needs these checks
+    if (!strip_booked_training) return 1;
+    if (built_train[pred_index(p)]) return 0;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      rf_group g;
+      g = model.pipe[c][0];
+      if (g == null) continue;
+      for (int q = 0; q < 4; q++) begin
+        if (g.src_valid[q] && trains(g.hint[q]) && pred_index(g.tag[q]) == pred_index(p)) return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic rf_booking book(logic [8:0] p, longint t, int u, int seq);
+    rf_booking b;
+    b = new(t, u, p);
+    b.seq = seq;
+    foreach (bookings[k]) begin
+      if (bookings[k].tag == p) b.previous = bookings[k];
+    end
+    bookings.push_back(b);
+    return b;
+  endfunction
+
+  // The producer's promised result, booked now if need be on a register of
+  // its slice
+  function automatic rf_booking book_producer(rf_group g, bit tight);
+    rf_booking b;
+    b = null;
+    if (g != null) b = booking_of(g);
+    if (present(g) && !promised(b) && !hints_paused) b = new_booking(g, tight);
+    return b;
+  endfunction
+
+  // In the distance run, where 'tight' allows, the register that the
+  // cluster's previous group writes, else the next free one
+  function automatic rf_booking new_booking(rf_group g, bit tight);
+    rf_booking b;
+    int        d;
+    int        slot;
+    int        reuse;
+    bit        allowed;
+    b = null;
+    d = g.cluster;
+    slot = g.seq % 2;
+    if (!g.slot_valid[slot]) slot = 1 - slot;
+    allowed = result_mask[d] && model.cfg_on[d] && !(high_phase != 0 && d == high_slice) && g.slot_valid[slot];
+    reuse = -1;
+    if (allowed && tight) begin
+      foreach (bookings[k]) begin
+        if (present(bookings[k].producer) && bookings[k].producer.cluster == d && bookings[k].seq == g.seq - 1 &&
+            can_book(bookings[k].tag, g.seq)) reuse = int'(bookings[k].tag);
+      end
+    end
+    if (reuse >= 0) begin
+      tight_booked++;
+      b = book(9'(reuse), -1, 2 * d + slot, g.seq);
+    end else if (allowed) begin
+      int base;
+      base = (mode == MODE_DIST) ? fresh_next[d] : int'($urandom() % 64);
+      for (int a = 0; a < 64 && !promised(b); a++) begin
+        logic [8:0] p;
+        p = 9'(d * 64 + (base + a) % 64);
+        if (can_book(p, g.seq)) b = book(p, -1, 2 * d + slot, g.seq);
+      end
+      if (mode == MODE_DIST) fresh_next[d] = (fresh_next[d] + 1) % 64;
+    end
+    if (b != null) begin
+      b.producer = g;
+      b.slot     = slot;
+    end
+    return b;
+  endfunction
+
+  // A hinted reader of b accepted in accepting cycle 'seq'. A later booking
+  // of the register needs the reader no later than one cycle after its producer.
+  function automatic bit read_hinted(rf_booking b, int seq);
+    if (b == null) return 0;
+    foreach (bookings[k]) begin
+      if (bookings[k].tag == b.tag && bookings[k].seq > b.seq && seq > bookings[k].seq + 1) return 0;
+    end
+    if (seq > hint_seq[b.tag]) hint_seq[b.tag] = seq;
+    return 1;
+  endfunction
+
+  // Promised results of the next cycle. A producer's result is the sum of
+  // its two operands plus one.
+  function automatic void plan_booked();
+    for (int k = bookings.size() - 1; k >= 0; k--) begin
+      if (bookings[k].at >= 0 && bookings[k].at <= cyc) bookings.delete(k);
+    end
+    foreach (bookings[k]) begin
+      rf_booking b;
+      int        c;
+      int        s;
+      b = bookings[k];
+      c = b.unit / 2;
+      if (present(b.producer) ? seen_group[c] != b.producer : b.at != cyc + 1) continue;
+      b.at = cyc + 1;
+      if (model.reg_readers[b.tag] != 0 || planned(b.tag) || training_conflict(b.tag) || plan_v[b.unit]) begin
+        bench_fail("bench", $sformatf("cycle %0d: promised result of register %0d on unit %0d cannot be driven safely (readers %0d, planned %b, training %b, unit taken %b)",
+                                      cyc + 1, b.tag, b.unit, model.reg_readers[b.tag], planned(b.tag), training_conflict(b.tag), plan_v[b.unit]));
+      end
+      plan_one(b.unit, b.tag);
+      s = 2 * c + b.slot;
+      if (present(b.producer) && seen_valid[s]) begin
+        plan_d[b.unit] = seen_data[64 * (2 * s) +: 64] + seen_data[64 * (2 * s + 1) +: 64] + 64'd1;
+        chain_links++;
+      end
+      if (promised(b.previous) && b.previous.seq == b.seq - 1 && b.previous.at >= 0 && b.at - b.previous.at >= 2) split_pairs++;
+    end
+  endfunction
+
   function automatic bit write_ok(logic [8:0] p);
-    return model.reg_readers[p] == 0 && !planned(p) && !training_conflict(p);
+    return model.reg_readers[p] == 0 && !planned(p) && !training_conflict(p) && !booked_later(p) &&
+           model.reg_hint_pending[p] == 0 && !(rc_window_on && model.pred_used(rc_window_cluster, p)) &&
+           !(cold_keep && model.in_cache(cold_cluster, p));
   endfunction
 
   function automatic void plan_one(int u, logic [8:0] p);
@@ -416,7 +770,7 @@ module pompeii_rf_tb;
   function automatic void plan_full();
     for (int d = 0; d < CLUSTERS; d++) begin
       logic [8:0] p;
-      if (!result_mask[d] || !model.cfg_on[d]) continue;
+      if (!result_mask[d] || !model.cfg_on[d] || plan_v[2 * d] || plan_v[2 * d + 1]) continue;
       p = 9'(d * 64 + int'((cyc + 1) % 64));
       if (write_ok(p) && model.burst_ok(d, 1)) plan_one(2 * d + int'((cyc + 1) % 2), p);
     end
@@ -425,7 +779,9 @@ module pompeii_rf_tb;
   function automatic void plan_random();
     for (int d = 0; d < CLUSTERS; d++) begin
       int want;
+      int booked;
       if (!result_mask[d] || !model.cfg_on[d]) continue;
+      booked = int'(plan_v[2 * d]) + int'(plan_v[2 * d + 1]);
       want = 0;
       if (mode == MODE_BURST) begin
         want = burst_want[d];
@@ -436,6 +792,16 @@ module pompeii_rf_tb;
         while (want > 0 && !model.burst_ok(d, want)) want--;
       end
       while (want > 0 && model.wb_size(d) - int'(model.wb_size(d) > 0) + want > WB_DEPTH) want--;
+
+      // A promised result takes the place of one of the slice's results
+      if (booked > 0) begin
+        if (want > booked && booked < 2) begin
+          int p;
+          p = pick_result_reg(d);
+          if (p >= 0) plan_one(plan_v[2 * d] ? 2 * d + 1 : 2 * d, 9'(p));
+        end
+        continue;
+      end
       for (int k = 0; k < want; k++) begin
         int p;
         int u;
@@ -460,12 +826,56 @@ module pompeii_rf_tb;
     end
   endfunction
 
+  // Write-buffer high water in the distance run. No result of the slice is
+  // promised meanwhile, so extra results alone set its level: up to nine
+  // entries, ten for high_len edges (stall in the cycle after each), then
+  // down again.
+  function automatic void plan_dist();
+    int d;
+    int level;
+    int want;
+    if (high_phase == 0) return;
+    d = high_slice;
+    level = model.wb_size(d);
+    if (high_phase == 1) begin
+      bit waiting;
+      waiting = level > 1;
+      foreach (bookings[k]) begin
+        if (bookings[k].unit / 2 == d) waiting = 1;
+      end
+      if (!waiting) high_phase = 2;
+      return;
+    end
+    level = (level > 0 ? level - 1 : 0) + int'(plan_v[2 * d]) + int'(plan_v[2 * d + 1]);
+    want = (high_phase == 2) ? WB_HIGH - 1 : (high_phase == 3) ? WB_HIGH : 0;
+    for (int u = 2 * d; u <= 2 * d + 1 && level < want; u++) begin
+      int p;
+      if (plan_v[u]) continue;
+      p = pick_result_reg(d);
+      if (p < 0) break;
+      plan_one(u, 9'(p));
+      level++;
+    end
+    if (high_phase == 2 && level >= WB_HIGH - 1) begin
+      high_phase = 3;
+    end else if (high_phase == 3 && level >= WB_HIGH) begin
+      high_count++;
+      if (high_count == high_len) high_phase = 4;
+    end else if (high_phase == 4 && model.wb_size(d) <= 1) begin
+      high_phase = 0;
+    end
+  endfunction
+
   function automatic void plan_results();
     for (int r = 0; r < UNITS; r++) plan_v[r] = 0;
     if (model.in_reset()) begin
       if (stray_in_reset) plan_stray();
+
+      // The reset drops every producer in flight with its promised result
+      bookings.delete();
       return;
     end
+    plan_booked();
     if (quiet_results) return;
     for (int d = 0; d < CLUSTERS; d++) begin
       if (slice_boost[d] > 0) slice_boost[d]--;
@@ -475,6 +885,7 @@ module pompeii_rf_tb;
       MODE_RANDOM: plan_random();
       MODE_BURST:  plan_random();
       MODE_DRILL:  plan_drill();
+      MODE_DIST:   plan_dist();
       default: ;
     endcase
   endfunction
@@ -488,14 +899,14 @@ module pompeii_rf_tb;
 
   function automatic bit read_ok(int c, logic [8:0] p);
     return p < REGS && readable_slice(int'(p[8:6])) && !planned_by_other(c, p) &&
-           (model.reg_readable[p] || planned_own(c, p));
+           (model.reg_readable[p] || planned_own(c, p)) && !booked_later(p);
   endfunction
 
   function automatic int pick_bypass(int c, int own_pct);
     logic [8:0] found [$];
     if (chance(own_pct)) begin
       for (int u = 2 * c; u <= 2 * c + 1; u++) begin
-        if (plan_v[u] && readable_slice(int'(plan_t[u][8:6]))) found.push_back(plan_t[u]);
+        if (plan_v[u] && readable_slice(int'(plan_t[u][8:6])) && !booked_later(plan_t[u])) found.push_back(plan_t[u]);
       end
     end
     if (found.size() == 0) begin
@@ -529,7 +940,7 @@ module pompeii_rf_tb;
     for (int i = 0; i < 64; i++) begin
       logic [8:0] p;
       p = 9'(d * 64 + (base + i) % 64);
-      if (!model.reg_readable[p] || planned(p) || model.in_broadcast(p)) continue;
+      if (!model.reg_readable[p] || planned(p) || model.in_broadcast(p) || booked_later(p)) continue;
       if (model.cfg_rc[c] && model.in_cache(c, p)) continue;
       if (robust && (model.reg_inserted[c][p] || model.reg_written_at[p] < cyc - 48)) continue;
       return int'(p);
@@ -548,7 +959,7 @@ module pompeii_rf_tb;
         p = model.wb_tag(d, k);
         if (step == 0 && k != target) continue;
         if (step == 1 && k < target) continue;
-        if (model.wb_newest(p) != k || !model.reg_readable[p] || planned(p) || model.in_broadcast(p)) continue;
+        if (model.wb_newest(p) != k || !model.reg_readable[p] || planned(p) || model.in_broadcast(p) || booked_later(p)) continue;
         if (model.cfg_rc[c] && model.in_cache(c, p)) continue;
         if (!readable_slice(d)) continue;
         return int'(p);
@@ -625,10 +1036,14 @@ module pompeii_rf_tb;
   function automatic void clear_group();
     for (int k = 0; k < 2; k++) b_slot[k] = 0;
     for (int q = 0; q < 4; q++) begin
-      b_src[q]  = 0;
-      b_tag[q]  = '0;
-      b_hint[q] = '0;
-      b_miss[q] = 0;
+      b_src[q]     = 0;
+      b_tag[q]     = '0;
+      b_hint[q]    = '0;
+      b_miss[q]    = 0;
+      b_role[q]    = ROLE_NONE;
+      b_target[q]  = -1;
+      b_exempt[q]  = 0;
+      b_booking[q] = null;
     end
   endfunction
 
@@ -637,13 +1052,92 @@ module pompeii_rf_tb;
       b_src[q] = 0;
       return;
     end
-    b_src[q]  = 1;
-    b_tag[q]  = 9'(p);
-    b_hint[q] = hint;
+    b_src[q]     = 1;
+    b_tag[q]     = 9'(p);
+    b_hint[q]    = hint;
+    b_role[q]    = ROLE_NONE;
+    b_target[q]  = -1;
+    b_exempt[q]  = 0;
+    b_booking[q] = null;
   endfunction
 
   function automatic logic [1:0] trained_hint(int p);
     return hot_index(9'(p)) ? 2'b11 : 2'b01;
+  endfunction
+
+  // Random hints of accepted groups, where 2'b10 would ask for the capture
+  function automatic logic [1:0] plain_hint();
+    logic [1:0] hint;
+    hint = 2'($urandom());
+    return (hint == 2'b10) ? 2'b00 : hint;
+  endfunction
+
+  function automatic void set_hinted(int q, rf_booking b, int role, bit exempt = 0);
+    b_src[q]     = 1;
+    b_tag[q]     = b.tag;
+    b_hint[q]    = 2'b10;
+    b_role[q]    = role;
+    b_target[q]  = b.at;
+    b_exempt[q]  = exempt;
+    b_booking[q] = b;
+  endfunction
+
+  function automatic void set_plain(int q, logic [8:0] p, int role, longint t);
+    b_src[q]       = 1;
+    b_tag[q]       = p;
+    b_hint[q]      = 2'b00;
+    b_role[q]      = role;
+    b_target[q]    = t;
+    b_exempt[q]    = 0;
+    b_booking[q]   = null;
+    built_plain[p] = 1;
+  endfunction
+
+  // Full load: a hinted source reads the result that the fixed pattern
+  // writes eight cycles on in its own slice or seven cycles on in any slice.
+  // Without stalls that result is the one a one-cycle producer accepted ten
+  // cycles before it would give.
+  function automatic bit pick_hinted_full(int c, int q);
+    longint     t;
+    int         d;
+    int         seq;
+    logic [8:0] p;
+    rf_booking  b;
+    if (hints_paused) return 0;
+    if (chance(50)) begin
+      t = cyc + 8;
+      d = c;
+    end else begin
+      t = cyc + 7;
+      d = $urandom() % CLUSTERS;
+    end
+    if (!result_mask[d] || !model.cfg_on[d] || !readable_slice(d)) return 0;
+    p   = 9'(d * 64 + int'(t % 64));
+    seq = model.accepted_cycles + int'(t - cyc) - 10;
+    b = booking_at(t, d);
+    if (b == null) begin
+      if (!can_book(p, seq)) return 0;
+      b = book(p, t, 2 * d + int'(t % 2), seq);
+    end
+    if (b.tag != p || !read_hinted(b, model.accepted_cycles)) return 0;
+    set_hinted(q, b, t == cyc + 8 ? ROLE_OWN8 : ROLE_ANY7);
+    return 1;
+  endfunction
+
+  // Random traffic: the group two ahead in the own cluster or three ahead
+  // in another is the producer
+  function automatic void pick_hinted_random(int c, int q);
+    int        d;
+    bit        own;
+    rf_booking b;
+    if (hints_paused || quiet_results) return;
+    own = chance(50);
+    d = own ? c : (c + 1 + int'($urandom() % (CLUSTERS - 1))) % CLUSTERS;
+    if (!readable_slice(d)) return;
+    b = book_producer(stage_now(d, own ? 1 : 2, 0), 0);
+    if (!read_hinted(b, model.accepted_cycles)) return;
+    b_slot[q / 2] = 1;
+    set_hinted(q, b, own ? ROLE_OWN8 : ROLE_ANY7);
   endfunction
 
   function automatic void build_full(int c);
@@ -673,6 +1167,7 @@ module pompeii_rf_tb;
       p = -1;
       if (q == qa) p = pick_miss(c, d1, 1);
       else if (q == qb) p = pick_miss(c, d2, 1);
+      else if (hint_pct > 0 && chance(hint_pct) && pick_hinted_full(c, q)) continue;
       if (p < 0) p = pick_bypass(c, 25);
       set_source(q, p, p >= 0 ? trained_hint(p) : 2'b00);
     end
@@ -708,7 +1203,7 @@ module pompeii_rf_tb;
         end
         if (p < 0) p = pick_bypass(c, 25);
         if (p < 0) p = pick_cache(c);
-        set_source(q, p, 2'($urandom()));
+        set_source(q, p, plain_hint());
       end
       return;
     end
@@ -730,7 +1225,8 @@ module pompeii_rf_tb;
         p = (miss_mode == MISS_DRAIN) ? pick_miss_drain(c, d) : pick_miss(c, d, 0);
       end
       if (p < 0) p = pick_any(c);
-      set_source(q, p, 2'($urandom()));
+      set_source(q, p, plain_hint());
+      if (hint_pct > 0 && chance(hint_pct)) pick_hinted_random(c, q);
     end
   endfunction
 
@@ -738,6 +1234,7 @@ module pompeii_rf_tb;
   // same use counts: sources sharing a predictor counter carry one hint, a
   // bypassed source with a stale cache entry of its tag carries no hint, and
   // a cache hit carries no 'read again' hint in a cycle that also inserts.
+  // Hint 2'b10 stays, and the others sharing its counter carry no hint.
   function automatic void fix_hints(int c);
     bit cr_next;
     bit force_none [4];
@@ -762,22 +1259,30 @@ module pompeii_rf_tb;
       bit         any_none;
       bit         any_block;
       bit         plan_index;
-      if (!b_src[q]) continue;
+      if (!b_src[q] || b_hint[q] == 2'b10) continue;
       index = pred_index(b_tag[q]);
       seen = 0;
       for (int o = 0; o < q; o++) begin
-        if (b_src[o] && pred_index(b_tag[o]) == index) seen = 1;
+        if (b_src[o] && b_hint[o] != 2'b10 && pred_index(b_tag[o]) == index) seen = 1;
       end
       if (seen) continue;
       hint = b_hint[q];
       any_none = 0;
       any_block = 0;
+      for (int o = 0; o < 4; o++) begin
+        if (b_src[o] && b_hint[o] == 2'b10 && pred_index(b_tag[o]) == index) any_none = 1;
+      end
       for (int o = q; o < 4; o++) begin
-        if (b_src[o] && pred_index(b_tag[o]) == index) begin
+        if (b_src[o] && b_hint[o] != 2'b10 && pred_index(b_tag[o]) == index) begin
           any_none  |= force_none[o];
           any_block |= !allow_again[o];
         end
       end
+
+      // A promised result may arrive in this group's CR cycle after stalls,
+      // and the cluster losing its cache mid-traffic must keep its counters
+      if (strip_booked_training && booked_index(index)) any_none = 1;
+      if (rc_window_on && c == rc_window_cluster) any_none = 1;
       plan_index = 0;
       for (int r = 0; r < UNITS; r++) begin
         if (plan_v[r] && pred_index(plan_t[r]) == index) plan_index = 1;
@@ -786,7 +1291,7 @@ module pompeii_rf_tb;
       if (hint == 2'b11 && any_block) hint = 2'b00;
       if (cr_next && plan_index && (hint == 2'b11 || hint == 2'b01) && crosses(c, index, hint)) hint = 2'b00;
       for (int o = q; o < 4; o++) begin
-        if (b_src[o] && pred_index(b_tag[o]) == index) b_hint[o] = hint;
+        if (b_src[o] && b_hint[o] != 2'b10 && pred_index(b_tag[o]) == index) b_hint[o] = hint;
       end
     end
   endfunction
@@ -960,6 +1465,239 @@ module pompeii_rf_tb;
     end
   endfunction
 
+  // DISTANCE TRAFFIC
+  // Every cluster issues both slots in every cycle. Slot 0 reads hinted the
+  // result of the group two ahead in its own cluster (S-T = -8) and of the
+  // group three ahead in another cluster (-7), so each group is a one-cycle
+  // producer of the groups behind it and chains run at their shortest
+  // distance. Slot 1 reads unhinted at -1, 0 and later. Stall events and
+  // probes replace some of these sources.
+
+  // Offset from the own slice of the first slice a source looks at: the
+  // own one in a third of the cycles. The same offset for every cluster
+  // spreads their misses over all slices.
+  function automatic int start_slice(int c);
+    return (cyc % 3 == 0) ? 0 : 1 + int'((cyc / 3) % (CLUSTERS - 1));
+  endfunction
+
+  function automatic bit take_own1(int q, int c, bit hinted = 0);
+    for (int u = 2 * c; u <= 2 * c + 1; u++) begin
+      if (!plan_v[u] || !readable_slice(c) || booked_later(plan_t[u])) continue;
+      if (hinted) begin
+        probe_source(q, plan_t[u], cyc + 1, ROLE_OUT_OWN1);
+      end else begin
+        set_plain(q, plan_t[u], ROLE_OWN1, cyc + 1);
+      end
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit zero_ok(int r);
+    logic [8:0] p;
+    p = model.bc_t[r];
+    return model.bc_v[r] && readable_slice(r / 2) && !planned(p) && !booked_later(p) && model.reg_written_at[p] == cyc;
+  endfunction
+
+  function automatic bit take_zero(int q, int c, bit hinted = 0);
+    for (int i = 0; i < UNITS; i++) begin
+      int r;
+      r = (2 * (c + start_slice(c)) + 5 * i) % UNITS;
+      if (!zero_ok(r)) continue;
+      if (hinted) probe_source(q, model.bc_t[r], cyc, ROLE_OUT_ZERO);
+      else set_plain(q, model.bc_t[r], ROLE_ZERO, cyc);
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit take_later(int q, int c, bit hinted = 0);
+    for (int i = 0; i < 16; i++) begin
+      longint t;
+      int     slot;
+      t = cyc - 1 - (cyc + 3 * c + i) % 16;
+      slot = int'(t % 64);
+      if (t < 0 || past_cycle[slot] != t) continue;
+      for (int n = 0; n < UNITS; n++) begin
+        int         r;
+        logic [8:0] p;
+        r = (2 * (c + start_slice(c)) + n) % UNITS;
+        p = past_t[slot][r];
+        if (!past_v[slot][r] || !readable_slice(r / 2) || planned(p) || booked_later(p) || model.reg_written_at[p] != t) continue;
+        if (hinted) probe_source(q, p, t, ROLE_OUT_LATER);
+        else set_plain(q, p, ROLE_LATER, t);
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // A hinted source on a result that has arrived or arrives next cycle,
+  // outside the capture distances
+  function automatic void probe_source(int q, logic [8:0] p, longint t, int role);
+    rf_booking b;
+    b = new(t, 2 * int'(p[8:6]), p);
+    set_hinted(q, b, role, 1);
+    if (model.accepted_cycles > hint_seq[p]) hint_seq[p] = model.accepted_cycles;
+  endfunction
+
+  // Hinted reads outside the capture distances, each a deliberate break of
+  // rule R7 whose outcome the rule states
+  function automatic bit take_outside(int q, int c);
+    case (int'((cyc + c) % 5))
+      0: begin
+        for (int i = 1; i < CLUSTERS; i++) begin
+          rf_booking b;
+          b = book_producer(stage_now((c + i) % CLUSTERS, 1, 0), 0);
+
+          // The register's previous result must not reach the broadcast at the capture
+          if (!promised(b) || (promised(b.previous) && b.previous.seq >= b.seq - 2)) continue;
+          if (!read_hinted(b, model.accepted_cycles)) continue;
+          set_hinted(q, b, ROLE_OUT_OTHER8, 1);
+          return 1;
+        end
+      end
+      1: return take_own1(q, c, 1);
+      2: return take_zero(q, c, 1);
+      3: return take_later(q, c, 1);
+      default: begin
+        for (int i = 0; i < CLUSTERS; i++) begin
+          rf_booking b;
+          b = book_producer(stage_now((c + i) % CLUSTERS, 3 + int'((cyc + i) % 5), 0), 0);
+          if (!read_hinted(b, model.accepted_cycles)) continue;
+          set_hinted(q, b, ROLE_OUT_WINDOW, 1);
+          return 1;
+        end
+      end
+    endcase
+    return 0;
+  endfunction
+
+  function automatic void take_miss(int q, int c, int d);
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      int p;
+      p = pick_miss(c, d, 0);
+      for (int o = 0; o < 4 && p >= 0; o++) begin
+        if (o != q && b_src[o] && b_tag[o] == 9'(p)) p = -1;
+      end
+      if (p >= 0) begin
+        set_plain(q, 9'(p), ROLE_NONE, -1);
+        return;
+      end
+    end
+  endfunction
+
+  // In a cycle with stall high the group is refused. Its hinted reads name
+  // the producers as they stand, which the same stall holds, so the next
+  // accepted group of the cluster must find the same producer two ahead.
+  function automatic void build_dist(int c, bit refused);
+    bit        excess_now;
+    bit        hot_now;
+    int        seq;
+    rf_group   producer;
+    rf_booking b;
+    seq = model.accepted_cycles;
+    excess_now = !refused && excess_left > 0 && c == excess_cluster;
+    hot_now    = !refused && hot_left > 0 && c < hot_clusters;
+    if (!refused && gaps_on && (cyc * 7 + c * 3) % 11 == 0) begin
+      refused_producer[c] = null;
+      return;
+    end
+    b_slot[0] = 1;
+    b_slot[1] = 1;
+
+    // Producer reads
+    producer = stage_now(c, 1, refused);
+    b = book_producer(producer, tight_on && seq % 3 == c % 3);
+    if (read_hinted(b, seq)) set_hinted(0, b, ROLE_OWN8);
+    else void'(take_zero(0, c));
+    if (refused && b_hint[0] == 2'b10) begin
+      refused_producer[c] = producer;
+      refused_hinted++;
+    end else if (!refused && present(refused_producer[c])) begin
+      if (producer == refused_producer[c]) replanned++;
+      else bench_fail("distance", $sformatf("cycle %0d: cluster %0d finds another producer two ahead after a refused select", cyc, c));
+      refused_producer[c] = null;
+    end
+    if (excess_now) begin
+      take_miss(1, c, (c + 1) % CLUSTERS);
+    end else begin
+      for (int i = 0; i < CLUSTERS; i++) begin
+        int d;
+        d = (c + start_slice(c) + i) % CLUSTERS;
+        if (d == c && !own7_on) continue;
+        b = book_producer(stage_now(d, 2, refused), 0);
+        if (read_hinted(b, seq)) begin
+          set_hinted(1, b, ROLE_ANY7);
+          break;
+        end
+      end
+    end
+
+    // Second slot
+    if (excess_now) begin
+      take_miss(2, c, (c + 2) % CLUSTERS);
+      take_miss(3, c, (c + 3) % CLUSTERS);
+    end else if (hot_now) begin
+      take_miss(2, c, hot_slice);
+      take_miss(3, c, hot_slice);
+    end else begin
+      if ((cyc + c) % 2 == 0) begin
+        if (!take_own1(2, c)) void'(take_zero(2, c));
+      end else begin
+        void'(take_zero(2, c));
+      end
+      if (refused || !outside_on || !take_outside(3, c)) void'(take_later(3, c));
+    end
+  endfunction
+
+  // Cluster c has lost its cache: one register its cache still holds and
+  // two certain misses make three misses, so a hit would show as a missing
+  // stall
+  function automatic void cold_sources(int c);
+    int p;
+    if (!cold_on || c != cold_cluster || cyc % 3 != 0) return;
+    p = -1;
+    for (int e = 0; e < RC_ENTRIES && p < 0; e++) begin
+      logic [8:0] t;
+      t = model.rc_tag[c][e];
+      if (model.rc_valid[c][e] && read_ok(c, t) && model.reg_readable[t] && !model.in_broadcast(t) && !planned(t)) p = int'(t);
+    end
+    if (p < 0) return;
+    clear_group();
+    b_slot[0] = 1;
+    b_slot[1] = 1;
+    set_source(0, p, 2'b00);
+    take_miss(1, c, (c + 1) % CLUSTERS);
+    take_miss(2, c, (c + 2) % CLUSTERS);
+    cold_groups += int'(b_src[1] && b_src[2]);
+  endfunction
+
+  // Groups of this cycle: what they read unhinted and which counters they train
+  function automatic void note_built(int c);
+
+    // Hint 2'b10 on a source that is not valid asks for nothing (RV-9)
+    if ((mode == MODE_DIST || hint_pct > 0) && cyc % 2 == 0) begin
+      for (int q = 0; q < 4; q++) begin
+        if (b_slot[q / 2] && !b_src[q]) begin
+          b_hint[q] = 2'b10;
+          invalid_hinted++;
+        end
+      end
+    end
+    for (int q = 0; q < 4; q++) begin
+      if (!b_slot[q / 2] || !b_src[q]) continue;
+      if (b_hint[q] != 2'b10) built_plain[b_tag[q]] = 1;
+      if (trains(b_hint[q])) built_train[pred_index(b_tag[q])] = 1;
+    end
+    for (int q = 0; q < 4; q++) begin
+      model.next_role[c][q]   = (b_slot[q / 2] && b_src[q]) ? b_role[q] : ROLE_NONE;
+      model.next_target[c][q] = b_target[q];
+      model.next_exempt[c][q] = b_exempt[q];
+      model.next_booking[c][q] = b_booking[q];
+    end
+  endfunction
+
   // Operations presented during a stall, which the block must ignore
   function automatic void stray_group();
     for (int k = 0; k < 2; k++) b_slot[k] = chance(70);
@@ -977,11 +1715,23 @@ module pompeii_rf_tb;
     stag  = '0;
     shint = '0;
     for (int d = 0; d < CLUSTERS; d++) miss_budget[d] = 2;
+    for (int p = 0; p < REGS; p++) built_plain[p] = 0;
+    for (int i = 0; i < 64; i++) built_train[i] = 0;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      for (int q = 0; q < 4; q++) begin
+        model.next_role[c][q]   = ROLE_NONE;
+        model.next_target[c][q] = -1;
+        model.next_exempt[c][q] = 0;
+        model.next_booking[c][q] = null;
+      end
+    end
     for (int c = 0; c < CLUSTERS; c++) begin
       bit stray;
       clear_group();
       stray = stall_seen || model.last_reset;
-      if (stray) begin
+      if (stray && mode == MODE_DIST && !model.last_reset && issue_mask[c]) begin
+        build_dist(c, 1);
+      end else if (stray) begin
         if (!stray_on_stall) continue;
         stray_group();
       end else begin
@@ -996,12 +1746,23 @@ module pompeii_rf_tb;
             MODE_RANDOM: build_random(c);
             MODE_BURST:  build_random(c);
             MODE_DRILL:  build_drill(c);
+            MODE_DIST:   build_dist(c, 0);
             default: ;
           endcase
           stale_source(c);
           ghost_sources(c);
+          cold_sources(c);
         end
         fix_hints(c);
+
+        // Around the cache's update, no unhinted source of the cluster may
+        // depend on whether it still hits
+        if (rc_window_on && c == rc_window_cluster) begin
+          for (int q = 0; q < 4; q++) begin
+            if (b_src[q] && b_hint[q] != 2'b10 && model.in_cache(c, b_tag[q])) b_src[q] = 0;
+          end
+        end
+        note_built(c);
       end
       for (int k = 0; k < 2; k++) begin
         int s;
@@ -1019,6 +1780,10 @@ module pompeii_rf_tb;
       end
     end
     if (drill_step == DRILL_LOOKUP && !stall_seen && !model.last_reset) drill_step = DRILL_IDLE;
+    if (!stall_seen && !model.last_reset) begin
+      if (excess_left > 0) excess_left--;
+      hot_left = 0;
+    end
   endfunction
 
   // CORE CYCLE
@@ -1038,6 +1803,13 @@ module pompeii_rf_tb;
     data_seen  = opnd_data;
     if (checks_on) check_outputs(stall_seen, valid_seen, data_seen);
     record_counters();
+    seen_valid = valid_seen;
+    seen_data  = data_seen;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      rf_group g;
+      g = model.delivered(c);
+      seen_group[c] = g;
+    end
 
     rst_n = rst_level;
     for (int r = 0; r < UNITS; r++) begin
@@ -1051,6 +1823,13 @@ module pompeii_rf_tb;
       end
     end
     model.begin_cycle(stall_seen, rst_level, drive_rv, drive_rt, drive_rd);
+    if (model.last_cycle != cyc) bench_fail("bench", $sformatf("cycle %0d: model counts cycle %0d", cyc, model.last_cycle));
+    past_cycle[cyc % 64] = cyc;
+    for (int r = 0; r < UNITS; r++) begin
+      past_v[cyc % 64][r] = model.res_v[r];
+      past_t[cyc % 64][r] = model.res_t[r];
+      past_d[cyc % 64][r] = model.res_d[r];
+    end
     check_full_load();
     plan_results();
     build_sel(stall_seen, sv, ssv, stag, shint);
@@ -1233,6 +2012,7 @@ module pompeii_rf_tb;
   // state whichever cycle it was.
   task automatic settle(bit [5:0] mask);
     int calm;
+    await_bookings();
     quiet_results = 1;
     quiet_mask    = quiet_mask | mask;
     calm = 0;
@@ -1248,6 +2028,7 @@ module pompeii_rf_tb;
   endtask
 
   task automatic resume(bit [5:0] mask);
+    hints_paused  = 0;
     quiet_results = 0;
     quiet_mask    = quiet_mask & ~mask;
   endtask
@@ -1640,6 +2421,7 @@ module pompeii_rf_tb;
     win_start_ns  = $realtime;
     win_accepted  = 0;
     win_reads     = 0;
+    win_hinted    = 0;
     win_stalls    = 0;
   endtask
 
@@ -1663,8 +2445,15 @@ module pompeii_rf_tb;
     if (guard >= 400) bench_fail("watchdog", "operations still in flight 400 cycles after traffic stopped");
   endtask
 
+  // No new hinted reads, and every promised result driven
+  task automatic await_bookings();
+    hints_paused = 1;
+    while (bookings.size() != 0) @(posedge clk);
+  endtask
+
   task automatic drain();
     int guard;
+    await_bookings();
     issue_mask  = '0;
     result_mask = '0;
     guard = 0;
@@ -1678,6 +2467,7 @@ module pompeii_rf_tb;
     end
     if (guard >= 400) bench_fail("watchdog", "operations still in flight 400 cycles after traffic stopped");
     wait_cycles(4);
+    hints_paused = 0;
   endtask
 
   function automatic void require(longint value, longint least, string what);
@@ -1716,6 +2506,10 @@ module pompeii_rf_tb;
     issue_pct = 100;
     src_pct   = 100;
     init_registers();
+
+    // About half the sources that do not miss read at a capture distance,
+    // a quarter of all sources
+    hint_pct = 60;
     wait_cycles(40);
     window_begin(1, '1);
     wait_cycles(1000);
@@ -1723,6 +2517,9 @@ module pompeii_rf_tb;
     drain();
     require(full_load_errors == 0, 1, "full-load cycles exact");
     require(win_end - win_start - win_stalls, 1000, "window cycles without stall");
+    require(win_hinted * 5, win_reads, "hinted sources, five times");
+    require(model.cov_late1, 1000, "captures at the first level");
+    require(model.cov_late2, 1000, "captures at the second level");
     report_traffic();
     print_window("");
   endtask
@@ -2017,12 +2814,19 @@ module pompeii_rf_tb;
     ring_shift(config_four, seen);
     mark_stale(6'b110000);
     disable_clusters(6'b110000, 1);
-    wait_cycles(150);
+    wait_cycles(50);
+
+    // Hinted groups are in flight at the core reset and accepted after it
+    hint_pct = 25;
+    strip_booked_training = 1;
+    wait_cycles(100);
     core_reset_pulse(5);
     wait_cycles(12);
     mark_recent(6'b110000, cyc - 12);
     require(first_cycle_accesses, 1, "accesses in the first cycle after reset");
     wait_cycles(150);
+    hint_pct = 0;
+    require(model.cov_hinted_dropped, 5, "hinted sources dropped by the reset");
     readback(ring_config('1, '1, '1));
     enable_clusters(6'b110000);
     readback(ring_config('1, '1, '1));
@@ -2190,13 +2994,160 @@ module pompeii_rf_tb;
     race_disable(1, 60);
     readback(ring_config('1, '1, '1));
 
-    // Cluster 1 back, partitions 0 and 2 to their defaults
+    // Cluster 1 back, partitions 0 and 2 to their defaults. The ring then
+    // holds rc_enable low for partition 3.
     enable_clusters(6'b000010, 6'b000101, '1, '1);
-    readback(ring_config('1, '1, '1));
+    readback(ring_config('1, 6'b110111, '1));
     release_clusters(6'b000010);
-    wait_cycles(400);
+    wait_cycles(200);
+
+    // Partition 3 loses its cache in mid-traffic, with a quarter of the
+    // sources hinted (DR-24), and afterwards its cached registers miss
+    hint_pct = 25;
+    strip_booked_training = 1;
+    wait_cycles(100);
+    cold_cluster = 3;
+    cold_keep    = 1;
+    clear_cache_live(3);
+    begin
+      logic [15:0] hits_before;
+      hits_before  = model.cnt[3].hit;
+      cold_on      = 1;
+      wait_cycles(150);
+      cold_on      = 0;
+      cold_keep    = 0;
+      require(cold_groups, 15, "cached reads after the cache is cleared");
+      require(model.cnt[3].hit == hits_before, 1, "no cache hits in partition 3");
+    end
+    readback(ring_config('1, 6'b110111, '1));
+    wait_cycles(100);
     drain();
-    require(captures_checked, 4, "captures checked");
+    require(captures_checked, 5, "captures checked");
+    require(model.cov_late1, 200, "captures at the first level");
+    require(model.cov_late2, 200, "captures at the second level");
+    require(model.cov_late_over_cache, 5, "captures over a cached value");
+    report_traffic();
+  endtask
+
+  // rc_enable of partition c cleared by a ring update in mid-traffic. Around
+  // the update no result arrives that partition c would insert, and none of
+  // its unhinted sources can hit its cache, so its state is the same
+  // whichever core cycle takes the update. Hinted readers go on throughout.
+  task automatic clear_cache_live(int c);
+    rc_window_cluster = c;
+    rc_window_on      = 1;
+    wait_cycles(12);
+    ring_update('0);
+    wait_cycles(24);
+    model.set_fields(c, 0, 1);
+    wait_cycles(2);
+    rc_window_on = 0;
+  endtask
+
+  task automatic excess_event(int cluster, int stalls);
+    excess_cluster = cluster;
+    excess_left    = stalls;
+    while (excess_left > 0) @(posedge clk);
+    wait_cycles(16);
+  endtask
+
+  // 2 (stalls + 2) requests reach slice d in one cycle; past the four that
+  // its ports grant in two cycles, each pair waits one stall cycle
+  task automatic hot_event(int d, int stalls);
+    hot_slice    = d;
+    hot_clusters = stalls + 2;
+    hot_left     = 1;
+    while (hot_left > 0) @(posedge clk);
+    wait_cycles(16);
+  endtask
+
+  task automatic high_event(int d, int stalls);
+    high_slice = d;
+    high_len   = stalls;
+    high_count = 0;
+    high_phase = 1;
+    model.burst_allowed[d] = 1;
+    while (high_phase != 0) @(posedge clk);
+    model.burst_allowed[d] = 0;
+    wait_cycles(8);
+  endtask
+
+  task automatic run_bypass_distance(bit fresh = 1);
+    int least;
+    if (fresh) start_up();
+    traffic_defaults();
+    init_registers();
+    mode     = MODE_DIST;
+    tight_on = 1;
+    own7_on  = 1;
+
+    // Dependent chains at the shortest distances, twelve issues a cycle
+    wait_cycles(20);
+    window_begin(0, '1);
+    wait_cycles(80);
+    window_end();
+    own7_on = 0;
+    require(win_stalls == 0, 1, "chain window without stall");
+    require(win_accepted, 12 * 80, "operations in the chain window");
+    require(chain_links, 6 * 80, "results from operands on time");
+
+    // One to three stall cycles of each cause. In about one cycle in eleven
+    // a cluster issues nothing, so that SEL is sometimes empty at acceptance.
+    gaps_on = 1;
+    for (int round = 0; round < 2; round++) begin
+      for (int stalls = 1; stalls <= 3; stalls++) begin
+        excess_event((round + stalls) % CLUSTERS, stalls);
+        hot_event((2 * round + stalls) % CLUSTERS, stalls);
+        high_event((round + 2 * stalls + 1) % CLUSTERS, stalls);
+      end
+    end
+
+    // Long stalls hold the group in SEL past S+8
+    high_event(1, 8);
+    high_event(4, 11);
+
+    // Hinted reads outside the capture distances
+    outside_on = 1;
+    wait_cycles(40);
+    outside_on = 0;
+    drain();
+
+    least = 1 << 30;
+    for (int group = 0; group < 8; group++) begin
+      for (int cause = 0; cause < 3; cause++) begin
+        $display("COVER stalls %-11s %-10s %3d %3d %3d", BIN_NAME[group], CAUSE_NAME[cause],
+                 dist_bins[group][cause][0], dist_bins[group][cause][1], dist_bins[group][cause][2]);
+        for (int n = 0; n < 3; n++) begin
+          if (group != 1 && dist_bins[group][cause][n] < least) least = dist_bins[group][cause][n];
+        end
+      end
+    end
+    require(least, 2, "readers in the least stall bin");
+    least = 1 << 30;
+    for (int cause = 0; cause < 3; cause++) begin
+      $display("COVER stall stages %-10s %4d %4d %4d %4d %4d %4d %4d %4d", CAUSE_NAME[cause],
+               model.cov_stall_stage[cause][0], model.cov_stall_stage[cause][1], model.cov_stall_stage[cause][2],
+               model.cov_stall_stage[cause][3], model.cov_stall_stage[cause][4], model.cov_stall_stage[cause][5],
+               model.cov_stall_stage[cause][6], model.cov_stall_stage[cause][7]);
+      for (int s = 0; s < 8; s++) begin
+        if (model.cov_stall_stage[cause][s] < least) least = model.cov_stall_stage[cause][s];
+      end
+    end
+    require(least, 2, "hinted groups in the least stall stage");
+    for (int role = 1; role < ROLES; role++) require(role_seen[role], 3, $sformatf("sources %s", ROLE_NAME[role]));
+    for (int s = 5; s <= 8; s++) require(model.cov_late_stage[s], 5, $sformatf("captures into O%0d", s));
+    require(model.cov_late_moved, 100, "captures moved by stalls");
+    require(model.cov_late_long, 6, "captures moved by 8 or more");
+    require(model.cov_late_both, 10, "captures with both levels");
+    require(model.cov_hinted_reuse, 10, "reuse after a capture");
+    require(tight_booked, 10, "results booked for reuse");
+    require(split_pairs, 2, "reuse pairs split by a stall");
+    require(refused_hinted, 20, "hinted selects refused");
+    require(replanned, 20, "refused reads placed again");
+    require(invalid_hinted, 20, "invalid sources with hint 2'b10");
+    require(model.cov_hinted_zero, 3, "hinted sources with no value");
+    require(model.cov_r7_breaks, 20, "deliberate R7 breaks");
+    require(intent_checked, 5000, "sources checked by distance");
     report_traffic();
   endtask
 
@@ -2296,6 +3247,56 @@ module pompeii_rf_tb;
     dropped_checked = 0;
     ring_now = '0;
     ring_known = '0;
+    for (int p = 0; p < REGS; p++) begin
+      hint_seq[p]    = -1000;
+      built_plain[p] = 0;
+    end
+    for (int i = 0; i < 64; i++) begin
+      built_train[i] = 0;
+      past_cycle[i]  = -1;
+    end
+    for (int c = 0; c < CLUSTERS; c++) begin
+      seen_group[c]       = null;
+      refused_producer[c] = null;
+      fresh_next[c]       = 0;
+    end
+    seen_valid = '0;
+    seen_data  = '0;
+    hint_pct = 0;
+    hints_paused = 0;
+    strip_booked_training = 0;
+    win_hinted = 0;
+    excess_left = 0;
+    excess_cluster = 0;
+    hot_left = 0;
+    hot_clusters = 0;
+    high_phase = 0;
+    high_slice = 0;
+    high_len = 0;
+    high_count = 0;
+    tight_on = 0;
+    own7_on = 0;
+    gaps_on = 0;
+    outside_on = 0;
+    for (int group = 0; group < 8; group++) begin
+      for (int cause = 0; cause < 3; cause++) begin
+        for (int n = 0; n < 3; n++) dist_bins[group][cause][n] = 0;
+      end
+    end
+    for (int role = 0; role < ROLES; role++) role_seen[role] = 0;
+    intent_checked = 0;
+    chain_links = 0;
+    tight_booked = 0;
+    split_pairs = 0;
+    refused_hinted = 0;
+    replanned = 0;
+    invalid_hinted = 0;
+    rc_window_on = 0;
+    rc_window_cluster = 0;
+    cold_on = 0;
+    cold_keep = 0;
+    cold_cluster = 0;
+    cold_groups = 0;
     traffic_defaults();
     issue_mask = '0;
     result_mask = '0;
@@ -2309,11 +3310,12 @@ module pompeii_rf_tb;
       "random":        max_cycles = 12000;
       "excess_misses": max_cycles = 3000;
       "hot_slice":     max_cycles = 3000;
-      "reuse":         max_cycles = 3000;
+      "reuse":         max_cycles = 7000;
       "wb_burst":      max_cycles = 3000;
       "core_reset":    max_cycles = 20000;
       "ring_reset":    max_cycles = 24000;
-      "enable":        max_cycles = 30000;
+      "enable":        max_cycles = 36000;
+      "bypass_distance": max_cycles = 4000;
       default: begin
         $display("BENCH FAIL unknown test %s", test);
         $finish;
@@ -2347,11 +3349,16 @@ module pompeii_rf_tb;
       "random":        run_random();
       "excess_misses": run_excess_misses();
       "hot_slice":     run_hot_slice();
-      "reuse":         run_reuse();
+      // The sign-off bench allows twelve runs, so the bypass distances follow reallocation
+      "reuse": begin
+        run_reuse();
+        run_bypass_distance(0);
+      end
       "wb_burst":      run_wb_burst();
       "core_reset":    run_core_reset();
       "ring_reset":    run_ring_reset();
       "enable":        run_enable();
+      "bypass_distance": run_bypass_distance();
       default: ;
     endcase
     finish_bench();

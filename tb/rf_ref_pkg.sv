@@ -17,7 +17,10 @@ package rf_ref_pkg;
     SRC_BYPASS1,
     SRC_BYPASS2,
     SRC_CACHE,
-    SRC_MISS
+    SRC_MISS,
+    SRC_ZERO,
+    SRC_LATE1,
+    SRC_LATE2
   } src_kind_e;
 
   typedef struct packed {
@@ -52,9 +55,12 @@ package rf_ref_pkg;
     return (value == 2'd0) ? 2'd0 : value - 2'd1;
   endfunction
 
+  typedef class rf_booking;
+
   // OPERATION GROUP
   // Both slots of one cluster accepted in one cycle, with the operand values
-  // fixed by the visibility rule at the CR evaluation that counts.
+  // fixed by the visibility rule at the CR evaluation that counts, or for a
+  // hinted source by its capture.
   class rf_group;
     int          cluster;
     bit          slot_valid [2];
@@ -70,6 +76,28 @@ package rf_ref_pkg;
     int          open_requests;
     longint      last_merge;
 
+    // Hinted sources: captured yet, their R7 waiver, and the distance class,
+    // result and promised result the bench placed them to read
+    bit          hinted     [4];
+    bit          captured   [4];
+    src_kind_e   cr_kind    [4];
+    bit          exempt     [4];
+    int          role       [4];
+    longint      target     [4];
+    rf_booking   booking    [4];
+    int          seq;              // number of accepting cycles before this one
+
+    // Stall cycles in SEL to O5 and in SEL to O4, which move the capture of a
+    // source of the own slice and of another slice
+    int          held_own;
+    int          held_other;
+
+    // Stall cycles from acceptance to the capture, by cause
+    int          stall_excess;
+    int          stall_contention;
+    int          stall_high;
+    int          stall_total;
+
     function new(int c);
       cluster = c;
       foreach (slot_valid[k]) begin
@@ -83,18 +111,48 @@ package rf_ref_pkg;
         value[q]     = '0;
         known[q]     = 1;
         kind[q]      = SRC_NONE;
+        hinted[q]    = 0;
+        captured[q]  = 0;
+        cr_kind[q]   = SRC_NONE;
+        exempt[q]    = 0;
+        role[q]      = 0;
+        target[q]    = -1;
+        booking[q]   = null;
       end
+      seq              = 0;
+      held_own         = 0;
+      held_other       = 0;
+      stall_excess     = 0;
+      stall_contention = 0;
+      stall_high       = 0;
+      stall_total      = 0;
       accept_cycle  = -1;
       cr_cycle      = -1;
       open_requests = 0;
       last_merge    = -1;
     endfunction
+  endclass
 
-    function bit reads(logic [8:0] p);
-      for (int q = 0; q < 4; q++) begin
-        if (src_valid[q] && tag[q] == p) return 1;
-      end
-      return 0;
+  // A result the bench has promised, because hinted readers wait for it.
+  // It arrives one cycle after its producer's operands leave, or at a fixed
+  // cycle where there is no producer.
+  class rf_booking;
+    longint     at;            // arrival cycle, -1 until known
+    int         unit;
+    logic [8:0] tag;
+    rf_group    producer;
+    int         slot;
+    int         seq;           // producer's acceptance, counted in accepting cycles
+    rf_booking  previous;      // earlier booking of the same register
+
+    function new(longint t, int u, logic [8:0] p);
+      at         = t;
+      unit       = u;
+      tag        = p;
+      producer   = null;
+      slot       = 0;
+      seq        = 0;
+      previous   = null;
     endfunction
   endclass
 
@@ -175,6 +233,16 @@ package rf_ref_pkg;
     endfunction
   endclass
 
+  // Null tests of class handles, made here because Verilator 5.046 was seen
+  // to misjudge one joined by && to another test
+  function automatic bit promised(rf_booking b);
+    return b != null;
+  endfunction
+
+  function automatic bit present(rf_group g);
+    return g != null;
+  endfunction
+
   // REFERENCE MODEL
   class rf_ref;
     longint      cycle;
@@ -186,6 +254,9 @@ package rf_ref_pkg;
     int          reg_readers       [REGS];
     longint      reg_last_delivery [REGS];
     bit          reg_inserted      [CLUSTERS][REGS];
+    int          reg_hint_pending  [REGS];
+    int          hint_open;                  // hinted sources in flight before their capture
+    longint      reg_last_capture  [REGS];
 
     // Results of this cycle and the broadcast register (previous cycle)
     bit          res_v [UNITS];
@@ -239,6 +310,14 @@ package rf_ref_pkg;
     part_counters_t cnt [CLUSTERS];
     logic [15:0]    cnt_contention;
 
+    // Distance class, target and R7 waiver of the sources the bench selects
+    // next, taken over by accept()
+    int          next_role    [CLUSTERS][4];
+    longint      next_target  [CLUSTERS][4];
+    bit          next_exempt  [CLUSTERS][4];
+    rf_booking   next_booking [CLUSTERS][4];
+    int          accepted_cycles;
+
     // Rule R4 tracking: largest excess of results over cycles ending now
     int          burst_level   [CLUSTERS];
     bit          burst_allowed [CLUSTERS];
@@ -270,6 +349,18 @@ package rf_ref_pkg;
     longint      cov_dead_reads;
     longint      cov_double_match;
     longint      cov_double_drained;
+    longint      cov_late1;
+    longint      cov_late2;
+    longint      cov_late_both;
+    longint      cov_late_over_cache;
+    longint      cov_late_stage [9];
+    longint      cov_late_moved;
+    longint      cov_stall_stage [3][9];   // hinted groups held, by single cause and stage
+    longint      cov_late_long;
+    longint      cov_hinted_zero;
+    longint      cov_hinted_reuse;
+    longint      cov_r7_breaks;
+    longint      cov_hinted_dropped;
     int          grants_per_slice [CLUSTERS];
     int          misses_per_cluster [CLUSTERS];
     int          drained_per_slice [CLUSTERS];
@@ -304,6 +395,8 @@ package rf_ref_pkg;
         reg_written_at[p]    = -1000;
         reg_readers[p]       = 0;
         reg_last_delivery[p] = -1000;
+        reg_hint_pending[p]  = 0;
+        reg_last_capture[p]  = -1000;
         for (int c = 0; c < CLUSTERS; c++) reg_inserted[c][p] = 0;
       end
       for (int c = 0; c < CLUSTERS; c++) begin
@@ -316,7 +409,15 @@ package rf_ref_pkg;
         burst_level[c]   = 0;
         burst_allowed[c] = 0;
         race_select[c]   = 0;
+        for (int q = 0; q < 4; q++) begin
+          next_role[c][q]   = 0;
+          next_target[c][q] = -1;
+          next_exempt[c][q] = 0;
+          next_booking[c][q] = null;
+        end
       end
+      accepted_cycles = 0;
+      hint_open       = 0;
       for (int p = 0; p < REGS; p++) begin
         reg_double[p] = 0;
       end
@@ -356,12 +457,27 @@ package rf_ref_pkg;
       cov_dead_reads      = 0;
       cov_double_match    = 0;
       cov_double_drained  = 0;
+      cov_late1           = 0;
+      cov_late2           = 0;
+      cov_late_both       = 0;
+      cov_late_over_cache = 0;
+      for (int s = 0; s < 9; s++) cov_late_stage[s] = 0;
+      cov_late_moved      = 0;
+      for (int k = 0; k < 3; k++) begin
+        for (int s = 0; s < 9; s++) cov_stall_stage[k][s] = 0;
+      end
+      cov_late_long       = 0;
+      cov_hinted_zero     = 0;
+      cov_hinted_reuse    = 0;
+      cov_r7_breaks       = 0;
+      cov_hinted_dropped  = 0;
       lane_peak           = 0;
     endfunction
 
     // Everything a core reset clears. Registers whose newest result is still
     // in a write buffer lose it, so rule R5 forbids reading them.
     function void clear_core();
+      cov_hinted_dropped += hint_open;
       for (int d = 0; d < CLUSTERS; d++) begin
         for (int k = 0; k < wb[d].size(); k++) reg_readable[wb[d].at(k).tag] = 0;
         wb[d].clear();
@@ -390,7 +506,11 @@ package rf_ref_pkg;
         res_t[r] = '0;
         res_d[r] = '0;
       end
-      for (int p = 0; p < REGS; p++) reg_readers[p] = 0;
+      for (int p = 0; p < REGS; p++) begin
+        reg_readers[p]      = 0;
+        reg_hint_pending[p] = 0;
+      end
+      hint_open = 0;
       deadline       = 0;
       cnt_contention = '0;
     endfunction
@@ -567,14 +687,8 @@ package rf_ref_pkg;
             bench_fail("rule R2", $sformatf("cycle %0d: register %0d written twice", cycle, res_t[r]));
           end
         end
-        for (int c = 0; c < CLUSTERS; c++) begin
-          for (int s = 1; s < 9; s++) begin
-            if (pipe[c][s] != null && pipe[c][s].reads(res_t[r])) begin
-              bench_fail("rule R2", $sformatf("cycle %0d: register %0d reallocated before its reader in cluster %0d (O%0d) has its operand",
-                                              cycle, res_t[r], c, s));
-            end
-          end
-        end
+        if (reg_last_capture[res_t[r]] == cycle - 1) cov_hinted_reuse++;
+        check_readers(r);
       end
       for (int d = 0; d < CLUSTERS; d++) begin
         int n;
@@ -583,6 +697,65 @@ package rf_ref_pkg;
         if (burst_level[d] > BURST) begin
           if (burst_allowed[d]) cov_burst_breaks++;
           else bench_fail("rule R4", $sformatf("cycle %0d: slice %0d exceeds the burst limit", cycle, d));
+        end
+      end
+    endfunction
+
+    // Readers in flight of the register that result r writes. A hinted
+    // reader has received its operand at the end of its capture cycle, and
+    // its own result is checked at the capture. An unhinted reader is never
+    // accepted in the window (rule R7), and one whose CR has passed still
+    // waits for the old value (rule R2). Where the bench names the result a
+    // source is placed to read, other results of the register are skipped.
+    function void check_readers(int r);
+      logic [8:0] p;
+      int         d;
+      p = res_t[r];
+      d = r / 2;
+      if (reg_readers[p] == 0 && reg_hint_pending[p] == 0) return;
+      for (int c = 0; c < CLUSTERS; c++) begin
+        for (int s = 0; s < 9; s++) begin
+          rf_group g;
+          bit      flagged;
+          g = pipe[c][s];
+          if (g == null) continue;
+          flagged = 0;
+          for (int q = 0; q < 4; q++) begin
+            longint s_cycle;
+            longint last;
+            longint aim;
+            if (!g.src_valid[q] || g.tag[q] != p || flagged) continue;
+            s_cycle = g.accept_cycle;
+            aim = g.target[q];
+            if (promised(g.booking[q])) aim = g.booking[q].at;
+            if (g.hinted[q]) begin
+              if (g.captured[q]) continue;
+              if (g.exempt[q]) begin
+                cov_r7_breaks++;
+                continue;
+              end
+              if (g.role[q] != 0 && (aim < 0 || aim >= cycle)) continue;
+              bench_fail("rule R2", $sformatf("cycle %0d: register %0d written again before the capture of its hinted reader in cluster %0d accepted in cycle %0d",
+                                              cycle, p, c, s_cycle));
+              flagged = 1;
+              continue;
+            end
+            if (g.role[q] != 0 && aim > cycle) continue;
+            last = (c == d) ? cycle - 2 : cycle - 1;
+            if (s_cycle >= cycle - 6 && s_cycle <= last && (g.role[q] == 0 || aim == cycle)) begin
+              if (g.exempt[q]) begin
+                cov_r7_breaks++;
+                continue;
+              end
+              bench_fail("rule R7", $sformatf("cycle %0d: source %0d of cluster %0d accepted in cycle %0d reads register %0d, whose result from cluster %0d arrives at S-T = %0d",
+                                              cycle, q, c, s_cycle, p, d, s_cycle - cycle));
+              flagged = 1;
+            end else if (s >= 1) begin
+              bench_fail("rule R2", $sformatf("cycle %0d: register %0d reallocated before its reader in cluster %0d (O%0d) has its operand",
+                                              cycle, p, c, s));
+              flagged = 1;
+            end
+          end
         end
       end
     endfunction
@@ -634,10 +807,12 @@ package rf_ref_pkg;
       end
 
       if (!reset_now) begin
+        count_stalls(stall_now);
         check_results();
         count_flops();
         arbitrate(stall_now);
         evaluate_cr(stall_now);
+        late_capture(stall_now);
         update_caches();
         for (int c = 0; c < CLUSTERS; c++) begin
           for (int i = 0; i < 64; i++) begin
@@ -688,6 +863,42 @@ package rf_ref_pkg;
       end
       if (deadline) cov_deadline_cycles++;
       cycle++;
+    endfunction
+
+    // Stall cycles that hold a group in its capture window, and those that
+    // fall between its acceptance and its capture
+    function void count_stalls(bit stall_now);
+      bit excess_any;
+      bit high_any;
+      if (!stall_now) return;
+      excess_any = 0;
+      high_any   = 0;
+      for (int c = 0; c < CLUSTERS; c++) begin
+        excess_any |= sreq_excess[c];
+        high_any   |= sreq_high[c];
+      end
+      for (int c = 0; c < CLUSTERS; c++) begin
+        for (int s = 0; s < 9; s++) begin
+          rf_group g;
+          g = pipe[c][s];
+          if (g == null) continue;
+          if (s <= 5) g.held_own++;
+          if (s <= 4) g.held_other++;
+          for (int q = 0; q < 4 && hint_open > 0; q++) begin
+            if (g.src_valid[q] && g.hinted[q] && !g.captured[q]) begin
+              if (excess_any && !deadline && !high_any) cov_stall_stage[0][s]++;
+              if (!excess_any && deadline && !high_any) cov_stall_stage[1][s]++;
+              if (!excess_any && !deadline && high_any) cov_stall_stage[2][s]++;
+              break;
+            end
+          end
+          if (cycle > g.accept_cycle + 8 + g.held_own) continue;
+          g.stall_total++;
+          g.stall_excess     += int'(excess_any);
+          g.stall_contention += int'(deadline);
+          g.stall_high       += int'(high_any);
+        end
+      end
     endfunction
 
     // Counters of flop states during this cycle
@@ -807,6 +1018,11 @@ package rf_ref_pkg;
           if (slice_off[int'(p[8:6])] && !dead_probe) begin
             bench_fail("rule R6", $sformatf("cycle %0d: cluster %0d reads register %0d of disabled slice %0d", cycle, c, p, p[8:6]));
           end
+          if (g.hinted[q]) begin
+            trained[pred_index(p)] = 1;
+            hinted_cr(g, q);
+            continue;
+          end
           own = -1;
           for (int u = 2 * c; u <= 2 * c + 1; u++) begin
             if (res_v[u] && res_t[u] == p) own = u;
@@ -863,6 +1079,7 @@ package rf_ref_pkg;
             end
           end
         end
+        for (int q = 0; q < 4; q++) g.cr_kind[q] = g.kind[q];
         misses_per_cluster[c] = misses.size();
         g.cr_cycle      = cycle;
         g.open_requests = misses.size();
@@ -875,6 +1092,113 @@ package rf_ref_pkg;
         if (misses.size() > 2) begin
           excess_next[c] = 1;
           cov_excess_groups++;
+        end
+      end
+    endfunction
+
+    // A hinted source in CR: both bypass levels and the cache, else zero,
+    // never a miss, and always a bypass hit in the counters. Its hint counts
+    // as none for the predictor and the use counts.
+    function void hinted_cr(rf_group g, int q);
+      logic [8:0] p;
+      int         c;
+      int         own;
+      int         entry;
+      p = g.tag[q];
+      c = g.cluster;
+      own = -1;
+      for (int u = 2 * c; u <= 2 * c + 1; u++) begin
+        if (res_v[u] && res_t[u] == p) own = u;
+      end
+      entry = cfg_rc[c] ? cache_lookup(c, p) : -1;
+      g.known[q] = 1;
+      if (own >= 0) begin
+        g.kind[q]  = SRC_BYPASS1;
+        g.value[q] = res_d[own];
+      end else if (in_broadcast(p)) begin
+        g.kind[q]  = SRC_BYPASS2;
+        g.value[q] = reg_value[p];
+      end else if (entry >= 0) begin
+        g.kind[q]  = SRC_CACHE;
+        g.value[q] = reg_value[p];
+        if (hit_hint[c][entry] < 0) hit_hint[c][entry] = 0;
+      end else begin
+        g.kind[q]  = SRC_ZERO;
+        g.value[q] = '0;
+      end
+      cnt[c].bypass++;
+    endfunction
+
+    // LATE BYPASS CAPTURE
+    // The capture of a hinted source of a group accepted in S runs in
+    // S + 8 + H, with H the stall cycles while the group was in SEL to O5 (a
+    // register of the own slice) or SEL to O4 (another slice), and writes
+    // into whichever stage holds the group after the edge.
+    function void late_capture(bit stall_now);
+      if (hint_open == 0) return;
+      for (int c = 0; c < CLUSTERS; c++) begin
+        for (int s = 0; s < 9; s++) begin
+          rf_group g;
+          g = pipe[c][s];
+          if (g == null) continue;
+          for (int q = 0; q < 4; q++) begin
+            logic [8:0]  p;
+            int          held;
+            int          own;
+            int          wide;
+            longint      arrived;
+            logic [63:0] value;
+            if (!g.src_valid[q] || !g.hinted[q] || g.captured[q]) continue;
+            p = g.tag[q];
+            held = (int'(p[8:6]) == c) ? g.held_own : g.held_other;
+            if (cycle != g.accept_cycle + 8 + held) continue;
+            g.captured[q] = 1;
+            reg_hint_pending[p]--;
+            hint_open--;
+            if (s < 5 || s > 7) begin
+              bench_fail("model", $sformatf("cycle %0d: capture of cluster %0d finds its group in stage %0d", cycle, c, s));
+            end
+            own = -1;
+            if (res_v[2 * c + 1] && res_t[2 * c + 1] == p) own = 2 * c + 1;
+            else if (res_v[2 * c] && res_t[2 * c] == p) own = 2 * c;
+            wide = -1;
+            for (int r = UNITS - 1; r >= 0; r--) begin
+              if (bc_v[r] && bc_t[r] == p) begin
+                wide = r;
+                break;
+              end
+            end
+            if (own < 0 && wide < 0) begin
+              if (g.exempt[q]) cov_r7_breaks++;
+              else bench_fail("rule R7", $sformatf("cycle %0d: hinted source %0d of cluster %0d accepted in cycle %0d finds no result of register %0d at its capture",
+                                                   cycle, q, c, g.accept_cycle, p));
+              if (g.kind[q] == SRC_ZERO) cov_hinted_zero++;
+              continue;
+            end
+            if (own >= 0) begin
+              value     = res_d[own];
+              arrived   = cycle;
+              g.kind[q] = SRC_LATE1;
+              cov_late1++;
+            end else begin
+              value     = bc_d[wide];
+              arrived   = cycle - 1;
+              g.kind[q] = SRC_LATE2;
+              cov_late2++;
+            end
+            if (promised(g.booking[q]) && g.booking[q].at != arrived && !g.exempt[q]) begin
+              bench_fail("rule R7", $sformatf("cycle %0d: hinted source %0d of cluster %0d accepted in cycle %0d captures the result of register %0d of cycle %0d, placed for cycle %0d",
+                                              cycle, q, c, g.accept_cycle, p, arrived, g.booking[q].at));
+            end
+            if (own >= 0 && wide >= 0) cov_late_both++;
+            if (held > 0) cov_late_moved++;
+            if (held >= 8) cov_late_long++;
+            cov_late_stage[stall_now ? s : s + 1]++;
+            if (g.cr_kind[q] == SRC_CACHE && g.value[q] != value) cov_late_over_cache++;
+            g.value[q] = value;
+            g.known[q] = 1;
+            reg_last_capture[p] = cycle;
+          end
         end
       end
     endfunction
@@ -994,7 +1318,7 @@ package rf_ref_pkg;
                                           cycle, c, g.last_merge));
           end
           for (int q = 0; q < 4; q++) begin
-            if (g.src_valid[q]) begin
+            if (g.src_valid[q] && !g.hinted[q]) begin
               reg_readers[g.tag[q]]--;
               reg_last_delivery[g.tag[q]] = cycle;
             end
@@ -1023,6 +1347,7 @@ package rf_ref_pkg;
         if (!sched_on[c] && race_select[c]) race_accepted++;
         g = new(c);
         g.accept_cycle = last_cycle;
+        g.seq          = accepted_cycles;
         for (int k = 0; k < 2; k++) begin
           int s;
           s = 2 * c + k;
@@ -1039,17 +1364,28 @@ package rf_ref_pkg;
             g.src_valid[q] = ssv[j];
             g.tag[q]       = stag[9 * j +: 9];
             g.hint[q]      = shint[2 * j +: 2];
+            g.role[q]      = next_role[c][q];
+            g.target[q]    = next_target[c][q];
+            g.exempt[q]    = next_exempt[c][q];
+            g.booking[q]   = next_booking[c][q];
             if (ssv[j]) begin
               if (g.tag[q] >= REGS) begin
                 bench_fail("rule R5", $sformatf("cycle %0d: source %0d names register %0d, which does not exist", last_cycle, j, g.tag[q]));
                 g.tag[q] = '0;
               end
-              reg_readers[g.tag[q]]++;
+              if (g.hint[q] == 2'b10) begin
+                g.hinted[q] = 1;
+                reg_hint_pending[g.tag[q]]++;
+                hint_open++;
+              end else begin
+                reg_readers[g.tag[q]]++;
+              end
             end
           end
         end
         pipe[c][0] = g;
       end
+      accepted_cycles++;
     endfunction
 
     // Snapshot of the counters as they stand in the current cycle

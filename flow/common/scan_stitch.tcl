@@ -239,9 +239,9 @@ proc scan_group_order {units here} {
   return $best
 }
 
-# One chain for each entry {clock scan_in scan_out}, through every scan flop that the clock reaches
-# directly or behind clock gates. The order comes from the cells' places, so stitching must follow
-# global placement.
+# One chain for each entry {clock scan_in scan_out end}, through every scan flop that the clock
+# reaches directly or behind clock gates, ending on the flop that matches end. The order comes
+# from the cells' places, so stitching must follow global placement.
 proc stitch_scan_chains {chains buffer_name report_file} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -361,6 +361,26 @@ proc stitch_scan_chains {chains buffer_name report_file} {
       }
     }
 
+    # CHAIN END
+    # The last flop drives scan_out in functional mode too, so it must be one that reset clears
+    # Synthesis may name the flop after the port it drives, so the entry lists patterns to try
+    set end_patterns [lindex $chain 3]
+    if {[llength $end_patterns] == 0} {
+      utl::error FLW 952 "Chain on $clock names no reset register to end on"
+    }
+    set names [lmap inst $order {$inst getName}]
+    set ends {}
+    foreach pattern $end_patterns {
+      set ends [lsearch -all -glob $names $pattern]
+      if {[llength $ends] == 1} break
+    }
+    if {[llength $ends] != 1} {
+      utl::error FLW 953 "Chain end [join $end_patterns { or }] matches [llength $ends] flops on $clock"
+    }
+    set end_inst [lindex $order [lindex $ends 0]]
+    set order [lreplace $order [lindex $ends 0] [lindex $ends 0]]
+    lappend order $end_inst
+
     set previous [scan_input_net $in_port $buffer_master "scan_in_buffer_$index"]
 
     # LINKS
@@ -415,4 +435,83 @@ proc stitch_scan_chains {chains buffer_name report_file} {
     incr index
   }
   close $report
+}
+
+# Halves a list of {x y item} across its wider side until each part holds at most limit items
+proc scan_split {points limit} {
+  if {[llength $points] <= $limit} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index $index $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [scan_split [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [scan_split [lrange $sorted $half end] $limit]]
+}
+
+# Scan-enable distribution as a buffer tree built by location, ahead of timing repair. Repair
+# after routing left 86 scan-enable pins over the slew limit in R11, since one net fanned out to
+# every flop and clock gate.
+proc build_scan_enable_tree {leaf_limit branch_limit leaf_buffer branch_buffer} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set enable_port [$block findBTerm scan_en]
+  set root_net [$enable_port getNet]
+  set loads [$root_net getITerms]
+  if {[llength $loads] == 1} {
+    set load_inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$load_inst getMaster] getName]]} {
+      set root_net [[lindex [scan_signal_iterms $load_inst OUTPUT] 0] getNet]
+    }
+  }
+
+  set points {}
+  foreach iterm [$root_net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $x $y $iterm]
+  }
+  if {[llength $points] <= $leaf_limit} {
+    utl::info FLW 954 "Scan enable: [llength $points] loads need no tree"
+    return
+  }
+
+  set level 0
+  set limit $leaf_limit
+  set master [$db findMaster $leaf_buffer]
+  while {[llength $points] > $limit} {
+    set next {}
+    set count 0
+    foreach group [scan_split $points $limit] {
+      set name "scan_enable_tree_${level}_$count"
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block "${name}_out"]
+      [lindex [scan_signal_iterms $buffer OUTPUT] 0] connect $net
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach point $group {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $net
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+      }
+      set x [expr {round($sum_x / [llength $group])}]
+      set y [expr {round($sum_y / [llength $group])}]
+      scan_place $buffer [list $x $y]
+      set input [lindex [scan_signal_iterms $buffer INPUT] 0]
+      $input connect $root_net
+      lappend next [list $x $y $input]
+      incr count
+    }
+    utl::info FLW 955 "Scan enable: level $level has $count buffers"
+    set points $next
+    set limit $branch_limit
+    set master [$db findMaster $branch_buffer]
+    incr level
+  }
 }

@@ -49,15 +49,15 @@ export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
 
 # FLOORPLAN
-# Derived in the floorplan notes from the partition's 112.32 um abstract: three columns with
-# 10.368 um channels on the 1.728 um track lattice, 5.184 um strips at the sides, an 8.1 um
-# south strip, rows 124.2 um apart (a whole number of the partitions' 5.4 um supply
-# period, 11.88 um channel), a 50.22 um band and a 95.04 x 29.97 um notch.
-export DIE_AREA           = 0 0 368.064 324.81
-export CORE_AREA          = 0.432 0.54 367.632 324.27
-export NOTCH_AREA         = 273.024 294.84 368.064 324.81
+# Derived in the floorplan notes from the partition's 120.15 um abstract: three columns 129.6 um
+# apart (a whole number of the 1.728 um track lattice, 9.45 um channels), 5.184 um strips at the
+# sides, an 8.1 um south strip, rows 129.6 um apart (a whole number of the partitions' 5.4 um
+# supply period, 9.45 um channel), a 50.22 um band and a 95.04 x 29.97 um notch.
+export DIE_AREA           = 0 0 389.718 338.04
+export CORE_AREA          = 0.432 0.54 389.286 337.5
+export NOTCH_AREA         = 294.678 308.07 389.718 338.04
 export PARTITION_ORIGIN   = 5.184 8.1
-export PARTITION_CHANNEL  = 10.368 11.88
+export PARTITION_CHANNEL  = 9.45 9.45
 export POST_FLOORPLAN_TCL = $(POMPEII_FLOW)/floorplan.tcl
 export IO_CONSTRAINTS     = $(POMPEII_FLOW)/pins.tcl
 export MACRO_ROWS_HALO_X  = 1.08

@@ -6,9 +6,13 @@ place_root_gates 1.0
 
 source $::env(RF_FLOW_COMMON)/scan_stitch.tcl
 
-# Chain 0 runs on the core clock, chain 1 on the ring clock. The partitions hold chains 2 to 13.
-stitch_scan_chains {{clk scan_in[0] scan_out[0]} {cfg_clk scan_in[1] scan_out[1]}} \
+# Chain 0 runs on the core clock and ends on the arbiter's deadline flag, chain 1 on the ring clock
+# and ends on the ring's update flag. The partitions hold chains 2 to 13.
+stitch_scan_chains {{clk scan_in[0] scan_out[0] {u_arbiter.deadline$_DFF* deadline$_DFF* u_arbiter.deadline}} {cfg_clk scan_in[1] scan_out[1] {u_ring.auto_update_q$_DFF* u_ring.auto_update_q}}} \
   BUFx2_ASAP7_75t_L $::env(REPORTS_DIR)/3_scan_chains.rpt
+
+# A buffer drives at most 24 scan enables, about a 15 um square of flops, and a branch 12 buffers
+build_scan_enable_tree 24 12 BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
 source $::env(RF_FLOW_COMMON)/global_connect.tcl
 
 source $::env(POMPEII_FLOW)/port_buffers.tcl

@@ -27,6 +27,13 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
 export ABC_AREA       = 0
 
+# The own-result compare must drive only the last mux level into the operand stages, because the
+# results arrive 630 ps into the cycle. Flat, ABC put it at the head of a chain of eight AO gates
+# through the broadcast select (R12 at global route, -46 ps), so both copies of the bypass module
+# stay modules. The slang front end names each copy after its instance.
+export SYNTH_KEEP_MODULES = cluster_bypass$$rf_cluster.u_select.u_bypass \
+                            cluster_bypass$$rf_cluster.u_late_capture.u_bypass
+
 # MACROS
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
@@ -38,8 +45,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-export DIE_AREA           = 0 0 112.32 112.32           # 5,971 um2 of cells (scan flops in) and macros at 49%
-export CORE_AREA          = 1.08 1.08 111.24 111.24
+# About 6,490 um2 of cells with the scan flops and 468 um2 of macros at 50% (plan, Main sizes)
+export DIE_AREA           = 0 0 120.15 120.15
+export CORE_AREA          = 1.08 1.08 119.07 119.07
 export POST_FLOORPLAN_TCL = $(RF_FLOW)/rf_cluster/floorplan.tcl
 export MACRO_ROWS_HALO_X  = 2
 export MACRO_ROWS_HALO_Y  = 2

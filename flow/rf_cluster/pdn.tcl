@@ -13,7 +13,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # MAIN-FILE MACROS
-# Their supply pins are M4 stripes across the whole macro, so the core's M5 straps land on them directly
+# Their supply pins are M4 stripes across the 8.36 um width, which the core's M5 straps at 5.4 um
+# cross only once or twice per net. R11 read 1.37% of drop at a macro against the partition's 0.6%,
+# so M5 straps five times denser run over each macro and join the core's M6 straps.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeregfile_64x64 \
   -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}

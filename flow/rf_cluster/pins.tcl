@@ -53,8 +53,8 @@ set slots [lsort -integer -index 0 $slots]
 
 # PIN ORDER
 # The edges are cut into 64 bit lanes with the control block in the middle. Lane k holds bit k of every
-# 64-bit word on that edge, so the operand datapath is sliced by bit. Broadcast bits take the same
-# slots on both edges and run straight through on one layer.
+# 64-bit word on that edge, so the operand datapath is sliced by bit. Broadcast and feedthrough bits
+# take the same slots on both edges and run straight through on one layer.
 proc bus_bits {name width} {
   set bits {}
   for {set i 0} {$i < $width} {incr i} {
@@ -71,7 +71,44 @@ proc lane_bits {name words bit} {
   return $bits
 }
 
-set control_through [concat [bus_bits bcast_VALID 12] [bus_bits bcast_TAG 108]]
+# A pin that runs straight through is a pair {north south} on one slot
+proc through_pairs {north south bits} {
+  set pairs {}
+  foreach bit $bits {
+    lappend pairs [list "$north\[$bit\]" "$south\[$bit\]"]
+  }
+  return $pairs
+}
+
+proc range_bits {first count} {
+  set bits {}
+  for {set i $first} {$i < $first + $count} {incr i} {
+    lappend bits $i
+  }
+  return $bits
+}
+
+proc lane_indices {words bit} {
+  set bits {}
+  for {set word 0} {$word < $words} {incr word} {
+    lappend bits [expr {$word * 64 + $bit}]
+  }
+  return $bits
+}
+
+# Broadcast, then the column feedthrough's data words (six northbound, four southbound) by bit lane
+proc lane_through {bit} {
+  return [concat \
+    [through_pairs bcast_in_data bcast_out_data [lane_indices 12 $bit]] \
+    [through_pairs feed_north_out feed_north_in [lane_indices 6 $bit]] \
+    [through_pairs feed_south_in feed_south_out [lane_indices 4 $bit]]]
+}
+
+set control_through [concat \
+  [through_pairs bcast_in_valid bcast_out_valid [range_bits 0 12]] \
+  [through_pairs bcast_in_tag bcast_out_tag [range_bits 0 108]] \
+  [through_pairs feed_north_out feed_north_in [range_bits 384 77]] \
+  [through_pairs feed_south_in feed_south_out [range_bits 256 2]]]
 set control_north [concat \
   cfg_clk cfg_rst_n cfg_shift cfg_update cfg_capture cfg_in cfg_out \
   scan_en [bus_bits scan_in 2] [bus_bits scan_out 2] \
@@ -85,13 +122,13 @@ set control_south [concat [bus_bits res_valid 2] [bus_bits res_tag 18] [bus_bits
 
 set groups {}
 for {set bit 0} {$bit < 32} {incr bit} {
-  lappend groups [list [lane_bits bcast_DATA 12 $bit] \
+  lappend groups [list [lane_through $bit] \
     [concat [lane_bits ret_data 2 $bit] [lane_bits slice_data 2 $bit]] \
     [concat [lane_bits res_data 2 $bit] [lane_bits opnd_data 4 $bit]]]
 }
 lappend groups [list $control_through $control_north $control_south]
 for {set bit 32} {$bit < 64} {incr bit} {
-  lappend groups [list [lane_bits bcast_DATA 12 $bit] \
+  lappend groups [list [lane_through $bit] \
     [concat [lane_bits ret_data 2 $bit] [lane_bits slice_data 2 $bit]] \
     [concat [lane_bits res_data 2 $bit] [lane_bits opnd_data 4 $bit]]]
 }
@@ -145,10 +182,10 @@ foreach group $groups {
       lappend rest [lindex $window $i]
     }
   }
-  foreach bit $through pick $through_picks {
+  foreach pair $through pick $through_picks {
     set slot [lindex $window $pick]
-    put_pin [string map {VALID in_valid TAG in_tag DATA in_data} $bit] $slot $north_y -1 $dbu
-    put_pin [string map {VALID out_valid TAG out_tag DATA out_data} $bit] $slot $south_y 1 $dbu
+    put_pin [lindex $pair 0] $slot $north_y -1 $dbu
+    put_pin [lindex $pair 1] $slot $south_y 1 $dbu
     incr placed 2
   }
   foreach {names edge_y inward} [list $north $north_y -1 $south $south_y 1] {
