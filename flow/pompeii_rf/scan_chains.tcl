@@ -8,7 +8,7 @@ source $::env(RF_FLOW_COMMON)/scan_stitch.tcl
 
 # Chain 0 runs on the core clock and ends on the arbiter's deadline flag, chain 1 on the ring clock
 # and ends on the ring's update flag. The partitions hold chains 2 to 13.
-stitch_scan_chains {{clk scan_in[0] scan_out[0] {u_arbiter.deadline$_DFF* deadline$_DFF* u_arbiter.deadline}} {cfg_clk scan_in[1] scan_out[1] {u_ring.auto_update_q$_DFF* u_ring.auto_update_q}}} \
+stitch_scan_chains {{clk scan_in[0] scan_out[0] {u_arbiter.deadline$_*}} {cfg_clk scan_in[1] scan_out[1] {u_ring.auto_update_q$_*}}} \
   BUFx2_ASAP7_75t_L $::env(REPORTS_DIR)/3_scan_chains.rpt
 
 # A buffer drives at most 24 scan enables, about a 15 um square of flops, and a branch 12 buffers
