@@ -163,7 +163,7 @@ Second review
        second capture of both bypass levels was added for sources with hint
        2'b10 (specification, section Late bypass capture), and a chain now
        issues every two cycles in one cluster.
-     - ``reuse`` (bypass distances), pipeline model
+     - ``bypass_distance`` (outside the sign-off bench), pipeline model
    * - DR-16
      - A disabled partition misses configuration updates, and toggle parity
        can hide the miss after re-enable.
@@ -273,7 +273,7 @@ raised RV-1 to RV-13. The specification carries every fix below.
      - serious
      - The capture runs from a tag pipeline whose last stages never hold,
        and writes into whichever stage holds the group.
-     - ``reuse`` (bypass distances) with stalls of each cause after the producer
+     - ``bypass_distance`` (outside the sign-off bench) with stalls of each cause after the producer
        has left; pipeline model
    * - DR-21
      - With CR deciding hits seven cycles before the operand stage, a
@@ -284,7 +284,7 @@ raised RV-1 to RV-13. The specification carries every fix below.
      - serious
      - CR and its data path stay as they were, so every value seen in CR is
        carried in O1 to O7. Only hinted sources take the capture.
-     - ``reuse``, the CR bypass runs, ``reuse`` (bypass distances)
+     - ``reuse``, the CR bypass runs, ``bypass_distance`` (outside the sign-off bench)
    * - DR-22
      - Result wires into broadcast registers in a south strip: copy 0 takes
        clusters 2 and 5 from at least 132 um away, and 888 nets run
@@ -324,7 +324,7 @@ raised RV-1 to RV-13. The specification carries every fix below.
        runs in real cycles after that (DR-20). A producer of longer latency
        can still be missed by a stall in its last cycles, and the
        specification makes the scheduler replay that reader.
-     - ``reuse`` (bypass distances) with stalls of each cause in every cycle of the
+     - ``bypass_distance`` (outside the sign-off bench) with stalls of each cause in every cycle of the
        window; pipeline model
    * - RV-2
      - R2 counted from a fixed capture let a new allocation's result arrive
@@ -334,7 +334,7 @@ raised RV-1 to RV-13. The specification carries every fix below.
      - The capture now runs while the group is in O5 to O7 at the latest,
        so no group is in SEL at its capture and no hint is lost. R2 counts
        from the capture cycle C, which follows the stalls.
-     - ``reuse`` and ``reuse`` (bypass distances) with a new allocation in C+1
+     - ``reuse`` and ``bypass_distance`` (outside the sign-off bench) with a new allocation in C+1
    * - RV-3
      - Two allocations of one register one cycle apart, and a stall that
        holds only the second producer: the second reader's fixed capture
@@ -342,7 +342,7 @@ raised RV-1 to RV-13. The specification carries every fix below.
      - serious
      - Covered by the fix of RV-1: the second reader's capture is held by
        the same stall as its producer.
-     - ``reuse`` (bypass distances)
+     - ``bypass_distance`` (outside the sign-off bench)
    * - RV-4
      - The rule for a refused select treated the reader as late, but the
        same stall holds a producer that is still in the pipeline. Following
@@ -351,7 +351,7 @@ raised RV-1 to RV-13. The specification carries every fix below.
      - moderate
      - The specification plans a refused reader again from the producer's
        actual position, and the table gives -1.
-     - ``reuse`` (bypass distances) with a refused hinted select
+     - ``bypass_distance`` (outside the sign-off bench) with a refused hinted select
    * - RV-5
      - No timing budget was stated for the capture path from ``res_*``.
        The extra write input on O1 lengthened the requirements' one-cycle
@@ -372,20 +372,20 @@ raised RV-1 to RV-13. The specification carries every fix below.
        O8, where it is in O7.
      - minor
      - The text names O8 only when no stall came after acceptance.
-     - ``reuse`` (bypass distances)
+     - ``bypass_distance`` (outside the sign-off bench)
    * - RV-8
      - Three cells of the distance table were wrong or missing (S - T = -8
        in another cluster, -9 or less, and the served value after a lost
        hint).
      - minor
      - Table corrected and extended.
-     - ``reuse`` (bypass distances)
+     - ``bypass_distance`` (outside the sign-off bench)
    * - RV-9
      - Capture and counting of a hinted source with ``sel_src_valid`` low,
        and of a source that lost its hint, were not stated.
      - minor
      - Only valid sources are captured and counted. No hint is lost.
-     - ``reuse`` (bypass distances, hinted sources with ``sel_src_valid``
+     - ``bypass_distance`` (outside the sign-off bench, hinted sources with ``sel_src_valid``
        low), ``enable`` (counters read back)
    * - RV-10
      - "Capture" named both the bypass capture and the ring's counter
@@ -404,11 +404,11 @@ raised RV-1 to RV-13. The specification carries every fix below.
        defined, since a group gets its number in O1.
      - minor
      - The specification defines the number recorded at acceptance.
-     - ``reuse`` (bypass distances)
+     - ``bypass_distance`` (outside the sign-off bench)
    * - RV-13
      - The second-level priority was stated only for the capture, not for
        CR.
      - minor
      - One order for both: the highest result number wins.
-     - ``reuse`` (bypass distances)
+     - ``bypass_distance`` (outside the sign-off bench)
 

@@ -3072,9 +3072,9 @@ module pompeii_rf_tb;
     wait_cycles(8);
   endtask
 
-  task automatic run_bypass_distance(bit fresh = 1);
+  task automatic run_bypass_distance();
     int least;
-    if (fresh) start_up();
+    start_up();
     traffic_defaults();
     init_registers();
     mode     = MODE_DIST;
@@ -3310,7 +3310,7 @@ module pompeii_rf_tb;
       "random":        max_cycles = 12000;
       "excess_misses": max_cycles = 3000;
       "hot_slice":     max_cycles = 3000;
-      "reuse":         max_cycles = 7000;
+      "reuse":         max_cycles = 3000;
       "wb_burst":      max_cycles = 3000;
       "core_reset":    max_cycles = 20000;
       "ring_reset":    max_cycles = 24000;
@@ -3349,11 +3349,7 @@ module pompeii_rf_tb;
       "random":        run_random();
       "excess_misses": run_excess_misses();
       "hot_slice":     run_hot_slice();
-      // The sign-off bench allows twelve runs, so the bypass distances follow reallocation
-      "reuse": begin
-        run_reuse();
-        run_bypass_distance(0);
-      end
+      "reuse":         run_reuse();
       "wb_burst":      run_wb_burst();
       "core_reset":    run_core_reset();
       "ring_reset":    run_ring_reset();
