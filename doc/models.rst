@@ -7,10 +7,11 @@ check it with two small Murphi models before the RTL is written. The
 visibility model follows the values of one register through every place that
 can hold it. The pipeline model follows groups and their misses cycle by cycle
 through SEL, CR, the lanes, the arbiter, the read path and O1 to O8, with the
-stall and its holds. Both follow the rules of the Pompeii-RF interface
-specification at the sizes at which requests first collide.
+stall and its holds, and the late bypass capture of hinted sources. Both
+follow the rules of the Pompeii-RF interface specification at the sizes at
+which requests first collide.
 
-``make -C model`` generates C with rumur, compiles it with ``cc -O2 -mcx16``
+``make -C model`` generates C with rumur, compiles it with ``cc -O3 -mcx16``
 into ``build/model/`` and runs both verifiers with four threads. A run passes
 only when the verifier exits with status 0 within five minutes and reports no
 error. rumur is the Debian package ``rumur``.
@@ -105,8 +106,97 @@ read one slice, because a request waits only for the requests that compete
 for its own slice. Cluster 1 holds lanes 2 and 3, the lowest priority, and its
 groups are followed from SEL to O8. Cluster 0 has the same rules and is
 followed up to the arbiter, as the competition of cluster 1. A group holds the
-number of operands still to come, and a request or return holds the stage of
-its group, which stands for the four-bit group number.
+number of operands still to come, and a request, return or capture holds the
+stage of its group, which stands for the four-bit group number.
+
+The late bypass capture is modelled as the specification now gives it. A tag
+pipeline of eight entries takes a hinted source at acceptance. An entry holds
+with the operand stages while its group is in SEL to O5 (a near source, which
+reads the own slice) or SEL to O4 (a far source, another slice), and moves at
+every edge after that. The capture runs when an entry reaches the end and
+writes the stage that holds its group after the edge. In hint, burst and
+mixed traffic every group of cluster 1 has one hinted source, once its
+producer is in flight.
+
+The producer is followed as a group. A near source reads the result of the
+group two ahead in cluster 1, and a far source that of a group three ahead in
+another cluster. Every cluster accepts in the same cycles and holds on the
+same ``stall``, so that group moves exactly as the group of cluster 1 three
+ahead, and the model takes the result of the latter for it. Every producer is
+a one-cycle unit: its result arrives in the cycle after it left O8 and is in
+the broadcast register one cycle later. A result holds the distance of its
+producer in accepted groups, so a capture can tell its own producer's result
+from that of a neighbour. The model carries no values.
+
+The model starts from one state for each kind of traffic and, in hint and
+burst traffic, for each kind of hinted source. Mixed traffic lets every group
+choose near or far, so that entries of both kinds share the tag pipeline, and
+has no misses. With that choice in burst traffic the model took 3,329,626
+states and 280 s on two threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Hinted sources
+     - Misses a cycle, cluster 0
+     - Write-buffer stall
+     - Core reset
+     - States
+   * - miss
+     - none
+     - 0 to 4
+     - never
+     - never
+     - 5,355,199
+   * - hint, near
+     - near, every group of cluster 1
+     - 0 or 1
+     - never
+     - in any cycle
+     - 136,007
+   * - hint, far
+     - far, every group of cluster 1
+     - 0 or 1
+     - never
+     - in any cycle
+     - 177,617
+   * - burst, near
+     - near, every group of cluster 1
+     - none
+     - at any edge
+     - in any cycle
+     - 14,805
+   * - burst, far
+     - far, every group of cluster 1
+     - none
+     - at any edge
+     - in any cycle
+     - 17,705
+   * - mixed
+     - near or far, every group of cluster 1
+     - none (cluster 1 none either)
+     - at any edge
+     - in any cycle
+     - 6,081
+
+In hint traffic a group of cluster 1 takes at most three misses in CR, which
+still raises the excess-miss stall, and the one miss a cycle of cluster 0
+still makes requests wait for a port and set the deadline flip-flop.
+
+Burst traffic breaks the burst limit (R4), whose outcome the specification
+gives as the high-water stall. Two results in and one drained raise the
+write buffer by one entry and none in lowers it by one, so once it holds nine
+or ten entries its stall request can take any value at any edge. The model
+makes it a free choice at every edge from the start, which only adds
+patterns. Burst and mixed traffic therefore reach every pattern of ``stall``
+between acceptance and capture, eight stall cycles in SEL included.
+
+A core reset, in hint, burst and mixed traffic, empties every register of the
+model, the tag pipeline, the results in flight and the write buffer included,
+so a capture in flight is dropped with its group and its producer. Miss
+traffic has no reset, because the reset would always offer a successor and
+hide the check that every state has one.
 
 .. list-table::
    :header-rows: 1
@@ -138,39 +228,84 @@ its group, which stands for the four-bit group number.
    * - Starting slack
      - 2
      - 2
+   * - Capture tag pipeline
+     - 8 entries, held up to O5 (near) or O4 (far)
+     - the same, one per source
+   * - Hinted sources
+     - 1 per group of cluster 1 (hint, burst and mixed traffic)
+     - up to 4 per group
+   * - Producers
+     - one-cycle, two ahead (near) or three ahead (far)
+     - any latency
+   * - Write-buffer stall
+     - free at every edge (burst and mixed traffic)
+     - 10 of 16 entries
 
 The model holds the stall rules of the specification as written. These are
 the excess-miss stall with the O1 misses sent in the stall cycle, the
-deadline flip-flop, the discarded CR of a stall cycle, and SEL and O1 to O7
-holding while O8 takes a bubble. It checks the following:
+deadline flip-flop, the write-buffer stall request, the core reset, the
+discarded CR of a stall cycle, and SEL and O1 to O7 holding while O8 takes a
+bubble. It checks the following:
 
 * Every operation reaches O8 with all its operands and is driven on
-  ``opnd_*`` exactly once.
+  ``opnd_*`` exactly once. The number of operations accepted and not yet
+  driven always equals the number of groups in SEL and O1 to O8, so none is
+  lost or doubled, unless a core reset drops it.
 * No waiting request or return loses its group, and every return finds an
   operand still to come.
 * A lane gets at most one grant a cycle, so it carries at most one return a
   cycle.
 * No request misses its deadline, and no lane queue overflows.
-* Every state has a successor, and a stall cycle with the deadline flip-flop
-  set grants a request with slack 0. Slack falls only in cycles with
-  ``stall`` low, so a deadline stall ends once the requests with slack 0 are
-  granted, and an excess-miss stall lasts one cycle. Issue therefore always
-  proceeds again.
+* Every state of miss traffic has a successor, and a stall cycle with the
+  deadline flip-flop set grants a request with slack 0. Slack falls only in
+  cycles with ``stall`` low, so a deadline stall ends once the requests with
+  slack 0 are granted, and an excess-miss stall lasts one cycle. Issue
+  therefore always proceeds again.
+* Every entry of the tag pipeline has a waiting group of its own, and every
+  waiting group exactly one entry. The entry is level with its group up to
+  its hold stage and may run ahead of it only beyond that stage, also after a
+  core reset. No two entries meet in one tag stage.
+* No group is in SEL or O1 to O4 in its capture cycle.
+* A hinted reader finds its producer's result in its capture cycle C, on the
+  first level for a near source and on the second level for a far source.
+* The capture writes the stage that holds its group after the edge, which is
+  O5 to O8, and never a group that is not waiting or has its own capture still
+  to come.
+* No operation leaves O8 with its hinted source not yet captured.
+
+Seven covers make the run fail unless each is reached: a stall for excess
+misses, for a deadline and for the write buffer with a capture in flight, an
+entry held with its producer in a stall cycle, a capture into O8, a near
+capture into O6 and a far capture into O5 under a stall.
 
 What it leaves out:
 
+* Values, tags, the priority among results, and hinted readers outside the
+  distances of rule R7. A near reader at S - T = -7, whose producer is three
+  groups ahead in its own cluster, is not served after a stall while it is in
+  O5, and the scheduler replays it. The model does not follow such readers.
+* Producers of two or more cycles, whose readers the scheduler replays.
+* A second result to the register after the capture (R2 counted from C). The
+  model writes no register again.
 * The groups of cluster 0, the second slice, idle issue slots, which behave
   as groups that hit.
-* The write-buffer high-water stall and the liveness form of the deadlock
-  check, to stay within five minutes. We ran the model once with both (the
-  high-water request as a free choice each cycle, the liveness property that
-  ``stall`` can always fall again), see the results below.
-* Core reset, cluster disable and grants to a disabled slice.
+* More than one hinted source in a group, and near and far sources in one run
+  of hint or burst traffic. Only mixed traffic, which has no misses, lets the
+  two kinds share the tag pipeline.
+* The level of the write buffer and dropped results. No traffic has every
+  stall cause at once: hint traffic has no write-buffer stall, burst traffic
+  no competing misses.
+* Cluster disable and grants to a disabled slice.
+* The liveness form of the deadlock check, which the earlier model passed
+  once with the write-buffer stall (see the results below).
 
 Results
 -------
 
-Every run used four threads.
+Every run used four threads. The last run of ``make model`` took 3 min 5 s
+in all and shared the machine with other work (load average 22 to 23).
+Compiling with ``-O3`` instead of ``-O2`` took the miss traffic alone from
+153 s to 115 s.
 
 .. list-table::
    :header-rows: 1
@@ -183,14 +318,15 @@ Every run used four threads.
    * - visibility
      - 831,370
      - 4,161,106
-     - 68 s
+     - 37 s
      - no error
    * - pipeline
-     - 5,355,199
-     - 31,408,615
-     - 171 s
-     - no error
-   * - pipeline with high-water stall and liveness (not in ``make model``)
+     - 5,707,414
+     - 33,767,936
+     - 145 s
+     - no error, every cover reached
+   * - pipeline before the capture, with high-water stall and liveness (not
+       in ``make model``)
      - 9,072,009
      - 73,577,394
      - 716 s
@@ -249,6 +385,31 @@ Returns never reach O8
    cycles. A deadline flip-flop set only for a request of slack 0 that cannot
    be granted in the next cycle would save it, and would use the merge into
    O8.
+
+Eight stall cycles after an acceptance
+   At the model's size ``stall`` is never high in more than three cycles in a
+   row while the results keep the burst limit. A copy of the model with the
+   first capture design and that bound as an invariant passed over miss and
+   hint traffic (5,955,729 states). In the block, under the rules, it can be
+   high in all of S+1 to S+8. A copy of that model with five clusters that
+   miss into one slice found it after 83,481 states (case P8). One
+   excess-miss stall leaves 15 requests that reach slack 0 together, and the
+   two ports take eight deadline stall cycles to grant them. A hinted reader
+   accepted just before is still in SEL at S+8, so the capture must wait for
+   it. The current capture does, because every one of those cycles also holds
+   the producer, and burst traffic reaches the same pattern with the
+   write-buffer stall.
+
+Capture in real cycles
+   The first design captured at S+8 in real cycles and dropped the hint of a
+   group still in SEL. Its model found three faults. A stall in S+1 to S+6 of
+   a hinted reader holds its producer and moves the result past the capture
+   (case P9). A reader that lost its hint had its CR after the point at which
+   R2 allowed the next result to its register (case P10). The specification
+   wrote the capture into O8 whenever ``stall`` was low in S+8, although after
+   an earlier stall the group is lower (case P11). The capture now holds with
+   the producer, no hint is lost, R2 counts from C, and the capture writes
+   whichever stage holds the group.
 
 Deadline from the heads
    The oldest request of a lane has the lowest slack, so the deadline
@@ -426,11 +587,109 @@ P7, returns follow their group
    holds the group after the merge edge (O6 without contention), also when
    stall cycles hold the group between the grant and the merge.
 
+P8, eight stall cycles after an acceptance
+   Clusters 0 to 4 read registers of one slice that no bypass or cache holds
+   (``rc_enable`` low in partitions 0 to 4), and cluster 5 is idle. The table
+   gives the misses of each group in its CR cycle. Each group of clusters 0
+   to 3 misses the same number of times, and each group of cluster 4 has one
+   source with hint 2'b10 besides its misses. The scheduler presents the
+   group refused in T+3 again in T+4.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - CR cycle
+        - Misses, clusters 0 to 3 (each)
+        - Misses, cluster 4
+        - ``stall``
+        - Requests in lanes 0 to 9 after the edge
+      * - T+1
+        - 1
+        - 0
+        - 0
+        - 1 0 1 0 1 0 1 0 0 0
+      * - T+2
+        - 4
+        - 3
+        - 0
+        - 1 1 1 1 2 1 2 1 1 1
+      * - T+3
+        -
+        -
+        - 1 (excess)
+        - 2 2 2 2 2 2 2 2 2 1
+      * - T+4
+        - 0
+        - 0
+        - 0
+        - 1 1 2 2 2 2 2 2 2 1
+      * - T+5
+        - 0
+        - 0
+        - 0
+        - 0 0 2 2 2 2 2 2 2 1
+      * - T+6
+        -
+        -
+        - 1 (deadline)
+        - 0 0 1 1 2 2 2 2 2 1
+      * - T+7
+        -
+        -
+        - 1 (deadline)
+        - 0 0 0 0 2 2 2 2 2 1
+      * - T+8
+        -
+        -
+        - 1 (deadline)
+        - 0 0 0 0 1 1 2 2 2 1
+      * - T+9
+        -
+        -
+        - 1 (deadline)
+        - 0 0 0 0 0 0 2 2 2 1
+      * - T+10
+        -
+        -
+        - 1 (deadline)
+        - 0 0 0 0 0 0 1 1 2 1
+      * - T+11
+        -
+        -
+        - 1 (deadline)
+        - 0 0 0 0 0 0 0 0 2 1
+      * - T+12
+        -
+        -
+        - 1 (deadline)
+        - 0 0 0 0 0 0 0 0 1 0
+      * - T+13
+        -
+        -
+        - 1 (deadline)
+        - 0 0 0 0 0 0 0 0 0 0
+      * - T+14
+        - 0
+        - 0
+        - 0
+        - 0 0 0 0 0 0 0 0 0 0
+
+   The reader R is the operation of cluster 4 selected in T+5. Its hinted
+   source reads a register of slice 4 that P, the operation of cluster 4
+   selected in T+2, writes through unit 8 with one cycle of latency. P leaves
+   on ``opnd_*`` in T+20 and its result arrives in T+21. R is in SEL through
+   all eight stall cycles, so its capture runs in T+21 = S+8+8 and takes the
+   result from the first level. ``opnd_valid`` for R rises in T+22 with that
+   value. A capture in real cycles, in T+13, finds R in SEL and no result.
+
 Checking the checks
 -------------------
 
 Each check was seen to fail once on a copy of a model with a fault planted in
-it. No faulty copy is kept.
+it. No faulty copy is kept. Every check of the late bypass capture failed on
+a copy of the last ten rows of the table, the covers included. Where an
+earlier check stopped the run first, the copy left that check out or ran one
+kind of traffic, as the table says.
 
 .. list-table::
    :header-rows: 1
@@ -485,6 +744,38 @@ it. No faulty copy is kept.
      - P7
    * - returns into O8 dropped
      - none, see "Returns never reach O8"
+     -
+   * - tag pipeline never holds, the first design
+     - capture follows its group
+     -
+   * - the same, without that check, near hint traffic
+     - hinted reader finds its result
+     - P9
+   * - the same, with only the stage check, mixed traffic
+     - no capture in SEL or O1 to O4
+     -
+   * - near entries held through O6
+     - two entries in one tag stage (mixed traffic), hinted reader finds its
+       result (near hint traffic)
+     -
+   * - near entries held only up to O4, as far ones
+     - hinted reader finds its result
+     -
+   * - capture one cycle late (tag pipeline of nine)
+     - operation leaves with its hinted source unserved
+     -
+   * - capture written into the stage that held the group before the edge
+     - capture written into another group
+     - P11
+   * - core reset leaves the tag pipeline
+     - capture follows its group
+     -
+   * - a stall edge also empties O7
+     - operations are neither lost nor doubled
+     -
+   * - no write-buffer stall, burst traffic
+     - covers not reached: write-buffer and deadline stall, near capture into
+       O6, far capture into O5
      -
 
 The ``make model`` target itself was seen to fail on a model with a planted

@@ -17,7 +17,7 @@ $(MODELS:%=$(BUILD)/%.c): $(BUILD)/%.c: %.m | $(BUILD)
 	$(RUMUR) --threads $(THREADS) --pack-state off --colour off --output $@ $<
 
 $(MODELS:%=$(BUILD)/%): $(BUILD)/%: $(BUILD)/%.c
-	cc -O2 -mcx16 -o $@ $< -lpthread
+	cc -O3 -mcx16 -o $@ $< -lpthread
 
 # A run passes only when the verifier exits 0 within the time limit and
 # reports that it found no error.
