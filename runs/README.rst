@@ -13,7 +13,9 @@ on with the flow of 26495d6, and signed off with the committed tree of
 7fb5470 and the pending list of the commit that records it. R11 was built
 to global route at 4bfbe7e, routed, finished and given its final ECO and
 sign-off run with the flow of 5836c5c. T11 ran with the flow of 5836c5c.
-README's figures name these runs.
+R12a, R12b, R12, R13 and T12 ran with the RTL and flow of 779fd43 (R12a and
+R12b on the intermediate states that ``closure.rst`` describes, T12 with the
+chain-end patterns of 652902c). README's figures name these runs.
 
 One row per run that decided something. Slacks are in ps at the slow corner
 (setup) and the fast corner (hold), from the flow's own timer unless the row
@@ -263,3 +265,53 @@ their hold figure is before any hold repair.
      - 20 of 23 deck rules broken on 245 of 1,221 windows; 1,161 shorts
      - 39,101 cells at global routing, SLVT 1.4%; 1,538,939 um
      - full_pass.rst
+   * - R12a
+     - rf_cluster
+     - from synthesis to the repair after global routing, with the capture's first structure; stopped
+     - -43 (after global routing, during repair)
+     - not recorded
+     - +10.0 (after the tree)
+     - 0
+     - not run
+     - 46,017 cells at synthesis, 120.15 x 120.15 die
+     - closure.rst
+   * - R12b
+     - rf_cluster
+     - R12a with the column feedthrough, to global routing
+     - -17.0 (after the tree)
+     - not recorded
+     - +10.0 (after the tree)
+     - 3,194 (2,964 on M5)
+     - not run
+     - 4,007 pins on 2,426 slots per edge
+     - closure.rst
+   * - R12
+     - rf_cluster
+     - from synthesis to global routing, restructured capture and feedthrough
+     - -46.0
+     - -21,813.3
+     - +9.0
+     - 0
+     - not run
+     - 46,642 cells at synthesis; 687,384 um at global routing
+     - closure.rst
+   * - R13
+     - rf_cluster
+     - R12 with the bypass compare kept as a module, to global routing, then detailed routing
+     - -2.4
+     - -7.1
+     - +6.9
+     - 0
+     - see closure.rst
+     - 703,306 um at global routing
+     - closure.rst
+   * - T12
+     - pompeii_rf
+     - from synthesis to global routing against R12's global-route views, column feedthrough; stopped in the repair after global routing
+     - -132.7 (after the tree)
+     - -2,875.7 (after the tree)
+     - +10.0 (after the tree)
+     - 0
+     - not run
+     - 33,758 cells after the tree; 1,217,326 um at global routing
+     - closure.rst

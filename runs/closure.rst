@@ -66,3 +66,76 @@ the last mux level::
     _43945_/Y (AO21x1_ASAP7_75t_SL)        1220.56
     ...                                               eight AO/OA levels
     data_q[43]$_DFF_P_/D                   1501.50   slack -45.99
+
+R13: the bypass compare kept as a module
+----------------------------------------
+
+ABC maps for delay without the input arrival times, so it does not know that
+``res_*`` arrives 630 ps into the cycle. R13 keeps both copies of
+``cluster_bypass`` (CR's and the capture's) as modules through synthesis
+(``SYNTH_KEEP_MODULES``), so the own-result compare and the last mux level stay
+the last logic ahead of the operand stages. Everything else is R12.
+
+=====================  ==========  ==========  ==========
+Stage                  R12 setup   R13 setup   R13 hold
+=====================  ==========  ==========  ==========
+placement              -34.4 ps    -4.4 ps
+after the tree         -44.1 ps    -21.3 ps    +10.0 ps
+global route           -46.0 ps    -2.4 ps     +6.9 ps
+=====================  ==========  ==========  ==========
+
+Setup at SS, hold at FF, from the flow's timer. R13 globally routed with no
+overflow and 703,306 um of wire, M3 at 70% and M5 at 75% of their adjusted
+capacity. Its worst path at global route starts at ``bcast_in_tag[16]`` and
+ends at a cache entry's use count.
+
+T12: the top against R12's global-route views
+---------------------------------------------
+
+T12 is the first top with the column feedthrough: a 389.718 x 338.04 um die
+(131,740 um2 against the goal of 132,000 um2), columns and rows 129.6 um apart
+with 9.45 um channels, and the results entering the band through both
+partitions of their column. It ran from synthesis to global routing against
+R12's global-route views and was stopped during the repair after global
+routing.
+
+=====================  ===================  ===================
+Stage                  T11                  T12
+=====================  ===================  ===================
+placement (ideal)      not recorded         +1.0 ps
+after the tree         -38.5 ps             -132.7 ps
+global route           -210.9 ps, 0 ovfl    0 overflow
+=====================  ===================  ===================
+
+Global routing used 1,217,326 um of wire, M7 at 1.8% (T11 carried the results
+and the north row's pins over the partitions on it), and no layer above 39%::
+
+    M4             1124264        432745           38.49%             0 /  0 /  0
+    M7             3101134         56341            1.82%             0 /  0 /  0
+
+The result wires into the broadcast registers no longer appear among the
+worst paths. The worst after the tree are the south row's select inputs,
+which now run along the band and through the north partition's southbound
+lanes into C0::
+
+    sel_src_hint[2] (in)                      1298.38
+    place14292/Y (BUFx16f_ASAP7_75t_SL)       1499.01   band wire
+    u_cluster3/feed_south_out[200]            1651.98   153 ps, 193 ps slew
+    u_cluster0/sel_src_hint[2]                1661.26   slack -132.74
+
+The crossing of the north partition takes 153 ps in R12's global-route view,
+inside the lanes' 210 ps budget but too slow for the select path, whose
+budget (550 ps input delay and up to 300 ps of top wire) predates the
+feedthrough. The next run gives the select and result lanes a budget of
+their own in the partition's SDC, and the specification's budget table gets
+the select path's new length.
+
+What was not run
+----------------
+
+R13's detailed route was running when the session ended, so neither level
+has a finished database of this pass, no whole sign-off run was made, and no
+own check (scan shift, four-state, flat timing, power ratios, IR) ran on a
+netlist of this pass. T12 was not routed. The figures in README's targets
+table for sign-off therefore stay those of R11 and T11, which predate both RTL
+changes.

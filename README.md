@@ -14,29 +14,23 @@ hooks.
 
 ![Top after routing, run T11](doc/pompeii_rf_routed.png)
 
-**Status: not signed off.** Both levels are routed, have a GDS and have had a
-whole `signoff run`; every failed item is on `signoff/pending` with its figure
-and cause. The partition (run R11, rebuilt from synthesis on the frozen RTL with the ring
-reset's input budget, a slew margin in the flow and a threshold-swap ECO
-steered by the functional mode) meets setup and hold at every corner (+6.0 ps
-setup at SS on the feedthrough, +2.5 ps hold at FF), and its whole sign-off
-run ends SIGNOFF OPEN: it misses only the slew limit at 86 scan-enable pins
-and its IR drop share at a main-file macro, both on the pending list. Its
-routed netlist fails the project's four-state check at `scan_out[0]`, whose
-chain ends on a register without reset. The top is T11 (rebuilt from synthesis against R11's views, with its clock
-tree built without sink clustering and hold repaired after global routing),
-routed with the detailed router's first pass only, so its GDS carries that
-pass's violations (1,161 shorts traced by sign-off). Its whole run ended
-SIGNOFF FAIL on the ring reset's new crossing into the partitions and on
-pending rows that no longer failed; both were corrected afterwards, and no
-run has been made since. Setup at SS is -252.8 ps on the result wires into
-the broadcast registers, hold -16.7 ps at FF at 7 endpoints (T10: -49.7 ps
-at 241, and -60.4 ps at SS), port skew now passes (T10: 120.4 ps), clock
-slew misses at 15 pins, slew at 1,337 pins, and the drop is 3.19% on VSS.
-The targets table below keeps T10's figures for the top where T11 has
-not been summarized into it. `runs/full_pass.rst` holds the records. DR-19, a defect found in this pass,
-is fixed in the partition's RTL; the bench's `core_reset` run now ends with
-the failing case, and fails on the RTL before the fix.
+**Status: not signed off.** This pass reopened the RTL for two changes (see
+RTL freeze below): the late bypass capture, which lets a dependent operation
+issue two cycles after its producer in the same cluster, and a column
+feedthrough in every partition, so that no top wire crosses a partition
+without repeaters. Both are specified, reviewed, modelled and simulated. The
+bench's twelve sign-off runs pass with hinted traffic; the separate
+`bypass_distance` run fails on some seeds and is a listed miss. Neither level
+of the new RTL has been routed to the end yet: the partition (R13, 120.15 um
+square, 14,436 um2 against the goal of 14,500) reached global routing with
+no overflow, setup -2.4 ps at SS and hold +6.9 ps at FF in the flow's timer,
+and the top (T12, 131,740 um2 against 132,000) reached global routing with no
+overflow and M7 at 1.8%, with setup -132.7 ps after the tree on the south
+row's select inputs through the north partition's feedthrough. No whole
+sign-off run of this pass exists. The sign-off figures in the tables below
+are those of R11 and T11, the last routed runs, which predate both changes;
+`signoff/pending` lists every open item with them. `runs/closure.rst` holds
+this pass's records.
 
 ## Targets and measured results
 
@@ -54,7 +48,9 @@ come from `signoff run --only bench` on the commit that carries this README.
 | Hold at FF | no violation | partition +2.5 ps at sign-off (R11); top -49.7 ps at sign-off (241 endpoints, into and between the broadcast registers; -60.4 ps at SS), -78.3 ps flat; no flat hold miss into the partitions | R11, T10 |
 | Partition routing and DRC | no violation | 0 router violations after eight passes (49 min on 12 threads), 407,271 um of wire; DRC and LVS by tracing pass at sign-off | R11 |
 | Top routing and DRC | no overflow, no violation | 0 overflow at global route against the partitions' routing envelope; the router's first pass only: 32,694 violations, 1,540,040 um; sign-off traced 1,159 shorts, and the deck found 2,365 violations on the 245 of 1,221 windows it ran | T10 |
-| Partition cells | 26,000 planned, 52,000 limit | 40,305 after routing, 5,938.6 um2 | R11 |
+| Partition cells | 26,000 planned, 52,000 limit | 46,642 at synthesis with the late bypass capture (R12, R13); 40,305 after routing without it (R11) | R12, R11 |
+| Partition outline | at most 14,500 um2 at 50% starting utilization | 120.15 x 120.15 um, 14,436 um2, 50% at the floorplan | R12, R13 |
+| Top bounding box | at most 132,000 um2 | 389.718 x 338.04 um, 131,740 um2 | T12 |
 | Top cells, own logic | 15,000 planned, 30,000 limit | 25,918 at synthesis, 38,418 after routing (5,831.6 um2), 68.8% utilization with the partitions | T10 |
 | SLVT share | at most 25% of cells | partition 6.6% after the swaps (1.7% at global route); top 1.4% after routing | R11, T10 |
 | Flip-flops behind clock gates | at least 90% | partition 98.9%, top 96.9%, both on routed netlists | R11, T10 |
@@ -96,7 +92,7 @@ case that it must reject (`make own-checks-bad`).
 | Check | Target | Result | Netlist |
 | --- | --- | --- | --- |
 | Scan shift through every chain | `rf_cluster-scan-sim`, `pompeii_rf-scan-sim` | partition: chains of 5,644 and 73 flops shift intact (R11); top: all 14 chains (5,400 and 34 top flops, 5,642 and 73 in each copy) shift intact (T10 with R9; not run again with R11) | R11, T10 |
-| No unknown control output after reset (Icarus, four-state) | `four-state` | 0 unknown outputs on the RTL of both levels; fails on R11's routed partition netlist: `scan_out[0]` is unknown in 78 of 736 cycles, since the stitching by location ended chain 0 on `u_select.lane_group_q[1]`, which has no reset (R10's netlist passed) | R11 |
+| No unknown control output after reset (Icarus, four-state) | `four-state` | 0 unknown outputs on the RTL of both levels; fails on R11's routed partition netlist: `scan_out[0]` is unknown in 78 of 736 cycles, since the stitching by location ended chain 0 on `u_select.lane_group_q[1]`, which has no reset (R10's netlist passed). The stitching now ends every chain on a named register that reset clears (`stall_req` and the ring's ready flag in the partition, the arbiter's deadline flag and the ring's update flag in the top); no netlist of this pass has been checked yet | R11 |
 | Clock-gate coverage, at least 90% | `clock-gate-coverage` | partition 98.9%, top 96.9% | R11, T10 |
 | SLVT share, at most 25% | `slvt-share` | partition 6.6%, top 1.4% | R11, T10 |
 | Flat timing of both levels in sta | `flat-timing` | fails: setup -238.4 ps at SS (a partition's miss register into the arbiter), hold -117.7 ps at SS and -78.3 ps at FF into the broadcast registers, within the top; no hold miss into the partitions (T6: -47.3 ps) | T10, R9 |
@@ -106,22 +102,55 @@ case that it must reject (`make own-checks-bad`).
 | Partition views hold the finished partition's GDS | `pompeii_rf-views-check` | rejected T6's views, written from an earlier ECO attempt; rerun after `rf_cluster-views` | T6 |
 | Finished partition within the routing envelope that the top was routed against | `pompeii_rf-envelope-check` | passes: the obstructions of R8's LEF (0.313 to 111.773 um in x, M1 to M6) lie within the 112.32 um outline | R8 |
 
+## Known weaknesses and open work of this pass
+
+* `bypass_distance` fails on some seeds: its reference model expects no value
+  for a reader in the producing cluster at S - T = -7 after a stall that also
+  held the producer, where the RTL captures the result as specified.
+* The bench does not exercise a disable, a gate closing or a ring reset with
+  hinted traffic in flight, nor producers of two or more cycles and the
+  replay the specification asks of the scheduler for them. A bench mutant
+  that never resets the capture's valid bits was not caught.
+* The pipeline model checks one hinted source per group, two clusters and
+  one slice, and no single traffic has every stall cause at once.
+* The top's select inputs to the south row miss by 132.7 ps after the tree in
+  T12, through the north partition's southbound lanes (153 ps in R12's
+  global-route view); the lanes need a budget of their own.
+* `make handoff` (`flow/handoff.mk`) has been run only on a small stand-in
+  hierarchy and on R12's globally routed partition, not on final databases.
+  On the stand-in its check of the top timed with the partition's Liberty
+  against flat timing fails at its 10 ps margin (up to 38.6 ps at SS), since
+  OpenROAD's timing model keeps one delay per arc and scalar setup and hold
+  at the ports.
+* The scan-enable tree, the chain ends and the denser M5 straps over the
+  macros are in the flow, but no routed netlist of this pass has been
+  checked for the slew, four-state and IR items they address.
+
 ## RTL freeze
 
-The RTL is frozen. Its last change is DR-19 in the review table, the
-partition's capture acknowledge, whose reason is a failing bench test: with a
-capture issued during a core reset after an odd number of captures, a bench
-run saw all six partitions load an old snapshot, where the
-specification's configuration ring section says the capture is dropped. The
-core side of the capture handshake now takes the ring reset, through a
-synchronizer of its own, in place of the core reset. The change before it is
-the registered enable of the partitions' root clock gates (DR-18), whose
-reason is T7's sign-off timing report: setup at SS missed by 455.5 ps from
-`sel_valid` into a root gate's enable, which is clocked the partition's tree
-latency ahead of the top's registers. The interlock now decides a cycle
-ahead, so a gate closes one cycle later, and the specification's cluster
-enable section and rule R6 say what that changes. Later RTL changes need a
-reason from a report, a review or a failing test.
+The RTL was frozen after the first full pass and reopened for exactly two
+changes, each with its reason (the specification's RTL freeze section):
+
+* The late bypass capture answers review case DR-15: with both bypass levels
+  only in CR, a dependent operation in the producing cluster could be
+  selected only about nine cycles after its producer. Sources with hint
+  2'b10 now take their value from a second capture aligned with a one-cycle
+  producer, and a dependent chain issues every two cycles in one cluster and
+  every three across clusters. The specification was changed first and
+  reviewed by a reviewer who had no part in it (RV-1 to RV-13 in the design
+  review). That review found the first plan, a capture at a fixed eighth
+  cycle, wrong under stalls, and the capture now follows the producer.
+* The column feedthrough answers T11's sign-off timing report: setup at SS
+  missed by 252.8 ps, and slew at 1,337 pins, on result wires that ran about
+  290 um over the partitions, where the top can place no repeater. Each
+  partition now passes 461 lanes north and 258 south, and every top wire that
+  crosses a partition runs through them (the specification's Result wires
+  section gives the choice against a south strip).
+
+One more change followed from a report: the capture's fallback to the held
+value was moved ahead of the own-result compare, because in R12a a late match
+bit drove 256 mux selects per source (-43 ps at SS at global route). Later RTL changes again need a reason from a report, a
+review or a failing test.
 
 ## Using the repository
 
