@@ -107,6 +107,12 @@ after the tree         -38.5 ps             -132.7 ps
 global route           -210.9 ps, 0 ovfl    0 overflow
 =====================  ===================  ===================
 
+.. figure:: ../doc/pompeii_rf_t12_cts.png
+
+   T12 after the clock tree: the top's cells all stand in the band, the
+   channels and the south strip hold only port buffers and the partitions'
+   clock, and the south-edge pins sit under their columns.
+
 Global routing used 1,217,326 um of wire, M7 at 1.8% (T11 carried the results
 and the north row's pins over the partitions on it), and no layer above 39%::
 
