@@ -822,10 +822,11 @@ The late bypass capture changed three runs and added ``bypass_distance``
 (dependent chains at the shortest hinted distance, every arrival-to-acceptance
 distance with stalls of each cause in the capture's window, hinted selects
 refused by ``stall``), which the sign-off command's limit of twelve runs
-leaves outside the sign-off bench (``+test=bypass_distance``). It fails on
-some seeds, a listed miss: its reference model expects nothing for a reader
-in the producing cluster at S - T = -7 after a stall that held its producer
-too, where the RTL captures the result as the specification says.
+leaves outside the sign-off bench (``+test=bypass_distance``). The bench
+replays a reader in the producing cluster at S - T = -7 after a stall while
+it is in O5, as the specification asks of the scheduler, and opens its chain
+window only after 16 cycles without a stall. One seed of ten still misses a
+coverage bin, a listed miss.
 ``workload`` gives a quarter of its sources hint 2'b10 at the
 capture distance and still issues 12 operations and reads 24 sources a cycle.
 ``enable`` clears ``rc_enable`` by a ring update in mid-traffic (DR-24), and

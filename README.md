@@ -20,7 +20,7 @@ issue two cycles after its producer in the same cluster, and a column
 feedthrough in every partition, so that no top wire crosses a partition
 without repeaters. Both are specified, reviewed, modelled and simulated. The
 bench's twelve sign-off runs pass with hinted traffic; the separate
-`bypass_distance` run fails on some seeds and is a listed miss. Neither level
+`bypass_distance` run misses a coverage bin on one seed of ten, a listed miss. Neither level
 of the new RTL has been routed to the end yet: the partition (R13, 120.15 um
 square, 14,436 um2 against the goal of 14,500) reached global routing with
 no overflow, setup -2.4 ps at SS and hold +6.9 ps at FF in the flow's timer,
@@ -104,9 +104,10 @@ case that it must reject (`make own-checks-bad`).
 
 ## Known weaknesses and open work of this pass
 
-* `bypass_distance` fails on some seeds: its reference model expects no value
-  for a reader in the producing cluster at S - T = -7 after a stall that also
-  held the producer, where the RTL captures the result as specified.
+* `bypass_distance` passes 19 of 20 runs (seeds 1 to 10 on the plain and the
+  line-coverage build); seed 9 on the line-coverage build misses its
+  requirement that the least-filled stall bin holds two readers, which
+  depends on where contention stalls fall.
 * The bench does not exercise a disable, a gate closing or a ring reset with
   hinted traffic in flight, nor producers of two or more cycles and the
   replay the specification asks of the scheduler for them. A bench mutant
