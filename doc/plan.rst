@@ -846,7 +846,9 @@ repeater inside it, whatever the broadcast registers' place. That is true of
 the north row's ``res_*`` and ``opnd_*``, which reach the south edge over the
 south row, and of the south row's band-side pins (``sel_*``, ``grant_*``,
 ``ret_*``, ``miss_*``, ``slice_data``, control, ring and scan), which reach
-the band over the north row. Each partition therefore has two feedthrough
+the band over the north row. Scan enable is the exception: it is constant in
+both modes, a constant does not pass a partition's timing model, and it runs
+down the channels, whose rows give it repeater sites. Each partition therefore has two feedthrough
 buses, ``feed_north_*`` (461 lanes, south edge to north edge) and
 ``feed_south_*`` (258 lanes, north edge to south edge), which the partition
 passes straight through and its flow buffers. The top decides which of its

@@ -193,7 +193,8 @@ module pompeii_rf (
 
   // COLUMN FEEDTHROUGH
   // Every top wire that crosses a partition runs through its feedthrough lanes, which the
-  // partition's flow buffers. Northbound lanes: [255:0] the data of results A and B, [383:256] the
+  // partition's flow buffers. Scan enable is held constant in both modes and runs down the
+  // channels, because a constant does not pass a partition's timing model. Northbound lanes: [255:0] the data of results A and B, [383:256] the
   // south cluster's slice data, [423:384] the tags and valids of A and B, [455:424] the south
   // cluster's miss lanes, then its stall request, idle flag, ring return and scan outputs. A is
   // the north cluster's result and B the south cluster's. Southbound lanes carry the north
@@ -237,7 +238,6 @@ module pompeii_rf (
   logic         south_cfg_update [3];
   logic         south_cfg_capture [3];
   logic         south_cfg_in [3];
-  logic         south_scan_en [3];
   logic [1:0]   south_scan_in [3];
   logic         south_rst_n [3];
   logic [127:0] north_res_data [3];
@@ -278,7 +278,7 @@ module pompeii_rf (
 
     // The south cluster's inputs from the band, through the north partition
     assign north_feed_south_in[column] = {41'd0,
-                                          core_rst_n, scan_in[2*S+3 -: 2], scan_en,
+                                          core_rst_n, scan_in[2*S+3 -: 2], 1'b0,
                                           ring_forward[S], cfg_capture, cfg_update, cfg_shift,
                                           ring_rst_n, rc_flush[S], stall,
                                           sel_src_hint[8*S +: 8], sel_src_tag[36*S +: 36],
@@ -304,7 +304,6 @@ module pompeii_rf (
     assign south_cfg_update[column]    = north_feed_south_out[column][210];
     assign south_cfg_capture[column]   = north_feed_south_out[column][211];
     assign south_cfg_in[column]        = north_feed_south_out[column][212];
-    assign south_scan_en[column]       = north_feed_south_out[column][213];
     assign south_scan_in[column]       = north_feed_south_out[column][215:214];
     assign south_rst_n[column]         = north_feed_south_out[column][216];
 
@@ -381,7 +380,7 @@ module pompeii_rf (
     .cfg_capture     (south_cfg_capture[0]),
     .cfg_in          (south_cfg_in[0]),
     .cfg_out         (south_ring_return[0]),
-    .scan_en         (south_scan_en[0]),
+    .scan_en         (scan_en),
     .scan_in         (south_scan_in[0]),
     .scan_out        (south_scan_out[0])
   );
@@ -483,7 +482,7 @@ module pompeii_rf (
     .cfg_capture     (south_cfg_capture[1]),
     .cfg_in          (south_cfg_in[1]),
     .cfg_out         (south_ring_return[1]),
-    .scan_en         (south_scan_en[1]),
+    .scan_en         (scan_en),
     .scan_in         (south_scan_in[1]),
     .scan_out        (south_scan_out[1])
   );
@@ -585,7 +584,7 @@ module pompeii_rf (
     .cfg_capture     (south_cfg_capture[2]),
     .cfg_in          (south_cfg_in[2]),
     .cfg_out         (south_ring_return[2]),
-    .scan_en         (south_scan_en[2]),
+    .scan_en         (scan_en),
     .scan_in         (south_scan_in[2]),
     .scan_out        (south_scan_out[2])
   );
