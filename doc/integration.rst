@@ -11,7 +11,7 @@ behaviour in Pompeii-RF interface.
 Deliverables
 ------------
 
-``make views`` builds the hand-off views of both levels from the routed
+``make handoff`` builds the hand-off views of both levels from the routed
 databases.
 
 ==========  ===================  ==============================================

@@ -186,6 +186,12 @@ each level side by side. The top's detailed routing takes seven threads
 there; on a machine that has nothing else to do, `POMPEII_RF_ROUTE_THREADS=13`
 took an hour for the same route (T6).
 
+`make handoff` builds the hand-off views of both levels (GDS, LEF, Liberty
+at SS, TT and FF, netlist, SPEF, SDC by mode) from the final databases and
+runs their checks (`make handoff-checks-bad` shows each check rejecting its
+bad case); it has run only on a stand-in hierarchy and on R12's globally
+routed partition so far.
+
 Other targets: `make model` (both Murphi models, about four minutes),
 `make rf_cluster-route`, `make rf_cluster-views`, `make pompeii_rf-route`,
 `make pompeii_rf-finish`, and the own checks in the table above.
