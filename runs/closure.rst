@@ -139,9 +139,9 @@ the select path's new length.
 What was not run
 ----------------
 
-R13's detailed route was in its fourth pass when this pass ended (23,837
-violations after the first, 7,114 after the third, 12 threads on a machine
-shared with CI), so neither level
+R13's detailed route was in its fifth pass when this pass ended (23,837
+violations after the first, 7,114 after the third, 642 after the fourth, 12
+threads on a machine shared with CI), so neither level
 has a finished database of this pass, no whole sign-off run was made, and no
 own check (scan shift, four-state, flat timing, power ratios, IR) ran on a
 netlist of this pass. T12 was not routed. The figures in README's targets
