@@ -1,12 +1,54 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die_y1 [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set die [$block getDieArea]
 lassign $::env(NOTCH_AREA) notch_x0 notch_y0 notch_x1 notch_y1
+
+# PIN ORDER FILE
+# An indented line carries on the row above it
+set order_file [file join [file dirname [info script]] pin_order.txt]
+set stream [open $order_file]
+set rows {}
+foreach line [split [read $stream] "\n"] {
+  set words [regexp -all -inline {\S+} [regsub {#.*} $line {}]]
+  if {[llength $words] == 0} continue
+  if {[string is space [string index $line 0]] && [llength $rows]} {
+    lset rows end [concat [lindex $rows end] $words]
+  } else {
+    lappend rows $words
+  }
+}
+close $stream
+
+# NAMED POSITIONS
+set positions [dict create \
+  die_x0 [expr {[$die xMin] / double($dbu)}] die_y0 [expr {[$die yMin] / double($dbu)}] \
+  die_x1 [expr {[$die xMax] / double($dbu)}] die_y1 [expr {[$die yMax] / double($dbu)}] \
+  notch_x0 $notch_x0 notch_y0 $notch_y0 notch_x1 $notch_x1 notch_y1 $notch_y1]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    dict set positions $name.x0 [expr {[$box xMin] / double($dbu)}]
+    dict set positions $name.y0 [expr {[$box yMin] / double($dbu)}]
+    dict set positions $name.x1 [expr {[$box xMax] / double($dbu)}]
+    dict set positions $name.y1 [expr {[$box yMax] / double($dbu)}]
+  }
+}
+
+proc position {text positions order_file} {
+  set pattern {[A-Za-z_][A-Za-z0-9_.]*}
+  foreach name [regexp -all -inline $pattern $text] {
+    if {![dict exists $positions $name]} {
+      utl::error FLW 11 "$order_file: $text names an unknown position $name"
+    }
+  }
+  return [expr [subst [regsub -all $pattern $text {[dict get $positions &]}]]]
+}
 
 # Places the named ports in order, evenly spaced from start to end along one edge and on the
 # nearest track. A side of south or north takes vertical layers at the edge line y = at, west
 # or east takes horizontal layers at x = at. The pin reaches into the block from that line.
-proc place_along {names layers side at start end {length 0.4}} {
+proc place_along {names layers side at start end length} {
   set count [llength $names]
   if {$count == 0} {
     return
@@ -39,6 +81,24 @@ proc place_along {names layers side at start end {length 0.4}} {
   }
 }
 
+# Port names of one entry: name, name[i] or name[i..j]
+proc expand_pins {spec order_file} {
+  if {![regexp {^([^\[\]]+)(?:\[(\d+)(?:\.\.(\d+))?\])?$} $spec -> name first last]} {
+    utl::error FLW 12 "$order_file: cannot read the pins $spec"
+  }
+  if {$first eq ""} {
+    return [list $name]
+  }
+  if {$last eq ""} {
+    set last $first
+  }
+  set names {}
+  for {set i $first} {$i <= $last} {incr i} {
+    lappend names "$name\[$i\]"
+  }
+  return $names
+}
+
 # Bit index of a port name, 0 for a scalar
 proc bit_of {name} {
   if {[regexp {\[(\d+)\]$} $name -> bit]} {
@@ -62,74 +122,63 @@ proc partition_pin_x {bterm} {
   return ""
 }
 
-# SOUTH EDGE: RESULTS AND OPERANDS
-# A cluster owns two results (18 tag bits, 128 data bits) and two slots (four 64-bit
-# sources). Each cluster's pins sit below its column, the south row's on M5 and the north
-# row's on M7, which crosses the south row.
-set bits_per_cluster {res_valid 2 res_tag 18 res_data 128 opnd_valid 2 opnd_data 256}
-set south_ports {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {![regexp {^(res_valid|res_tag|res_data|opnd_valid|opnd_data)} $name -> bus]} {
-    continue
+# EDGES AND SETTINGS
+set pin_rows {}
+foreach row $rows {
+  switch [lindex $row 0] {
+    edge {
+      lassign $row -> name faces line
+      if {$faces ni {south north west east}} {
+        utl::error FLW 13 "$order_file: edge $name faces $faces"
+      }
+      set side($name) $faces
+      set edge_line($name) [position $line $positions $order_file]
+    }
+    depth {
+      set depth [lindex $row 1]
+    }
+    default {
+      lappend pin_rows $row
+    }
   }
-  set cluster [expr {[bit_of $name] / [dict get $bits_per_cluster $bus]}]
-  set x [partition_pin_x $bterm]
-  if {$x eq ""} {
-    set x [bit_of $name]
-  }
-  dict lappend south_ports $cluster [list $x $name]
 }
-for {set column 0} {$column < 3} {incr column} {
-  set box [[$block findInst u_cluster$column] getBBox]
-  set start [expr {[$box xMin] / double($dbu)}]
-  set end [expr {[$box xMax] / double($dbu)}]
-  foreach cluster [list $column [expr {$column + 3}]] layer {M5 M7} {
+if {![info exists depth]} {
+  utl::error FLW 17 "$order_file gives no pin depth"
+}
+
+# PLACEMENT
+foreach row $pin_rows {
+  set specs [lassign $row edge layers from to order]
+  if {![info exists side($edge)]} {
+    utl::error FLW 14 "$order_file: row [lrange $row 0 4] is on an unknown edge"
+  }
+  set names {}
+  foreach spec $specs {
+    lappend names {*}[expand_pins $spec $order_file]
+  }
+  if {$order eq "partition"} {
+    set entries {}
+    foreach name $names {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        utl::error FLW 15 "$order_file: $name is not a port of [$block getName]"
+      }
+      set x [partition_pin_x $bterm]
+      if {$x eq ""} {
+        set x [bit_of $name]
+      }
+      lappend entries [list $x $name]
+    }
     set names {}
-    foreach entry [lsort -real -index 0 [lsort -dictionary -index 1 [dict get $south_ports $cluster]]] {
+    foreach entry [lsort -real -index 0 [lsort -dictionary -index 1 $entries]] {
       lappend names [lindex $entry 1]
     }
-    place_along $names $layer south 0 $start $end
+  } elseif {$order ne "listed"} {
+    utl::error FLW 16 "$order_file: row [lrange $row 0 4] has order $order, not listed or partition"
   }
+  place_along $names [split $layers ,] $side($edge) $edge_line($edge) \
+    [position $from $positions $order_file] [position $to $positions $order_file] $depth
 }
-
-# NOTCH EDGES: SCHEDULER
-# Walking from the notch's north-west corner down its west edge and east along its south
-# edge: the south row's selects, stall at the inner corner, then the north row's selects.
-set select_ports {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[regexp {^sel_(valid|src_valid|src_tag|src_hint)} $name -> bus]} {
-    set per_cluster [dict get {valid 2 src_valid 4 src_tag 36 src_hint 8} $bus]
-    dict lappend select_ports [expr {[bit_of $name] / $per_cluster}] $name
-  }
-}
-set west_names {}
-foreach cluster {0 1 2} {
-  lappend west_names {*}[lsort -dictionary [dict get $select_ports $cluster]]
-}
-place_along $west_names {M4 M6} east $notch_x0 [expr {$notch_y1 - 0.5}] [expr {$notch_y0 + 1.5}]
-set south_names {stall}
-foreach cluster {3 4 5} {
-  lappend south_names {*}[lsort -dictionary [dict get $select_ports $cluster]]
-}
-place_along $south_names {M5 M7} north $notch_y0 [expr {$notch_x0 + 0.5}] [expr {$notch_x1 - 1.0}]
-
-# WEST EDGE: RING AND SCAN
-# The ring enters beside the ring logic in the west arm, scan below it beside the band.
-set ring_names {cfg_clk cfg_rst_n cfg_shift cfg_update cfg_capture cfg_in cfg_out}
-place_along $ring_names {M4 M6} west 0 [expr {$notch_y1 - 8}] [expr {$notch_y0 + 8}]
-set scan_names {scan_en}
-for {set chain 0} {$chain < 14} {incr chain} {
-  lappend scan_names "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-set north_top [expr {[[[$block findInst u_cluster3] getBBox] yMax] / double($dbu)}]
-place_along $scan_names {M4 M6} west 0 [expr {$notch_y0 - 5}] [expr {$north_top + 5}]
-
-# NORTH EDGE OF THE WEST ARM: CLOCK AND RESET
-set arm_middle [expr {$notch_x0 / 2.0}]
-place_along {clk} {M7} north $die_y1 [expr {$arm_middle - 1}] [expr {$arm_middle + 1}]
-place_along {rst_n} {M5} north $die_y1 [expr {$arm_middle + 2}] [expr {$arm_middle + 4}]
 
 # Every port must have a place, so that a new port in the RTL stops the flow here
 foreach bterm [$block getBTerms] {

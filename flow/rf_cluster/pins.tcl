@@ -4,38 +4,95 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# PIN SLOTS
-# Pins sit on every other track of M3 and M5, inside the core's x range. M3 is closed over the macros,
-# whose obstructions cover it, and M5 is closed under the supply straps.
-set blocked(M3) {}
-set blocked(M5) {}
-set macro_margin [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend blocked(M3) [list [expr {[$box xMin] - $macro_margin}] [expr {[$box xMax] + $macro_margin}]]
+# PIN ORDER FILE
+# An indented line carries on the row above it
+set order_file [file join [file dirname [info script]] pin_order.txt]
+set stream [open $order_file]
+set rows {}
+foreach line [split [read $stream] "\n"] {
+  set words [regexp -all -inline {\S+} [regsub {#.*} $line {}]]
+  if {[llength $words] == 0} continue
+  if {[string is space [string index $line 0]] && [llength $rows]} {
+    lset rows end [concat [lindex $rows end] $words]
+  } else {
+    lappend rows $words
   }
 }
-set strap_margin [expr {round(0.048 * $dbu)}]
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} continue
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
-      lappend blocked(M5) [list [expr {[$box xMin] - $strap_margin}] [expr {[$box xMax] + $strap_margin}]]
+close $stream
+
+set positions [dict create \
+  die_x0 [expr {[$die xMin] / double($dbu)}] die_y0 [expr {[$die yMin] / double($dbu)}] \
+  die_x1 [expr {[$die xMax] / double($dbu)}] die_y1 [expr {[$die yMax] / double($dbu)}]]
+set slot_rules {}
+set bands {}
+set pin_rows {}
+foreach row $rows {
+  switch [lindex $row 0] {
+    edge {
+      lassign $row -> name faces line
+      if {$faces ni {north south} || ![dict exists $positions $line]} {
+        utl::error FLW 925 "$order_file: edge $name must face north or south on die_y0 or die_y1"
+      }
+      set edge_y($name) [dict get $positions $line]
+      set inward($name) [expr {$faces eq "north" ? -1 : 1}]
+    }
+    slot {
+      lappend slot_rules [lrange $row 1 end]
+    }
+    band {
+      lappend bands [lrange $row 1 end]
+    }
+    default {
+      lappend pin_rows $row
     }
   }
 }
-if {[llength $blocked(M5)] == 0} {
-  utl::error FLW 920 "No M5 supply straps found: the power grid must be built before the pins"
+if {![info exists edge_y(north)] || ![info exists edge_y(south)]} {
+  utl::error FLW 925 "$order_file must name the edges north and south"
+}
+
+# PIN SLOTS
+set pin_sizes {}
+foreach rule $slot_rules {
+  lassign $rule layer_name width depth every closed_under margin
+  dict set pin_sizes $layer_name [list $width $depth]
+  if {$margin eq "halo"} {
+    set margin $::env(MACRO_ROWS_HALO_X)
+  }
+  set margin [expr {round($margin * $dbu)}]
+  set blocked($layer_name) {}
+  if {$closed_under eq "macros"} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend blocked($layer_name) [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+      }
+    }
+  } elseif {$closed_under eq "straps"} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} continue
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} continue
+          lappend blocked($layer_name) [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+        }
+      }
+    }
+    if {[llength $blocked($layer_name)] == 0} {
+      utl::error FLW 920 "No $layer_name supply straps found: the power grid must be built before the pins"
+    }
+  } else {
+    utl::error FLW 926 "$order_file: slots on $layer_name are closed under macros or straps, not $closed_under"
+  }
 }
 
 set slots {}
-foreach layer_name {M3 M5} {
+foreach rule $slot_rules {
+  lassign $rule layer_name width depth every
   set grid [$block findTrackGrid [$tech findLayer $layer_name]]
   set index 0
   foreach x [$grid getGridX] {
-    if {[incr index] % 2} continue
+    if {[incr index] % $every} continue
     if {$x < [$core xMin] || $x > [$core xMax]} continue
     set free 1
     foreach span $blocked($layer_name) {
@@ -51,86 +108,73 @@ foreach layer_name {M3 M5} {
 }
 set slots [lsort -integer -index 0 $slots]
 
-# PIN ORDER
-# The edges are cut into 64 bit lanes with the control block in the middle. Lane k holds bit k of every
-# 64-bit word on that edge, so the operand datapath is sliced by bit. Broadcast and feedthrough bits
-# take the same slots on both edges and run straight through on one layer.
-proc bus_bits {name width} {
-  set bits {}
-  for {set i 0} {$i < $width} {incr i} {
-    lappend bits "$name\[$i\]"
+# PIN GROUPS
+# One group per band and lane, each holding its through pairs and its north and south pins in order
+proc expand_pins {spec lane order_file} {
+  if {![regexp {^([^\[\]]+)(?:\[([^\]]+)\])?$} $spec -> name index]} {
+    utl::error FLW 927 "$order_file: cannot read the pins $spec"
   }
-  return $bits
-}
-
-proc lane_bits {name words bit} {
-  set bits {}
-  for {set word 0} {$word < $words} {incr word} {
-    lappend bits "$name\[[expr {$word * 64 + $bit}]\]"
+  if {$index eq ""} {
+    return [list $name]
   }
-  return $bits
-}
-
-# A pin that runs straight through is a pair {north south} on one slot
-proc through_pairs {north south bits} {
-  set pairs {}
-  foreach bit $bits {
-    lappend pairs [list "$north\[$bit\]" "$south\[$bit\]"]
+  set base 0
+  set step 1
+  if {[regexp {^lane\+(\d+)\*(.+)$} $index -> step index]} {
+    if {$lane eq ""} {
+      utl::error FLW 927 "$order_file: $spec outside a lane band"
+    }
+    set base $lane
   }
-  return $pairs
-}
-
-proc range_bits {first count} {
-  set bits {}
-  for {set i $first} {$i < $first + $count} {incr i} {
-    lappend bits $i
+  if {![regexp {^(\d+)(?:\.\.(\d+))?$} $index -> first last]} {
+    utl::error FLW 927 "$order_file: cannot read the pins $spec"
   }
-  return $bits
-}
-
-proc lane_indices {words bit} {
-  set bits {}
-  for {set word 0} {$word < $words} {incr word} {
-    lappend bits [expr {$word * 64 + $bit}]
+  if {$last eq ""} {
+    set last $first
   }
-  return $bits
+  set names {}
+  for {set i $first} {$i <= $last} {incr i} {
+    lappend names "$name\[[expr {$base + $step * $i}]\]"
+  }
+  return $names
 }
-
-# Broadcast, then the column feedthrough's data words (six northbound, four southbound) by bit lane
-proc lane_through {bit} {
-  return [concat \
-    [through_pairs bcast_in_data bcast_out_data [lane_indices 12 $bit]] \
-    [through_pairs feed_north_out feed_north_in [lane_indices 6 $bit]] \
-    [through_pairs feed_south_in feed_south_out [lane_indices 4 $bit]]]
-}
-
-set control_through [concat \
-  [through_pairs bcast_in_valid bcast_out_valid [range_bits 0 12]] \
-  [through_pairs bcast_in_tag bcast_out_tag [range_bits 0 108]] \
-  [through_pairs feed_north_out feed_north_in [range_bits 384 77]] \
-  [through_pairs feed_south_in feed_south_out [range_bits 256 2]]]
-set control_north [concat \
-  cfg_clk cfg_rst_n cfg_shift cfg_update cfg_capture cfg_in cfg_out \
-  scan_en [bus_bits scan_in 2] [bus_bits scan_out 2] \
-  rst_n [bus_bits cluster_id 3] rc_flush idle stall_req stall \
-  [bus_bits sel_valid 2] [bus_bits sel_src_valid 4] [bus_bits sel_src_tag 36] [bus_bits sel_src_hint 8] \
-  clk \
-  [bus_bits grant_valid 2] [bus_bits grant_addr 12] \
-  [bus_bits miss_valid 2] [bus_bits miss_tag 18] [bus_bits miss_group 8] [bus_bits miss_src 4] \
-  [bus_bits ret_valid 2] [bus_bits ret_group 8] [bus_bits ret_src 4]]
-set control_south [concat [bus_bits res_valid 2] [bus_bits res_tag 18] [bus_bits opnd_valid 2]]
 
 set groups {}
-for {set bit 0} {$bit < 32} {incr bit} {
-  lappend groups [list [lane_through $bit] \
-    [concat [lane_bits ret_data 2 $bit] [lane_bits slice_data 2 $bit]] \
-    [concat [lane_bits res_data 2 $bit] [lane_bits opnd_data 4 $bit]]]
-}
-lappend groups [list $control_through $control_north $control_south]
-for {set bit 32} {$bit < 64} {incr bit} {
-  lappend groups [list [lane_through $bit] \
-    [concat [lane_bits ret_data 2 $bit] [lane_bits slice_data 2 $bit]] \
-    [concat [lane_bits res_data 2 $bit] [lane_bits opnd_data 4 $bit]]]
+foreach band $bands {
+  lassign $band band_name lanes
+  if {[regexp {^(\d+)\.\.(\d+)$} $lanes -> first last]} {
+    set lanes {}
+    for {set lane $first} {$lane <= $last} {incr lane} {
+      lappend lanes $lane
+    }
+  } else {
+    set lanes [list ""]
+  }
+  foreach lane $lanes {
+    set through {}
+    set edge_pins [dict create north {} south {}]
+    foreach row $pin_rows {
+      set specs [lassign $row row_band edge]
+      if {$row_band ne $band_name} continue
+      set names {}
+      foreach spec $specs {
+        lappend names [expand_pins $spec $lane $order_file]
+      }
+      if {$edge eq "through"} {
+        lassign $names north_names south_names
+        if {[llength $names] != 2 || [llength $north_names] != [llength $south_names]} {
+          utl::error FLW 928 "$order_file: through row [lrange $row 0 3] needs a north and a south run of one length"
+        }
+        foreach north_name $north_names south_name $south_names {
+          lappend through [list $north_name $south_name]
+        }
+      } elseif {$edge in {north south}} {
+        dict lappend edge_pins $edge {*}[concat {*}$names]
+      } else {
+        utl::error FLW 928 "$order_file: row [lrange $row 0 3] has edge $edge, not through, north or south"
+      }
+    }
+    lappend groups [list $through [dict get $edge_pins north] [dict get $edge_pins south]]
+  }
 }
 
 # SLOT ASSIGNMENT
@@ -152,14 +196,9 @@ proc spread {count available} {
   return $picks
 }
 
-set north_y [expr {[$die yMax] / double($dbu)}]
-set south_y [expr {[$die yMin] / double($dbu)}]
-
-# Pins are 144 nm deep, at the minimum width of their layer
-proc put_pin {name slot edge_y inward dbu} {
+proc put_pin {name slot edge_y inward pin_sizes dbu} {
   lassign $slot x layer_name
-  set width [dict get {M3 0.018 M5 0.024} $layer_name]
-  set depth 0.144
+  lassign [dict get $pin_sizes $layer_name] width depth
   place_pin -pin_name $name -layer $layer_name \
     -location [list [expr {$x / double($dbu)}] [expr {$edge_y + $inward * $depth / 2.0}]] \
     -pin_size [list $width $depth]
@@ -184,14 +223,14 @@ foreach group $groups {
   }
   foreach pair $through pick $through_picks {
     set slot [lindex $window $pick]
-    put_pin [lindex $pair 0] $slot $north_y -1 $dbu
-    put_pin [lindex $pair 1] $slot $south_y 1 $dbu
+    put_pin [lindex $pair 0] $slot $edge_y(north) $inward(north) $pin_sizes $dbu
+    put_pin [lindex $pair 1] $slot $edge_y(south) $inward(south) $pin_sizes $dbu
     incr placed 2
   }
-  foreach {names edge_y inward} [list $north $north_y -1 $south $south_y 1] {
+  foreach edge {north south} names [list $north $south] {
     if {[llength $names] == 0} continue
     foreach name $names pick [spread [llength $names] [llength $rest]] {
-      put_pin $name [lindex $rest $pick] $edge_y $inward $dbu
+      put_pin $name [lindex $rest $pick] $edge_y($edge) $inward($edge) $pin_sizes $dbu
       incr placed
     }
   }
@@ -203,7 +242,7 @@ foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
   incr signal_ports
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
-    utl::error FLW 922 "Port [$bterm getName] has no place in the pin plan"
+    utl::error FLW 922 "Port [$bterm getName] has no place in $order_file"
   }
 }
 if {$placed != $signal_ports} {
