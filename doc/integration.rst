@@ -2,155 +2,701 @@ Integration notes
 =================
 
 Pompeii-RF is handed over as one hardened block, ``pompeii_rf``, which
-contains six hardened copies of ``rf_cluster``. Its outline is an L of about
-315 x 285 um. The integer scheduler fills the 95 x 30 um notch at the
-northeast corner, and the execution units sit along the south edge. The
-design is described in Pompeii-RF specification, and the ports and their
+contains six hardened copies of ``rf_cluster``. The die is 389.718 x 338.04
+um, with the core from (0.432, 0.54) to (389.286, 337.5). The outline is an
+L, because the integer scheduler takes a notch of 95.04 x 29.97 um at the
+northeast corner, from (294.678, 308.07) to the corner of the die. No pin,
+cell, wire or supply shape of the block lies in the notch.
+
+The partitions are 120.15 um squares in three columns and two rows, placed
+129.6 um apart in both directions with ``u_cluster0`` at (5.184, 8.1).
+Clusters 0 to 2 form the south row from west to east, and cluster c+3 stands
+above cluster c. The top's logic sits in a 50.22 um band above the north row
+and in the west arm beside the notch. The execution units are expected along
+the south edge and the scheduler in the notch.
+
+=====================================  ========================================
+Edge                                   Ports
+=====================================  ========================================
+south                                  ``res_*`` and ``opnd_*``, each cluster's
+                                       below its column
+west and south edges of the notch      ``sel_*`` and ``stall``
+west                                   ``cfg_*`` beside the arm, ``scan_*``
+                                       beside the band
+north edge of the west arm             ``clk`` and ``rst_n``
+=====================================  ========================================
+
+The design is described in Pompeii-RF specification, and the ports and their
 behaviour in Pompeii-RF interface.
 
 Deliverables
 ------------
 
-``make handoff`` builds the hand-off views of both levels from the routed
-databases.
+``make handoff`` builds the views of both levels from their final databases
+and checks them, as described in section Hand-off views.
 
-==========  ===================  ==============================================
-View        Levels               Content
-==========  ===================  ==============================================
-GDS         top, partition       layout, the top with the partitions in place
-LEF         top, partition       abstract with pins, obstructions and the
-                                 notch blockage
-Liberty     top, partition       timing model per corner (SS for setup, FF
-                                 for hold)
-netlist     top, partition       Verilog after routing
-SPEF        top, partition       extracted parasitics per corner
-SDC         top, partition       constraints of modes ``func`` and ``shift``
-==========  ===================  ==============================================
+=============  ===============  ===============================================
+View           Levels           Content
+=============  ===============  ===============================================
+GDS            top, partition   layout, the top's with the partition's cell in
+                                place
+LEF            top, partition   abstract with signal pins, supply pins and
+                                obstructions, the notch left unobstructed
+Liberty        top, partition   timing model at SS, TT and FF
+netlist        top, partition   Verilog after routing, without physical cells
+SPEF           top, partition   extracted parasitics for each corner
+SDC            top, partition   constraints of modes ``func`` and ``shift``, as
+                                sign-off reads them
+latency        partition        mean clock latency of the partition's
+                                registers at each corner, for the top's flow
+README         both             views that rest on the typical-only
+                                register-file model
+=============  ===============  ===============================================
 
 The partition netlist instantiates ``fakeregfile_64x64``, whose views come
 with the ASAP7 platform and are not part of the hand-off. That macro has a
 typical timing view only, so timing and power figures that include it are
 estimates.
 
-The flow also writes the pin order of each level, one file per level, which
-gives the order of the pins along each edge. The scheduler and the execution
-units should follow it, so that their wires to the notch and the south edge
-run straight.
-
 Clocks, resets and scan
 -----------------------
 
-===============  ==============================================================
-Pin              What the chip provides
-===============  ==============================================================
-``clk``          core clock, 800 MHz (1.25 ns), at the north edge of the west
-                 arm
-``cfg_clk``      ring clock, 100 MHz (10 ns), asynchronous to ``clk``, at the
-                 west edge
-``rst_n``        core reset, active low, asserted asynchronously and released
-                 through the block's synchronizer
-``cfg_rst_n``    ring reset, the same as ``rst_n`` for the ring domain
-``scan_en``      low in operation, high in scan shift
-``scan_in``,     14 chains, one per clock domain of each level, at the west
-``scan_out``     edge
-===============  ==============================================================
+==========================  ===================================================
+Pin                         Use
+==========================  ===================================================
+``clk``                     core clock, 800 MHz (1.25 ns)
+``cfg_clk``                 ring clock, 100 MHz (10 ns), asynchronous to
+                            ``clk``
+``rst_n``                   core reset, active low
+``cfg_rst_n``               ring reset, active low
+``scan_en``                 low in operation, high in scan shift
+``scan_in``, ``scan_out``   14 chains, even chains on ``clk`` and odd chains
+                            on ``cfg_clk`` (chains 0 and 1 in the top, 2+2c
+                            and 3+2c in partition c)
+==========================  ===================================================
 
-In scan shift both clocks run at 10 ns with ``scan_en`` high. The two resets
-are independent, and each can be applied alone while the other domain keeps
-running (Pompeii-RF interface, section Resets). ``stall`` stays high while
-the core is in reset, and the first cycle with ``stall`` low accepts
-operations and results.
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer of its clock. The logic behind the synchronizers resets
+synchronously, so a reset takes effect only while its clock runs. The two
+resets are independent, and either can be applied alone while the other
+domain keeps running (Pompeii-RF interface, section Resets).
 
-The block was built to these port budgets, with a ``BUFx4_ASAP7_75t_R``
-driver and a 4 fF load assumed at every port:
+At power-up we expect this sequence:
 
-================================  =============================================
-Ports                             Budget outside the block
-================================  =============================================
-``sel_*``                         input delay 550 ps
-``res_*``                         input delay 500 ps
-``opnd_*``                        output delay 450 ps
-``stall``                         output delay 500 ps
-``cfg_*``, and every port in       40% of the 10 ns period
-``shift``
-================================  =============================================
+1. Start both clocks with ``rst_n`` and ``cfg_rst_n`` low.
+2. Release the two resets in either order. ``clk`` must run through the ring
+   reset and its release, because each partition clears the core side of its
+   capture handshake from the ring reset through a synchronizer of the core
+   clock.
+3. The scheduler waits for ``stall`` to fall. ``stall`` is high while the
+   core is in reset and falls in the first cycle after the synchronizer
+   releases the core, two ``clk`` edges after ``rst_n`` rises, unless another
+   stall reason holds. That cycle accepts ``sel_*`` and ``res_*``.
+4. The first ring operation waits four ``cfg_clk`` cycles after ``cfg_rst_n``
+   rises. The ring spends them in its synchronizer and on an update that it
+   issues itself, which sets the cluster enables, ``rc_enable`` and
+   ``pred_enable`` to 1.
+
+A core reset in operation does the following:
+
+* It drops the operations not yet delivered and the results not yet
+  drained into the main file, holds ``stall`` high and ``opnd_valid`` low,
+  and accepts no result.
+* It forces all clock gates open and returns the core copies of the enables
+  and of the partition fields to their defaults. When it ends the partitions
+  reload their fields from the ring's shadow registers.
+* It leaves the main-file contents and the ring as they are. A register whose
+  result was still in a write buffer must not be read afterwards (R5).
+* It drops a pending ring capture, which must be issued again.
+
+A ring reset in operation leaves core traffic running. The update that
+follows it enables all clusters, so a disabled cluster starts again with
+``rc_flush``, and the scheduler selects it only after reading it back as
+enabled (R6).
+
+In scan shift both clocks run at 10 ns with ``scan_en`` high. The functional
+mode holds ``scan_en`` low.
+
+Port timing budgets
+-------------------
+
+The top's SDC gives each port the share of the cycle that the chip takes
+outside the block. Delays are in ps and count from the mean clock arrival at
+the block's registers. All inputs, the clocks included, are driven by a
+``BUFx4_ASAP7_75t_R`` and all outputs drive 4 fF. The minimum input and
+output delay is 0 ps at all ports, so the block meets hold with inputs that
+change at the clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Dir
+     - ``func``, maximum
+     - ``shift``, maximum
+   * - ``sel_*``
+     - clk
+     - in
+     - 550
+     - 4000
+   * - ``res_*``
+     - clk
+     - in
+     - 500
+     - 4000
+   * - ``rst_n``
+     - clk
+     - in
+     - 500
+     - 4000
+   * - ``opnd_*``
+     - clk
+     - out
+     - 450
+     - 4000
+   * - ``stall``
+     - clk
+     - out
+     - 500
+     - 4000
+   * - ``cfg_rst_n``, ``cfg_shift``, ``cfg_update``, ``cfg_capture``,
+       ``cfg_in``
+     - cfg_clk
+     - in
+     - 4000
+     - 4000
+   * - ``cfg_out``
+     - cfg_clk
+     - out
+     - 4000
+     - 4000
+   * - ``scan_en``
+     - clk
+     - in
+     - held at 0
+     - held at 1
+   * - ``scan_in`` of even chains
+     - clk
+     - in
+     - 500
+     - 4000
+   * - ``scan_in`` of odd chains
+     - cfg_clk
+     - in
+     - 4000
+     - 4000
+   * - ``scan_out`` of even chains
+     - clk
+     - out
+     - 500
+     - 4000
+   * - ``scan_out`` of odd chains
+     - cfg_clk
+     - out
+     - 4000
+     - 4000
+
+Both modes use 40 ps of setup and 10 ps of hold uncertainty and derate
+delays by 5% either way. Paths between ``clk`` and ``cfg_clk`` are held to
+1,250 ps in both directions with no hold check.
+
+The implementation flow does not hold ``scan_en`` at 0 in ``func``. It gives
+the port a 500 ps input delay on ``clk`` with eight cycles of setup and a
+10 ns bound into ``cfg_clk``, so that shift paths also get hold repair.
+Sign-off and the hand-off SDC hold it at 0.
+
+For the chip's timing, the top's Liberty models these ports at each corner
+with the block's clock tree included. Section The Liberty files, under
+Hand-off views, says how it was written and which of its limits the chip
+must allow for.
 
 Scheduler and execution units
 -----------------------------
 
-The block gives correct operands only while the scheduler and the execution
-units keep rules R1 to R6 (Pompeii-RF interface, section Rules for the
-scheduler and the execution units). In short:
+An operation of slot s is accepted in cycle S when ``sel_valid[s]`` is high
+and ``stall`` is low. Its operands leave on ``opnd_*`` in cycle S+9+H, where
+H counts the cycles with ``stall`` high from S+1 to S+8+H. A cycle with
+``stall`` high ignores every ``sel_*`` input, and the scheduler presents the
+same operations again. The result side does not stall, so the execution units
+deliver results whatever ``stall`` shows. A result of unit r that arrives in
+cycle T is visible to cluster r/2 from T on and to every cluster from T+1 on
+(Pompeii-RF interface, section Operation flow).
 
-* a cycle with ``stall`` high accepts nothing, and the scheduler presents the
-  same operations again,
-* a reader in another cluster has its CR no earlier than the cycle after the
-  result arrives (R3),
-* the results of one slice keep the burst limit of n + 8 in any n cycles (R4),
-* a register is read only after it has been written, and not if its result
-  was still in a write buffer at a core reset (R5),
-* a cluster is disabled and enabled only by the sequence below (R6).
+Each source carries a use hint:
+
+==========  ===================================================================
+Hint        Meaning
+==========  ===================================================================
+2'b00       no hint
+2'b01       last read of this value by this cluster
+2'b10       from bypass, the value comes from the late bypass capture and the
+            source raises no miss
+2'b11       the value will be read again by this cluster
+==========  ===================================================================
+
+Codes 2'b01 and 2'b11 steer the register cache and train the use predictor
+and never change an operand value. A source with hint 2'b10 is a hinted
+source, and any other is unhinted.
+
+The block gives correct operands only while the scheduler and the execution
+units keep these rules. The outcome of breaking each is given in Pompeii-RF
+interface, section Rules for the scheduler and the execution units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - What the scheduler and the execution units keep
+   * - R1
+     - A result of unit r names a register of slice r/2.
+   * - R2
+     - A register is written at most once per allocation, and is reallocated
+       only after every reader of its old value has received it. An unhinted
+       reader has received it when its operand leaves on ``opnd_*``, and a
+       hinted reader at the end of its capture cycle C, so the next result
+       with that tag arrives in C+1 or later.
+   * - R3
+     - An unhinted reader of a result that arrived in cycle T has its CR in T
+       or later in the producing cluster and in T+1 or later in any other
+       cluster.
+   * - R4
+     - The results of one slice number at most n + 8 in any n consecutive
+       cycles.
+   * - R5
+     - Only registers written since power-up are read, and none whose result
+       was still in a write buffer at a core reset.
+   * - R6
+     - A cluster is disabled and enabled only by the sequences in section
+       Ring programming.
+   * - R7
+     - A hinted reader of a result that arrives in cycle T has its capture in
+       T (producing cluster) or T+1 (any cluster). No reader is accepted in
+       the window between the two kinds of service, and hint 2'b10 is used
+       only at the capture distances.
+
+Late bypass capture
+~~~~~~~~~~~~~~~~~~~
+
+A hinted source takes its value from a second capture of both bypass levels
+near the end of the pipeline. For a group accepted in cycle S the capture
+runs in cycle C = S + 8 + H_c. H_c counts the cycles with ``stall`` high
+while the group is in SEL to O5 (a register of the reader's own slice) or in
+SEL to O4 (another slice). The value goes into O8 when no stall came, and
+otherwise into O5, O6 or O7. With a one-cycle producer, which leaves
+``opnd_*`` one cycle before its result arrives, the capture distances mean
+accepting the hinted reader while the producer is in O1 (producing cluster)
+or O2 (other cluster).
+
+The table gives the service of a reader accepted in cycle S for a result of
+cluster c that arrives in cycle T, with no stall after the reader's
+acceptance. The scheduler accepts no reader in the rows marked window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - S - T
+     - Unhinted, cluster c
+     - Unhinted, other cluster
+     - Hinted, cluster c
+     - Hinted, other cluster
+   * - -9 or less
+     - previous allocation (R2)
+     - previous allocation (R2)
+     - previous allocation (R2)
+     - previous allocation (R2)
+   * - -8
+     - not served (R3)
+     - not served (R3)
+     - served, first level at the capture
+     - not served (R7)
+   * - -7
+     - not served (R3)
+     - not served (R3)
+     - served, second level at the capture, if no stall comes while the
+       group is in O5
+     - served, second level at the capture
+   * - -6 to -2
+     - window (R7)
+     - window (R7)
+     - window (R7)
+     - window (R7)
+   * - -1
+     - served, first level in CR
+     - window (R7)
+     - outside R7
+     - window (R7)
+   * - 0
+     - served, second level in CR
+     - served, second level in CR
+     - outside R7
+     - outside R7
+   * - 1 or more
+     - served, cache or main file
+     - served, cache or main file
+     - outside R7
+     - outside R7
+
+A hinted source that its capture does not serve keeps what CR found in the
+bypass levels or the cache, and zero where CR found none, because it never
+reads the main file. Hint 2'b10 is therefore not used at the distances marked
+outside R7.
+
+Stalls and replays:
+
+* A stall while the group is in SEL to O5 (own slice) or SEL to O4 (another
+  slice) moves the capture and a one-cycle producer alike, and later stalls
+  move neither, so the distances hold whatever stalls follow.
+* A hinted reader at -7 in the producing cluster has its producer three
+  groups ahead, while the capture follows a producer two groups ahead. A
+  stall while the reader is in O5 moves the capture past the second level.
+  The scheduler uses -8 in the producing cluster and replays a -7 reader
+  after such a stall.
+* For a producer with L cycles from leaving ``opnd_*`` to its result (L of 2
+  or more), the scheduler accepts the hinted reader so that S + 8 = T in the
+  producing cluster or S + 8 = T + 1 in another, with T counted from the
+  producer's actual departure. A stall in the last L - 1 cycles of the
+  capture's window holds the reader but not the producer, and the scheduler
+  replays that reader.
+* A select refused by ``stall`` is not an acceptance. The scheduler plans the
+  reader again from the producer's actual position, because the stall that
+  refused the select also held a producer that was in O7 or earlier.
+
+With one-cycle units a dependent chain issues every two cycles in one cluster
+and every three cycles across clusters.
+
+================================  =============================================
+Event                             Capture in flight
+================================  =============================================
+core reset                        dropped with its group, since the reset
+                                  empties SEL, O1 to O8 and the capture's tag
+                                  pipelines
+ring reset alone                  unaffected
+cluster disable                   none is in flight, since the gate closes
+                                  only after a cycle with the partition idle
+                                  and no select accepted, and a capture runs
+                                  before its group leaves O8
+``rc_enable``, ``pred_enable``    unaffected, since the capture never reads
+                                  the cache
+================================  =============================================
+
+The exact rules are in Pompeii-RF interface, section Late bypass capture.
 
 Ring programming
 ----------------
 
-The ring is 406 bits long, made of the top segment (22 bits) and six
-partition segments (64 bits each). The bit map is in Pompeii-RF interface, section
-Configuration ring.
+The ring runs on ``cfg_clk`` from ``cfg_in`` through the top segment (22
+bits) and the segments of partitions 0 to 5 (64 bits each) to ``cfg_out``,
+406 bits in all. The bit map is in Pompeii-RF interface, section
+Configuration ring. ``cfg_shift``, ``cfg_update`` and ``cfg_capture`` are
+never high together, and two updates are at least two ``cfg_clk`` cycles
+apart. The segment of a disabled partition still shifts, because a disable
+stops only the partition's core clock.
 
 Configuration:
 
-1. Shift 406 bits with ``cfg_shift`` high, one bit a ``cfg_clk`` cycle. The
-   first bit shifted ends in sr[0] of partition 5 and the last in sr[21] of
-   the top, so the stream runs from partition 5 to partition 0 and then the
-   top, each segment from sr[0] upward.
-2. Raise ``cfg_update`` for one cycle. Two updates must be at least two
-   ``cfg_clk`` cycles apart.
+1. Shift 406 bits with ``cfg_shift`` high, one bit a cycle. The first bit
+   ends in sr[0] of partition 5 and the last in sr[21] of the top, so the
+   stream runs from partition 5 down to partition 0 and then the top, each
+   segment from sr[0] upward.
+2. Raise ``cfg_update`` for one cycle. The update takes the write fields of
+   all segments, so the stream carries the current value of each field that
+   is not meant to change.
 
 Readback:
 
 1. Raise ``cfg_capture`` for one cycle.
-2. Keep ``cfg_shift`` low for four ``cfg_clk`` cycles.
-3. Shift 406 bits. ``cfg_out`` shows sr[0] of partition 5 first, in the same
-   order as the configuration stream, so one pass can read the counters and
-   shift in the next configuration.
+2. Keep ``cfg_shift`` low for the next four ``cfg_clk`` cycles.
+3. Shift 406 bits. ``cfg_out`` shows sr[0] of partition 5 first, in the order
+   of the configuration stream, so one pass can read the counters and shift
+   in the next configuration.
 
-``cfg_shift``, ``cfg_update`` and ``cfg_capture`` are never raised together.
-After ``cfg_rst_n`` is released the ring waits two cycles in its reset
-synchronizer and then issues an update of its own. Wait four ``cfg_clk``
-cycles after the release before the first ring operation, so that the first
-update from outside comes two cycles after the ring's own.
+A disabled partition takes no snapshot and returns the bits last shifted into
+its segment, so we capture only after each partition to be read has been
+read back as enabled. The counters are 16 bits wide, wrap, and are cleared by
+a core reset.
 
-To disable cluster c, the scheduler stops selecting it and waits until it has
-received the last result of cluster c's operations and the operands of its
-last operation. Then the ring writes enable bit c to 0 with the other fields
-unchanged. While the cluster is disabled no register of slice c is read.
+To disable cluster c:
 
-To enable cluster c, the ring writes enable bit c to 1, then captures and
-reads back until the enabled status of cluster c shows 1. Only then does the
-scheduler select the cluster again.
+1. The scheduler stops selecting cluster c.
+2. It waits until it has received the last result of cluster c's operations
+   and the operands of its last operation.
+3. The ring writes enable bit c to 0 with the other fields unchanged.
+
+While the cluster is disabled no register of slice c is read.
+
+To enable cluster c:
+
+1. The ring writes enable bit c to 1.
+2. The ring captures and reads back until the enabled status of cluster c
+   shows 1.
+3. Only then does the scheduler select cluster c again.
+
+A partition reloads its fields from the shadow registers when it restarts, so
+updates written while it was stopped take effect.
 
 Power and bumps
 ---------------
 
-The block has two supplies, VDD and VSS. Signals route up to M7, and M8 and
-M9 carry the power mesh over the whole outline except the notch, so chip
-routing does not cross the block. No pin, cell or wire of the block lies in
-the notch.
+The block has two supplies, VDD and VSS. The top's signals route up to M7,
+and the M8 and M9 mesh covers the outline except the notch, so chip routing
+does not cross the block.
 
-VDD and VSS bumps sit on a 50 um grid over the outline in a checkerboard,
-about 34 sites, and each bump lands on the M9 straps under its pad. The
-static IR drop limit is 3% per rail at 1.25 times full-load power, measured
-from the bumps. Drop in the package and in the chip grid outside the block
-comes on top. Full-load power is estimated at about 120 mW before the first
-power run.
+=========  =======  ==========  ===============  ==============================
+Level      Layer    Width (um)  Pitch per net    Use
+                                (um)
+=========  =======  ==========  ===============  ==============================
+partition  M1, M2   0.018       rows             rails
+partition  M5       0.12        5.4              straps
+partition  M6       0.288       5.4              straps, the partition's
+                                                 supply pins
+top        M1, M2   0.018       rows             rails in the top's own rows
+top        M5       0.12        10.8             straps from the rails to M8
+top        M8       1.6         5.4              mesh, also across the
+                                                 partitions
+top        M9       2.88        8.0              mesh, VDD and VSS straps
+                                                 alternating, bumps land here
+=========  =======  ==========  ===============  ==============================
+
+The partitions connect only through the top. The M8 pitch is the period of
+the partitions' M6 straps, and the M8 straps lie in the gaps between them.
+At each crossing of an M9 strap with a partition M6 strap of its net, a via
+stack runs from M9 through M8 and M7 to M6 without meeting M8 of the other
+net. Each stack is at most two cuts wide, which leaves most M7 tracks over
+the partitions to the top's signals.
+
+VDD and VSS bumps sit on a 50 um grid whose first site is 25 um from the
+south and west edges of the die. They alternate in a checkerboard, with VDD
+where the column and row numbers (counted from 0) add up to an even number.
+The pads are 16 um square, and sites whose pad would leave the die or
+overlap the notch are left out. Each bump lands on the M9 straps of its net
+under its pad. The sign-off drop analysis takes its bump list from the
+floorplan (``make pompeii_rf-bumps``), with a feed point every 2 um along
+each of those straps.
+
+The limit is 3% static drop per rail at 1.25 times full-load power, measured
+from the bumps. Static drop is linear in current, so the limit is 2.4% at
+full load. The partition's drop adds to the top's, because a partition's
+current passes through the top's mesh first. We split the budget as follows.
+
+=========  =============  ===================  =================
+Level      Full load      1.25 x full load     Full load, 0.63 V
+=========  =============  ===================  =================
+partition  0.6%           0.75%                3.8 mV
+top        1.8%           2.25%                11.3 mV
+total      2.4%           3.0%                 15.1 mV
+=========  =============  ===================  =================
+
+Drop in the package and in the chip's grid outside the block comes on top.
+The split was made for a full-load estimate of about 120 mW (Pompeii-RF
+specification, section Power grid and IR drop).
 
 The idle and two-cluster power figures assume that an execution unit whose
 result port is not valid holds ``res_tag`` and ``res_data`` as they were, as
-an idle unit's output register does. The block does not isolate those inputs:
-random words on every invalid result port drive the top's buffers on the
+an idle unit's output register does. The block does not isolate those inputs.
+Random words on every invalid result port drive the top's buffers on the
 result wires and take the idle figure from under 15% to about 20% of full
 load (0.203 on T10 with R9).
+
+Pin order
+---------
+
+Each level's pin order is kept in a file that the floorplan reads to place
+the pins, ``flow/pompeii_rf/pin_order.txt`` for the top and
+``flow/rf_cluster/pin_order.txt`` for the partition. A file names the edges,
+the layers, the order and the spacing of every signal port, and the tables
+below are written from the two files. A port that the file does not place
+stops the floorplan. Make does not see a change to the files, so after one
+the level's floorplan results must be removed and the floorplan run again.
+
+The top
+~~~~~~~
+
+A row of the top's file spreads its pins evenly over a span of one edge and
+puts each pin on the track of its layer nearest its share. Where two layers
+are given, the pins take them in turn, starting with the first. Pins are
+0.4 um deep, at the minimum width of their layer. The notch edges are the
+notch's west edge (x = 294.678 um, pins facing east into the notch) and its
+south edge (y = 308.07 um, pins facing north).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge and span
+     - Layers
+     - Order along the span
+     - Pitch (um)
+   * - ``res_*``, ``opnd_*`` of clusters 0 to 2
+     - south, under the cluster's own partition
+     - M5
+     - as the partition pins that the ports reach, west to east
+     - 0.296
+   * - ``res_*``, ``opnd_*`` of clusters 3 to 5
+     - south, under the partition of cluster c - 3
+     - M7
+     - as the partition pins that the ports reach, west to east
+     - 0.296
+   * - ``sel_*`` of clusters 0 to 2
+     - notch west edge, from 0.5 um below the die's north edge to 1.5 um
+       above the notch's south edge
+     - M4, M6
+     - north to south, cluster by cluster, each cluster's ``sel_src_hint``,
+       ``sel_src_tag``, ``sel_src_valid`` and ``sel_valid`` from bit 0 up
+     - 0.186
+   * - ``stall``, ``sel_*`` of clusters 3 to 5
+     - notch south edge, from 0.5 um east of its west end to 1 um short of
+       the die's east edge
+     - M5, M7
+     - west to east, ``stall`` first, then the clusters in the same pattern
+     - 0.619
+   * - ``cfg_*``
+     - west, from 8 um below the die's north edge to 8 um above the notch's
+       south edge
+     - M4, M6
+     - north to south, ``cfg_clk``, ``cfg_rst_n``, ``cfg_shift``,
+       ``cfg_update``, ``cfg_capture``, ``cfg_in``, ``cfg_out``
+     - 1.996
+   * - ``scan_*``
+     - west, from 5 um below the notch's south edge to 5 um above the north
+       row of partitions
+     - M4, M6
+     - north to south, ``scan_en``, then ``scan_in[k]`` and
+       ``scan_out[k]`` for k from 0 to 13
+     - 1.387
+   * - ``clk``
+     - north, at the middle of the west arm (x = 147.34 um)
+     - M7
+     - single pin
+     -
+   * - ``rst_n``
+     - north, 3 um east of ``clk``
+     - M5
+     - single pin
+     -
+
+The results and operands follow the partition pins that they reach, so the
+wires from the south edge run straight up to the partitions. The ports of
+the north row's clusters are on M7, which crosses the south row. A port that
+reaches no partition pin is put at the west end of its column, and the check
+below then reports it out of order.
+
+The partition
+~~~~~~~~~~~~~
+
+Every partition pin sits on a slot, which is every second track of M3 or M5
+inside the core's x range (72 nm apart on M3, 96 nm on M5). M3 is closed
+over the two macros and their 2 um halo, and M5 under the supply straps and
+48 nm either side of them, which leaves 2426 slots per edge. Pins are 144 nm
+deep, at the minimum width of their layer (18 nm on M3, 24 nm on M5), and
+take the layer of their slot.
+
+The edges are cut into bands, from west to east lanes 0 to 31, the control
+band and lanes 32 to 63. Lane b carries bit b of every 64-bit word on its
+edge, so the operand datapath is sliced by bit. Each band gets a share of
+the slots in proportion to its through pairs plus the pins of its fuller
+edge, which is 28 for a lane and 330 for the control band (2122 in all).
+That gives each lane 32 slots and the control band 378. A band spreads its
+through pairs evenly over its share, each pair on one slot of both edges so
+that the bit runs straight through on one layer, and then spreads the other
+pins of each edge evenly over the slots left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Band
+     - Order in the band
+     - Pitch
+   * - ``bcast_in_data`` and ``bcast_out_data``
+     - north and south, through
+     - lane b
+     - bits b + 64w for w from 0 to 11
+     - 22 pairs over 32 slots
+   * - ``feed_north_out`` and ``feed_north_in``
+     - north and south, through
+     - lane b
+     - bits b + 64w for w from 0 to 5, after the broadcast
+     - (as above)
+   * - ``feed_south_in`` and ``feed_south_out``
+     - north and south, through
+     - lane b
+     - bits b + 64w for w from 0 to 3, last
+     - (as above)
+   * - ``ret_data``, ``slice_data``
+     - north
+     - lane b
+     - ``ret_data`` bits b and 64 + b, then ``slice_data`` the same
+     - 4 pins over 10 slots
+   * - ``res_data``, ``opnd_data``
+     - south
+     - lane b
+     - ``res_data`` bits b and 64 + b, then ``opnd_data`` bits b + 64w for
+       w from 0 to 3
+     - 6 pins over 10 slots
+   * - ``bcast_in_valid``, ``bcast_in_tag`` and their ``bcast_out_``
+       twins, ``feed_north_*`` bits 384 to 460, ``feed_south_*`` bits 256
+       and 257
+     - north and south, through
+     - control
+     - in that order, each from bit 0 up
+     - 199 pairs over 378 slots
+   * - ``cfg_*``, ``scan_*``, ``rst_n``, ``cluster_id``, ``rc_flush``,
+       ``idle``, ``stall_req``, ``stall``, ``sel_*``, ``clk``,
+       ``grant_*``, ``miss_*``, ``ret_valid``, ``ret_group``, ``ret_src``
+     - north
+     - control
+     - in that order, each bus from bit 0 up; ``cfg_*`` as at the top,
+       ``scan_en`` then ``scan_in`` and ``scan_out``, ``sel_valid``,
+       ``sel_src_valid``, ``sel_src_tag``, ``sel_src_hint``,
+       ``grant_valid``, ``grant_addr``, ``miss_valid``, ``miss_tag``,
+       ``miss_group``, ``miss_src``
+     - 131 pins over 179 slots
+   * - ``res_valid``, ``res_tag``, ``opnd_valid``
+     - south
+     - control
+     - in that order, each from bit 0 up
+     - 22 pins over 179 slots
+
+In a through pair the input lies on one edge and the output on the other.
+``bcast_in_*`` and ``feed_south_in`` enter at the north edge,
+``feed_north_in`` at the south edge.
+
+Check
+~~~~~
+
+``make rf_cluster-pin-check`` and ``make pompeii_rf-pin-check`` read a
+placed database or DEF of the level (its floorplan, unless
+``RF_CLUSTER_PIN_DESIGN`` or ``POMPEII_RF_PIN_DESIGN`` names another) with
+its pin-order file. The check fails and names the pins when a pin lies on
+another edge, another layer or out of the file's order, and when the design
+has a port that the file lacks or the reverse. It also fails when a top pin
+lies outside its span, a partition pin lies among another band's slots, or a
+through pair is split across two slots. At the top each pin's layer is
+checked exactly, and in the partition either slot layer passes. The top's
+results and operands are held to the partition's file, so a partition built
+to another order fails the top's check. The pitch is not checked.
+
+Each level's check must reject a bad input. A small block first passes and
+its bad copy must then fail with every planted fault named.
+
+=============================  ==============================================
+Target                         Bad input
+=============================  ==============================================
+``rf_cluster-pin-check-bad``   ``tests/cases/pin_order_banded_bad.def``
+                               against ``pin_order_banded.txt``, with a pin
+                               on M4, a pin on the wrong edge, a port missing
+                               and one extra, two pins swapped, a pin in
+                               another lane's slots and a through pair off
+                               its slot
+``pompeii_rf-pin-check-bad``   ``tests/cases/pin_order_edges_bad.def``
+                               against ``pin_order_edges.txt``, with a pin on
+                               the wrong notch edge, a pin on the wrong one of
+                               two alternating layers, a port missing and one
+                               extra, two pins swapped and a pin outside its
+                               span
+=============================  ==============================================
 
 Hand-off views
 --------------
@@ -303,5 +849,5 @@ not handed off.
 Status
 ------
 
-The design is not yet signed off. The views are built from the latest routed
-databases, and the figures measured in the runs are in the README.
+The design is not yet signed off. The figures measured in the runs are in the
+README.
