@@ -68,7 +68,9 @@ rf_cluster-grt-views: rf_cluster-grt
 # Both levels from the RTL to GDS, the partition's views for the top, the sign-off command on both
 # levels, and the project's own checks on the final netlists. The checks run on after a failure
 # (-k), and the target fails if any of them did.
-SIGNOFF_FINAL = CHECK_STAGE=6_final
+SIGNOFF_FINAL = CHECK_STAGE=6_final \
+                RF_CLUSTER_PIN_DESIGN=$(CURDIR)/build/rf_cluster/results/asap7/rf_cluster/eco/6_final.odb \
+                POMPEII_RF_PIN_DESIGN=$(CURDIR)/build/pompeii_rf/results/asap7/pompeii_rf/base/6_final.odb
 
 # The top runs to its detailed route against the globally routed partition's views while the
 # partition is routed and finished; the top's finish then reads the finished partition's views.
@@ -88,12 +90,13 @@ signoff-pompeii_rf:
 
 own-checks:
 	$(MAKE) --no-print-directory -k $(SIGNOFF_FINAL) rf_cluster-checks rf_cluster-scan-sim pompeii_rf-scan-sim pompeii_rf-envelope-check pompeii_rf-views-check \
-	  four-state clock-gate-coverage slvt-share flat-timing power-ratios ir-total
+	  four-state clock-gate-coverage slvt-share flat-timing power-ratios ir-total \
+	  rf_cluster-pin-check pompeii_rf-pin-check
 
 own-checks-bad:
 	$(MAKE) --no-print-directory -k rf_cluster-check-bad-floorplan rf_cluster-scan-sim-broken \
 	  pompeii_rf-scan-sim-broken pompeii_rf-envelope-check-bad pompeii_rf-views-check-bad four-state-bad clock-gate-coverage-bad slvt-share-bad flat-timing-bad \
-	  power-ratios-bad ir-total-bad
+	  power-ratios-bad ir-total-bad rf_cluster-pin-check-bad pompeii_rf-pin-check-bad
 
 -include flow/flow.mk
 -include flow/top.mk

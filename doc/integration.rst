@@ -807,9 +807,11 @@ Target                       Compares
                              with the top's netlist linked against them
 ===========================  ================================================
 
-The pin order is for now the pins as placed. It is compared in one function
-(``pin_order_faults`` in ``scripts/handoff/check_pins.py``), which will read
-the pin-order file once its format exists.
+The LEF's pin order is compared with the pins as placed in the final
+database. The placed pins are held to the pin-order files by
+``rf_cluster-pin-check`` and ``pompeii_rf-pin-check`` (section Pin order),
+which ``make signoff`` runs on both final databases among the project's own
+checks.
 
 The timing check reuses ``scripts/flat_timing.tcl`` for both runs. The model
 run reads the partition's Liberty first and gives no partition netlist, so the
