@@ -18,13 +18,32 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Lanes on a path into a partition's select, stall or result inputs, timed under the column
+# feedthrough below. A northbound result lane drives both the north partition's input and its lane
+# into the band, about 40 fF.
+set fast_north {}
+foreach range {{0 255} {384 423}} {
+  for {set lane [lindex $range 0]} {$lane <= [lindex $range 1]} {incr lane} {
+    lappend fast_north $lane
+  }
+}
+set fast_south {}
+for {set lane 156} {$lane <= 206} {incr lane} {
+  lappend fast_south $lane
+}
+set_load 40 [get_ports [lmap lane $fast_north {format {feed_north_out[%d]} $lane}]]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival cfg_clk]
 
 # SCHEDULER AND EXECUTION UNITS (clk)
-set_input_delay {*}$core -max 850 [get_ports sel_*]
-set_input_delay {*}$core -min 0 [get_ports sel_*]
+# A select reaches the nearest partition through at least a port buffer and 40 ps of top wire at FF
+# (T13), and the farthest through 300 um and a partition's lanes. The 80 ps minimum spares the
+# partition the hold buffers that a minimum of 0 put on every select input (about 95 ps at SS in
+# R13), and the top adds hold delay where its wire is shorter.
+set_input_delay {*}$core -max 900 [get_ports sel_*]
+set_input_delay {*}$core -min 80 [get_ports sel_*]
 set_input_delay {*}$core -max 630 [get_ports res_*]
 set_input_delay {*}$core -min 0 [get_ports res_*]
 set_output_delay {*}$core -max 1010 [get_ports opnd_*]
@@ -43,6 +62,16 @@ set_input_delay {*}$core -max 500 [get_ports feed_*_in*]
 set_input_delay {*}$core -min 0 [get_ports feed_*_in*]
 set_output_delay {*}$core -max 500 [get_ports feed_*_out*]
 set_output_delay {*}$core -min 0 [get_ports feed_*_out*]
+
+# Lanes on a path into a partition's select, stall or result inputs get 70 ps for the crossing,
+# because those inputs leave the top 130 to 350 ps in all (T13 after the tree: -110 ps on the south
+# row's selects, -91 ps on the north row's result tags with 101 ps in the lanes). Northbound these
+# are the results' data [255:0] and their valids and tags [423:384], southbound the selects and
+# stall [206:156].
+set_input_delay {*}$core -max 600 [get_ports [lmap lane $fast_north {format {feed_north_in[%d]} $lane}]]
+set_output_delay {*}$core -max 540 [get_ports [lmap lane $fast_north {format {feed_north_out[%d]} $lane}]]
+set_input_delay {*}$core -max 600 [get_ports [lmap lane $fast_south {format {feed_south_in[%d]} $lane}]]
+set_output_delay {*}$core -max 540 [get_ports [lmap lane $fast_south {format {feed_south_out[%d]} $lane}]]
 
 # MISS LANES AND MAIN-FILE READS (clk)
 set_input_delay {*}$core -max 350 [get_ports {grant_* ret_*}]

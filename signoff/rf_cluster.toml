@@ -60,7 +60,7 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 [[timing.port]]
 name = ["sel_*"]
 modes = ["func"]
-input_ns = [0.0, 0.85]
+input_ns = [0.08, 0.9]
 
 [[timing.port]]
 name = ["res_*"]
