@@ -749,8 +749,9 @@ one-cycle, SEL to O1    1,250 − 40 − about 60 OCV,         24 paths under th
                         left                               drives the last mux
                                                            level into O5 to O8
 ``sel_*`` to SEL        550 ps input delay and up to       SEL sits at the
-                        300 ps of wire to C0, about        partition pins
-                        360 ps left
+                        350 ps of top wire to C0, with     partition pins;
+                        the north partition's lanes,       minimum 80 ps at
+                        about 310 ps left                  the partition pin
 O8 to ``opnd_*``        1,250 − 40 − 450 = 760 ps          through the top's
                                                            south strip
 ``stall``               1,250 − 40 − 500 = 710 ps from     OR of flip-flops
@@ -873,6 +874,25 @@ We compared the two places for the broadcast registers:
 We chose the column feedthrough, because the strip's 40 um does not fit the
 goal and the feedthrough is needed in both. The north cluster's own results
 reach its first-level bypass through the south partition.
+
+A lane's crossing is budgeted in the partition's SDC as a path from its input
+to its output port. Most lanes get half a cycle on either side, which leaves
+210 ps for the crossing. The lanes that lie on a path into a partition's
+``sel_*``, ``stall`` or ``res_*`` inputs get 70 ps: northbound the results'
+data, valids and tags, southbound the selects and ``stall``. The result lanes
+are also given the 40 fF that they drive, into the north partition's input
+and on into the band. Without these budgets, T13 after the tree missed setup
+by 110 ps on the south row's selects (about 420 um from the notch, 102 ps of
+it in the north partition's lanes) and by 91 ps on the north row's result
+tags (101 ps in the lanes, with a 281 ps slew at the north partition's pin).
+
+The select inputs are the only ones whose top wire is long for every copy.
+Their minimum input delay at the partition is therefore 80 ps in place of 0,
+so that the partition no longer pads them for hold (about 95 ps at SS in R13).
+The shortest select path of the top, into the north-east copy, had 40 ps of
+wire at FF in T13, and the top pads that path where its own hold check asks
+for it. The maximum grows from 850 to 900 ps, which gives the top 350 ps for
+the select wire.
 
 Top paths and their lengths on the floorplan (the slack at SS is filled in
 from run T12's global routing):

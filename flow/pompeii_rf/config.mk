@@ -104,14 +104,11 @@ export POST_GLOBAL_ROUTE_TCL = $(POMPEII_FLOW)/grt_repair.tcl
 # go. Timing is repaired after the tree and closed by ECO on the routed database; the hook after
 # global routing repairs slew and capacitance only.
 export SKIP_INCREMENTAL_REPAIR = 1
-# The detailed router is bounded to its first pass: in T4 that pass took 2 h 13 min on eight
-# threads and left 31,530 violations, and the second ran at about 10% in ten minutes, so a
-# converged route does not fit a working session. The router counts its passes from 0 and stops
-# after the one numbered here (in T5, a bound of 1 began a second pass). The route is dirty and
-# its violations are listed. Antennas are repaired after global routing; the repair after
-# detailed routing, which routes the design again for every diode it adds, is left out with the
-# bound.
-export DETAILED_ROUTE_END_ITERATION = 0
+# The detailed router runs to convergence. T4's and T11's tops were bounded to the first pass
+# (2 h 13 min on eight threads in T4, 34,585 violations in T11) while the results crossed the
+# partitions on M7. With the results in the partitions' feedthrough, T12's global route used M7
+# at 1.8% and no layer above 39%. Antennas are repaired after global routing; the repair after
+# detailed routing, which routes the design again for every diode it adds, is left out.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_FINAL_REPORT_TCL  = $(POMPEII_FLOW)/final_layers.tcl
 export POST_FINAL_REPORT_TCL = $(RF_FLOW_COMMON)/report_final.tcl
