@@ -136,6 +136,79 @@ feedthrough. The next run gives the select and result lanes a budget of
 their own in the partition's SDC, and the specification's budget table gets
 the select path's new length.
 
+T13: the top against R13's global-route views
+---------------------------------------------
+
+T13 is T12's top, from synthesis, against R13's global-route views. It met
+timing at placement within 7 ps (36 endpoints, ideal clocks), and after the
+tree it missed by 128.8 ps at SS at 529 endpoints in four classes::
+
+    u_cluster0/sel_src_hint[6]          -110.0   south row's selects
+    u_cluster4/res_tag[15]               -90.9   north row's result tags
+    u_arbiter.deadline$_SDFF_PN0_/D      -63.3   south partition's stall_req
+    u_arbiter...u_icg/ENA                -41.4   south partition's miss_tag
+    u_cluster0/stall                     -35.6   stall into the south row
+
+The select path runs about 420 um from the notch: 70 um down and 140 um west
+in the band, about 60 um to the lane, 102 ps across the north partition and
+into C0, 379 ps of top wire against the 300 ps that the partition's budget
+left. The result tag reaches the north partition after 101 ps in the south
+partition's lane, with a slew of 281 ps at 39 fF, which the partition's model
+turns into 250 ps of setup. Both lanes were bare wires (see R14a). The two
+arbiter paths leave a south partition, cross the north one in its lanes and
+then pass ``stall`` or the miss compare, whose fanout of about 140 the
+placement repair buffered as a chain of four buffers (300 ps).
+
+Global routing found no overflow (1,215,891 um). The repair after it
+(slew, capacitance and hold; 884 buffers in 713 nets) left hold at -15.9 ps
+in the return crossbar, and its incremental route ended with three gcells in
+the band one track over capacity, which stopped the flow (GRT-0116). T13 was
+not run further, since R14 changes the partition's views. The incremental
+route now accepts such overflow and leaves it to the detailed router.
+
+R14a: lane and select budgets
+-----------------------------
+
+R14a is R13 with the partition budgets that T13 asked for (commit dc845fb): a
+select minimum input delay of 80 ps and a maximum of 900 ps, and 70 ps for
+the crossing of the lanes into selects, ``stall`` and results, with 40 fF on
+the northbound result lanes. At global routing it missed setup by 194.4 ps
+(TNS -36,580.6 ps), all on those lanes::
+
+    feed_north_in[116] (in)     67.20 fF  269 ps slew
+    feed_north_out[116] (out)             725 ps slew    slack -194.36
+
+A lane is an input port wired straight to an output port. The flow's port
+buffering skips such a net, and the repair does not buffer a net that a port
+drives, so every lane of R13 was a bare 120 um wire as well (98 ps and 193 ps
+of slew on a 10 fF load). R14 puts a buffer in each lane at the floorplan
+(``flow/rf_cluster/floorplan.tcl``), which makes both halves of the lane
+nets of a cell that the port buffering and the repair then treat as any
+other. The select inputs lost their hold buffers as intended. With 50 ps less
+budget, their paths into the capture's first clock gates went from +5.4 ps
+to +10.2 ps, and the worst select path, into ``idle``, read -4.6 ps.
+
+R14b: one buffer a lane
+-----------------------
+
+R14b put one buffer in each lane at the floorplan, held through the removal
+of synthesis buffers at global placement. The port buffering then added an
+output buffer to each lane, and the repair rebuilt the lanes. Setup at global
+routing improved to -93.1 ps (TNS -29,261.9 ps), still all on the lanes: the
+repair drove the far pin from a BUFx24 near the near end, over about 110 um
+of wire into the 40 fF load::
+
+    feed_north_in[190] (in)                   910.08
+    feed_north_buffer_190231/Y (BUFx12f)      929.59
+    place9962/Y (BUFx24)                      966.08   57 fF
+    feed_north_out[190] (out)                1067.57   307 ps slew, slack -93.12
+
+Everything else met: the select inputs' worst path +6.9 ps, hold +16.4 ps at
+SS and +10.0 ps at FF, no overflow. R14 places a BUFx12f at each lane's input
+pin and a BUFx16f at its output pin after global placement, and keeps them
+from the repair, so that the wire between them and the top's load each have a
+strong driver at the right end.
+
 What was not run
 ----------------
 

@@ -51,18 +51,3 @@ create_blockage -region [list [expr {$pin_edge_b - $band}] $band_bottom $pin_edg
 # The swap comes before placement, so that placement and repair see the scan flops' size and timing
 source $::env(RF_FLOW_COMMON)/scan_swap.tcl
 
-# FEEDTHROUGH BUFFERS
-# A lane joins an input port straight to an output port, which neither the port buffering nor the
-# timing repair touches: R13's lanes were bare 120 um wires (281 ps of slew at the north partition's
-# result input in T13), and R14 missed its 70 ps lane budget by 194 ps. A buffer in each lane hands
-# the wire on either side of it to the port buffering and the repair.
-set lanes 0
-foreach bterm [$block getBTerms] {
-  if {![regexp {^feed_(north|south)_in\[(\d+)\]$} [$bterm getName] -> direction lane]} {
-    continue
-  }
-  insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx4_ASAP7_75t_R \
-    -buffer_name feed_${direction}_buffer_$lane
-  incr lanes
-}
-utl::info FLW 912 "$lanes feedthrough lanes buffered"
