@@ -15,7 +15,9 @@ to global route at 4bfbe7e, routed, finished and given its final ECO and
 sign-off run with the flow of 5836c5c. T11 ran with the flow of 5836c5c.
 R12a, R12b, R12, R13 and T12 ran with the RTL and flow of 779fd43 (R12a and
 R12b on the intermediate states that ``closure.rst`` describes, T12 with the
-chain-end patterns of 652902c). README's figures name these runs.
+chain-end patterns of 652902c). T13 ran with the flow of 3c3ed28 and the pin
+order of 57f9665 (the same pins). R14a ran at dc845fb, R14b at edfd0e9 and
+R14 and T14 at 2d57527. README's figures name these runs.
 
 One row per run that decided something. Slacks are in ps at the slow corner
 (setup) and the fast corner (hold), from the flow's own timer unless the row
@@ -314,4 +316,54 @@ their hold figure is before any hold repair.
      - 0
      - not run
      - 33,758 cells after the tree; 1,217,326 um at global routing
+     - closure.rst
+   * - T13
+     - pompeii_rf
+     - from synthesis to global routing against R13's global-route views; stopped by three one-track overflows after the repair's incremental route
+     - -128.8 (after the tree)
+     - -14,495.7 (after the tree)
+     - -15.9 (after the repair at global routing, SS)
+     - 0 at global routing, 3 after the repair
+     - not run
+     - 1,215,891 um at global routing
+     - closure.rst
+   * - R14a
+     - rf_cluster
+     - R13 with the lane and select budgets, to global routing
+     - -194.4
+     - -36,580.6
+     - +10.0
+     - 0
+     - not run
+     - lanes left as bare wires
+     - closure.rst
+   * - R14b
+     - rf_cluster
+     - one buffer in each lane, to global routing
+     - -93.1
+     - -29,261.9
+     - +10.0
+     - 0
+     - not run
+     - 50,815 cells at global routing (R14a)
+     - closure.rst
+   * - R14
+     - rf_cluster
+     - a buffer at each end of every lane, to global routing, then detailed routing
+     - -87.3
+     - -18,730.8
+     - +10.0
+     - 0
+     - see closure.rst
+     - 52,259 cells, 713,724 um at global routing
+     - closure.rst
+   * - T14
+     - pompeii_rf
+     - from synthesis against R14's global-route views
+     - -78.1 (after the tree)
+     - -2,534.1 (after the tree)
+     - +31.4 (after the tree, SS)
+     - see closure.rst
+     - not run
+     - see closure.rst
      - closure.rst

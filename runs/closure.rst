@@ -209,6 +209,66 @@ pin and a BUFx16f at its output pin after global placement, and keeps them
 from the repair, so that the wire between them and the top's load each have a
 strong driver at the right end.
 
+R14: a buffer at each end of every lane
+---------------------------------------
+
+R14 (commit 2d57527) places a BUFx12f at each lane's input pin and a BUFx16f
+at its output pin after global placement and keeps them from the repair.
+Setup misses only on the lanes:
+
+=====================  ==========  ===========  ==========
+Stage                  Setup (SS)  TNS          Hold (FF)
+=====================  ==========  ===========  ==========
+placement              -60.3 ps    -20,751 ps
+after the tree         -75.9 ps    -26,830 ps   +10.0 ps
+global route           -87.3 ps    -18,731 ps   +10.0 ps
+=====================  ==========  ===========  ==========
+
+Global routing found no overflow (713,724 um, 60.5% of the adjusted
+capacity). The select inputs' worst path is +10.3 ps and every other path
+outside the lanes meets. A lane now drives the top's load with a sharp edge
+(45 ps of slew into 41 fF, against 281 ps in R13), but its crossing takes
+157 ps, 114 ps of it from the input buffer's pin to the output buffer's, a
+120 um wire whose resistance the global route's layers leave high::
+
+    feed_north_in[185] (in)                           928.17
+    feed_north_in_buffer_18515510/Y (BUFx12f)         954.10   25 fF
+    feed_north_out_buffer_18515511/Y (BUFx16f)       1068.26   41 fF
+    feed_north_out[185] (out)                        1078.66   slack -87.33
+
+A probe on R14's tree database with a resistance-aware global route (the
+10% most critical nets on the least resistive layers) took that wire from 114
+to 77 ps and the worst lane to -50.7 ps. The 70 ps budget therefore needs
+both that route and a repeater in the middle of each lane, which the held
+buffers keep the repair from adding. R14 was routed as
+it stands, so that the partition's other items could be judged on a routed
+netlist of this pass, and the lanes stay an open setup item of the partition
+at its 70 ps budget.
+
+T14: the top against R14's global-route views
+---------------------------------------------
+
+T14 is T13's top (with the incremental route that accepts overflow) against
+R14's global-route views. After the tree it misses setup by 78.1 ps at SS at
+70 endpoints (T13: -128.8 ps at 529), and hold is +31.4 ps at SS:
+
+====================================  ==========  ==========
+Endpoint class                        T13         T14
+====================================  ==========  ==========
+south row's selects (``u_cluster0``)  -110.0 ps   +6.9 ps
+north row's result tags and valids    -90.9 ps    -88.6 ps
+arbiter's ``deadline``                -63.3 ps    -62.1 ps
+``stall`` into the south row          -35.6 ps    -25.5 ps
+====================================  ==========  ==========
+
+The selects now meet. The north row's results still miss: the south
+partition's lane takes 141.7 ps in its view (R14's lanes at global routing,
+against the 70 ps budget), and the partition's result inputs leave the top
+130 ps in all. ``deadline`` and ``stall`` start at a south partition's
+``stall_req``, cross the north partition, and pass the OR and the
+distribution of ``stall``, whose fanout of about 140 the placement repair
+buffers as a chain.
+
 What was not run
 ----------------
 

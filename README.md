@@ -14,23 +14,24 @@ hooks.
 
 ![Top after routing, run T11](doc/pompeii_rf_routed.png)
 
-**Status: not signed off.** This pass reopened the RTL for two changes (see
-RTL freeze below): the late bypass capture, which lets a dependent operation
-issue two cycles after its producer in the same cluster, and a column
-feedthrough in every partition, so that no top wire crosses a partition
-without repeaters. Both are specified, reviewed, modelled and simulated. The
-bench's twelve sign-off runs pass with hinted traffic; the separate
-`bypass_distance` run misses a coverage bin on one seed of ten, a listed miss. Neither level
-of the new RTL has been routed to the end yet: the partition (R13, 120.15 um
-square, 14,436 um2 against the goal of 14,500) reached global routing with
-no overflow, setup -2.4 ps at SS and hold +6.9 ps at FF in the flow's timer,
-and the top (T12, 131,740 um2 against 132,000) reached global routing with no
-overflow and M7 at 1.8%, with setup -132.7 ps after the tree on the south
-row's select inputs through the north partition's feedthrough. No whole
-sign-off run of this pass exists. The sign-off figures in the tables below
-are those of R11 and T11, the last routed runs, which predate both changes;
-`signoff/pending` lists every open item with them. `runs/closure.rst` holds
-this pass's records.
+**Status: not signed off.** Neither level has a sign-off run on the RTL of
+this pass. This pass reopened the RTL for two changes (see RTL freeze below):
+the late bypass capture, which lets a dependent operation issue two cycles
+after its producer in the same cluster, and a column feedthrough in every
+partition, so that no top wire crosses a partition without repeaters. Both
+are specified, reviewed, modelled and simulated, and the bench's twelve
+sign-off runs pass with hinted traffic.
+
+The partition of this pass is R14 (120.15 um square, 14,436 um2 against the
+goal of 14,500): its feedthrough lanes now carry a buffer at each pin, and the
+lanes into the selects, `stall` and the results have a 70 ps budget, which
+they miss by 87.3 ps at global routing while every other path meets. The top
+against R14's global-route views (T14) misses setup by 78.1 ps after the tree
+(T13 with R13's bare lanes: 128.8 ps), now on the north row's result inputs,
+the arbiter's `deadline` and `stall`; the south row's selects meet. The
+sign-off figures in the tables below are still those of R11 and T11, the last
+routed runs, which predate both changes; `signoff/pending` lists every open
+item with them, and `runs/closure.rst` holds this pass's records.
 
 ## Targets and measured results
 
@@ -49,8 +50,8 @@ come from `signoff run --only bench` on the commit that carries this README.
 | Partition routing and DRC | no violation | 0 router violations after eight passes (49 min on 12 threads), 407,271 um of wire; DRC and LVS by tracing pass at sign-off | R11 |
 | Top routing and DRC | no overflow, no violation | 0 overflow at global route against the partitions' routing envelope; the router's first pass only: 32,694 violations, 1,540,040 um; sign-off traced 1,159 shorts, and the deck found 2,365 violations on the 245 of 1,221 windows it ran | T10 |
 | Partition cells | 26,000 planned, 52,000 limit | 46,642 at synthesis with the late bypass capture (R12, R13); 40,305 after routing without it (R11) | R12, R11 |
-| Partition outline | at most 14,500 um2 at 50% starting utilization | 120.15 x 120.15 um, 14,436 um2, 50% at the floorplan | R12, R13 |
-| Top bounding box | at most 132,000 um2 | 389.718 x 338.04 um, 131,740 um2 | T12 |
+| Partition outline | at most 14,500 um2 at 50% starting utilization | 120.15 x 120.15 um, 14,436 um2, 50% at the floorplan | R12 to R14 |
+| Top bounding box | at most 132,000 um2 | 389.718 x 338.04 um, 131,740 um2 | T12 to T14 |
 | Top cells, own logic | 15,000 planned, 30,000 limit | 25,918 at synthesis, 38,418 after routing (5,831.6 um2), 68.8% utilization with the partitions | T10 |
 | SLVT share | at most 25% of cells | partition 6.6% after the swaps (1.7% at global route); top 1.4% after routing | R11, T10 |
 | Flip-flops behind clock gates | at least 90% | partition 98.9%, top 96.9%, both on routed netlists | R11, T10 |
@@ -114,9 +115,14 @@ case that it must reject (`make own-checks-bad`).
   that never resets the capture's valid bits was not caught.
 * The pipeline model checks one hinted source per group, two clusters and
   one slice, and no single traffic has every stall cause at once.
-* The top's select inputs to the south row miss by 132.7 ps after the tree in
-  T12, through the north partition's southbound lanes (153 ps in R12's
-  global-route view); the lanes need a budget of their own.
+* The partition's feedthrough lanes into the selects, `stall` and the
+  results cross in up to 157 ps against their 70 ps budget (R14 at global
+  routing). A resistance-aware global route took the worst lane from -87.3 to
+  -50.7 ps in a probe; a repeater in the middle of each lane is the rest of
+  the repair and is not in the flow yet.
+* The top's result inputs of the north row miss by 88.6 ps after the tree in
+  T14 through those lanes, and the arbiter's `deadline` (-62.1 ps) and
+  `stall` into the south row (-25.5 ps) through the buffer chain on `stall`.
 * `make handoff` (`flow/handoff.mk`) has been run only on a small stand-in
   hierarchy and on R12's globally routed partition, not on final databases.
   On the stand-in its check of the top timed with the partition's Liberty
