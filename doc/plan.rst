@@ -826,12 +826,21 @@ refused by ``stall``), which the sign-off command's limit of twelve runs
 leaves outside the sign-off bench (``+test=bypass_distance``). The bench
 replays a reader in the producing cluster at S - T = -7 after a stall while
 it is in O5, as the specification asks of the scheduler, and opens its chain
-window only after 16 cycles without a stall. One seed of ten still misses a
-coverage bin, a listed miss.
+window only after 16 cycles without a stall. Around every stall event its
+readers at S - T = 0 and later alternate between their own slice and the
+others, so that every stall bin fills whatever the seed.
 ``workload`` gives a quarter of its sources hint 2'b10 at the
 capture distance and still issues 12 operations and reads 24 sources a cycle.
 ``enable`` clears ``rc_enable`` by a ring update in mid-traffic (DR-24), and
-``core_reset`` carries hinted traffic across the reset.
+``core_reset`` carries hinted traffic across the reset, with a hinted group
+in flight two cycles before it whose group number the first group after the
+reset reuses. ``enable`` disables cluster 1 with captures open there and in
+the other clusters while its gate closes, and ``ring_reset`` runs hinted
+traffic through a ring reset. Random hinted traffic sometimes gives hint
+2'b10 to a source that its capture does not serve, whose outcome the
+interface defines (it keeps what CR found). A snapshot read over the ring
+must match the counters within one ``cfg_clk`` period of the edge that takes
+the capture request.
 
 Result wires
 ------------

@@ -68,6 +68,7 @@ module pompeii_rf_tb;
   localparam int MODE_BURST  = 3;
   localparam int MODE_DRILL  = 4;
   localparam int MODE_DIST   = 5;
+  localparam int MODE_DROP   = 6;
 
   localparam int MISS_SPREAD = 0;
   localparam int MISS_RANDOM = 1;
@@ -217,6 +218,7 @@ module pompeii_rf_tb;
   bit          built_plain [REGS];
   bit          built_train [64];
   int          hint_pct;
+  int          outside_pct;                // share of hinted picks that read a value CR finds, outside rule R7
   bit          hints_paused;
   bit          strip_booked_training;
   longint      win_hinted;
@@ -246,6 +248,8 @@ module pompeii_rf_tb;
   int          quiet_run;                  // cycles since the last stall
   bit          gaps_on;
   bit          outside_on;
+  bit          steer_on;                   // readers steered around a stall event
+  int          steer_slice;                // slice of a contention event, which no later reader reads
   rf_group     refused_producer [CLUSTERS];
   int          dist_bins [8][3][3];
   int          role_seen [ROLES];
@@ -256,6 +260,23 @@ module pompeii_rf_tb;
   int          refused_hinted;
   int          replanned;
   int          invalid_hinted;
+
+  // Core reset with hinted groups in flight, with the step of the drill (1
+  // fill, 2 armed, 3 after the reset, 0 done) and the register the dropped group reads
+  int          drop_cluster;
+  int          drop_phase;
+  int          drop_fill;
+  int          drop_groups;
+  logic [8:0]  drop_tag;
+  longint      drop_armed_at;
+  longint      drop_release;
+  longint      reset_began;
+  int          drops_checked;
+
+  // Captures in flight at a disable, a gate closing and a ring reset
+  int          race_open;
+  int          gate_open_cycles;
+  longint      ring_reset_captures;
 
   // Cache cleared in mid-traffic: the cluster and the reads that must now miss
   bit          rc_window_on;
@@ -276,6 +297,8 @@ module pompeii_rf_tb;
   } snapshot_t;
 
   snapshot_t            hist [$];
+  real                  hist_ns [$];                // edge that ends each recorded cycle
+  real                  request_ns;                 // cfg_clk edge that takes the capture request
   int                   rec_left;
   bit                   cap_on [CLUSTERS];
   bit                   status_expect [CLUSTERS];   // enabled status the next capture must read
@@ -467,6 +490,7 @@ module pompeii_rf_tb;
   // Figures, full-load conditions and watchdogs of one cycle
   function automatic void observe(logic stall_seen, logic [11:0] sel_seen);
     if (model.last_reset) begin
+      if (!after_reset) reset_began = cyc;
       stall_run = 0;
       quiet_run = 0;
       after_reset = 1;
@@ -521,6 +545,7 @@ module pompeii_rf_tb;
     snap.cycle  = cyc;
     snap.stalls = stall_cycles;
     hist.push_back(snap);
+    hist_ns.push_back($realtime + period_ns / 2.0);
   endfunction
 
   // PLANNING OF RESULTS
@@ -911,6 +936,7 @@ module pompeii_rf_tb;
       MODE_BURST:  plan_random();
       MODE_DRILL:  plan_drill();
       MODE_DIST:   plan_dist();
+      MODE_DROP:   plan_drop();
       default: ;
     endcase
   endfunction
@@ -1149,6 +1175,21 @@ module pompeii_rf_tb;
     return 1;
   endfunction
 
+  // A deliberate break of rule R7. Hint 2'b10 goes on a source whose value
+  // CR finds in the bypass levels or the cache and whose capture finds
+  // nothing, so the source keeps the value CR found.
+  function automatic bit pick_hinted_outside(int c, int q);
+    logic [8:0] p;
+    if (!b_src[q]) return 0;
+    p = b_tag[q];
+    if (rc_window_on && c == rc_window_cluster && model.in_cache(c, p)) return 0;
+    if (!planned_own(c, p) && !model.in_broadcast(p) && !(model.cfg_rc[c] && model.in_cache(c, p))) return 0;
+    b_hint[q]   = 2'b10;
+    b_exempt[q] = 1;
+    if (model.accepted_cycles > hint_seq[p]) hint_seq[p] = model.accepted_cycles;
+    return 1;
+  endfunction
+
   // Random traffic: the group two ahead in the own cluster or three ahead
   // in another is the producer
   function automatic void pick_hinted_random(int c, int q);
@@ -1156,6 +1197,7 @@ module pompeii_rf_tb;
     bit        own;
     rf_booking b;
     if (hints_paused || quiet_results) return;
+    if (chance(outside_pct) && pick_hinted_outside(c, q)) return;
     own = chance(50);
     d = own ? c : (c + 1 + int'($urandom() % (CLUSTERS - 1))) % CLUSTERS;
     if (!readable_slice(d)) return;
@@ -1505,6 +1547,14 @@ module pompeii_rf_tb;
     return (cyc % 3 == 0) ? 0 : 1 + int'((cyc / 3) % (CLUSTERS - 1));
   endfunction
 
+  // Around a stall event the 0 and later readers of a cluster take the own
+  // slice and the others in turn, every second cycle, so that every class
+  // of reader meets the event's stall cycles whatever the seed
+  function automatic int reader_slice(int c, bit later);
+    if (!steer_on) return start_slice(c);
+    return ((cyc / 2 + c + int'(later)) % 2 == 0) ? 0 : 1 + int'((cyc / 3) % (CLUSTERS - 1));
+  endfunction
+
   function automatic bit take_own1(int q, int c, bit hinted = 0);
     for (int u = 2 * c; u <= 2 * c + 1; u++) begin
       if (!plan_v[u] || !readable_slice(c) || booked_later(plan_t[u])) continue;
@@ -1525,9 +1575,14 @@ module pompeii_rf_tb;
   endfunction
 
   function automatic bit take_zero(int q, int c, bit hinted = 0);
+    int first;
+    first = reader_slice(c, 0);
     for (int i = 0; i < UNITS; i++) begin
       int r;
-      r = (2 * (c + start_slice(c)) + 5 * i) % UNITS;
+      r = (2 * (c + first) + 5 * i) % UNITS;
+
+      // Both own units first when the own slice is asked for
+      if (steer_on && first == 0 && i < 2) r = 2 * c + i;
       if (!zero_ok(r)) continue;
       if (hinted) probe_source(q, model.bc_t[r], cyc, ROLE_OUT_ZERO);
       else set_plain(q, model.bc_t[r], ROLE_ZERO, cyc);
@@ -1546,9 +1601,10 @@ module pompeii_rf_tb;
       for (int n = 0; n < UNITS; n++) begin
         int         r;
         logic [8:0] p;
-        r = (2 * (c + start_slice(c)) + n) % UNITS;
+        r = (2 * (c + reader_slice(c, 1)) + n) % UNITS;
         p = past_t[slot][r];
         if (!past_v[slot][r] || !readable_slice(r / 2) || planned(p) || booked_later(p) || model.reg_written_at[p] != t) continue;
+        if (r / 2 == steer_slice) continue;
         if (hinted) probe_source(q, p, t, ROLE_OUT_LATER);
         else set_plain(q, p, ROLE_LATER, t);
         return 1;
@@ -1624,7 +1680,7 @@ module pompeii_rf_tb;
     seq = model.accepted_cycles;
     excess_now = !refused && excess_left > 0 && c == excess_cluster;
     hot_now    = !refused && hot_left > 0 && c < hot_clusters;
-    if (!refused && gaps_on && (cyc * 7 + c * 3) % 11 == 0) begin
+    if (!refused && gaps_on && !excess_now && !hot_now && (cyc * 7 + c * 3) % 11 == 0) begin
       refused_producer[c] = null;
       return;
     end
@@ -1674,6 +1730,46 @@ module pompeii_rf_tb;
       end
       if (refused || !outside_on || !take_outside(3, c)) void'(take_later(3, c));
     end
+  endfunction
+
+  // CORE RESET WITH HINTED GROUPS IN FLIGHT
+  // The cluster issues a group in every cycle, both slots with no valid
+  // source. The group that takes number 0 reads its producer's result with
+  // hint 2'b10 on all four sources, and the reset follows. The first group
+  // after the reset takes number 0 again and stands in O5 when the dropped
+  // capture would have run, while that register is written in every cycle
+  // around, so a capture left in the tag pipeline would change its operands.
+  function automatic void build_drop(int c);
+    rf_booking b;
+    if (c != drop_cluster || (drop_phase != 1 && drop_phase != 3)) return;
+    if (drop_phase == 3) begin
+      if (drop_release < 0) drop_release = cyc;
+      if (drop_groups == 10) begin
+        drop_phase = 0;
+        return;
+      end
+      drop_groups++;
+    end
+    b_slot[0] = 1;
+    b_slot[1] = 1;
+    if (drop_phase == 3) return;
+    drop_fill++;
+    if (drop_fill < 4 || model.group_count[c] % 16 != 0) return;
+    b = book_producer(stage_now(c, 1, 0), 0);
+    if (!read_hinted(b, model.accepted_cycles)) return;
+    for (int q = 0; q < 4; q++) set_hinted(q, b, ROLE_OWN8);
+    drop_tag      = b.tag;
+    drop_armed_at = cyc;
+    drop_phase    = 2;
+  endfunction
+
+  function automatic void plan_drop();
+    longint t;
+    if (drop_phase != 3 || drop_release < 0) return;
+    t = cyc + 1 - drop_release;
+    if (t < 3 || t > 8) return;
+    if (!write_ok(drop_tag)) bench_fail("bench", $sformatf("cycle %0d: register %0d cannot be written after the reset", cyc + 1, drop_tag));
+    plan_one(2 * drop_cluster, drop_tag);
   endfunction
 
   // Cluster c has lost its cache: one register its cache still holds and
@@ -1772,6 +1868,7 @@ module pompeii_rf_tb;
             MODE_BURST:  build_random(c);
             MODE_DRILL:  build_drill(c);
             MODE_DIST:   build_dist(c, 0);
+            MODE_DROP:   build_drop(c);
             default: ;
           endcase
           stale_source(c);
@@ -1935,14 +2032,29 @@ module pompeii_rf_tb;
     cfg_capture = 1;
     for (int c = 0; c < CLUSTERS; c++) cap_on[c] = status_expect[c];
     hist.delete();
+    hist_ns.delete();
+    request_ns = $realtime + CFG_PERIOD_NS / 2.0;
     rec_left = 80;
     repeat (4) cfg_step(0, 0, 0, 0, b);
   endtask
+
+  // The core side takes its snapshot well within one cfg_clk period of the
+  // edge that takes the request, so a snapshot of a later cycle, such as one
+  // taken when the acknowledge returns, is wrong
+  function automatic bit in_snapshot_window(int k);
+    return hist_ns[k] > request_ns && hist_ns[k] <= request_ns + CFG_PERIOD_NS;
+  endfunction
+
+  function automatic string late_match(int late);
+    if (late < 0) return "";
+    return $sformatf(", which the model holds %.2f ns after the request edge, outside one cfg_clk period", hist_ns[late] - request_ns);
+  endfunction
 
   function automatic void check_capture(logic [RING_BITS-1:0] seen, logic [RING_BITS-1:0] prior,
                                         logic [RING_BITS-1:0] known);
     logic [21:0] top;
     int          match;
+    int          late;
     top = seen[384 +: 22];
     captures_checked++;
     for (int c = 0; c < CLUSTERS; c++) begin
@@ -1952,16 +2064,19 @@ module pompeii_rf_tb;
       end
     end
     match = -1;
+    late  = -1;
     for (int k = 0; k < hist.size(); k++) begin
-      if (hist[k].cont == top[21:6]) match = k;
+      if (hist[k].cont != top[21:6]) continue;
+      if (in_snapshot_window(k)) match = k;
+      else if (late < 0) late = k;
     end
     if (hist.size() == 0) begin
       bench_fail("ring", $sformatf("capture %0d: no counter history recorded", captures_checked));
       return;
     end
     if (match < 0) begin
-      bench_fail("ring", $sformatf("capture %0d: contention counter reads %0d, model %0d to %0d over the capture window",
-                                   captures_checked, top[21:6], hist[0].cont, hist[hist.size() - 1].cont));
+      bench_fail("ring", $sformatf("capture %0d: contention counter reads %0d, model %0d to %0d over the capture window%s",
+                                   captures_checked, top[21:6], hist[0].cont, hist[hist.size() - 1].cont, late_match(late)));
     end else begin
       cap_cont   = top[21:6];
       cap_cycle  = hist[match].cycle;
@@ -1972,18 +2087,21 @@ module pompeii_rf_tb;
       segment = seen[part_base(c) +: 64];
       if (cap_on[c]) begin
         match = -1;
+        late  = -1;
         for (int k = 0; k < hist.size(); k++) begin
-          if (hist[k].part[c] == segment) match = k;
+          if (hist[k].part[c] != segment) continue;
+          if (in_snapshot_window(k)) match = k;
+          else if (late < 0) late = k;
         end
         if (match < 0) begin
           logic [63:0] first;
           logic [63:0] last;
           first = hist[0].part[c];
           last  = hist[hist.size() - 1].part[c];
-          bench_fail("ring", $sformatf("capture %0d: partition %0d reads hits %0d bypass %0d misses %0d stall_req %0d; model from %0d/%0d/%0d/%0d to %0d/%0d/%0d/%0d",
+          bench_fail("ring", $sformatf("capture %0d: partition %0d reads hits %0d bypass %0d misses %0d stall_req %0d; model from %0d/%0d/%0d/%0d to %0d/%0d/%0d/%0d%s",
                                        captures_checked, c, segment[15:0], segment[31:16], segment[47:32], segment[63:48],
                                        first[15:0], first[31:16], first[47:32], first[63:48],
-                                       last[15:0], last[31:16], last[47:32], last[63:48]));
+                                       last[15:0], last[31:16], last[47:32], last[63:48], late_match(late)));
         end else begin
           cap_part[c] = hist[match].part[c];
         end
@@ -2131,6 +2249,7 @@ module pompeii_rf_tb;
     model.sched_on[c]    = 0;
     ring_update('0);
     status_expect[c] = 0;
+    race_open += model.open_captures(c);
     raced = model.race_accepted;
     wait_cycles(cycles);
     issue_mask[c]  = 0;
@@ -2138,10 +2257,29 @@ module pompeii_rf_tb;
     model.race_select[c] = 0;
     issue_pct = saved_pct;
     require(model.race_accepted - raced, cycles / 4, "groups selected after the disable");
-    while (model.cluster_busy(c) || model.wb_size(c) != 0) @(posedge clk);
+    while (model.cluster_busy(c) || model.wb_size(c) != 0 || results_due(c)) @(posedge clk);
     model.cluster_off(c);
-    wait_cycles(8);
+
+    // The gate closes in these cycles, while the other clusters capture
+    for (int k = 0; k < 8; k++) begin
+      @(posedge clk);
+      for (int e = 0; e < CLUSTERS; e++) begin
+        if (e != c && model.open_captures(e) > 0) begin
+          gate_open_cycles++;
+          break;
+        end
+      end
+    end
   endtask
+
+  // Results of cluster c planned or promised
+  function automatic bit results_due(int c);
+    if (plan_v[2 * c] || plan_v[2 * c + 1]) return 1;
+    foreach (bookings[k]) begin
+      if (bookings[k].unit / 2 == c) return 1;
+    end
+    return 0;
+  endfunction
 
   // After the ring reads a cluster back as enabled, the scheduler may use it
   function automatic void release_clusters(bit [5:0] mask);
@@ -2210,6 +2348,38 @@ module pompeii_rf_tb;
     core_reset_assert();
     wait_cycles(low_cycles);
     core_reset_release();
+  endtask
+
+  // The reset falls two cycles after the hinted group is accepted, while its
+  // tags stand in the second stage of the tag pipeline
+  task automatic drop_in_reset(int c);
+    bit [5:0] saved_issue;
+    bit [5:0] saved_result;
+    int       saved_mode;
+    saved_issue  = issue_mask;
+    saved_result = result_mask;
+    saved_mode   = mode;
+    drain();
+    mode          = MODE_DROP;
+    drop_cluster  = c;
+    drop_fill     = 0;
+    drop_groups   = 0;
+    drop_release  = -1;
+    drop_armed_at = -1;
+    issue_mask    = 6'(1 << c);
+    result_mask   = 6'(1 << c);
+    drop_phase    = 1;
+    while (drop_phase == 1) @(posedge clk);
+    core_reset_assert();
+    drop_phase = 3;
+    wait_cycles(4);
+    core_reset_release();
+    while (drop_phase != 0) @(posedge clk);
+    drops_checked += int'(reset_began == drop_armed_at + 2);
+    mode        = saved_mode;
+    issue_mask  = saved_issue;
+    result_mask = saved_result;
+    drain();
   endtask
 
   // A capture issued while the core is in reset is pending at the core reset
@@ -2853,6 +3023,7 @@ module pompeii_rf_tb;
 
     // Hinted groups are in flight at the core reset and accepted after it
     hint_pct = 25;
+    outside_pct = 25;
     strip_booked_training = 1;
     wait_cycles(100);
     core_reset_pulse(5);
@@ -2861,6 +3032,7 @@ module pompeii_rf_tb;
     require(first_cycle_accesses, 1, "accesses in the first cycle after reset");
     wait_cycles(150);
     hint_pct = 0;
+    outside_pct = 0;
     require(model.cov_hinted_dropped, 5, "hinted sources dropped by the reset");
     readback(ring_config('1, '1, '1));
     enable_clusters(6'b110000);
@@ -2869,6 +3041,9 @@ module pompeii_rf_tb;
     w_miss = 40;
     wait_cycles(300);
     drain();
+
+    // A reset drops a hinted group whose number the first group after it takes again
+    drop_in_reset(2);
 
     // A third capture, so the count since the ring reset is odd, then a
     // capture in the first cfg_clk cycle of a core reset: the capture is
@@ -2880,6 +3055,7 @@ module pompeii_rf_tb;
     wait_cycles(40);
     require(captures_checked, 3, "captures checked");
     require(dropped_checked, 1, "captures during a core reset");
+    require(drops_checked, 1, "hinted groups dropped, number reused");
     report_traffic();
   endtask
 
@@ -2937,11 +3113,25 @@ module pompeii_rf_tb;
     join_none
     readback(ring_config('1, '1, '1));
     wait_cycles(100);
-    drain();
 
-    // A shift during the reset and its release leaves the ring as the
-    // reset at start-up did
-    ring_reset_pulse(1);
+    // A ring reset that changes no field, with hinted traffic running through it
+    hint_pct    = 25;
+    outside_pct = 25;
+    strip_booked_training = 1;
+    wait_cycles(100);
+    begin
+      longint captures_before;
+      captures_before = model.cov_late1 + model.cov_late2;
+
+      // A shift during the reset and its release leaves the ring as the
+      // reset at start-up did
+      ring_reset_pulse(1);
+      wait_cycles(24);
+      ring_reset_captures = model.cov_late1 + model.cov_late2 - captures_before;
+    end
+    hint_pct    = 0;
+    outside_pct = 0;
+    drain();
     ring_shift(ring_config('1, '1, '1), seen);
     for (int i = 0; i < RING_BITS; i++) begin
       if (seen[i] !== reset_content[i]) begin
@@ -2962,6 +3152,7 @@ module pompeii_rf_tb;
     require(captures_checked, 2, "captures checked");
     require(patterns_checked, 1, "ring contents after reset checked");
     require(dropped_checked, 1, "captures during a core reset");
+    require(ring_reset_captures, 20, "captures across a ring reset");
     report_traffic();
   endtask
 
@@ -3025,8 +3216,17 @@ module pompeii_rf_tb;
       require(model.cnt[0].hit == hits_before, 1, "no cache hits with the cache off");
     end
 
-    // Disable of cluster 1 while it is still selected, read back as disabled
+    // Disable of cluster 1 while it is still selected, with hinted groups in
+    // flight at the update and in the other clusters while its gate closes,
+    // read back as disabled
+    hint_pct    = 25;
+    outside_pct = 25;
+    strip_booked_training = 1;
     race_disable(1, 60);
+    hint_pct    = 0;
+    outside_pct = 0;
+    require(race_open, 1, "open captures at the disable");
+    require(gate_open_cycles, 8, "cycles of captures as the gate closes");
     readback(ring_config('1, '1, '1));
 
     // Cluster 1 back, partitions 0 and 2 to their defaults. The ring then
@@ -3039,6 +3239,7 @@ module pompeii_rf_tb;
     // Partition 3 loses its cache in mid-traffic, with a quarter of the
     // sources hinted (DR-24), and afterwards its cached registers miss
     hint_pct = 25;
+    outside_pct = 25;
     strip_booked_training = 1;
     wait_cycles(100);
     cold_cluster = 3;
@@ -3061,6 +3262,7 @@ module pompeii_rf_tb;
     require(model.cov_late1, 200, "captures at the first level");
     require(model.cov_late2, 200, "captures at the second level");
     require(model.cov_late_over_cache, 5, "captures over a cached value");
+    for (int s = 6; s <= 7; s++) require(model.cov_kept_stage[s], 20, $sformatf("hinted values kept from CR in O%0d", s));
     report_traffic();
   endtask
 
@@ -3079,31 +3281,45 @@ module pompeii_rf_tb;
     rc_window_on = 0;
   endtask
 
+  // Readers are steered from two cycles before each event until its stalls are over
   task automatic excess_event(int cluster, int stalls);
+    steer_on       = 1;
+    wait_cycles(2);
     excess_cluster = cluster;
     excess_left    = stalls;
     while (excess_left > 0) @(posedge clk);
-    wait_cycles(16);
+    wait_cycles(5);
+    steer_on = 0;
+    wait_cycles(11);
   endtask
 
   // 2 (stalls + 2) requests reach slice d in one cycle; past the four that
-  // its ports grant in two cycles, each pair waits one stall cycle
+  // its ports grant in two cycles, each pair waits one stall cycle. No later
+  // reader reads slice d meanwhile, because its misses would add to the pairs.
   task automatic hot_event(int d, int stalls);
     hot_slice    = d;
     hot_clusters = stalls + 2;
+    steer_on     = 1;
+    steer_slice  = d;
+    wait_cycles(2);
     hot_left     = 1;
     while (hot_left > 0) @(posedge clk);
-    wait_cycles(16);
+    wait_cycles(5);
+    steer_on    = 0;
+    steer_slice = -1;
+    wait_cycles(11);
   endtask
 
   task automatic high_event(int d, int stalls);
     high_slice = d;
     high_len   = stalls;
     high_count = 0;
+    steer_on   = 1;
     high_phase = 1;
     model.burst_allowed[d] = 1;
     while (high_phase != 0) @(posedge clk);
     model.burst_allowed[d] = 0;
+    steer_on = 0;
     wait_cycles(8);
   endtask
 
@@ -3280,6 +3496,7 @@ module pompeii_rf_tb;
     after_reset = 0;
     first_cycle_accesses = 0;
     rec_left = 0;
+    request_ns = 0.0;
     captures_checked = 0;
     for (int c = 0; c < CLUSTERS; c++) status_expect[c] = 1;
     patterns_checked = 0;
@@ -3302,6 +3519,7 @@ module pompeii_rf_tb;
     seen_valid = '0;
     seen_data  = '0;
     hint_pct = 0;
+    outside_pct = 0;
     hints_paused = 0;
     strip_booked_training = 0;
     win_hinted = 0;
@@ -3319,6 +3537,8 @@ module pompeii_rf_tb;
     quiet_run = 0;
     gaps_on = 0;
     outside_on = 0;
+    steer_on = 0;
+    steer_slice = -1;
     for (int group = 0; group < 8; group++) begin
       for (int cause = 0; cause < 3; cause++) begin
         for (int n = 0; n < 3; n++) dist_bins[group][cause][n] = 0;
@@ -3332,6 +3552,18 @@ module pompeii_rf_tb;
     refused_hinted = 0;
     replanned = 0;
     invalid_hinted = 0;
+    drop_cluster = 0;
+    drop_phase = 0;
+    drop_fill = 0;
+    drop_groups = 0;
+    drop_tag = '0;
+    drop_armed_at = -1;
+    drop_release = -1;
+    reset_began = -1;
+    drops_checked = 0;
+    race_open = 0;
+    gate_open_cycles = 0;
+    ring_reset_captures = 0;
     rc_window_on = 0;
     rc_window_cluster = 0;
     cold_on = 0;

@@ -317,6 +317,7 @@ package rf_ref_pkg;
     bit          next_exempt  [CLUSTERS][4];
     rf_booking   next_booking [CLUSTERS][4];
     int          accepted_cycles;
+    int          group_count [CLUSTERS];   // groups accepted since the last core reset, numbered in this order at O1
 
     // Rule R4 tracking: largest excess of results over cycles ending now
     int          burst_level   [CLUSTERS];
@@ -358,6 +359,7 @@ package rf_ref_pkg;
     longint      cov_stall_stage [3][9];   // hinted groups held, by single cause and stage
     longint      cov_late_long;
     longint      cov_hinted_zero;
+    longint      cov_kept_stage [9];       // hinted sources keeping a value found in CR, by stage at the capture
     longint      cov_hinted_reuse;
     longint      cov_r7_breaks;
     longint      cov_hinted_dropped;
@@ -468,6 +470,7 @@ package rf_ref_pkg;
       end
       cov_late_long       = 0;
       cov_hinted_zero     = 0;
+      for (int s = 0; s < 9; s++) cov_kept_stage[s] = 0;
       cov_hinted_reuse    = 0;
       cov_r7_breaks       = 0;
       cov_hinted_dropped  = 0;
@@ -492,6 +495,7 @@ package rf_ref_pkg;
         for (int p = 0; p < REGS; p++) reg_inserted[d][p] = 0;
         sreq_excess[d] = 0;
         sreq_high[d]   = 0;
+        group_count[d] = 0;
         cnt[d]         = '0;
         cfg_rc[d]      = 1;
         cfg_pred[d]    = 1;
@@ -555,6 +559,17 @@ package rf_ref_pkg;
 
     function bit sel_busy(int c);
       return pipe[c][0] != null;
+    endfunction
+
+    // Hinted sources of cluster c still waiting for their capture
+    function int open_captures(int c);
+      int n;
+      n = 0;
+      for (int s = 0; s < 9; s++) begin
+        if (pipe[c][s] == null) continue;
+        for (int q = 0; q < 4; q++) n += int'(pipe[c][s].src_valid[q] && pipe[c][s].hinted[q] && !pipe[c][s].captured[q]);
+      end
+      return n;
     endfunction
 
     function bit cluster_busy(int c);
@@ -1173,6 +1188,7 @@ package rf_ref_pkg;
               else bench_fail("rule R7", $sformatf("cycle %0d: hinted source %0d of cluster %0d accepted in cycle %0d finds no result of register %0d at its capture",
                                                    cycle, q, c, g.accept_cycle, p));
               if (g.kind[q] == SRC_ZERO) cov_hinted_zero++;
+              else cov_kept_stage[s]++;
               continue;
             end
             if (own >= 0) begin
@@ -1384,6 +1400,7 @@ package rf_ref_pkg;
           end
         end
         pipe[c][0] = g;
+        group_count[c]++;
       end
       accepted_cycles++;
     endfunction

@@ -55,7 +55,7 @@ come from `signoff run --only bench` on the commit that carries this README.
 | Top cells, own logic | 15,000 planned, 30,000 limit | 25,918 at synthesis, 38,418 after routing (5,831.6 um2), 68.8% utilization with the partitions | T10 |
 | SLVT share | at most 25% of cells | partition 6.6% after the swaps (1.7% at global route); top 1.4% after routing | R11, T10 |
 | Flip-flops behind clock gates | at least 90% | partition 98.9%, top 96.9%, both on routed netlists | R11, T10 |
-| Mutants caught | 26 of 30, 14 of 20 control | partition 29 and 19, top 30 and 18; the four survivors (partition 10 and 92, top 103 and 107) change nothing seen at the ports under the specification's rules, by reading of the RTL and a probe run, not by proof (`runs/full_pass.rst`) | bench |
+| Mutants caught | 26 of 30, 14 of 20 control | partition 29 and 19, top 30 and 18 (28 and 32 now caught by the snapshot timing and the kept-value checks). Formal comparisons of original against mutant (sby, `abc pdr`, clock gates as enables, `scan_en` low) pass for partition 92 under the ring rules and top 107; partition 12 (a clock gate forced open) has a one-step property proof that the extra loads are never used, and its full comparison did not finish in 40 minutes; top 103 is unproven (a monitor over all runs never saw the state it needs) | bench |
 | Line and branch coverage | 90% | 100% | bench |
 | Partition power, full load, SS | none | 28.7 mW at sign-off, with the macros' stated figure (estimate) | R11 |
 | Top power, full load | none | sign-off 207.0 mW with the six copies at their own runs' 28.6 mW (35.4 mW the top's own cells); standard cells of both levels at SS 128.84 mW (own check, estimate) | T10 |
@@ -105,14 +105,8 @@ case that it must reject (`make own-checks-bad`).
 
 ## Known weaknesses and open work of this pass
 
-* `bypass_distance` passes 19 of 20 runs (seeds 1 to 10 on the plain and the
-  line-coverage build); seed 9 on the line-coverage build misses its
-  requirement that the least-filled stall bin holds two readers, which
-  depends on where contention stalls fall.
-* The bench does not exercise a disable, a gate closing or a ring reset with
-  hinted traffic in flight, nor producers of two or more cycles and the
-  replay the specification asks of the scheduler for them. A bench mutant
-  that never resets the capture's valid bits was not caught.
+* The bench has no producer of two or more cycles, and so not the replay
+  that the specification asks of the scheduler for them.
 * The pipeline model checks one hinted source per group, two clusters and
   one slice, and no single traffic has every stall cause at once.
 * The partition's feedthrough lanes into the selects, `stall` and the
