@@ -106,5 +106,6 @@ own-checks-bad:
 -include flow/levels.mk
 -include flow/handoff.mk
 -include flow/pins.mk
+-include flow/formal.mk
 
 .PHONY: help bench model ci ci-top ci-cluster ci-flow rf_cluster-placed-views rf_cluster-grt-views signoff signoff-runs signoff-rf_cluster signoff-pompeii_rf own-checks own-checks-bad

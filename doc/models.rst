@@ -780,3 +780,89 @@ kind of traffic, as the table says.
 
 The ``make model`` target itself was seen to fail on a model with a planted
 fault and on a run cut short by its time limit.
+
+Mutant equivalence
+------------------
+
+Four mutants survive the mutant check of the sign-off command, and we show
+three of them equivalent with SymbiYosys. ``make mutant-equivalence`` reruns the proofs
+into ``build/formal``. The compared designs are written from ``rtl/`` at every
+run by ``tests/formal/make_sources.py``, which also applies each mutation to
+its copy. In these copies every clock gate becomes an enable of its flops,
+``scan_en`` is held at 0 and every register starts at zero. Data bits never
+steer control, so one free bit lane stands for the 64 of a word and the other
+lanes are held at zero. The engine is ``abc pdr``, except for mutant 12. The
+tasks run one after another, and a task passes only when it ends with PASS,
+so a timeout (900 s) or an undecided engine fails the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Compared
+     - Assumptions
+     - Result
+     - Run time
+   * - 92, ``rtl/rf_sync.sv:14``, ``u_ring.u_ack_sync.meta_q`` inverted
+     - ring segment against its mutant with both clocks free, every output
+     - both resets at the start, inputs change only at edges of their own
+       clock, exclusive ring operations, no shift within three ``cfg_clk``
+       edges of a capture, no ring operation on the first edge after a ring
+       reset
+     - equivalent, and a cover run reaches ``capture_take`` and ``cfg_out``
+       (2 s)
+     - 26 s
+   * - 107, ``rtl/cluster_write_buffer.sv:47``, ``rst_n`` stuck at 1 in
+       ``accept_second``
+     - write buffer and slice read stage against the mutant: write enable
+       (with its address and data), slice data, read enables, high water and
+       empty
+     - none
+     - equivalent
+     - 282 s
+   * - 12, test enable of the gate of ``u_reg_cache.g_copy[9]`` stuck at 1
+     - properties of the original register cache, by k-induction of depth 4
+     - none
+     - both properties hold, and a cover run reaches a fill from copy 9 on
+       port 1 (3 s)
+     - 2 s
+
+The full comparison of the register cache against mutant 12 did not finish
+in 40 minutes, so we prove two properties of the original instead. Copy 9
+feeds a fill only after an edge at which its own gate was open, and an entry
+takes a fill only while that fill is valid. The mutant loads copy 9 at more
+edges, but every value it uses was loaded at the same edge in both designs.
+Lookups see a fill only through its valid bit by construction
+(``fill_live``).
+
+``make mutant-equivalence-bad`` runs each setup on a planted change that is
+not equivalent, and it passes only when every task ends with FAIL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup
+     - Planted change
+     - Result
+     - Run time
+   * - 92
+     - a capture on the first edge after a ring reset, as forbidden in the
+       Pompeii-RF interface (section Configuration ring)
+     - ``cfg_out`` differs at step 5
+     - 2 s
+   * - 107
+     - the mutant with a drain that ignores the superseded bit
+     - write enable differs at step 1
+     - 6 s
+   * - 12
+     - the first property follows copy 8's gate
+     - fails at step 1
+     - 3 s
+   * - 12
+     - entry 3's gate held open
+     - second property fails at step 0
+     - 2 s
+
+Mutant 103 (``rtl/top_lane_queue.sv:63``, slack of lane 7 entry 5 stuck at 2)
+stays unproven, because its effect depends on the stall feedback of all lanes,
+so a proof on the one lane queue cannot settle it.
