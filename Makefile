@@ -91,12 +91,12 @@ signoff-pompeii_rf:
 own-checks:
 	$(MAKE) --no-print-directory -k $(SIGNOFF_FINAL) rf_cluster-checks rf_cluster-scan-sim pompeii_rf-scan-sim pompeii_rf-envelope-check pompeii_rf-views-check \
 	  four-state clock-gate-coverage slvt-share flat-timing power-ratios ir-total \
-	  rf_cluster-pin-check pompeii_rf-pin-check
+	  rf_cluster-pin-check pompeii_rf-pin-check mutant-equivalence
 
 own-checks-bad:
 	$(MAKE) --no-print-directory -k rf_cluster-check-bad-floorplan rf_cluster-scan-sim-broken \
 	  pompeii_rf-scan-sim-broken pompeii_rf-envelope-check-bad pompeii_rf-views-check-bad four-state-bad clock-gate-coverage-bad slvt-share-bad flat-timing-bad \
-	  power-ratios-bad ir-total-bad rf_cluster-pin-check-bad pompeii_rf-pin-check-bad
+	  power-ratios-bad ir-total-bad rf_cluster-pin-check-bad pompeii_rf-pin-check-bad mutant-equivalence-bad
 
 -include flow/flow.mk
 -include flow/top.mk

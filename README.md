@@ -55,7 +55,7 @@ come from `signoff run --only bench` on the commit that carries this README.
 | Top cells, own logic | 15,000 planned, 30,000 limit | 25,918 at synthesis, 38,418 after routing (5,831.6 um2), 68.8% utilization with the partitions | T10 |
 | SLVT share | at most 25% of cells | partition 6.6% after the swaps (1.7% at global route); top 1.4% after routing | R11, T10 |
 | Flip-flops behind clock gates | at least 90% | partition 98.9%, top 96.9%, both on routed netlists | R11, T10 |
-| Mutants caught | 26 of 30, 14 of 20 control | partition 29 and 19, top 30 and 18 (28 and 32 now caught by the snapshot timing and the kept-value checks). Formal comparisons of original against mutant (sby, `abc pdr`, clock gates as enables, `scan_en` low) pass for partition 92 under the ring rules and top 107; partition 12 (a clock gate forced open) has a one-step property proof that the extra loads are never used, and its full comparison did not finish in 40 minutes; top 103 is unproven (a monitor over all runs never saw the state it needs) | bench |
+| Mutants caught | 26 of 30, 14 of 20 control | partition 29 and 19, top 30 and 18 (28 and 32 are now caught by the kept-value and snapshot-timing checks). `make mutant-equivalence` proves partition 92 equivalent under the ring rules and top 107 equivalent (sby, `abc pdr`, clock gates as enables, `scan_en` low), and for partition 12 (a clock gate forced open) that the extra loads are never used, not the full comparison; top 103 is unproven, since it rests on the stall feedback of all twelve lanes | bench, own check |
 | Line and branch coverage | 90% | 100% | bench |
 | Partition power, full load, SS | none | 28.7 mW at sign-off, with the macros' stated figure (estimate) | R11 |
 | Top power, full load | none | sign-off 207.0 mW with the six copies at their own runs' 28.6 mW (35.4 mW the top's own cells); standard cells of both levels at SS 128.84 mW (own check, estimate) | T10 |
@@ -99,6 +99,8 @@ case that it must reject (`make own-checks-bad`).
 | Flat timing of both levels in sta | `flat-timing` | fails: setup -238.4 ps at SS (a partition's miss register into the arbiter), hold -117.7 ps at SS and -78.3 ps at FF into the broadcast registers, within the top; no hold miss into the partitions (T6: -47.3 ps) | T10, R9 |
 | Power ratios from the testbench's activity | `power-ratios` | passes: idle 0.072 (limit 0.15), two clusters 0.330 (limit 0.45), every pin annotated, with the idle and two-cluster runs holding invalid result data (before that bench change: idle 0.203, failed) | T10, R9 |
 | Summed static IR drop against 3% | `ir-total` | fails: 5.42% at 1.25 times full load (partition 1.71%, top 3.71%) | R9, T10 |
+| Surviving mutants against the original (sby) | `mutant-equivalence` | passes: 92 (26 s), 107 (282 s), 12's two properties (2 s); each setup fails on a planted change (`mutant-equivalence-bad`) | RTL |
+| Placed pins against the pin-order files | `rf_cluster-pin-check`, `pompeii_rf-pin-check` | passes on both floorplans (4,007 and 2,775 pins); not yet run on final databases | floorplans |
 | Floorplan: utilization, channels, pin sides, density | `rf_cluster-checks` | passes in CI on the placed partition | CI |
 | Partition views hold the finished partition's GDS | `pompeii_rf-views-check` | rejected T6's views, written from an earlier ECO attempt; rerun after `rf_cluster-views` | T6 |
 | Finished partition within the routing envelope that the top was routed against | `pompeii_rf-envelope-check` | passes: the obstructions of R8's LEF (0.313 to 111.773 um in x, M1 to M6) lie within the 112.32 um outline | R8 |
