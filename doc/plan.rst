@@ -612,24 +612,27 @@ Floorplan
 
 The outline is an L. The integer scheduler fills the notch at the northeast,
 which is a hard placement blockage with routing obstructions on every layer.
-The six partitions stand in three columns and two rows with 10 um channels
+The six partitions stand in three columns and two rows with 9.45 um channels
 (the requirements allow 12). Cluster c (0 to 2) is in column c of the south
 row and cluster c+3 above it. The partitions are not mirrored, so the south
 edge of each copy faces south.
 
-==========  ===============  ==========  ================================
-Region      Instance         Lower left  Size (um)
-==========  ===============  ==========  ================================
-C0          ``u_cluster0``   (5, 5)      95 x 95
-C1          ``u_cluster1``   (110, 5)    95 x 95
-C2          ``u_cluster2``   (215, 5)    95 x 95
-C3          ``u_cluster3``   (5, 110)    95 x 95
-C4          ``u_cluster4``   (110, 110)  95 x 95
-C5          ``u_cluster5``   (215, 110)  95 x 95
-top band                     (0, 205)    315 x 50
-west arm                     (0, 255)    220 x 30
-notch                        (220, 255)  95 x 30, blocked
-==========  ===============  ==========  ================================
+The table gives the floorplan as built for this pass, whose partition size
+comes from section Main sizes (the derivation above is the first pass's).
+
+==========  ===============  =================  ===========================
+Region      Instance         Lower left         Size (um)
+==========  ===============  =================  ===========================
+C0          ``u_cluster0``   (5.184, 8.1)       120.15 x 120.15
+C1          ``u_cluster1``   (134.784, 8.1)     120.15 x 120.15
+C2          ``u_cluster2``   (264.384, 8.1)     120.15 x 120.15
+C3          ``u_cluster3``   (5.184, 137.7)     120.15 x 120.15
+C4          ``u_cluster4``   (134.784, 137.7)   120.15 x 120.15
+C5          ``u_cluster5``   (264.384, 137.7)   120.15 x 120.15
+top band                     (0, 257.85)        389.718 x 50.22
+west arm                     (0, 308.07)        294.678 x 29.97
+notch                        (294.678, 308.07)  95.04 x 29.97, blocked
+==========  ===============  =================  ===========================
 
 * The top band spans the full width above the north row and below the notch
   line, so each north-row partition has top area right above it. It holds
@@ -706,10 +709,11 @@ Power grid and IR drop
 * Partition: M1 and M2 rails, M5 and M6 straps, with the M6 straps as block
   pins.
 * Top: the same rails and straps in its own rows, an M8 and M9 mesh over the
-  whole outline except the notch, and via stacks from M8 through M7 onto each
+  whole outline except the notch, and via stacks from M9 through M7 onto each
   partition M6 strap. Apart from those stacks, M7 carries top signals only.
-* Bumps: VDD and VSS on a 50 um grid over the outline in a checkerboard, about
-  34 sites. Each bump feeds the M9 straps under its pad at a group of points.
+* Bumps: VDD and VSS on a 50 um grid over the outline in a checkerboard, 54
+  sites on the 389.718 x 338.04 um die (27 of each). Each bump feeds the M9
+  straps under its pad at a group of points.
 
 The limit is 3% static drop per rail at 1.25 times full-load power. Static
 drop is linear in current, so this equals 2.4% at full load. The drops of the
