@@ -269,6 +269,31 @@ against the 70 ps budget), and the partition's result inputs leave the top
 distribution of ``stall``, whose fanout of about 140 the placement repair
 buffers as a chain.
 
+Global routing found no overflow (1,217,282 um, 21.4% of the adjusted
+capacity). On its parasitics, after the hook's slew, capacitance and hold
+repair, setup reads -362.9 ps at SS (TNS -81,174.3 ps) and hold -10.9 ps at
+FF. The worst paths are the result wires along the band into the far
+broadcast copies, where a BUFx24 that the repair added drives 70.6 fF and
+the next buffer arrives 606 ps later, then the arbiter and the return
+crossbar::
+
+    res_data[498] (in)                          1304.41
+    u_cluster0/feed_north_out[114]              1462.86   south partition's lane
+    u_cluster3/feed_north_out[114]              1589.16   north partition's lane
+    wire16443/Y (BUFx24)                        1636.53   70.59 fF
+    place13752/Y (BUFx3)                        2242.77   606 ps
+    gen_broadcast[2]...data_q[50]/D             2263.31   slack -362.95
+
+.. figure:: ../doc/pompeii_rf_t14_cts.png
+
+   T14 after the clock tree: the arbiter, crossbar and broadcast copies
+   crowd the middle of the band, so the copies over columns 0 and 2 take
+   their results over about 130 um of band wire from the middle.
+
+The top repairs setup after the tree only (SKIP_INCREMENTAL_REPAIR, since
+the repair after global routing stopped for over 20 minutes on one net in
+T3), so these paths were never repaired on routed wires.
+
 What was not run
 ----------------
 
