@@ -286,9 +286,9 @@ crossbar::
 
 .. figure:: ../doc/pompeii_rf_t14_cts.png
 
-   T14 after the clock tree: the arbiter, crossbar and broadcast copies
-   crowd the middle of the band, so the copies over columns 0 and 2 take
-   their results over about 130 um of band wire from the middle.
+   T14 after the clock tree: the top's cells crowd the middle of the band
+   above column 1 and thin out towards its ends; the channels and the south
+   strip hold only port buffers.
 
 The top repairs setup after the tree only (SKIP_INCREMENTAL_REPAIR, since
 the repair after global routing stopped for over 20 minutes on one net in
