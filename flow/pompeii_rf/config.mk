@@ -100,9 +100,8 @@ export MAX_ROUTING_LAYER     = M7
 export FASTROUTE_TCL         = $(POMPEII_FLOW)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(POMPEII_FLOW)/partition_obstructions.tcl
 export POST_GLOBAL_ROUTE_TCL = $(POMPEII_FLOW)/grt_repair.tcl
-# In T3 the repair after global routing stopped for over 20 minutes on one net with 10,019 nets to
-# go. Timing is repaired after the tree and closed by ECO on the routed database; the hook after
-# global routing repairs slew and capacitance only.
+# The stock repair after global routing stays off (in T3 it stopped for over 20 minutes on one net
+# with 10,019 nets to go); the hook repairs slew, capacitance, setup and hold on the global route.
 export SKIP_INCREMENTAL_REPAIR = 1
 # The detailed router runs to convergence. T4's and T11's tops were bounded to the first pass
 # (2 h 13 min on eight threads in T4, 34,585 violations in T11) while the results crossed the

@@ -1,12 +1,14 @@
-# SLEW REPAIR ON THE GLOBAL ROUTE
-# Over the partitions only M7 is free, so result wires detour through the channels, and the
-# placement estimate misses them: T9's global route had 3,963 slew and capacitance violations
-# and 1.18 ns of slew at a broadcast register. repair_design on global-route parasitics left 9,
-# moved setup at FF from -108.5 to +65.1 ps and setup TNS at SS from -77,313 to -53,531 ps, and the
-# incremental global route took 19 s (a probe on T9's 5_1_grt.odb). Timing repair after global
-# routing stays off (in T3 it stopped for over 20 minutes on one net); hold repair runs.
+# REPAIR ON THE GLOBAL ROUTE
+# The band's long wires are repaired on global-route parasitics, since the placement estimate
+# misses them. On T14's global route, whose hook repaired slew and hold only, setup read -362.9 ps
+# at SS (TNS -81,174 ps) on result wires along the band, where a BUFx24 drove 70.6 fF and the next
+# buffer arrived 606 ps later. A probe on that database with wires held to 100 um and setup repair
+# took it to -197.7 ps, then to -123.9 ps (TNS -4,210 ps, 75 endpoints) in about 25 minutes
+# on three threads. T3's repair at this stage stopped for over 20 minutes on one net; the pass
+# bound keeps this one finite.
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 100
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 200 -verbose
 # Hold is repaired here too, on the global route's parasitics: T10's hook left hold at -48.6 ps at
 # FF and -64.8 ps at SS after the slew repair, and its sign-off run read -60.4 ps at SS. The margin is
 # the partition's.

@@ -83,5 +83,10 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 
 # ROUTING AND FINISH
 export PRE_GLOBAL_ROUTE_TCL   = $(RF_FLOW_COMMON)/route_layers.tcl
+# The critical nets take the least resistive layers. In a probe on R14's tree database the lanes'
+# 120 um wire went from 114 to 77 ps and the worst lane from -87.3 to -50.7 ps.
+export ENABLE_RESISTANCE_AWARE = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+                           -critical_nets_percentage 10
 export POST_GLOBAL_ROUTE_TCL  = $(RF_FLOW_COMMON)/report_routed.tcl
 export POST_FINAL_REPORT_TCL  = $(RF_FLOW_COMMON)/report_final.tcl
