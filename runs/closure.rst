@@ -294,6 +294,23 @@ The top repairs setup after the tree only (SKIP_INCREMENTAL_REPAIR, since
 the repair after global routing stopped for over 20 minutes on one net in
 T3), so these paths were never repaired on routed wires.
 
+A probe on T14's global-route database (three threads, about 30 minutes)
+held wires to 100 um and then repaired setup on the global route's
+parasitics:
+
+=============================  ==========  ============  =========
+Step                           Setup (SS)  TNS           Hold (SS)
+=============================  ==========  ============  =========
+as routed                      -362.9 ps   -81,174.3 ps
+wires held to 100 um           -197.7 ps   -68,357.2 ps
+setup repair                   -123.9 ps   -4,210.1 ps   -14.1 ps
+=============================  ==========  ============  =========
+
+The 75 endpoints left are ``stall`` into the south row, the broadcast
+copies' clock-gate enables, the north row's result inputs through the south
+partition's lanes and the south row's selects. The hook after global routing
+now makes both repairs (commit of this record); no top has been run with it.
+
 What was not run
 ----------------
 
