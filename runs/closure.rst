@@ -299,7 +299,7 @@ held wires to 100 um and then repaired setup on the global route's
 parasitics:
 
 =============================  ==========  ============  =========
-Step                           Setup (SS)  TNS           Hold (SS)
+Step                           Setup (SS)  TNS           Hold
 =============================  ==========  ============  =========
 as routed                      -362.9 ps   -81,174.3 ps
 wires held to 100 um           -197.7 ps   -68,357.2 ps
