@@ -11,6 +11,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set inset 1.5
 set lanes 0
+set lane_buffers {}
 foreach in_bterm [$block getBTerms] {
   if {![regexp {^feed_(north|south)_in\[(\d+)\]$} [$in_bterm getName] -> direction lane]} {
     continue
@@ -27,10 +28,16 @@ foreach in_bterm [$block getBTerms] {
     -location $out_at -buffer_name feed_${direction}_out_buffer_$lane
   foreach bterm [list $in_bterm $out_bterm] {
     foreach iterm [[$bterm getNet] getITerms] {
-      [$iterm getInst] setDoNotTouch 1
+      lappend lane_buffers [$iterm getInst]
     }
   }
   incr lanes
+}
+
+# global_connect passes over held cells, so the buffers get their supplies before the hold
+source $::env(RF_FLOW_COMMON)/global_connect.tcl
+foreach inst $lane_buffers {
+  $inst setDoNotTouch 1
 }
 utl::info FLW 912 "$lanes feedthrough lanes buffered at both pins"
 
