@@ -245,6 +245,27 @@ it stands, so that the partition's other items could be judged on a routed
 netlist of this pass, and the lanes stay an open setup item of the partition
 at its 70 ps budget.
 
+R14's detailed route converged to 0 violations in ten passes (1 h 55 min on
+12 threads, on a machine shared with the top), with 611,419 um of wire and
+59.1% utilization after filling. On the extracted parasitics the flow's timer
+reads setup -113.9 ps at SS (TNS -33,264 ps) and hold +8.4 ps at FF. Of 1,321
+failing paths, 974 end off the lanes, the worst -46.5 ps into O1 from the
+result inputs, where global routing had read +10 ps or better; the threshold
+swap ECO that closed R11's -49.2 ps was not run on R14 in this pass.
+
+.. figure:: ../doc/rf_cluster_r14_routed.png
+
+   R14 after detailed routing: the main-file macros in the north corners,
+   M6 (blue) carrying the east-west wiring over the logic, and the M5
+   straps running north to south.
+
+The lane buffers reached the routed database with their supply pins open:
+global_connect passes over cells marked do-not-touch, and the flow marked
+them before connecting them. CI's placement check found it (2,876 open pins)
+on the next commit. ``flow/common/connect_supplies.tcl`` joined them on R14's
+final database before its sign-off run, and the flow now connects them
+before the hold.
+
 T14: the top against R14's global-route views
 ---------------------------------------------
 
