@@ -255,9 +255,8 @@ swap ECO that closed R11's -49.2 ps was not run on R14 in this pass.
 
 .. figure:: ../doc/rf_cluster_r14_routed.png
 
-   R14 after detailed routing: the main-file macros in the north corners,
-   M6 (blue) carrying the east-west wiring over the logic, and the M5
-   straps running north to south.
+   R14 after detailed routing, with the main-file macros in the north
+   corners.
 
 The lane buffers reached the routed database with their supply pins open:
 global_connect passes over cells marked do-not-touch, and the flow marked
