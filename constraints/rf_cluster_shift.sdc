@@ -30,6 +30,8 @@ set core_inputs [get_ports {sel_* res_* bcast_in_* feed_*_in* grant_* ret_* stal
 set core_outputs [get_ports {opnd_* bcast_out_* feed_*_out* miss_* slice_data* stall_req idle scan_out[0]}]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
+# The top's select wires are as long in shift as in operation (see the functional SDC)
+set_input_delay {*}$core -min 80 [get_ports sel_*]
 set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 

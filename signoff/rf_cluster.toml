@@ -59,7 +59,7 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 
 [[timing.port]]
 name = ["sel_*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.08, 0.9]
 
 [[timing.port]]

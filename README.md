@@ -23,15 +23,22 @@ are specified, reviewed, modelled and simulated, and the bench's twelve
 sign-off runs pass with hinted traffic.
 
 The partition of this pass is R14 (120.15 um square, 14,436 um2 against the
-goal of 14,500): its feedthrough lanes now carry a buffer at each pin, and the
-lanes into the selects, `stall` and the results have a 70 ps budget, which
-they miss by 87.3 ps at global routing while every other path meets. The top
-against R14's global-route views (T14) misses setup by 78.1 ps after the tree
-(T13 with R13's bare lanes: 128.8 ps), now on the north row's result inputs,
-the arbiter's `deadline` and `stall`; the south row's selects meet. The
-sign-off figures in the tables below are still those of R11 and T11, the last
-routed runs, which predate both changes; `signoff/pending` lists every open
-item with them, and `runs/closure.rst` holds this pass's records.
+goal of 14,500). Its feedthrough lanes now carry a buffer at each pin, and it
+was routed to 0 violations (611,419 um). Its sign-off run on the routed
+database, before any ECO, passes the bench, coverage, mutants, gate-level
+simulation, equivalence, DRC, LVS by tracing, routing, power and slew (the
+scan-enable tree closed R11's 86 slew misses), and fails on setup: -113.9 ps
+on the lanes into the selects, `stall` and the results against their 70 ps
+budget, and -43.9 ps into the first operand stage from the result inputs;
+hold in shift misses by 60.7 ps on the selects, whose shift SDC now carries
+the functional 80 ps minimum; IR drop is 1.09% (VDD) and 1.17% (VSS) against
+0.6%, now at the lanes' output buffers. The top against R14's global-route
+views (T14) misses setup by 78.1 ps after the tree (T13: 128.8 ps) and by
+362.9 ps on the global route; a repair probe on the global route took that
+to 123.9 ps, and the repair is now in the top's flow. No top of this pass
+was detail-routed. `signoff/pending` lists every open item with its figure,
+and `runs/closure.rst` holds this pass's records. The sign-off tables below
+are R11's and T11's where no newer run exists.
 
 ## Targets and measured results
 
