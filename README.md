@@ -51,12 +51,12 @@ come from `signoff run --only bench` on the commit that carries this README.
 | Operand reads per cycle, full load | 24 | 24.0 | bench `workload` |
 | Hit rate, random traffic | none | 0.728 (cache alone 0.355) | bench `random` |
 | Stall rate, random traffic | none | 0.158, contention alone 0.010 | bench `random` |
-| Core clock, partition | 1.25 ns, 40 ps uncertainty, 5% OCV | sign-off: setup +7.6 ps at SS (`stall` into an operand stage's clock-gate enable), outputs +6.0 ps on the feedthrough, after 1,980 threshold swaps steered by the functional mode; the flow's timer read -49.2 ps before them | R11 |
+| Core clock, partition | 1.25 ns, 40 ps uncertainty, 5% OCV | sign-off before any ECO: setup -43.9 ps at SS into O1 from the result inputs (813 endpoints), outputs -113.9 ps on the feedthrough lanes against their 70 ps budget; R11 (old RTL) +7.6 ps after its threshold-swap ECO | R14, R11 |
 | Core clock, top | as above | sign-off: setup -265.8 ps at SS, 1,609 of 18,567 endpoints, on the result wires into the broadcast registers and the partitions' miss outputs into the arbiter; -110.0 ps at TT, -9.4 ps at FF; stall output -14.6 ps at SS; flat timing -238.4 ps at SS (T7: -455.5 ps on the root gates' enables, which DR-18's change removed) | T10 |
 | Hold at FF | no violation | partition +2.5 ps at sign-off (R11); top -49.7 ps at sign-off (241 endpoints, into and between the broadcast registers; -60.4 ps at SS), -78.3 ps flat; no flat hold miss into the partitions | R11, T10 |
-| Partition routing and DRC | no violation | 0 router violations after eight passes (49 min on 12 threads), 407,271 um of wire; DRC and LVS by tracing pass at sign-off | R11 |
+| Partition routing and DRC | no violation | 0 router violations after ten passes (1 h 55 min on 12 threads), 611,419 um of wire; DRC and LVS by tracing pass at sign-off | R14 |
 | Top routing and DRC | no overflow, no violation | 0 overflow at global route against the partitions' routing envelope; the router's first pass only: 32,694 violations, 1,540,040 um; sign-off traced 1,159 shorts, and the deck found 2,365 violations on the 245 of 1,221 windows it ran | T10 |
-| Partition cells | 26,000 planned, 52,000 limit | 46,642 at synthesis with the late bypass capture (R12, R13); 40,305 after routing without it (R11) | R12, R11 |
+| Partition cells | 26,000 planned, 52,000 limit | 46,642 at synthesis with the late bypass capture; 52,259 at global routing with the lane buffers | R13, R14 |
 | Partition outline | at most 14,500 um2 at 50% starting utilization | 120.15 x 120.15 um, 14,436 um2, 50% at the floorplan | R12 to R14 |
 | Top bounding box | at most 132,000 um2 | 389.718 x 338.04 um, 131,740 um2 | T12 to T14 |
 | Top cells, own logic | 15,000 planned, 30,000 limit | 25,918 at synthesis, 38,418 after routing (5,831.6 um2), 68.8% utilization with the partitions | T10 |
