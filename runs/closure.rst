@@ -331,6 +331,26 @@ copies' clock-gate enables, the north row's result inputs through the south
 partition's lanes and the south row's selects. The hook after global routing
 now makes both repairs (commit of this record); no top has been run with it.
 
+R14's sign-off run
+------------------
+
+``signoff run -j 10 signoff/rf_cluster.toml -D layout=base`` on R14's
+finished database (the base variant; the threshold-swap ECO was not run).
+At the end of this pass the run had reported these groups; clocks, levels,
+goals, faults and record had not reported yet::
+
+    PASS  placement grid size structure macros design crossings equiv
+    PASS  parasitics corners lvs rtl coverage bench drc routing power
+    PASS  gatesim mutants
+    FAIL  electrical   the slew row of the pending list has nothing left to hold
+    FAIL  slack        setup/func/SS -43.9 ps (813 endpoints), output_setup
+                       -113.9 ps at SS (393), hold/shift/SS -60.7 ps (85)
+    OPEN  ir           VDD 1.09%, VSS 1.17% against 0.6%
+
+Slew now passes at every corner, which the scan-enable tree was built for
+(R11: 86 pins over the limit), so the pending row is gone. Four-state and
+scan-shift checks of the routed netlist were not run.
+
 What was not run
 ----------------
 
