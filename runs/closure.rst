@@ -336,8 +336,8 @@ R14's sign-off run
 
 ``signoff run -j 10 signoff/rf_cluster.toml -D layout=base`` on R14's
 finished database (the base variant; the threshold-swap ECO was not run).
-At the end of this pass the run had reported these groups; clocks, levels,
-goals, faults and record had not reported yet::
+It ended SIGNOFF FAIL (24 groups passed; levels and faults not
+applicable)::
 
     PASS  placement grid size structure macros design crossings equiv
     PASS  parasitics corners lvs rtl coverage bench drc routing power
@@ -346,6 +346,16 @@ goals, faults and record had not reported yet::
     FAIL  slack        setup/func/SS -43.9 ps (813 endpoints), output_setup
                        -113.9 ps at SS (393), hold/shift/SS -60.7 ps (85)
     OPEN  ir           VDD 1.09%, VSS 1.17% against 0.6%
+    PASS  clocks constrained sdc goals (die_area_um2 14,436 against 14,500)
+    FAIL  exceptions   a set_max_delay of the shift SDC without a reason
+    FAIL  record       eleven figures off R11's record in signoff.csv
+
+The exceptions item is an artifact of this run: the shift SDC was edited
+while it ran (the select minimum), and the check read the new text at the
+old line numbers. An early run of the sign-off command on the current files
+passes it (0 of 10 exceptions without a reason). The record still holds
+R11's figures (old RTL), and is written again only from a run that is
+signed off.
 
 Slew now passes at every corner, which the scan-enable tree was built for
 (R11: 86 pins over the limit), so the pending row is gone. Four-state and
