@@ -899,6 +899,16 @@ by 110 ps on the south row's selects (about 420 um from the notch, 102 ps of
 it in the north partition's lanes) and by 91 ps on the north row's result
 tags (101 ps in the lanes, with a 281 ps slew at the north partition's pin).
 
+Each lane has three buffers, which the partition's flow places after global
+placement and keeps from the repair: a BUFx12f at the input pin, a BUFx12f in
+the middle of the crossing and a BUFx16f at the output pin, which drives the
+top's load. With the two end buffers only (R14) the lanes crossed in up to
+184 ps at sign-off, most of it in the 117 um wire between them, whose delay
+grows with the square of its length. The middle and output buffers are
+staggered over four bands 2.16 um apart by lane number, because R14's output
+buffers, all in one strip along the north edge, drew the partition's worst IR
+drop. The global router gives the critical nets the least resistive layers.
+
 The select inputs are the only ones whose top wire is long for every copy.
 Their minimum input delay at the partition is therefore 80 ps in place of 0,
 so that the partition no longer pads them for hold (about 95 ps at SS in R13).
