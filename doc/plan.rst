@@ -904,10 +904,11 @@ placement and keeps from the repair: a BUFx12f at the input pin, a BUFx12f in
 the middle of the crossing and a BUFx16f at the output pin, which drives the
 top's load. With the two end buffers only (R14) the lanes crossed in up to
 184 ps at sign-off, most of it in the 117 um wire between them, whose delay
-grows with the square of its length. The middle and output buffers are
-staggered over four bands 2.16 um apart by lane number, because R14's output
-buffers, all in one strip along the north edge, drew the partition's worst IR
-drop. The global router gives the critical nets the least resistive layers.
+grows with the square of its length. The middle buffers are staggered over
+four bands 2.16 um apart by lane number, so that they do not crowd one strip of
+rows; the output buffers stay at their pins, since the wire from a buffer
+8 um inside into the top's 40 fF cost 10 ps at placement. The global router
+gives the critical nets the least resistive layers.
 
 The select inputs are the only ones whose top wire is long for every copy.
 Their minimum input delay at the partition is therefore 80 ps in place of 0,

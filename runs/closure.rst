@@ -361,6 +361,25 @@ Slew now passes at every corner, which the scan-enable tree was built for
 (R11: 86 pins over the limit), so the pending row is gone. Four-state and
 scan-shift checks of the routed netlist were not run.
 
+R14's routed netlist: four-state, scan shift and shift hold
+----------------------------------------------------------
+
+Run on R14's finished database (base variant) after its sign-off run:
+
+* ``scripts/four_state_sim.py --design rf_cluster --netlist`` on R14's
+  ``6_final.v``: 0 unknown outputs in 736 cycles after reset (R11: 
+  ``scan_out[0]`` unknown in 78), so the stitching that ends chain 0 on the
+  stall request register serves. The pending row is removed.
+* ``scripts/scan_shift_sim.py`` on the same netlist: chain 0 (6,092 flops,
+  ``clk``) and chain 1 (73 flops, ``cfg_clk``) shift 6,156 and 137 bits with
+  none wrong (SCAN SHIFT PASS).
+* ``signoff run signoff/rf_cluster.toml -D layout=base --only slack -j 2``
+  with the shift SDC that carries the select inputs' 80 ps minimum: shift
+  hold passes at every corner (the command asks for the pending row to be
+  removed, and it is), func hold +8.4 ps; setup and the lanes as in the whole
+  run (-43.9 ps into O1, lanes -113.9 ps at SS, -89.4 ps at TT, -74.0 ps at
+  FF).
+
 What was not run
 ----------------
 

@@ -9,9 +9,10 @@ source $::env(RF_FLOW_COMMON)/scan_stitch.tcl
 # most of it the 117 um wire between them. A third buffer at the lane's middle halves that wire's
 # distributed delay, which grows with the square of its length. They are placed here, after the
 # synthesis buffers are gone, and kept from the repair.
-# R14's output buffers stood in one strip along the north edge and drew 1.09% of drop on VDD and
-# 1.17% on VSS there at sign-off. The output and middle buffers are therefore staggered over four
-# bands, 2.16 um (eight rows) apart, by lane number.
+# The middle buffers are staggered over four bands, 2.16 um (eight rows) apart, by lane number, so
+# that they do not crowd one strip of rows. The output buffers stay at their pins: staggered the
+# same way (first try of R15, at placement), the 8 um wire from the farthest band into the top's
+# 40 fF cost the lanes of that band 10 ps.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set inset 1.5
@@ -30,7 +31,7 @@ foreach in_bterm [$block getBTerms] {
   set in_y [expr {$y / double($dbu) + $sign * $inset}]
   lassign [$out_bterm getFirstPinLocation] found x y
   set out_x [expr {$x / double($dbu)}]
-  set out_y [expr {$y / double($dbu) - $sign * ($inset + $band * $band_step)}]
+  set out_y [expr {$y / double($dbu) - $sign * $inset}]
   set mid_x [expr {($in_x + $out_x) / 2.0}]
   set mid_y [expr {($in_y + $y / double($dbu)) / 2.0 + ($band - 1.5) * $band_step}]
   insert_buffer -net [[$in_bterm getNet] getName] -buffer_cell BUFx12f_ASAP7_75t_L \
