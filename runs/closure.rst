@@ -367,7 +367,7 @@ R14's routed netlist: four-state, scan shift and shift hold
 Run on R14's finished database (base variant) after its sign-off run:
 
 * ``scripts/four_state_sim.py --design rf_cluster --netlist`` on R14's
-  ``6_final.v``: 0 unknown outputs in 736 cycles after reset (R11: 
+  ``6_final.v``: 0 unknown outputs in 736 cycles after reset (R11:
   ``scan_out[0]`` unknown in 78), so the stitching that ends chain 0 on the
   stall request register serves. The pending row is removed.
 * ``scripts/scan_shift_sim.py`` on the same netlist: chain 0 (6,092 flops,
@@ -379,6 +379,96 @@ Run on R14's finished database (base variant) after its sign-off run:
   removed, and it is), func hold +8.4 ps; setup and the lanes as in the whole
   run (-43.9 ps into O1, lanes -113.9 ps at SS, -89.4 ps at TT, -74.0 ps at
   FF).
+
+R15: a third buffer in the middle of every lane
+-----------------------------------------------
+
+R15 (flow of 50526dc) is R14 with a BUFx12f in the middle of each lane's
+crossing, placed and held like the end buffers, and with the global router's
+resistance-aware mode for the 10% most critical nets. It was run again from
+global placement on R14's floorplan. A first try that also staggered the
+output buffers inward by up to 6.5 um (four bands of 2.16 um) was stopped at
+its tree: at placement the lanes of the farthest band were the worst (-71.7 ps,
+of which 22.9 ps on the wire from the output buffer into the top's 40 fF),
+so the output buffers stay at their pins and only the middle buffers are
+staggered.
+
+==========================  ==============  ==============
+Stage (flow's timer, SS)    R14             R15
+==========================  ==============  ==============
+placement, worst lane       -75.3 ps        -72.6 ps
+global route, worst         -87.3 ps        -57.0 ps
+global route, TNS           -18,730.8 ps    -17,375.4 ps
+global route, non-lane      met             -2.2 ps (O6)
+global route, hold (FF)     +10.0 ps        +10.0 ps
+cells at global route       52,259          52,863
+wire at global route        713,724 um      712,474 um
+overflow                    0               0
+==========================  ==============  ==============
+
+A lane at global routing, ``feed_north_in[191]`` to ``feed_north_out[191]``
+(ps at SS)::
+
+    feed_north_in[191] (in)             5.9
+    feed_north_in_buffer/Y (BUFx12f)   25.1
+    feed_north_mid_buffer/Y (BUFx12f)  36.7   about 58 um of wire before it
+    feed_north_out_buffer/Y (BUFx16f)  47.9   58 um of wire and the 40 fF
+    feed_north_out[191] (out)          11.3
+    crossing                          126.9   budget 70, slack -57.0
+
+In the placement estimate of R15's second try (lane 255) the three buffers'
+own delays add to 89.8 ps at SS (24.6, 30.3 and 34.9 ps, the last into the
+40 fF) and the wires to 46.7 ps, so a crossing of 117 um with buffers of this
+kind does not meet the 70 ps budget of the partition's SDC even before the
+routed wires. The budget is the share of the top's path from the
+result ports through the south partition into the north partition's result
+inputs, and of the selects and ``stall`` the other way; what the lane takes
+beyond it the top must find elsewhere on the same path, which T15 shows it
+cannot (below). The budget therefore stands, and the lanes stay a listed
+miss with this figure and cause.
+
+R15's detailed route (8 threads, so that the top's route could run beside
+it on 7): 31,271 violations after the first pass, 9,191 after the second.
+
+T15: the top with its repair on the global route
+------------------------------------------------
+
+T15 is T14's top and floorplan (flow of 30355dd) against R14's global-route
+views, with the hook after global routing now repairing wire length and
+setup on the global route's parasitics before hold (four threads). After the
+tree it equals T14 (-78.1 ps at SS, TNS -2,534.1 ps). The hook took 77
+minutes:
+
+=============================  ==========  ============  =========
+Step                           Setup (SS)  TNS           Hold (FF)
+=============================  ==========  ============  =========
+T14, as routed (no repair)     -362.9 ps   -81,174.3 ps  -10.9 ps
+T14 probe, setup repair        -123.9 ps   -4,210.1 ps   -14.1 ps
+T15, during the setup passes   -136.1 ps   -5,228 ps
+T15, after the repair          -185.3 ps   -6,984.9 ps
+T15, after hold repair (627    -187.4 ps   -9,043.9 ps   -13.0 ps
+buffers), legalization and
+the incremental route
+=============================  ==========  ============  =========
+
+The repair's last pass ended 49 ps worse than its best, and the hold buffers
+and the incremental route cost a further 2 ps at the worst endpoint. Global
+routing found no overflow (1,217,282 um before the repair). The worst
+endpoints, by class (probe on T15's global-route database)::
+
+    broadcast clock-gate enables, far copies   -187.4 ps  gen_broadcast[2] results 0, 1, 6, 7
+    broadcast data registers, far copies       -119.5 ps
+    north row's result tags and valids         -101.7 ps  u_cluster4, u_cluster3
+    stall into the partitions                   -91.6 ps  u_cluster2, u_cluster0
+
+The broadcast copies' enables and data come from the result valids and
+data that climb through both partitions of a column and run along the band;
+the north row's results cross the south partition's lanes (141.7 ps in R14's
+views); ``stall`` starts at a partition's ``stall_req``, crosses a north
+partition into the band and returns. Each path crosses one or more lanes of
+about 120 ps at SS, which is what none of the top's repairs can shorten.
+
+T15's detailed route was started on 7 threads beside R15's.
 
 What was not run
 ----------------
