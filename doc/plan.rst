@@ -906,9 +906,11 @@ top's load. With the two end buffers only (R14) the lanes crossed in up to
 184 ps at sign-off, most of it in the 117 um wire between them, whose delay
 grows with the square of its length. The middle buffers are staggered over
 four bands 2.16 um apart by lane number, so that they do not crowd one strip of
-rows; the output buffers stay at their pins, since the wire from a buffer
-8 um inside into the top's 40 fF cost 10 ps at placement. The global router
-gives the critical nets the least resistive layers.
+rows; the output buffers stay at their pins. The global router gives the
+critical nets the least resistive layers. Lanes whose pins lie over a
+main-file macro (``feed_north`` lanes 63, 127, 191 and 255 over copy B, for
+example) have their end buffers about 10 um from the pin, beside the macro,
+and are the slowest.
 
 The select inputs are the only ones whose top wire is long for every copy.
 Their minimum input delay at the partition is therefore 80 ps in place of 0,

@@ -388,10 +388,16 @@ crossing, placed and held like the end buffers, and with the global router's
 resistance-aware mode for the 10% most critical nets. It was run again from
 global placement on R14's floorplan. A first try that also staggered the
 output buffers inward by up to 6.5 um (four bands of 2.16 um) was stopped at
-its tree: at placement the lanes of the farthest band were the worst (-71.7 ps,
-of which 22.9 ps on the wire from the output buffer into the top's 40 fF),
-so the output buffers stay at their pins and only the middle buffers are
-staggered.
+its tree, on the reading that the lanes of the farthest band were the worst
+at placement (-71.7 ps, 22.9 ps of it on the wire from the output buffer into
+the top's 40 fF). The second try, with the output buffers at their pins and
+only the middle buffers staggered, read the same (-72.6 ps), so that reading
+was wrong: the worst lanes (``feed_north`` 63, 127, 191 and 255) are those
+whose M5 pins lie over main-file copy B, at x = 116.9 to 117.3 um, where the
+end buffers stand beside the macro about 10 um from the pin (lane 255: output
+buffer at (107.4, 114.8) um, pin at (117.3, 120.1) um, 18.8 ps of wire into
+the 40 fF). Keeping the fast lanes' pins off the macros is left to a later
+run, since it changes the pin order that the top reads.
 
 ==========================  ==============  ==============
 Stage (flow's timer, SS)    R14             R15
@@ -416,11 +422,11 @@ A lane at global routing, ``feed_north_in[191]`` to ``feed_north_out[191]``
     feed_north_out[191] (out)          11.3
     crossing                          126.9   budget 70, slack -57.0
 
-In the placement estimate of R15's second try (lane 255) the three buffers'
-own delays add to 89.8 ps at SS (24.6, 30.3 and 34.9 ps, the last into the
-40 fF) and the wires to 46.7 ps, so a crossing of 117 um with buffers of this
-kind does not meet the 70 ps budget of the partition's SDC even before the
-routed wires. The budget is the share of the top's path from the
+In the placement estimate of R15 (lane 25, whose pins lie clear of the
+macros) the three buffers' own delays add to 95.1 ps at SS (24.8, 28.7 and
+41.6 ps, the last into the 40 fF) and the wires to 34.1 ps, so a crossing of
+117 um with buffers of this kind does not meet the 70 ps budget of the
+partition's SDC even before the routed wires. The budget is the share of the top's path from the
 result ports through the south partition into the north partition's result
 inputs, and of the selects and ``stall`` the other way; what the lane takes
 beyond it the top must find elsewhere on the same path, which T15 shows it

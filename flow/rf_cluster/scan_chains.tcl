@@ -10,9 +10,10 @@ source $::env(RF_FLOW_COMMON)/scan_stitch.tcl
 # distributed delay, which grows with the square of its length. They are placed here, after the
 # synthesis buffers are gone, and kept from the repair.
 # The middle buffers are staggered over four bands, 2.16 um (eight rows) apart, by lane number, so
-# that they do not crowd one strip of rows. The output buffers stay at their pins: staggered the
-# same way (first try of R15, at placement), the 8 um wire from the farthest band into the top's
-# 40 fF cost the lanes of that band 10 ps.
+# that they do not crowd one strip of rows. The output buffers stay at their pins. (A first try of
+# R15 staggered them too; it was stopped on the reading that its farthest band lost 10 ps, but the
+# second try read the same at placement, -72.6 against -71.7 ps. The worst lanes are those whose
+# pins lie over the macros, where the buffer stands about 10 um from its pin.)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set inset 1.5
