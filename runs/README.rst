@@ -17,7 +17,9 @@ R12a, R12b, R12, R13 and T12 ran with the RTL and flow of 779fd43 (R12a and
 R12b on the intermediate states that ``closure.rst`` describes, T12 with the
 chain-end patterns of 652902c). T13 ran with the flow of 3c3ed28 and the pin
 order of 57f9665 (the same pins). R14a ran at dc845fb, R14b at edfd0e9 and
-R14 and T14 at 2d57527. README's figures name these runs.
+R14 and T14 at 2d57527. R15 ran with the flow of 50526dc (its second try;
+the first, stopped at its tree, at 30355dd), and T15 with the top's flow of
+30355dd against R14's global-route views. README's figures name these runs.
 
 One row per run that decided something. Slacks are in ps at the slow corner
 (setup) and the fast corner (hold), from the flow's own timer unless the row
@@ -366,4 +368,24 @@ their hold figure is before any hold repair.
      - see closure.rst
      - not run
      - see closure.rst
+     - closure.rst
+   * - R15
+     - rf_cluster
+     - three buffers in every lane, resistance-aware global route, detailed route, threshold-swap ECO
+     - -57.0 (global route); -80.5 after the ECO, extracted
+     - -17,375.4 (global route); -22,143.3 after the ECO
+     - +10.0 (global route); +6.8 after the ECO
+     - 0
+     - 0 router violations after 15 passes
+     - 52,863 cells, 712,474 um at global routing; 610,321 um routed
+     - closure.rst
+   * - T15
+     - pompeii_rf
+     - T14 with setup repair on the global route, then detailed route
+     - -187.4 (global route, after repair)
+     - -9,043.9 (global route, after repair)
+     - -13.0 (global route, FF)
+     - 0
+     - 0 router violations after 9 passes
+     - 1,071,768 um routed
      - closure.rst

@@ -434,7 +434,13 @@ cannot (below). The budget therefore stands, and the lanes stay a listed
 miss with this figure and cause.
 
 R15's detailed route (8 threads, so that the top's route could run beside
-it on 7): 31,271 violations after the first pass, 9,191 after the second.
+it on 7) converged to 0 violations in 15 passes (31,271, 9,191, 8,573, 740,
+224, 89, 33, 30, 14, 14, 11, 10, 9, 9, 0) in 2 h 56 min, with 610,321 um of
+wire and a peak of 22.1 GB. The threshold-swap ECO (``make rf_cluster-eco``)
+made 1,081 swaps, every signal net keeping its wires; the flow's final report
+on the extracted ECO variant reads setup -80.5 ps at SS (TNS -30,618.2 ps
+before the swaps, -22,143.3 ps after), -33.3 ps at FF, hold +6.8 ps at FF and
++20.7 ps at SS. No picture of R15 was made.
 
 T15: the top with its repair on the global route
 ------------------------------------------------
@@ -474,7 +480,12 @@ views); ``stall`` starts at a partition's ``stall_req``, crosses a north
 partition into the band and returns. Each path crosses one or more lanes of
 about 120 ps at SS, which is what none of the top's repairs can shorten.
 
-T15's detailed route was started on 7 threads beside R15's.
+T15's detailed route (7 threads beside R15's 8) converged to 0 violations
+in nine passes (34,719, 8,725, 8,541, 469, 46, 29, 27, 27, 0) in 2 h 39 min,
+with 1,071,768 um of wire and a peak of 25.5 GB: the first top of this
+design whose detailed route converged (T11 ran the first pass only). It was
+not finished (fill, final report, GDS) or signed off in this pass, since the
+top's finish reads the routed partition's views, and R15's were not written.
 
 What was not run
 ----------------
