@@ -22,23 +22,29 @@ partition, so that no top wire crosses a partition without repeaters. Both
 are specified, reviewed, modelled and simulated, and the bench's twelve
 sign-off runs pass with hinted traffic.
 
-The partition of this pass is R14 (120.15 um square, 14,436 um2 against the
-goal of 14,500). Its feedthrough lanes now carry a buffer at each pin, and it
-was routed to 0 violations (611,419 um). Its sign-off run on the routed
-database, before any ECO, passes the bench, coverage, mutants, gate-level
-simulation, equivalence, DRC, LVS by tracing, routing, power and slew (the
-scan-enable tree closed R11's 86 slew misses), and fails on setup: -113.9 ps
-on the lanes into the selects, `stall` and the results against their 70 ps
-budget, and -43.9 ps into the first operand stage from the result inputs;
-hold in shift misses by 60.7 ps on the selects, whose shift SDC now carries
-the functional 80 ps minimum; IR drop is 1.09% (VDD) and 1.17% (VSS) against
-0.6%, now at the lanes' output buffers. The top against R14's global-route
-views (T14) misses setup by 78.1 ps after the tree (T13: 128.8 ps) and by
-362.9 ps on the global route; a repair probe on the global route took that
-to 123.9 ps, and the repair is now in the top's flow. No top of this pass
-was detail-routed. `signoff/pending` lists every open item with its figure,
-and `runs/closure.rst` holds this pass's records. The sign-off tables below
-are R11's and T11's where no newer run exists.
+The partition of this pass is R15 (120.15 um square, 14,436 um2 against the
+goal of 14,500): every feedthrough lane has a buffer at each pin and one in
+the middle, and the global router gives critical nets the least resistive
+layers. It was routed to 0 violations (15 passes, 610,321 um) and given the
+threshold-swap ECO (1,081 swaps). A sign-off run of its slack items only
+(`signoff run --only slack,ir`, not a whole run) reads setup -10.9 ps at SS
+at 2 endpoints (select valid into the idle register; R14 before its ECO:
+-43.9 ps at 813), hold passing in both modes, and the lanes -80.5 ps at SS
+against their 70 ps budget (R14: -113.9 ps): the three buffers alone take
+about 95 ps, so the budget cannot be met by the lanes as built. R14, the
+last partition with a whole sign-off run, passes bench, coverage, mutants,
+gate-level simulation, equivalence, DRC, LVS by tracing, routing, power and
+slew, and its routed netlist passes the four-state and scan-shift checks;
+IR drop was 1.09% (VDD) and 1.17% (VSS) against 0.6%, beside main-file copy
+B, where the core's M5 straps leave a 6.6 um gap before the macro's grid.
+The top T15 (against R14's global-route views) misses setup by 187.4 ps at
+SS after its repair on the global route, on paths that cross the lanes (the
+broadcast copies' clock-gate enables, the north row's results, `stall`), and
+its detailed route converged to 0 violations in nine passes, the first top
+route of this design to do so; it was not finished or signed off.
+`signoff/pending` lists every open item with its figure, and
+`runs/closure.rst` holds this pass's records. The sign-off tables below are
+R11's and T11's where no newer run exists.
 
 ## Targets and measured results
 
@@ -118,14 +124,14 @@ case that it must reject (`make own-checks-bad`).
   that the specification asks of the scheduler for them.
 * The pipeline model checks one hinted source per group, two clusters and
   one slice, and no single traffic has every stall cause at once.
-* The partition's feedthrough lanes into the selects, `stall` and the
-  results cross in up to 157 ps against their 70 ps budget (R14 at global
-  routing). A resistance-aware global route took the worst lane from -87.3 to
-  -50.7 ps in a probe; a repeater in the middle of each lane is the rest of
-  the repair and is not in the flow yet.
-* The top's result inputs of the north row miss by 88.6 ps after the tree in
-  T14 through those lanes, and the arbiter's `deadline` (-62.1 ps) and
-  `stall` into the south row (-25.5 ps) through the buffer chain on `stall`.
+* The partition's fast feedthrough lanes cross in up to 150 ps at SS
+  against their 70 ps budget (R15, slack run after the ECO: -80.5 ps); three
+  buffers take about 95 ps of that, and lanes whose pins lie over a macro
+  have their buffers about 10 um from the pin.
+* The top's paths through the lanes miss at T15's global route: the
+  broadcast copies' clock-gate enables -187.4 ps, the north row's results
+  -101.7 ps, `stall` into the south row -91.6 ps (doc/plan.rst, top path
+  table). No repair of the top can shorten a lane.
 * `make handoff` (`flow/handoff.mk`) has been run only on a small stand-in
   hierarchy and on R12's globally routed partition, not on final databases.
   On the stand-in its check of the top timed with the partition's Liberty
