@@ -442,6 +442,16 @@ on the extracted ECO variant reads setup -80.5 ps at SS (TNS -30,618.2 ps
 before the swaps, -22,143.3 ps after), -33.3 ps at FF, hold +6.8 ps at FF and
 +20.7 ps at SS. No picture of R15 was made.
 
+R15's sign-off slack run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rf_cluster.toml --only slack,ir -j 8`` on the ECO
+variant (not a whole run, so no verdict): slack OPEN, 32 of 36 items passed.
+Setup at SS -10.9 ps at 2 of 12,617 endpoints (``sel_valid[1]`` into the
+idle register; R14 before any ECO: -43.9 ps at 813); the lanes -80.5 ps at
+SS, -50.9 ps at TT and -33.3 ps at FF at 348 of 2,030 output endpoints (R14:
+-113.9, -89.4 and -74.0 ps); hold passes in both modes and at every corner.
+
 T15: the top with its repair on the global route
 ------------------------------------------------
 

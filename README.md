@@ -36,7 +36,7 @@ last partition with a whole sign-off run, passes bench, coverage, mutants,
 gate-level simulation, equivalence, DRC, LVS by tracing, routing, power and
 slew, and its routed netlist passes the four-state and scan-shift checks;
 IR drop was 1.09% (VDD) and 1.17% (VSS) against 0.6%, beside main-file copy
-B, where the core's M5 straps leave a 6.6 um gap before the macro's grid.
+B, where the core's M5 straps leave a gap of about 6.7 um before the macro's grid.
 The top T15 (against R14's global-route views) misses setup by 187.4 ps at
 SS after its repair on the global route, on paths that cross the lanes (the
 broadcast copies' clock-gate enables, the north row's results, `stall`), and
@@ -57,11 +57,11 @@ come from `signoff run --only bench` on the commit that carries this README.
 | Operand reads per cycle, full load | 24 | 24.0 | bench `workload` |
 | Hit rate, random traffic | none | 0.728 (cache alone 0.355) | bench `random` |
 | Stall rate, random traffic | none | 0.158, contention alone 0.010 | bench `random` |
-| Core clock, partition | 1.25 ns, 40 ps uncertainty, 5% OCV | sign-off before any ECO: setup -43.9 ps at SS into O1 from the result inputs (813 endpoints), outputs -113.9 ps on the feedthrough lanes against their 70 ps budget; R11 (old RTL) +7.6 ps after its threshold-swap ECO | R14, R11 |
+| Core clock, partition | 1.25 ns, 40 ps uncertainty, 5% OCV | after the threshold-swap ECO (sign-off slack run, not a whole run): setup -10.9 ps at SS at 2 of 12,617 endpoints, outputs -80.5 ps at SS on the feedthrough lanes against their 70 ps budget (348 endpoints), hold passes; R14 before any ECO -43.9 ps; R11 (old RTL) +7.6 ps after its ECO | R15, R14, R11 |
 | Core clock, top | as above | sign-off: setup -265.8 ps at SS, 1,609 of 18,567 endpoints, on the result wires into the broadcast registers and the partitions' miss outputs into the arbiter; -110.0 ps at TT, -9.4 ps at FF; stall output -14.6 ps at SS; flat timing -238.4 ps at SS (T7: -455.5 ps on the root gates' enables, which DR-18's change removed) | T10 |
 | Hold at FF | no violation | partition +2.5 ps at sign-off (R11); top -49.7 ps at sign-off (241 endpoints, into and between the broadcast registers; -60.4 ps at SS), -78.3 ps flat; no flat hold miss into the partitions | R11, T10 |
-| Partition routing and DRC | no violation | 0 router violations after ten passes (1 h 55 min on 12 threads), 611,419 um of wire; DRC and LVS by tracing pass at sign-off | R14 |
-| Top routing and DRC | no overflow, no violation | 0 overflow at global route against the partitions' routing envelope; the router's first pass only: 32,694 violations, 1,540,040 um; sign-off traced 1,159 shorts, and the deck found 2,365 violations on the 245 of 1,221 windows it ran | T10 |
+| Partition routing and DRC | no violation | 0 router violations after 15 passes (2 h 56 min on 8 threads), 610,321 um of wire (R15); DRC and LVS by tracing pass at sign-off (R14) | R15, R14 |
+| Top routing and DRC | no overflow, no violation | 0 overflow at global route; detailed route converged to 0 violations in nine passes (2 h 39 min on 7 threads), 1,071,768 um (T15, not finished or signed off); sign-off of T10 (first router pass only) traced 1,159 shorts | T15, T10 |
 | Partition cells | 26,000 planned, 52,000 limit | 46,642 at synthesis with the late bypass capture; 52,259 at global routing with the lane buffers | R13, R14 |
 | Partition outline | at most 14,500 um2 at 50% starting utilization | 120.15 x 120.15 um, 14,436 um2, 50% at the floorplan | R12 to R14 |
 | Top bounding box | at most 132,000 um2 | 389.718 x 338.04 um, 131,740 um2 | T12 to T14 |
