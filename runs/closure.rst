@@ -362,7 +362,7 @@ Slew now passes at every corner, which the scan-enable tree was built for
 scan-shift checks of the routed netlist were not run.
 
 R14's routed netlist: four-state, scan shift and shift hold
-----------------------------------------------------------
+-----------------------------------------------------------
 
 Run on R14's finished database (base variant) after its sign-off run:
 
