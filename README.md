@@ -35,7 +35,7 @@ about 95 ps, so the budget cannot be met by the lanes as built. R14, the
 last partition with a whole sign-off run, passes bench, coverage, mutants,
 gate-level simulation, equivalence, DRC, LVS by tracing, routing, power and
 slew, and its routed netlist passes the four-state and scan-shift checks;
-IR drop was 1.09% (VDD) and 1.17% (VSS) against 0.6%, beside main-file copy
+IR drop (R15, sign-off ir run) is 1.03% (VDD) and 1.14% (VSS) against 0.6%, beside main-file copy
 B, where the core's M5 straps leave a gap of about 6.7 um before the macro's grid.
 The top T15 (against R14's global-route views) misses setup by 187.4 ps at
 SS after its repair on the global route, on paths that cross the lanes (the
