@@ -451,6 +451,8 @@ Setup at SS -10.9 ps at 2 of 12,617 endpoints (``sel_valid[1]`` into the
 idle register; R14 before any ECO: -43.9 ps at 813); the lanes -80.5 ps at
 SS, -50.9 ps at TT and -33.3 ps at FF at 348 of 2,030 output endpoints (R14:
 -113.9, -89.4 and -74.0 ps); hold passes in both modes and at every corner.
+IR OPEN: 1.03% on VDD and 1.14% on VSS against 0.6% (R14: 1.09% and 1.17%),
+at the lane output buffers beside copy B.
 
 T15: the top with its repair on the global route
 ------------------------------------------------
