@@ -83,6 +83,8 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 
 # ROUTING AND FINISH
 export PRE_GLOBAL_ROUTE_TCL   = $(RF_FLOW)/rf_cluster/grt_pre.tcl
+# The flow clears PDN_TCL ahead of global routing, where the hook builds the grid again
+export RF_PDN_TCL             = $(RF_FLOW)/rf_cluster/pdn.tcl
 # The critical nets take the least resistive layers. In a probe on R14's tree database the lanes'
 # 120 um wire went from 114 to 77 ps and the worst lane from -87.3 to -50.7 ps.
 export ENABLE_RESISTANCE_AWARE = 1

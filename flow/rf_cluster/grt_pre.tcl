@@ -50,7 +50,7 @@ if {abs($core_x0 - 1.08) > 0.001 || abs($core_y0 - 1.08) > 0.001
 }
 
 pdngen -reset
-source $::env(PDN_TCL)
+source $::env(RF_PDN_TCL)
 # Offsets count from the core's lower left corner. Each pair is VSS then VDD, as in the core grid.
 # Beside copy B: rows end at 108.648, the pair lies at 107.24 to 107.55
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 100 \
