@@ -454,6 +454,20 @@ SS, -50.9 ps at TT and -33.3 ps at FF at 348 of 2,030 output endpoints (R14:
 IR OPEN: 1.03% on VDD and 1.14% on VSS against 0.6% (R14: 1.09% and 1.17%),
 at the lane output buffers beside copy B.
 
+R15's whole sign-off run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run -j 8 signoff/rf_cluster.toml --record`` on the ECO variant
+(1,417 s): SIGNOFF OPEN, 26 checks passed, ir and slack open (both listed in
+``signoff/pending``), no check failed. Slack and IR give the figures of the
+slack run above (setup -10.9 ps at 2 endpoints, lanes -80.5 ps at SS, IR
+1.03% and 1.14%). Bench, coverage, mutants, gate-level simulation,
+equivalence, RTL match, crossings, macros, DRC, LVS by tracing, routing,
+power (35.0 mW at full load, SS), electrical, clocks, exceptions,
+constrained and sdc pass; the exceptions check, which failed on R14 for an
+exception without a reason, passes. ``runs/signoff.csv`` holds this run's
+figures; the partition is not signed off.
+
 T15: the top with its repair on the global route
 ------------------------------------------------
 
