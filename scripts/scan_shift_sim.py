@@ -215,7 +215,9 @@ def scan_domains(netlist, drivers, clocks):
 
 
 def partition_end(netlist, drivers, loads, outputs, port, partition):
-    # A top-level scan port reaches a partition pin through buffers only
+    # A top-level scan port reaches a partition pin through buffers only, and through the
+    # feedthrough lanes of the partitions that it crosses: a lane joins feed_<side>_in[k] to
+    # feed_<side>_out[k] of the same partition, so the trace goes on from the lane's other end
     net = netlist.resolve(port)
     for _ in range(64):
         if port.startswith("scan_in"):
@@ -229,7 +231,17 @@ def partition_end(netlist, drivers, loads, outputs, port, partition):
             inst, pin = drivers[net]
         cell, pins = netlist.instances[inst]
         if cell == partition:
-            return inst, pin
+            lane = re.fullmatch(r"feed_(north|south)_(in|out)\[(\d+)\]", pin)
+            if lane is None:
+                return inst, pin
+            side, end, bit = lane.groups()
+            if (end == "in") != port.startswith("scan_in"):
+                fail(f"{port} meets {inst} pin {pin} from the wrong end of its lane")
+            other = f"feed_{side}_{'out' if end == 'in' else 'in'}[{bit}]"
+            if other not in pins:
+                fail(f"{port} enters lane {inst}.{pin}, whose other end {other} is not connected")
+            net = netlist.resolve(pins[other])
+            continue
         if not re.match(r"(BUF|HB)", cell):
             fail(f"{port} passes through {inst} ({cell}) on its way to a partition")
         net = netlist.resolve(pins[next(iter(outputs[cell]))] if port.startswith("scan_in") else pins["A"])
