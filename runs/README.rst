@@ -19,7 +19,9 @@ chain-end patterns of 652902c). T13 ran with the flow of 3c3ed28 and the pin
 order of 57f9665 (the same pins). R14a ran at dc845fb, R14b at edfd0e9 and
 R14 and T14 at 2d57527. R15 ran with the flow of 50526dc (its second try;
 the first, stopped at its tree, at 30355dd), and T15 with the top's flow of
-30355dd against R14's global-route views. README's figures name these runs.
+30355dd against R14's global-route views; T15 was finished with R15's views
+and both were signed off and given the own checks at cf96bdb (the top's scan-shift
+check with the lane trace of 8567cb1). README's figures name these runs.
 
 One row per run that decided something. Slacks are in ps at the slow corner
 (setup) and the fast corner (hold), from the flow's own timer unless the row
@@ -381,11 +383,11 @@ their hold figure is before any hold repair.
      - closure.rst
    * - T15
      - pompeii_rf
-     - T14 with setup repair on the global route, then detailed route
-     - -187.4 (global route, after repair)
-     - -9,043.9 (global route, after repair)
-     - -13.0 (global route, FF)
+     - T14 with setup repair on the global route, detailed route, finished with R15's views, whole sign-off run
+     - -187.4 (global route, after repair); signoff -198.7
+     - -9,043.9 (global route, after repair); signoff -14,430
+     - -13.0 (global route, FF); signoff -33.0 (FF)
      - 0
-     - 0 router violations after 9 passes
+     - 0 router violations after 9 passes; signoff: LVS and routing pass, V8.AUX.1 at 23 markers
      - 1,071,768 um routed
      - closure.rst

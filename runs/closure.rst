@@ -509,9 +509,85 @@ about 120 ps at SS, which is what none of the top's repairs can shorten.
 T15's detailed route (7 threads beside R15's 8) converged to 0 violations
 in nine passes (34,719, 8,725, 8,541, 469, 46, 29, 27, 27, 0) in 2 h 39 min,
 with 1,071,768 um of wire and a peak of 25.5 GB: the first top of this
-design whose detailed route converged (T11 ran the first pass only). It was
-not finished (fill, final report, GDS) or signed off in this pass, since the
-top's finish reads the routed partition's views, and R15's were not written.
+design whose detailed route converged (T11 ran the first pass only).
+
+T15 finished with R15's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R15's views were written one corner a session (clock latency 244.5 ps at SS,
+182.1 ps at TT, 146.1 ps at FF). The envelope check passed them against the
+global-route views that T15 was routed against (R14's), and T15's fill, final
+report and GDS ran on them in 6 minutes (the recipe of ``make
+pompeii_rf-finish``, with the routed stage held as made). The flow's final
+report: setup -206.6 ps at SS (TNS -16,855.9 ps), +102.4 ps at FF; hold
+-33.0 ps at FF (TNS -1,662.1 ps) and -9.9 ps at SS.
+
+T15's whole sign-off run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run -j 4 signoff/pompeii_rf.toml -D views=<R15's views>`` (4,278 s,
+most of it DRC on 266 of 1,326 windows): SIGNOFF FAIL. 21 checks pass, among
+them bench, coverage, mutants, gate-level simulation, equivalence, RTL match,
+crossings, macros, structure, grid, power (239.8 mW at full load, each
+partition at R15's 34.98 mW), exceptions, constrained and sdc. LVS by tracing
+and routing pass, so T11's 1,161 shorts are gone; they failed only because
+their pending rows (T11's shorts) had nothing left under them, and the rows
+are removed. Record failed on T11's figures (since renewed, below). Open:
+
+=========================  =====================================================
+Item                       T15 with R15's views
+=========================  =====================================================
+setup, SS                  -198.7 ps, 381 of 18,567 endpoints, TNS -14.43 ns,
+                           res_valid[7] into gen_broadcast[2]'s result 7 clock
+                           gate (T11: -252.8 ps at 1,162)
+setup, TT                  -10.0 ps, 1 endpoint
+hold                       -33.0 ps at FF (149 endpoints, partition slice_data
+                           into the return crossbar), -15.0 ps at TT, -9.9 ps at
+                           SS (miss_group into the arbiter's queues)
+slew                       301 pins over 0.32 ns at SS, 16 at TT and FF (worst
+                           0.607 ns at a far broadcast copy's data register)
+clock slew                 171.2 ps at TT at 72 gated leaves of the return
+                           crossbar (limit 60 ps)
+IR                         2.34% VDD, 2.91% VSS against 1.8%, at the partitions
+DRC                        V8.AUX.1, 23 markers in the first channel
+levels                     R15's whole run is OPEN
+=========================  =====================================================
+
+The hold misses follow from the top's tree and hold repair being balanced to
+R14's global-route views, whose latencies differ from the finished
+partition's. The DRC markers are 0.04 um wide M8-to-M9 via arrays at x =
+126.33 um: the core grid's M8 straps, cut at each partition, resume 0.039 um
+inside the VDD M9 strap there, and pdngen joins that overlap with a via array
+narrower than its cut (44 such arrays in the database, found by a query of
+the final database); the top's grid script needs to join those pieces or drop
+such vias at the next top run.
+
+Own checks on T15 and R15
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the final netlists (T15 finished with R15's views, R15's ECO variant):
+
+* ``flat-timing`` fails: setup -207.2 ps at SS (the core reset
+  synchronizer's output into u_cluster2's register-cache clock-gate
+  enables, a path the top's run with the partition's Liberty does not show
+  as its worst), hold -39.2 ps at SS and -47.3 ps at FF (partition miss and
+  slice outputs into the arbiter's queues and the return crossbar), about
+  14 ps worse than the top's sign-off run with the Liberty views.
+* ``power-ratios`` passes: standard cells of both levels at SS 158.84 mW at
+  full load; idle 0.077 (12.24 mW), two clusters 0.326 (51.85 mW), every pin
+  annotated; estimates on the abstract macro model.
+* ``ir-total`` fails: 5.06% at 1.25 times full load against 3% (top 3.64%,
+  partition 1.43%).
+* ``pompeii_rf-scan-sim`` passes: all 14 chains (5,400 and 34 top flops,
+  6,092 and 73 in each copy) shift intact, and the one-flop-short chain is
+  caught. Its first run stopped at the trace from ``scan_in[2]``, which
+  reaches a north-row partition through a south-row lane; the trace now
+  follows lanes.
+* ``four-state`` passes: 0 unknown outputs on both RTLs and on R15's routed
+  netlist (736 cycles).
+* ``clock-gate-coverage`` passes (partition 98.4%, top 96.9%), ``slvt-share``
+  passes (partition 5.5%, top 2.5%), and both pin checks pass on the final
+  databases (4,007 and 2,775 pins).
 
 What was not run
 ----------------
