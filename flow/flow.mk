@@ -12,8 +12,8 @@ RF_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # Synthesis maps to LVT and RVT only, so that SLVT cells come from timing repair on critical paths
 RF_SYNTH_DONT_USE = $(RF_DONT_USE) *_ASAP7_75t_SL
 
-# Thread counts are pinned so that a run repeats exactly: six up to global routing, eight for
-# detailed routing (R15 and R16 were routed on eight, beside a top route on seven)
+# Thread counts are pinned so that a run repeats exactly: six up to global routing, twelve for
+# detailed routing (R16; R15 was routed on eight, beside a top route on seven)
 RF_CLUSTER_ORFS_AT = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(RF_ROOT)/flow/rf_cluster/config.mk \
 	WORK_HOME=$(RF_CLUSTER_WORK) FLOW_VARIANT=$(RF_CLUSTER_VARIANT) \
@@ -42,7 +42,7 @@ rf_cluster-grt: rf_cluster-cts
 	$(RF_CLUSTER_ORFS) grt
 
 rf_cluster-route: rf_cluster-grt
-	$(RF_CLUSTER_ORFS_AT)8 route
+	$(RF_CLUSTER_ORFS_AT)12 route
 
 rf_cluster-finish: rf_cluster-route
 	$(RF_CLUSTER_ORFS) finish
