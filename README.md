@@ -10,90 +10,90 @@ registered result broadcast that forms the second bypass level. The block is
 built in ASAP7 at 800 MHz with OpenROAD-flow-scripts and the project's own Tcl
 hooks.
 
-![Partition after routing, run R11](doc/rf_cluster_routed.png)
+![Top T15 finished, with the six partitions R15 as abstracts](doc/pompeii_rf_routed.png)
 
-![Top after routing, run T11](doc/pompeii_rf_routed.png)
+The routed partition R15 is in `doc/rf_cluster_r15_routed.png`.
 
-**Status: not signed off.** Neither level has a sign-off run on the RTL of
-this pass. This pass reopened the RTL for two changes (see RTL freeze below):
-the late bypass capture, which lets a dependent operation issue two cycles
-after its producer in the same cluster, and a column feedthrough in every
-partition, so that no top wire crosses a partition without repeaters. Both
-are specified, reviewed, modelled and simulated, and the bench's twelve
-sign-off runs pass with hinted traffic.
+**Status: not signed off.** Neither level passes its sign-off run, and no
+release is declared. The partition's whole sign-off run (R15) ends SIGNOFF
+OPEN: 26 checks pass and none fails, and two stay open, slack (the
+feedthrough lanes -80.5 ps at SS against their 70 ps budget, and -10.9 ps at
+2 other endpoints) and IR drop (1.03% and 1.14% against 0.6%). The top's
+whole sign-off run (T15, finished with R15's views) ends SIGNOFF FAIL on
+setup (-198.7 ps at SS), hold (-33.0 ps at FF), slew, clock slew, IR drop
+(2.34% and 2.91% against 1.8%) and 23 DRC markers of one kind. Both failures
+of the top that are not listed misses came from pending rows that T15 no
+longer needs (its LVS by tracing and its routing pass), and from the run
+record (renewed since).
 
-The partition of this pass is R15 (120.15 um square, 14,436 um2 against the
-goal of 14,500): every feedthrough lane has a buffer at each pin and one in
-the middle, and the global router gives critical nets the least resistive
-layers. It was routed to 0 violations (15 passes, 610,321 um) and given the
-threshold-swap ECO (1,081 swaps). A sign-off run of its slack items only
-(`signoff run --only slack,ir`, not a whole run) reads setup -10.9 ps at SS
-at 2 endpoints (select valid into the idle register; R14 before its ECO:
--43.9 ps at 813), hold passing in both modes, and the lanes -80.5 ps at SS
-against their 70 ps budget (R14: -113.9 ps): the three buffers alone take
-about 95 ps, so the budget cannot be met by the lanes as built. R14, the
-last partition with a whole sign-off run, passes bench, coverage, mutants,
-gate-level simulation, equivalence, DRC, LVS by tracing, routing, power and
-slew, and its routed netlist passes the four-state and scan-shift checks;
-IR drop (R15, sign-off ir run) is 1.03% (VDD) and 1.14% (VSS) against 0.6%, beside main-file copy
-B, where the core's M5 straps leave a gap of about 6.7 um before the macro's grid.
-The top T15 (against R14's global-route views) misses setup by 187.4 ps at
-SS after its repair on the global route, on paths that cross the lanes (the
-broadcast copies' clock-gate enables, the north row's results, `stall`), and
-its detailed route converged to 0 violations in nine passes, the first top
-route of this design to do so; it was not finished or signed off.
-`signoff/pending` lists every open item with its figure, and
-`runs/closure.rst` holds this pass's records. The sign-off tables below are
-R11's and T11's where no newer run exists.
+This pass reopened the RTL for two changes (see RTL freeze below): the late
+bypass capture, which lets a dependent operation issue two cycles after its
+producer in the same cluster, and a column feedthrough in every partition,
+so that no top wire crosses a partition without repeaters. Both are
+specified, reviewed, modelled and simulated, and the bench's twelve sign-off
+runs pass with hinted traffic.
+
+The main open item is the lanes. A 117 um lane with a buffer at each pin and
+one in the middle takes up to 150 ps at SS; the three buffers alone take
+about 95 ps, so the 70 ps budget of the partition's share cannot be met by
+the lanes as built, and the top's paths through them miss too (the broadcast
+copies' enables and data, the north row's results, `stall`). No repair of
+either level shortens a lane; a change of the lanes or a pipeline stage on
+those paths is the next step. R16, the partition with more supply straps
+beside the main-file macros and along the north edge, is R15's placement
+with the grid rebuilt before global routing; its result is in
+`runs/closure.rst`.
+
+`signoff/pending` lists every open item with its figure and cause, and
+`runs/closure.rst` holds this pass's records.
 
 ## Targets and measured results
 
-Figures name the run that made them (see `runs/README.rst`). Bench figures
-come from `signoff run --only bench` on the commit that carries this README.
+Figures name the run that made them (see `runs/README.rst`, which gives each
+run's commit). Bench figures come from the sign-off runs of R15 and T15.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
 | Issues per cycle, full load | 12 | 12.0 | bench `workload` |
 | Operand reads per cycle, full load | 24 | 24.0 | bench `workload` |
-| Hit rate, random traffic | none | 0.728 (cache alone 0.355) | bench `random` |
-| Stall rate, random traffic | none | 0.158, contention alone 0.010 | bench `random` |
-| Core clock, partition | 1.25 ns, 40 ps uncertainty, 5% OCV | after the threshold-swap ECO (sign-off slack run, not a whole run): setup -10.9 ps at SS at 2 of 12,617 endpoints, outputs -80.5 ps at SS on the feedthrough lanes against their 70 ps budget (348 endpoints), hold passes; R14 before any ECO -43.9 ps; R11 (old RTL) +7.6 ps after its ECO | R15, R14, R11 |
-| Core clock, top | as above | sign-off: setup -265.8 ps at SS, 1,609 of 18,567 endpoints, on the result wires into the broadcast registers and the partitions' miss outputs into the arbiter; -110.0 ps at TT, -9.4 ps at FF; stall output -14.6 ps at SS; flat timing -238.4 ps at SS (T7: -455.5 ps on the root gates' enables, which DR-18's change removed) | T10 |
-| Hold at FF | no violation | partition +2.5 ps at sign-off (R11); top -49.7 ps at sign-off (241 endpoints, into and between the broadcast registers; -60.4 ps at SS), -78.3 ps flat; no flat hold miss into the partitions | R11, T10 |
-| Partition routing and DRC | no violation | 0 router violations after 15 passes (2 h 56 min on 8 threads), 610,321 um of wire (R15); DRC and LVS by tracing pass at sign-off (R14) | R15, R14 |
-| Top routing and DRC | no overflow, no violation | 0 overflow at global route; detailed route converged to 0 violations in nine passes (2 h 39 min on 7 threads), 1,071,768 um (T15, not finished or signed off); sign-off of T10 (first router pass only) traced 1,159 shorts | T15, T10 |
-| Partition cells | 26,000 planned, 52,000 limit | 46,642 at synthesis with the late bypass capture; 52,259 at global routing with the lane buffers | R13, R14 |
-| Partition outline | at most 14,500 um2 at 50% starting utilization | 120.15 x 120.15 um, 14,436 um2, 50% at the floorplan | R12 to R14 |
-| Top bounding box | at most 132,000 um2 | 389.718 x 338.04 um, 131,740 um2 | T12 to T14 |
-| Top cells, own logic | 15,000 planned, 30,000 limit | 25,918 at synthesis, 38,418 after routing (5,831.6 um2), 68.8% utilization with the partitions | T10 |
-| SLVT share | at most 25% of cells | partition 6.6% after the swaps (1.7% at global route); top 1.4% after routing | R11, T10 |
-| Flip-flops behind clock gates | at least 90% | partition 98.9%, top 96.9%, both on routed netlists | R11, T10 |
-| Mutants caught | 26 of 30, 14 of 20 control | partition 29 and 19, top 30 and 18 (28 and 32 are now caught by the kept-value and snapshot-timing checks). `make mutant-equivalence` proves partition 92 equivalent under the ring rules and top 107 equivalent (sby, `abc pdr`, clock gates as enables, `scan_en` low), and for partition 12 (a clock gate forced open) that the extra loads are never used, not the full comparison; top 103 is unproven, since it rests on the stall feedback of all twelve lanes | bench, own check |
-| Line and branch coverage | 90% | 100% | bench |
-| Partition power, full load, SS | none | 28.7 mW at sign-off, with the macros' stated figure (estimate) | R11 |
-| Top power, full load | none | sign-off 207.0 mW with the six copies at their own runs' 28.6 mW (35.4 mW the top's own cells); standard cells of both levels at SS 128.84 mW (own check, estimate) | T10 |
-| Idle power ratio | at most 15% of full load | 0.072 (9.24 of 128.84 mW) with invalid result ports holding their data, as the integration notes ask; 0.203 (26.14 mW) with random words on them, from the block's buffers on the result wires, since it does not isolate them; estimate on the abstract macro model | own check on T10 and R9 |
-| Two-cluster power ratio | at most 45% of full load | 0.330 (42.55 of 128.84 mW) with invalid result ports holding; 0.441 with random words on them; estimate on the abstract macro model | own check on T10 and R9 |
-| Static IR drop | 3% at 1.25 times full load (partition 0.6% at full load) | 5.42% summed at 1.25 times full load: partition 1.37% at a main-file macro, top 2.97% on VSS (east strip) and 2.28% on VDD at full load against its 1.8% (T7: 16.3% on the rail along the notch, since ended) | R9, T10 |
-| Channels between partitions | at most 12 um | 10.37 um between columns, 11.88 um between rows | T2, T3 |
+| Hit rate, random traffic | none | 0.722 (cache alone 0.357) | bench `random` |
+| Stall rate, random traffic | none | 0.164, contention alone 0.008 | bench `random` |
+| Core clock, partition | 1.25 ns, 40 ps uncertainty, 5% OCV | sign-off: setup -10.9 ps at SS at 2 of 12,617 endpoints (`sel_valid[1]` into the idle register); outputs -80.5 ps at SS, -50.9 ps at TT, -33.3 ps at FF on the feedthrough lanes against their 70 ps budget (348 of 2,030 endpoints); hold passes (+8.2 ps at FF) | R15 |
+| Core clock, top | as above | sign-off with R15's views: setup -198.7 ps at SS (381 of 18,567 endpoints), -10.0 ps at TT, +97.9 ps at FF; flat timing -207.2 ps at SS | T15 |
+| Hold | no violation | partition passes at every corner in both modes (R15); top -33.0 ps at FF (149 endpoints, partition slice outputs into the return crossbar), -15.0 ps at TT, -9.9 ps at SS; flat -47.3 ps at FF | R15, T15 |
+| Partition routing and DRC | no violation | 0 router violations after 15 passes (2 h 56 min on 8 threads), 610,321 um; DRC (on the 36 of 169 windows that sign-off draws), LVS by tracing and routing pass at sign-off | R15 |
+| Top routing and DRC | no overflow, no violation | 0 overflow; 0 router violations after nine passes (2 h 39 min on 7 threads), 1,071,768 um; LVS by tracing and routing pass at sign-off; DRC: V8.AUX.1 at 23 markers in one channel on the 266 windows drawn | T15 |
+| Partition cells | 26,000 planned, 52,000 limit | 48,190 at synthesis; 52,863 at global routing with the lane buffers | R15 |
+| Partition outline | at most 14,500 um2 at 50% starting utilization | 120.15 x 120.15 um, 14,436 um2, 50% at the floorplan | R15 |
+| Top bounding box | at most 132,000 um2 | 389.718 x 338.04 um, 131,740 um2 | T15 |
+| SLVT share | at most 25% of cells | partition 5.5%, top 2.5%, on the final netlists | R15, T15 |
+| Flip-flops behind clock gates | at least 90% | partition 98.4%, top 96.9%, on the final netlists | R15, T15 |
+| Mutants caught | 26 of 30, 14 of 20 control | pass at both levels' sign-off runs; survivors partition 12 and 92, top 103 and 107, see own checks | R15, T15 |
+| Line and branch coverage | 90% | passes at both levels' sign-off runs | R15, T15 |
+| Partition power, full load | none | 34.98 mW at sign-off, with the macros' stated figure (estimate) | R15 |
+| Top power, full load | none | sign-off 239.8 mW with each copy at R15's 34.98 mW; standard cells of both levels at SS 158.84 mW (own check, estimate on the abstract macro model) | T15 |
+| Idle power ratio | at most 15% of full load | 0.077 (12.24 of 158.84 mW) with invalid result ports holding their data, as the integration notes ask; estimate on the abstract macro model | own check on T15 and R15 |
+| Two-cluster power ratio | at most 45% of full load | 0.326 (51.85 of 158.84 mW); estimate on the abstract macro model | own check on T15 and R15 |
+| Static IR drop | 3% at 1.25 times full load (partition 0.6%, top 1.8%, at full load) | 5.06% summed at 1.25 times full load: partition 1.14% (VSS, beside main-file copy B), top 2.91% (VSS, at u_cluster4) | R15, T15 |
+| Channels between partitions | at most 12 um | 9.45 um between columns, 9.45 um between rows | T15 |
 
-Sign-off slack by mode and corner, WNS / TNS in ps with the failing
-endpoints (R11 for the partition, T10 for the top):
+Sign-off slack by mode and corner, worst slack in ps (R15 for the partition,
+T15 with R15's views for the top):
 
-| Level | Mode | Corner | Setup | Hold |
-| --- | --- | --- | --- | --- |
-| rf_cluster | func | SS | +5.97 / 0 | +6.75 / 0 |
-| rf_cluster | func | TT | +51.36 / 0 | +5.78 / 0 |
-| rf_cluster | func | FF | +76.45 / 0 | +2.53 / 0 |
-| rf_cluster | shift | SS | +387.0 / 0 | +6.75 / 0 |
-| rf_cluster | shift | TT | +464.4 / 0 | +5.78 / 0 |
-| rf_cluster | shift | FF | +508.3 / 0 | +2.53 / 0 |
-| pompeii_rf | func | SS | -265.83 / -89,460 (1,609) | -60.40 / -1,708 (78) |
-| pompeii_rf | func | TT | -109.94 / -390.2 (13) | -46.16 / -2,295 (164) |
-| pompeii_rf | func | FF | -9.37 / -9.4 (1) | -49.72 / -4,307 (241) |
-| pompeii_rf | shift | SS | +1066.4 / 0 | -60.40 / -1,708 (78) |
-| pompeii_rf | shift | TT | +1126.6 / 0 | -46.16 / -2,295 (164) |
-| pompeii_rf | shift | FF | +1159.3 / 0 | -49.72 / -4,307 (241) |
+| Level | Mode | Corner | Setup | Hold | Outputs (setup) |
+| --- | --- | --- | --- | --- | --- |
+| rf_cluster | func | SS | -10.9 (2 endpoints) | +24.6 | -80.5 (348 lanes) |
+| rf_cluster | func | TT | +66.0 | +17.0 | -50.9 (347 lanes) |
+| rf_cluster | func | FF | +108.3 | +8.2 | -33.3 (347 lanes) |
+| rf_cluster | shift | SS | +324.4 | +24.6 | +1,760 |
+| rf_cluster | shift | TT | +418.9 | +17.0 | +1,793 |
+| rf_cluster | shift | FF | +471.1 | +8.2 | +1,812 |
+| pompeii_rf | func | SS | -198.7 (381, TNS -14.43 ns) | -9.9 (6) | +61.3 |
+| pompeii_rf | func | TT | -10.0 (1) | -15.0 (39) | +194.9 |
+| pompeii_rf | func | FF | +97.9 | -33.0 (149) | +273.2 |
+| pompeii_rf | shift | SS | +718.3 | -9.9 (6) | +5,000 |
+| pompeii_rf | shift | TT | +846.7 | -15.0 (39) | +5,228 |
+| pompeii_rf | shift | FF | +919.5 | -33.0 (149) | +5,368 |
 
 The top's figures time each partition by its Liberty view; flat timing is in
 the own checks below.
@@ -105,18 +105,18 @@ case that it must reject (`make own-checks-bad`).
 
 | Check | Target | Result | Netlist |
 | --- | --- | --- | --- |
-| Scan shift through every chain | `rf_cluster-scan-sim`, `pompeii_rf-scan-sim` | partition: chains of 5,644 and 73 flops shift intact (R11); top: all 14 chains (5,400 and 34 top flops, 5,642 and 73 in each copy) shift intact (T10 with R9; not run again with R11) | R11, T10 |
-| No unknown control output after reset (Icarus, four-state) | `four-state` | 0 unknown outputs on the RTL of both levels; fails on R11's routed partition netlist: `scan_out[0]` is unknown in 78 of 736 cycles, since the stitching by location ended chain 0 on `u_select.lane_group_q[1]`, which has no reset (R10's netlist passed). The stitching now ends every chain on a named register that reset clears (`stall_req` and the ring's ready flag in the partition, the arbiter's deadline flag and the ring's update flag in the top); no netlist of this pass has been checked yet | R11 |
-| Clock-gate coverage, at least 90% | `clock-gate-coverage` | partition 98.9%, top 96.9% | R11, T10 |
-| SLVT share, at most 25% | `slvt-share` | partition 6.6%, top 1.4% | R11, T10 |
-| Flat timing of both levels in sta | `flat-timing` | fails: setup -238.4 ps at SS (a partition's miss register into the arbiter), hold -117.7 ps at SS and -78.3 ps at FF into the broadcast registers, within the top; no hold miss into the partitions (T6: -47.3 ps) | T10, R9 |
-| Power ratios from the testbench's activity | `power-ratios` | passes: idle 0.072 (limit 0.15), two clusters 0.330 (limit 0.45), every pin annotated, with the idle and two-cluster runs holding invalid result data (before that bench change: idle 0.203, failed) | T10, R9 |
-| Summed static IR drop against 3% | `ir-total` | fails: 5.42% at 1.25 times full load (partition 1.71%, top 3.71%) | R9, T10 |
-| Surviving mutants against the original (sby) | `mutant-equivalence` | passes: 92 (26 s), 107 (282 s), 12's two properties (2 s); each setup fails on a planted change (`mutant-equivalence-bad`) | RTL |
-| Placed pins against the pin-order files | `rf_cluster-pin-check`, `pompeii_rf-pin-check` | passes on both floorplans (4,007 and 2,775 pins); not yet run on final databases | floorplans |
+| Scan shift through every chain | `rf_cluster-scan-sim`, `pompeii_rf-scan-sim` | top: all 14 chains (5,400 and 34 top flops, 6,092 and 73 in each copy) shift intact, the trace following the lanes of the partitions that a chain crosses (T15 with R15); partition alone: R14's routed netlist | T15, R14 |
+| No unknown control output after reset (Icarus, four-state) | `four-state` | 0 unknown outputs on both RTLs and on R15's routed partition netlist (736 cycles) | R15 |
+| Clock-gate coverage, at least 90% | `clock-gate-coverage` | partition 98.4%, top 96.9% | R15, T15 |
+| SLVT share, at most 25% | `slvt-share` | partition 5.5%, top 2.5% | R15, T15 |
+| Flat timing of both levels in sta | `flat-timing` | fails: setup -207.2 ps at SS (the core reset synchronizer into a partition's register-cache clock-gate enables), hold -39.2 ps at SS and -47.3 ps at FF (partition miss and slice outputs into the arbiter and the return crossbar) | T15, R15 |
+| Power ratios from the testbench's activity | `power-ratios` | passes: idle 0.077 (limit 0.15), two clusters 0.326 (limit 0.45), every pin annotated | T15, R15 |
+| Summed static IR drop against 3% | `ir-total` | fails: 5.06% at 1.25 times full load (partition 1.43%, top 3.64%) | R15, T15 |
+| Surviving mutants against the original (sby) | `mutant-equivalence` | passes: 92 (26 s), 107 (282 s), 12's two properties (2 s); each setup fails on a planted change (`mutant-equivalence-bad`). Partition 12 (a clock gate forced open) is shown only to leave the extra loads unused, not by a full comparison; top 103 is unproven, since it rests on the stall feedback of all twelve lanes | RTL |
+| Placed pins against the pin-order files | `rf_cluster-pin-check`, `pompeii_rf-pin-check` | passes on both final databases (4,007 and 2,775 pins) | R15, T15 |
 | Floorplan: utilization, channels, pin sides, density | `rf_cluster-checks` | passes in CI on the placed partition | CI |
-| Partition views hold the finished partition's GDS | `pompeii_rf-views-check` | rejected T6's views, written from an earlier ECO attempt; rerun after `rf_cluster-views` | T6 |
-| Finished partition within the routing envelope that the top was routed against | `pompeii_rf-envelope-check` | passes: the obstructions of R8's LEF (0.313 to 111.773 um in x, M1 to M6) lie within the 112.32 um outline | R8 |
+| Partition views hold the finished partition's GDS | `pompeii_rf-views-check` | passed for R15's views before T15's finish | R15 |
+| Finished partition within the routing envelope that the top was routed against | `pompeii_rf-envelope-check` | passes: R15's LEF against the envelope of R14's global-route views | R15 |
 
 ## Known weaknesses and open work of this pass
 
@@ -125,22 +125,27 @@ case that it must reject (`make own-checks-bad`).
 * The pipeline model checks one hinted source per group, two clusters and
   one slice, and no single traffic has every stall cause at once.
 * The partition's fast feedthrough lanes cross in up to 150 ps at SS
-  against their 70 ps budget (R15, slack run after the ECO: -80.5 ps); three
-  buffers take about 95 ps of that, and lanes whose pins lie over a macro
-  have their buffers about 10 um from the pin.
-* The top's paths through the lanes miss at T15's global route: the
-  broadcast copies' clock-gate enables -187.4 ps, the north row's results
-  -101.7 ps, `stall` into the south row -91.6 ps (doc/plan.rst, top path
-  table). No repair of the top can shorten a lane.
+  against their 70 ps budget (R15: -80.5 ps); three buffers take about 95 ps
+  of that, and lanes whose pins lie over a macro have their buffers about
+  10 um from the pin.
+* The top's paths through the lanes miss (T15: the broadcast copies'
+  clock-gate enables -198.7 ps at sign-off; at global route the broadcast
+  data -119.5 ps, the north row's results -101.7 ps, `stall` -91.6 ps). No
+  repair of the top can shorten a lane.
+* The top's tree and hold repair were balanced to R14's global-route views;
+  with R15's final views the top misses hold by 33.0 ps at FF. The hold ECO
+  on the routed top reroutes the whole top and was not run.
+* The top's grid leaves 0.04 um wide M8-to-M9 via arrays where the channel's
+  M8 straps meet an M9 strap (V8.AUX.1); the grid script must change at the
+  next top run.
 * `make handoff` (`flow/handoff.mk`) has been run only on a small stand-in
   hierarchy and on R12's globally routed partition, not on final databases.
   On the stand-in its check of the top timed with the partition's Liberty
   against flat timing fails at its 10 ps margin (up to 38.6 ps at SS), since
   OpenROAD's timing model keeps one delay per arc and scalar setup and hold
   at the ports.
-* The scan-enable tree, the chain ends and the denser M5 straps over the
-  macros are in the flow, but no routed netlist of this pass has been
-  checked for the slew, four-state and IR items they address.
+* The partition's scan-shift check has not run on R15's netlist (R14's
+  passed); the top's run shifts R15's chains inside each copy.
 
 ## RTL freeze
 
