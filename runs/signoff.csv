@@ -1,32 +1,32 @@
 name,figure,value
-pompeii_rf,bench_cache_hit_rate,0.3552
-pompeii_rf,bench_contention_stall_rate,0.0101
-pompeii_rf,bench_cycles,1184
-pompeii_rf,bench_hit_rate,0.7278
+pompeii_rf,bench_cache_hit_rate,0.3569
+pompeii_rf,bench_contention_stall_rate,0.0076
+pompeii_rf,bench_cycles,1192
+pompeii_rf,bench_hit_rate,0.7224
 pompeii_rf,bench_idle_window_end_ns,8299.4
 pompeii_rf,bench_idle_window_start_ns,81.9
 pompeii_rf,bench_issues_per_cycle,12
 pompeii_rf,bench_reads_per_cycle,24
-pompeii_rf,bench_stall_rate,0.1576
+pompeii_rf,bench_stall_rate,0.164
 pompeii_rf,bench_two_clusters_issues_per_cycle,4
 pompeii_rf,bench_two_clusters_reads_per_cycle,8
 pompeii_rf,bench_two_clusters_window_end_ns,8544.4
 pompeii_rf,bench_two_clusters_window_start_ns,4304.4
 pompeii_rf,bench_window_end_ns,1464.4
 pompeii_rf,bench_window_start_ns,214.4
-pompeii_rf,cell_area_um2,5892.65
-pompeii_rf,core_area_um2,118874
-pompeii_rf,die_area_um2,119551
+pompeii_rf,cell_area_um2,6176.82
+pompeii_rf,core_area_um2,131028
+pompeii_rf,die_area_um2,131740
 pompeii_rf,excepted_endpoints,148
 pompeii_rf,exceptions,10
-pompeii_rf,hold_slack_ns,-0.016658
+pompeii_rf,hold_slack_ns,-0.03298
 pompeii_rf,max_delays_ns,1.25
 pompeii_rf,period_ns,1.25
-pompeii_rf,power_mw,207.998
-pompeii_rf,setup_slack_ns,-0.252791
+pompeii_rf,power_mw,239.795
+pompeii_rf,setup_slack_ns,-0.198737
 pompeii_rf,synth_cells,25918
 pompeii_rf,timed_endpoints,40270
-pompeii_rf,wire_length_um,1.53894e+06
+pompeii_rf,wire_length_um,1.07177e+06
 rf_cluster,bench_cache_hit_rate,0.3569
 rf_cluster,bench_contention_stall_rate,0.0076
 rf_cluster,bench_cycles,1192
