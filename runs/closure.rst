@@ -592,11 +592,9 @@ On the final netlists (T15 finished with R15's views, R15's ECO variant):
 What was not run
 ----------------
 
-R13's detailed route was in its fifth pass when this pass ended (23,837
-violations after the first, 7,114 after the third, 642 after the fourth, 12
-threads on a machine shared with CI), so neither level
-has a finished database of this pass, no whole sign-off run was made, and no
-own check (scan shift, four-state, flat timing, power ratios, IR) ran on a
-netlist of this pass. T12 was not routed. The figures in README's targets
-table for sign-off therefore stay those of R11 and T11, which predate both RTL
-changes.
+R13's detailed route was in its fifth pass when an earlier session ended, and
+T12 was not routed; neither was taken further. The partition's scan-shift
+check alone (``rf_cluster-scan-sim``) last ran on R14's routed netlist; the
+top's scan-shift run shifts R15's chains inside each copy. No hold ECO was
+run on the routed top, and T15 was not finished against any partition but
+R15.
