@@ -583,6 +583,8 @@ On the final netlists (T15 finished with R15's views, R15's ECO variant):
   caught. Its first run stopped at the trace from ``scan_in[2]``, which
   reaches a north-row partition through a south-row lane; the trace now
   follows lanes.
+* ``rf_cluster-scan-sim`` passes on R15 alone (chains of 6,092 and 73
+  flops), and its broken case is caught.
 * ``four-state`` passes: 0 unknown outputs on both RTLs and on R15's routed
   netlist (736 cycles).
 * ``clock-gate-coverage`` passes (partition 98.4%, top 96.9%), ``slvt-share``
@@ -593,8 +595,6 @@ What was not run
 ----------------
 
 R13's detailed route was in its fifth pass when an earlier session ended, and
-T12 was not routed; neither was taken further. The partition's scan-shift
-check alone (``rf_cluster-scan-sim``) last ran on R14's routed netlist; the
-top's scan-shift run shifts R15's chains inside each copy. No hold ECO was
+T12 was not routed; neither was taken further. No hold ECO was
 run on the routed top, and T15 was not finished against any partition but
 R15.

@@ -105,7 +105,7 @@ case that it must reject (`make own-checks-bad`).
 
 | Check | Target | Result | Netlist |
 | --- | --- | --- | --- |
-| Scan shift through every chain | `rf_cluster-scan-sim`, `pompeii_rf-scan-sim` | top: all 14 chains (5,400 and 34 top flops, 6,092 and 73 in each copy) shift intact, the trace following the lanes of the partitions that a chain crosses (T15 with R15); partition alone: R14's routed netlist | T15, R14 |
+| Scan shift through every chain | `rf_cluster-scan-sim`, `pompeii_rf-scan-sim` | top: all 14 chains (5,400 and 34 top flops, 6,092 and 73 in each copy) shift intact, the trace following the lanes of the partitions that a chain crosses (T15 with R15); partition alone: chains of 6,092 and 73 flops shift intact (R15) | T15, R15 |
 | No unknown control output after reset (Icarus, four-state) | `four-state` | 0 unknown outputs on both RTLs and on R15's routed partition netlist (736 cycles) | R15 |
 | Clock-gate coverage, at least 90% | `clock-gate-coverage` | partition 98.4%, top 96.9% | R15, T15 |
 | SLVT share, at most 25% | `slvt-share` | partition 5.5%, top 2.5% | R15, T15 |
@@ -144,8 +144,6 @@ case that it must reject (`make own-checks-bad`).
   against flat timing fails at its 10 ps margin (up to 38.6 ps at SS), since
   OpenROAD's timing model keeps one delay per arc and scalar setup and hold
   at the ports.
-* The partition's scan-shift check has not run on R15's netlist (R14's
-  passed); the top's run shifts R15's chains inside each copy.
 
 ## RTL freeze
 
