@@ -583,6 +583,12 @@ On the final netlists (T15 finished with R15's views, R15's ECO variant):
   caught. Its first run stopped at the trace from ``scan_in[2]``, which
   reaches a north-row partition through a south-row lane; the trace now
   follows lanes.
+* ``make handoff`` (three threads, about 35 minutes) built every view of
+  both levels. Pin check and read check pass; the timing check fails: the
+  partition's Liberty model against flat timing differs in setup by -82.9
+  to +276.8 ps at SS and -34.9 to +163.8 ps at FF (largest at
+  ``cfg_rst_n`` and the lane pins), and in hold by -91.8 to +59.0 ps at SS,
+  against a 10 ps margin.
 * ``rf_cluster-scan-sim`` passes on R15 alone (chains of 6,092 and 73
   flops), and its broken case is caught.
 * ``four-state`` passes: 0 unknown outputs on both RTLs and on R15's routed

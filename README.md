@@ -138,12 +138,16 @@ case that it must reject (`make own-checks-bad`).
 * The top's grid leaves 0.04 um wide M8-to-M9 via arrays where the channel's
   M8 straps meet an M9 strap (V8.AUX.1); the grid script must change at the
   next top run.
-* `make handoff` (`flow/handoff.mk`) has been run only on a small stand-in
-  hierarchy and on R12's globally routed partition, not on final databases.
-  On the stand-in its check of the top timed with the partition's Liberty
-  against flat timing fails at its 10 ps margin (up to 38.6 ps at SS), since
-  OpenROAD's timing model keeps one delay per arc and scalar setup and hold
-  at the ports.
+* `make handoff` built every view of both levels from T15 and R15's final
+  databases. Its pin check (4,007 and 2,775 pins against the GDS labels and
+  the placed order) and its read check (the top's netlist linked against the
+  partition's LEF and Liberty at three corners) pass. Its timing check
+  fails: against flat timing, the partition's Liberty model reads setup up
+  to 276.8 ps optimistic at SS (at `cfg_rst_n` and the lanes' pins) and hold
+  from -91.8 to +59.0 ps, against its 10 ps margin, since OpenROAD's timing
+  model keeps one delay per arc and scalar setup and hold at the ports. The
+  top's sign-off with the Liberty views is therefore no substitute for
+  flat timing, which the own checks run.
 
 ## RTL freeze
 
@@ -207,8 +211,8 @@ took an hour for the same route (T6).
 `make handoff` builds the hand-off views of both levels (GDS, LEF, Liberty
 at SS, TT and FF, netlist, SPEF, SDC by mode) from the final databases and
 runs their checks (`make handoff-checks-bad` shows each check rejecting its
-bad case); it has run only on a stand-in hierarchy and on R12's globally
-routed partition so far.
+bad case). On T15 and R15 its pin and read checks pass and its timing check
+fails (see the weaknesses above).
 
 Other targets: `make model` (both Murphi models, about four minutes),
 `make rf_cluster-route`, `make rf_cluster-views`, `make pompeii_rf-route`,
