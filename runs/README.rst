@@ -21,7 +21,7 @@ R14 and T14 at 2d57527. R15 ran with the flow of 50526dc (its second try;
 the first, stopped at its tree, at 30355dd), and T15 with the top's flow of
 30355dd against R14's global-route views; T15 was finished with R15's views
 and both had whole sign-off runs and the own checks at cf96bdb (the top's scan-shift
-check with the lane trace of 8567cb1). README's figures name these runs.
+check with the lane trace of 8567cb1). R16 ran with the flow of cf96bdb. README's figures name these runs.
 
 One row per run that decided something. Slacks are in ps at the slow corner
 (setup) and the fast corner (hold), from the flow's own timer unless the row
@@ -380,6 +380,16 @@ their hold figure is before any hold repair.
      - 0
      - 0 router violations after 15 passes
      - 52,863 cells, 712,474 um at global routing; 610,321 um routed
+     - closure.rst
+   * - R16
+     - rf_cluster
+     - R15's placement and tree, grid rebuilt with three more strap pairs before global routing, detailed route
+     - -57.0 (global route)
+     - -23,537.4 (global route)
+     - +10.1 (global route)
+     - 0
+     - see closure.rst
+     - 711,792 um at global routing
      - closure.rst
    * - T15
      - pompeii_rf

@@ -468,6 +468,35 @@ constrained and sdc pass; the exceptions check, which failed on R14 for an
 exception without a reason, passes. ``runs/signoff.csv`` holds this run's
 figures; the partition is not signed off.
 
+R16: supply straps beside the macros and along the north edge
+--------------------------------------------------------------
+
+R15's IR hotspot lies where two gaps of the grid meet. Beside each main-file
+macro the rows end 2 um from it (``MACRO_ROWS_HALO_X``), and the core's M5
+strap nearest the macro falls inside the macro grid's halo and is cut, so the
+last 4.4 um of each row beside copy B (x 104.2 to 108.6 um) and 6.3 um beside
+copy A are fed from one side only; and the core's M6 straps at 5.4 um leave
+3.6 um of rows above the last one (y 115.2 um). R15's sign-off IR map put
+the worst 10 um square there (1.03% VDD, 1.14% VSS) and the rest of the
+north band at 0.55 to 0.7%. A smaller macro halo would not help, since the
+rows end 2 um from the macro anyway.
+
+The grid is now rebuilt before global routing (``flow/rf_cluster/grt_pre.tcl``)
+with one more M5 pair next to the row ends on each side of the die and one
+more M6 pair along the north edge, which becomes a supply pin like the other
+M6 straps. On R15's tree database the flow's own grid analysis
+(``analyze_power_grid`` at SS, placement parasitics, equal power) read 0.51%
+on VDD with the floorplan's grid and 0.23% with the straps. Since the
+straps come after placement, R16 is R15's placement and tree with the new
+grid, and a run from a clean checkout repeats it.
+
+R16's global route equals R15's: setup -57.0 ps at SS (TNS -23,537.4 ps),
+hold +10.1 ps at FF, no overflow, 711,792 um. Its detailed route runs on
+twelve threads (the count is pinned in ``flow/flow.mk``); a first try on
+eight was stopped by the machine's memory limit 30 minutes in, while the
+top's sign-off, flat timing and power runs shared the machine. The second
+went 31,610, 9,344, 8,902, 894, 227, 122, 76, 43, 42, 42 violations.
+
 T15: the top with its repair on the global route
 ------------------------------------------------
 
