@@ -21,7 +21,7 @@ R14 and T14 at 2d57527. R15 ran with the flow of 50526dc (its second try;
 the first, stopped at its tree, at 30355dd), and T15 with the top's flow of
 30355dd against R14's global-route views; T15 was finished with R15's views
 and both had whole sign-off runs and the own checks at cf96bdb (the top's scan-shift
-check with the lane trace of 8567cb1). R16 ran with the flow of cf96bdb. README's figures name these runs.
+check with the lane trace of 8567cb1). R16 ran with the flow of 794ce8c. README's figures name these runs.
 
 One row per run that decided something. Slacks are in ps at the slow corner
 (setup) and the fast corner (hold), from the flow's own timer unless the row
