@@ -495,7 +495,12 @@ hold +10.1 ps at FF, no overflow, 711,792 um. Its detailed route runs on
 twelve threads (the count is pinned in ``flow/flow.mk``); a first try on
 eight was stopped by the machine's memory limit 30 minutes in, while the
 top's sign-off, flat timing and power runs shared the machine. The second
-went 31,610, 9,344, 8,902, 894, 227, 122, 76, 43, 42, 42 violations.
+converged to 0 violations in 13 passes (31,610, 9,344, 8,902, 894, 227,
+122, 76, 43, 42, 42, 2, 2, 0) in 2 h 27 min, with 609,847 um of wire and a
+peak of 23.4 GB. The flow's final report on the routed base variant reads
+setup -81.4 ps at SS (TNS -57,645.5 ps), -31.5 ps at FF, hold +7.9 ps at FF,
+and a drop of 1.87 mV on VDD and 1.74 mV on VSS (R15's ECO variant: 4.00 and
+4.59 mV in the same report).
 
 T15: the top with its repair on the global route
 ------------------------------------------------
