@@ -383,13 +383,13 @@ their hold figure is before any hold repair.
      - closure.rst
    * - R16
      - rf_cluster
-     - R15's placement and tree, grid rebuilt with three more strap pairs before global routing, detailed route
-     - -57.0 (global route)
-     - -23,537.4 (global route)
-     - +10.1 (global route)
+     - R15's placement and tree, grid rebuilt with three more strap pairs before global routing, detailed route, threshold-swap ECO, whole sign-off run
+     - -57.0 (global route); signoff -77.4 (lanes), -29.7 (idle register)
+     - -23,537.4 (global route); -22,540.5 after the ECO
+     - +10.1 (global route); signoff +8.2 (FF)
      - 0
-     - see closure.rst
-     - 711,792 um at global routing
+     - 0 router violations after 13 passes; signoff: DRC, LVS, routing pass, IR 0.45% and 0.43%
+     - 711,792 um at global routing; 609,847 um routed
      - closure.rst
    * - T15
      - pompeii_rf

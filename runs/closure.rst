@@ -502,6 +502,26 @@ setup -81.4 ps at SS (TNS -57,645.5 ps), -31.5 ps at FF, hold +7.9 ps at FF,
 and a drop of 1.87 mV on VDD and 1.74 mV on VSS (R15's ECO variant: 4.00 and
 4.59 mV in the same report).
 
+The threshold-swap ECO made 2,126 swaps, every signal net keeping its wires;
+the flow's final report on the ECO variant reads setup -77.4 ps at SS (TNS
+-22,540.5 ps), hold +7.9 ps at FF. The picture is
+``doc/rf_cluster_r16_routed.png``.
+
+R16's whole sign-off run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run -j 8 signoff/rf_cluster.toml --record -D layout=r16``, where
+``r16`` names R16's ECO variant (1,285 s): SIGNOFF FAIL, 26 checks passed.
+IR drop now passes, 0.45% on VDD and 0.43% on VSS against 0.6% (R15: 1.03%
+and 1.14%), its worst at main-file copy A (5.3, 105.0 um); the run failed
+only because the two IR pending rows had nothing left under them, and they
+are removed. Slack stays open: the lanes -77.4 ps at SS, -48.5 ps at TT and
+-31.5 ps at FF (372 of 2,030 output endpoints at SS; R15 -80.5 ps), and setup
+-29.7 ps at SS at 99 endpoints, ``stall`` into the idle register (R15: -10.9
+ps at 2, from ``sel_valid[1]``), the same cone through another route. Hold
+passes in both modes (+8.2 ps at FF). Power 35.32 mW at full load (SS). Every
+other check passes as in R15's run. ``runs/signoff.csv`` holds R16's figures.
+
 T15: the top with its repair on the global route
 ------------------------------------------------
 
