@@ -12,13 +12,15 @@ hooks.
 
 ![Top T15 finished, with the six partitions R15 as abstracts](doc/pompeii_rf_routed.png)
 
-The routed partition R15 is in `doc/rf_cluster_r15_routed.png`.
+The routed partition R16 is in `doc/rf_cluster_r16_routed.png` (R15, whose views the top T15 was finished with, in `doc/rf_cluster_r15_routed.png`).
 
 **Status: not signed off.** Neither level passes its sign-off run, and no
-release is declared. The partition's whole sign-off run (R15) ends SIGNOFF
-OPEN: 26 checks pass and none fails, and two stay open, slack (the
-feedthrough lanes -80.5 ps at SS against their 70 ps budget, and -10.9 ps at
-2 other endpoints) and IR drop (1.03% and 1.14% against 0.6%). The top's
+release is declared. The partition's last whole sign-off run (R16) passes
+26 checks, IR drop among them (0.45% and 0.43% against 0.6%; R15 read 1.03%
+and 1.14%), and leaves slack open: the feedthrough lanes -77.4 ps at SS
+against their 70 ps budget, and -29.7 ps at 99 endpoints into the idle
+register. Its verdict reads SIGNOFF FAIL only because the two IR pending
+rows had nothing left under them; they are removed. The top's
 whole sign-off run (T15, finished with R15's views) ends SIGNOFF FAIL on
 setup (-198.7 ps at SS), hold (-33.0 ps at FF), slew, clock slew, IR drop
 (2.34% and 2.91% against 1.8%) and 23 DRC markers of one kind. Both failures
@@ -39,10 +41,9 @@ about 95 ps, so the 70 ps budget of the partition's share cannot be met by
 the lanes as built, and the top's paths through them miss too (the broadcast
 copies' enables and data, the north row's results, `stall`). No repair of
 either level shortens a lane; a change of the lanes or a pipeline stage on
-those paths is the next step. R16, the partition with more supply straps
-beside the main-file macros and along the north edge, is R15's placement
-with the grid rebuilt before global routing; its result is in
-`runs/closure.rst`.
+those paths is the next step. R16 is R15's placement with the supply grid
+rebuilt before global routing, with more straps beside the main-file macros
+and along the north edge; the top was not finished again with R16's views.
 
 `signoff/pending` lists every open item with its figure and cause, and
 `runs/closure.rst` holds this pass's records.
@@ -50,7 +51,7 @@ with the grid rebuilt before global routing; its result is in
 ## Targets and measured results
 
 Figures name the run that made them (see `runs/README.rst`, which gives each
-run's commit). Bench figures come from the sign-off runs of R15 and T15.
+run's commit). Bench figures come from the sign-off runs of R16 and T15.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -58,10 +59,10 @@ run's commit). Bench figures come from the sign-off runs of R15 and T15.
 | Operand reads per cycle, full load | 24 | 24.0 | bench `workload` |
 | Hit rate, random traffic | none | 0.722 (cache alone 0.357) | bench `random` |
 | Stall rate, random traffic | none | 0.164, contention alone 0.008 | bench `random` |
-| Core clock, partition | 1.25 ns, 40 ps uncertainty, 5% OCV | sign-off: setup -10.9 ps at SS at 2 of 12,617 endpoints (`sel_valid[1]` into the idle register); outputs -80.5 ps at SS, -50.9 ps at TT, -33.3 ps at FF on the feedthrough lanes against their 70 ps budget (348 of 2,030 endpoints); hold passes (+8.2 ps at FF) | R15 |
+| Core clock, partition | 1.25 ns, 40 ps uncertainty, 5% OCV | sign-off: setup -29.7 ps at SS at 99 of 12,617 endpoints (`stall` into the idle register; R15 -10.9 ps at 2); outputs -77.4 ps at SS, -48.5 ps at TT, -31.5 ps at FF on the feedthrough lanes against their 70 ps budget (372 of 2,030 endpoints at SS; R15 -80.5 ps); hold passes (+8.2 ps at FF) | R16, R15 |
 | Core clock, top | as above | sign-off with R15's views: setup -198.7 ps at SS (381 of 18,567 endpoints), -10.0 ps at TT, +97.9 ps at FF; flat timing -207.2 ps at SS | T15 |
-| Hold | no violation | partition passes at every corner in both modes (R15); top -33.0 ps at FF (149 endpoints, partition slice outputs into the return crossbar), -15.0 ps at TT, -9.9 ps at SS; flat -47.3 ps at FF | R15, T15 |
-| Partition routing and DRC | no violation | 0 router violations after 15 passes (2 h 56 min on 8 threads), 610,321 um; DRC (on the 36 of 169 windows that sign-off draws), LVS by tracing and routing pass at sign-off | R15 |
+| Hold | no violation | partition passes at every corner in both modes (R16, R15); top -33.0 ps at FF (149 endpoints, partition slice outputs into the return crossbar), -15.0 ps at TT, -9.9 ps at SS; flat -47.3 ps at FF | R15, T15 |
+| Partition routing and DRC | no violation | 0 router violations after 13 passes (2 h 27 min on 12 threads), 609,847 um; DRC (on the windows that sign-off draws, 36 of 169 in R15), LVS by tracing and routing pass at sign-off | R16 |
 | Top routing and DRC | no overflow, no violation | 0 overflow; 0 router violations after nine passes (2 h 39 min on 7 threads), 1,071,768 um; LVS by tracing and routing pass at sign-off; DRC: V8.AUX.1 at 23 markers in one channel on the 266 windows drawn | T15 |
 | Partition cells | 26,000 planned, 52,000 limit | 48,190 at synthesis; 52,863 at global routing with the lane buffers | R15 |
 | Partition outline | at most 14,500 um2 at 50% starting utilization | 120.15 x 120.15 um, 14,436 um2, 50% at the floorplan | R15 |
@@ -70,15 +71,15 @@ run's commit). Bench figures come from the sign-off runs of R15 and T15.
 | Flip-flops behind clock gates | at least 90% | partition 98.4%, top 96.9%, on the final netlists | R15, T15 |
 | Mutants caught | 26 of 30, 14 of 20 control | pass at both levels' sign-off runs; survivors partition 12 and 92, top 103 and 107, see own checks | R15, T15 |
 | Line and branch coverage | 90% | passes at both levels' sign-off runs | R15, T15 |
-| Partition power, full load | none | 34.98 mW at sign-off, with the macros' stated figure (estimate) | R15 |
+| Partition power, full load | none | 35.32 mW at sign-off (R15 34.98 mW), with the macros' stated figure (estimate) | R16, R15 |
 | Top power, full load | none | sign-off 239.8 mW with each copy at R15's 34.98 mW; standard cells of both levels at SS 158.84 mW (own check, estimate on the abstract macro model) | T15 |
 | Idle power ratio | at most 15% of full load | 0.077 (12.24 of 158.84 mW) with invalid result ports holding their data, as the integration notes ask; estimate on the abstract macro model | own check on T15 and R15 |
 | Two-cluster power ratio | at most 45% of full load | 0.326 (51.85 of 158.84 mW); estimate on the abstract macro model | own check on T15 and R15 |
-| Static IR drop | 3% at 1.25 times full load (partition 0.6%, top 1.8%, at full load) | 5.06% summed at 1.25 times full load: partition 1.14% (VSS, beside main-file copy B), top 2.91% (VSS, at u_cluster4) | R15, T15 |
+| Static IR drop | 3% at 1.25 times full load (partition 0.6%, top 1.8%, at full load) | partition passes: 0.45% VDD, 0.43% VSS (R16; R15 1.14%); top 2.34% VDD, 2.91% VSS (T15); summed at 1.25 times full load 4.21% (R16 with T15) | R16, T15 |
 | Channels between partitions | at most 12 um | 9.45 um between columns, 9.45 um between rows | T15 |
 
 Sign-off slack by mode and corner, worst slack in ps (R15 for the partition,
-T15 with R15's views for the top):
+T15 with R15's views for the top; R16 reads -29.7, -77.4 outputs at SS):
 
 | Level | Mode | Corner | Setup | Hold | Outputs (setup) |
 | --- | --- | --- | --- | --- | --- |
@@ -111,7 +112,7 @@ case that it must reject (`make own-checks-bad`).
 | SLVT share, at most 25% | `slvt-share` | partition 5.5%, top 2.5% | R15, T15 |
 | Flat timing of both levels in sta | `flat-timing` | fails: setup -207.2 ps at SS (the core reset synchronizer into a partition's register-cache clock-gate enables), hold -39.2 ps at SS and -47.3 ps at FF (partition miss and slice outputs into the arbiter and the return crossbar) | T15, R15 |
 | Power ratios from the testbench's activity | `power-ratios` | passes: idle 0.077 (limit 0.15), two clusters 0.326 (limit 0.45), every pin annotated | T15, R15 |
-| Summed static IR drop against 3% | `ir-total` | fails: 5.06% at 1.25 times full load (partition 1.43%, top 3.64%) | R15, T15 |
+| Summed static IR drop against 3% | `ir-total` | fails: 4.21% at 1.25 times full load (partition 0.57%, top 3.64%); with R15 5.06% | R16, T15 |
 | Surviving mutants against the original (sby) | `mutant-equivalence` | passes: 92 (26 s), 107 (282 s), 12's two properties (2 s); each setup fails on a planted change (`mutant-equivalence-bad`). Partition 12 (a clock gate forced open) is shown only to leave the extra loads unused, not by a full comparison; top 103 is unproven, since it rests on the stall feedback of all twelve lanes | RTL |
 | Placed pins against the pin-order files | `rf_cluster-pin-check`, `pompeii_rf-pin-check` | passes on both final databases (4,007 and 2,775 pins) | R15, T15 |
 | Floorplan: utilization, channels, pin sides, density | `rf_cluster-checks` | passes in CI on the placed partition | CI |
@@ -125,13 +126,17 @@ case that it must reject (`make own-checks-bad`).
 * The pipeline model checks one hinted source per group, two clusters and
   one slice, and no single traffic has every stall cause at once.
 * The partition's fast feedthrough lanes cross in up to 150 ps at SS
-  against their 70 ps budget (R15: -80.5 ps); three buffers take about 95 ps
+  against their 70 ps budget (R16: -77.4 ps); three buffers take about 95 ps
   of that, and lanes whose pins lie over a macro have their buffers about
   10 um from the pin.
 * The top's paths through the lanes miss (T15: the broadcast copies'
   clock-gate enables -198.7 ps at sign-off; at global route the broadcast
   data -119.5 ps, the north row's results -101.7 ps, `stall` -91.6 ps). No
   repair of the top can shorten a lane.
+* The partition's idle flag misses setup by 29.7 ps at 99 endpoints (R16),
+  from `stall` and the selects, which arrive at 750 and 900 ps of the cycle.
+* The top was finished with R15's views, not R16's, and its grid does not
+  reach R16's new M6 pair along each partition's north edge.
 * The top's tree and hold repair were balanced to R14's global-route views;
   with R15's final views the top misses hold by 33.0 ps at FF. The hold ECO
   on the routed top reroutes the whole top and was not run.
