@@ -522,6 +522,16 @@ ps at 2, from ``sel_valid[1]``), the same cone through another route. Hold
 passes in both modes (+8.2 ps at FF). Power 35.32 mW at full load (SS). Every
 other check passes as in R15's run. ``runs/signoff.csv`` holds R16's figures.
 
+R16's views were written (one corner a session), but the top was not
+finished with them. The new M6 pair conflicts with the top's grid: over
+each partition the top's M8 straps lie in the gaps between the partition's
+M6 straps, and in the partition's frame T15's database has a VSS M8 strap
+from 118.39 to 119.99 um and a VDD one from 115.79 to 117.39 um. R16's VDD
+M6 strap at 118.44 um lies under the VSS M8, which the top's grid script
+rejects (an M6 strap under M8 of the other net). Before a top run with the
+new grid, the pair must move (VSS under the VSS M8, VDD under the VDD M8),
+and R16's global and detailed routes be run again.
+
 T15: the top with its repair on the global route
 ------------------------------------------------
 

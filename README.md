@@ -135,8 +135,14 @@ case that it must reject (`make own-checks-bad`).
   repair of the top can shorten a lane.
 * The partition's idle flag misses setup by 29.7 ps at 99 endpoints (R16),
   from `stall` and the selects, which arrive at 750 and 900 ps of the cycle.
-* The top was finished with R15's views, not R16's, and its grid does not
-  reach R16's new M6 pair along each partition's north edge.
+* The top was finished with R15's views, not R16's. R16's new M6 pair
+  along the north edge (VSS at 118.06 um, VDD at 118.44 um above the
+  partition's origin) lies between the partition's regular M6 straps, and
+  its VDD strap falls under a VSS M8 strap of the top's mesh (118.39 to
+  119.99 um in the same frame, read off T15's database). The top's grid
+  check stops on an M6 strap under M8 of the other net, so a top run with
+  R16's views needs the pair moved first (VSS under the VSS M8, VDD under
+  the VDD M8 at 115.79 to 117.39 um) and R16's route run again.
 * The top's tree and hold repair were balanced to R14's global-route views;
   with R15's final views the top misses hold by 33.0 ps at FF. The hold ECO
   on the routed top reroutes the whole top and was not run.
