@@ -707,7 +707,10 @@ Power grid and IR drop
 ----------------------
 
 * Partition: M1 and M2 rails, M5 and M6 straps, with the M6 straps as block
-  pins.
+  pins. One more M5 pair runs next to the row ends beside each main-file
+  macro, and one more M6 pair along the north edge, since rows there were
+  fed from one side only (R15: 1.14% of drop there; R16 with the pairs:
+  0.45%).
 * Top: the same rails and straps in its own rows, an M8 and M9 mesh over the
   whole outline except the notch, and via stacks from M9 through M7 onto each
   partition M6 strap. Apart from those stacks, M7 carries top signals only.
