@@ -521,6 +521,8 @@ are removed. Slack stays open: the lanes -77.4 ps at SS, -48.5 ps at TT and
 ps at 2, from ``sel_valid[1]``), the same cone through another route. Hold
 passes in both modes (+8.2 ps at FF). Power 35.32 mW at full load (SS). Every
 other check passes as in R15's run. ``runs/signoff.csv`` holds R16's figures.
+A run of ir and slack alone with the updated list (``--only ir,slack``, so
+no verdict) reads ir PASS and slack OPEN.
 
 R16's views were written (one corner a session), but the top was not
 finished with them. The new M6 pair conflicts with the top's grid: over

@@ -20,7 +20,8 @@ release is declared. The partition's last whole sign-off run (R16) passes
 and 1.14%), and leaves slack open: the feedthrough lanes -77.4 ps at SS
 against their 70 ps budget, and -29.7 ps at 99 endpoints into the idle
 register. Its verdict reads SIGNOFF FAIL only because the two IR pending
-rows had nothing left under them; they are removed. The top's
+rows had nothing left under them; they are removed, and a run of ir and
+slack alone with the updated list (not a whole run) reads ir PASS. The top's
 whole sign-off run (T15, finished with R15's views) ends SIGNOFF FAIL on
 setup (-198.7 ps at SS), hold (-33.0 ps at FF), slew, clock slew, IR drop
 (2.34% and 2.91% against 1.8%) and 23 DRC markers of one kind. Both failures
