@@ -5,29 +5,39 @@ set m9_layer [[ord::get_db_tech] findLayer M9]
 
 # M8 OVER THE PARTITIONS
 # pdngen cuts the core grid's M8 straps at each partition because the partition has a grid
-# of its own. The straps lie in the gaps between the partition's M6 straps, so each one is
-# carried across the partition here and joined to every M9 strap of its net with the via
-# that pdngen used for the same crossing outside the partitions.
+# of its own, and stops them 1 um short of its edge. The straps lie in the gaps between the
+# partition's M6 straps, so each one is carried across the partition here, out to the ends of
+# the core grid's pieces on both sides, and joined to every M9 strap of its net that it now
+# covers with the via that pdngen used for the same crossing outside the partitions.
+# Where a piece of the core grid ends inside an M9 strap, pdngen had joined the two with a via as
+# narrow as the overlap (T15: 0.039 um wide arrays at x 126.333 in the first channel, which broke
+# V8.AUX.1 at 23 markers at sign-off). Such a crossing is now fully covered, and its via is
+# replaced by the full one.
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend partitions [$inst getBBox]
   }
 }
+set reach [expr {2 * $dbu}]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set swire [lindex [$net getSWires] 0]
-  set m8_rows {}
+  set m8_boxes {}
   set m9_straps {}
+  set m8_vias {}
   set crossing_via ""
   foreach box [concat {*}[lmap wire [$net getSWires] {$wire getWires}]] {
     if {[$box isVia]} {
       set via [$box getBlockVia]
       if {$via ne "NULL" && [$via getBottomLayer] eq $m8_layer && [$via getTopLayer] eq $m9_layer} {
-        set crossing_via $via
+        lappend m8_vias $box
+        if {[$box xMax] - [$box xMin] >= 0.5 * $dbu} {
+          set crossing_via $via
+        }
       }
     } elseif {[$box getTechLayer] eq $m8_layer} {
-      lappend m8_rows [list [$box yMin] [$box yMax]]
+      lappend m8_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     } elseif {[$box getTechLayer] eq $m9_layer} {
       lappend m9_straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
@@ -35,19 +45,58 @@ foreach net_name {VDD VSS} {
   if {$crossing_via eq ""} {
     utl::error FLW 35 "no M8 to M9 via of $net_name to copy over the partitions"
   }
+  set m8_rows [lsort -unique [lmap box $m8_boxes {list [lindex $box 1] [lindex $box 3]}]]
   set added 0
+  set replaced 0
+  set joined {}
   foreach partition $partitions {
-    foreach row [lsort -unique $m8_rows] {
+    foreach row $m8_rows {
       lassign $row y0 y1
       if {$y0 < [$partition yMin] || $y1 > [$partition yMax]} {
         continue
       }
+      # The core grid's pieces of this row that end within 2 um of the partition's sides
       set x0 [$partition xMin]
       set x1 [$partition xMax]
+      set reach0 $x0
+      set reach1 $x1
+      foreach box $m8_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$by0 != $y0 || $by1 != $y1} continue
+        if {$bx1 <= [$partition xMin] && $bx1 >= [$partition xMin] - $reach} {
+          set x0 $bx1
+          set reach0 $bx0
+        }
+        if {$bx0 >= [$partition xMax] && $bx0 <= [$partition xMax] + $reach} {
+          set x1 $bx0
+          set reach1 $bx1
+        }
+      }
       odb::dbSBox_create $swire $m8_layer $x0 $y0 $x1 $y1 STRIPE
       foreach m9 $m9_straps {
         lassign $m9 mx0 my0 mx1 my1
-        if {$mx0 >= $x0 && $mx1 <= $x1 && $my0 <= $y0 && $my1 >= $y1} {
+        if {$mx0 < $reach0 || $mx1 > $reach1 || $my0 > $y0 || $my1 < $y1} continue
+        set key "$mx0 $y0"
+        if {$key in $joined} continue
+        lappend joined $key
+        # A via that pdngen put on this crossing stays if it is full; a narrow one is replaced
+        set full 0
+        set keep {}
+        foreach box $m8_vias {
+          if {[$box xMax] <= $mx0 || [$box xMin] >= $mx1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
+            lappend keep $box
+            continue
+          }
+          if {[$box xMax] - [$box xMin] >= 0.5 * $dbu} {
+            set full 1
+            lappend keep $box
+          } else {
+            odb::dbSBox_destroy $box
+            incr replaced
+          }
+        }
+        set m8_vias $keep
+        if {!$full} {
           odb::dbSBox_create $swire $crossing_via [expr {($mx0 + $mx1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
         }
       }
@@ -57,7 +106,24 @@ foreach net_name {VDD VSS} {
   if {$added == 0} {
     utl::error FLW 36 "no $net_name M8 strap was carried across a partition"
   }
-  utl::info FLW 37 "$added $net_name M8 straps carried across the partitions"
+  utl::info FLW 37 "$added $net_name M8 straps carried across the partitions, $replaced narrow M8 to M9 vias replaced"
+  # No via of an M8 strap to M9 narrower than half a micron may remain (the partitions' via stacks,
+  # two cuts wide, land on their M6 straps, between the M8 straps)
+  foreach box [concat {*}[lmap wire [$net getSWires] {$wire getWires}]] {
+    if {![$box isVia]} continue
+    set via [$box getBlockVia]
+    if {$via eq "NULL" || [$via getBottomLayer] ne $m8_layer || [$via getTopLayer] ne $m9_layer} continue
+    set on_strap 0
+    foreach row $m8_rows {
+      if {[$box yMin] >= [lindex $row 0] && [$box yMax] <= [lindex $row 1]} {
+        set on_strap 1
+        break
+      }
+    }
+    if {$on_strap && [$box xMax] - [$box xMin] < 0.5 * $dbu} {
+      utl::error FLW 38 "$net_name M8 to M9 via at ([expr {[$box xMin] / double($dbu)}], [expr {[$box yMin] / double($dbu)}]) is [expr {([$box xMax] - [$box xMin]) / double($dbu)}] um wide"
+    }
+  }
 }
 
 # CHECKS
