@@ -708,9 +708,13 @@ Power grid and IR drop
 
 * Partition: M1 and M2 rails, M5 and M6 straps, with the M6 straps as block
   pins. One more M5 pair runs next to the row ends beside each main-file
-  macro, and one more M6 pair along the north edge, since rows there were
+  macro, and one more M6 strap along the north edge, since rows there were
   fed from one side only (R15: 1.14% of drop there; R16 with the pairs:
-  0.45%).
+  0.45%). R16 had an M6 pair there, whose VDD strap lay under the top's VSS
+  M8. From R17 only a VSS strap remains, at 118.44 um under the top's VSS
+  M8, where the top can stack onto it. A VDD strap under the top's VDD M8
+  (115.79 to 117.39 um) would cross the routed signals, so R17 moves and
+  removes shapes of R16's routed database instead of routing again.
 * Top: the same rails and straps in its own rows, an M8 and M9 mesh over the
   whole outline except the notch, and via stacks from M9 through M7 onto each
   partition M6 strap. Apart from those stacks, M7 carries top signals only.

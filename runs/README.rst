@@ -21,7 +21,9 @@ R14 and T14 at 2d57527. R15 ran with the flow of 50526dc (its second try;
 the first, stopped at its tree, at 30355dd), and T15 with the top's flow of
 30355dd against R14's global-route views; T15 was finished with R15's views
 and both had whole sign-off runs and the own checks at cf96bdb (the top's scan-shift
-check with the lane trace of 8567cb1). R16 ran with the flow of 794ce8c. README's figures name these runs.
+check with the lane trace of 8567cb1). R16 ran with the flow of 794ce8c. R17 is R16's routed partition given the ECO
+and grid edit of df03a84, with its whole sign-off run at that commit. T16
+ran with the flow of df03a84 against R17's views. README's figures name these runs.
 
 One row per run that decided something. Slacks are in ps at the slow corner
 (setup) and the fast corner (hold), from the flow's own timer unless the row
@@ -390,6 +392,16 @@ their hold figure is before any hold repair.
      - 0
      - 0 router violations after 13 passes; signoff: DRC, LVS, routing pass, IR 0.45% and 0.43%
      - 711,792 um at global routing; 609,847 um routed
+     - closure.rst
+   * - R17
+     - rf_cluster
+     - R16's routed database, threshold-swap ECO with the north M6 pair made one VSS strap under the top's VSS M8, views, whole sign-off run
+     - signoff -77.4 (lanes), -29.7 (idle register)
+     - signoff -22,140 (lanes)
+     - signoff +8.2 (FF)
+     - 0
+     - signoff: DRC, LVS, routing pass, IR 0.59% VDD and 0.42% VSS
+     - 609,847 um routed
      - closure.rst
    * - T15
      - pompeii_rf

@@ -505,7 +505,7 @@ and a drop of 1.87 mV on VDD and 1.74 mV on VSS (R15's ECO variant: 4.00 and
 The threshold-swap ECO made 2,126 swaps, every signal net keeping its wires;
 the flow's final report on the ECO variant reads setup -77.4 ps at SS (TNS
 -22,540.5 ps), hold +7.9 ps at FF. The picture is
-``doc/rf_cluster_r16_routed.png``.
+``doc/rf_cluster_r17_routed.png`` (R17, the same route).
 
 R16's whole sign-off run
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -533,6 +533,45 @@ M6 strap at 118.44 um lies under the VSS M8, which the top's grid script
 rejects (an M6 strap under M8 of the other net). Before a top run with the
 new grid, the pair must move (VSS under the VSS M8, VDD under the VDD M8),
 and R16's global and detailed routes be run again.
+
+R17: one VSS strap along the north edge
+---------------------------------------
+
+R17 keeps R16's routed database and changes only its supply grid, in the ECO
+stage (``flow/rf_cluster/grid_eco.tcl``, called from ``flow/common/eco.tcl``).
+Of the north pair, the VSS strap moves up into the VDD strap's place (118.44
+to 118.728 um, under the top's VSS M8) with its 35 M5-to-M6 vias moved by
+the same 0.384 um onto the VSS M5 straps, and the VDD strap is removed with
+its vias and its pin shape. A stack onto a strap at 118.056 um would put an
+M8 pad 0.041 um from the top's VSS M8, so the only place left for a north
+strap without routing again is under the M8 of its own net. A VDD strap
+under the top's VDD M8 (115.79 to 117.39 um) crosses the routed M6 signals
+and needs a new route. The threshold swaps equal R16's (-77.4 ps at SS in
+the flow's timer), and the flow's final report found every supply shape
+connected.
+
+The whole sign-off run (``signoff run -j 6 signoff/rf_cluster.toml --record
+-D layout=r17``, 2,020 s) reads SIGNOFF OPEN with 27 checks passing and only
+slack open:
+
+=============================  =================  =================
+Item                           R16                R17
+=============================  =================  =================
+IR drop, VDD (limit 0.6%)      0.454%             0.590%, at a north
+                                                  lane buffer (63.4,
+                                                  118.53)
+IR drop, VSS                   0.426%             0.424%
+setup, SS                      -29.7 ps (99)      -29.7 ps (98)
+outputs, SS (lanes)            -77.4 ps (372)     -77.4 ps (372)
+hold, FF                       +8.2 ps            +8.2 ps
+power, full load               35.32 mW           35.32 mW
+=============================  =================  =================
+
+Without its north VDD strap the band above 115.5 um is fed on VDD from the M5
+straps only, and VDD's worst node moved there, 0.01 points inside the limit.
+The scan-shift check (chains of 6,092 and 73 flops) and the four-state
+check (0 unknown outputs in 736 cycles) pass on R17's netlist. The picture
+is ``doc/rf_cluster_r17_routed.png``.
 
 T15: the top with its repair on the global route
 ------------------------------------------------

@@ -50,8 +50,8 @@ rf_cluster,exceptions,10
 rf_cluster,hold_slack_ns,0.008159
 rf_cluster,max_delays_ns,1.25
 rf_cluster,period_ns,1.25
-rf_cluster,power_mw,35.3182
-rf_cluster,setup_slack_ns,-0.0774
+rf_cluster,power_mw,35.318
+rf_cluster,setup_slack_ns,-0.077394
 rf_cluster,synth_cells,48190
 rf_cluster,timed_endpoints,29294
 rf_cluster,wire_length_um,609847
