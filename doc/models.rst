@@ -864,5 +864,35 @@ not equivalent, and it passes only when every task ends with FAIL.
      - 2 s
 
 Mutant 103 (``rtl/top_lane_queue.sv:63``, slack of lane 7 entry 5 stuck at 2)
-stays unproven, because its effect depends on the stall feedback of all lanes,
-so a proof on the one lane queue cannot settle it.
+reloads entry 5's slack to 2 in every cycle without a pop. Whenever entry 5
+holds a request its slack is already 2, so the reload changes nothing. A
+request's slack counts down only in cycles with ``stall`` low, and cluster 3
+adds to lane 7 at most one request in such a cycle and one deferred O1 miss
+in the stall cycle after it. Four requests behind the head therefore mean
+that the head has waited two cycles with ``stall`` low and is at slack 0, and
+from then on the lane's own deadline flip-flop holds ``stall`` high until the
+head is granted. Entries 4 and 5 are thus written and held only in stall
+cycles.
+
+``tests/formal/m103.sby`` proves this by PDR (complete, not bounded) on lane
+7's queue against a copy mutated by Yosys's ``mutate``, every output compared
+in every cycle, with the clock gates modelled as the kit's latch. The
+environment is cluster 3's lane register and deferred miss as in
+``cluster_select``, with free miss counts, and the lane's deadline flip-flop
+feeding ``stall``. Every other stall reason, the other eleven lanes among
+them, and the core reset are a free input, since they can only add stall
+cycles. The grant takes only a valid head. The proof rests on this reading of
+the RTL, which is not itself proven, and on the cluster's clock gate closing
+only when its lanes, deferred misses and ``stall_req`` are empty. A cover run
+reaches six waiting entries (slacks 2, 2, 1, 1, 0, 0 from entry 5 down).
+
+=======================  ==========================================  ==================
+Task                     Planted change or goal                      Result
+=======================  ==========================================  ==================
+prove                    none                                        PASS, 13 s
+cover                    six entries waiting, no grant               reached at step 13
+bad                      the same stuck bit on entry 3               outputs differ at
+                                                                     step 17
+no_deadline              the lane's deadline left out of ``stall``   outputs differ at
+                                                                     step 25
+=======================  ==========================================  ==================

@@ -11,7 +11,7 @@ mutant-equivalence-sources:
 mutant-equivalence: mutant-equivalence-sources
 	@echo "== mutant-equivalence" >> build/formal/results.txt
 	@failed=0; \
-	for run in m92:prove m92:cover m107:prove m12:prove m12:cover; do \
+	for run in m92:prove m92:cover m107:prove m12:prove m12:cover m103:prove m103:cover; do \
 	  tests/formal/run_sby.sh PASS $${run%%:*} $${run#*:} || failed=1; \
 	done; \
 	exit $$failed
@@ -19,7 +19,7 @@ mutant-equivalence: mutant-equivalence-sources
 mutant-equivalence-bad: mutant-equivalence-sources
 	@echo "== mutant-equivalence-bad" >> build/formal/results.txt
 	@failed=0; \
-	for run in m92:bad m107:bad m12:wrong_copy m12:open_entry; do \
+	for run in m92:bad m107:bad m12:wrong_copy m12:open_entry m103:bad m103:no_deadline; do \
 	  tests/formal/run_sby.sh FAIL $${run%%:*} $${run#*:} || failed=1; \
 	done; \
 	exit $$failed

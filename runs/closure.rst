@@ -702,6 +702,50 @@ On the final netlists (T15 finished with R15's views, R15's ECO variant):
   passes (partition 5.5%, top 2.5%), and both pin checks pass on the final
   databases (4,007 and 2,775 pins).
 
+T16: the top against R17's final views
+--------------------------------------
+
+T16 runs the top's flow from synthesis against R17's views, the finished
+partition's LEF, Liberty and latencies, so that the tree, the hold repair and
+the repair on the global route see the partition as it is. T15 was routed
+against R14's global-route views: the input ``bcast_in_data[106]`` had 15.1
+fF there and 27.1 fF in the finished partition's Liberty, and the far
+broadcast copies' inverters (INVx1) that drive such pins were left small,
+which gave most of T15's 301 slew misses (worst 0.607 ns). The same
+difference in clock latency gave its hold misses.
+
+The grid script now carries each M8 strap over a partition out to the ends
+of the core grid's pieces on both sides, and replaces pdngen's narrow
+M8-to-M9 vias where a piece ended inside an M9 strap. At T16's floorplan it
+replaced the 44 such vias (0.039 um wide) of the first channel, and its check
+found no via under 0.5 um left on an M8 strap. Every one of the 270 partition
+M6 straps, R17's north VSS strap among them, got at least 15 via stacks.
+
+Top drop and the via stacks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's own drop analysis (``analyze_power_grid`` on T16's floorplan
+grid, each partition drawing 35.32 mW, bumps at 50 um pitch and 16 um size,
+M8 and M9 given M7's resistance, top cells left out) compared stacks of two,
+four and eight cuts onto the partitions' M6 straps, on VSS:
+
+==================  ==================
+Stack width         Worst drop, VSS
+==================  ==================
+two cuts (T16)      12.1 mV
+four cuts           11.0 mV
+eight cuts          10.1 mV
+==================  ==================
+
+Wider stacks remove at most a sixth of the drop, and the worst node stays at
+a partition (u_cluster4). Scaled to T15's sign-off figure (2.91%), eight
+cuts would give about 2.4%, still over the top's 1.8%. The rest lies in the
+M8 and M9 mesh between the bumps, whose pitch the requirements fix at 50 um
+and whose straps are near their widest (M9 at 72% of the area, M8 limited by
+the gaps between the partitions' M6 straps). T16 keeps two cuts. M7 is used
+at 2.07% in T16's global route, so eight-cut stacks cost the top's signals
+little and are the next run's change.
+
 What was not run
 ----------------
 
