@@ -114,7 +114,7 @@ case that it must reject (`make own-checks-bad`).
 | Flat timing of both levels in sta | `flat-timing` | fails: setup -207.2 ps at SS (the core reset synchronizer into a partition's register-cache clock-gate enables), hold -39.2 ps at SS and -47.3 ps at FF (partition miss and slice outputs into the arbiter and the return crossbar) | T15, R15 |
 | Power ratios from the testbench's activity | `power-ratios` | passes: idle 0.077 (limit 0.15), two clusters 0.326 (limit 0.45), every pin annotated | T15, R15 |
 | Summed static IR drop against 3% | `ir-total` | fails: 4.21% at 1.25 times full load (partition 0.57%, top 3.64%); with R15 5.06% | R16, T15 |
-| Surviving mutants against the original (sby) | `mutant-equivalence` | passes: 92 (26 s), 107 (282 s), 12's two properties (2 s); each setup fails on a planted change (`mutant-equivalence-bad`). 103 (13 s, PDR on lane 7's queue in a modelled environment of cluster 3 and the lane's deadline stall, which is not itself proven). Partition 12 (a clock gate forced open) is shown only to leave the extra loads unused, not by a full comparison. 107 took 853 s with the machine loaded, against its 900 s time-out (a first run beside the top's global route timed out, which the check counts as a failure) | RTL |
+| Surviving mutants against the original (sby) | `mutant-equivalence` | passes: 92 (26 s), 107 (282 s), 12's two properties (2 s); each setup fails on a planted change (`mutant-equivalence-bad`). 103 (13 s, PDR on lane 7's queue in a modelled environment of cluster 3 and the lane's deadline stall, which is not itself proven). Partition 12 (a clock gate forced open) is shown only to leave the extra loads unused, not by a full comparison. 107 took 853 s with the machine loaded (a first run beside the top's global route reached its former 900 s time-out, which the check counts as a failure; the time-out is now 1,800 s) | RTL |
 | Placed pins against the pin-order files | `rf_cluster-pin-check`, `pompeii_rf-pin-check` | passes on both final databases (4,007 and 2,775 pins) | R15, T15 |
 | Floorplan: utilization, channels, pin sides, density | `rf_cluster-checks` | passes in CI on the placed partition | CI |
 | Partition views hold the finished partition's GDS | `pompeii_rf-views-check` | passed for R15's views before T15's finish | R15 |
