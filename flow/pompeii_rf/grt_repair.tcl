@@ -8,7 +8,11 @@
 # bound keeps this one finite.
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 100
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 200 -verbose
+# Buffers stay: in T16 the setup repair removed 35 of repair_design's buffers and the incremental
+# parasitics update then stopped the stage (DRT-9419, a removed instance still in the router's pin
+# access set) after 71 minutes. Its worst slack had not moved after the first passes (-173.2 ps),
+# so the passes are bounded lower too.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 60 -skip_buffer_removal -verbose
 # Hold is repaired here too, on the global route's parasitics: T10's hook left hold at -48.6 ps at
 # FF and -64.8 ps at SS after the slew repair, and its sign-off run read -60.4 ps at SS. The margin is
 # the partition's.
