@@ -721,6 +721,31 @@ replaced the 44 such vias (0.039 um wide) of the first channel, and its check
 found no via under 0.5 um left on an M8 strap. Every one of the 270 partition
 M6 straps, R17's north VSS strap among them, got at least 15 via stacks.
 
+T16's first global route stopped after 71 minutes in the hook's setup
+repair with DRT-9419 (a buffer that the repair removed was still in the
+router's pin-access set when the parasitics were updated). The hook now keeps
+its buffers (``-skip_buffer_removal``) and bounds the repair at 60 passes,
+and the stage ran again from T16's tree (82 minutes, four threads):
+
+==============================  ==========  ============  =========
+Step (flow's timer)             Setup (SS)  TNS           Hold (FF)
+==============================  ==========  ============  =========
+T15, after its hook             -187.4 ps   -9,043.9 ps   -13.0 ps
+T16, tree                       -80.8 ps    -2,759.5 ps   +10.0 ps
+T16, after repair_design        -399.5 ps   -60,896.5 ps
+T16, after its hook             -234.0 ps   -10,894.1 ps  -7.8 ps
+==============================  ==========  ============  =========
+
+Its worst endpoint is ``stall`` into u_cluster0, which starts at a
+partition's ``stall_req``, crosses a north partition's lane into the band and
+returns through a lane, the class that no repair of the top shortens. The
+first attempt, whose repair also removed buffers, had reached -173.2 ps at
+a broadcast copy's clock-gate enable when it stopped. Global routing found
+no overflow (1,226,608 um; M7 at 2.07%). The hook inserted 4,990 buffers for
+1,208 slew and 3,583 long-wire violations and 296 hold buffers.
+
+T16_ROUTE_RECORD
+
 Top drop and the via stacks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -12,22 +12,17 @@ hooks.
 
 ![Top T15 finished, with the six partitions R15 as abstracts](doc/pompeii_rf_routed.png)
 
-The routed partition R16 is in `doc/rf_cluster_r16_routed.png` (R15, whose views the top T15 was finished with, in `doc/rf_cluster_r15_routed.png`).
+The routed partition R17 is in `doc/rf_cluster_r17_routed.png` (R15, whose views the top T15 was finished with, in `doc/rf_cluster_r15_routed.png`).
 
 **Status: not signed off.** Neither level passes its sign-off run, and no
-release is declared. The partition's last whole sign-off run (R16) passes
-26 checks, IR drop among them (0.45% and 0.43% against 0.6%; R15 read 1.03%
-and 1.14%), and leaves slack open: the feedthrough lanes -77.4 ps at SS
-against their 70 ps budget, and -29.7 ps at 99 endpoints into the idle
-register. Its verdict reads SIGNOFF FAIL only because the two IR pending
-rows had nothing left under them; they are removed, and a run of ir and
-slack alone with the updated list (not a whole run) reads ir PASS. The top's
-whole sign-off run (T15, finished with R15's views) ends SIGNOFF FAIL on
-setup (-198.7 ps at SS), hold (-33.0 ps at FF), slew, clock slew, IR drop
-(2.34% and 2.91% against 1.8%) and 23 DRC markers of one kind. Both failures
-of the top that are not listed misses came from pending rows that T15 no
-longer needs (its LVS by tracing and its routing pass), and from the run
-record (renewed since).
+release is declared. The partition's last whole sign-off run (R17) reads
+SIGNOFF OPEN: 27 checks pass, IR drop among them (0.59% VDD and 0.42% VSS
+against 0.6%), and only slack is open, on the feedthrough lanes (-77.4 ps at
+SS against their 70 ps budget) and at 98 endpoints into the idle register
+(-29.7 ps). The top's last whole sign-off run (T15, finished with R15's
+views) ends SIGNOFF FAIL on setup (-198.7 ps at SS), hold (-33.0 ps at FF),
+slew, clock slew, IR drop (2.34% and 2.91% against 1.8%) and 23 DRC markers
+of one kind. TOP_T16_STATUS
 
 This pass reopened the RTL for two changes (see RTL freeze below): the late
 bypass capture, which lets a dependent operation issue two cycles after its
@@ -42,9 +37,7 @@ about 95 ps, so the 70 ps budget of the partition's share cannot be met by
 the lanes as built, and the top's paths through them miss too (the broadcast
 copies' enables and data, the north row's results, `stall`). No repair of
 either level shortens a lane; a change of the lanes or a pipeline stage on
-those paths is the next step. R16 is R15's placement with the supply grid
-rebuilt before global routing, with more straps beside the main-file macros
-and along the north edge; the top was not finished again with R16's views.
+those paths is the next step.
 
 `signoff/pending` lists every open item with its figure and cause, and
 `runs/closure.rst` holds this pass's records.
@@ -136,14 +129,11 @@ case that it must reject (`make own-checks-bad`).
   repair of the top can shorten a lane.
 * The partition's idle flag misses setup by 29.7 ps at 99 endpoints (R16),
   from `stall` and the selects, which arrive at 750 and 900 ps of the cycle.
-* The top was finished with R15's views, not R16's. R16's new M6 pair
-  along the north edge (VSS at 118.06 um, VDD at 118.44 um above the
-  partition's origin) lies between the partition's regular M6 straps, and
-  its VDD strap falls under a VSS M8 strap of the top's mesh (118.39 to
-  119.99 um in the same frame, read off T15's database). The top's grid
-  check stops on an M6 strap under M8 of the other net, so a top run with
-  R16's views needs the pair moved first (VSS under the VSS M8, VDD under
-  the VDD M8 at 115.79 to 117.39 um) and R16's route run again.
+* R17 keeps R16's route and makes its north M6 pair one VSS strap under the
+  top's VSS M8, since R16's VDD strap there lay under the top's VSS M8 and a
+  strap between the two M8 straps cannot take a via stack. VDD's drop in
+  the north band rose to 0.59% against 0.6% (R16 0.45%). A VDD strap under
+  the top's VDD M8 needs the partition routed again.
 * The top's tree and hold repair were balanced to R14's global-route views;
   with R15's final views the top misses hold by 33.0 ps at FF. The hold ECO
   on the routed top reroutes the whole top and was not run.
