@@ -744,7 +744,8 @@ a broadcast copy's clock-gate enable when it stopped. Global routing found
 no overflow (1,226,608 um; M7 at 2.07%). The hook inserted 4,990 buffers for
 1,208 slew and 3,583 long-wire violations and 296 hold buffers.
 
-T16_ROUTE_RECORD
+T16's detailed route (12 threads) started from this database; its first
+pass took 24 minutes (33,714 violations at a tenth of the second pass).
 
 Top drop and the via stacks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
