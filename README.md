@@ -137,12 +137,19 @@ case that it must reject (`make own-checks-bad`).
   strap between the two M8 straps cannot take a via stack. VDD's drop in
   the north band rose to 0.59% against 0.6% (R16 0.45%). A VDD strap under
   the top's VDD M8 needs the partition routed again.
-* The top's tree and hold repair were balanced to R14's global-route views;
-  with R15's final views the top misses hold by 33.0 ps at FF. The hold ECO
-  on the routed top reroutes the whole top and was not run.
-* The top's grid leaves 0.04 um wide M8-to-M9 via arrays where the channel's
-  M8 straps meet an M9 strap (V8.AUX.1); the grid script must change at the
-  next top run.
+* The top's tree and hold repair in T15 were balanced to R14's global-route
+  views; with R15's final views T15 misses hold by 33.0 ps at FF. T16 is
+  built against R17's final views from synthesis on (hold -7.8 ps at FF at
+  its global route, in the flow's timer).
+* T15's grid left 0.04 um wide M8-to-M9 via arrays where the channel's M8
+  straps meet an M9 strap (V8.AUX.1). The grid script now carries the M8
+  straps over the partitions out to those pieces and replaces such vias (44
+  at T16's floorplan, and its check finds none left). No DRC run has seen a
+  routed top with this grid yet.
+* The top's drop is 2.34% and 2.91% against 1.8% (T15). The flow's own drop
+  analysis on T16's floorplan shows that wider via stacks onto the
+  partitions remove at most a sixth of it (eight cuts), so most of the drop
+  lies in the M8 and M9 mesh between the 50 um bumps.
 * `make handoff` built every view of both levels from T15 and R15's final
   databases. Its pin check (4,007 and 2,775 pins against the GDS labels and
   the placed order) and its read check (the top's netlist linked against the
