@@ -744,8 +744,43 @@ a broadcast copy's clock-gate enable when it stopped. Global routing found
 no overflow (1,226,608 um; M7 at 2.07%). The hook inserted 4,990 buffers for
 1,208 slew and 3,583 long-wire violations and 296 hold buffers.
 
-T16's detailed route (12 threads) started from this database; its first
-pass took 24 minutes (33,714 violations at a tenth of the second pass).
+T16's detailed route (12 threads) converged to 0 violations, 1,084,300 um,
+and the finish ran against R17's views (envelope and views checks pass). The
+flow's final report: setup -249.7 ps at SS, +69.5 ps at FF; hold -6.1 ps at
+SS and -8.2 ps at FF.
+
+T16's sign-off run of some checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run -j 8 signoff/pompeii_rf.toml --only
+electrical,slack,clocks,ir,lvs,routing -D views=<R17's views>`` (not a whole
+run, so no verdict of the level, and DRC was not run):
+
+=================  ===============================  ===============================
+Item               T15 (whole run)                  T16
+=================  ===============================  ===============================
+setup, SS          -198.7 ps (381)                  -249.7 ps (306), u_cluster2's
+                                                    stall_req to u_cluster0's stall
+setup, TT          -10.0 ps (1)                     -33.0 ps (3), broadcast enable
+hold               -33.0 ps at FF (149)             -23.1 ps at SS (12), -17.6 ps
+                                                    at FF (39), select inputs into
+                                                    u_cluster5
+slew               301 pins at SS, worst 0.607 ns   39 pins at SS, worst 0.434 ns
+clock slew, TT     171.2 ps at 72 pins              149.7 ps at 59 pins (arbiter's
+                                                    grant registers)
+IR                 2.34% VDD, 2.91% VSS             2.31% VDD, 2.80% VSS
+LVS, routing       pass                             pass
+=================  ===============================  ===============================
+
+Building the top against the finished partition's views cut the slew misses
+from 301 to 39 pins and the hold misses at FF from 149 to 39 endpoints. Setup
+through the lanes is 51 ps worse, on ``stall``. The own checks on T16 and
+R17's netlists: top scan shift passes, pin checks pass (2,775 and 4,007
+pins), clock-gate coverage 96.9% and 98.4%, SLVT 3.2% and 8.0%, power ratios
+pass (idle 0.082, two clusters 0.332, 160.84 mW standard cells at SS,
+estimates on the abstract macro model), flat timing fails (setup -272.8 ps
+at SS, hold -47.8 ps at SS and -33.0 ps at FF). No routed picture of T16 was
+made.
 
 Top drop and the via stacks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -22,10 +22,12 @@ SS against their 70 ps budget) and at 98 endpoints into the idle register
 (-29.7 ps). The top's last whole sign-off run (T15, finished with R15's
 views) ends SIGNOFF FAIL on setup (-198.7 ps at SS), hold (-33.0 ps at FF),
 slew, clock slew, IR drop (2.34% and 2.91% against 1.8%) and 23 DRC markers
-of one kind. T16, the top run from synthesis against R17's final views with
-the grid's V8 fix, reached global routing with no overflow, setup -234.0 ps
-at SS (on `stall` through the lanes) and hold -7.8 ps at FF in the flow's
-timer; its detailed route was not finished in this pass.
+of one kind. T16, the top built from synthesis against R17's final views with the
+grid's V8 fix, routed to 0 violations; a sign-off run of slack, electrical,
+clocks, IR, LVS and routing only (no DRC, not a whole run) reads setup
+-249.7 ps at SS, hold -23.1 ps at SS and -17.6 ps at FF, slew at 39 pins
+(T15 301), clock slew 149.7 ps at 59 pins, IR 2.31% and 2.80%, LVS and
+routing pass (runs/closure.rst).
 
 This pass reopened the RTL for two changes (see RTL freeze below): the late
 bypass capture, which lets a dependent operation issue two cycles after its
