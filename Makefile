@@ -72,12 +72,17 @@ SIGNOFF_FINAL = CHECK_STAGE=6_final \
                 RF_CLUSTER_PIN_DESIGN=$(CURDIR)/build/rf_cluster/results/asap7/rf_cluster/eco/6_final.odb \
                 POMPEII_RF_PIN_DESIGN=$(CURDIR)/build/pompeii_rf/results/asap7/pompeii_rf/base/6_final.odb
 
-# The top runs to its detailed route against the globally routed partition's views while the
-# partition is routed and finished; the top's finish then reads the finished partition's views.
+# The partition is built to its final views first; the top is then built from synthesis against
+# those views (T16's recipe), so that its tree, hold repair and repair on the global route see the
+# partition as finished. T15, routed against the partition's global-route views while the partition
+# was routed, missed hold by 33.0 ps at FF and slew at 301 pins once finished with the final views;
+# T16 missed at 39 endpoints and 39 pins.
+SIGNOFF_TOP = POMPEII_RF_EARLY_VIEWS=$(CURDIR)/build/rf_cluster/views
+
 signoff:
-	$(MAKE) --no-print-directory rf_cluster-grt-views
-	$(MAKE) --no-print-directory -j 2 rf_cluster-views pompeii_rf-route
-	$(MAKE) --no-print-directory pompeii_rf-finish pompeii_rf-bumps
+	$(MAKE) --no-print-directory rf_cluster-views
+	$(MAKE) --no-print-directory $(SIGNOFF_TOP) pompeii_rf-route
+	$(MAKE) --no-print-directory $(SIGNOFF_TOP) pompeii_rf-finish pompeii_rf-bumps
 	$(MAKE) --no-print-directory -k signoff-runs own-checks own-checks-bad
 
 signoff-runs: signoff-rf_cluster signoff-pompeii_rf

@@ -3,10 +3,9 @@
 # the command line. DFFHQx4 has no scan twin and stays out of synthesis.
 POMPEII_RF_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 POMPEII_RF_WORK    ?= $(CURDIR)/build/pompeii_rf
-# Thread counts are pinned so that a run repeats exactly: four up to global routing, and for
-# detailed routing seven by default, since in `make signoff` it runs beside the partition's eight.
-# A route that has the machine to itself may be given more (POMPEII_RF_ROUTE_THREADS); the run
-# record names the count.
+# Thread counts are pinned so that a run repeats exactly: four up to global routing, and twelve
+# for detailed routing, which in `make signoff` runs after the partition's (T16's counts). Another
+# count may be given (POMPEII_RF_ROUTE_THREADS); the run record names the count.
 POMPEII_RF_ORFS_AT  = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                       DESIGN_CONFIG=$(CURDIR)/flow/pompeii_rf/config.mk \
                       WORK_HOME=$(POMPEII_RF_WORK) \
@@ -14,15 +13,16 @@ POMPEII_RF_ORFS_AT  = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile 
                       NUM_CORES=
 POMPEII_RF_ORFS     = $(POMPEII_RF_ORFS_AT)4
 POMPEII_RF_RESULTS  = $(POMPEII_RF_WORK)/results/asap7/pompeii_rf/base
-POMPEII_RF_ROUTE_THREADS ?= 7
+POMPEII_RF_ROUTE_THREADS ?= 12
 
 .PHONY: pompeii_rf-synth pompeii_rf-floorplan pompeii_rf-place pompeii_rf-place-report pompeii_rf-bumps
 .PHONY: pompeii_rf-cts pompeii_rf-grt pompeii_rf-route pompeii_rf-finish pompeii_rf-picture
 
 # PARTITION VIEWS
-# The top is synthesized, placed, clocked and routed against the views of the globally routed
-# partition (rf_cluster-grt-views), so that it does not wait for the partition's detailed routing.
-# Global routing obstructs the partition's routing envelope (scripts/envelope_lef.py): the whole
+# The top is synthesized, placed, clocked and routed against POMPEII_RF_EARLY_VIEWS. `make signoff`
+# sets them to the finished partition's views (T16's recipe). Left at their default, they are the
+# views of the globally routed partition (rf_cluster-grt-views), so that a trial of the top need not
+# wait for the partition's detailed routing (T15's recipe). Global routing obstructs the partition's routing envelope (scripts/envelope_lef.py): the whole
 # partition outline on every layer that the partition routes, which holds whatever the partition's
 # router does inside its die. Finish reads the views of the finished partition (rf_cluster-views),
 # and pompeii_rf-envelope-check confirms that their obstructions lie within the envelope.

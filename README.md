@@ -209,18 +209,17 @@ the placed partition, the top's synthesis against them and `signoff run
 --early` on the top's netlist.
 
 `make signoff` rebuilds both levels from the RTL to GDS, runs `signoff run`
-on both levels and then every own check and its bad case. The partition runs
-to its global route and writes views of it; the top then runs to its detailed
-route against those views and the partition's routing envelope (the whole
-outline on every layer the partition routes) while the partition is routed,
-finished, given its threshold-swap ECO and its final views; the top's finish
-reads the final views after checking that their obstructions lie within the
-envelope and that their GDS is the finished partition's, and gives the six
-copies the finished partition's abstract. It takes most of a working day on this machine: about an hour to
-the partition's global route, then about three hours of detailed routing at
-each level side by side. The top's detailed routing takes seven threads
-there; on a machine that has nothing else to do, `POMPEII_RF_ROUTE_THREADS=13`
-took an hour for the same route (T6).
+on both levels and then every own check and its bad case. The partition is
+built first, to its threshold-swap ECO and its final views; the top is then
+built from synthesis against those views (T16's recipe), checked against the
+partition's routing envelope and GDS, and finished. Run in sequence, the two
+levels take longer than a working day on this machine: the partition's
+detailed route took 2 h 27 min on twelve threads (R16) and the top's global
+route with its repair 82 minutes on four (T16), ahead of a detailed route
+of over two hours on twelve. `make pompeii_rf-route` alone, with its
+default views, runs the top against the partition's global-route views
+(`make rf_cluster-grt-views`), which a trial of the top can use while the
+partition is routed (T15's recipe).
 
 `make handoff` builds the hand-off views of both levels (GDS, LEF, Liberty
 at SS, TT and FF, netlist, SPEF, SDC by mode) from the final databases and
