@@ -26,3 +26,4 @@ global_route -end_incremental -allow_congestion \
 check_placement -verbose
 
 source $::env(RF_FLOW_COMMON)/report_routed.tcl
+source $::env(POMPEII_FLOW)/grt_clock_report.tcl
