@@ -449,8 +449,10 @@ Level      Layer    Width (um)  Pitch per net    Use
 partition  M1, M2   0.018       rows             rails
 partition  M5       0.12        5.4              straps
 partition  M6       0.288       5.4              straps, the partition's
-                                                 supply pins; from R17 one
-                                                 more VSS strap at 118.44 um
+                                                 supply pins; from R18 one
+                                                 more strap of each net along
+                                                 the north edge (VDD at
+                                                 116.44 um, VSS at 118.44 um)
 top        M1, M2   0.018       rows             rails in the top's own rows
 top        M5       0.12        10.8             straps from the rails to M8
 top        M8       1.6         5.4              mesh, also across the

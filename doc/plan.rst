@@ -711,10 +711,11 @@ Power grid and IR drop
   macro, and one more M6 strap along the north edge, since rows there were
   fed from one side only (R15: 1.14% of drop there; R16 with the pairs:
   0.45%). R16 had an M6 pair there, whose VDD strap lay under the top's VSS
-  M8. From R17 only a VSS strap remains, at 118.44 um under the top's VSS
-  M8, where the top can stack onto it. A VDD strap under the top's VDD M8
-  (115.79 to 117.39 um) would cross the routed signals, so R17 moves and
-  removes shapes of R16's routed database instead of routing again.
+  M8; R17 kept R16's route and removed that strap in its ECO, moving the VSS
+  strap under the top's VSS M8. From R18 the grid has one strap of each net
+  there before global routing, each under the top's M8 of its own net:
+  VDD at 116.44 um (the top's VDD M8 covers 115.79 to 117.39 um) and VSS at
+  118.44 um (VSS M8 from 118.39 um).
 * Top: the same rails and straps in its own rows, an M8 and M9 mesh over the
   whole outline except the notch, and via stacks from M9 through M7 onto each
   partition M6 strap. Apart from those stacks, M7 carries top signals only.

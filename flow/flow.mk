@@ -70,8 +70,7 @@ RF_CLUSTER_ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(RF_ROOT)/flow/rf_cluster/config.mk \
 	WORK_HOME=$(RF_CLUSTER_WORK) FLOW_VARIANT=$(RF_ECO_VARIANT) \
 	NUM_CORES=4 DONT_USE_CELLS='$(RF_DONT_USE)' RF_ECO_MODE=$(RF_ECO_MODE) \
-	RF_ECO_SDC='$(RF_ECO_SDC)' RF_ECO_SWAPS='$(RF_ECO_SWAPS)' \
-	RF_ECO_GRID_TCL=$(RF_ROOT)/flow/rf_cluster/grid_eco.tcl
+	RF_ECO_SDC='$(RF_ECO_SDC)' RF_ECO_SWAPS='$(RF_ECO_SWAPS)'
 
 .PHONY: rf_cluster-eco rf_cluster-eco-probe rf_cluster-eco-input
 rf_cluster-eco-input: rf_cluster-finish

@@ -55,15 +55,6 @@ proc eco_env {name default} {
   return $default
 }
 
-# RF_ECO_GRID_TCL names a script whose proc rf_grid_edit edits the supply grid of the database
-# that is written, in every mode (the partition: flow/rf_cluster/grid_eco.tcl)
-proc eco_grid_edit {block} {
-  if {[eco_env RF_ECO_GRID_TCL ""] ne ""} {
-    source $::env(RF_ECO_GRID_TCL)
-    rf_grid_edit $block
-  }
-}
-
 set block [ord::get_db_block]
 proc eco_report {tag} {
   set slow [sta::find_scene slow]
@@ -179,7 +170,6 @@ if {$mode eq "swap"} {
     error "ECO swap: $unwired signal nets without wires after the swaps"
   }
   puts "ECO: $applied swaps applied to the routed database, $wired signal nets keep their wires"
-  eco_grid_edit $fresh_block
   odb::write_db $fresh $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force $::env(RESULTS_DIR)/6_eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
   exit
@@ -271,6 +261,5 @@ check_placement
 if {![design_is_routed]} {
   error "ECO: the design has unrouted nets"
 }
-eco_grid_edit [ord::get_db_block]
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -58,9 +58,19 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 100 \
 # Beside copy A: rows start at 11.448, the pair lies at 12.12 to 12.43
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 100 \
   -offset [expr {12.00 - $core_x0}] -number_of_straps 1
-# Along the north edge: the pair lies at 118.06 to 118.73, inside the core's top at 119.07
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 100 \
-  -offset [expr {118.20 - $core_y0}] -number_of_straps 1
+# Along the north edge, one strap of each net, each under the top's M8 strap of its own net: the
+# top's M8 straps lie in the gaps of the partition's M6 period (flow/pompeii_rf/pdn.tcl), and above
+# the last regular pair (VSS 114.849, VDD 115.233) its VDD M8 covers 115.785 to 117.385 and its VSS
+# M8 118.385 to 119.985. The top joins a partition M6 strap only by a via stack from an M8 strap of
+# the same net, and stops on a strap under the other net's M8 (FLW 30). R16 put a VSS and VDD pair
+# at 118.056 and 118.440, which left its VDD strap under the VSS M8; R17 kept R16's route and in its
+# ECO moved the VSS strap to 118.440 and removed the VDD strap, and its drop on VDD in the north
+# band rose from 0.45% to 0.59% against 0.6%. VDD lies at 116.441 to 116.729 and VSS at 118.440 to
+# 118.728, both inside the core's top at 119.07.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 100 -nets VDD \
+  -offset [expr {116.585 - $core_y0}] -number_of_straps 1
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 100 -nets VSS \
+  -offset [expr {118.584 - $core_y0}] -number_of_straps 1
 pdngen -ripup
 pdngen
 
@@ -80,11 +90,22 @@ proc strap_count {block net layer lo hi vertical} {
   }
   return $count
 }
-foreach {layer lo hi vertical} {M5 107.0 107.7 1 M5 11.9 12.6 1 M6 117.9 118.9 0} {
-  foreach net {VDD VSS} {
+foreach {layer lo hi vertical nets} {
+  M5 107.0 107.7 1 {VDD VSS}
+  M5 11.9 12.6 1 {VDD VSS}
+  M6 116.43 116.45 0 VDD
+  M6 118.43 118.45 0 VSS
+} {
+  foreach net $nets {
     if {[strap_count $block $net $layer $lo $hi $vertical] != 1} {
-      error "grid straps: no single $net strap on $layer between $lo and $hi"
+      error "grid straps: no single $net strap on $layer from $lo to $hi"
     }
   }
 }
-puts "grid straps: M5 pairs beside both macros and an M6 pair along the north edge are in the grid"
+# and no other strap above the last regular pair
+foreach net {VDD VSS} {
+  if {[strap_count $block $net M6 115.6 119.1 0] != 1} {
+    error "grid straps: not one $net M6 strap above 115.6"
+  }
+}
+puts "grid straps: M5 pairs beside both macros and the north VDD and VSS M6 straps are in the grid"
