@@ -154,3 +154,11 @@ pompeii_rf-picture:
 	$(POMPEII_RF_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pompeii_rf/stage_picture.tcl \
 	  RF_PICTURE_STAGE=$(POMPEII_RF_PICTURE_STAGE) RF_PICTURE_FILE=$(POMPEII_RF_WORK)/pompeii_rf_$(POMPEII_RF_PICTURE_STAGE).png \
 	  RUN_LOG_NAME_STEM=7_picture
+
+# Clock leaf probe on the tree database: a global route with and without a wire-length repair of the
+# clock nets (RF_PROBE_CLOCK_WIRE, um), reported by flow/pompeii_rf/grt_clock_report.tcl
+RF_PROBE_CLOCK_WIRE ?=
+.PHONY: pompeii_rf-clock-probe
+pompeii_rf-clock-probe:
+	$(POMPEII_RF_ORFS_AT)2 $(POMPEII_RF_EARLY) run RUN_SCRIPT=$(CURDIR)/flow/pompeii_rf/clock_probe.tcl \
+	  RF_PROBE_CLOCK_WIRE=$(RF_PROBE_CLOCK_WIRE) RUN_LOG_NAME_STEM=4_clock_probe_$(or $(RF_PROBE_CLOCK_WIRE),none)

@@ -413,3 +413,13 @@ their hold figure is before any hold repair.
      - 0 router violations after 9 passes; signoff: LVS and routing pass, V8.AUX.1 at 23 markers
      - 1,071,768 um routed
      - closure.rst
+   * - T16
+     - pompeii_rf
+     - from synthesis against R17's final views, the 44 narrow V8 vias of the first channel replaced by the grid script, repair on the global route keeping its buffers, detailed route on 12 threads, finish, sign-off run of slack, electrical, clocks, IR, LVS and routing only
+     - -234.0 (global route, after repair); -249.7 (final); signoff -249.7
+     - -10,894.1 (global route, after repair)
+     - -7.8 (global route, FF); -8.2 (final, FF); signoff -23.1 (SS), -17.6 (FF)
+     - 0
+     - 0 router violations; signoff: LVS and routing pass, IR 2.31% and 2.80%, slew at 39 pins; DRC not run
+     - 1,226,608 um at global routing; 1,084,300 um routed
+     - closure.rst
