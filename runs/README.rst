@@ -23,7 +23,10 @@ the first, stopped at its tree, at 30355dd), and T15 with the top's flow of
 and both had whole sign-off runs and the own checks at cf96bdb (the top's scan-shift
 check with the lane trace of 8567cb1). R16 ran with the flow of 794ce8c. R17 is R16's routed partition given the ECO
 and grid edit of df03a84, with its whole sign-off run at that commit. T16
-ran with the flow of df03a84 against R17's views. README's figures name these runs.
+ran with the flow of df03a84 (its global route with the hook of d41b0c5) against R17's views.
+After the build machine was replaced, R18 and T17 ran with the flow of 84227db; R18's sign-off
+run, its own checks and the top's tree against R18's final views ran at 091b9e2. README's figures
+name these runs.
 
 One row per run that decided something. Slacks are in ps at the slow corner
 (setup) and the fast corner (hold), from the flow's own timer unless the row
@@ -422,4 +425,24 @@ their hold figure is before any hold repair.
      - 0
      - 0 router violations; signoff: LVS and routing pass, IR 2.31% and 2.80%, slew at 39 pins; DRC not run
      - 1,226,608 um at global routing; 1,084,300 um routed
+     - closure.rst
+   * - R18
+     - rf_cluster
+     - rebuilt partition's tree (equal to R16's), north VDD and VSS M6 straps under the top's M8 before global routing, detailed route on 12 threads, threshold-swap ECO, views, whole sign-off run
+     - -57.0 (global route); -75.5 (final); signoff -75.5 (lanes), -9.3 (stage clock-gate enable)
+     - -17,615.6 (global route); -22,220.3 (final)
+     - +10.0 (global route); +6.9 (final, FF); signoff +6.9 (FF)
+     - 0
+     - 0 router violations after 14 passes (2 h 44 min); signoff: DRC, LVS, routing pass, IR 0.48% and 0.42%
+     - 711,912 um at global routing; 610,297 um routed
+     - closure.rst
+   * - T17
+     - pompeii_rf
+     - from synthesis against R18's global-route views, via stacks up to eight cuts wide, to global route; clock leaf probe on its tree
+     - -140.3 (tree); -234.7 (global route, after repair)
+     - -2,064.1 (tree); -7,477.5 (global route, after repair)
+     - +9.8 (tree); -10.0 (global route, FF)
+     - 0
+     - not routed in detail
+     - 1,221,611 um at global routing (M7 2.00%)
      - closure.rst

@@ -12,14 +12,15 @@ hooks.
 
 ![Top T15 finished, with the six partitions R15 as abstracts](doc/pompeii_rf_routed.png)
 
-The routed partition R17 is in `doc/rf_cluster_r17_routed.png` (R15, whose views the top T15 was finished with, in `doc/rf_cluster_r15_routed.png`).
+The routed partition R18 is in `doc/rf_cluster_r18_routed.png` (R15, whose views the top T15 was finished with, in `doc/rf_cluster_r15_routed.png`).
 
 **Status: not signed off.** Neither level passes its sign-off run, and no
-release is declared. The partition's last whole sign-off run (R17) reads
-SIGNOFF OPEN: 27 checks pass, IR drop among them (0.59% VDD and 0.42% VSS
-against 0.6%), and only slack is open, on the feedthrough lanes (-77.4 ps at
-SS against their 70 ps budget) and at 98 endpoints into the idle register
-(-29.7 ps). The top's last whole sign-off run (T15, finished with R15's
+release is declared. The partition's last whole sign-off run (R18, rebuilt
+from the committed files on a new build machine, with its north supply
+straps placed before global routing) reads SIGNOFF OPEN: 27 checks pass, IR
+drop among them (0.48% VDD and 0.42% VSS against 0.6%), and only slack is
+open, on the feedthrough lanes (-75.5 ps at SS against their 70 ps budget)
+and at 26 endpoints from `stall` into the stage clock gates (-9.3 ps). The top's last whole sign-off run (T15, finished with R15's
 views) ends SIGNOFF FAIL on setup (-198.7 ps at SS), hold (-33.0 ps at FF),
 slew, clock slew, IR drop (2.34% and 2.91% against 1.8%) and 23 DRC markers
 of one kind. T16, the top built from synthesis against R17's final views with the
@@ -27,7 +28,12 @@ grid's V8 fix, routed to 0 violations; a sign-off run of slack, electrical,
 clocks, IR, LVS and routing only (no DRC, not a whole run) reads setup
 -249.7 ps at SS, hold -23.1 ps at SS and -17.6 ps at FF, slew at 39 pins
 (T15 301), clock slew 149.7 ps at 59 pins, IR 2.31% and 2.80%, LVS and
-routing pass (runs/closure.rst).
+routing pass (runs/closure.rst). T16's results did not survive the change
+of build machine; no top has yet been routed against R18. T17, the top
+against R18's global-route views with via stacks up to eight cuts wide, was
+taken to its global route (setup -234.7 ps at SS, hold -10.0 ps at FF, no
+overflow, M7 at 2.00%), where the clock slew misses were traced to gated
+leaves in the band routed at two to four times their half-perimeter.
 
 This pass reopened the RTL for two changes (see RTL freeze below): the late
 bypass capture, which lets a dependent operation issue two cycles after its
@@ -58,27 +64,29 @@ run's commit). Bench figures come from the sign-off runs of R16 and T15.
 | Operand reads per cycle, full load | 24 | 24.0 | bench `workload` |
 | Hit rate, random traffic | none | 0.722 (cache alone 0.357) | bench `random` |
 | Stall rate, random traffic | none | 0.164, contention alone 0.008 | bench `random` |
-| Core clock, partition | 1.25 ns, 40 ps uncertainty, 5% OCV | sign-off: setup -29.7 ps at SS at 99 of 12,617 endpoints (`stall` into the idle register; R15 -10.9 ps at 2); outputs -77.4 ps at SS, -48.5 ps at TT, -31.5 ps at FF on the feedthrough lanes against their 70 ps budget (372 of 2,030 endpoints at SS; R15 -80.5 ps); hold passes (+8.2 ps at FF) | R16, R15 |
+| Core clock, partition | 1.25 ns, 40 ps uncertainty, 5% OCV | sign-off: setup -9.3 ps at SS at 26 of 12,617 endpoints (`stall` into a stage clock gate's enable; R17 -29.7 ps at 98); outputs -75.5 ps at SS, -46.4 ps at TT, -29.4 ps at FF on the feedthrough lanes against their 70 ps budget (366 of 2,030 endpoints at SS; R17 -77.4 ps); hold passes (+6.9 ps at FF) | R18 |
 | Core clock, top | as above | sign-off with R15's views: setup -198.7 ps at SS (381 of 18,567 endpoints), -10.0 ps at TT, +97.9 ps at FF; flat timing -207.2 ps at SS | T15 |
-| Hold | no violation | partition passes at every corner in both modes (R16, R15); top -33.0 ps at FF (149 endpoints, partition slice outputs into the return crossbar), -15.0 ps at TT, -9.9 ps at SS; flat -47.3 ps at FF | R15, T15 |
-| Partition routing and DRC | no violation | 0 router violations after 13 passes (2 h 27 min on 12 threads), 609,847 um; DRC (on the windows that sign-off draws, 36 of 169 in R15), LVS by tracing and routing pass at sign-off | R16 |
+| Hold | no violation | partition passes at every corner in both modes (R18: +6.9 ps at FF); top -33.0 ps at FF (149 endpoints, partition slice outputs into the return crossbar), -15.0 ps at TT, -9.9 ps at SS; flat -47.3 ps at FF | R15, T15 |
+| Partition routing and DRC | no violation | 0 router violations after 14 passes (2 h 44 min on 12 threads), 610,297 um; DRC (on the 36 of 169 windows that sign-off draws), LVS by tracing and routing pass at sign-off | R18 |
 | Top routing and DRC | no overflow, no violation | 0 overflow; 0 router violations after nine passes (2 h 39 min on 7 threads), 1,071,768 um; LVS by tracing and routing pass at sign-off; DRC: V8.AUX.1 at 23 markers in one channel on the 266 windows drawn | T15 |
 | Partition cells | 26,000 planned, 52,000 limit | 48,190 at synthesis; 52,863 at global routing with the lane buffers | R15 |
 | Partition outline | at most 14,500 um2 at 50% starting utilization | 120.15 x 120.15 um, 14,436 um2, 50% at the floorplan | R15 |
 | Top bounding box | at most 132,000 um2 | 389.718 x 338.04 um, 131,740 um2 | T15 |
-| SLVT share | at most 25% of cells | partition 5.5%, top 2.5%, on the final netlists | R15, T15 |
-| Flip-flops behind clock gates | at least 90% | partition 98.4%, top 96.9%, on the final netlists | R15, T15 |
+| SLVT share | at most 25% of cells | partition 7.0% (R18), top 2.5% (T15), on the final netlists | R18, T15 |
+| Flip-flops behind clock gates | at least 90% | partition 98.4% (R18), top 96.9% (T15), on the final netlists | R18, T15 |
 | Mutants caught | 26 of 30, 14 of 20 control | pass at both levels' sign-off runs; survivors partition 12 and 92, top 103 and 107, see own checks | R15, T15 |
 | Line and branch coverage | 90% | passes at both levels' sign-off runs | R15, T15 |
-| Partition power, full load | none | 35.32 mW at sign-off (R15 34.98 mW), with the macros' stated figure (estimate) | R16, R15 |
+| Partition power, full load | none | 35.17 mW at sign-off (R17 35.32 mW), with the macros' stated figure (estimate) | R18 |
 | Top power, full load | none | sign-off 239.8 mW with each copy at R15's 34.98 mW; standard cells of both levels at SS 158.84 mW (own check, estimate on the abstract macro model) | T15 |
 | Idle power ratio | at most 15% of full load | 0.077 (12.24 of 158.84 mW) with invalid result ports holding their data, as the integration notes ask; estimate on the abstract macro model | own check on T15 and R15 |
 | Two-cluster power ratio | at most 45% of full load | 0.326 (51.85 of 158.84 mW); estimate on the abstract macro model | own check on T15 and R15 |
-| Static IR drop | 3% at 1.25 times full load (partition 0.6%, top 1.8%, at full load) | partition passes: 0.45% VDD, 0.43% VSS (R16; R15 1.14%); top 2.34% VDD, 2.91% VSS (T15); summed at 1.25 times full load 4.21% (R16 with T15) | R16, T15 |
+| Static IR drop | 3% at 1.25 times full load (partition 0.6%, top 1.8%, at full load) | partition passes: 0.48% VDD, 0.42% VSS (R18; R17 0.59% VDD); top 2.34% VDD, 2.91% VSS (T15); summed at 1.25 times full load 4.21% (R16 with T15) | R16, T15 |
 | Channels between partitions | at most 12 um | 9.45 um between columns, 9.45 um between rows | T15 |
 
 Sign-off slack by mode and corner, worst slack in ps (R15 for the partition,
-T15 with R15's views for the top; R16 reads -29.7, -77.4 outputs at SS):
+T15 with R15's views for the top; R18 reads -9.3 ps on registers and
+-75.5, -46.4 and -29.4 ps on the lane outputs at SS, TT and FF, with hold
++6.9 ps at FF):
 
 | Level | Mode | Corner | Setup | Hold | Outputs (setup) |
 | --- | --- | --- | --- | --- | --- |
@@ -105,15 +113,15 @@ case that it must reject (`make own-checks-bad`).
 
 | Check | Target | Result | Netlist |
 | --- | --- | --- | --- |
-| Scan shift through every chain | `rf_cluster-scan-sim`, `pompeii_rf-scan-sim` | top: all 14 chains (5,400 and 34 top flops, 6,092 and 73 in each copy) shift intact, the trace following the lanes of the partitions that a chain crosses (T15 with R15); partition alone: chains of 6,092 and 73 flops shift intact (R15) | T15, R15 |
-| No unknown control output after reset (Icarus, four-state) | `four-state` | 0 unknown outputs on both RTLs and on R15's routed partition netlist (736 cycles) | R15 |
-| Clock-gate coverage, at least 90% | `clock-gate-coverage` | partition 98.4%, top 96.9% | R15, T15 |
-| SLVT share, at most 25% | `slvt-share` | partition 5.5%, top 2.5% | R15, T15 |
+| Scan shift through every chain | `rf_cluster-scan-sim`, `pompeii_rf-scan-sim` | top: all 14 chains (5,400 and 34 top flops, 6,092 and 73 in each copy) shift intact, the trace following the lanes of the partitions that a chain crosses (T15 with R15); partition alone: chains of 6,092 and 73 flops shift intact (R18) | T15, R18 |
+| No unknown control output after reset (Icarus, four-state) | `four-state` | 0 unknown outputs on both RTLs and on R18's routed partition netlist (736 cycles) | R18 |
+| Clock-gate coverage, at least 90% | `clock-gate-coverage` | partition 98.4% (R18), top 96.9% (T15) | R18, T15 |
+| SLVT share, at most 25% | `slvt-share` | partition 7.0% (R18), top 2.5% (T15) | R18, T15 |
 | Flat timing of both levels in sta | `flat-timing` | fails: setup -207.2 ps at SS (the core reset synchronizer into a partition's register-cache clock-gate enables), hold -39.2 ps at SS and -47.3 ps at FF (partition miss and slice outputs into the arbiter and the return crossbar) | T15, R15 |
 | Power ratios from the testbench's activity | `power-ratios` | passes: idle 0.077 (limit 0.15), two clusters 0.326 (limit 0.45), every pin annotated | T15, R15 |
 | Summed static IR drop against 3% | `ir-total` | fails: 4.21% at 1.25 times full load (partition 0.57%, top 3.64%); with R15 5.06% | R16, T15 |
 | Surviving mutants against the original (sby) | `mutant-equivalence` | passes: 92 (26 s), 107 (282 s), 12's two properties (2 s); each setup fails on a planted change (`mutant-equivalence-bad`). 103 (13 s, PDR on lane 7's queue in a modelled environment of cluster 3 and the lane's deadline stall, which is not itself proven). Partition 12 (a clock gate forced open) is shown only to leave the extra loads unused, not by a full comparison. 107 took 853 s with the machine loaded (a first run beside the top's global route reached its former 900 s time-out, which the check counts as a failure; the time-out is now 1,800 s) | RTL |
-| Placed pins against the pin-order files | `rf_cluster-pin-check`, `pompeii_rf-pin-check` | passes on both final databases (4,007 and 2,775 pins) | R15, T15 |
+| Placed pins against the pin-order files | `rf_cluster-pin-check`, `pompeii_rf-pin-check` | passes on the final databases: 4,007 pins (R18), 2,775 (T15) | R18, T15 |
 | Floorplan: utilization, channels, pin sides, density | `rf_cluster-checks` | passes in CI on the placed partition | CI |
 | Partition views hold the finished partition's GDS | `pompeii_rf-views-check` | passed for R15's views before T15's finish | R15 |
 | Finished partition within the routing envelope that the top was routed against | `pompeii_rf-envelope-check` | passes: R15's LEF against the envelope of R14's global-route views | R15 |
@@ -125,33 +133,40 @@ case that it must reject (`make own-checks-bad`).
 * The pipeline model checks one hinted source per group, two clusters and
   one slice, and no single traffic has every stall cause at once.
 * The partition's fast feedthrough lanes cross in up to 150 ps at SS
-  against their 70 ps budget (R16: -77.4 ps); three buffers take about 95 ps
+  against their 70 ps budget (R18: -75.5 ps); three buffers take about 95 ps
   of that, and lanes whose pins lie over a macro have their buffers about
   10 um from the pin.
 * The top's paths through the lanes miss (T15: the broadcast copies'
   clock-gate enables -198.7 ps at sign-off; at global route the broadcast
   data -119.5 ps, the north row's results -101.7 ps, `stall` -91.6 ps). No
   repair of the top can shorten a lane.
-* The partition's idle flag misses setup by 29.7 ps at 99 endpoints (R16),
-  from `stall` and the selects, which arrive at 750 and 900 ps of the cycle.
-* R17 keeps R16's route and makes its north M6 pair one VSS strap under the
-  top's VSS M8, since R16's VDD strap there lay under the top's VSS M8 and a
-  strap between the two M8 straps cannot take a via stack. VDD's drop in
-  the north band rose to 0.59% against 0.6% (R16 0.45%). A VDD strap under
-  the top's VDD M8 needs the partition routed again.
+* The partition misses setup by 9.3 ps at 26 endpoints (R18; R17 29.7 ps
+  at 98, into the idle register), from `stall` and the selects, which
+  arrive at 750 and 900 ps of the cycle, into the stage clock gates.
+* R18 places the north M6 straps before global routing, each under the
+  top's M8 of its own net (VDD at 116.44 um, VSS at 118.44 um). R17 had
+  removed R16's VDD strap there in its ECO (VDD drop 0.59%); R18 reads
+  0.48%.
 * The top's tree and hold repair in T15 were balanced to R14's global-route
-  views; with R15's final views T15 misses hold by 33.0 ps at FF. T16 is
-  built against R17's final views from synthesis on (hold -7.8 ps at FF at
-  its global route, in the flow's timer).
+  views; with R15's final views T15 misses hold by 33.0 ps at FF. T16 was
+  built against R17's final views from synthesis on, which `make signoff`
+  now does. With R18's global-route views the top's tree reads -140.3 ps at
+  SS (T17), with R18's final views -67.7 ps.
+* The top's clock slew misses lie at gated leaves in the band, whose
+  global routes run two to four times their half-perimeter (T17: 118 clock
+  pins over 60 ps at global route). A wire-length repair of the clock nets
+  and clock routing from M2 made it worse in a probe; the band's congestion
+  and the spread of each gated group are the causes left to treat.
 * T15's grid left 0.04 um wide M8-to-M9 via arrays where the channel's M8
   straps meet an M9 strap (V8.AUX.1). The grid script now carries the M8
   straps over the partitions out to those pieces and replaces such vias (44
-  at T16's floorplan, and its check finds none left). No DRC run has seen a
-  routed top with this grid yet.
+  at T16's floorplan, 46 at T17's, and its check finds none left). No DRC
+  run has seen a routed top with this grid yet.
 * The top's drop is 2.34% and 2.91% against 1.8% (T15). The flow's own drop
   analysis on T16's floorplan shows that wider via stacks onto the
-  partitions remove at most a sixth of it (eight cuts), so most of the drop
-  lies in the M8 and M9 mesh between the 50 um bumps.
+  partitions remove at most a sixth of it (eight cuts, now in the flow; T17's
+  global route used M7 at 2.00% with them), so most of the drop lies in the
+  M8 and M9 mesh between the 50 um bumps.
 * `make handoff` built every view of both levels from T15 and R15's final
   databases. Its pin check (4,007 and 2,775 pins against the GDS labels and
   the placed order) and its read check (the top's netlist linked against the
