@@ -63,9 +63,9 @@ $(HANDOFF_CLUSTER_RESULTS)/6_final.odb:
 	$(MAKE) --no-print-directory rf_cluster-eco
 
 $(HANDOFF_TOP_RESULTS)/6_final.odb:
-	$(MAKE) --no-print-directory rf_cluster-grt-views
-	$(MAKE) --no-print-directory -j 2 rf_cluster-views pompeii_rf-route
-	$(MAKE) --no-print-directory pompeii_rf-finish
+	$(MAKE) --no-print-directory rf_cluster-views
+	$(MAKE) --no-print-directory $(SIGNOFF_TOP) pompeii_rf-route
+	$(MAKE) --no-print-directory $(SIGNOFF_TOP) pompeii_rf-finish
 
 $(HANDOFF_CLUSTER_RESULTS)/6_final.gds $(HANDOFF_CLUSTER_RESULTS)/6_final.v $(HANDOFF_CLUSTER_RESULTS)/6_final.spef: \
   $(HANDOFF_CLUSTER_RESULTS)/6_final.odb
