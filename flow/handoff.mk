@@ -41,6 +41,7 @@ handoff_run = @mkdir -p $(HANDOFF_WORK)/logs; echo "$(1): $(2)"; \
 
 .PHONY: handoff handoff-views handoff-checks handoff-checks-bad
 .PHONY: handoff-check-pins handoff-check-timing handoff-check-read
+.PHONY: handoff-check-pins-rf_cluster handoff-check-pins-pompeii_rf
 .PHONY: handoff-check-pins-bad handoff-check-timing-bad handoff-check-read-bad
 
 # Views first, then every check, which runs on after another has failed
@@ -200,16 +201,18 @@ handoff_check_pins = python3 scripts/handoff/check_pins.py --layer-map $(HANDOFF
 handoff_pins_case = python3 scripts/handoff/check_pins.py --layer-map $(HANDOFF_LAYER_MAP) \
   --lef tests/cases/handoff_pins.lef --gds tests/cases/$(1) --placed tests/cases/$(2)
 
-handoff-check-pins: $(HANDOFF_CLUSTER)/rf_cluster.lef $(HANDOFF_CLUSTER)/rf_cluster.gds \
-  $(HANDOFF_TOP)/pompeii_rf.lef $(HANDOFF_TOP)/pompeii_rf.gds
+handoff-check-pins: handoff-check-pins-rf_cluster handoff-check-pins-pompeii_rf
+
+# Each level alone
+handoff-check-pins-rf_cluster: $(HANDOFF_CLUSTER)/rf_cluster.lef $(HANDOFF_CLUSTER)/rf_cluster.gds
 	$(call handoff_run,rf_cluster_placed_pins,scripts/handoff/pin_order.tcl, \
 	  HANDOFF_ODB=$(HANDOFF_CLUSTER_RESULTS)/6_final.odb HANDOFF_PIN_ORDER=$(HANDOFF_WORK)/rf_cluster_placed_pins.txt)
+	@$(call handoff_check_pins,$(HANDOFF_CLUSTER)/rf_cluster,$(HANDOFF_WORK)/rf_cluster_placed_pins.txt)
+
+handoff-check-pins-pompeii_rf: $(HANDOFF_TOP)/pompeii_rf.lef $(HANDOFF_TOP)/pompeii_rf.gds
 	$(call handoff_run,pompeii_rf_placed_pins,scripts/handoff/pin_order.tcl, \
 	  HANDOFF_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb HANDOFF_PIN_ORDER=$(HANDOFF_WORK)/pompeii_rf_placed_pins.txt)
-	@status=0; \
-	$(call handoff_check_pins,$(HANDOFF_CLUSTER)/rf_cluster,$(HANDOFF_WORK)/rf_cluster_placed_pins.txt) || status=1; \
-	$(call handoff_check_pins,$(HANDOFF_TOP)/pompeii_rf,$(HANDOFF_WORK)/pompeii_rf_placed_pins.txt) || status=1; \
-	exit $$status
+	@$(call handoff_check_pins,$(HANDOFF_TOP)/pompeii_rf,$(HANDOFF_WORK)/pompeii_rf_placed_pins.txt)
 
 # A small block passes, and fails with two pins' labels swapped and with two pins swapped in the order
 handoff-check-pins-bad:

@@ -240,7 +240,11 @@ partition is routed (T15's recipe).
 at SS, TT and FF, netlist, SPEF, SDC by mode) from the final databases and
 runs their checks (`make handoff-checks-bad` shows each check rejecting its
 bad case). On T15 and R15 its pin and read checks pass and its timing check
-fails (see the weaknesses above).
+fails (see the weaknesses above). On the new build machine the partition's views were
+built from R18 (seven minutes on three sessions of four threads) and its pin
+check passes alone (`make handoff-check-pins-rf_cluster`: 4,007 signal and
+2 supply pins, 4,009 GDS labels); the top's views and the read and timing
+checks wait for a finished top.
 
 Other targets: `make model` (both Murphi models, about four minutes),
 `make rf_cluster-route`, `make rf_cluster-views`, `make pompeii_rf-route`,
