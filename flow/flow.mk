@@ -65,7 +65,13 @@ RF_CLUSTER_ECO      = $(RF_CLUSTER_WORK)/results/asap7/rf_cluster/$(RF_ECO_VARIA
 # its enable, and the swap probe with sign-off's parasitics read -2.2 ps as built and -0.5 ps with
 # the swap, hold unchanged.
 RF_ECO_SDC   ?= $(RF_ROOT)/constraints/rf_cluster_scan_off.sdc
-RF_ECO_SWAPS ?= u_select.u_lane_gate.u_icg:ICGx1_ASAP7_75t_L
+# Every clock gate goes to LVT in the same way (the pattern takes the lane gate too): R18 missed setup
+# at SS by 9.3 ps at 26 endpoints, stall into the operand stages' and the late capture's gate enables,
+# and a probe with sign-off's parasitics read the worst register endpoint -6.6 ps as built and +0.1 ps
+# with all 130 RVT gates in LVT (+1.0 ps in SLVT), hold at FF unchanged at +6.9 ps (+6.3 in SLVT);
+# the remaining worst endpoints are data registers behind the faster gates, which the resizer's swaps
+# then take.
+RF_ECO_SWAPS ?= *u_icg:ICGx1_ASAP7_75t_L
 RF_CLUSTER_ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(RF_ROOT)/flow/rf_cluster/config.mk \
 	WORK_HOME=$(RF_CLUSTER_WORK) FLOW_VARIANT=$(RF_ECO_VARIANT) \

@@ -95,15 +95,37 @@ if {$mode eq "swap"} {
   # every wire.
   global_route -start_incremental
   # RF_ECO_SWAPS lists threshold swaps (INSTANCE:MASTER) of cells that the resizer may not choose,
-  # such as clock gates, made ahead of its own; the check below holds them to threshold swaps too
+  # such as clock gates, made ahead of its own; the check below holds them to threshold swaps too.
+  # An INSTANCE with a * is a pattern (string match on the instance name): every instance that it
+  # matches and whose master is MASTER's base cell in another flavour is swapped, and at least one
+  # must match.
   foreach swap [eco_env RF_ECO_SWAPS ""] {
     lassign [split $swap :] name master
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "ECO swap: RF_ECO_SWAPS names $name, which the design does not hold"
+    if {[string first * $name] < 0} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "ECO swap: RF_ECO_SWAPS names $name, which the design does not hold"
+      }
+      replace_cell $name $master
+      puts "ECO: $name swapped to $master as listed"
+      continue
     }
-    replace_cell $name $master
-    puts "ECO: $name swapped to $master as listed"
+    if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master -> base]} {
+      error "ECO swap: $master is not a cell of the kit's threshold flavours"
+    }
+    set matched 0
+    foreach inst [$block getInsts] {
+      set inst_name [string map {\\ {}} [$inst getName]]
+      if {![string match $name $inst_name]} continue
+      set old [[$inst getMaster] getName]
+      if {$old eq $master || ![regexp "^${base}_ASAP7_75t_(L|R|SL)\$" $old]} continue
+      replace_cell [$inst getName] $master
+      incr matched
+    }
+    if {$matched == 0} {
+      error "ECO swap: RF_ECO_SWAPS pattern $name matches no ${base} instance outside $master"
+    }
+    puts "ECO: $matched instances matching $name swapped to $master as listed"
   }
   repair_timing {*}$setup_args
   eco_report swap
