@@ -25,7 +25,7 @@ check with the lane trace of 8567cb1). R16 ran with the flow of 794ce8c. R17 is 
 and grid edit of df03a84, with its whole sign-off run at that commit. T16
 ran with the flow of df03a84 (its global route with the hook of d41b0c5) against R17's views.
 After the build machine was replaced, R18 and T17 ran with the flow of 84227db; R18's sign-off
-run, its own checks and the top's tree against R18's final views ran at 091b9e2. README's figures
+run, its own checks and the top's tree against R18's final views ran at 091b9e2; R19's ECO, sign-off run and own checks at 275fe79. README's figures
 name these runs.
 
 One row per run that decided something. Slacks are in ps at the slow corner
@@ -445,4 +445,14 @@ their hold figure is before any hold repair.
      - 0
      - not routed in detail
      - 1,221,611 um at global routing (M7 2.00%)
+     - closure.rst
+   * - R19
+     - rf_cluster
+     - R18's routed database, threshold-swap ECO with every clock gate in LVT ahead of the resizer, views, whole sign-off run
+     - -75.5 (final); signoff -75.5 (lanes), -2.9 (operand-stage register)
+     - -22,114.8 (final)
+     - +6.9 (final, FF); signoff +6.9 (FF)
+     - 0
+     - signoff: DRC, LVS, routing pass, IR 0.48% and 0.42%
+     - 610,297 um routed
      - closure.rst

@@ -50,7 +50,7 @@ rf_cluster,exceptions,10
 rf_cluster,hold_slack_ns,0.006909
 rf_cluster,max_delays_ns,1.25
 rf_cluster,period_ns,1.25
-rf_cluster,power_mw,35.1702
+rf_cluster,power_mw,35.1691
 rf_cluster,setup_slack_ns,-0.075467
 rf_cluster,synth_cells,48190
 rf_cluster,timed_endpoints,29294

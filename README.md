@@ -15,12 +15,13 @@ hooks.
 The routed partition R18 is in `doc/rf_cluster_r18_routed.png` (R15, whose views the top T15 was finished with, in `doc/rf_cluster_r15_routed.png`).
 
 **Status: not signed off.** Neither level passes its sign-off run, and no
-release is declared. The partition's last whole sign-off run (R18, rebuilt
+release is declared. The partition's last whole sign-off runs (R18, rebuilt
 from the committed files on a new build machine, with its north supply
-straps placed before global routing) reads SIGNOFF OPEN: 27 checks pass, IR
+straps placed before global routing, and R19) read SIGNOFF OPEN: 27 checks pass, IR
 drop among them (0.48% VDD and 0.42% VSS against 0.6%), and only slack is
 open, on the feedthrough lanes (-75.5 ps at SS against their 70 ps budget)
-and at 26 endpoints from `stall` into the stage clock gates (-9.3 ps). The top's last whole sign-off run (T15, finished with R15's
+and at 9 endpoints from `stall` into operand-stage registers (-2.9 ps;
+R19, R18's route with every clock gate in LVT; R18 -9.3 ps at 26). The top's last whole sign-off run (T15, finished with R15's
 views) ends SIGNOFF FAIL on setup (-198.7 ps at SS), hold (-33.0 ps at FF),
 slew, clock slew, IR drop (2.34% and 2.91% against 1.8%) and 23 DRC markers
 of one kind. T16, the top built from synthesis against R17's final views with the
@@ -64,7 +65,7 @@ run's commit). Bench figures come from the sign-off runs of R16 and T15.
 | Operand reads per cycle, full load | 24 | 24.0 | bench `workload` |
 | Hit rate, random traffic | none | 0.722 (cache alone 0.357) | bench `random` |
 | Stall rate, random traffic | none | 0.164, contention alone 0.008 | bench `random` |
-| Core clock, partition | 1.25 ns, 40 ps uncertainty, 5% OCV | sign-off: setup -9.3 ps at SS at 26 of 12,617 endpoints (`stall` into a stage clock gate's enable; R17 -29.7 ps at 98); outputs -75.5 ps at SS, -46.4 ps at TT, -29.4 ps at FF on the feedthrough lanes against their 70 ps budget (366 of 2,030 endpoints at SS; R17 -77.4 ps); hold passes (+6.9 ps at FF) | R18 |
+| Core clock, partition | 1.25 ns, 40 ps uncertainty, 5% OCV | sign-off: setup -2.9 ps at SS at 9 of 12,617 endpoints (`stall` into operand-stage registers; R18 -9.3 ps at 26, R17 -29.7 ps at 98); outputs -75.5 ps at SS, -46.4 ps at TT, -29.4 ps at FF on the feedthrough lanes against their 70 ps budget (361 of 2,030 endpoints at SS; R17 -77.4 ps); hold passes (+6.9 ps at FF) | R19 |
 | Core clock, top | as above | sign-off with R15's views: setup -198.7 ps at SS (381 of 18,567 endpoints), -10.0 ps at TT, +97.9 ps at FF; flat timing -207.2 ps at SS | T15 |
 | Hold | no violation | partition passes at every corner in both modes (R18: +6.9 ps at FF); top -33.0 ps at FF (149 endpoints, partition slice outputs into the return crossbar), -15.0 ps at TT, -9.9 ps at SS; flat -47.3 ps at FF | R15, T15 |
 | Partition routing and DRC | no violation | 0 router violations after 14 passes (2 h 44 min on 12 threads), 610,297 um; DRC (on the 36 of 169 windows that sign-off draws), LVS by tracing and routing pass at sign-off | R18 |
@@ -72,7 +73,7 @@ run's commit). Bench figures come from the sign-off runs of R16 and T15.
 | Partition cells | 26,000 planned, 52,000 limit | 48,190 at synthesis; 52,863 at global routing with the lane buffers | R15 |
 | Partition outline | at most 14,500 um2 at 50% starting utilization | 120.15 x 120.15 um, 14,436 um2, 50% at the floorplan | R15 |
 | Top bounding box | at most 132,000 um2 | 389.718 x 338.04 um, 131,740 um2 | T15 |
-| SLVT share | at most 25% of cells | partition 7.0% (R18), top 2.5% (T15), on the final netlists | R18, T15 |
+| SLVT share | at most 25% of cells | partition 6.8% (R19; R18 7.0%), top 2.5% (T15), on the final netlists | R19, T15 |
 | Flip-flops behind clock gates | at least 90% | partition 98.4% (R18), top 96.9% (T15), on the final netlists | R18, T15 |
 | Mutants caught | 26 of 30, 14 of 20 control | pass at both levels' sign-off runs; survivors partition 12 and 92, top 103 and 107, see own checks | R15, T15 |
 | Line and branch coverage | 90% | passes at both levels' sign-off runs | R15, T15 |
@@ -116,7 +117,7 @@ case that it must reject (`make own-checks-bad`).
 | Scan shift through every chain | `rf_cluster-scan-sim`, `pompeii_rf-scan-sim` | top: all 14 chains (5,400 and 34 top flops, 6,092 and 73 in each copy) shift intact, the trace following the lanes of the partitions that a chain crosses (T15 with R15); partition alone: chains of 6,092 and 73 flops shift intact (R18) | T15, R18 |
 | No unknown control output after reset (Icarus, four-state) | `four-state` | 0 unknown outputs on both RTLs and on R18's routed partition netlist (736 cycles) | R18 |
 | Clock-gate coverage, at least 90% | `clock-gate-coverage` | partition 98.4% (R18), top 96.9% (T15) | R18, T15 |
-| SLVT share, at most 25% | `slvt-share` | partition 7.0% (R18), top 2.5% (T15) | R18, T15 |
+| SLVT share, at most 25% | `slvt-share` | partition 6.8% (R19), top 2.5% (T15) | R19, T15 |
 | Flat timing of both levels in sta | `flat-timing` | fails: setup -207.2 ps at SS (the core reset synchronizer into a partition's register-cache clock-gate enables), hold -39.2 ps at SS and -47.3 ps at FF (partition miss and slice outputs into the arbiter and the return crossbar) | T15, R15 |
 | Power ratios from the testbench's activity | `power-ratios` | passes: idle 0.077 (limit 0.15), two clusters 0.326 (limit 0.45), every pin annotated | T15, R15 |
 | Summed static IR drop against 3% | `ir-total` | fails: 4.21% at 1.25 times full load (partition 0.57%, top 3.64%); with R15 5.06% | R16, T15 |
@@ -140,9 +141,9 @@ case that it must reject (`make own-checks-bad`).
   clock-gate enables -198.7 ps at sign-off; at global route the broadcast
   data -119.5 ps, the north row's results -101.7 ps, `stall` -91.6 ps). No
   repair of the top can shorten a lane.
-* The partition misses setup by 9.3 ps at 26 endpoints (R18; R17 29.7 ps
-  at 98, into the idle register), from `stall` and the selects, which
-  arrive at 750 and 900 ps of the cycle, into the stage clock gates.
+* The partition misses setup by 2.9 ps at 9 endpoints (R19; R18 9.3 ps at
+  26 into the stage clock gates, R17 29.7 ps at 98 into the idle register),
+  from `stall` and the selects, which arrive at 750 and 900 ps of the cycle.
 * R18 places the north M6 straps before global routing, each under the
   top's M8 of its own net (VDD at 116.44 um, VSS at 118.44 um). R17 had
   removed R16's VDD strap there in its ECO (VDD drop 0.59%); R18 reads
