@@ -3,6 +3,8 @@
  "files": [
   "rtl/rf_clock_gate.sv",
   "rtl/rf_sync.sv",
+  "rtl/rf_ring_capture.sv",
+  "rtl/rf_ring_copy.sv",
   "rtl/rf_reset_sync.sv",
   "rtl/rf_main_slice.sv",
   "rtl/cluster_bcast_pick.sv",

@@ -8,10 +8,6 @@ set_clock_uncertainty -hold 10 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# SCAN ENABLE
-# Scan shift holds scan_en high for the whole mode.
-set_case_analysis 1 [get_ports scan_en]
-
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -21,6 +17,8 @@ set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival cfg_clk]
 
 # CORE CLOCK PORTS
+# scan_en is left free, so that its paths to the scan flops' and clock gates' enables are timed at
+# the shift mode's period with the same budget as the other core inputs
 set core_inputs [get_ports {sel_* res_* rst_n scan_en}]
 set core_outputs [get_ports {stall opnd_*}]
 set_input_delay {*}$core_clock -max 4000 $core_inputs

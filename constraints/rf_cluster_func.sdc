@@ -100,7 +100,7 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[1]}]
 # CONFIGURATION RING (cfg_clk)
 set ring_inputs [get_ports {cfg_shift cfg_update cfg_capture cfg_in}]
 # The ring reset comes straight from the top's ring reset synchronizer, so its budget is 600 ps; it
-# also reaches the core clock at the ring reset's own synchronizer (u_ring.u_ring_reset_sync),
+# also reaches the core clock at the ring reset's own synchronizer (u_ring.u_capture.u_ring_reset_sync),
 # which the bound between the clocks below holds to one core period
 set_input_delay {*}$ring -max 600 [get_ports cfg_rst_n]
 set_input_delay {*}$ring -min 0 [get_ports cfg_rst_n]

@@ -4,9 +4,6 @@ create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
-# Scan shift holds the enable high on every scan flop and clock gate
-set_case_analysis 1 [get_ports scan_en]
-
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -26,7 +23,9 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival cfg_clk]
 
 # CORE PORTS AND SCAN CHAIN 0 (clk)
-set core_inputs [get_ports {sel_* res_* bcast_in_* feed_*_in* grant_* ret_* stall rst_n rc_flush cluster_id* scan_in[0]}]
+# scan_en is left free, so that its paths to the scan flops' and clock gates' enables are timed at
+# the shift mode's period with the same budget as the other core inputs
+set core_inputs [get_ports {sel_* res_* bcast_in_* feed_*_in* grant_* ret_* stall rst_n rc_flush cluster_id* scan_en scan_in[0]}]
 set core_outputs [get_ports {opnd_* bcast_out_* feed_*_out* miss_* slice_data* stall_req idle scan_out[0]}]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
@@ -38,7 +37,7 @@ set_output_delay {*}$core -min 0 $core_outputs
 # RING PORTS AND SCAN CHAIN 1 (cfg_clk)
 set ring_inputs [get_ports {cfg_shift cfg_update cfg_capture cfg_in scan_in[1]}]
 # The ring reset comes straight from the top's ring reset synchronizer, so its budget is 600 ps; it
-# also reaches the core clock at the ring reset's own synchronizer (u_ring.u_ring_reset_sync),
+# also reaches the core clock at the ring reset's own synchronizer (u_ring.u_capture.u_ring_reset_sync),
 # which the bound between the clocks below holds to one core period
 set_input_delay {*}$ring -max 600 [get_ports cfg_rst_n]
 set_input_delay {*}$ring -min 0 [get_ports cfg_rst_n]

@@ -98,8 +98,9 @@ First review
        depending on the parity of earlier update toggles.
      - serious
      - The ring issues an update on the first ``cfg_clk`` cycle after its
-       reset, the partitions reload when the core reset ends, and core logic
-       reads only its own copies.
+       reset, both levels take the synchronized fields into their copies at
+       the fourth ``clk`` edge after a core reset ends, and core logic reads
+       only its own copies.
      - ``ring_reset`` after one and after two updates, in mid-traffic
    * - DR-11
      - With the broadcast split over the east and west partition edges, each
@@ -168,8 +169,9 @@ Second review
      - A disabled partition misses configuration updates, and toggle parity
        can hide the miss after re-enable.
      - serious
-     - On every re-enable the partition reloads all held fields from its
-       shadow registers. ``rc_flush`` invalidates the cache and reloads.
+     - On every re-enable ``rc_flush`` invalidates the cache and reloads the
+       copies from the synchronized fields at the fourth ``clk`` edge after
+       it, once the synchronizers hold fields sampled after the restart.
      - ``enable`` with updates while disabled
 
 Found while writing the specification
@@ -230,17 +232,18 @@ Found in the first full pass of the flow
        instead of being dropped, as the specification's configuration ring
        section says. Seen in a scratch run of the bench with a capture issued
        during a core reset after one earlier capture: all six partitions
-       loaded an old snapshot. The top's segment has no core reset on that
-       side and compares the acknowledge with the request.
+       loaded an old snapshot.
      - moderate
-     - The core side of the handshake takes the ring reset, through a
-       two-flop synchronizer of its own in the core clock
-       (``u_ring_reset_sync``), in place of the core reset. A core reset
-       no longer touches the acknowledge: through it the core side follows
-       the request toggle and takes no snapshot, so a capture pending at a
-       core reset is dropped. Its request synchronizer takes no reset, since
-       the request toggle is 0 through a ring reset. The crossing is listed
-       for sign-off as a synchroniser.
+     - The top and the partitions share one handshake. Its core side takes
+       the ring reset, through a two-flop synchronizer of its own in the
+       core clock (``u_ring_reset_sync``), in place of the core reset, and
+       its acknowledge toggles only on a take with the core out of reset.
+       Through a core reset the core side follows the request toggle and
+       takes no snapshot, so a capture pending at a core reset is dropped
+       at both levels. The ring side loads only while its capture is
+       pending. The request synchronizer takes no reset, since the request
+       toggle is 0 through a ring reset. The crossing is listed for
+       sign-off as a synchronizer.
      - the last part of the ``core_reset`` run (a third capture, then a
        capture in a core reset), which fails on the RTL before the fix:
        partitions 1 to 5 change their ring bits; the ``ring_reset`` run

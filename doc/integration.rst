@@ -85,9 +85,9 @@ At power-up we expect this sequence:
 
 1. Start both clocks with ``rst_n`` and ``cfg_rst_n`` low.
 2. Release the two resets in either order. ``clk`` must run through the ring
-   reset and its release, because each partition clears the core side of its
-   capture handshake from the ring reset through a synchronizer of the core
-   clock.
+   reset and its release, because the top and each partition clear the core
+   side of their capture handshake from the ring reset through a synchronizer
+   of the core clock.
 3. The scheduler waits for ``stall`` to fall. ``stall`` is high while the
    core is in reset and falls in the first cycle after the synchronizer
    releases the core, two ``clk`` edges after ``rst_n`` rises, unless another
@@ -103,19 +103,21 @@ A core reset in operation does the following:
   drained into the main file, holds ``stall`` high and ``opnd_valid`` low,
   and accepts no result.
 * It forces all clock gates open and returns the core copies of the enables
-  and of the partition fields to their defaults. When it ends the partitions
-  reload their fields from the ring's shadow registers.
+  and of the partition fields to their defaults. At the fourth ``clk`` edge
+  after it ends, the top and the partitions take the synchronized ring fields
+  into their copies.
 * It leaves the main-file contents and the ring as they are. A register whose
   result was still in a write buffer must not be read afterwards (R5).
-* It drops a pending ring capture, which must be issued again.
+* It drops a pending ring capture at every segment, and the capture must be
+  issued again.
 
 A ring reset in operation leaves core traffic running. The update that
 follows it enables all clusters, so a disabled cluster starts again with
 ``rc_flush``, and the scheduler selects it only after reading it back as
 enabled (R6).
 
-In scan shift both clocks run at 10 ns with ``scan_en`` high. The functional
-mode holds ``scan_en`` low.
+In scan shift both clocks run at 10 ns with ``scan_en`` high. In operation
+``scan_en`` is held low.
 
 Port timing budgets
 -------------------
@@ -175,7 +177,7 @@ change at the clock edge.
      - clk
      - in
      - held at 0
-     - held at 1
+     - 4000
    * - ``scan_in`` of even chains
      - clk
      - in
@@ -201,10 +203,13 @@ Both modes use 40 ps of setup and 10 ps of hold uncertainty and derate
 delays by 5% either way. Paths between ``clk`` and ``cfg_clk`` are held to
 1,250 ps in both directions with no hold check.
 
-The implementation flow does not hold ``scan_en`` at 0 in ``func``. It gives
-the port a 500 ps input delay on ``clk`` with eight cycles of setup and a
-10 ns bound into ``cfg_clk``, so that shift paths also get hold repair.
-Sign-off and the hand-off SDC hold it at 0.
+Sign-off and the hand-off SDC hold ``scan_en`` at 0 in ``func``. In
+``shift`` they leave it free with the mode's 4,000 ps input budget, so its
+paths to the scan enables of the scan flops and the test enables of the clock
+gates are checked for setup and hold at 10 ns, at SS and FF. The top's
+implementation flow does not hold ``scan_en`` at 0 in ``func``. It gives the
+port a 500 ps input delay on ``clk`` with eight cycles of setup and a 10 ns
+bound into ``cfg_clk``, so that shift paths also get hold repair.
 
 For the chip's timing, the top's Liberty models these ports at each corner
 with the block's clock tree included. Section The Liberty files, under
@@ -406,7 +411,8 @@ Configuration:
 Readback:
 
 1. Raise ``cfg_capture`` for one cycle.
-2. Keep ``cfg_shift`` low for the next four ``cfg_clk`` cycles.
+2. Keep ``cfg_shift``, ``cfg_update`` and ``cfg_capture`` low for the next
+   four ``cfg_clk`` cycles.
 3. Shift 406 bits. ``cfg_out`` shows sr[0] of partition 5 first, in the order
    of the configuration stream, so one pass can read the counters and shift
    in the next configuration.
@@ -432,8 +438,9 @@ To enable cluster c:
    shows 1.
 3. Only then does the scheduler select cluster c again.
 
-A partition reloads its fields from the shadow registers when it restarts, so
-updates written while it was stopped take effect.
+When a partition restarts, ``rc_flush`` reloads its copies from the
+synchronized ring fields at the fourth ``clk`` edge after it, so updates
+written while the partition was stopped take effect.
 
 Power and bumps
 ---------------
@@ -759,8 +766,9 @@ technology LEF has no overlap layer), only left unobstructed.
 The SDC of each mode is read on the final database with all three corners
 loaded and written out by ``write_sdc``. Port budgets then refer to a fixed
 register (the one nearest the mean clock arrival at every corner), and the
-files no longer need the project's Tcl. The functional mode holds
-``scan_en`` low, as in sign-off.
+files no longer need the project's Tcl. As in sign-off, the functional mode
+holds ``scan_en`` low and the shift mode leaves it free with its 4,000 ps
+budget.
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a level
 hold the same extraction.
@@ -788,8 +796,6 @@ The model has limits that the next level must allow for:
 * Constraints and delays are taken with sharp edges at the ports, which have
   no driver. Slow edges at the partition's pins make its setup and hold
   constraints optimistic.
-* In shift, the model still holds the functional arcs, so it can only be
-  more pessimistic there than the netlist.
 
 Checks
 ~~~~~~
@@ -823,7 +829,7 @@ SDC and SPEF. A partition pin's slack is the worst slack of its loads beyond
 the pin (inside the partition for an input, outside for an output), which is
 the model pin's own slack in the model run. The check fails when a slack
 differs by more than 10 ps, or when the flat run times a pin or endpoint that
-the model leaves untimed. In shift only the optimistic side counts.
+the model leaves untimed.
 
 The margin of 10 ps is the hold margin to which both levels are repaired
 (``HOLD_SLACK_MARGIN``). A model that is off by more than that can turn a

@@ -135,7 +135,7 @@ Top-level ports
    * - ``scan_en``
      - in
      - 1
-     -
+     - clk
      - scan shift enable
    * - ``scan_in``
      - in
@@ -237,10 +237,9 @@ traffic.
        that arrived in cycle T has its CR in cycle T+1 or later. An
        unhinted reader in the producing cluster has its CR in cycle T or
        later.
-     - A reader too early in another cluster receives an older value of the
-       register, from the broadcast register, its cache or the main file,
-       which may belong to the register's previous allocation. A reader
-       before the result receives the older value.
+     - A reader too early receives the older value, which may belong to
+       the previous allocation, where its CR finds a bypass level or its
+       cache, and either value where it reads the main file.
    * - R7. A hinted reader of a result that arrives in cycle T has its
        capture in cycle T (producing cluster) or T+1 (any cluster). For a
        one-cycle producer that is acceptance while the producer is in O1
@@ -253,7 +252,7 @@ traffic.
        found in the bypass levels or the cache, and zero where CR found
        none. It never reads the main file. An unhinted reader in the window
        has its CR before the result is visible, which R3 forbids, and
-       receives the older value as stated there.
+       receives what R3 states.
    * - R4. The results of one slice keep the burst limit: at most n + 8
        results in any n consecutive cycles (B = 8).
      - The write buffer may reach its high-water mark, which raises
@@ -480,20 +479,27 @@ Register cache
 Each partition holds ``RC_ENTRIES`` entries (12) of tag, value, valid bit and
 a two-bit use count.
 
-* Lookup. In CR every source compares its tag with every valid entry. Hits
-  update the entry's use count by the hint of the lowest-numbered source that
-  hits it: 2'b11 sets 3, 2'b01 sets 0, other hints leave it unchanged.
+* Lookup. In CR every source compares its tag with every valid entry. A
+  source hits an entry whose tag it matches, whatever level supplies its
+  value. The lowest-numbered hitting source sets the count (hint 2'b11 to 3,
+  hint 2'b01 to 0), and hints 2'b00 and 2'b10 leave the count unchanged.
 * Insertion. In cycle T+1 the cache may insert two of the twelve results of
-  cycle T, taken from the broadcast: those that the use predictor marks as
-  used by this cluster, the cluster's own two results first, then in result
-  order. Inserted entries get use count 2. Victims are chosen for the first
-  and then the second insertion: an invalid entry first (lowest index), else
-  the entry with the lowest use count (lowest index on a tie). When an
-  insertion happens, every other valid entry's use count falls by one
-  (saturating at 0).
+  cycle T, taken from the broadcast. These are results that the use
+  predictor marks as used by this cluster, the cluster's own two results
+  first (unit 2c, then 2c+1), then the others in result order. Inserted
+  entries get use count 2. The victim of each insertion is an invalid entry
+  (lowest index), else the entry with the lowest use count (lowest index on a
+  tie). Both victims are chosen from the use counts before the edge, the
+  second among the entries that the first does not take.
+* Ageing. An edge with one or two insertions lowers every other valid
+  entry's count by one, saturating at 0, except an entry whose count a hit
+  sets at that edge.
 * Invalidation. Every broadcast result invalidates each entry with the same
   tag that it does not replace.
-* ``rc_flush`` invalidates every entry. A core reset does too.
+* ``rc_flush`` invalidates every entry and cancels the insertions of its
+  cycle. It also reloads the partition's configuration copies from the
+  synchronized fields at the fourth ``clk`` edge after it. A core reset
+  invalidates every entry too.
 * With the configuration bit ``rc_enable`` low the cache neither hits nor
   inserts. Invalidation by the broadcast goes on, so no stale entry is seen
   when the bit is set again.
@@ -504,10 +510,10 @@ Use predictor
 Each partition holds 64 two-bit saturating counters, indexed by
 idx(p) = p[5:0] XOR {p[8:6], 3'b000}. A counter of 2 or 3 marks a register as
 used. In each CR cycle with ``stall`` low, a valid source with hint 2'b11
-increments the counter of its tag and one with hint 2'b01 decrements it; the
-lowest-numbered source wins when two sources name the same counter. Counters
-reset to 2. With the configuration bit ``pred_enable`` low every broadcast
-result counts as used.
+increments the counter of its tag and one with hint 2'b01 decrements it. The
+lowest-numbered of the sources with hint 2'b01 or 2'b11 wins when two of them
+name the same counter. Counters reset to 2. With the configuration bit
+``pred_enable`` low every broadcast result counts as used.
 
 Configuration ring
 ------------------
@@ -556,24 +562,35 @@ is partition 5's sr[0]. The ring is 22 + 6 x 64 = 406 bits long.
      - cycles with ``stall_req`` set, 16 bits
 
 ``cfg_update`` copies the write fields into shadow registers and toggles the
-segment's update toggle. The core domain sees the toggle through a two-flop
-synchronizer and copies the shadow fields into its own copies. The enables
-reach the core through a two-flop synchronizer per bit. Updates must be at
-least two ``cfg_clk`` cycles apart.
+segment's update toggle. Every shadow field and the toggle reach the core
+clock through a two-flop synchronizer per bit, and the core domain copies the
+synchronized fields into its own copies when it sees the toggle change. Every
+change of an update toggle is an update, including its return to 0 at a ring
+reset. A partition takes its synchronized shadow fields into its copies at
+the fourth rising edge of its ``clk`` after the ``cfg_clk`` edge that changes
+the toggle. The top takes the synchronized enables into its copy at the
+fourth ``clk`` edge, and its gate decision uses them from the fifth. Each
+count grows by one when the two edges nearly coincide. The enables act only
+through that copy. Updates must be at least two ``cfg_clk`` cycles apart.
 
-``cfg_capture`` toggles a capture request. The core domain sees it through a
-synchronizer, takes a snapshot of its counters and status, and toggles an
-acknowledge, which the ring sees through a synchronizer and then loads the
-snapshot into the shift register. ``cfg_shift`` must stay low for four
+``cfg_capture`` toggles a capture request and sets a pending flag on the ring
+side. The core domain sees the request through a synchronizer, takes a
+snapshot of its counters and status, and toggles an acknowledge, which the
+ring sees through a synchronizer. While the capture is pending, the ring then
+loads the snapshot into the shift register. A shift ends a pending capture.
+``cfg_shift``, ``cfg_update`` and ``cfg_capture`` stay low for four
 ``cfg_clk`` cycles after ``cfg_capture``. A disabled partition takes no
 snapshot, so its segment keeps the bits that were shifted into it, and
 software captures only after reading back every partition it wants to read
-as enabled. During a core reset the core side follows the request toggle
-without answering it, so a capture pending at a core reset is dropped and
-must be issued again. Only a ring reset clears the core side of the capture
-handshake, through a two-flop synchronizer of the core clock; a core reset
-leaves the acknowledge as it is. The first ring operation after a ring reset ends must
-wait four ``cfg_clk`` cycles, for the ring's own update.
+as enabled.
+
+The top and the partitions use the same handshake. The acknowledge toggles
+only on a take with the core out of reset. During a core reset the core side
+follows the request toggle without answering it, so a capture pending at a
+core reset is dropped and must be issued again. Only a ring reset clears the
+core side, through a two-flop synchronizer of the core clock, and a core reset
+leaves the acknowledge as it is. The first ring operation after a ring reset
+ends must wait four ``cfg_clk`` cycles, for the ring's own update.
 
 Counters are 16 bits, count core cycles or sources, wrap, and are cleared by a
 core reset. A source counts as a cache hit, a bypass hit or a miss once, in
@@ -586,21 +603,22 @@ Cluster enable
 
 The top decides in each cycle whether a partition's root clock gate is open
 in the next cycle. It closes the gate for the next cycle when, in the current
-cycle, the partition's synchronized enable is low, its registered ``idle``
-flag is set, no ``sel_valid`` of the cluster is accepted, no ``res_valid`` of
-the cluster is high, and no read to or from slice c is queued or in the read
-path. The decision is registered because the root gate is clocked the
+cycle, the top's copy of the partition's enable is low, its registered
+``idle`` flag is set, no ``sel_valid`` of the cluster is accepted, no
+``res_valid`` of the cluster is high, and no read to or from slice c is queued
+or in the read path. The decision is registered because the root gate is clocked the
 partition's own tree latency ahead of the top's registers, too early for the
 select and result inputs of the same cycle (Pompeii-RF design review, DR-18).
 A slice counts as disabled for reads in every cycle in which its gate is
 closed, and a request to it is granted once it is its lane's oldest. A read of
 a register number from 384 to 511 is answered with zero in the same way. The
-top opens the gate again from the cycle after the one in which the enable is
+top opens the gate again from the cycle after the one in which that copy is
 high, or in which a select or result of the cluster arrives. In the first
 clocked cycle after it opens, the top drives ``rc_flush`` for one cycle, which
 invalidates the cache and reloads the partition's configuration copies from
-its shadow registers, so updates written while the partition was stopped take
-effect. The enabled status reads 1 from the cycle in which the gate opens.
+the synchronized fields at the fourth ``clk`` edge after it, so updates
+written while the partition was stopped take effect. The enabled status reads
+1 from the cycle in which the gate opens.
 
 Because the ``idle`` flag shows the state after the last edge and the
 accepted selects of the cycle before are part of the condition, an operation
@@ -624,8 +642,9 @@ Core reset (``rst_n`` low) alone:
 * holds ``stall`` high and drives ``opnd_valid`` low;
 * forces every clock gate open, the partitions' root gates included;
 * returns the core copies of the enables to 1 and of the partition fields to
-  their defaults, and when it ends the partitions reload their fields from the
-  shadow registers;
+  their defaults, and restarts the field synchronizers from their reset
+  values, so that both levels take the synchronized fields into their copies
+  once, at the fourth ``clk`` edge after it ends;
 * leaves the macros' contents, the ring's shift registers and shadow
   registers as they are.
 
@@ -634,8 +653,8 @@ cycle after the reset ends accepts ``sel_*`` and ``res_*``.
 
 Ring reset (``cfg_rst_n`` low) alone:
 
-* returns the shift registers, shadow registers and toggles of the ring to
-  their defaults and holds ``cfg_out`` low;
+* clears the shift registers, returns the shadow registers and toggles to
+  their defaults, and holds ``cfg_out`` low;
 * ignores ``cfg_shift``, ``cfg_update`` and ``cfg_capture``;
 * issues one update on the first ``cfg_clk`` cycle after it ends, so the core
   copies take the defaults (every cluster enabled, both partition bits 1);
@@ -695,6 +714,26 @@ these ports. Timing is given at the partition pins.
      - 12, 108, 768
      - south
      - ``bcast_in_*`` passed through, for the partition below
+   * - ``feed_north_in``
+     - in
+     - 461
+     - south
+     - top wires passed straight through, out equal to in within the cycle
+   * - ``feed_north_out``
+     - out
+     - 461
+     - north
+     - top wires passed straight through, out equal to in within the cycle
+   * - ``feed_south_in``
+     - in
+     - 258
+     - north
+     - top wires passed straight through, out equal to in within the cycle
+   * - ``feed_south_out``
+     - out
+     - 258
+     - south
+     - top wires passed straight through, out equal to in within the cycle
    * - ``opnd_valid``, ``opnd_data``
      - out
      - 2, 256
@@ -735,7 +774,8 @@ these ports. Timing is given at the partition pins.
      - in
      - 1
      - north
-     - invalidate the cache and reload the configuration copies
+     - invalidate the cache, cancel the cycle's insertions and reload the
+       configuration copies from the synchronized fields
    * - ``cfg_clk``, ``cfg_rst_n``, ``cfg_shift``, ``cfg_update``,
        ``cfg_capture``, ``cfg_in``
      - in

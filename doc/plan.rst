@@ -31,7 +31,7 @@ Partition              ``rf_cluster``, instances ``u_cluster0`` to ``u_cluster5`
 Core clock and reset   ``clk`` (1.25 ns), ``rst_n``
 Ring clock and reset   ``cfg_clk`` (10 ns, asynchronous to ``clk``), ``cfg_rst_n``
 Modes                  ``func`` and ``shift``
-Cache size             ``RC_ENTRIES``, 16 (the architects accept 12 to 24)
+Cache size             ``RC_ENTRIES``, 12 (the architects accept 12 to 24)
 Main-file macro        ``fakeregfile_64x64``, 64 words of 64 bits, 1R1W
 =====================  ========================================================
 
@@ -248,10 +248,10 @@ The pipeline model checks these rules cycle by cycle.
 Register cache
 --------------
 
-Each partition holds ``RC_ENTRIES`` entries (16) of tag, value, valid bit and
+Each partition holds ``RC_ENTRIES`` entries (12) of tag, value, valid bit and
 a two-bit use count. In CR the four sources compare their tags with all
 valid entries and with the 14 bypass values (the cluster's two results and the
-twelve broadcast results), which is 4 x (16 + 14) compares per partition.
+twelve broadcast results), which is 4 x (12 + 14) compares per partition.
 
 * Insertion. In cycle T+1 the cache can take two of the twelve results of
   cycle T from the broadcast register, those that the use predictor marks as
@@ -313,20 +313,30 @@ ring       406    22 + 6 x 64
 The bit map is in Pompeii-RF interface, section Configuration ring.
 
 * Update. ``cfg_update`` copies the write fields into shadow registers and
-  flips the segment's update toggle. The core domain sees the toggle through a
-  two-flop synchronizer and copies the shadow fields into core copies. The
-  shadows are stable by then, because updates are at least two ``cfg_clk``
-  cycles apart. The six enables reach the core through a two-flop synchronizer
-  per bit, because the top acts on each enable alone.
-* Capture. ``cfg_capture`` flips a capture request. The core sees it through a
-  synchronizer, takes a snapshot of its counters and status and flips an
-  acknowledge, which the ring sees through a synchronizer before it loads the
-  snapshot. The core side takes well under one ``cfg_clk`` cycle, the
-  acknowledge takes two and the load one, so ``cfg_shift`` stays low for four
-  ``cfg_clk`` cycles after ``cfg_capture``.
-* Core logic reads only the core copies.
-* Reload. On each re-enable (``rc_flush``) and at the end of a core reset
-  the partition copies all held fields from its shadow registers.
+  flips the segment's update toggle. At both levels every shadow field and
+  the toggle cross into the core clock through a two-flop synchronizer per
+  bit. The core takes the synchronized fields into its copies one cycle after
+  it sees the toggle change, because a field written at the same ring edge
+  may leave its synchronizer a cycle after the toggle. Every change of the
+  toggle is an update, its return to 0 at a ring reset included. Updates are
+  at least two ``cfg_clk`` cycles apart, so each update is copied before the
+  next one changes the fields.
+* Capture. ``cfg_capture`` flips a capture request and marks the capture
+  pending on the ring side. The core sees the request through a synchronizer,
+  takes a snapshot of its counters and status and flips an acknowledge, which
+  the ring sees through a synchronizer before it loads the snapshot. The core
+  side takes well under one ``cfg_clk`` cycle, the acknowledge takes two and
+  the load one. ``cfg_shift``, ``cfg_update`` and ``cfg_capture`` stay low for
+  four ``cfg_clk`` cycles after ``cfg_capture``, because the load can come in
+  any of them and overwrites the write fields that an update copies. The top
+  and the partitions use the same handshake, so a capture pending at a core
+  reset is dropped at both levels (DR-19).
+* Core logic reads only the core copies, and no core flip-flop samples a
+  shadow register.
+* Reload. At the fourth ``clk`` edge after a core reset ends, both levels
+  take the synchronized fields into their copies once. A partition does the
+  same at the fourth edge after ``rc_flush``, because its synchronizers hold
+  old fields while its clock is stopped.
 
 Cluster enable and disable
 --------------------------
@@ -336,7 +346,7 @@ gate sits in the top beside the partition's clock pin. A register drives its
 enable: the top closes the gate for the next cycle only when all of these hold
 in the current one:
 
-* the synchronized enable is low,
+* the top's copy of the enable is low,
 * the partition's registered ``idle`` flag is set (SEL, O1 to O8, the lanes,
   ``stall_req`` and the write buffer empty),
 * no ``sel_valid`` or ``res_valid`` of the cluster is high in the cycle,
@@ -345,7 +355,7 @@ in the current one:
 The gate is clocked the partition's tree latency ahead of the top's registers,
 so an enable computed in the same cycle from the select and result inputs,
 which arrive 550 and 500 ps after the top's registers, cannot reach it in time
-(DR-18). The gate opens from the cycle after the enable is high again. In the
+(DR-18). The gate opens from the cycle after that copy is high again. In the
 first clocked cycle after it opens the top drives ``rc_flush`` for one cycle,
 and the enabled status reads 1 from the cycle in which the gate opens. A slice
 counts as disabled in every cycle in which its gate is closed, and a read of a
@@ -363,9 +373,9 @@ review).
   It selects the cluster again only after the ring reads it back as enabled,
   and it reads no register of the slice while the cluster is disabled.
 * Re-enable. A stopped partition does not see update toggles, and two updates
-  during a disable look like none. On each re-enable the partition reloads
-  all held configuration fields from its shadow registers. ``rc_flush`` does
-  both jobs, so it invalidates the cache and reloads the fields.
+  during a disable look like none. On each re-enable ``rc_flush`` invalidates
+  the cache and reloads the partition's copies from the synchronized fields
+  at the fourth ``clk`` edge after it.
 
 Resets
 ------
@@ -385,19 +395,21 @@ Core reset alone:
 * opens all clock gates and returns the core copies of the enables to 1 and
   the partition fields to their defaults,
 * leaves the macros and the whole ring as they are,
-* reloads the partition fields from the shadow registers when it ends, and
-  accepts ``sel_*`` and ``res_*`` from the first cycle after it ends.
+* takes the synchronized ring fields into the core copies of both levels at
+  the fourth ``clk`` edge after it ends, and accepts ``sel_*`` and ``res_*``
+  from the first cycle after it ends.
 
 The macros keep their contents but may miss results that were still in a
 write buffer, which is why rule R5 bars reads of such registers.
 
 Ring reset alone:
 
-* returns the shift registers, shadow registers and toggles to their defaults
-  (every cluster enabled, both partition bits 1) and holds ``cfg_out`` low,
+* clears the shift registers to 0, returns the shadow registers to their
+  defaults (every cluster enabled, both partition bits 1) and the toggles to
+  0, and holds ``cfg_out`` low,
 * ignores ``cfg_shift``, ``cfg_update`` and ``cfg_capture``,
 * issues one update on the first ``cfg_clk`` cycle after it ends, so the core
-  copies take the defaults through the normal qualified path,
+  copies take the defaults through the ordinary update path,
 * leaves core traffic running.
 
 An enable that the ring reset raises passes the same interlock as any other,
@@ -486,8 +498,8 @@ Pompeii-RF interface, section Top-level ports.
   metastable and would then drive the chain's output.
 * The reset synchronizers are plain flip-flops with an asynchronous reset and
   are not on a chain.
-* In ``shift`` mode both clocks run at 10 ns with ``scan_en`` high, and each
-  port has 40% of the shift period.
+* In ``shift`` mode both clocks run at 10 ns, and each port, ``scan_en``
+  included, has 40% of the shift period.
 
 The core chain of a partition is about 5,000 flip-flops long and its ring
 chain about 70 (estimates).
@@ -498,8 +510,8 @@ Clocking
 ==========  ========  ============  ============  =============================
 Mode        ``clk``   ``cfg_clk``   ``scan_en``   Use
 ==========  ========  ============  ============  =============================
-``func``    1.25 ns   10 ns         0             operation, clocks asynchronous
-``shift``   10 ns     10 ns         1             scan shift
+``func``    1.25 ns   10 ns         held at 0     operation, clocks asynchronous
+``shift``   10 ns     10 ns         4 ns budget   scan shift
 ==========  ========  ============  ============  =============================
 
 Setup is checked at SS, 0.63 V and 100 C with 5% OCV, and hold at SS and FF.
@@ -507,23 +519,27 @@ The setup uncertainty is 40 ps and the hold uncertainty 10 ps. The macro has a
 typical view only, so its delays are derated by 10% and each figure that
 rests on it is an estimate.
 
-In ``func`` the sign-off holds ``scan_en`` at 0. The implementation flow
-leaves it free, so that shift paths also get hold repair, and times its setup
-with eight core periods (10 ns), the shift period at which ``shift`` mode
-signs it off. The partitions' scan flops ask about 670 ps of setup on
-``scan_en``, which one core period cannot give. The relaxation is safe
-because ``scan_en`` is static in operation, and ``shift`` mode times every
-path from it at its real period.
+In ``func`` the sign-off holds ``scan_en`` at 0. In ``shift`` it leaves
+``scan_en`` free with the mode's input budget of 4.0 ns, at both levels and
+in the hand-off SDC. Its paths to the scan enables of the scan flops and the
+test enables of the clock gates are therefore checked for setup and hold at
+10 ns, at SS and FF. The top's implementation flow leaves ``scan_en`` free in
+``func`` as well, so that those paths also get hold repair, and times their
+setup with eight core periods (10 ns). The partitions' scan flops ask about
+670 ps of setup on ``scan_en``, which one core period cannot give. The
+relaxation is safe because ``scan_en`` is static in operation, and ``shift``
+mode times every path from it at its real period.
 
-The two domains meet only at the enable synchronizers, the update and capture
-toggles and the fields they qualify, and, in each partition, the ring reset's
-synchronizer on the core side of the capture handshake (DR-19). Those paths
-are held to one core period (1.25 ns) by a maximum-delay constraint. In the
-partition's own constraints the ring reset port is a false path into the
-core clock, since it reaches only that synchronizer's first stage; at the
-top the wire to it is held by the top's maximum delay. The partition's
-``clk`` pin receives the core clock from its root gate in the top, and its
-``cfg_clk`` is not gated.
+The two domains meet only at two-flop synchronizers and at the counter
+snapshots. Every ring field, the update and capture toggles and the capture
+acknowledge cross on synchronizers, and at both levels the ring reset reaches
+the core side of the capture handshake through a synchronizer of its own
+(DR-19). A snapshot is loaded into the ring only after its acknowledge has
+passed its synchronizer. Those paths are held to one core period (1.25 ns)
+by a maximum-delay constraint, which in the partition also covers the ring
+reset port into that synchronizer's first stage. The partition's ``clk`` pin
+receives the core clock from its root gate in the top, and its ``cfg_clk`` is
+not gated.
 
 Main sizes
 ----------
@@ -868,10 +884,10 @@ repeater inside it, whatever the broadcast registers' place. That is true of
 the north row's ``res_*`` and ``opnd_*``, which reach the south edge over the
 south row, and of the south row's band-side pins (``sel_*``, ``grant_*``,
 ``ret_*``, ``miss_*``, ``slice_data``, control, ring and scan), which reach
-the band over the north row. Scan enable is the exception: it is constant in
-both modes, a constant does not pass a partition's timing model, and it runs
-down the channels, whose rows give it repeater sites. Each partition therefore has two feedthrough
-buses, ``feed_north_*`` (461 lanes, south edge to north edge) and
+the band over the north row. Scan enable is the exception. It is held at 0 in
+operation, has 4 ns in scan shift and runs down the channels, whose rows give
+it repeater sites. Each partition therefore has two feedthrough buses,
+``feed_north_*`` (461 lanes, south edge to north edge) and
 ``feed_south_*`` (258 lanes, north edge to south edge), which the partition
 passes straight through and its flow buffers. The top decides which of its
 wires use them.

@@ -19,36 +19,20 @@ module cluster_ring (
   output logic        pred_enable
 );
 
-  // CAPTURE HANDSHAKE, RING SIDE
+  // CAPTURE HANDSHAKE
 
-  logic capture_toggle_q;
-  logic capture_pending_q;
-  logic ack_sync;
-  logic ack_seen_q;
-  logic ack_toggle_q;
   logic load_snapshot;
 
-  rf_sync u_ack_sync (
-    .clk      (cfg_clk),
-    .rst_n    (cfg_rst_n),
-    .async_in (ack_toggle_q),
-    .sync_out (ack_sync)
+  rf_ring_capture u_capture (
+    .cfg_clk     (cfg_clk),
+    .cfg_rst_n   (cfg_rst_n),
+    .cfg_shift   (cfg_shift),
+    .cfg_capture (cfg_capture),
+    .load        (load_snapshot),
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .take        (capture_take)
   );
-
-  // A shift abandons a pending capture, because a late acknowledge must not overwrite shifted bits
-  assign load_snapshot = capture_pending_q && (ack_sync != ack_seen_q);
-
-  always_ff @(posedge cfg_clk) begin
-    if (!cfg_rst_n) begin
-      capture_toggle_q  <= 1'b0;
-      capture_pending_q <= 1'b0;
-      ack_seen_q        <= 1'b0;
-    end else begin
-      capture_toggle_q  <= capture_toggle_q ^ cfg_capture;
-      capture_pending_q <= cfg_capture || (capture_pending_q && !load_snapshot && !cfg_shift);
-      ack_seen_q        <= ack_sync;
-    end
-  end
 
   // SHIFT REGISTER
 
@@ -122,79 +106,38 @@ module cluster_ring (
   end
 
   // CORE COPIES
+  // A flush follows every restart of the partition's clock, so it reloads the copies as a core reset
+  // does, and updates written while the partition was stopped take effect.
 
-  logic update_sync;
-  logic update_seen_q;
-  logic reload_q;
-  logic copy_fields;
-  logic rc_enable_q;
-  logic pred_enable_q;
+  logic [1:0] fields_synced;
+  logic       copy_fields;
+  logic       rc_enable_q;
+  logic       pred_enable_q;
 
-  rf_sync u_update_sync (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .async_in (update_toggle_q),
-    .sync_out (update_sync)
+  rf_ring_copy #(
+    .WIDTH       (2),
+    .RESET_VALUE (2'b11)
+  ) u_copy (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .shadow        ({pred_enable_shadow_q, rc_enable_shadow_q}),
+    .update_toggle (update_toggle_q),
+    .restart       (rc_flush),
+    .fields        (fields_synced),
+    .copy          (copy_fields)
   );
-
-  // The shadow fields hold still whenever the synchronized toggle, a flush or the end of a core
-  // reset copies them
-  assign copy_fields = (update_sync != update_seen_q) || rc_flush || reload_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      update_seen_q <= 1'b0;
-      reload_q      <= 1'b1;
       rc_enable_q   <= 1'b1;
       pred_enable_q <= 1'b1;
-    end else begin
-      update_seen_q <= update_sync;
-      reload_q      <= 1'b0;
-      if (copy_fields) begin
-        rc_enable_q   <= rc_enable_shadow_q;
-        pred_enable_q <= pred_enable_shadow_q;
-      end
+    end else if (copy_fields) begin
+      rc_enable_q   <= fields_synced[0];
+      pred_enable_q <= fields_synced[1];
     end
   end
 
   assign rc_enable   = rc_enable_q;
   assign pred_enable = pred_enable_q;
-
-  // CAPTURE HANDSHAKE, CORE SIDE
-  // The ring reset, not the core reset, clears this side, so that a core reset never changes the
-  // acknowledge. During a core reset the core side follows the request toggle without answering
-  // it, and a capture pending then is dropped. The ring reset reaches the core clock through its
-  // own synchronizer.
-
-  logic ring_reset_sync_n;
-  logic capture_sync;
-  logic capture_seen_q;
-
-  rf_sync u_ring_reset_sync (
-    .clk      (clk),
-    .rst_n    (1'b1),
-    .async_in (cfg_rst_n),
-    .sync_out (ring_reset_sync_n)
-  );
-
-  // The request toggle is zero through a ring reset, so this synchronizer needs no reset
-  rf_sync u_capture_sync (
-    .clk      (clk),
-    .rst_n    (1'b1),
-    .async_in (capture_toggle_q),
-    .sync_out (capture_sync)
-  );
-
-  assign capture_take = rst_n && (capture_sync != capture_seen_q);
-
-  always_ff @(posedge clk) begin
-    if (!ring_reset_sync_n) begin
-      capture_seen_q <= 1'b0;
-      ack_toggle_q   <= 1'b0;
-    end else begin
-      capture_seen_q <= capture_sync;
-      ack_toggle_q   <= ack_toggle_q ^ capture_take;
-    end
-  end
 
 endmodule

@@ -17,52 +17,24 @@ module top_enable (
   output logic [5:0]  clock_running
 );
 
-  // ENABLE CROSSING
+  // ENABLE CROSSING AND COPY ON UPDATE
   logic [5:0] enable_synced;
-  logic       toggle_synced;
-
-  for (genvar c = 0; c < 6; c++) begin : gen_enable_sync
-    rf_sync #(
-      .RESET_VALUE (1'b1)
-    ) u_sync (
-      .clk      (clk),
-      .rst_n    (rst_n),
-      .async_in (enable_shadow[c]),
-      .sync_out (enable_synced[c])
-    );
-  end
-
-  rf_sync #(
-    .RESET_VALUE (1'b0)
-  ) u_toggle_sync (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .async_in (update_toggle),
-    .sync_out (toggle_synced)
-  );
-
-  // COPY ON UPDATE
-  // The copy is taken one cycle after the toggle is seen, because an enable
-  // bit written at the same ring edge may leave its synchronizer a cycle later.
-  // After a core reset the copy is taken twice, the second time once the
-  // synchronizers hold the shadow value.
-  logic       toggle_seen_q;
   logic       copy_q;
-  logic [1:0] reload_q;
   logic [5:0] enable_q;
   logic [5:0] enable_next;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      toggle_seen_q <= 1'b0;
-      copy_q <= 1'b0;
-      reload_q <= 2'b11;
-    end else begin
-      toggle_seen_q <= toggle_synced;
-      copy_q <= (toggle_synced ^ toggle_seen_q) | reload_q[0];
-      reload_q <= {1'b0, reload_q[1]};
-    end
-  end
+  rf_ring_copy #(
+    .WIDTH       (6),
+    .RESET_VALUE (6'h3f)
+  ) u_copy (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .shadow        (enable_shadow),
+    .update_toggle (update_toggle),
+    .restart       (1'b0),
+    .fields        (enable_synced),
+    .copy          (copy_q)
+  );
 
   assign enable_next = copy_q ? enable_synced : enable_q;
 

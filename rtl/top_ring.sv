@@ -31,55 +31,23 @@ module top_ring (
     end
   end
 
-  // CAPTURE HANDSHAKE, RING SIDE
-  logic capture_request_q;
-  logic ack_synced;
-  logic ack_seen_q;
-  logic capture_load;
-  logic capture_ack_q;
-
-  always_ff @(posedge cfg_clk) begin
-    if (!cfg_rst_n) begin
-      capture_request_q <= 1'b0;
-      ack_seen_q <= 1'b0;
-    end else begin
-      capture_request_q <= capture_request_q ^ cfg_capture;
-      ack_seen_q <= ack_synced;
-    end
-  end
-
-  rf_sync #(
-    .RESET_VALUE (1'b0)
-  ) u_ack_sync (
-    .clk      (cfg_clk),
-    .rst_n    (cfg_rst_n),
-    .async_in (capture_ack_q),
-    .sync_out (ack_synced)
-  );
-
-  assign capture_load = (ack_synced ^ ack_seen_q) & ~(ack_synced ^ capture_request_q);
-
-  // CAPTURE HANDSHAKE, CORE SIDE
-  // These flops take no core reset, so that a core reset alone never acknowledges
-  // a capture and never reloads the ring.
-  logic        request_synced;
+  // CAPTURE HANDSHAKE
+  // The same handshake as the partitions': a capture pending at a core reset is dropped, and the
+  // ring loads only on a change of the acknowledge while its capture is pending.
+  logic        capture_load;
   logic        take;
   logic [21:0] snapshot_q;
 
-  rf_sync #(
-    .RESET_VALUE (1'b0)
-  ) u_request_sync (
-    .clk      (clk),
-    .rst_n    (1'b1),
-    .async_in (capture_request_q),
-    .sync_out (request_synced)
+  rf_ring_capture u_capture (
+    .cfg_clk     (cfg_clk),
+    .cfg_rst_n   (cfg_rst_n),
+    .cfg_shift   (cfg_shift),
+    .cfg_capture (cfg_capture),
+    .load        (capture_load),
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .take        (take)
   );
-
-  always_ff @(posedge clk) begin
-    capture_ack_q <= request_synced;
-  end
-
-  assign take = request_synced ^ capture_ack_q;
 
   logic snapshot_clk;
 

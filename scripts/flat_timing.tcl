@@ -32,39 +32,6 @@ proc input_file {name} {
   return $path
 }
 
-# Leaf loads of the scan_en port through its buffer tree, each with its inversion
-proc scan_enable_loads {} {
-  set loads {}
-  set drivers [list [list [sta::find_pin scan_en] 0]]
-  while {[llength $drivers]} {
-    set next {}
-    foreach driver $drivers {
-      lassign $driver driver_pin inverted
-      set connected [$driver_pin connected_pin_iterator]
-      while {[$connected has_next]} {
-        set pin [$connected next]
-        if {![$pin is_leaf] || ![$pin is_load]} continue
-        set cell [[$pin instance] liberty_cell]
-        if {$cell eq "NULL" || !([$cell is_buffer] || [$cell is_inverter])} {
-          lappend loads [list $pin $inverted]
-          continue
-        }
-        set instance_pins [[$pin instance] pin_iterator]
-        while {[$instance_pins has_next]} {
-          set output [$instance_pins next]
-          if {[$output is_driver]} {
-            lappend next [list $output [expr {$inverted ^ [$cell is_inverter]}]]
-          }
-        }
-        $instance_pins finish
-      }
-      $connected finish
-    }
-    set drivers $next
-  }
-  return $loads
-}
-
 proc format_ps {value} {
   if {$value eq "INF" || abs($value) > 1e20} {
     return "none"
@@ -213,38 +180,12 @@ if {[catch {
   }
 
   # The top SDC leaves scan_en free outside sign-off, and scan_en is the only test control of
-  # both levels, so func holds it low here.
+  # both levels, so func holds it low here. The shift SDCs leave it free with its input budget.
   if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     set scan_note "scan_en held at 0"
   } else {
-    # A constant 1 on the SE pin of an ASAP7 clock gate makes sta disable the gate's CLK to
-    # GCLK arc, which leaves every gated register without a launch in shift. The constant is
-    # therefore moved from the port to the other scan_en loads, and the test enables of the
-    # clock gates, static through the whole mode, get a false path instead.
-    unset_case_analysis [get_ports scan_en]
-    set held {0 {} 1 {}}
-    set gate_enables {}
-    foreach load [scan_enable_loads] {
-      lassign $load pin inverted
-      set cell [[$pin instance] liberty_cell]
-      if {$cell ne "NULL" && [$cell find_liberty_port GCLK] ne "NULL"} {
-        lappend gate_enables $pin
-      } else {
-        dict lappend held [expr {1 - $inverted}] $pin
-      }
-    }
-    foreach value {0 1} {
-      if {[llength [dict get $held $value]]} {
-        set_case_analysis $value [dict get $held $value]
-      }
-    }
-    # Clock-gate test enables, held high through the shift mode
-    if {[llength $gate_enables]} {
-      set_false_path -to $gate_enables
-    }
-    set scan_note "scan_en held at 1 on [llength [dict get $held 1]] loads\
-      ([llength [dict get $held 0]] behind inverters) and static on [llength $gate_enables] clock-gate test enables"
+    set scan_note "scan_en free"
   }
 
   # The partition SDC derates the register-file macro, which has a typical view only, by 10%.

@@ -35,7 +35,7 @@ reason = "core and ring resets, each through a two-flop reset synchronizer of it
 scheme = "other"
 from = ["u_ring_reset.rst_out_n"]
 to = ["u_cluster*.cfg_rst_n"]
-reason = "ring reset into each partition, whose own two-flop synchronizer of the core clock (u_ring.u_ring_reset_sync) takes it into the core clock; the partition's sign-off run checks that synchronizer under its cfg_rst_n entry"
+reason = "ring reset into each partition, whose own two-flop synchronizer of the core clock (u_ring.u_capture.u_ring_reset_sync) takes it into the core clock; the partition's sign-off run checks that synchronizer under its cfg_rst_n entry"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -44,12 +44,18 @@ reason = "cluster enables and the update toggle, ring to core, each bit on a two
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.capture_request_q*"]
+from = ["u_ring_reset.rst_out_n"]
+to = ["u_ring.u_capture.u_ring_reset_sync.meta_q*"]
+reason = "ring reset into the core clock, on the top segment's own two-flop synchronizer that clears the core side of its capture handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_capture.capture_toggle_q*"]
 reason = "capture request toggle, ring to core, on a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.capture_ack_q*"]
+from = ["u_ring.u_capture.ack_toggle_q*"]
 reason = "capture acknowledge toggle, core to ring, on a two-flop synchronizer"
 
 [[crossing]]

@@ -20,29 +20,29 @@ name = "shift"
 sdc = ["constraints/rf_cluster_shift.sdc"]
 
 # CLOCK CROSSINGS
-# The ring and the core talk over toggles on two-flop synchronizers. Held fields cross only when a
-# synchronized toggle selects them.
+# The ring and the core talk over toggles on two-flop synchronizers, and the shadow fields cross on
+# synchronizers of their own.
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.update_toggle_q*", "u_ring.capture_toggle_q*"]
+from = ["u_ring.update_toggle_q*", "u_ring.u_capture.capture_toggle_q*"]
 reason = "update and capture toggles of the ring, each on a two-flop synchronizer of the core clock"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.ack_toggle_q*"]
+from = ["u_ring.u_capture.ack_toggle_q*"]
 reason = "capture acknowledge of the core, on a two-flop synchronizer of the ring clock"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["cfg_rst_n"]
-to = ["u_ring.u_ring_reset_sync.meta_q*"]
+to = ["u_ring.u_capture.u_ring_reset_sync.meta_q*"]
 reason = "ring reset, on a two-flop synchronizer of the core clock that clears the core side of the capture handshake"
 
 [[crossing]]
-scheme = "qualified"
+scheme = "synchroniser"
 from = ["u_ring.rc_enable_shadow_q*", "u_ring.pred_enable_shadow_q*"]
-reason = "held shadow fields, copied into the core once the update toggle has passed its synchronizer"
+reason = "shadow fields, each bit on a two-flop synchronizer of the core clock, whose outputs the core copies take a cycle after the synchronized update toggle changes"
 
 [[crossing]]
 scheme = "qualified"

@@ -11,6 +11,8 @@ POMPEII_RF_RTL ?= $(POMPEII_ROOT)/rtl/pompeii_rf.sv \
                   $(sort $(wildcard $(POMPEII_ROOT)/rtl/top_*.sv)) \
                   $(POMPEII_ROOT)/rtl/rf_clock_gate.sv \
                   $(POMPEII_ROOT)/rtl/rf_sync.sv \
+                  $(POMPEII_ROOT)/rtl/rf_ring_capture.sv \
+                  $(POMPEII_ROOT)/rtl/rf_ring_copy.sv \
                   $(POMPEII_ROOT)/rtl/rf_reset_sync.sv
 export VERILOG_FILES      = $(POMPEII_RF_RTL)
 export SYNTH_HDL_FRONTEND = slang

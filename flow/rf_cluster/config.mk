@@ -14,7 +14,9 @@ export VERILOG_FILES ?= $(wildcard $(RF_PROJECT)/rtl/*_pkg.sv) \
                         $(wildcard $(RF_PROJECT)/rtl/cluster_*.sv) \
                         $(RF_PROJECT)/rtl/rf_main_slice.sv \
                         $(RF_PROJECT)/rtl/rf_clock_gate.sv \
-                        $(RF_PROJECT)/rtl/rf_sync.sv
+                        $(RF_PROJECT)/rtl/rf_sync.sv \
+                        $(RF_PROJECT)/rtl/rf_ring_capture.sv \
+                        $(RF_PROJECT)/rtl/rf_ring_copy.sv
 export SDC_FILE              = $(RF_PROJECT)/constraints/rf_cluster_func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 

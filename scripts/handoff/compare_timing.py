@@ -106,7 +106,7 @@ def read_slacks(path):
     return slacks
 
 
-def compare(flat, model, margin, pessimism_allowed):
+def compare(flat, model, margin):
     """Per item and check, the model's slack less the flat one"""
     faults, notes = [], []
     differences = {"setup": [], "hold": []}
@@ -129,7 +129,7 @@ def compare(flat, model, margin, pessimism_allowed):
             else:
                 difference = ours - theirs
                 differences[check].append((difference, kind, name, theirs, ours))
-                if difference > margin or (difference < -margin and not pessimism_allowed):
+                if abs(difference) > margin:
                     faults.append((abs(difference), f"{check} at {kind} {name}: {theirs:.1f} ps flat, {ours:.1f} ps "
                                                     f"with the model ({difference:+.1f})"))
     return [text for _, text in sorted(faults, key=lambda fault: -fault[0])], notes, differences
@@ -164,9 +164,7 @@ def main():
         for corner in arguments.corners:
             flat = read_slacks(out / f"flat_{mode}_{corner}.slacks")
             model = read_slacks(out / f"model_{mode}_{corner}.slacks")
-            # The model is written in the functional mode with scan_en free, so it keeps the
-            # functional arcs that shift disables: in shift it may only be pessimistic.
-            faults, notes, differences = compare(flat, model, arguments.margin, mode == "shift")
+            faults, notes, differences = compare(flat, model, arguments.margin)
             spans = []
             for check in ("setup", "hold"):
                 values = [entry[0] for entry in differences[check]]
@@ -187,8 +185,7 @@ def main():
                 faults.append("no slack was compared")
                 print("    no setup or no hold slack was compared")
             failed = failed or bool(faults)
-    print(f"differences are the model's slack less the flat one, in ps; margin {arguments.margin:g} ps, "
-          f"and in shift on the optimistic side only")
+    print(f"differences are the model's slack less the flat one, in ps; margin {arguments.margin:g} ps")
     if failed:
         print("compare_timing: FAIL")
         return 1

@@ -68,9 +68,14 @@ sync = source("rf_sync.sv")
 write("rf_sync.sv", sync)
 write("rf_sync_inv.sv", rename(replace_once(sync, "sync_q <= meta_q;", "sync_q <= !meta_q;"), "rf_sync_inv"))
 
+capture = source("rf_ring_capture.sv")
+write("rf_ring_capture.sv", capture)
+write("capture_mutant.sv", rename(replace_once(capture, "rf_sync u_ack_sync", "rf_sync_inv u_ack_sync"), "capture_mutant"))
+write("rf_ring_copy.sv", source("rf_ring_copy.sv"))
+
 ring = source("cluster_ring.sv")
 write("ring_gold.sv", rename(gates_as_enables(ring), "ring_gold"))
-write("ring_mutant.sv", rename(gates_as_enables(replace_once(ring, "rf_sync u_ack_sync", "rf_sync_inv u_ack_sync")),
+write("ring_mutant.sv", rename(gates_as_enables(replace_once(ring, "rf_ring_capture u_capture", "capture_mutant u_capture")),
                                "ring_mutant"))
 
 # MUTANT 107

@@ -61,8 +61,8 @@ run's commit). Bench figures come from the sign-off runs of R16 and T15.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Issues per cycle, full load | 12 | 12.0 | bench `workload` |
-| Operand reads per cycle, full load | 24 | 24.0 | bench `workload` |
+| Issues per cycle, full load | 12, with issue stalling only for excess misses (port-contention stalls, which occur when misses of at most two per cluster crowd one slice, are the specification's accepted departure) | 12.0, with the misses spread so that each slice serves two reads a cycle | bench `workload` |
+| Operand reads per cycle, full load | 24 | 24.0, with the misses spread so that each slice serves two reads a cycle | bench `workload` |
 | Hit rate, random traffic | none | 0.722 (cache alone 0.357) | bench `random` |
 | Stall rate, random traffic | none | 0.164, contention alone 0.008 | bench `random` |
 | Core clock, partition | 1.25 ns, 40 ps uncertainty, 5% OCV | sign-off: setup -2.9 ps at SS at 9 of 12,617 endpoints (`stall` into operand-stage registers; R18 -9.3 ps at 26, R17 -29.7 ps at 98); outputs -75.5 ps at SS, -46.4 ps at TT, -29.4 ps at FF on the feedthrough lanes against their 70 ps budget (361 of 2,030 endpoints at SS; R17 -77.4 ps); hold passes (+6.9 ps at FF) | R19 |
