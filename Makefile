@@ -32,6 +32,7 @@ ci:
 
 ci-top:
 	$(SIGNOFF_CI) signoff/pompeii_rf.toml --out build/signoff/ci-pompeii_rf
+	$(MAKE) --no-print-directory ring-crossing ring-crossing-bad
 
 ci-cluster:
 	$(SIGNOFF_CI) signoff/rf_cluster.toml --out build/signoff/ci-rf_cluster
@@ -96,12 +97,13 @@ signoff-pompeii_rf:
 own-checks:
 	$(MAKE) --no-print-directory -k $(SIGNOFF_FINAL) rf_cluster-checks rf_cluster-scan-sim pompeii_rf-scan-sim pompeii_rf-envelope-check pompeii_rf-views-check \
 	  four-state clock-gate-coverage slvt-share flat-timing power-ratios ir-total \
-	  rf_cluster-pin-check pompeii_rf-pin-check mutant-equivalence
+	  rf_cluster-pin-check pompeii_rf-pin-check mutant-equivalence ring-crossing
 
 own-checks-bad:
 	$(MAKE) --no-print-directory -k rf_cluster-check-bad-floorplan rf_cluster-scan-sim-broken \
 	  pompeii_rf-scan-sim-broken pompeii_rf-envelope-check-bad pompeii_rf-views-check-bad four-state-bad clock-gate-coverage-bad slvt-share-bad flat-timing-bad \
-	  power-ratios-bad ir-total-bad rf_cluster-pin-check-bad pompeii_rf-pin-check-bad mutant-equivalence-bad
+	  power-ratios-bad ir-total-bad rf_cluster-pin-check-bad pompeii_rf-pin-check-bad mutant-equivalence-bad \
+	  ring-crossing-bad
 
 -include flow/flow.mk
 -include flow/top.mk
@@ -112,5 +114,6 @@ own-checks-bad:
 -include flow/handoff.mk
 -include flow/pins.mk
 -include flow/formal.mk
+-include flow/crossing.mk
 
 .PHONY: help bench model ci ci-top ci-cluster ci-flow rf_cluster-placed-views rf_cluster-grt-views signoff signoff-runs signoff-rf_cluster signoff-pompeii_rf own-checks own-checks-bad

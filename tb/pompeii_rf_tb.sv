@@ -2382,18 +2382,41 @@ module pompeii_rf_tb;
     drain();
   endtask
 
-  // A capture issued while the core is in reset is pending at the core reset
-  // and is dropped, so every partition segment keeps the bits it held before
-  // the capture. The core reset holds until the shift has begun. The caller
-  // asserts the core reset.
-  task automatic capture_in_core_reset(logic [RING_BITS-1:0] prior, logic [RING_BITS-1:0] known,
+  // A capture pending at a core reset is dropped, so every segment keeps the
+  // bits it held before the capture, the top's included. With lead 0 the
+  // caller has asserted the core reset and the capture is issued during it.
+  // With lead 1 or 2 rst_n falls on the first or second falling core edge
+  // after the ring edge that takes the capture, before the core side can
+  // answer it. The core reset holds until the shift has begun.
+  task automatic capture_in_core_reset(int lead, logic [RING_BITS-1:0] prior, logic [RING_BITS-1:0] known,
                                        logic [RING_BITS-1:0] next_content);
     logic [RING_BITS-1:0] seen;
+    logic [21:0]          top_seen;
+    logic [21:0]          top_prior;
+    bit [5:0]             saved;
+    longint               issued_at;
+    string                timing;
     bit                   b;
+    if (lead == 0) timing = "issued during a core reset";
+    else if (lead == 1) timing = "issued 1 core cycle before rst_n falls";
+    else timing = $sformatf("issued %0d core cycles before rst_n falls", lead);
     @(negedge cfg_clk);
     cfg_shift   = 0;
     cfg_update  = 0;
     cfg_capture = 1;
+    if (lead > 0) begin
+      saved         = issue_mask;
+      issue_mask    = '0;
+      quiet_results = 1;
+      @(posedge cfg_clk);
+      issued_at = cyc;
+      wait (cyc >= issued_at + lead - 1);
+      rst_level      = 0;
+      stray_in_reset = 1;
+      stray_on_stall = 1;
+      quiet_results  = 0;
+      issue_mask     = saved;
+    end
     repeat (4) cfg_step(0, 0, 0, 0, b);
     fork
       ring_shift(next_content, seen);
@@ -2403,16 +2426,33 @@ module pompeii_rf_tb;
       end
     join
     dropped_checked++;
+
+    top_seen  = seen[384 +: 22];
+    top_prior = prior[384 +: 22];
+    for (int i = 0; i < 22; i++) begin
+      if (known[384 + i] && top_seen[i] !== top_prior[i]) begin
+        bench_fail("ring", $sformatf("capture %0d %s: top segment reads 22'h%06h, expected 22'h%06h",
+                                     dropped_checked, timing, top_seen, top_prior));
+        break;
+      end
+    end
     for (int c = 0; c < CLUSTERS; c++) begin
       for (int i = 0; i < 64; i++) begin
         if (known[part_base(c) + i] && seen[part_base(c) + i] !== prior[part_base(c) + i]) begin
-          bench_fail("ring", $sformatf("capture %0d during a core reset: partition %0d changed ring bit %0d",
-                                       dropped_checked, c, i));
+          bench_fail("ring", $sformatf("capture %0d %s: partition %0d changed ring bit %0d",
+                                       dropped_checked, timing, c, i));
           break;
         end
       end
     end
   endtask
+
+  // Ring contents with a fixed top segment. While every partition runs, top
+  // bits whose enable field is not all ones never match a snapshot.
+  function automatic logic [RING_BITS-1:0] with_top(logic [RING_BITS-1:0] content, logic [21:0] top);
+    content[384 +: 22] = top;
+    return content;
+  endfunction
 
   // CACHE DRILL STEPS
   task automatic drill_do(int step);
@@ -3046,15 +3086,17 @@ module pompeii_rf_tb;
     drop_in_reset(2);
 
     // A third capture, so the count since the ring reset is odd, then a
-    // capture in the first cfg_clk cycle of a core reset: the capture is
-    // dropped and every partition segment keeps the bits shifted in before it
-    // (DR-19)
-    readback(ring_config('1, '1, '1));
+    // capture in the first cfg_clk cycle of a core reset and one a core cycle
+    // before the next core reset: both are dropped and every segment keeps
+    // the bits shifted in before them (DR-19)
+    readback(with_top(ring_config('1, '1, '1), 22'h0319bd));
     core_reset_assert();
-    capture_in_core_reset(ring_now, ring_known, ring_config('1, '1, '1));
+    capture_in_core_reset(0, ring_now, ring_known, with_top(ring_config('1, '1, '1), 22'h3ce642));
+    wait_cycles(40);
+    capture_in_core_reset(1, ring_now, ring_known, ring_config('1, '1, '1));
     wait_cycles(40);
     require(captures_checked, 3, "captures checked");
-    require(dropped_checked, 1, "captures during a core reset");
+    require(dropped_checked, 2, "captures dropped at a core reset");
     require(drops_checked, 1, "hinted groups dropped, number reused");
     report_traffic();
   endtask
@@ -3143,15 +3185,18 @@ module pompeii_rf_tb;
     patterns_checked++;
 
     // A ring reset while the core is in reset, and a capture on the first
-    // free edge after it: the capture is dropped and the partition segments
-    // keep the contents of the ring reset
+    // free edge after it: the capture is dropped and every segment keeps the
+    // contents of the ring reset. Then a capture two core cycles before a
+    // core reset, dropped as well.
     core_reset_assert();
     ring_reset_pulse(0);
-    capture_in_core_reset(reset_content, '1, ring_config('1, '1, '1));
+    capture_in_core_reset(0, reset_content, '1, with_top(ring_config('1, '1, '1), 22'h0319bd));
+    wait_cycles(40);
+    capture_in_core_reset(2, ring_now, ring_known, ring_config('1, '1, '1));
     wait_cycles(40);
     require(captures_checked, 2, "captures checked");
     require(patterns_checked, 1, "ring contents after reset checked");
-    require(dropped_checked, 1, "captures during a core reset");
+    require(dropped_checked, 2, "captures dropped at a core reset");
     require(ring_reset_captures, 20, "captures across a ring reset");
     report_traffic();
   endtask
@@ -3585,7 +3630,7 @@ module pompeii_rf_tb;
       "hot_slice":     max_cycles = 3000;
       "reuse":         max_cycles = 3000;
       "wb_burst":      max_cycles = 3000;
-      "core_reset":    max_cycles = 20000;
+      "core_reset":    max_cycles = 24000;
       "ring_reset":    max_cycles = 24000;
       "enable":        max_cycles = 36000;
       "bypass_distance": max_cycles = 4000;
