@@ -992,13 +992,17 @@ RTL freeze
 
 The RTL of both levels was frozen after the first full pass of the flow, with
 the partition's capture acknowledge (DR-19) as its last change. The freeze
-was reopened for exactly two changes, each with its reason. The late bypass
+was reopened for three changes, each with its reason. The late bypass
 capture (below) answers review case DR-15, the dependent issue distance. The
 result inputs given repeater sites (section Result wires) answer the sign-off
 timing report of run T11: setup at SS missed by 252.8 ps, and slew at 1,337
 pins, on result wires that ran about 290 um over the partitions into the
-broadcast registers. After these, an RTL change again needs a reason from a
-report, a review or a failing test.
+broadcast registers. The shared capture handshake and field synchronizers of
+the configuration ring (section Configuration ring) answer failing tests: the
+top's segment answered a capture issued during a core reset, and a field
+written at the end of a core reset could be copied unsynchronized and then
+hidden by the toggle's reset value. After these, an RTL change again needs a
+reason from a report, a review or a failing test.
 
 Late bypass capture (DR-15)
 ---------------------------

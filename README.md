@@ -181,7 +181,7 @@ case that it must reject (`make own-checks-bad`).
 
 ## RTL freeze
 
-The RTL was frozen after the first full pass and reopened for exactly two
+The RTL was frozen after the first full pass and reopened for three
 changes, each with its reason (the specification's RTL freeze section):
 
 * The late bypass capture answers review case DR-15: with both bypass levels
@@ -199,6 +199,19 @@ changes, each with its reason (the specification's RTL freeze section):
   partition now passes 461 lanes north and 258 south, and every top wire that
   crosses a partition runs through them (the specification's Result wires
   section gives the choice against a south strip).
+* The configuration ring's crossings answer failing tests. The top's
+  segment answered a capture issued during a core reset with its core
+  side's reset state, and a partition could copy a field written at the end
+  of a core reset without a synchronizer and then miss the update, since
+  the toggle's new value was its synchronizer's reset value (the top's
+  enables had the same gap without the metastability). Both levels now share
+  one capture handshake (`rf_ring_capture`) and one field crossing
+  (`rf_ring_copy`), in which every field passes a two-flop synchronizer and
+  the copies reload at the fourth edge after a core reset or a partition's
+  flush. The `core_reset` and `ring_reset` runs read the top segment back
+  after such captures, and `make ring-crossing` sweeps the end of a core
+  reset across an update with the fields up to 3/4 of a core cycle behind
+  the toggle; both fail on the RTL before the change.
 
 One more change followed from a report: the capture's fallback to the held
 value was moved ahead of the own-result compare, because in R12a a late match
