@@ -1,6 +1,7 @@
 # RING FIELD CROSSING
-# The unit testbench sweeps the end of a core reset across a ring update. The bad case runs it on a
-# copy of the RTL whose reload copy is taken too early, which it must reject.
+# The unit testbench sweeps the end of a core reset across a ring update and restarts a stopped
+# partition after updates written while it was stopped. The bad case runs it on one copy of the RTL
+# for each planted fault, and every copy must be rejected.
 FLOW_HOME ?= /opt/orfs/flow
 CROSSING_WORK = build/ring_crossing
 
@@ -14,9 +15,9 @@ ring-crossing-bad:
 	FLOW_HOME=$(FLOW_HOME) python3 tests/ring_crossing/run_ring_crossing.py --plant --work $(CROSSING_WORK)/planted \
 	  > $(CROSSING_WORK)/planted.log 2>&1; \
 	status=$$?; \
-	grep '^RING CROSSING FAIL' $(CROSSING_WORK)/planted.log | sed -n '1,2p;$$p'; \
-	if [ $$status -eq 1 ]; then \
-	  echo "ring crossing rejected the reload taken too early, as expected"; \
+	cat $(CROSSING_WORK)/planted.log; \
+	if [ $$status -eq 0 ]; then \
+	  echo "ring crossing rejected every planted fault, as expected"; \
 	else \
-	  echo "ring crossing did not reject the reload taken too early (exit $$status)"; exit 1; \
+	  echo "ring crossing did not reject every planted fault (exit $$status)"; exit 1; \
 	fi

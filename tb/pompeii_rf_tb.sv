@@ -286,6 +286,17 @@ module pompeii_rf_tb;
   int          cold_cluster;
   int          cold_groups;
 
+  // Counters trained across a core reset: the step since the first cycle
+  // that accepts again, and the registers each cluster reads and writes
+  bit          train_on;
+  int          train_step;
+  logic [8:0]  train_read [CLUSTERS];
+  logic [8:0]  train_write [CLUSTERS];
+  int          train_groups;
+
+  // Field steps taken by ring updates in mid-traffic
+  int          field_steps;
+
   // RING STATE
   logic [RING_BITS-1:0] ring_now;
   logic [RING_BITS-1:0] ring_known;
@@ -926,6 +937,7 @@ module pompeii_rf_tb;
       return;
     end
     plan_booked();
+    plan_train();
     if (quiet_results) return;
     for (int d = 0; d < CLUSTERS; d++) begin
       if (slice_boost[d] > 0) slice_boost[d]--;
@@ -1794,6 +1806,79 @@ module pompeii_rf_tb;
     cold_groups += int'(b_src[1] && b_src[2]);
   endfunction
 
+  // PREDICTOR TRAINED AT A CORE RESET
+  // In the first cycle that accepts after a core reset, each cluster reads a
+  // register with hint 2'b01, which takes its counter from 2 to 1 at the end
+  // of the CR cycle. The own slice then writes another register of that
+  // counter, broadcast in the fourth cycle after the reset, while the copy of
+  // pred_enable still holds its reset value of 1, so the result is not
+  // inserted. A later read of it misses beside two certain misses, so a
+  // wrong insertion shows as a missing stall.
+  function automatic void plan_train();
+    if (!train_on || model.last_reset) return;
+    train_step++;
+    if (train_step == 1) begin
+      for (int c = 0; c < CLUSTERS; c++) begin
+        int d;
+        d = (c + 1) % CLUSTERS;
+        train_read[c]  = '1;
+        train_write[c] = '1;
+        for (int k = 0; k < 64 && train_read[c] == '1; k++) begin
+          logic [8:0] written;
+          logic [8:0] read;
+          written = 9'(c * 64 + k);
+          read    = 9'(d * 64) | 9'((k ^ (c * 8) ^ (d * 8)) % 64);
+          if (pred_index(read) != pred_index(written)) bench_fail("bench", "training registers of different counters");
+          if (!write_ok(written)) continue;
+          if (!read_ok(c, read) || planned(read) || model.in_broadcast(read)) continue;
+          train_read[c]  = read;
+          train_write[c] = written;
+        end
+        if (train_read[c] == '1) bench_fail("bench", $sformatf("no training registers for cluster %0d after the reset", c));
+      end
+    end else if (train_step == 2) begin
+      for (int c = 0; c < CLUSTERS; c++) begin
+        if (train_write[c] != '1) plan_one(2 * c, train_write[c]);
+      end
+    end
+  endfunction
+
+  function automatic void train_sources(int c);
+    if (!train_on || train_write[c] == '1) return;
+    if (train_step == 1) begin
+      b_slot[0] = 1;
+      set_source(0, int'(train_read[c]), 2'b01);
+    end else if (train_step == 7) begin
+      b_slot[0] = 1;
+      b_slot[1] = 1;
+      set_source(0, int'(train_write[c]), 2'b00);
+      take_miss(1, c, (c + 1) % CLUSTERS);
+      take_miss(2, c, (c + 2) % CLUSTERS);
+      if (b_src[1] && b_src[2] && model.pred[c][pred_index(train_write[c])] < 2'd2 &&
+          !model.in_cache(c, train_write[c])) begin
+        train_groups++;
+      end
+    end
+  endfunction
+
+  task automatic train_at_reset();
+    int saved_mode;
+    saved_mode = mode;
+    drain();
+    mode        = MODE_NONE;
+    issue_mask  = '1;
+    result_mask = '1;
+    core_reset_assert();
+    train_step = 0;
+    train_on   = 1;
+    wait_cycles(4);
+    core_reset_release();
+    while (train_step < 12) @(posedge clk);
+    train_on = 0;
+    mode     = saved_mode;
+    drain();
+  endtask
+
   // Groups of this cycle: what they read unhinted and which counters they train
   function automatic void note_built(int c);
 
@@ -1874,6 +1959,7 @@ module pompeii_rf_tb;
           stale_source(c);
           ghost_sources(c);
           cold_sources(c);
+          train_sources(c);
         end
         fix_hints(c);
 
@@ -2147,6 +2233,53 @@ module pompeii_rf_tb;
     cfg_shift = 0;
     cfg_in    = 0;
     ring_known = '0;
+  endtask
+
+  // FIELD STEPS
+  // A partition takes its fields at the fourth core edge after the ring
+  // edge that changes its toggle, and the model switches there, so traffic
+  // runs through the update. Each pair of shifts moves the next two bits of
+  // every segment into its write fields, which steps through the settings of
+  // a readback without shifting the whole ring again.
+  localparam int FIELD_STEPS = 4;
+
+  function automatic logic [RING_BITS-1:0] stepped_config(bit [5:0] rc [FIELD_STEPS + 1], bit [5:0] pr [FIELD_STEPS + 1]);
+    logic [RING_BITS-1:0] v;
+    v = ring_config('1, rc[0], pr[0]);
+    for (int i = 0; i < 6 + 2 * FIELD_STEPS; i++) v[384 + i] = 1'b1;
+    for (int k = 1; k <= FIELD_STEPS; k++) begin
+      for (int c = 0; c < CLUSTERS; c++) begin
+        v[part_base(c) + 2 * k]     = rc[k][c];
+        v[part_base(c) + 2 * k + 1] = pr[k][c];
+      end
+    end
+    return v;
+  endfunction
+
+  task automatic update_on_time();
+    bit b;
+    @(negedge cfg_clk);
+    cfg_shift   = 0;
+    cfg_capture = 0;
+    cfg_update  = 1;
+    @(posedge cfg_clk);
+    repeat (4) @(posedge clk);
+    for (int c = 0; c < CLUSTERS; c++) begin
+      if (model.cfg_on[c]) model.set_fields(c, ring_now[part_base(c)], ring_now[part_base(c) + 1]);
+    end
+    cfg_step(0, 0, 0, 0, b);
+    cfg_step(0, 0, 0, 0, b);
+  endtask
+
+  task automatic field_step();
+    bit b;
+    cfg_step(1, 0, 0, 1, b);
+    cfg_step(1, 0, 0, 1, b);
+    cfg_step(0, 0, 0, 0, b);
+    ring_now   = {2'b11, ring_now[RING_BITS-1:2]};
+    ring_known = {2'b11, ring_known[RING_BITS-1:2]};
+    update_on_time();
+    field_steps++;
   endtask
 
   // CONFIGURATION EVENTS
@@ -2811,18 +2944,29 @@ module pompeii_rf_tb;
   // traffic after a configuration change, and the ring read back as written
   task automatic run_readback();
     logic [RING_BITS-1:0] config_b;
+    bit [5:0]             step_rc [FIELD_STEPS + 1];
+    bit [5:0]             step_pr [FIELD_STEPS + 1];
     start_up();
     traffic_defaults();
     init_registers();
     mode = MODE_RANDOM;
     wait_cycles(200);
     drain();
-    readback(ring_config('1, 6'b111101, 6'b111011));
-
-    // Entries of cluster 1 when its cache goes off are rewritten first
+    step_rc = '{6'b111101, 6'b000000, 6'b000000, 6'b111111, 6'b111101};
+    step_pr = '{6'b111011, 6'b111111, 6'b000000, 6'b000000, 6'b111011};
+    readback(stepped_config(step_rc, step_pr));
     issue_mask  = '1;
     result_mask = '1;
     update_fields(6'b000110, 6'b111101, 6'b111011);
+
+    // Every cache off, predictors off, caches on with every result used, and
+    // back, at both values of the toggle
+    for (int k = 0; k < FIELD_STEPS; k++) begin
+      field_step();
+      wait_cycles(40);
+    end
+
+    // Entries of cluster 1 when its cache goes off are rewritten first
     stale_cluster = 1;
     stale_from    = cyc;
     for (int e = 0; e < RC_ENTRIES; e++) begin
@@ -2843,6 +2987,7 @@ module pompeii_rf_tb;
     require(captures_checked, 2, "captures checked");
     require(patterns_checked, 1, "ring patterns checked");
     require(stale_reads, 4, "reads after cache off and on");
+    require(field_steps, FIELD_STEPS, "field steps in mid-traffic");
     report_traffic();
   endtask
 
@@ -3037,6 +3182,18 @@ module pompeii_rf_tb;
     burst_phase(5, 24, 10, 1);
     wait_cycles(40);
     model.burst_allowed[5] = 0;
+
+    // The other slices beyond the limit, each alone
+    for (int d = 0; d < CLUSTERS; d++) begin
+      if (d == 2 || d == 5) continue;
+      hot_slice   = d;
+      high_before = model.cov_high_water;
+      model.burst_allowed[d] = 1;
+      burst_phase(d, 12, 12, 0);
+      wait_cycles(24);
+      model.burst_allowed[d] = 0;
+      require(model.cov_high_water - high_before, 2, $sformatf("high-water cycles of slice %0d", d));
+    end
     drain();
     require(model.cov_high_water, 10, "high-water cycles");
     require(model.cov_burst_breaks, 5, "cycles beyond the burst limit");
@@ -3084,6 +3241,8 @@ module pompeii_rf_tb;
 
     // A reset drops a hinted group whose number the first group after it takes again
     drop_in_reset(2);
+    train_at_reset();
+    require(train_groups, CLUSTERS, "reads of results not inserted after a reset");
 
     // A third capture, so the count since the ring reset is odd, then a
     // capture in the first cfg_clk cycle of a core reset and one a core cycle
@@ -3615,6 +3774,14 @@ module pompeii_rf_tb;
     cold_keep = 0;
     cold_cluster = 0;
     cold_groups = 0;
+    train_on = 0;
+    train_step = 0;
+    train_groups = 0;
+    field_steps = 0;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      train_read[c]  = '0;
+      train_write[c] = '0;
+    end
     traffic_defaults();
     issue_mask = '0;
     result_mask = '0;

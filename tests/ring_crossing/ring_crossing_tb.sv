@@ -19,6 +19,10 @@ module ring_crossing_tb;
   always #(CLK_PERIOD_NS / 2.0) clk = ~clk;
 
   // PARTITION SEGMENT
+  // The root gate holds the partition clock low while it is closed.
+  logic partition_running = 1'b1;
+  logic partition_clk;
+  logic flush             = 1'b0;
   logic cfg_shift  = 1'b0;
   logic cfg_update = 1'b0;
   logic cfg_in     = 1'b0;
@@ -27,8 +31,10 @@ module ring_crossing_tb;
   logic rc_enable;
   logic pred_enable;
 
+  assign partition_clk = clk & partition_running;
+
   cluster_ring u_cluster (
-    .clk          (clk),
+    .clk          (partition_clk),
     .rst_n        (rst_n),
     .scan_en      (1'b0),
     .cfg_clk      (cfg_clk),
@@ -38,7 +44,7 @@ module ring_crossing_tb;
     .cfg_capture  (1'b0),
     .cfg_in       (cfg_in),
     .cfg_out      (cfg_out),
-    .rc_flush     (1'b0),
+    .rc_flush     (flush),
     .snapshot     (64'd0),
     .capture_take (capture_take),
     .rc_enable    (rc_enable),
@@ -78,6 +84,8 @@ module ring_crossing_tb;
   int cluster_failures;
   int top_failures;
   int window_cases;
+  int stopped_cases;
+  int stopped_failures;
   int checks;
 
   function automatic void report(string text);
@@ -118,10 +126,11 @@ module ring_crossing_tb;
     ring_cycle();
   endtask
 
-  function automatic logic [63:0] segment(bit field);
+  // Bit 0 is rc_enable and bit 1 pred_enable
+  function automatic logic [63:0] segment(logic [1:0] fields);
     logic [63:0] bits;
     bits      = {$urandom(), $urandom()};
-    bits[1:0] = {field, field};
+    bits[1:0] = fields;
     return bits;
   endfunction
 
@@ -249,7 +258,7 @@ module ring_crossing_tb;
     end
 
     core_reset_enter();
-    ring_shift(segment(field));
+    ring_shift(segment({field, field}));
     update_at_release(1'b0, lead, skew, {6{field}});
     if (u_cluster.update_toggle_q !== 1'b0 || u_cluster.rc_enable_shadow_q !== field ||
         u_cluster.pred_enable_shadow_q !== field) begin
@@ -258,6 +267,66 @@ module ring_crossing_tb;
       return;
     end
     expect_copies(name, 1'b0, {6{field}});
+  endtask
+
+  // STOPPED PARTITION
+  // The copies hold 'held' when the clock stops. While it is stopped, one update writes
+  // 'last_written', or two write 'first_written' and then 'last_written', so the toggle may end
+  // where the partition last saw it. The flush in the first clocked cycle after the restart must
+  // bring the copies to 'last_written'. Updates of 'held' before the stop set the toggle parity.
+  task automatic stopped_case(logic [1:0] held, int settle_updates, int updates, logic [1:0] first_written,
+                              logic [1:0] last_written);
+    string name;
+    logic  toggle_at_stop;
+    if (updates == 2) begin
+      name = $sformatf("cluster_ring stopped with copies %b and toggle %0d, updates to %b and %b", held,
+                       settle_updates % 2 == 0, first_written, last_written);
+    end else begin
+      name = $sformatf("cluster_ring stopped with copies %b and toggle %0d, one update to %b", held,
+                       settle_updates % 2 == 0, last_written);
+    end
+    cases++;
+    stopped_cases++;
+    rst_n = 1'b0;
+    ring_reset();
+    core_reset_leave();
+    for (int i = 0; i < settle_updates; i++) begin
+      ring_shift(segment(held));
+      ring_update();
+    end
+    repeat (SETTLE_RING) ring_cycle();
+    if ({pred_enable, rc_enable} !== held) begin
+      report($sformatf("%s: before the stop the copies are %b%b", name, pred_enable, rc_enable));
+      return;
+    end
+    toggle_at_stop = u_cluster.update_toggle_q;
+
+    // Stop with the clock low, as the closed root gate leaves it
+    @(negedge clk);
+    partition_running = 1'b0;
+    repeat (2) ring_cycle();
+
+    if (updates == 2) begin
+      ring_shift(segment(first_written));
+      ring_update();
+    end
+    ring_shift(segment(last_written));
+    ring_update();
+    if ((u_cluster.update_toggle_q !== toggle_at_stop) != (updates % 2 == 1) ||
+        {u_cluster.pred_enable_shadow_q, u_cluster.rc_enable_shadow_q} !== last_written) begin
+      report($sformatf("%s: the updates left toggle %b and shadow %b%b", name, u_cluster.update_toggle_q,
+                       u_cluster.pred_enable_shadow_q, u_cluster.rc_enable_shadow_q));
+      return;
+    end
+    repeat (2) ring_cycle();
+
+    // Restart with the flush high for the first clocked cycle only
+    @(negedge clk);
+    partition_running = 1'b1;
+    flush             = 1'b1;
+    @(negedge clk);
+    flush = 1'b0;
+    expect_copies(name, 1'b0, {4'd0, last_written});
   endtask
 
   // TOP CASE
@@ -293,6 +362,21 @@ module ring_crossing_tb;
 
   initial begin
     skews = '{0.0, 0.25 * CLK_PERIOD_NS, 0.5 * CLK_PERIOD_NS, 0.75 * CLK_PERIOD_NS};
+
+    // Restart after a stop, with the toggle at 1 and at 0 when the clock stops
+    begin
+      int failures_before;
+      failures_before = failures;
+      stopped_case(2'b11, 0, 1, 2'b00, 2'b10);
+      stopped_case(2'b00, 1, 1, 2'b00, 2'b11);
+      stopped_case(2'b11, 0, 2, 2'b01, 2'b00);
+      stopped_case(2'b11, 1, 2, 2'b00, 2'b10);
+      stopped_case(2'b00, 1, 2, 2'b10, 2'b11);
+      stopped_case(2'b01, 2, 2, 2'b00, 2'b10);
+      stopped_case(2'b11, 0, 2, 2'b00, 2'b11);
+      stopped_failures = failures - failures_before;
+    end
+
     foreach (skews[s]) begin
       for (int step = -2 * LEAD_STEPS; step <= 2 * LEAD_STEPS; step++) begin
         real lead;
@@ -312,15 +396,15 @@ module ring_crossing_tb;
       end
     end
 
-    $display("ring crossing: %0d cases, %0d with the field sampled old and the toggle new at the first core edge, %0d checks",
-             cases, window_cases, checks);
-    if (window_cases == 0 || checks == 0) report("the sweep reached no case of the window");
+    $display("ring crossing: %0d cases, %0d with the field sampled old and the toggle new at the first core edge, %0d restarts after a stop, %0d checks",
+             cases, window_cases, stopped_cases, checks);
+    if (window_cases == 0 || stopped_cases == 0 || checks == 0) report("the sweep reached no case of the window or no restart");
     if (failures == 0) begin
       $display("RING CROSSING PASS");
       $finish;
     end
-    $display("RING CROSSING FAIL (%0d of %0d cases: cluster_ring %0d, top_enable %0d)",
-             failures, cases, cluster_failures, top_failures);
+    $display("RING CROSSING FAIL (%0d of %0d cases: cluster_ring %0d, top_enable %0d, restart after a stop %0d)",
+             failures, cases, cluster_failures, top_failures, stopped_failures);
     $fatal(1);
   end
 
