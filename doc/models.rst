@@ -784,8 +784,13 @@ fault and on a run cut short by its time limit.
 Mutant equivalence
 ------------------
 
-Four mutants survive the mutant check of the sign-off command, and we show
-three of them equivalent with SymbiYosys. ``make mutant-equivalence`` reruns the proofs
+Three mutants survive the mutant check of the sign-off command: partition
+13, a clock gate's test enable stuck at 1 (12 in an earlier draw), and top
+103 and 106 (106 is the write buffer's ``rst_n`` stuck at 1 in
+``accept_second``, 107 in an earlier draw). We show them equivalent with
+SymbiYosys, together with mutant 92 of an earlier draw (the acknowledge
+synchronizer of the capture handshake inverted), whose proof stays in the
+set. ``make mutant-equivalence`` reruns the proofs
 into ``build/formal``. The compared designs are written from ``rtl/`` at every
 run by ``tests/formal/make_sources.py``, which also applies each mutation to
 its copy. In these copies every clock gate becomes an enable of its flops,
@@ -803,7 +808,8 @@ so a timeout (900 s) or an undecided engine fails the target.
      - Assumptions
      - Result
      - Run time
-   * - 92, ``rtl/rf_sync.sv:14``, ``u_ring.u_ack_sync.meta_q`` inverted
+   * - 92, ``rtl/rf_sync.sv:14``, ``u_ring.u_capture.u_ack_sync.meta_q``
+       inverted
      - ring segment against its mutant with both clocks free, every output
      - both resets at the start, inputs change only at edges of their own
        clock, exclusive ring operations, no shift within three ``cfg_clk``
@@ -812,7 +818,7 @@ so a timeout (900 s) or an undecided engine fails the target.
      - equivalent, and a cover run reaches ``capture_take`` and ``cfg_out``
        (2 s)
      - 26 s
-   * - 107, ``rtl/cluster_write_buffer.sv:47``, ``rst_n`` stuck at 1 in
+   * - 107 (now 106), ``rtl/cluster_write_buffer.sv:47``, ``rst_n`` stuck at 1 in
        ``accept_second``
      - write buffer and slice read stage against the mutant: write enable
        (with its address and data), slice data, read enables, high water and
@@ -820,7 +826,7 @@ so a timeout (900 s) or an undecided engine fails the target.
      - none
      - equivalent
      - 282 s
-   * - 12, test enable of the gate of ``u_reg_cache.g_copy[9]`` stuck at 1
+   * - 12 (now 13), test enable of the gate of ``u_reg_cache.g_copy[9]`` stuck at 1
      - properties of the original register cache, by k-induction of depth 4
      - none
      - both properties hold, and a cover run reaches a fill from copy 9 on

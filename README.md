@@ -75,7 +75,7 @@ run's commit). Bench figures come from the sign-off runs of R16 and T15.
 | Top bounding box | at most 132,000 um2 | 389.718 x 338.04 um, 131,740 um2 | T15 |
 | SLVT share | at most 25% of cells | partition 6.8% (R19; R18 7.0%), top 2.5% (T15), on the final netlists | R19, T15 |
 | Flip-flops behind clock gates | at least 90% | partition 98.4% (R18), top 96.9% (T15), on the final netlists | R18, T15 |
-| Mutants caught | 26 of 30, 14 of 20 control | pass at both levels' sign-off runs; survivors partition 12 and 92, top 103 and 107, see own checks | R15, T15 |
+| Mutants caught | 26 of 30, 14 of 20 control | pass at both levels (`--only mutants` on the RTL of this pass); survivors partition 13, top 103 and 106, each answered by a proof in the own checks (13 only in part) | CI |
 | Line and branch coverage | 90% | passes at both levels' sign-off runs | R15, T15 |
 | Partition power, full load | none | 35.17 mW at sign-off (R17 35.32 mW), with the macros' stated figure (estimate) | R18 |
 | Top power, full load | none | sign-off 239.8 mW with each copy at R15's 34.98 mW; standard cells of both levels at SS 158.84 mW (own check, estimate on the abstract macro model) | T15 |
