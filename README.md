@@ -121,7 +121,8 @@ case that it must reject (`make own-checks-bad`).
 | Flat timing of both levels in sta | `flat-timing` | fails: setup -207.2 ps at SS (the core reset synchronizer into a partition's register-cache clock-gate enables), hold -39.2 ps at SS and -47.3 ps at FF (partition miss and slice outputs into the arbiter and the return crossbar) | T15, R15 |
 | Power ratios from the testbench's activity | `power-ratios` | passes: idle 0.077 (limit 0.15), two clusters 0.326 (limit 0.45), every pin annotated | T15, R15 |
 | Summed static IR drop against 3% | `ir-total` | fails: 4.21% at 1.25 times full load (partition 0.57%, top 3.64%); with R15 5.06% | R16, T15 |
-| Surviving mutants against the original (sby) | `mutant-equivalence` | passes: 92 (26 s), 107 (282 s), 12's two properties (2 s); each setup fails on a planted change (`mutant-equivalence-bad`). 103 (13 s, PDR on lane 7's queue in a modelled environment of cluster 3 and the lane's deadline stall, which is not itself proven). Partition 12 (a clock gate forced open) is shown only to leave the extra loads unused, not by a full comparison. 107 took 853 s with the machine loaded (a first run beside the top's global route reached its former 900 s time-out, which the check counts as a failure; the time-out is now 1,800 s) | RTL |
+| Surviving mutants against the original (sby) | `mutant-equivalence` | passes: top 106 (write buffer, 1,752 s beside a 12-thread detailed route, against the 1,800 s time-out), partition 13's two properties (3 s), top 103 (17 s, PDR on lane 7's queue in a modelled environment of cluster 3 and the lane's deadline stall, which is not itself proven), and the ring's acknowledge synchronizer inverted (92 of an earlier draw, 88 s); each setup fails on a planted change (`mutant-equivalence-bad`). Partition 13 (a clock gate forced open) is shown only to leave the extra loads unused, not by a full comparison | RTL of this pass |
+| Ring fields cross only through synchronizers (Icarus unit testbench of the partition's ring and the top's enables) | `ring-crossing` | passes: 1,047 cases, the end of a core reset swept across an update in 1/16 core cycles with the fields 0 to 3/4 of a cycle behind the toggle, and seven restarts of a stopped partition with one or two updates; the bad case rejects an early reload (96 cases fail) and a flush without reload (4 fail) | RTL of this pass |
 | Placed pins against the pin-order files | `rf_cluster-pin-check`, `pompeii_rf-pin-check` | passes on the final databases: 4,007 pins (R18), 2,775 (T15) | R18, T15 |
 | Floorplan: utilization, channels, pin sides, density | `rf_cluster-checks` | passes in CI on the placed partition | CI |
 | Partition views hold the finished partition's GDS | `pompeii_rf-views-check` | passed for R15's views before T15's finish | R15 |
