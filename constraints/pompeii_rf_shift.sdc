@@ -32,6 +32,10 @@ set_input_delay {*}$ring_clock -max 4000 $ring_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max 4000 [get_ports cfg_out]
 set_output_delay {*}$ring_clock -min 0 [get_ports cfg_out]
+# scan_en also enables the odd chains and the clock gates that cfg_clk clocks: it is timed against
+# cfg_clk there with the same budget
+set_input_delay {*}$ring_clock -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_en]
 
 # SCAN CHAINS
 # Even chains are clocked by clk and odd chains by cfg_clk.
@@ -68,3 +72,8 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 # Core to ring, hold side of the bound above.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+# scan_en, an input of both clocks, is timed against the clock of each endpoint: its clk launch does
+# not cross into cfg_clk
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks cfg_clk]
+# Likewise its cfg_clk launch does not cross into clk
+set_false_path -from [get_clocks cfg_clk] -through [get_ports scan_en] -to [get_clocks clk]

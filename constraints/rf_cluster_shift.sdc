@@ -46,6 +46,10 @@ set_input_delay {*}$ring -max 4000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 4000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
+# scan_en also enables chain 1 and the shadow clock gate, which cfg_clk clocks: it is timed against
+# cfg_clk there with the same budget
+set_input_delay {*}$ring -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
 
 # CLOCK CROSSINGS
 # Core to ring: status and acknowledge toggles land on two-flop synchronizers, so only the transfer time is bounded
@@ -56,3 +60,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_max_delay -ignore_clock_latency 1250 -from [get_clocks cfg_clk] -to [get_clocks clk]
 # Ring to core: a synchronizer's first stage has no hold relation to the launching clock
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+# scan_en, an input of both clocks, is timed against the clock of each endpoint: its clk launch does
+# not cross into cfg_clk
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks cfg_clk]
+# Likewise its cfg_clk launch does not cross into clk
+set_false_path -from [get_clocks cfg_clk] -through [get_ports scan_en] -to [get_clocks clk]
