@@ -18,7 +18,9 @@ set ring_clock [at_mean_arrival cfg_clk]
 
 # CORE CLOCK PORTS
 # scan_en is left free, so that its paths to the scan flops' and clock gates' enables are timed at
-# the shift mode's period with the same budget as the other core inputs
+# the shift mode's period with the same budget as the other core inputs. Its paths to the odd chains
+# and the clock gates that cfg_clk clocks fall under the bound between the clocks below, which that
+# budget cannot meet, and have no hold check (listed in signoff/pending)
 set core_inputs [get_ports {sel_* res_* rst_n scan_en}]
 set core_outputs [get_ports {stall opnd_*}]
 set_input_delay {*}$core_clock -max 4000 $core_inputs
@@ -32,10 +34,6 @@ set_input_delay {*}$ring_clock -max 4000 $ring_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max 4000 [get_ports cfg_out]
 set_output_delay {*}$ring_clock -min 0 [get_ports cfg_out]
-# scan_en also enables the odd chains and the clock gates that cfg_clk clocks: it is timed against
-# cfg_clk there with the same budget
-set_input_delay {*}$ring_clock -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_en]
 
 # SCAN CHAINS
 # Even chains are clocked by clk and odd chains by cfg_clk.
@@ -72,8 +70,3 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 # Core to ring, hold side of the bound above.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
-# scan_en, an input of both clocks, is timed against the clock of each endpoint: its clk launch does
-# not cross into cfg_clk
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks cfg_clk]
-# Likewise its cfg_clk launch does not cross into clk
-set_false_path -from [get_clocks cfg_clk] -through [get_ports scan_en] -to [get_clocks clk]

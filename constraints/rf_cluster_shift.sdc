@@ -24,7 +24,9 @@ set ring [at_mean_arrival cfg_clk]
 
 # CORE PORTS AND SCAN CHAIN 0 (clk)
 # scan_en is left free, so that its paths to the scan flops' and clock gates' enables are timed at
-# the shift mode's period with the same budget as the other core inputs
+# the shift mode's period with the same budget as the other core inputs. Its paths to the ring chain
+# and the ring's clock gates, which cfg_clk clocks, fall under the bound between the clocks below,
+# which that budget cannot meet, and have no hold check (listed in signoff/pending)
 set core_inputs [get_ports {sel_* res_* bcast_in_* feed_*_in* grant_* ret_* stall rst_n rc_flush cluster_id* scan_en scan_in[0]}]
 set core_outputs [get_ports {opnd_* bcast_out_* feed_*_out* miss_* slice_data* stall_req idle scan_out[0]}]
 set_input_delay {*}$core -max 4000 $core_inputs
@@ -46,10 +48,6 @@ set_input_delay {*}$ring -max 4000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 4000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
-# scan_en also enables chain 1 and the shadow clock gate, which cfg_clk clocks: it is timed against
-# cfg_clk there with the same budget
-set_input_delay {*}$ring -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
 
 # CLOCK CROSSINGS
 # Core to ring: status and acknowledge toggles land on two-flop synchronizers, so only the transfer time is bounded
@@ -60,8 +58,3 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_max_delay -ignore_clock_latency 1250 -from [get_clocks cfg_clk] -to [get_clocks clk]
 # Ring to core: a synchronizer's first stage has no hold relation to the launching clock
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
-# scan_en, an input of both clocks, is timed against the clock of each endpoint: its clk launch does
-# not cross into cfg_clk
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks cfg_clk]
-# Likewise its cfg_clk launch does not cross into clk
-set_false_path -from [get_clocks cfg_clk] -through [get_ports scan_en] -to [get_clocks clk]

@@ -768,8 +768,7 @@ loaded and written out by ``write_sdc``. Port budgets then refer to a fixed
 register (the one nearest the mean clock arrival at every corner), and the
 files no longer need the project's Tcl. As in sign-off, the functional mode
 holds ``scan_en`` low and the shift mode leaves it free with its 4,000 ps
-budget against ``clk`` at the core chains and against ``cfg_clk`` at the ring
-chains.
+budget.
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a level
 hold the same extraction.

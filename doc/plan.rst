@@ -520,12 +520,14 @@ typical view only, so its delays are derated by 10% and each figure that
 rests on it is an estimate.
 
 In ``func`` the sign-off holds ``scan_en`` at 0. In ``shift`` it leaves
-``scan_en`` free with the mode's input budget of 4.0 ns against each clock
-whose registers it enables (``clk`` for the core chains and their gates,
-``cfg_clk`` for the ring chains and their gates), and not across the two,
-at both levels and in the hand-off SDC. Its paths to the scan enables of the scan flops and the
-test enables of the clock gates are therefore checked for setup and hold at
-10 ns, at SS and FF. The top's implementation flow leaves ``scan_en`` free in
+``scan_en`` free with the mode's input budget of 4.0 ns, at both levels and
+in the hand-off SDC, as an input of the core clock. Its paths to the scan
+enables and clock-gate test enables that ``clk`` clocks are therefore checked
+for setup and hold at 10 ns, at SS and FF. Its paths to the ring chains and
+the ring's clock gates, which ``cfg_clk`` clocks, fall under the bound
+between the clocks (one core period, with no hold check), which a 4.0 ns
+input budget cannot meet: the limits give no bound for a port that enables
+registers of both clocks, and that miss is listed as open. The top's implementation flow leaves ``scan_en`` free in
 ``func`` as well, so that those paths also get hold repair, and times their
 setup with eight core periods (10 ns). The partitions' scan flops ask about
 670 ps of setup on ``scan_en``, which one core period cannot give. The
