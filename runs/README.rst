@@ -25,7 +25,9 @@ check with the lane trace of 8567cb1). R16 ran with the flow of 794ce8c. R17 is 
 and grid edit of df03a84, with its whole sign-off run at that commit. T16
 ran with the flow of df03a84 (its global route with the hook of d41b0c5) against R17's views.
 After the build machine was replaced, R18 and T17 ran with the flow of 84227db; R18's sign-off
-run, its own checks and the top's tree against R18's final views ran at 091b9e2; R19's ECO, sign-off run and own checks at 275fe79. README's figures
+run, its own checks and the top's tree against R18's final views ran at 091b9e2; R19's ECO, sign-off run and own checks at 275fe79. R21 and T18 ran with the RTL and layout flow of 89ab899 (unchanged at
+09b062a, where they were started); R21's first and third (recorded) whole sign-off runs read the constraints of 09b062a, and its second the shift
+SDC of ed1719f, which the commit that records R21 reverts. README's figures
 name these runs.
 
 One row per run that decided something. Slacks are in ps at the slow corner
@@ -455,4 +457,24 @@ their hold figure is before any hold repair.
      - 0
      - signoff: DRC, LVS, routing pass, IR 0.48% and 0.42%
      - 610,297 um routed
+     - closure.rst
+   * - T18
+     - pompeii_rf
+     - from synthesis against R21's global-route views, on the RTL and constraints of the ring-crossing change, to the repair on the global route, where the stage stopped with signal 11 in the router's pin access; no database
+     - -61.9 (tree); -377.8 (global route, before repair); -239.4 (repair's last pass)
+     - -2,173.9 (tree); -9,793.7 (repair's last pass)
+     - +9.9 (tree, FF)
+     - 0 (before repair)
+     - not routed in detail
+     - 1,188,176 um at global routing (M7 2.22%)
+     - closure.rst
+   * - R21
+     - rf_cluster
+     - from synthesis on the RTL and constraints of the ring-crossing change, R18's flow and R19's ECO, detailed route on 12 threads, views, three whole sign-off runs (the second with ``scan_en`` timed against each endpoint's clock in shift, which sign-off's crossing check rejects; the third, recorded, on the first's constraints)
+     - -56.1 (global route); -76.7 (final); signoff -76.7 (lanes), -10.1 (operand-stage register), shift -3,455.9 (``scan_en`` into the ring chain)
+     - -17,534.5 (global route); -22,092.7 (final)
+     - +10.0 (global route); +6.0 (final, FF); signoff +7.7 (FF)
+     - 0
+     - 0 router violations after 16 passes (2 h 49 min); signoff: DRC, LVS, routing pass, IR 0.47% and 0.42%
+     - 713,555 um at global routing; 612,161 um routed
      - closure.rst

@@ -42,16 +42,16 @@ rf_cluster,bench_two_clusters_window_end_ns,8544.4
 rf_cluster,bench_two_clusters_window_start_ns,4304.4
 rf_cluster,bench_window_end_ns,1464.4
 rf_cluster,bench_window_start_ns,214.4
-rf_cluster,cell_area_um2,7882.02
+rf_cluster,cell_area_um2,7935.15
 rf_cluster,core_area_um2,13921.6
 rf_cluster,die_area_um2,14436
-rf_cluster,excepted_endpoints,280
-rf_cluster,exceptions,10
-rf_cluster,hold_slack_ns,0.006909
+rf_cluster,excepted_endpoints,430
+rf_cluster,exceptions,9
+rf_cluster,hold_slack_ns,0.0077
 rf_cluster,max_delays_ns,1.25
 rf_cluster,period_ns,1.25
-rf_cluster,power_mw,35.1691
-rf_cluster,setup_slack_ns,-0.075467
-rf_cluster,synth_cells,48190
-rf_cluster,timed_endpoints,29294
-rf_cluster,wire_length_um,610297
+rf_cluster,power_mw,35.1917
+rf_cluster,setup_slack_ns,-3.45586
+rf_cluster,synth_cells,48477
+rf_cluster,timed_endpoints,35625
+rf_cluster,wire_length_um,612162

@@ -12,35 +12,44 @@ hooks.
 
 ![Top T15 finished, with the six partitions R15 as abstracts](doc/pompeii_rf_routed.png)
 
-The routed partition R18 is in `doc/rf_cluster_r18_routed.png` (R15, whose views the top T15 was finished with, in `doc/rf_cluster_r15_routed.png`).
+The routed partition R21, built from the present RTL, is in `doc/rf_cluster_r21_routed.png` (R15, whose views the top T15 was finished with, in `doc/rf_cluster_r15_routed.png`).
 
 **Status: not signed off.** Neither level passes its sign-off run, and no
-release is declared. The partition's last whole sign-off runs (R18, rebuilt
-from the committed files on a new build machine, with its north supply
-straps placed before global routing, and R19) read SIGNOFF OPEN: 27 checks pass, IR
-drop among them (0.48% VDD and 0.42% VSS against 0.6%), and only slack is
-open, on the feedthrough lanes (-75.5 ps at SS against their 70 ps budget)
-and at 9 endpoints from `stall` into operand-stage registers (-2.9 ps;
-R19, R18's route with every clock gate in LVT; R18 -9.3 ps at 26). The top's last whole sign-off run (T15, finished with R15's
-views) ends SIGNOFF FAIL on setup (-198.7 ps at SS), hold (-33.0 ps at FF),
-slew, clock slew, IR drop (2.34% and 2.91% against 1.8%) and 23 DRC markers
-of one kind. T16, the top built from synthesis against R17's final views with the
-grid's V8 fix, routed to 0 violations; a sign-off run of slack, electrical,
-clocks, IR, LVS and routing only (no DRC, not a whole run) reads setup
--249.7 ps at SS, hold -23.1 ps at SS and -17.6 ps at FF, slew at 39 pins
-(T15 301), clock slew 149.7 ps at 59 pins, IR 2.31% and 2.80%, LVS and
-routing pass (runs/closure.rst). T16's results did not survive the change
-of build machine; no top has yet been routed against R18. T17, the top
-against R18's global-route views with via stacks up to eight cuts wide, was
-taken to its global route (setup -234.7 ps at SS, hold -10.0 ps at FF, no
-overflow, M7 at 2.00%), where the clock slew misses were traced to gated
-leaves in the band routed at two to four times their half-perimeter.
+release is declared. The partition's last whole sign-off run, R21, is the
+first built from the present RTL and constraints (the ring-crossing change
+under RTL freeze below). It reads SIGNOFF OPEN: 27 checks pass, IR drop
+among them (0.47% VDD and 0.42% VSS against 0.6%), and only slack is open:
+on the feedthrough lanes (-76.7 ps at SS against their 70 ps budget), at 75
+endpoints from `stall` into operand-stage registers (-10.1 ps; R19, on the
+earlier RTL, -2.9 ps at 9), and in shift mode, where `scan_en`, now timed at
+10 ns as an input of the core clock, reaches the ring chain and the ring's
+clock gates under the one-core-period bound between the clocks (-3,455.9 ps
+at SS at 75 endpoints, with no hold check there). The limits give no bound
+that a port enabling registers of both clocks can meet, and sign-off rejects
+the false paths between the clocks that would time such a port against each
+endpoint's own clock (with them, shift read +379.1 ps setup and +7.7 ps
+hold); `signoff/pending` gives the figures.
 
-This pass reopened the RTL for two changes (see RTL freeze below): the late
-bypass capture, which lets a dependent operation issue two cycles after its
-producer in the same cluster, and a column feedthrough in every partition,
-so that no top wire crosses a partition without repeaters. Both are
-specified, reviewed, modelled and simulated, and the bench's twelve sign-off
+The top has not been laid out from the present RTL and constraints. Its
+last whole sign-off run (T15, finished with R15's views, on the earlier
+RTL) ends SIGNOFF FAIL on setup (-198.7 ps at SS), hold (-33.0 ps at FF),
+slew, clock slew, IR drop (2.34% and 2.91% against 1.8%) and 23 DRC markers
+of one kind. T16 (against R17's final views) and T17 (against R18's
+global-route views) came nearer on some items and are recorded in
+`runs/closure.rst`. T18, the top from the present RTL against R21's
+global-route views, reached its repair on the global route (setup -239.4 ps
+at SS) and stopped there when the router's pin access crashed (signal 11),
+leaving no database. The next run is the top from synthesis against R21's
+final views (`make signoff` does this after the partition); the two levels
+in sequence take longer than one working session on this machine.
+
+This pass reopened the RTL for three changes (see RTL freeze below): the
+late bypass capture, which lets a dependent operation issue two cycles after
+its producer in the same cluster, a column feedthrough in every partition,
+so that no top wire crosses a partition without repeaters, and the
+configuration ring's crossings, which failing tests asked for. The first two
+are specified, reviewed, modelled and simulated, the third is tested at both
+levels and by a unit testbench of the crossings, and the bench's twelve sign-off
 runs pass with hinted traffic.
 
 The main open item is the lanes. A 117 um lane with a buffer at each pin and
@@ -65,38 +74,38 @@ run's commit). Bench figures come from the sign-off runs of R16 and T15.
 | Operand reads per cycle, full load | 24 | 24.0, with the misses spread so that each slice serves two reads a cycle | bench `workload` |
 | Hit rate, random traffic | none | 0.722 (cache alone 0.357) | bench `random` |
 | Stall rate, random traffic | none | 0.164, contention alone 0.008 | bench `random` |
-| Core clock, partition | 1.25 ns, 40 ps uncertainty, 5% OCV | sign-off: setup -2.9 ps at SS at 9 of 12,617 endpoints (`stall` into operand-stage registers; R18 -9.3 ps at 26, R17 -29.7 ps at 98); outputs -75.5 ps at SS, -46.4 ps at TT, -29.4 ps at FF on the feedthrough lanes against their 70 ps budget (361 of 2,030 endpoints at SS; R17 -77.4 ps); hold passes (+6.9 ps at FF) | R19 |
+| Core clock, partition | 1.25 ns, 40 ps uncertainty, 5% OCV | sign-off: setup -10.1 ps at SS at 75 of 12,631 endpoints (`stall` into operand-stage registers; R19, on the earlier RTL, -2.9 ps at 9); outputs -76.7 ps at SS, -47.4 ps at TT, -30.1 ps at FF on the feedthrough lanes against their 70 ps budget (348 of 2,030 endpoints at SS; R19 -75.5 ps); hold passes (+7.7 ps at FF) | R21 |
 | Core clock, top | as above | sign-off with R15's views: setup -198.7 ps at SS (381 of 18,567 endpoints), -10.0 ps at TT, +97.9 ps at FF; flat timing -207.2 ps at SS | T15 |
-| Hold | no violation | partition passes at every corner in both modes (R18: +6.9 ps at FF); top -33.0 ps at FF (149 endpoints, partition slice outputs into the return crossbar), -15.0 ps at TT, -9.9 ps at SS; flat -47.3 ps at FF | R15, T15 |
-| Partition routing and DRC | no violation | 0 router violations after 14 passes (2 h 44 min on 12 threads), 610,297 um; DRC (on the 36 of 169 windows that sign-off draws), LVS by tracing and routing pass at sign-off | R18 |
+| Hold | no violation | partition passes at every corner in both modes (R21: +7.7 ps at FF; in shift, `scan_en`'s paths into the ring chain have no hold check); top -33.0 ps at FF (149 endpoints, partition slice outputs into the return crossbar), -15.0 ps at TT, -9.9 ps at SS; flat -47.3 ps at FF | R21, T15 |
+| Partition routing and DRC | no violation | 0 router violations after 16 passes (2 h 49 min on 12 threads), 612,161 um; DRC (on the 36 of 169 windows that sign-off draws), LVS by tracing and routing pass at sign-off | R21 |
 | Top routing and DRC | no overflow, no violation | 0 overflow; 0 router violations after nine passes (2 h 39 min on 7 threads), 1,071,768 um; LVS by tracing and routing pass at sign-off; DRC: V8.AUX.1 at 23 markers in one channel on the 266 windows drawn | T15 |
-| Partition cells | 26,000 planned, 52,000 limit | 48,190 at synthesis; 52,863 at global routing with the lane buffers | R15 |
+| Partition cells | 26,000 planned, 52,000 limit | 48,477 at synthesis; 53,486 at global routing and in the final netlist, with the lane buffers | R21 |
 | Partition outline | at most 14,500 um2 at 50% starting utilization | 120.15 x 120.15 um, 14,436 um2, 50% at the floorplan | R15 |
 | Top bounding box | at most 132,000 um2 | 389.718 x 338.04 um, 131,740 um2 | T15 |
-| SLVT share | at most 25% of cells | partition 6.8% (R19; R18 7.0%), top 2.5% (T15), on the final netlists | R19, T15 |
-| Flip-flops behind clock gates | at least 90% | partition 98.4% (R18), top 96.9% (T15), on the final netlists | R18, T15 |
+| SLVT share | at most 25% of cells | partition 6.8% (R21), top 2.5% (T15), on the final netlists | R21, T15 |
+| Flip-flops behind clock gates | at least 90% | partition 98.3% (R21), top 96.9% (T15), on the final netlists | R21, T15 |
 | Mutants caught | 26 of 30, 14 of 20 control | pass at both levels (`--only mutants` on the RTL of this pass); survivors partition 13, top 103 and 106, each answered by a proof in the own checks (13 only in part) | CI |
 | Line and branch coverage | 90% | passes at both levels' sign-off runs | R15, T15 |
-| Partition power, full load | none | 35.17 mW at sign-off (R17 35.32 mW), with the macros' stated figure (estimate) | R18 |
+| Partition power, full load | none | 35.19 mW at sign-off (R19 35.17 mW), with the macros' stated figure (estimate) | R21 |
 | Top power, full load | none | sign-off 239.8 mW with each copy at R15's 34.98 mW; standard cells of both levels at SS 158.84 mW (own check, estimate on the abstract macro model) | T15 |
 | Idle power ratio | at most 15% of full load | 0.077 (12.24 of 158.84 mW) with invalid result ports holding their data, as the integration notes ask; estimate on the abstract macro model | own check on T15 and R15 |
 | Two-cluster power ratio | at most 45% of full load | 0.326 (51.85 of 158.84 mW); estimate on the abstract macro model | own check on T15 and R15 |
-| Static IR drop | 3% at 1.25 times full load (partition 0.6%, top 1.8%, at full load) | partition passes: 0.48% VDD, 0.42% VSS (R18; R17 0.59% VDD); top 2.34% VDD, 2.91% VSS (T15); summed at 1.25 times full load 4.21% (R16 with T15) | R16, T15 |
+| Static IR drop | 3% at 1.25 times full load (partition 0.6%, top 1.8%, at full load) | partition passes: 0.47% VDD, 0.42% VSS (R21; R19 0.48% VDD, 0.42% VSS); top 2.34% VDD, 2.91% VSS (T15); summed at 1.25 times full load 4.21% (R16 with T15) | R21, R16, T15 |
 | Channels between partitions | at most 12 um | 9.45 um between columns, 9.45 um between rows | T15 |
 
-Sign-off slack by mode and corner, worst slack in ps (R15 for the partition,
-T15 with R15's views for the top; R18 reads -9.3 ps on registers and
--75.5, -46.4 and -29.4 ps on the lane outputs at SS, TT and FF, with hold
-+6.9 ps at FF):
+Sign-off slack by mode and corner, worst slack in ps (R21 for the partition,
+on the present RTL and constraints, whose shift mode times `scan_en`;
+T15 with R15's views for the top, on the earlier RTL, whose shift mode held
+`scan_en` at 1):
 
 | Level | Mode | Corner | Setup | Hold | Outputs (setup) |
 | --- | --- | --- | --- | --- | --- |
-| rf_cluster | func | SS | -10.9 (2 endpoints) | +24.6 | -80.5 (348 lanes) |
-| rf_cluster | func | TT | +66.0 | +17.0 | -50.9 (347 lanes) |
-| rf_cluster | func | FF | +108.3 | +8.2 | -33.3 (347 lanes) |
-| rf_cluster | shift | SS | +324.4 | +24.6 | +1,760 |
-| rf_cluster | shift | TT | +418.9 | +17.0 | +1,793 |
-| rf_cluster | shift | FF | +471.1 | +8.2 | +1,812 |
+| rf_cluster | func | SS | -10.1 (75 endpoints) | +22.4 | -76.7 (348 lanes) |
+| rf_cluster | func | TT | +74.1 | +16.7 | -47.4 (347 lanes) |
+| rf_cluster | func | FF | +112.8 | +7.7 | -30.1 (347 lanes) |
+| rf_cluster | shift | SS | -3,455.9 (75 `scan_en` paths into the ring; others +379.1) | +22.4 | +1,754 |
+| rf_cluster | shift | TT | -3,263.4 (the same 75; others +460.1) | +16.7 | +1,806 |
+| rf_cluster | shift | FF | -3,157.6 (the same 75; others +506.7) | +7.7 | +1,830 |
 | pompeii_rf | func | SS | -198.7 (381, TNS -14.43 ns) | -9.9 (6) | +61.3 |
 | pompeii_rf | func | TT | -10.0 (1) | -15.0 (39) | +194.9 |
 | pompeii_rf | func | FF | +97.9 | -33.0 (149) | +273.2 |
@@ -114,16 +123,16 @@ case that it must reject (`make own-checks-bad`).
 
 | Check | Target | Result | Netlist |
 | --- | --- | --- | --- |
-| Scan shift through every chain | `rf_cluster-scan-sim`, `pompeii_rf-scan-sim` | top: all 14 chains (5,400 and 34 top flops, 6,092 and 73 in each copy) shift intact, the trace following the lanes of the partitions that a chain crosses (T15 with R15); partition alone: chains of 6,092 and 73 flops shift intact (R18) | T15, R18 |
-| No unknown control output after reset (Icarus, four-state) | `four-state` | 0 unknown outputs on both RTLs and on R18's routed partition netlist (736 cycles) | R18 |
-| Clock-gate coverage, at least 90% | `clock-gate-coverage` | partition 98.4% (R18), top 96.9% (T15) | R18, T15 |
-| SLVT share, at most 25% | `slvt-share` | partition 6.8% (R19), top 2.5% (T15) | R19, T15 |
+| Scan shift through every chain | `rf_cluster-scan-sim`, `pompeii_rf-scan-sim` | top: all 14 chains (5,400 and 34 top flops, 6,092 and 73 in each copy) shift intact, the trace following the lanes of the partitions that a chain crosses (T15 with R15); partition alone: chains of 6,099 and 73 flops shift intact (R21) | T15, R21 |
+| No unknown control output after reset (Icarus, four-state) | `four-state` | 0 unknown outputs on both RTLs and on R21's routed partition netlist (736 cycles) | R21 |
+| Clock-gate coverage, at least 90% | `clock-gate-coverage` | partition 98.3% (R21), top 96.9% (T15) | R21, T15 |
+| SLVT share, at most 25% | `slvt-share` | partition 6.8% (R21), top 2.5% (T15) | R21, T15 |
 | Flat timing of both levels in sta | `flat-timing` | fails: setup -207.2 ps at SS (the core reset synchronizer into a partition's register-cache clock-gate enables), hold -39.2 ps at SS and -47.3 ps at FF (partition miss and slice outputs into the arbiter and the return crossbar) | T15, R15 |
 | Power ratios from the testbench's activity | `power-ratios` | passes: idle 0.077 (limit 0.15), two clusters 0.326 (limit 0.45), every pin annotated | T15, R15 |
 | Summed static IR drop against 3% | `ir-total` | fails: 4.21% at 1.25 times full load (partition 0.57%, top 3.64%); with R15 5.06% | R16, T15 |
 | Surviving mutants against the original (sby) | `mutant-equivalence` | passes: top 106 (write buffer, 1,752 s beside a 12-thread detailed route, against the 1,800 s time-out), partition 13's two properties (3 s), top 103 (17 s, PDR on lane 7's queue in a modelled environment of cluster 3 and the lane's deadline stall, which is not itself proven), and the ring's acknowledge synchronizer inverted (92 of an earlier draw, 88 s); each setup fails on a planted change (`mutant-equivalence-bad`). Partition 13 (a clock gate forced open) is shown only to leave the extra loads unused, not by a full comparison | RTL of this pass |
 | Ring fields cross only through synchronizers (Icarus unit testbench of the partition's ring and the top's enables) | `ring-crossing` | passes: 1,047 cases, the end of a core reset swept across an update in 1/16 core cycles with the fields 0 to 3/4 of a cycle behind the toggle, and seven restarts of a stopped partition with one or two updates; the bad case rejects an early reload (96 cases fail) and a flush without reload (4 fail) | RTL of this pass |
-| Placed pins against the pin-order files | `rf_cluster-pin-check`, `pompeii_rf-pin-check` | passes on the final databases: 4,007 pins (R18), 2,775 (T15) | R18, T15 |
+| Placed pins against the pin-order files | `rf_cluster-pin-check`, `pompeii_rf-pin-check` | passes on the final databases: 4,007 pins (R21), 2,775 (T15) | R21, T15 |
 | Floorplan: utilization, channels, pin sides, density | `rf_cluster-checks` | passes in CI on the placed partition | CI |
 | Partition views hold the finished partition's GDS | `pompeii_rf-views-check` | passed for R15's views before T15's finish | R15 |
 | Finished partition within the routing envelope that the top was routed against | `pompeii_rf-envelope-check` | passes: R15's LEF against the envelope of R14's global-route views | R15 |
@@ -135,16 +144,25 @@ case that it must reject (`make own-checks-bad`).
 * The pipeline model checks one hinted source per group, two clusters and
   one slice, and no single traffic has every stall cause at once.
 * The partition's fast feedthrough lanes cross in up to 150 ps at SS
-  against their 70 ps budget (R18: -75.5 ps); three buffers take about 95 ps
+  against their 70 ps budget (R21: -76.7 ps); three buffers take about 95 ps
   of that, and lanes whose pins lie over a macro have their buffers about
   10 um from the pin.
 * The top's paths through the lanes miss (T15: the broadcast copies'
   clock-gate enables -198.7 ps at sign-off; at global route the broadcast
   data -119.5 ps, the north row's results -101.7 ps, `stall` -91.6 ps). No
   repair of the top can shorten a lane.
-* The partition misses setup by 2.9 ps at 9 endpoints (R19; R18 9.3 ps at
-  26 into the stage clock gates, R17 29.7 ps at 98 into the idle register),
-  from `stall` and the selects, which arrive at 750 and 900 ps of the cycle.
+* The partition misses setup by 10.1 ps at 75 endpoints (R21; R19, on the
+  earlier RTL and R18's route, 2.9 ps at 9), from `stall` and the selects,
+  which arrive at 750 and 900 ps of the cycle, into operand-stage registers
+  behind their clock gates.
+* In shift mode `scan_en` is timed as an input of the core clock, so its
+  paths to the ring chain's 73 scan flops and the ring's two clock gates,
+  which `cfg_clk` clocks, miss the one-core-period bound between the clocks
+  by 3,455.9 ps at SS (R21) and have no hold check. Timing them against
+  `cfg_clk` needs false paths between the clocks, which sign-off rejects.
+* The top's global route of T18 stopped with signal 11 in the router's pin
+  access after its setup repair; whether the top's next build against R21's
+  final views meets the same crash is not known.
 * R18 places the north M6 straps before global routing, each under the
   top's M8 of its own net (VDD at 116.44 um, VSS at 118.44 um). R17 had
   removed R16's VDD strap there in its ECO (VDD drop 0.59%); R18 reads
