@@ -27,7 +27,7 @@ ran with the flow of df03a84 (its global route with the hook of d41b0c5) against
 After the build machine was replaced, R18 and T17 ran with the flow of 84227db; R18's sign-off
 run, its own checks and the top's tree against R18's final views ran at 091b9e2; R19's ECO, sign-off run and own checks at 275fe79. R21 and T18 ran with the RTL and layout flow of 89ab899 (unchanged at
 09b062a, where they were started); R21's first and third (recorded) whole sign-off runs read the constraints of 09b062a, and its second the shift
-SDC of ed1719f, which the commit that records R21 reverts. README's figures
+SDC of c3d8713, which 981548e reverts. README's figures
 name these runs.
 
 One row per run that decided something. Slacks are in ps at the slow corner
