@@ -12,7 +12,12 @@ repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 100
 # parasitics update then stopped the stage (DRT-9419, a removed instance still in the router's pin
 # access set) after 71 minutes. Its worst slack had not moved after the first passes (-173.2 ps),
 # so the passes are bounded lower too.
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 60 -skip_buffer_removal -verbose
+# Gates are not cloned: in T18 the repair cloned a driver (clone19296), the router could not restore
+# the clone's input from the guides (GRT-0304), and its pin access then stopped the stage with signal
+# 11 (FlexPA::genInstRowPattern) 1 h 23 min in; the repair's worst slack had not moved for the
+# last 50 iterations before it.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 60 -skip_buffer_removal \
+  -skip_gate_cloning -verbose
 # Hold is repaired here too, on the global route's parasitics: T10's hook left hold at -48.6 ps at
 # FF and -64.8 ps at SS after the slew repair, and its sign-off run read -60.4 ps at SS. The margin is
 # the partition's.
