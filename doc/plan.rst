@@ -948,42 +948,43 @@ wire at FF in T13, and the top pads that path where its own hold check asks
 for it. The maximum grows from 850 to 900 ps, which gives the top 350 ps for
 the select wire.
 
-Top paths and their lengths on the floorplan, with the worst slack at SS of
-each on run T15's global route after its repair (against R14's global-route
-views of the partition; a probe with the flow's timer on the global route's
-parasitics):
+Top paths and their lengths on the floorplan, with the worst setup slack at
+SS of each in the whole sign-off run of T19 (routed against R21's final
+views, the partitions timed by their Liberty views):
 
 ==========================================  =========  ===============================  ==========
 Path                                        Length     Repeater sites                   Slack, SS
 ==========================================  =========  ===============================  ==========
-result port to broadcast register           up to      two partitions' feedthroughs,    -119.5 ps
+result port to broadcast register           up to      two partitions' feedthroughs,    -57.1 ps
 (column 0 to the copy above column 2)       510 um     the band every 100 um
-result valid to a broadcast copy's clock    up to      as above                         -187.4 ps
+result valid to a broadcast copy's clock    up to      as above                         -217.1 ps
 gate enable                                 510 um
-broadcast register to the farthest CR and   about      north partition's broadcast      -50.6 ps
+broadcast register to the farthest CR and   about      north partition's broadcast      -29.7 ps
 capture (south row)                         190 um     feedthrough
-north row ``res_*`` (first level)           about      south partition's feedthrough    -101.7 ps
+north row ``res_*`` (first level)           about      south partition's feedthrough    -114.9 ps
                                             135 um
-south row ``res_*``                         not        port buffers                     -24.3 ps
+south row ``res_*``                         not        port buffers                     -16.6 ps
                                             measured
-north row ``opnd_*``                        about      south partition's feedthrough    +396.2 ps
+north row ``opnd_*``                        about      south partition's feedthrough    +438.3 ps
                                             135 um
-south row miss lanes into the arbiter       up to      north partition's feedthrough,   -12.9 ps
+south row miss lanes into the arbiter       up to      north partition's feedthrough,   -1.8 ps
                                             330 um     the band
-north row miss lanes into the arbiter       not        the band                         -25.2 ps
+north row miss lanes into the arbiter       not        the band                         -47.3 ps
                                             measured
-crossbar to the south row's lanes           up to      band, north partition's          +19.1 ps
+crossbar to the south row's lanes           up to      band, north partition's          -29.5 ps
                                             330 um     feedthrough
-crossbar to the north row                   not        the band                         +46.2 ps
+crossbar to the north row                   not        the band                         +79.2 ps
                                             measured
-``stall_req`` to ``stall`` (south row)      not        both partitions' feedthroughs,   -91.6 ps
+``stall_req`` to ``stall`` (south row)      not        both partitions' feedthroughs,   -307.6 ps
                                             measured   the band
-selects into the south row                  about      north partition's feedthrough    -42.9 ps
+selects into the south row                  about      north partition's feedthrough    -122.3 ps
                                             420 um
 ==========================================  =========  ===============================  ==========
 
-Every path that misses crosses one or more partition lanes, each of which
-takes 120 to 140 ps at SS in the partition's views (see Result wires);
+Most paths that miss cross one or more partition lanes, each of which
+takes 120 to 140 ps at SS in the partition's views (see Result wires); the
+north row's miss lanes (-47.3 ps) and the south row's results (-16.6 ps)
+cross none, and their paths were not read further;
 the broadcast copies' clock-gate enables also need their value ahead of the
 clock edge.
 

@@ -27,7 +27,10 @@ ran with the flow of df03a84 (its global route with the hook of d41b0c5) against
 After the build machine was replaced, R18 and T17 ran with the flow of 84227db; R18's sign-off
 run, its own checks and the top's tree against R18's final views ran at 091b9e2; R19's ECO, sign-off run and own checks at 275fe79. R21 and T18 ran with the RTL and layout flow of 89ab899 (unchanged at
 09b062a, where they were started); R21's first and third (recorded) whole sign-off runs read the constraints of 09b062a, and its second the shift
-SDC of c3d8713, which 981548e reverts. README's figures
+SDC of c3d8713, which 981548e reverts. T19 ran with the flow of 922fea7 (89ab899's,
+with no gate cloning in the top's repair on the global route) against R21's final views;
+its first whole sign-off run and its own checks read the pending rows of f1406e4, and
+its second, recorded, those of e76d42c, with the same design and constraints. README's figures
 name these runs.
 
 One row per run that decided something. Slacks are in ps at the slow corner
@@ -477,4 +480,14 @@ their hold figure is before any hold repair.
      - 0
      - 0 router violations after 16 passes (2 h 49 min); signoff: DRC, LVS, routing pass, IR 0.47% and 0.42%
      - 713,555 um at global routing; 612,161 um routed
+     - closure.rst
+   * - T19
+     - pompeii_rf
+     - from synthesis against R21's final views, on the RTL and constraints of the ring-crossing change, with no gate cloning in the repair on the global route; detailed route on 12 threads, finish, two whole sign-off runs (the second, recorded, after the pending rows were renewed from the first)
+     - -107.6 (tree); -381.8 (global route, before repair); -324.9 (global route); -307.6 (final); signoff -307.6 (``stall``), shift -4,984.5 (``scan_en`` into the ring chains)
+     - -3,405.3 (tree); -8,442.3 (global route); -10,336.0 (final); signoff -12,380
+     - +10.0 (tree, FF); -11.1 (global route, FF); -6.0 (final, FF); signoff -6.0 (FF, 10 endpoints)
+     - 0
+     - 0 router violations after 9 passes (2 h 00 min); signoff: LVS and routing pass, DRC M7.W.2 at 364 markers, IR 1.84% and 2.42%
+     - 1,242,374 um at global routing (M7 2.26%); 1,095,204 um routed
      - closure.rst

@@ -10,9 +10,9 @@ registered result broadcast that forms the second bypass level. The block is
 built in ASAP7 at 800 MHz with OpenROAD-flow-scripts and the project's own Tcl
 hooks.
 
-![Top T15 finished, with the six partitions R15 as abstracts](doc/pompeii_rf_routed.png)
+![Top T19 routed and finished, with the six partitions R21 as abstracts](doc/pompeii_rf_t19_routed.png)
 
-The routed partition R21, built from the present RTL, is in `doc/rf_cluster_r21_routed.png` (R15, whose views the top T15 was finished with, in `doc/rf_cluster_r15_routed.png`).
+The routed partition R21, built from the present RTL, is in `doc/rf_cluster_r21_routed.png`. The top T15, on the earlier RTL and finished with R15's views, is in `doc/pompeii_rf_routed.png` (R15 in `doc/rf_cluster_r15_routed.png`).
 
 **Status: not signed off.** Neither level passes its sign-off run, and no
 release is declared. The partition's last whole sign-off run, R21, is the
@@ -30,18 +30,21 @@ the false paths between the clocks that would time such a port against each
 endpoint's own clock (with them, shift read +379.1 ps setup and +7.7 ps
 hold); `signoff/pending` gives the figures.
 
-The top has not been laid out from the present RTL and constraints. Its
-last whole sign-off run (T15, finished with R15's views, on the earlier
-RTL) ends SIGNOFF FAIL on setup (-198.7 ps at SS), hold (-33.0 ps at FF),
-slew, clock slew, IR drop (2.34% and 2.91% against 1.8%) and 23 DRC markers
-of one kind. T16 (against R17's final views) and T17 (against R18's
-global-route views) came nearer on some items and are recorded in
-`runs/closure.rst`. T18, the top from the present RTL against R21's
-global-route views, reached its repair on the global route (setup -239.4 ps
-at SS) and stopped there when the router's pin access crashed (signal 11),
-leaving no database. The next run is the top from synthesis against R21's
-final views (`make signoff` does this after the partition); the two levels
-in sequence take longer than one working session on this machine.
+The top, T19, is built from synthesis against R21's final views (the
+recipe of `make signoff` after the partition) on the present RTL and
+constraints, and routed to 0 violations in nine passes. Its whole sign-off
+run reads SIGNOFF OPEN: 23 checks pass, LVS, routing, grid, power and
+gate-level simulation among them, and six are open: slack (setup -307.6 ps
+at SS on `stall`, which leaves one partition, crosses two partitions' lanes
+and the band and enters another; -36.1 ps at TT; hold -6.0 ps at FF at 10
+endpoints; and in shift `scan_en` into the ring chains of `cfg_clk`,
+-4,984.5 ps, the partition's conflict between the limits again), slew at 67
+pins, clock slew (168.0 ps at TT against 60 ps at 95 pins), IR drop (1.84%
+VDD and 2.42% VSS against 1.8%), DRC (M7.W.2 at 364 markers, where the
+grid's via stacks onto the partitions draw M7 wider than 0.64 um) and the
+partition's own run. T18, the top against R21's global-route views, had
+crashed in its repair on the global route after cloning a gate; T19's repair
+clones none.
 
 This pass reopened the RTL for three changes (see RTL freeze below): the
 late bypass capture, which lets a dependent operation issue two cycles after
@@ -55,10 +58,14 @@ runs pass with hinted traffic.
 The main open item is the lanes. A 117 um lane with a buffer at each pin and
 one in the middle takes up to 150 ps at SS; the three buffers alone take
 about 95 ps, so the 70 ps budget of the partition's share cannot be met by
-the lanes as built, and the top's paths through them miss too (the broadcast
-copies' enables and data, the north row's results, `stall`). No repair of
+the lanes as built, and the top's paths through them miss too (`stall`, the
+broadcast copies' enables and data, the north row's results). No repair of
 either level shortens a lane; a change of the lanes or a pipeline stage on
-those paths is the next step.
+those paths is the next step. On the top, the tree also reaches the six
+partitions' clock pins by separate branches from the clock port, so the
+5% on-chip variation derate falls on nearly all of their latency (about
+110 ps between u_cluster2 and u_cluster0 on T19's global route); a common
+trunk for the partitions' roots is the other step.
 
 `signoff/pending` lists every open item with its figure and cause, and
 `runs/closure.rst` holds this pass's records.
@@ -66,7 +73,7 @@ those paths is the next step.
 ## Targets and measured results
 
 Figures name the run that made them (see `runs/README.rst`, which gives each
-run's commit). Bench figures come from the sign-off runs of R16 and T15.
+run's commit). Bench figures come from the sign-off runs of R21 and T19.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -75,28 +82,27 @@ run's commit). Bench figures come from the sign-off runs of R16 and T15.
 | Hit rate, random traffic | none | 0.722 (cache alone 0.357) | bench `random` |
 | Stall rate, random traffic | none | 0.164, contention alone 0.008 | bench `random` |
 | Core clock, partition | 1.25 ns, 40 ps uncertainty, 5% OCV | sign-off: setup -10.1 ps at SS at 75 of 12,631 endpoints (`stall` into operand-stage registers; R19, on the earlier RTL, -2.9 ps at 9); outputs -76.7 ps at SS, -47.4 ps at TT, -30.1 ps at FF on the feedthrough lanes against their 70 ps budget (348 of 2,030 endpoints at SS; R19 -75.5 ps); hold passes (+7.7 ps at FF) | R21 |
-| Core clock, top | as above | sign-off with R15's views: setup -198.7 ps at SS (381 of 18,567 endpoints), -10.0 ps at TT, +97.9 ps at FF; flat timing -207.2 ps at SS | T15 |
-| Hold | no violation | partition passes at every corner in both modes (R21: +7.7 ps at FF; in shift, `scan_en`'s paths into the ring chain have no hold check); top -33.0 ps at FF (149 endpoints, partition slice outputs into the return crossbar), -15.0 ps at TT, -9.9 ps at SS; flat -47.3 ps at FF | R21, T15 |
+| Core clock, top | as above | sign-off with R21's views: setup -307.6 ps at SS (405 of 18,577 endpoints, TNS -12.38 ns, `stall` between partitions), -36.1 ps at TT (4), +63.4 ps at FF; flat timing -339.8 ps at SS | T19 |
+| Hold | no violation | partition passes at every corner in both modes (R21: +7.7 ps at FF; in shift, `scan_en`'s paths into the ring chain have no hold check); top -6.0 ps at FF (10 endpoints, the top's ring snapshot and enable registers), +8.6 ps at TT, +8.5 ps at SS; flat -36.3 ps at SS and -24.5 ps at FF (the top's select ports into a partition's select registers) | R21, T19 |
 | Partition routing and DRC | no violation | 0 router violations after 16 passes (2 h 49 min on 12 threads), 612,161 um; DRC (on the 36 of 169 windows that sign-off draws), LVS by tracing and routing pass at sign-off | R21 |
-| Top routing and DRC | no overflow, no violation | 0 overflow; 0 router violations after nine passes (2 h 39 min on 7 threads), 1,071,768 um; LVS by tracing and routing pass at sign-off; DRC: V8.AUX.1 at 23 markers in one channel on the 266 windows drawn | T15 |
+| Top routing and DRC | no overflow, no violation | 0 overflow; 0 router violations after nine passes (2 h 00 min on 12 threads), 1,095,204 um; LVS by tracing and routing pass at sign-off; DRC: M7.W.2 at 364 markers at the grid's via stacks onto the partitions, on the 266 of 1,326 windows drawn (T15's V8.AUX.1 markers are gone) | T19 |
 | Partition cells | 26,000 planned, 52,000 limit | 48,477 at synthesis; 53,486 at global routing and in the final netlist, with the lane buffers | R21 |
 | Partition outline | at most 14,500 um2 at 50% starting utilization | 120.15 x 120.15 um, 14,436 um2, 50% at the floorplan | R15 |
-| Top bounding box | at most 132,000 um2 | 389.718 x 338.04 um, 131,740 um2 | T15 |
-| SLVT share | at most 25% of cells | partition 6.8% (R21), top 2.5% (T15), on the final netlists | R21, T15 |
-| Flip-flops behind clock gates | at least 90% | partition 98.3% (R21), top 96.9% (T15), on the final netlists | R21, T15 |
+| Top bounding box | at most 132,000 um2 | 389.718 x 338.04 um, 131,740 um2 | T19 |
+| SLVT share | at most 25% of cells | partition 6.8% (R21), top 2.8% (T19), on the final netlists | R21, T19 |
+| Flip-flops behind clock gates | at least 90% | partition 98.3% (R21), top 96.8% (T19), on the final netlists | R21, T19 |
 | Mutants caught | 26 of 30, 14 of 20 control | pass at both levels (`--only mutants` on the RTL of this pass); survivors partition 13, top 103 and 106, each answered by a proof in the own checks (13 only in part) | CI |
-| Line and branch coverage | 90% | passes at both levels' sign-off runs | R15, T15 |
+| Line and branch coverage | 90% | passes at both levels' sign-off runs | R21, T19 |
 | Partition power, full load | none | 35.19 mW at sign-off (R19 35.17 mW), with the macros' stated figure (estimate) | R21 |
-| Top power, full load | none | sign-off 239.8 mW with each copy at R15's 34.98 mW; standard cells of both levels at SS 158.84 mW (own check, estimate on the abstract macro model) | T15 |
-| Idle power ratio | at most 15% of full load | 0.077 (12.24 of 158.84 mW) with invalid result ports holding their data, as the integration notes ask; estimate on the abstract macro model | own check on T15 and R15 |
-| Two-cluster power ratio | at most 45% of full load | 0.326 (51.85 of 158.84 mW); estimate on the abstract macro model | own check on T15 and R15 |
-| Static IR drop | 3% at 1.25 times full load (partition 0.6%, top 1.8%, at full load) | partition passes: 0.47% VDD, 0.42% VSS (R21; R19 0.48% VDD, 0.42% VSS); top 2.34% VDD, 2.91% VSS (T15); summed at 1.25 times full load 4.21% (R16 with T15) | R21, R16, T15 |
-| Channels between partitions | at most 12 um | 9.45 um between columns, 9.45 um between rows | T15 |
+| Top power, full load | none | sign-off 241.5 mW with each copy at R21's 35.19 mW; standard cells of both levels at SS 159.84 mW (own check, estimate on the abstract macro model) | T19 |
+| Idle power ratio | at most 15% of full load | 0.080 (12.84 of 159.84 mW) with invalid result ports holding their data, as the integration notes ask; estimate on the abstract macro model | own check on T19 and R21 |
+| Two-cluster power ratio | at most 45% of full load | 0.329 (52.55 of 159.84 mW); estimate on the abstract macro model | own check on T19 and R21 |
+| Static IR drop | 3% at 1.25 times full load (partition 0.6%, top 1.8%, at full load) | partition passes: 0.47% VDD, 0.42% VSS (R21; R19 0.48% VDD, 0.42% VSS); top 1.84% VDD, 2.42% VSS (T19; T15 2.34% and 2.91%); summed at 1.25 times full load 3.62% (R21 with T19) | R21, T19 |
+| Channels between partitions | at most 12 um | 9.45 um between columns, 9.45 um between rows | T19 |
 
 Sign-off slack by mode and corner, worst slack in ps (R21 for the partition,
 on the present RTL and constraints, whose shift mode times `scan_en`;
-T15 with R15's views for the top, on the earlier RTL, whose shift mode held
-`scan_en` at 1):
+T19 with R21's views for the top, on the same RTL and constraints):
 
 | Level | Mode | Corner | Setup | Hold | Outputs (setup) |
 | --- | --- | --- | --- | --- | --- |
@@ -106,12 +112,12 @@ T15 with R15's views for the top, on the earlier RTL, whose shift mode held
 | rf_cluster | shift | SS | -3,455.9 (75 `scan_en` paths into the ring; others +379.1) | +22.4 | +1,754 |
 | rf_cluster | shift | TT | -3,263.4 (the same 75; others +460.1) | +16.7 | +1,806 |
 | rf_cluster | shift | FF | -3,157.6 (the same 75; others +506.7) | +7.7 | +1,830 |
-| pompeii_rf | func | SS | -198.7 (381, TNS -14.43 ns) | -9.9 (6) | +61.3 |
-| pompeii_rf | func | TT | -10.0 (1) | -15.0 (39) | +194.9 |
-| pompeii_rf | func | FF | +97.9 | -33.0 (149) | +273.2 |
-| pompeii_rf | shift | SS | +718.3 | -9.9 (6) | +5,000 |
-| pompeii_rf | shift | TT | +846.7 | -15.0 (39) | +5,228 |
-| pompeii_rf | shift | FF | +919.5 | -33.0 (149) | +5,368 |
+| pompeii_rf | func | SS | -307.6 (405, TNS -12.38 ns) | +8.5 | +41.2 |
+| pompeii_rf | func | TT | -36.1 (4) | +8.6 | +188.9 |
+| pompeii_rf | func | FF | +63.4 | -6.0 (10) | +280.6 |
+| pompeii_rf | shift | SS | -4,984.5 (43 `scan_en` paths into the ring chains; others +716.0) | +8.5 | +4,926 |
+| pompeii_rf | shift | TT | -4,439.8 (the same 43; others +856.0) | +8.6 | +5,179 |
+| pompeii_rf | shift | FF | -4,124.8 (the same 43; others +937.7) | -6.0 (10) | +5,332 |
 
 The top's figures time each partition by its Liberty view; flat timing is in
 the own checks below.
@@ -123,19 +129,19 @@ case that it must reject (`make own-checks-bad`).
 
 | Check | Target | Result | Netlist |
 | --- | --- | --- | --- |
-| Scan shift through every chain | `rf_cluster-scan-sim`, `pompeii_rf-scan-sim` | top: all 14 chains (5,400 and 34 top flops, 6,092 and 73 in each copy) shift intact, the trace following the lanes of the partitions that a chain crosses (T15 with R15); partition alone: chains of 6,099 and 73 flops shift intact (R21) | T15, R21 |
+| Scan shift through every chain | `rf_cluster-scan-sim`, `pompeii_rf-scan-sim` | top: all 14 chains (5,404 and 35 top flops, 6,099 and 73 in each copy) shift intact, the trace following the lanes of the partitions that a chain crosses (T19 with R21); partition alone: chains of 6,099 and 73 flops shift intact (R21) | T19, R21 |
 | No unknown control output after reset (Icarus, four-state) | `four-state` | 0 unknown outputs on both RTLs and on R21's routed partition netlist (736 cycles) | R21 |
-| Clock-gate coverage, at least 90% | `clock-gate-coverage` | partition 98.3% (R21), top 96.9% (T15) | R21, T15 |
-| SLVT share, at most 25% | `slvt-share` | partition 6.8% (R21), top 2.5% (T15) | R21, T15 |
-| Flat timing of both levels in sta | `flat-timing` | fails: setup -207.2 ps at SS (the core reset synchronizer into a partition's register-cache clock-gate enables), hold -39.2 ps at SS and -47.3 ps at FF (partition miss and slice outputs into the arbiter and the return crossbar) | T15, R15 |
-| Power ratios from the testbench's activity | `power-ratios` | passes: idle 0.077 (limit 0.15), two clusters 0.326 (limit 0.45), every pin annotated | T15, R15 |
-| Summed static IR drop against 3% | `ir-total` | fails: 4.21% at 1.25 times full load (partition 0.57%, top 3.64%); with R15 5.06% | R16, T15 |
+| Clock-gate coverage, at least 90% | `clock-gate-coverage` | partition 98.3% (R21), top 96.8% (5,269 of 5,443 flops, T19) | R21, T19 |
+| SLVT share, at most 25% | `slvt-share` | partition 6.8% (R21), top 2.8% (1,086 of 39,035 cells, T19) | R21, T19 |
+| Flat timing of both levels in sta | `flat-timing` | fails: setup -339.8 ps at SS (`stall` from u_cluster2 into u_cluster0's operand-stage registers), hold -36.3 ps at SS and -24.5 ps at FF (the top's select ports into u_cluster5's select registers, where the top's run with the Liberty view reads +8.5 ps), shift setup -5,007.8 ps at SS (`scan_en` into the partitions' ring chains) | T19, R21 |
+| Power ratios from the testbench's activity | `power-ratios` | passes: idle 0.080 (limit 0.15), two clusters 0.329 (limit 0.45), every pin annotated | T19, R21 |
+| Summed static IR drop against 3% | `ir-total` | fails: 3.62% at 1.25 times full load (partition 0.59%, top 3.03%); R16 with T15 4.21% | R21, T19 |
 | Surviving mutants against the original (sby) | `mutant-equivalence` | passes: top 106 (write buffer, 1,752 s beside a 12-thread detailed route, against the 1,800 s time-out), partition 13's two properties (3 s), top 103 (17 s, PDR on lane 7's queue in a modelled environment of cluster 3 and the lane's deadline stall, which is not itself proven), and the ring's acknowledge synchronizer inverted (92 of an earlier draw, 88 s); each setup fails on a planted change (`mutant-equivalence-bad`). Partition 13 (a clock gate forced open) is shown only to leave the extra loads unused, not by a full comparison | RTL of this pass |
 | Ring fields cross only through synchronizers (Icarus unit testbench of the partition's ring and the top's enables) | `ring-crossing` | passes: 1,047 cases, the end of a core reset swept across an update in 1/16 core cycles with the fields 0 to 3/4 of a cycle behind the toggle, and seven restarts of a stopped partition with one or two updates; the bad case rejects an early reload (96 cases fail) and a flush without reload (4 fail) | RTL of this pass |
-| Placed pins against the pin-order files | `rf_cluster-pin-check`, `pompeii_rf-pin-check` | passes on the final databases: 4,007 pins (R21), 2,775 (T15) | R21, T15 |
+| Placed pins against the pin-order files | `rf_cluster-pin-check`, `pompeii_rf-pin-check` | passes on the final databases: 4,007 pins (R21), 2,775 (T19) | R21, T19 |
 | Floorplan: utilization, channels, pin sides, density | `rf_cluster-checks` | passes in CI on the placed partition | CI |
-| Partition views hold the finished partition's GDS | `pompeii_rf-views-check` | passed for R15's views before T15's finish | R15 |
-| Finished partition within the routing envelope that the top was routed against | `pompeii_rf-envelope-check` | passes: R15's LEF against the envelope of R14's global-route views | R15 |
+| Partition views hold the finished partition's GDS | `pompeii_rf-views-check` | passed for R21's views before T19's finish | R21 |
+| Finished partition within the routing envelope that the top was routed against | `pompeii_rf-envelope-check` | passes: R21's LEF against the envelope of R21's final views, which T19 was routed against, so here it compares the views with themselves (R15's LEF against R14's global-route views passed for T15) | R21 |
 
 ## Known weaknesses and open work of this pass
 
@@ -147,10 +153,14 @@ case that it must reject (`make own-checks-bad`).
   against their 70 ps budget (R21: -76.7 ps); three buffers take about 95 ps
   of that, and lanes whose pins lie over a macro have their buffers about
   10 um from the pin.
-* The top's paths through the lanes miss (T15: the broadcast copies'
-  clock-gate enables -198.7 ps at sign-off; at global route the broadcast
-  data -119.5 ps, the north row's results -101.7 ps, `stall` -91.6 ps). No
-  repair of the top can shorten a lane.
+* The top's paths through the lanes miss (T19: `stall` -307.6 ps at SS at
+  sign-off, the broadcast copies' clock-gate enables -36.1 ps at TT). No
+  repair of the top can shorten a lane. The top's tree reaches the six
+  partitions' clock pins by separate branches from the clock port, so the
+  common path that removes the 5% derate is the port alone: with clock pins
+  within 17 ps of each other at the tree, the setup check on `stall` sees
+  u_cluster0's clock 50.7 ps earlier than u_cluster2's there and 110 ps on
+  the global route.
 * The partition misses setup by 10.1 ps at 75 endpoints (R21; R19, on the
   earlier RTL and R18's route, 2.9 ps at 9), from `stall` and the selects,
   which arrive at 750 and 900 ps of the cycle, into operand-stage registers
@@ -158,42 +168,51 @@ case that it must reject (`make own-checks-bad`).
 * In shift mode `scan_en` is timed as an input of the core clock, so its
   paths to the ring chain's 73 scan flops and the ring's two clock gates,
   which `cfg_clk` clocks, miss the one-core-period bound between the clocks
-  by 3,455.9 ps at SS (R21) and have no hold check. Timing them against
+  by 3,455.9 ps at SS (R21) and have no hold check; at the top, the same
+  paths through each partition's `scan_en` pin and into the top's own ring
+  miss by 4,984.5 ps at SS at 43 endpoints (T19). Timing them against
   `cfg_clk` needs false paths between the clocks, which sign-off rejects.
 * The top's global route of T18 stopped with signal 11 in the router's pin
-  access after its setup repair; whether the top's next build against R21's
-  final views meets the same crash is not known.
+  access after its setup repair had cloned a gate whose input the router
+  could not restore from the guides. T19's repair clones no gates and ran
+  to its end; the router's fault itself was not investigated.
 * R18 places the north M6 straps before global routing, each under the
   top's M8 of its own net (VDD at 116.44 um, VSS at 118.44 um). R17 had
   removed R16's VDD strap there in its ECO (VDD drop 0.59%); R18 reads
   0.48%.
-* The top's tree and hold repair in T15 were balanced to R14's global-route
-  views; with R15's final views T15 misses hold by 33.0 ps at FF. T16 was
-  built against R17's final views from synthesis on, which `make signoff`
-  now does. With R18's global-route views the top's tree reads -140.3 ps at
-  SS (T17), with R18's final views -67.7 ps.
+* T19, built against R21's final views from synthesis on (as `make
+  signoff` does), misses hold by 6.0 ps at FF at 10 endpoints (T15, balanced
+  to global-route views, by 33.0 ps at 149). The hold repair on the global
+  route met its 10 ps margin; the incremental and detailed routes after it
+  moved these short paths, and the hold ECO, which routes the whole top
+  again, was not run.
 * The top's clock slew misses lie at gated leaves in the band, whose
-  global routes run two to four times their half-perimeter (T17: 118 clock
-  pins over 60 ps at global route). A wire-length repair of the clock nets
+  global routes run two to four times their half-perimeter (T19: 95 clock
+  pins over 60 ps at sign-off, 168.0 ps at TT). A wire-length repair of the clock nets
   and clock routing from M2 made it worse in a probe; the band's congestion
   and the spread of each gated group are the causes left to treat.
 * T15's grid left 0.04 um wide M8-to-M9 via arrays where the channel's M8
-  straps meet an M9 strap (V8.AUX.1). The grid script now carries the M8
-  straps over the partitions out to those pieces and replaces such vias (44
-  at T16's floorplan, 46 at T17's, and its check finds none left). No DRC
-  run has seen a routed top with this grid yet.
-* The top's drop is 2.34% and 2.91% against 1.8% (T15). The flow's own drop
+  straps meet an M9 strap (V8.AUX.1); the grid script's fix holds on T19,
+  whose DRC has none. T19's DRC finds M7.W.2 instead (364 markers on the
+  266 of 1,326 windows drawn): the stacks from the top's M9 straps down to
+  the partitions' M6 straps, at most eight cuts wide since T16, draw the
+  M6-to-M7 via with an M7 pad as wide as the M9 strap (2.88 um) and the
+  M7-to-M8 via 0.85 um wide, against a 0.64 um maximum. The grid script
+  needs narrower pads at the next top run.
+* The top's drop is 1.84% and 2.42% against 1.8% (T19; T15 2.34% and
+  2.91%). The flow's own drop
   analysis on T16's floorplan shows that wider via stacks onto the
   partitions remove at most a sixth of it (eight cuts, now in the flow; T17's
   global route used M7 at 2.00% with them), so most of the drop lies in the
   M8 and M9 mesh between the 50 um bumps.
-* `make handoff` built every view of both levels from T15 and R15's final
+* `make handoff` built every view of both levels from T19 and R21's final
   databases. Its pin check (4,007 and 2,775 pins against the GDS labels and
   the placed order) and its read check (the top's netlist linked against the
   partition's LEF and Liberty at three corners) pass. Its timing check
   fails: against flat timing, the partition's Liberty model reads setup up
-  to 276.8 ps optimistic at SS (at `cfg_rst_n` and the lanes' pins) and hold
-  from -91.8 to +59.0 ps, against its 10 ps margin, since OpenROAD's timing
+  to 269.9 ps optimistic at SS (at `cfg_rst_n` and the lanes' pins) and hold
+  from -84.9 to +100.7 ps, against its 10 ps margin (T15 and R15: 276.8 ps,
+  -91.8 to +59.0 ps), since OpenROAD's timing
   model keeps one delay per arc and scalar setup and hold at the ports. The
   top's sign-off with the Liberty views is therefore no substitute for
   flat timing, which the own checks run.
@@ -262,9 +281,9 @@ built first, to its threshold-swap ECO and its final views; the top is then
 built from synthesis against those views (T16's recipe), checked against the
 partition's routing envelope and GDS, and finished. Run in sequence, the two
 levels take longer than a working day on this machine: the partition's
-detailed route took 2 h 27 min on twelve threads (R16) and the top's global
-route with its repair 82 minutes on four (T16), ahead of a detailed route
-of over two hours on twelve. `make pompeii_rf-route` alone, with its
+detailed route took 2 h 49 min on twelve threads (R21), and the top from
+synthesis to its finish about 3 h 40 min (T19: the global route with its
+repair 78 minutes on four threads, the detailed route 2 h 00 min on twelve). `make pompeii_rf-route` alone, with its
 default views, runs the top against the partition's global-route views
 (`make rf_cluster-grt-views`), which a trial of the top can use while the
 partition is routed (T15's recipe).
@@ -272,12 +291,9 @@ partition is routed (T15's recipe).
 `make handoff` builds the hand-off views of both levels (GDS, LEF, Liberty
 at SS, TT and FF, netlist, SPEF, SDC by mode) from the final databases and
 runs their checks (`make handoff-checks-bad` shows each check rejecting its
-bad case). On T15 and R15 its pin and read checks pass and its timing check
-fails (see the weaknesses above). On the new build machine the partition's views were
-built from R18 (seven minutes on three sessions of four threads) and its pin
-check passes alone (`make handoff-check-pins-rf_cluster`: 4,007 signal and
-2 supply pins, 4,009 GDS labels); the top's views and the read and timing
-checks wait for a finished top.
+bad case). On T19 and R21 its pin and read checks pass and its timing check
+fails (see the weaknesses above); the partition's views took five minutes
+and the top's, with the checks, about 20 minutes on three threads.
 
 Other targets: `make model` (both Murphi models, about four minutes),
 `make rf_cluster-route`, `make rf_cluster-views`, `make pompeii_rf-route`,
