@@ -192,10 +192,10 @@ case that it must reject (`make own-checks-bad`).
   and clock routing from M2 made it worse in a probe; the band's congestion
   and the spread of each gated group are the causes left to treat.
 * T15's grid left 0.04 um wide M8-to-M9 via arrays where the channel's M8
-  straps meet an M9 strap (V8.AUX.1); the grid script's fix holds on T19,
-  whose DRC has none. T19's DRC finds M7.W.2 instead (364 markers on the
+  straps meet an M9 strap (V8.AUX.1); T19, built with the grid script's fix, has none on the
+  windows its DRC drew. T19's DRC finds M7.W.2 instead (364 markers on the
   266 of 1,326 windows drawn): the stacks from the top's M9 straps down to
-  the partitions' M6 straps, at most eight cuts wide since T16, draw the
+  the partitions' M6 straps, at most eight cuts wide since T17, draw the
   M6-to-M7 via with an M7 pad as wide as the M9 strap (2.88 um) and the
   M7-to-M8 via 0.85 um wide, against a 0.64 um maximum. The grid script
   needs narrower pads at the next top run.
