@@ -11,8 +11,8 @@ set_timing_derate -late 1.05
 # SCAN ENABLE
 # Sign-off holds scan_en low in this mode. The implementation flow leaves it free so that
 # shift paths get hold repair as well, and gives its setup the 10 ns of the shift mode, in
-# which sign-off times it. The partitions' scan flops ask 670 ps of setup on scan_en, which
-# a 1.25 ns cycle cannot give.
+# which sign-off times its paths into the core clock. The partitions' scan flops ask 670 ps of
+# setup on scan_en, which a 1.25 ns cycle cannot give.
 if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {

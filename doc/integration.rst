@@ -204,12 +204,14 @@ delays by 5% either way. Paths between ``clk`` and ``cfg_clk`` are held to
 1,250 ps in both directions with no hold check.
 
 Sign-off and the hand-off SDC hold ``scan_en`` at 0 in ``func``. In
-``shift`` they leave it free with the mode's 4,000 ps input budget, so its
-paths to the scan enables of the scan flops and the test enables of the clock
-gates are checked for setup and hold at 10 ns, at SS and FF. The top's
-implementation flow does not hold ``scan_en`` at 0 in ``func``. It gives the
-port a 500 ps input delay on ``clk`` with eight cycles of setup and a 10 ns
-bound into ``cfg_clk``, so that shift paths also get hold repair.
+``shift`` they leave it free with the mode's 4,000 ps input budget, as an
+input of ``clk``. Its paths to the scan enables and clock-gate test enables
+that ``clk`` clocks are checked for setup and hold at 10 ns, at SS and FF.
+Its paths to those that ``cfg_clk`` clocks are not (specification, section
+Clocking). The top's implementation flow does not hold ``scan_en`` at 0 in
+``func``. It gives the port a 500 ps input delay on ``clk`` with eight
+cycles of setup and a 10 ns bound into ``cfg_clk``, so that shift paths also
+get hold repair.
 
 For the chip's timing, the top's Liberty models these ports at each corner
 with the block's clock tree included. Section The Liberty files, under

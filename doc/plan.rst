@@ -532,7 +532,7 @@ registers of both clocks, and that miss is listed as open. The top's implementat
 setup with eight core periods (10 ns). The partitions' scan flops ask about
 670 ps of setup on ``scan_en``, which one core period cannot give. The
 relaxation is safe because ``scan_en`` is static in operation, and ``shift``
-mode times every path from it at its real period.
+mode times its paths into the core clock at their real period.
 
 The two domains meet only at two-flop synchronizers and at the counter
 snapshots. Every ring field, the update and capture toggles and the capture

@@ -58,9 +58,9 @@ RF_ECO_MODE ?= swap
 RF_ECO_VARIANT     ?= eco
 RF_CLUSTER_ECO      = $(RF_CLUSTER_WORK)/results/asap7/rf_cluster/$(RF_ECO_VARIANT)
 # The edits are steered by sign-off's functional mode, which holds scan_en low: the flow's own SDC
-# leaves it free with a 500 ps budget on the core clock, so that the SE pins, which sign-off times
-# only in shift at 10 ns, are endpoints the resizer can spend swaps on (they were R11's worst at
-# global routing). The lane clock gate, which the resizer may not choose (ICG* is not for use), goes
+# leaves it free with a 500 ps budget on the core clock, so that the core clock's SE pins, which
+# sign-off times only in shift at 10 ns, are endpoints the resizer can spend swaps on (they were
+# R11's worst at global routing). The lane clock gate, which the resizer may not choose (ICG* is not for use), goes
 # to LVT like the flops: with it in RVT, R11 missed setup at SS by 1.9 ps at sign-off from stall into
 # its enable, and the swap probe with sign-off's parasitics read -2.2 ps as built and -0.5 ps with
 # the swap, hold unchanged.

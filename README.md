@@ -101,7 +101,7 @@ run's commit). Bench figures come from the sign-off runs of R21 and T19.
 | Channels between partitions | at most 12 um | 9.45 um between columns, 9.45 um between rows | T19 |
 
 Sign-off slack by mode and corner, worst slack in ps (R21 for the partition,
-on the present RTL and constraints, whose shift mode times `scan_en`;
+on the present RTL and constraints, whose shift mode times `scan_en` as an input of the core clock;
 T19 with R21's views for the top, on the same RTL and constraints):
 
 | Level | Mode | Corner | Setup | Hold | Outputs (setup) |
