@@ -448,18 +448,21 @@ At the top the partitions' registers lie their own tree's latency behind the
 partition clock pin (258 ps at SS in the partition's globally routed views).
 Each root gate (ICGx4) sits just north of its partition's clock pin, which lies
 in the middle of the partition's north edge, so the gated clock runs a few
-micrometres. The wire ahead of the gate is long, and clock buffers every 60 um
-along the channels carry it. After the top's tree is built:
+micrometres. The six gates share one trunk: after the top's tree is built,
+a hub buffer in the band, above the middle of the six clock pins, drives
+them, and each gate gets a branch of its own from the hub through the
+channels, with clock buffers every 60 um (about 260 um to each south pin and
+at most 130 um to each north one). The shorter branches get delay buffers
+at the hub until every clock pin lies near the latest, and delay buffers
+between the clock port and the hub then bring the partitions' registers to
+the mean arrival of the top's registers (where the partitions are later than
+that mean already, the top's tree moves behind delay buffers at its root
+instead). Everything ahead of the hub is common to any two partitions, so
+timing removes the 5% derate from it by path pessimism removal, and a path
+from one partition to another (``stall``) sees the derate on the two
+branches alone.
 
-* each gate is first fed from the clock port's net, which gives the earliest
-  its partition's registers can be; where that is later than the mean arrival
-  of the top's registers, the top's tree moves behind delay buffers at its
-  root until every partition can reach the mean with 10 ps to spare;
-* each gate then hangs on the tree net whose arrival, plus the buffered wire
-  from that net's driver and the gate, puts the partition's registers nearest
-  the mean, and a second pass corrects the estimate by the measured error.
-
-The partition's views record the latency, so the choice follows each new set
+The partition's views record the latency, so the trunk's delay follows each new set
 of views. In T9, with the gates where the placer put them (in the band, about
 280 um up), the south row's gated clock crossed 135 um of channels and reached
 ``u_cluster2/clk`` with 298 ps of slew at FF.
@@ -738,7 +741,9 @@ Power grid and IR drop
   118.44 um (VSS M8 from 118.39 um).
 * Top: the same rails and straps in its own rows, an M8 and M9 mesh over the
   whole outline except the notch, and via stacks from M9 through M7 onto each
-  partition M6 strap. Apart from those stacks, M7 carries top signals only.
+  partition M6 strap: four stacks two cuts wide across each M9 strap, so that
+  every M7 pad stays under M7's 0.64 um maximum width. Apart from those
+  stacks, M7 carries top signals only.
 * Bumps: VDD and VSS on a 50 um grid over the outline in a checkerboard, 54
   sites on the 389.718 x 338.04 um die (27 of each). Each bump feeds the M9
   straps under its pad at a group of points.

@@ -7,7 +7,7 @@ read_sdc $::env(RF_FUNC_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(POMPEII_FLOW)/partition_clocks.tcl
 source $::env(POMPEII_FLOW)/root_gates.tcl
-balance_partition_clocks $::env(RF_CLUSTER_LATENCY) BUFx12_ASAP7_75t_L 60 BUFx4_ASAP7_75t_L 10
+trunk_partition_clocks $::env(RF_CLUSTER_LATENCY) BUFx12_ASAP7_75t_L 60 BUFx4_ASAP7_75t_L 3.0
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

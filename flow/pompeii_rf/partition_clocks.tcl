@@ -39,18 +39,23 @@ proc net_load_arrival {net} {
   return [macro_clock_arrival $load]
 }
 
-# Each root gate sits at its partition's clock pin, so the wire from the tree to the gate is long
-# for most partitions. First each gate is fed from the clock port's net over buffered wire, which
-# gives the earliest its partition's registers can be and the delay of that wire per micrometre.
-# A pass then picks the tree net whose arrival, plus the buffered wire from its driver at that rate,
-# the gate and an offset, brings the partition's registers nearest to the top's mean, buffers the
-# wire and measures; the next pass corrects the offset by the error and tries another net. The
-# best net found is kept.
+# COMMON TRUNK
+# The six root gates hang on one hub buffer in the band, above the middle of the partitions' clock
+# pins, and each gets a buffered branch of its own from the hub through the channels to its pin.
+# The clock port's wire to the hub and every delay ahead of the hub are common to any two
+# partitions, so the timer's path pessimism removal takes the derate off them, and only the
+# branches differ: about 260 um to each south pin and at most 130 um to each north one. A path
+# from one partition to another (stall) then sees the derate on the branches alone. Before, each
+# gate hung on the top's own tree at a net of its own, and two partitions shared the clock port
+# alone (T19: the launching partition's clock pin 101.5 ps later than the capturing one's at SS at
+# sign-off).
 #
-# Where a partition cannot be early enough even from the clock port, the top's tree first moves
-# behind delay buffers at its root until every partition can reach the mean with margin_ps to
-# spare.
-proc balance_partition_clocks {latency_file buffer_cell spacing_um delay_cell margin_ps} {
+# The shorter branches get delay buffers at the hub until every clock pin lies within tolerance_ps
+# of the latest. Delay buffers then go between the clock port's net and the hub until the
+# partitions' registers (clock pin plus the partition's latency) reach the top's registers' mean;
+# where they are later than that mean already, the top's tree moves behind delay buffers at its
+# root instead.
+proc trunk_partition_clocks {latency_file buffer_cell spacing_um delay_cell gap_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set file [open $latency_file]
@@ -59,77 +64,170 @@ proc balance_partition_clocks {latency_file buffer_cell spacing_um delay_cell ma
   if {![string is double -strict $latency]} {
     utl::error FLW 52 "$latency_file holds no latency"
   }
-  set tolerance_ps 10.0
-  set passes 5
-  set sources [dict create]
+  set tolerance_ps 8.0
+  set most_delays 16
 
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  set mean [mean_clock_arrival clk slow]
   set root_net [[$block findBTerm clk] getNet]
-  set boxes [root_gate_geometry]
-
   set partitions {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       lappend partitions $inst
     }
   }
-
-  # EARLIEST REGISTERS: each gate fed from the clock port's net over buffered wire
+  if {[llength $partitions] != 6} {
+    utl::error FLW 59 "[llength $partitions] partitions, not 6"
+  }
   set tree_loads {}
   foreach iterm [$root_net getITerms] {
     if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
       lappend tree_loads $iterm
     }
   }
-  # Each gate leaves its leaf net and stays unconnected while it is not being measured: a gate
-  # left on the port's net with its long wire slowed the whole tree by about 80 ps in the first
-  # T10 attempt, so the partitions balanced against that slow tree came out early. The mean
-  # counts the top's registers only.
+
+  # The mean counts the top's registers only, with every gate off its leaf net
   set gates [dict create]
   foreach partition $partitions {
     set gate_pin [[partition_root_gate $partition] findITerm CLK]
     dict set gates [$partition getName] $gate_pin
     $gate_pin disconnect
   }
-  set late -1e9
-  set rate [dict create]
-  set gate_delays [dict create]
-  foreach partition $partitions {
-    set gate_pin [dict get $gates [$partition getName]]
-    set prefix clkbuf_root_[string map {. _ / _ [ _ ] _} [$partition getName]]
-    $gate_pin connect $root_net
-    buffer_clock_wire $gate_pin $buffer_cell $spacing_um $prefix
-    estimate_parasitics -placement
-    set earliest [expr {[macro_clock_arrival [$partition findITerm clk]] + $latency}]
-    set length [clock_wire_length $root_net $gate_pin $boxes]
-    set wire [expr {[macro_clock_arrival $gate_pin] - [net_load_arrival $root_net]}]
-    dict set rate [$partition getName] [expr {$length > 1.0 ? $wire / $length : 0.45}]
-    dict set gate_delays [$partition getName] [expr {[macro_clock_arrival [$partition findITerm clk]] - [macro_clock_arrival $gate_pin]}]
-    utl::info FLW 55 [format "%s: registers at %.0f ps at the earliest, the top's mean at %.0f ps; %.0f ps over %.0f um of buffered wire" \
-      [$partition getName] $earliest $mean $wire $length]
-    set late [expr {max($late, $earliest - $mean)}]
-    remove_clock_chain $gate_pin $prefix
-    $gate_pin disconnect
-  }
   estimate_parasitics -placement
   set mean [mean_clock_arrival clk slow]
 
-  # DELAY AT THE TREE'S ROOT
+  # HUB
+  set pins_x {}
+  set pins_y {}
+  foreach partition $partitions {
+    lassign [iterm_centre [$partition findITerm clk]] x y
+    lappend pins_x $x
+    lappend pins_y $y
+  }
+  set hub_x [expr {([tcl::mathfunc::min {*}$pins_x] + [tcl::mathfunc::max {*}$pins_x]) / 2 / double($dbu)}]
+  set hub_y [expr {[tcl::mathfunc::max {*}$pins_y] / double($dbu) + $gap_um}]
+  set pins {}
+  dict for {name gate_pin} $gates {
+    $gate_pin connect $root_net
+    lappend pins [get_pins "[[$gate_pin getInst] getName]/CLK"]
+  }
+  estimate_parasitics -placement
+  insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $hub_x $hub_y] \
+    -buffer_name clkbuf_root_hub -net_name clknet_root_hub
+  set hub [[[dict get $gates [lindex [dict keys $gates] 0]] getNet] getITerms]
+  set hub_buffer ""
+  foreach iterm $hub {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      set hub_buffer [$iterm getInst]
+    }
+  }
+  if {$hub_buffer eq "" || [[$hub_buffer getMaster] getName] ne $buffer_cell} {
+    utl::error FLW 60 "insert_buffer put no $buffer_cell hub ahead of the root gates"
+  }
+  [[macro_clock_output $hub_buffer] getNet] setSigType CLOCK
+
+  # BRANCHES
+  set heads [dict create]
+  dict for {name gate_pin} $gates {
+    set prefix clkbuf_root_[string map {. _ / _ [ _ ] _} $name]
+    dict set heads $name [buffer_clock_wire $gate_pin $buffer_cell $spacing_um $prefix]
+  }
+  estimate_parasitics -placement
+  set arrivals [dict create]
+  foreach partition $partitions {
+    dict set arrivals [$partition getName] [macro_clock_arrival [$partition findITerm clk]]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+
+  # Delay buffers at the hub on the shorter branches, while one more brings the pin nearer the latest
+  foreach partition $partitions {
+    set name [$partition getName]
+    set count 0
+    while {$latest - [dict get $arrivals $name] > $tolerance_ps} {
+      if {$count == $most_delays} {
+        utl::error FLW 61 [format "%s: %d delay buffers leave its clock pin %.0f ps before the latest" \
+          $name $count [expr {$latest - [dict get $arrivals $name]}]]
+      }
+      incr count
+      set head [dict get $heads $name]
+      set before [dict get $arrivals $name]
+      set prefix clkbuf_root_delay_[string map {. _ / _ [ _ ] _} $name]
+      insert_buffer -buffer_cell $delay_cell \
+        -load_pins [get_pins "[[$head getInst] getName]/[[$head getMTerm] getName]"] \
+        -location [list $hub_x $hub_y] -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+      set buffer ""
+      foreach iterm [[$head getNet] getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+          set buffer [$iterm getInst]
+        }
+      }
+      if {$buffer eq "" || [[$buffer getMaster] getName] ne $delay_cell} {
+        utl::error FLW 62 "insert_buffer put no $delay_cell on the branch of $name"
+      }
+      [[macro_clock_output $buffer] getNet] setSigType CLOCK
+      estimate_parasitics -placement
+      set after [macro_clock_arrival [$partition findITerm clk]]
+      if {$after - $latest > $latest - $before} {
+        # One buffer too many: it goes again
+        remove_clock_chain $head $prefix
+        estimate_parasitics -placement
+        break
+      }
+      dict set heads $name [macro_clock_input $buffer]
+      dict set arrivals $name $after
+    }
+  }
+  estimate_parasitics -placement
+  foreach partition $partitions {
+    dict set arrivals [$partition getName] [macro_clock_arrival [$partition findITerm clk]]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+
+  # TRUNK DELAY
+  set hub_input [macro_clock_input $hub_buffer]
   set count 0
-  set start_mean $mean
-  while {$mean - $start_mean < $late + $margin_ps} {
+  while {$mean - ($latest + $latency) > $tolerance_ps} {
+    if {$count == $most_delays} {
+      utl::error FLW 63 [format "%d delay buffers ahead of the hub leave the partitions' registers %.0f ps before the top's mean" \
+        $count [expr {$mean - $latest - $latency}]]
+    }
     incr count
-    if {$count > 12} {
-      utl::error FLW 56 "12 delay buffers at the tree's root gave [expr {$mean - $start_mean}] ps, not [expr {$late + $margin_ps}]"
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins "[$hub_buffer getName]/[[$hub_input getMTerm] getName]"] \
+      -location [list $hub_x $hub_y] -buffer_name clkbuf_root_trunk_$count -net_name clknet_root_trunk_$count
+    set buffer ""
+    foreach iterm [[$hub_input getNet] getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "" || [[$buffer getMaster] getName] ne $delay_cell} {
+      utl::error FLW 64 "insert_buffer put no $delay_cell ahead of the hub"
+    }
+    [[macro_clock_output $buffer] getNet] setSigType CLOCK
+    set hub_input [macro_clock_input $buffer]
+    set hub_buffer $buffer
+    estimate_parasitics -placement
+    set before $latest
+    foreach partition $partitions {
+      dict set arrivals [$partition getName] [macro_clock_arrival [$partition findITerm clk]]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set mean [mean_clock_arrival clk slow]
+  }
+  utl::info FLW 65 [format "%d delay buffers ahead of the hub at (%.1f, %.1f) um" $count $hub_x $hub_y]
+
+  # Where the partitions are later than the top's mean, the top's tree goes behind delay buffers
+  set count 0
+  while {$latest + $latency - $mean > $tolerance_ps} {
+    incr count
+    if {$count > $most_delays} {
+      utl::error FLW 56 "$most_delays delay buffers at the tree's root leave the top's mean [expr {$latest + $latency - $mean}] ps early"
     }
     set pins {}
     foreach iterm $tree_loads {
       lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
     lassign [iterm_centre [lindex $tree_loads 0]] x y
-    estimate_parasitics -placement
     insert_buffer -buffer_cell $delay_cell -load_pins $pins \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name clkbuf_root_delay_$count -net_name clknet_root_delay_$count
@@ -147,84 +245,13 @@ proc balance_partition_clocks {latency_file buffer_cell spacing_um delay_cell ma
     estimate_parasitics -placement
     set mean [mean_clock_arrival clk slow]
   }
-  utl::info FLW 58 [format "%d delay buffers at the tree's root: the top's mean from %.0f to %.0f ps; the latest partition could be %.0f ps from the mean at the earliest" \
-    $count $start_mean $mean $late]
+  utl::info FLW 58 [format "%d delay buffers at the top tree's root" $count]
 
-  # Nets of the ungated tree and their arrival
-  set tree_nets [list $root_net]
-  foreach tree_buffer [macro_clock_tree_buffers $root_net] {
-    lappend tree_nets [[macro_clock_output $tree_buffer] getNet]
-  }
-  set arrivals {}
-  foreach net $tree_nets {
-    lappend arrivals [net_load_arrival $net]
-  }
-
-  foreach partition $partitions {
-    set clock_pin [$partition findITerm clk]
-    set gate_pin [dict get $gates [$partition getName]]
-    set prefix clkbuf_root_[string map {. _ / _ [ _ ] _} [$partition getName]]
-    set ps_per_um [dict get $rate [$partition getName]]
-    set gate_delay [dict get $gate_delays [$partition getName]]
-    set target [expr {$mean - $latency}]
-    set lengths {}
-    foreach net $tree_nets {
-      lappend lengths [clock_wire_length $net $gate_pin $boxes]
-    }
-    set offset 0.0
-    set tried {}
-    set best_net ""
-    set best_error -1
-    for {set pass 1} {$pass <= $passes} {incr pass} {
-      set pick ""
-      set pick_error -1
-      foreach net $tree_nets arrival $arrivals length $lengths {
-        if {[lsearch -exact $tried $net] >= 0} continue
-        set predicted [expr {$arrival + $ps_per_um * $length + $gate_delay + $offset}]
-        set error [expr {abs($predicted - $target)}]
-        if {$pick_error < 0 || $error < $pick_error} {
-          set pick $net
-          set pick_error $error
-          set pick_predicted $predicted
-        }
-      }
-      if {$pick eq ""} break
-      lappend tried $pick
-      remove_clock_chain $gate_pin $prefix
-      if {[$gate_pin getNet] ne "NULL"} {
-        $gate_pin disconnect
-      }
-      $gate_pin connect $pick
-      buffer_clock_wire $gate_pin $buffer_cell $spacing_um $prefix
-      estimate_parasitics -placement
-      set after [macro_clock_arrival $clock_pin]
-      utl::info FLW 54 [format "%s pass %d: clock pin at %.0f ps, predicted %.0f, wanted %.0f, from %s" \
-        [$partition getName] $pass $after $pick_predicted $target [$pick getName]]
-      if {$best_error < 0 || abs($after - $target) < $best_error} {
-        set best_net $pick
-        set best_error [expr {abs($after - $target)}]
-      }
-      if {abs($after - $target) <= $tolerance_ps} {
-        break
-      }
-      set offset [expr {$offset + $after - $pick_predicted}]
-    }
-    if {$best_net ne $pick} {
-      remove_clock_chain $gate_pin $prefix
-      $gate_pin disconnect
-      $gate_pin connect $best_net
-      buffer_clock_wire $gate_pin $buffer_cell $spacing_um $prefix
-      estimate_parasitics -placement
-    }
-    dict set sources [$partition getName] [$best_net getName]
-  }
-
-  # Final alignment, with every gate in place
   estimate_parasitics -placement
   set mean [mean_clock_arrival clk slow]
   foreach partition $partitions {
     set after [macro_clock_arrival [$partition findITerm clk]]
-    utl::info FLW 53 [format "%s: clock pin at %.0f ps, registers at %.0f ps against the top's mean of %.0f ps, gate fed from %s" \
-      [$partition getName] $after [expr {$after + $latency}] $mean [dict get $sources [$partition getName]]]
+    utl::info FLW 53 [format "%s: clock pin at %.0f ps, registers at %.0f ps against the top's mean of %.0f ps" \
+      [$partition getName] $after [expr {$after + $latency}] $mean]
   }
 }

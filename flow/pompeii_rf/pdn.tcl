@@ -111,11 +111,9 @@ add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.08 -max_rows 2
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITION CONNECTIONS
-# Each stack is at most eight cuts wide (about 0.9 um of M7 at each M9 crossing). The flow's
-# own drop analysis on T16's floorplan read 12.1 mV on VSS with two cuts (T16), 11.0 with four
-# and 10.1 with eight. Eight cuts leave about three quarters of the M7 tracks over a partition
-# free; T16's global route used M7 at 2.07%, since the results cross the partitions in their
-# feedthrough lanes.
+# Each stack from M6 to M9 is two cuts wide, so that the M7 pads of its M6-to-M7 and M7-to-M8
+# vias (about 0.40 um) stay under M7's maximum width of 0.64 um. The grid's finishing script puts
+# four such stacks across each M9 crossing, eight cuts in all, for the drop.
 define_pdn_grid -name partition -macro -cells rf_cluster -voltage_domains CORE \
   -halo {0 0 0 0} -grid_over_pg_pins
-add_pdn_connect -grid partition -layers {M6 M9} -cut_pitch 0.114 -max_columns 8
+add_pdn_connect -grid partition -layers {M6 M9} -cut_pitch 0.114 -max_columns 2

@@ -126,6 +126,79 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# PARTITION VIA STACKS
+# pdngen puts one stack, two cuts wide, at the middle of each crossing of an M9 strap with a
+# partition's M6 strap. Its M6-to-M7 and M7-to-M8 vias are spread here into four stacks at the
+# centres of the strap's quarters, which gives each crossing eight cuts while every M7 pad stays
+# as narrow as one stack's; the M8-to-M9 array spans the strap and joins them.
+set m6_layer [[ord::get_db_tech] findLayer M6]
+set m7_layer [[ord::get_db_tech] findLayer M7]
+set m7_max_width [expr {round(0.64 * $dbu)}]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set m9_straps {}
+  foreach box [concat {*}[lmap wire [$net getSWires] {$wire getWires}]] {
+    if {![$box isVia] && [$box getTechLayer] eq $m9_layer} {
+      lappend m9_straps [list [$box xMin] [$box xMax]]
+    }
+  }
+  set spread 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || [$via getBottomLayer] ni [list $m6_layer $m7_layer]} continue
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set inside 0
+      foreach partition $partitions {
+        if {$x > [$partition xMin] && $x < [$partition xMax] && $y > [$partition yMin] && $y < [$partition yMax]} {
+          set inside 1
+        }
+      }
+      if {!$inside} continue
+      set strap ""
+      foreach m9 $m9_straps {
+        if {$x > [lindex $m9 0] && $x < [lindex $m9 1]} {
+          set strap $m9
+        }
+      }
+      if {$strap eq ""} {
+        utl::error FLW 140 "$net_name [$via getName] at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) lies under no M9 strap"
+      }
+      lassign $strap mx0 mx1
+      odb::dbSBox_destroy $box
+      for {set quarter 0} {$quarter < 4} {incr quarter} {
+        odb::dbSBox_create $swire $via [expr {$mx0 + (2 * $quarter + 1) * ($mx1 - $mx0) / 8}] $y STRIPE
+      }
+      incr spread
+    }
+  }
+  if {$spread == 0} {
+    utl::error FLW 141 "no $net_name via of a partition stack to spread"
+  }
+  utl::info FLW 142 "$spread $net_name partition vias on M6 and M7 spread into four stacks each"
+}
+# No M7 shape of a partition stack may be wider than M7 allows, and the pads of neighbouring
+# stacks must not touch
+foreach net_name {VDD VSS} {
+  set pads {}
+  foreach box [concat {*}[lmap wire [[$block findNet $net_name] getSWires] {$wire getWires}]] {
+    if {![$box isVia]} continue
+    set via [$box getBlockVia]
+    if {$via eq "NULL"} continue
+    if {[$via getBottomLayer] eq $m6_layer || [$via getBottomLayer] eq $m7_layer} {
+      foreach shape [$via getBoxes] {
+        if {[$shape getTechLayer] ne $m7_layer} continue
+        set width [expr {[$shape xMax] - [$shape xMin]}]
+        if {$width > $m7_max_width} {
+          utl::error FLW 143 "$net_name [$via getName] at ([expr {[$box xMin] / double($dbu)}], [expr {[$box yMin] / double($dbu)}]) has an M7 pad [expr {$width / double($dbu)}] um wide"
+        }
+      }
+    }
+  }
+}
+
 # CHECKS
 # Supply shapes by net and layer, and the cuts landing on M6
 foreach net_name {VDD VSS} {

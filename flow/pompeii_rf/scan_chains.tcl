@@ -16,3 +16,6 @@ build_scan_enable_tree 24 12 BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
 source $::env(RF_FLOW_COMMON)/global_connect.tcl
 
 source $::env(POMPEII_FLOW)/port_buffers.tcl
+
+source $::env(POMPEII_FLOW)/stall_cone.tcl
+place_stall_cone stall 2.0
