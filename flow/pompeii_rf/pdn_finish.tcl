@@ -179,25 +179,8 @@ foreach net_name {VDD VSS} {
   }
   utl::info FLW 142 "$spread $net_name partition vias on M6 and M7 spread into four stacks each"
 }
-# No M7 shape of a partition stack may be wider than M7 allows, and the pads of neighbouring
-# stacks must not touch
-foreach net_name {VDD VSS} {
-  set pads {}
-  foreach box [concat {*}[lmap wire [[$block findNet $net_name] getSWires] {$wire getWires}]] {
-    if {![$box isVia]} continue
-    set via [$box getBlockVia]
-    if {$via eq "NULL"} continue
-    if {[$via getBottomLayer] eq $m6_layer || [$via getBottomLayer] eq $m7_layer} {
-      foreach shape [$via getBoxes] {
-        if {[$shape getTechLayer] ne $m7_layer} continue
-        set width [expr {[$shape xMax] - [$shape xMin]}]
-        if {$width > $m7_max_width} {
-          utl::error FLW 143 "$net_name [$via getName] at ([expr {[$box xMin] / double($dbu)}], [expr {[$box yMin] / double($dbu)}]) has an M7 pad [expr {$width / double($dbu)}] um wide"
-        }
-      }
-    }
-  }
-}
+source $::env(POMPEII_FLOW)/stack_pads_check.tcl
+check_stack_pads 0.64
 
 # CHECKS
 # Supply shapes by net and layer, and the cuts landing on M6
