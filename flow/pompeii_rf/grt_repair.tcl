@@ -18,10 +18,8 @@ repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 100
 # last 50 iterations before it.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 60 -skip_buffer_removal \
   -skip_gate_cloning -verbose
-# Hold is repaired here too, on the global route's parasitics: T10's hook left hold at -48.6 ps at
-# FF and -64.8 ps at SS after the slew repair, and its sign-off run read -60.4 ps at SS. The margin
-# is 20 ps: with 10 ps (T19) the incremental and detailed routes that follow took the shortest
-# paths, the ring's capture into its snapshot, to -6.0 ps at FF at sign-off.
+# Hold is repaired here too, on the global route's parasitics, with 20 ps of margin, which covers
+# what the incremental and detailed routes that follow take from the shortest paths.
 repair_timing -hold -hold_margin 20 -verbose
 global_route -start_incremental
 detailed_placement

@@ -41,14 +41,11 @@ proc net_load_arrival {net} {
 
 # COMMON TRUNK
 # The six root gates hang on one hub buffer in the band, above the middle of the partitions' clock
-# pins, and each gets a buffered branch of its own from the hub through the channels to its pin.
-# The clock port's wire to the hub and every delay ahead of the hub are common to any two
-# partitions, so the timer's path pessimism removal takes the derate off them, and only the
-# branches differ: about 260 um to each south pin and at most 130 um to each north one. A path
-# from one partition to another (stall) then sees the derate on the branches alone. Before, each
-# gate hung on the top's own tree at a net of its own, and two partitions shared the clock port
-# alone (T19: the launching partition's clock pin 101.5 ps later than the capturing one's at SS at
-# sign-off).
+# pins, and each gets a buffered branch of its own from the hub through the channels to its pin
+# (about 260 um to each south pin, at most 130 um to each north one). The clock port's wire to the
+# hub and every delay ahead of the hub are common to any two partitions, so path pessimism removal
+# takes the derate off them, and a path from one partition to another (stall) sees the derate on
+# the two branches alone.
 #
 # The shorter branches get delay buffers at the hub until every clock pin lies within tolerance_ps
 # of the latest. Delay buffers then go between the clock port's net and the hub until the

@@ -4,10 +4,9 @@
 # north row's stall pins, through the north row's lanes to the south row, into the arbiter and the
 # interlock, and to the stall port at the notch. Every request meets every sink only through the
 # cone, so the longest path is shortest with the cone's gates at the middle of the band's south
-# edge. The timing-driven placer pulls the driver of stall to the port at the notch instead, and
-# the path then crosses the band three times (T19: 563 ps at SS from the east lane to the west
-# one). After global placement the cone's gates move to the middle, and its buffers are taken out
-# so that the repairs after placement buffer the wires from there.
+# edge, where the timing-driven placer does not put them: it pulls the driver of stall towards the
+# port at the notch. After global placement the cone's gates therefore move to the middle, and its
+# buffers are taken out so that the repairs after placement buffer the wires from there.
 proc stall_cone_sequential {inst} {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
