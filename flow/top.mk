@@ -79,7 +79,8 @@ pompeii_rf-route: pompeii_rf-grt
 
 # The routed database was made against the early views, which are older than the final ones that
 # the synthesis step lists among its inputs: the routed stage is held as made (-o), so that finish
-# neither synthesizes nor routes again. The flow's LEF of the final views is written here, since
+# neither synthesizes nor routes again. Held so, it would also count the finish files of an earlier
+# route in the same folder as up to date, so they are removed first. The flow's LEF of the final views is written here, since
 # they do not exist when the top is synthesized.
 # The views must be those of the finished partition: their GDS is a copy of its GDS (T6 was
 # finished with views written from an earlier ECO attempt).
@@ -100,6 +101,7 @@ pompeii_rf-views-check-bad:
 
 pompeii_rf-finish: pompeii_rf-route pompeii_rf-envelope-check pompeii_rf-views-check
 	python3 scripts/flow_lef.py $(RF_CLUSTER_VIEWS)/rf_cluster.lef $(RF_CLUSTER_VIEWS)/rf_cluster_flow.lef
+	rm -f $(POMPEII_RF_RESULTS)/6_1_fill.* $(POMPEII_RF_RESULTS)/6_1_merged.gds $(POMPEII_RF_RESULTS)/6_final.*
 	$(POMPEII_RF_ORFS) -o $(POMPEII_RF_RESULTS)/5_route.odb -o $(POMPEII_RF_RESULTS)/5_route.sdc finish
 
 # ECO ON THE ROUTED TOP
