@@ -130,7 +130,9 @@ foreach net_name {VDD VSS} {
 # pdngen puts one stack, two cuts wide, at the middle of each crossing of an M9 strap with a
 # partition's M6 strap. Its M6-to-M7 and M7-to-M8 vias are spread here into four stacks at the
 # centres of the strap's quarters, which gives each crossing eight cuts while every M7 pad stays
-# as narrow as one stack's; the M8-to-M9 array spans the strap and joins them.
+# as narrow as one stack's; the M8-to-M9 array spans the strap and joins them. Where the M9 strap
+# lies only partly over the M6 strap, at a partition's east and west edges, the stack stays as
+# pdngen made it, since copies off the M6 strap would reach nothing below.
 set m6_layer [[ord::get_db_tech] findLayer M6]
 set m7_layer [[ord::get_db_tech] findLayer M7]
 set m7_max_width [expr {round(0.64 * $dbu)}]
@@ -142,7 +144,20 @@ foreach net_name {VDD VSS} {
       lappend m9_straps [list [$box xMin] [$box xMax]]
     }
   }
+  set m6_straps {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] ox oy
+    foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[$geometry getTechLayer] ne $m6_layer} continue
+        lappend m6_straps [list [expr {[$geometry xMin] + $ox}] [expr {[$geometry yMin] + $oy}] \
+                                [expr {[$geometry xMax] + $ox}] [expr {[$geometry yMax] + $oy}]]
+      }
+    }
+  }
   set spread 0
+  set kept 0
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia]} continue
@@ -167,6 +182,18 @@ foreach net_name {VDD VSS} {
         utl::error FLW 140 "$net_name [$via getName] at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) lies under no M9 strap"
       }
       lassign $strap mx0 mx1
+      set over_m6 0
+      foreach m6 $m6_straps {
+        lassign $m6 sx0 sy0 sx1 sy1
+        if {$mx0 >= $sx0 && $mx1 <= $sx1 && $y >= $sy0 && $y <= $sy1} {
+          set over_m6 1
+          break
+        }
+      }
+      if {!$over_m6} {
+        incr kept
+        continue
+      }
       odb::dbSBox_destroy $box
       for {set quarter 0} {$quarter < 4} {incr quarter} {
         odb::dbSBox_create $swire $via [expr {$mx0 + (2 * $quarter + 1) * ($mx1 - $mx0) / 8}] $y STRIPE
@@ -177,7 +204,7 @@ foreach net_name {VDD VSS} {
   if {$spread == 0} {
     utl::error FLW 141 "no $net_name via of a partition stack to spread"
   }
-  utl::info FLW 142 "$spread $net_name partition vias on M6 and M7 spread into four stacks each"
+  utl::info FLW 142 "$spread $net_name partition vias on M6 and M7 spread into four stacks each, $kept at the partitions' edges kept"
 }
 source $::env(POMPEII_FLOW)/stack_pads_check.tcl
 check_stack_pads 0.64
