@@ -7,7 +7,8 @@
 # removes every M6-to-M7 and M7-to-M8 via of a partition stack (named *_288_*, the M6 strap's
 # width) whose centre lies off the partitions' M6 straps of its net from RF_ECO_DB and writes
 # RF_ECO_OUT. It removes metal only, so no signal wire moves, and the removed vias carried no
-# current. It ran on T20's 5_route.odb before T20's finish (RF_ECO_DB and RF_ECO_OUT set, openroad -exit -no_init) and is not part of the flow.
+# current. It ran on T20's 5_route.odb before T20's finish (RF_ECO_DB and RF_ECO_OUT set,
+# openroad -exit -no_init) and is not part of the flow.
 read_db $::env(RF_ECO_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -308,7 +308,7 @@ Other targets: `make model` (both Murphi models, about four minutes),
 | `model/` | Murphi models of the visibility protocol and of the read pipeline |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configurations and hooks of both levels |
-| `flow/retired/` | scripts of earlier ECOs that the present flow no longer runs, kept out of the build and CI: `grid_eco.tcl`, R17's edit of the partition's routed grid (the north M6 pair made one VSS strap), which runs at commit 64ecbe9 and is not needed since R18 places the north straps before global routing |
+| `flow/retired/` | scripts of earlier ECOs that the present flow no longer runs, kept out of the build and CI: `grid_eco.tcl`, R17's edit of the partition's routed grid (the north M6 pair made one VSS strap), which runs at commit 64ecbe9 and is not needed since R18 places the north straps before global routing; `grid_edge_eco.tcl`, T20's removal of the partition stack vias off the partitions' M6 straps from its routed database, which runs at commit 5c03f0a on T20's `5_route.odb` (flow of 5df6a86) and is not needed since the grid script leaves the edge stacks as pdngen makes them |
 | `signoff/` | sign-off configurations, the specification's limits, open items |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, design review, models, integration notes |
