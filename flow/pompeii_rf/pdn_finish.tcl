@@ -128,9 +128,9 @@ foreach net_name {VDD VSS} {
 
 # PARTITION VIA STACKS
 # pdngen puts one stack, two cuts wide, at the middle of each crossing of an M9 strap with a
-# partition's M6 strap. Its M6-to-M7 and M7-to-M8 vias are spread here into four stacks at the
-# centres of the strap's quarters, which gives each crossing eight cuts while every M7 pad stays
-# as narrow as one stack's; the M8-to-M9 array spans the strap and joins them. Where the M9 strap
+# partition's M6 strap. Its three vias are spread here into four stacks at the centres of the
+# strap's quarters, which gives each crossing eight cuts while every M7 pad stays as narrow as one
+# stack's. Where the M9 strap
 # lies only partly over the M6 strap, at a partition's east and west edges, the stack stays as
 # pdngen made it, since copies off the M6 strap would reach nothing below.
 set m6_layer [[ord::get_db_tech] findLayer M6]
@@ -162,7 +162,7 @@ foreach net_name {VDD VSS} {
     foreach box [$swire getWires] {
       if {![$box isVia]} continue
       set via [$box getBlockVia]
-      if {$via eq "NULL" || [$via getBottomLayer] ni [list $m6_layer $m7_layer]} continue
+      if {$via eq "NULL" || [$via getBottomLayer] ni [list $m6_layer $m7_layer $m8_layer]} continue
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
       set inside 0
@@ -204,7 +204,7 @@ foreach net_name {VDD VSS} {
   if {$spread == 0} {
     utl::error FLW 141 "no $net_name via of a partition stack to spread"
   }
-  utl::info FLW 142 "$spread $net_name partition vias on M6 and M7 spread into four stacks each, $kept at the partitions' edges kept"
+  utl::info FLW 142 "$spread $net_name partition vias on M6, M7 and M8 spread into four stacks each; $kept other vias over the partitions left as they were"
 }
 source $::env(POMPEII_FLOW)/stack_pads_check.tcl
 check_stack_pads 0.64
