@@ -954,44 +954,45 @@ for it. The maximum grows from 850 to 900 ps, which gives the top 350 ps for
 the select wire.
 
 Top paths and their lengths on the floorplan, with the worst setup slack at
-SS of each in the whole sign-off run of T19 (routed against R21's final
-views, the partitions timed by their Liberty views):
+SS of each in the whole sign-off run of T20 (routed against R21's final
+views, the partitions timed by their Liberty views), beside T19's:
 
-==========================================  =========  ===============================  ==========
-Path                                        Length     Repeater sites                   Slack, SS
-==========================================  =========  ===============================  ==========
-result port to broadcast register           up to      two partitions' feedthroughs,    -57.1 ps
+==========================================  =========  ===============================  ==========  ==========
+Path                                        Length     Repeater sites                   T20, SS     T19, SS
+==========================================  =========  ===============================  ==========  ==========
+result port to broadcast register           up to      two partitions' feedthroughs,    -103.8 ps   -57.1 ps
 (column 0 to the copy above column 2)       510 um     the band every 100 um
-result valid to a broadcast copy's clock    up to      as above                         -217.1 ps
+result valid to a broadcast copy's clock    up to      as above                         -166.4 ps   -217.1 ps
 gate enable                                 510 um
-broadcast register to the farthest CR and   about      north partition's broadcast      -29.7 ps
+broadcast register to the farthest CR and   about      north partition's broadcast      -35.9 ps    -29.7 ps
 capture (south row)                         190 um     feedthrough
-north row ``res_*`` (first level)           about      south partition's feedthrough    -114.9 ps
+north row ``res_*`` (first level)           about      south partition's feedthrough    -84.6 ps    -114.9 ps
                                             135 um
-south row ``res_*``                         not        port buffers                     -16.6 ps
+south row ``res_*``                         not        port buffers                     +22.9 ps    -16.6 ps
                                             measured
-north row ``opnd_*``                        about      south partition's feedthrough    +438.3 ps
+north row ``opnd_*``                        about      south partition's feedthrough    +470.2 ps   +438.3 ps
                                             135 um
-south row miss lanes into the arbiter       up to      north partition's feedthrough,   -1.8 ps
+south row miss lanes into the arbiter       up to      north partition's feedthrough,   +14.8 ps    -1.8 ps
                                             330 um     the band
-north row miss lanes into the arbiter       not        the band                         -47.3 ps
+north row miss lanes into the arbiter       not        the band                         -52.8 ps    -47.3 ps
                                             measured
-crossbar to the south row's lanes           up to      band, north partition's          -29.5 ps
+crossbar to the south row's lanes           up to      band, north partition's          -15.0 ps    -29.5 ps
                                             330 um     feedthrough
-crossbar to the north row                   not        the band                         +79.2 ps
+crossbar to the north row                   not        the band                         +48.9 ps    +79.2 ps
                                             measured
-``stall_req`` to ``stall`` (south row)      not        both partitions' feedthroughs,   -307.6 ps
+``stall_req`` to ``stall`` (south row)      not        both partitions' feedthroughs,   -34.3 ps    -307.6 ps
                                             measured   the band
-selects into the south row                  about      north partition's feedthrough    -122.3 ps
+selects into the south row                  about      north partition's feedthrough    -107.7 ps   -122.3 ps
                                             420 um
-==========================================  =========  ===============================  ==========
+==========================================  =========  ===============================  ==========  ==========
 
 Most paths that miss cross one or more partition lanes, each of which
 takes 120 to 140 ps at SS in the partition's views (see Result wires); the
-north row's miss lanes (-47.3 ps) and the south row's results (-16.6 ps)
-cross none, and their paths were not read further;
+north row's miss lanes cross none, and their path was not read further;
 the broadcast copies' clock-gate enables also need their value ahead of the
-clock edge.
+clock edge. T20's classes are read from its sign-off run's endpoint table by
+startpoint and endpoint (for example ``res_valid*`` into the broadcast
+copies' gate enables).
 
 Partition edges carry 2,013 pins (south) and 1,994 (north) on 118 um of
 core, about 17 per micron, on 2,426 pin slots per edge (every other M3 and M5

@@ -10,9 +10,9 @@ registered result broadcast that forms the second bypass level. The block is
 built in ASAP7 at 800 MHz with OpenROAD-flow-scripts and the project's own Tcl
 hooks.
 
-![Top T19 routed and finished, with the six partitions R21 as abstracts](doc/pompeii_rf_t19_routed.png)
+![Top T20 routed and finished, with the six partitions R21 as abstracts](doc/pompeii_rf_t20_routed.png)
 
-The routed partition R21, built from the present RTL, is in `doc/rf_cluster_r21_routed.png`. The top T15, on the earlier RTL and finished with R15's views, is in `doc/pompeii_rf_routed.png` (R15 in `doc/rf_cluster_r15_routed.png`).
+The routed partition R21, built from the present RTL, is in `doc/rf_cluster_r21_routed.png`. The top T19, the previous layout on the present RTL, is in `doc/pompeii_rf_t19_routed.png`, and T15, on the earlier RTL and finished with R15's views, in `doc/pompeii_rf_routed.png` (R15 in `doc/rf_cluster_r15_routed.png`).
 
 **Status: not signed off.** Neither level passes its sign-off run, and no
 release is declared. The partition's last whole sign-off run, R21, is the
@@ -30,21 +30,23 @@ the false paths between the clocks that would time such a port against each
 endpoint's own clock (with them, shift read +379.1 ps setup and +7.7 ps
 hold); `signoff/pending` gives the figures.
 
-The top, T19, is built from synthesis against R21's final views (the
-recipe of `make signoff` after the partition) on the present RTL and
-constraints, and routed to 0 violations in nine passes. Its whole sign-off
-run reads SIGNOFF OPEN: 23 checks pass, LVS, routing, grid, power and
-gate-level simulation among them, and six are open: slack (setup -307.6 ps
-at SS on `stall`, which leaves one partition, crosses two partitions' lanes
-and the band and enters another; -36.1 ps at TT; hold -6.0 ps at FF at 10
+The top, T20, is built against R21's final views on the present RTL and
+constraints, with the six partitions' clock roots on one trunk, the `stall`
+logic placed at the middle of the band, partition via stacks whose M7 pads
+stay under M7's maximum width, and hold repaired with 20 ps of margin on
+the global route; it is routed to 0 violations in 20 passes. Two grid
+faults of that run were mended on its routed database by scripts now in
+`flow/retired/` and in the grid script for later runs (see Repository).
+Its whole sign-off run reads SIGNOFF OPEN: RESULT_PASS checks pass, and
+RESULT_OPEN are open: slack (setup -166.5 ps at SS on the result valids into
+the broadcast copies' clock-gate enables, through two partitions' lanes,
+against T19's -307.6 ps on `stall`; TT passes; hold -4.2 ps at FF at 3
 endpoints; and in shift `scan_en` into the ring chains of `cfg_clk`,
--4,984.5 ps, the partition's conflict between the limits again), slew at 67
-pins, clock slew (168.0 ps at TT against 60 ps at 95 pins), IR drop (1.84%
-VDD and 2.42% VSS against 1.8%), DRC (M7.W.2 at 364 markers, where the
-grid's via stacks onto the partitions draw M7 wider than 0.64 um) and the
-partition's own run. T18, the top against R21's global-route views, had
-crashed in its repair on the global route after cloning a gate; T19's repair
-clones none.
+-6,820.2 ps, the partition's conflict between the limits again, 1.8 ns
+worse than T19 through the slew repair's chain of buffers on `scan_en`),
+slew at 87 pins (T19 67) and 2,461 ports without a buffer, clock slew
+(112.9 ps at TT against 60 ps at 63 pins), IR drop on VSS (2.10% against
+1.8%; VDD now passes), DRC_TEXT and the partition's own run.
 
 This pass reopened the RTL for three changes (see RTL freeze below): the
 late bypass capture, which lets a dependent operation issue two cycles after
@@ -58,14 +60,10 @@ runs pass with hinted traffic.
 The main open item is the lanes. A 117 um lane with a buffer at each pin and
 one in the middle takes up to 150 ps at SS; the three buffers alone take
 about 95 ps, so the 70 ps budget of the partition's share cannot be met by
-the lanes as built, and the top's paths through them miss too (`stall`, the
-broadcast copies' enables and data, the north row's results). No repair of
-either level shortens a lane; a change of the lanes or a pipeline stage on
-those paths is the next step. On the top, the tree also reaches the six
-partitions' clock pins by separate branches from the clock port, so the
-5% on-chip variation derate falls on nearly all of their latency (about
-110 ps between u_cluster2 and u_cluster0 on T19's global route); a common
-trunk for the partitions' roots is the other step.
+the lanes as built, and the top's paths through them miss too (the
+broadcast copies' enables and data, the north row's results and, by less
+since T20, `stall`). No repair of either level shortens a lane; a change of
+the lanes or a pipeline stage on those paths is the next step.
 
 `signoff/pending` lists every open item with its figure and cause, and
 `runs/closure.rst` holds this pass's records.
@@ -73,7 +71,7 @@ trunk for the partitions' roots is the other step.
 ## Targets and measured results
 
 Figures name the run that made them (see `runs/README.rst`, which gives each
-run's commit). Bench figures come from the sign-off runs of R21 and T19.
+run's commit). Bench figures come from the sign-off runs of R21 and T20.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -82,23 +80,23 @@ run's commit). Bench figures come from the sign-off runs of R21 and T19.
 | Hit rate, random traffic | none | 0.722 (cache alone 0.357) | bench `random` |
 | Stall rate, random traffic | none | 0.164, contention alone 0.008 | bench `random` |
 | Core clock, partition | 1.25 ns, 40 ps uncertainty, 5% OCV | sign-off: setup -10.1 ps at SS at 75 of 12,631 endpoints (`stall` into operand-stage registers; R19, on the earlier RTL, -2.9 ps at 9); outputs -76.7 ps at SS, -47.4 ps at TT, -30.1 ps at FF on the feedthrough lanes against their 70 ps budget (348 of 2,030 endpoints at SS; R19 -75.5 ps); hold passes (+7.7 ps at FF) | R21 |
-| Core clock, top | as above | sign-off with R21's views: setup -307.6 ps at SS (405 of 18,577 endpoints, TNS -12.38 ns, `stall` between partitions), -36.1 ps at TT (4), +63.4 ps at FF; flat timing -339.8 ps at SS | T19 |
-| Hold | no violation | partition passes at every corner in both modes (R21: +7.7 ps at FF; in shift, `scan_en`'s paths into the ring chain have no hold check); top -6.0 ps at FF (10 endpoints, the top's ring snapshot and enable registers), +8.6 ps at TT, +8.5 ps at SS; flat -36.3 ps at SS and -24.5 ps at FF (the top's select ports into a partition's select registers) | R21, T19 |
+| Core clock, top | as above | sign-off with R21's views: setup -166.5 ps at SS (396 of 18,577 endpoints, 9.68 ns in all, the result valids into the broadcast copies' clock-gate enables; T19 -307.6 ps at 405 on `stall`, T15 -198.7 ps at 381), TT passes, FF passes; flat timing -110.6 ps at SS | T20 |
+| Hold | no violation | partition passes at every corner in both modes (R21: +7.7 ps at FF; in shift, `scan_en`'s paths into the ring chain have no hold check); top -4.2 ps at FF (3 endpoints, the arbiter's lane 10 queue; T19 -6.0 ps at 10); flat -12.3 ps at SS and -4.2 ps at FF (a select port into u_cluster4's select register; T19 -36.3 and -24.5 ps) | R21, T20 |
 | Partition routing and DRC | no violation | 0 router violations after 16 passes (2 h 49 min on 12 threads), 612,161 um; DRC (on the 36 of 169 windows that sign-off draws), LVS by tracing and routing pass at sign-off | R21 |
-| Top routing and DRC | no overflow, no violation | 0 overflow; 0 router violations after nine passes (2 h 00 min on 12 threads), 1,095,204 um; LVS by tracing and routing pass at sign-off; DRC: M7.W.2 at 364 markers at the grid's via stacks onto the partitions, on the 266 of 1,326 windows drawn (T15's V8.AUX.1 markers are gone) | T19 |
+| Top routing and DRC | no overflow, no violation | 0 overflow; 0 router violations after 20 passes (2 h 03 min on 14 threads), 1,070,385 um; LVS by tracing and routing ROUTING_TEXT at sign-off; DRC: DRC_ROW | T20 |
 | Partition cells | 26,000 planned, 52,000 limit | 48,477 at synthesis; 53,486 at global routing and in the final netlist, with the lane buffers | R21 |
 | Partition outline | at most 14,500 um2 at 50% starting utilization | 120.15 x 120.15 um, 14,436 um2, 50% at the floorplan | R15 |
-| Top bounding box | at most 132,000 um2 | 389.718 x 338.04 um, 131,740 um2 | T19 |
-| SLVT share | at most 25% of cells | partition 6.8% (R21), top 2.8% (T19), on the final netlists | R21, T19 |
-| Flip-flops behind clock gates | at least 90% | partition 98.3% (R21), top 96.8% (T19), on the final netlists | R21, T19 |
+| Top bounding box | at most 132,000 um2 | 389.718 x 338.04 um, 131,740 um2 | T20 |
+| SLVT share | at most 25% of cells | partition 6.8% (R21), top 2.7% (T20), on the final netlists | R21, T20 |
+| Flip-flops behind clock gates | at least 90% | partition 98.3% (R21), top 96.8% (T20), on the final netlists | R21, T20 |
 | Mutants caught | 26 of 30, 14 of 20 control | pass at both levels (`--only mutants` on the RTL of this pass); survivors partition 13, top 103 and 106, each answered by a proof in the own checks (13 only in part) | CI |
-| Line and branch coverage | 90% | passes at both levels' sign-off runs | R21, T19 |
+| Line and branch coverage | 90% | passes at both levels' sign-off runs | R21, T20 |
 | Partition power, full load | none | 35.19 mW at sign-off (R19 35.17 mW), with the macros' stated figure (estimate) | R21 |
 | Top power, full load | none | sign-off 241.5 mW with each copy at R21's 35.19 mW; standard cells of both levels at SS 159.84 mW (own check, estimate on the abstract macro model) | T19 |
 | Idle power ratio | at most 15% of full load | 0.080 (12.84 of 159.84 mW) with invalid result ports holding their data, as the integration notes ask; estimate on the abstract macro model | own check on T19 and R21 |
 | Two-cluster power ratio | at most 45% of full load | 0.329 (52.55 of 159.84 mW); estimate on the abstract macro model | own check on T19 and R21 |
 | Static IR drop | 3% at 1.25 times full load (partition 0.6%, top 1.8%, at full load) | partition passes: 0.47% VDD, 0.42% VSS (R21; R19 0.48% VDD, 0.42% VSS); top 1.84% VDD, 2.42% VSS (T19; T15 2.34% and 2.91%); summed at 1.25 times full load 3.62% (R21 with T19) | R21, T19 |
-| Channels between partitions | at most 12 um | 9.45 um between columns, 9.45 um between rows | T19 |
+| Channels between partitions | at most 12 um | 9.45 um between columns, 9.45 um between rows | T20 |
 
 Sign-off slack by mode and corner, worst slack in ps (R21 for the partition,
 on the present RTL and constraints, whose shift mode times `scan_en` as an input of the core clock;
@@ -153,14 +151,13 @@ case that it must reject (`make own-checks-bad`).
   against their 70 ps budget (R21: -76.7 ps); three buffers take about 95 ps
   of that, and lanes whose pins lie over a macro have their buffers about
   10 um from the pin.
-* The top's paths through the lanes miss (T19: `stall` -307.6 ps at SS at
-  sign-off, the broadcast copies' clock-gate enables -36.1 ps at TT). No
-  repair of the top can shorten a lane. The top's tree reaches the six
-  partitions' clock pins by separate branches from the clock port, so the
-  common path that removes the 5% derate is the port alone: with clock pins
-  within 17 ps of each other at the tree, the setup check on `stall` sees
-  u_cluster0's clock 50.7 ps earlier than u_cluster2's there and 110 ps on
-  the global route.
+* The top's paths through the lanes miss (T20: the result valids into the
+  broadcast copies' clock-gate enables -166.5 ps at SS at sign-off, 396
+  endpoints; T15 -198.7 ps at 381, so T20 misses by less at more endpoints).
+  No repair of the top can shorten a lane. Since T20 the six partitions'
+  clock roots share one trunk, so a path between partitions sees the 5%
+  derate on the two branches alone, and `stall`, whose logic now sits at
+  the middle of the band, no longer leads.
 * The partition misses setup by 10.1 ps at 75 endpoints (R21; R19, on the
   earlier RTL and R18's route, 2.9 ps at 9), from `stall` and the selects,
   which arrive at 750 and 900 ps of the cycle, into operand-stage registers
@@ -170,8 +167,11 @@ case that it must reject (`make own-checks-bad`).
   which `cfg_clk` clocks, miss the one-core-period bound between the clocks
   by 3,455.9 ps at SS (R21) and have no hold check; at the top, the same
   paths through each partition's `scan_en` pin and into the top's own ring
-  miss by 4,984.5 ps at SS at 43 endpoints (T19). Timing them against
-  `cfg_clk` needs false paths between the clocks, which sign-off rejects.
+  miss by 6,820.2 ps at SS at 43 endpoints (T20; T19 4,984.5 ps). T20's
+  slew repair on the global route drove `scan_en` through a chain of 48
+  buffers (3.0 ns from the port to u_cluster5) instead of a tree. Timing
+  these paths against `cfg_clk` needs false paths between the clocks, which
+  sign-off rejects.
 * The top's global route of T18 stopped with signal 11 in the router's pin
   access after its setup repair had cloned a gate whose input the router
   could not restore from the guides. T19's repair clones no gates and ran
@@ -180,31 +180,35 @@ case that it must reject (`make own-checks-bad`).
   top's M8 of its own net (VDD at 116.44 um, VSS at 118.44 um). R17 had
   removed R16's VDD strap there in its ECO (VDD drop 0.59%); R18 reads
   0.48%.
-* T19, built against R21's final views from synthesis on (as `make
-  signoff` does), misses hold by 6.0 ps at FF at 10 endpoints (T15, balanced
-  to global-route views, by 33.0 ps at 149). The hold repair on the global
-  route met its 10 ps margin; the incremental and detailed routes after it
-  moved these short paths, and the hold ECO, which routes the whole top
-  again, was not run.
+* T20 misses hold by 4.2 ps at FF at 3 endpoints (T19 6.0 ps at 10), in the
+  arbiter's lane 10 queue. Its hold repair on the global route, with 20 ps
+  of margin, found 5,311 endpoints under the margin, took about 50 minutes
+  and added about 5,500 buffers; the legalization and incremental route
+  after it then lengthened one gated clock net by 19 ps. No hold repair
+  follows the incremental route, and the hold ECO, which routes the whole
+  top again, was not run.
 * The top's clock slew misses lie at gated leaves in the band, whose
-  global routes run two to four times their half-perimeter (T19: 95 clock
-  pins over 60 ps at sign-off, 168.0 ps at TT). A wire-length repair of the clock nets
+  global routes run two to four times their half-perimeter (T20: 63 clock
+  pins over 60 ps at sign-off, 112.9 ps at TT; T19 95 pins, 168.0 ps). A wire-length repair of the clock nets
   and clock routing from M2 made it worse in a probe; the band's congestion
   and the spread of each gated group are the causes left to treat.
-* T15's grid left 0.04 um wide M8-to-M9 via arrays where the channel's M8
-  straps meet an M9 strap (V8.AUX.1); T19, built with the grid script's fix, has none on the
-  windows its DRC drew. T19's DRC finds M7.W.2 instead (364 markers on the
-  266 of 1,326 windows drawn): the stacks from the top's M9 straps down to
-  the partitions' M6 straps, at most eight cuts wide since T17, draw the
-  M6-to-M7 via with an M7 pad as wide as the M9 strap (2.88 um) and the
-  M7-to-M8 via 0.85 um wide, against a 0.64 um maximum. The grid script
-  needs narrower pads at the next top run.
-* The top's drop is 1.84% and 2.42% against 1.8% (T19; T15 2.34% and
-  2.91%). The flow's own drop
-  analysis on T16's floorplan shows that wider via stacks onto the
-  partitions remove at most a sixth of it (eight cuts, now in the flow; T17's
-  global route used M7 at 2.00% with them), so most of the drop lies in the
-  M8 and M9 mesh between the 50 um bumps.
+* The grid's stacks from the top's M9 straps to the partitions' M6 straps
+  are two cuts wide and spread four to a crossing, so every M7 pad is about
+  0.40 um wide against M7's 0.64 um maximum (T19's eight-cut stacks drew
+  2.88 um pads, M7.W.2 at 364 markers). T20 was routed with a grid script
+  that spread the stacks also at the partitions' edges, where copies
+  reached nothing, and spread the M8-to-M9 via with none of them (the
+  drop read 15.6% and 21.8% until it was mended); two scripts in
+  `flow/retired/` mended its routed database, and the grid script now does
+  both right from the floorplan. No top has been built from the floorplan
+  with the mended grid script. DRC_WEAK
+* The top's drop on VSS is 2.10% against 1.8% (T20; T19 2.42%, T15 2.91%);
+  VDD passes. Most of the drop lies in the M8 and M9 mesh between the 50 um
+  bumps.
+* The top's slew misses at 87 pins at SS (T20; T19 67): long wires repaired
+  on the global route whose detailed routes are longer. T20's sign-off run
+  also lists 2,461 ports wired to partition pins or logic with no buffer
+  between, under the same open item.
 * `make handoff` built every view of both levels from T19 and R21's final
   databases. Its pin check (4,007 and 2,775 pins against the GDS labels and
   the placed order) and its read check (the top's netlist linked against the
