@@ -30,8 +30,13 @@ run, its own checks and the top's tree against R18's final views ran at 091b9e2;
 SDC of c3d8713, which 981548e reverts. T19 ran with the flow of 922fea7 (89ab899's,
 with no gate cloning in the top's repair on the global route) against R21's final views;
 its first whole sign-off run and its own checks read the pending rows of f1406e4, and
-its second, recorded, those of e76d42c, with the same design and constraints. README's figures
-name these runs.
+its second, recorded, those of e76d42c, with the same design and constraints. T20 ran from its
+floorplan with the flow of 5df6a86 (T19's synthesis, whose inputs changed only in comments)
+against R21's final views; its routed database was given flow/retired/grid_edge_eco.tcl (at
+5c03f0a) and flow/retired/grid_m9_eco.tcl (at 40dc6af) before its finish, and its whole
+sign-off run (not recorded) and own checks read the pending rows of 5664254 and the
+constraints of that commit. ``runs/signoff.csv`` still holds T19's recorded figures. The
+eco2 probe of R21 ran at 5df6a86. README's figures name these runs.
 
 One row per run that decided something. Slacks are in ps at the slow corner
 (setup) and the fast corner (hold), from the flow's own timer unless the row
@@ -490,4 +495,14 @@ their hold figure is before any hold repair.
      - 0
      - 0 router violations after 9 passes (2 h 00 min); signoff: LVS and routing pass, DRC M7.W.2 at 364 markers, IR 1.84% and 2.42%
      - 1,242,374 um at global routing (M7 2.26%); 1,095,204 um routed
+     - closure.rst
+   * - T20
+     - pompeii_rf
+     - from its floorplan against R21's final views: the partitions' clock roots on one trunk, the stall cone at the band's middle, partition stacks two cuts wide spread four to a crossing, hold margin 20 ps on the global route; detailed route on 14 threads; two grid ECOs on the routed database (stack copies off the M6 straps removed, M8-to-M9 vias added), finish, one whole sign-off run
+     - -106.3 (tree); -226.4 (global route, before repair); -170.6 (global route); -147.6 (final); signoff -166.5 (``res_valid`` into a broadcast gate), shift -6,820.2 (``scan_en`` into the ring chains)
+     - -2,692.2 (tree); -3,818.8 (global route); -6,648.9 (final); signoff -9,676
+     - +9.3 (tree, FF); -15.2 (global route, FF); -4.2 (final, FF); signoff -4.2 (FF, 3 endpoints)
+     - 0
+     - 0 router violations after 20 passes (2 h 03 min); signoff: LVS and routing pass, DRC 45 markers at the partition stacks on the partitions' edges (M7.W.2 gone), IR VDD 1.79% (passes), VSS 2.10%
+     - 1,163,967 um at global routing (M7 2.86%); 1,070,385 um routed
      - closure.rst

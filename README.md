@@ -37,8 +37,11 @@ stay under M7's maximum width, and hold repaired with 20 ps of margin on
 the global route; it is routed to 0 violations in 20 passes. Two grid
 faults of that run were mended on its routed database by scripts now in
 `flow/retired/` and in the grid script for later runs (see Repository).
-Its whole sign-off run reads SIGNOFF OPEN: RESULT_PASS checks pass, and
-RESULT_OPEN are open: slack (setup -166.5 ps at SS on the result valids into
+Its whole sign-off run reads SIGNOFF FAIL only because two pending rows
+(setup at TT and the drop on VDD) had nothing left under them and its
+figures differ from T19's record; the rows are removed. 23 checks pass,
+LVS, routing, grid, power and gate-level simulation among them, and these
+are open: slack (setup -166.5 ps at SS on the result valids into
 the broadcast copies' clock-gate enables, through two partitions' lanes,
 against T19's -307.6 ps on `stall`; TT passes; hold -4.2 ps at FF at 3
 endpoints; and in shift `scan_en` into the ring chains of `cfg_clk`,
@@ -46,7 +49,9 @@ endpoints; and in shift `scan_en` into the ring chains of `cfg_clk`,
 worse than T19 through the slew repair's chain of buffers on `scan_en`),
 slew at 87 pins (T19 67) and 2,461 ports without a buffer, clock slew
 (112.9 ps at TT against 60 ps at 63 pins), IR drop on VSS (2.10% against
-1.8%; VDD now passes), DRC_TEXT and the partition's own run.
+1.8%; VDD now passes), DRC (45 markers at the partition stacks on the
+partitions' edges, left by the ECO that mended the grid; M7.W.2 is gone)
+and the partition's own run.
 
 This pass reopened the RTL for three changes (see RTL freeze below): the
 late bypass capture, which lets a dependent operation issue two cycles after
@@ -83,7 +88,7 @@ run's commit). Bench figures come from the sign-off runs of R21 and T20.
 | Core clock, top | as above | sign-off with R21's views: setup -166.5 ps at SS (396 of 18,577 endpoints, 9.68 ns in all, the result valids into the broadcast copies' clock-gate enables; T19 -307.6 ps at 405 on `stall`, T15 -198.7 ps at 381), TT passes, FF passes; flat timing -110.6 ps at SS | T20 |
 | Hold | no violation | partition passes at every corner in both modes (R21: +7.7 ps at FF; in shift, `scan_en`'s paths into the ring chain have no hold check); top -4.2 ps at FF (3 endpoints, the arbiter's lane 10 queue; T19 -6.0 ps at 10); flat -12.3 ps at SS and -4.2 ps at FF (a select port into u_cluster4's select register; T19 -36.3 and -24.5 ps) | R21, T20 |
 | Partition routing and DRC | no violation | 0 router violations after 16 passes (2 h 49 min on 12 threads), 612,161 um; DRC (on the 36 of 169 windows that sign-off draws), LVS by tracing and routing pass at sign-off | R21 |
-| Top routing and DRC | no overflow, no violation | 0 overflow; 0 router violations after 20 passes (2 h 03 min on 14 threads), 1,070,385 um; LVS by tracing and routing ROUTING_TEXT at sign-off; DRC: DRC_ROW | T20 |
+| Top routing and DRC | no overflow, no violation | 0 overflow; 0 router violations after 20 passes (2 h 03 min on 14 threads), 1,070,385 um; LVS by tracing and routing pass at sign-off; DRC: 45 markers (V8.S.1-2 28, V8.W.1 12, M8.L.1 4, M8.A.1 1) at the partition stacks on the partitions' edges, on the 266 of 1,326 windows drawn; M7.W.2 gone (T19 364 markers) | T20 |
 | Partition cells | 26,000 planned, 52,000 limit | 48,477 at synthesis; 53,486 at global routing and in the final netlist, with the lane buffers | R21 |
 | Partition outline | at most 14,500 um2 at 50% starting utilization | 120.15 x 120.15 um, 14,436 um2, 50% at the floorplan | R15 |
 | Top bounding box | at most 132,000 um2 | 389.718 x 338.04 um, 131,740 um2 | T20 |
@@ -92,15 +97,15 @@ run's commit). Bench figures come from the sign-off runs of R21 and T20.
 | Mutants caught | 26 of 30, 14 of 20 control | pass at both levels (`--only mutants` on the RTL of this pass); survivors partition 13, top 103 and 106, each answered by a proof in the own checks (13 only in part) | CI |
 | Line and branch coverage | 90% | passes at both levels' sign-off runs | R21, T20 |
 | Partition power, full load | none | 35.19 mW at sign-off (R19 35.17 mW), with the macros' stated figure (estimate) | R21 |
-| Top power, full load | none | sign-off 241.5 mW with each copy at R21's 35.19 mW; standard cells of both levels at SS 159.84 mW (own check, estimate on the abstract macro model) | T19 |
-| Idle power ratio | at most 15% of full load | 0.080 (12.84 of 159.84 mW) with invalid result ports holding their data, as the integration notes ask; estimate on the abstract macro model | own check on T19 and R21 |
-| Two-cluster power ratio | at most 45% of full load | 0.329 (52.55 of 159.84 mW); estimate on the abstract macro model | own check on T19 and R21 |
-| Static IR drop | 3% at 1.25 times full load (partition 0.6%, top 1.8%, at full load) | partition passes: 0.47% VDD, 0.42% VSS (R21; R19 0.48% VDD, 0.42% VSS); top 1.84% VDD, 2.42% VSS (T19; T15 2.34% and 2.91%); summed at 1.25 times full load 3.62% (R21 with T19) | R21, T19 |
+| Top power, full load | none | sign-off 241.4 mW with each copy at R21's 35.19 mW; standard cells of both levels at SS 160.84 mW (own check, estimate on the abstract macro model) | T20 |
+| Idle power ratio | at most 15% of full load | 0.080 (12.84 of 160.84 mW) with invalid result ports holding their data, as the integration notes ask; estimate on the abstract macro model | own check on T20 and R21 |
+| Two-cluster power ratio | at most 45% of full load | 0.326 (52.45 of 160.84 mW); estimate on the abstract macro model | own check on T20 and R21 |
+| Static IR drop | 3% at 1.25 times full load (partition 0.6%, top 1.8%, at full load) | partition passes: 0.47% VDD, 0.42% VSS (R21); top 1.79% VDD (passes), 2.10% VSS (T20; T19 1.84% and 2.42%); summed at 1.25 times full load 3.22% (R21 with T20; T19 3.62%) | R21, T20 |
 | Channels between partitions | at most 12 um | 9.45 um between columns, 9.45 um between rows | T20 |
 
 Sign-off slack by mode and corner, worst slack in ps (R21 for the partition,
 on the present RTL and constraints, whose shift mode times `scan_en` as an input of the core clock;
-T19 with R21's views for the top, on the same RTL and constraints):
+T20 with R21's views for the top, on the same RTL and constraints):
 
 | Level | Mode | Corner | Setup | Hold | Outputs (setup) |
 | --- | --- | --- | --- | --- | --- |
@@ -110,12 +115,12 @@ T19 with R21's views for the top, on the same RTL and constraints):
 | rf_cluster | shift | SS | -3,455.9 (75 `scan_en` paths into the ring; others +379.1) | +22.4 | +1,754 |
 | rf_cluster | shift | TT | -3,263.4 (the same 75; others +460.1) | +16.7 | +1,806 |
 | rf_cluster | shift | FF | -3,157.6 (the same 75; others +506.7) | +7.7 | +1,830 |
-| pompeii_rf | func | SS | -307.6 (405, TNS -12.38 ns) | +8.5 | +41.2 |
-| pompeii_rf | func | TT | -36.1 (4) | +8.6 | +188.9 |
-| pompeii_rf | func | FF | +63.4 | -6.0 (10) | +280.6 |
-| pompeii_rf | shift | SS | -4,984.5 (43 `scan_en` paths into the ring chains; others +716.0) | +8.5 | +4,926 |
-| pompeii_rf | shift | TT | -4,439.8 (the same 43; others +856.0) | +8.6 | +5,179 |
-| pompeii_rf | shift | FF | -4,124.8 (the same 43; others +937.7) | -6.0 (10) | +5,332 |
+| pompeii_rf | func | SS | -166.5 (396, 9.68 ns in all) | +27.1 | +142.5 |
+| pompeii_rf | func | TT | +14.1 | +8.2 | +253.0 |
+| pompeii_rf | func | FF | +113.4 | -4.2 (3) | +316.6 |
+| pompeii_rf | shift | SS | -6,820.2 (43 `scan_en` paths into the ring chains) | +27.1 | +5,029 |
+| pompeii_rf | shift | TT | -5,783.2 (the same 43) | +8.2 | +5,249 |
+| pompeii_rf | shift | FF | -5,202.4 (the same 43) | -4.2 (3) | +5,384 |
 
 The top's figures time each partition by its Liberty view; flat timing is in
 the own checks below.
@@ -127,19 +132,19 @@ case that it must reject (`make own-checks-bad`).
 
 | Check | Target | Result | Netlist |
 | --- | --- | --- | --- |
-| Scan shift through every chain | `rf_cluster-scan-sim`, `pompeii_rf-scan-sim` | top: all 14 chains (5,404 and 35 top flops, 6,099 and 73 in each copy) shift intact, the trace following the lanes of the partitions that a chain crosses (T19 with R21); partition alone: chains of 6,099 and 73 flops shift intact (R21) | T19, R21 |
+| Scan shift through every chain | `rf_cluster-scan-sim`, `pompeii_rf-scan-sim` | top: all 14 chains (5,404 and 35 top flops, 6,099 and 73 in each copy) shift intact, the trace following the lanes of the partitions that a chain crosses (T20 with R21); partition alone: chains of 6,099 and 73 flops shift intact (R21) | T20, R21 |
 | No unknown control output after reset (Icarus, four-state) | `four-state` | 0 unknown outputs on both RTLs and on R21's routed partition netlist (736 cycles) | R21 |
-| Clock-gate coverage, at least 90% | `clock-gate-coverage` | partition 98.3% (R21), top 96.8% (5,269 of 5,443 flops, T19) | R21, T19 |
-| SLVT share, at most 25% | `slvt-share` | partition 6.8% (R21), top 2.8% (1,086 of 39,035 cells, T19) | R21, T19 |
-| Flat timing of both levels in sta | `flat-timing` | fails: setup -339.8 ps at SS (`stall` from u_cluster2 into u_cluster0's operand-stage registers), hold -36.3 ps at SS and -24.5 ps at FF (the top's select ports into u_cluster5's select registers, where the top's run with the Liberty view reads +8.5 ps), shift setup -5,007.8 ps at SS (`scan_en` into the partitions' ring chains) | T19, R21 |
-| Power ratios from the testbench's activity | `power-ratios` | passes: idle 0.080 (limit 0.15), two clusters 0.329 (limit 0.45), every pin annotated | T19, R21 |
-| Summed static IR drop against 3% | `ir-total` | fails: 3.62% at 1.25 times full load (partition 0.59%, top 3.03%); R16 with T15 4.21% | R21, T19 |
+| Clock-gate coverage, at least 90% | `clock-gate-coverage` | partition 98.3% (R21), top 96.8% (5,269 of 5,443 flops, T20) | R21, T20 |
+| SLVT share, at most 25% | `slvt-share` | partition 6.8% (R21), top 2.7% (1,103 of 41,068 cells, T20) | R21, T20 |
+| Flat timing of both levels in sta | `flat-timing` | fails: setup -110.6 ps at SS (the core reset synchronizer into u_cluster0's register-cache clock-gate enables; T19 -339.8 ps, T15 -207.2 ps), hold -12.3 ps at SS and -4.2 ps at FF (a select port into u_cluster4's select register, and the top's arbiter queue; T19 -36.3 and -24.5 ps), shift setup -6,847.3 ps at SS (`scan_en` into the partitions' ring chains) | T20, R21 |
+| Power ratios from the testbench's activity | `power-ratios` | passes: idle 0.080 (limit 0.15), two clusters 0.326 (limit 0.45), every pin annotated | T20, R21 |
+| Summed static IR drop against 3% | `ir-total` | fails: 3.22% at 1.25 times full load (partition 0.59%, top 2.63%); R21 with T19 3.62%, R16 with T15 4.21% | R21, T20 |
 | Surviving mutants against the original (sby) | `mutant-equivalence` | passes: top 106 (write buffer, 1,752 s beside a 12-thread detailed route, against the 1,800 s time-out), partition 13's two properties (3 s), top 103 (17 s, PDR on lane 7's queue in a modelled environment of cluster 3 and the lane's deadline stall, which is not itself proven), and the ring's acknowledge synchronizer inverted (92 of an earlier draw, 88 s); each setup fails on a planted change (`mutant-equivalence-bad`). Partition 13 (a clock gate forced open) is shown only to leave the extra loads unused, not by a full comparison | RTL of this pass |
 | Ring fields cross only through synchronizers (Icarus unit testbench of the partition's ring and the top's enables) | `ring-crossing` | passes: 1,047 cases, the end of a core reset swept across an update in 1/16 core cycles with the fields 0 to 3/4 of a cycle behind the toggle, and seven restarts of a stopped partition with one or two updates; the bad case rejects an early reload (96 cases fail) and a flush without reload (4 fail) | RTL of this pass |
-| Placed pins against the pin-order files | `rf_cluster-pin-check`, `pompeii_rf-pin-check` | passes on the final databases: 4,007 pins (R21), 2,775 (T19) | R21, T19 |
+| Placed pins against the pin-order files | `rf_cluster-pin-check`, `pompeii_rf-pin-check` | passes on the final databases: 4,007 pins (R21), 2,775 (T20) | R21, T20 |
 | Floorplan: utilization, channels, pin sides, density | `rf_cluster-checks` | passes in CI on the placed partition | CI |
-| Partition views hold the finished partition's GDS | `pompeii_rf-views-check` | passed for R21's views before T19's finish | R21 |
-| Finished partition within the routing envelope that the top was routed against | `pompeii_rf-envelope-check` | passes: R21's LEF against the envelope of R21's final views, which T19 was routed against, so here it compares the views with themselves (R15's LEF against R14's global-route views passed for T15) | R21 |
+| Partition views hold the finished partition's GDS | `pompeii_rf-views-check` | passed for R21's views before T20's finish | R21 |
+| Finished partition within the routing envelope that the top was routed against | `pompeii_rf-envelope-check` | passes: R21's LEF against the envelope of R21's final views, which T20 was routed against, so here it compares the views with themselves (R15's LEF against R14's global-route views passed for T15) | R21 |
 
 ## Known weaknesses and open work of this pass
 
@@ -161,7 +166,10 @@ case that it must reject (`make own-checks-bad`).
 * The partition misses setup by 10.1 ps at 75 endpoints (R21; R19, on the
   earlier RTL and R18's route, 2.9 ps at 9), from `stall` and the selects,
   which arrive at 750 and 900 ps of the cycle, into operand-stage registers
-  behind their clock gates.
+  behind their clock gates. A threshold-swap probe with stage 0's 256 data registers in
+  SLVT read -6.2 ps at 61 endpoints but hold +3.7 ps at FF (R21 +7.7 ps)
+  and was not kept; the `stall` distribution inside the partition needs
+  larger buffers, which only a new placement and route can give.
 * In shift mode `scan_en` is timed as an input of the core clock, so its
   paths to the ring chain's 73 scan flops and the ring's two clock gates,
   which `cfg_clk` clocks, miss the one-core-period bound between the clocks
@@ -201,7 +209,10 @@ case that it must reject (`make own-checks-bad`).
   drop read 15.6% and 21.8% until it was mended); two scripts in
   `flow/retired/` mended its routed database, and the grid script now does
   both right from the floorplan. No top has been built from the floorplan
-  with the mended grid script. DRC_WEAK
+  with the mended grid script. T20's DRC finds 45 markers (V8 spacing and
+  width, M8 length and area) at the stacks on the partitions' east and west
+  edges, where the mending ECO put M8-to-M9 vias beside pdngen's arrays
+  (T15: V8.AUX.1 at 23; T19: M7.W.2 at 364).
 * The top's drop on VSS is 2.10% against 1.8% (T20; T19 2.42%, T15 2.91%);
   VDD passes. Most of the drop lies in the M8 and M9 mesh between the 50 um
   bumps.
@@ -209,7 +220,7 @@ case that it must reject (`make own-checks-bad`).
   on the global route whose detailed routes are longer. T20's sign-off run
   also lists 2,461 ports wired to partition pins or logic with no buffer
   between, under the same open item.
-* `make handoff` built every view of both levels from T19 and R21's final
+* `make handoff` was not run on T20. It built every view of both levels from T19 and R21's final
   databases. Its pin check (4,007 and 2,775 pins against the GDS labels and
   the placed order) and its read check (the top's netlist linked against the
   partition's LEF and Liberty at three corners) pass. Its timing check
@@ -285,9 +296,10 @@ built first, to its threshold-swap ECO and its final views; the top is then
 built from synthesis against those views (T16's recipe), checked against the
 partition's routing envelope and GDS, and finished. Run in sequence, the two
 levels take longer than a working day on this machine: the partition's
-detailed route took 2 h 49 min on twelve threads (R21), and the top from
-synthesis to its finish about 3 h 40 min (T19: the global route with its
-repair 78 minutes on four threads, the detailed route 2 h 00 min on twelve). `make pompeii_rf-route` alone, with its
+detailed route took 2 h 49 min on twelve threads (R21), and the top from its
+floorplan to its finish about 5 hours (T20: to the tree 25 minutes, the
+global route with its repair 2 h 25 min on four threads, of which the hold
+repair about 50 minutes, the detailed route 2 h 03 min on fourteen). `make pompeii_rf-route` alone, with its
 default views, runs the top against the partition's global-route views
 (`make rf_cluster-grt-views`), which a trial of the top can use while the
 partition is routed (T15's recipe).
@@ -295,7 +307,7 @@ partition is routed (T15's recipe).
 `make handoff` builds the hand-off views of both levels (GDS, LEF, Liberty
 at SS, TT and FF, netlist, SPEF, SDC by mode) from the final databases and
 runs their checks (`make handoff-checks-bad` shows each check rejecting its
-bad case). On T19 and R21 its pin and read checks pass and its timing check
+bad case). It was last run on T19 and R21 (not on T20): its pin and read checks pass and its timing check
 fails (see the weaknesses above); the partition's views took five minutes
 and the top's, with the checks, about 20 minutes on three threads.
 
