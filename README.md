@@ -39,7 +39,9 @@ faults of that run were mended on its routed database by scripts now in
 `flow/retired/` and in the grid script for later runs (see Repository).
 Its whole sign-off run reads SIGNOFF FAIL only because two pending rows
 (setup at TT and the drop on VDD) had nothing left under them and its
-figures differ from T19's record; the rows are removed. 23 checks pass,
+figures differ from T19's record; the rows are removed, and the record
+comparison stays failed until a run with `--record` rewrites
+`runs/signoff.csv`, which was not made on T20. 23 checks pass,
 LVS, routing, grid, power and gate-level simulation among them, and these
 are open: slack (setup -166.5 ps at SS on the result valids into
 the broadcast copies' clock-gate enables, through two partitions' lanes,
@@ -52,6 +54,15 @@ slew at 87 pins (T19 67) and 2,461 ports without a buffer, clock slew
 1.8%; VDD now passes), DRC (45 markers at the partition stacks on the
 partitions' edges, left by the ECO that mended the grid; M7.W.2 is gone)
 and the partition's own run.
+
+Against the figures listed before the ring-crossing change (R19, T15):
+the top's setup at SS misses by less (-166.5 ps against -198.7 ps) but at
+more endpoints (396 against 381), TT and flat timing setup are better
+(TT passes; flat -110.6 ps against -207.2 ps), and DRC has 45 markers
+against 23. The partition was not built again: its registers stay at
+-10.1 ps at 75 endpoints (R19 -2.9 ps at 9) and its lanes at -76.7 ps (R19
+-75.5 ps). Against T19, hold, clock slew and IR drop are better, and slew
+(87 pins against 67) and the shift-mode `scan_en` miss are worse.
 
 This pass reopened the RTL for three changes (see RTL freeze below): the
 late bypass capture, which lets a dependent operation issue two cycles after
@@ -324,7 +335,7 @@ Other targets: `make model` (both Murphi models, about four minutes),
 | `model/` | Murphi models of the visibility protocol and of the read pipeline |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configurations and hooks of both levels |
-| `flow/retired/` | scripts of earlier ECOs that the present flow no longer runs, kept out of the build and CI: `grid_eco.tcl`, R17's edit of the partition's routed grid (the north M6 pair made one VSS strap), which runs at commit 64ecbe9 and is not needed since R18 places the north straps before global routing; `grid_edge_eco.tcl`, T20's removal of the partition stack vias off the partitions' M6 straps from its routed database, which runs at commit 5c03f0a on T20's `5_route.odb` (flow of 5df6a86) and is not needed since the grid script leaves the edge stacks as pdngen makes them |
+| `flow/retired/` | scripts of earlier ECOs that the present flow no longer runs, kept out of the build and CI: `grid_eco.tcl`, R17's edit of the partition's routed grid (the north M6 pair made one VSS strap), which runs at commit 64ecbe9 and is not needed since R18 places the north straps before global routing; `grid_edge_eco.tcl`, T20's removal of the partition stack vias off the partitions' M6 straps from its routed database, which runs at commit 5c03f0a on T20's `5_route.odb` (flow of 5df6a86) and is not needed since the grid script leaves the edge stacks as pdngen makes them; `grid_m9_eco.tcl`, T20's addition of the M8-to-M9 vias that its spread stacks lacked, which runs at commit 40dc6af on the output of the first and is not needed since the grid script spreads that via too |
 | `signoff/` | sign-off configurations, the specification's limits, open items |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, design review, models, integration notes |
