@@ -106,18 +106,29 @@ pompeii_rf-finish: pompeii_rf-route pompeii_rf-envelope-check pompeii_rf-views-c
 
 # ECO ON THE ROUTED TOP
 # The same script as the partition's ECO (flow/common/eco.tcl), in a variant of its own that starts
-# from the finished database; not yet part of the sign-off chain. The probe reports the edits
-# without routing or writing. The modes hold and reroute route again, with the route's thread
-# count.
+# from the finished database; sign-off reads this variant when the layout in signoff/pompeii_rf.toml
+# is eco. The probe reports the edits without routing or writing. The modes hold and reroute route
+# again, with the route's thread count.
 POMPEII_RF_ECO      = $(POMPEII_RF_WORK)/results/asap7/pompeii_rf/eco
-RF_ECO_MODE        ?= swap
-POMPEII_RF_ECO_ARGS = FLOW_VARIANT=eco RF_ECO_MODE=$(RF_ECO_MODE)
+# The top's ECO repairs slew, setup and hold and routes again (reroute)
+POMPEII_RF_ECO_MODE ?= reroute
+POMPEII_RF_ECO_ARGS = FLOW_VARIANT=eco RF_ECO_MODE=$(POMPEII_RF_ECO_MODE)
 POMPEII_RF_ECO_ORFS = $(POMPEII_RF_ORFS) $(POMPEII_RF_ECO_ARGS)
 
 .PHONY: pompeii_rf-eco pompeii_rf-eco-input pompeii_rf-eco-probe
+# POMPEII_RF_ECO_DB names another database to start from, such as the finished database after a
+# grid ECO (T21: flow/retired/grid_via8_eco.tcl on T20's), and POMPEII_RF_ECO_PARASITICS a sign-off
+# run's parasitics folder whose SS.spef and FF.spef the edits then read for the slow and fast corners.
+POMPEII_RF_ECO_DB ?= $(POMPEII_RF_RESULTS)/6_final.odb
+POMPEII_RF_ECO_PARASITICS ?=
 pompeii_rf-eco-input: pompeii_rf-finish
 	mkdir -p $(POMPEII_RF_ECO)
-	for ext in odb sdc spef; do cp $(POMPEII_RF_RESULTS)/6_final.$$ext $(POMPEII_RF_ECO)/6_eco_in.$$ext; done
+	rm -f $(POMPEII_RF_ECO)/6_eco_in_*.spef
+	cp $(POMPEII_RF_ECO_DB) $(POMPEII_RF_ECO)/6_eco_in.odb
+	for ext in sdc spef; do cp $(POMPEII_RF_RESULTS)/6_final.$$ext $(POMPEII_RF_ECO)/6_eco_in.$$ext; done
+	if [ -n "$(POMPEII_RF_ECO_PARASITICS)" ]; then \
+	  cp $(POMPEII_RF_ECO_PARASITICS)/SS.spef $(POMPEII_RF_ECO)/6_eco_in_slow.spef && \
+	  cp $(POMPEII_RF_ECO_PARASITICS)/FF.spef $(POMPEII_RF_ECO)/6_eco_in_fast.spef; fi
 	cp $(POMPEII_RF_RESULTS)/6_final.sdc $(POMPEII_RF_ECO)/6_final.sdc
 	cp $(POMPEII_RF_RESULTS)/1_2_yosys.v $(POMPEII_RF_ECO)/1_2_yosys.v
 

@@ -7,11 +7,14 @@ patience = 4
 [vars]
 # CI points this at the early views of the placed partition
 views = "build/rf_cluster/views"
+# The flow variant whose layout is judged: eco, the ECO on the finished top (flow/top.mk), or base,
+# the finished top before it
+layout = "eco"
 
 [files]
 synth = "build/pompeii_rf/results/asap7/pompeii_rf/base/1_2_yosys.v"
-odb = "build/pompeii_rf/results/asap7/pompeii_rf/base/6_final.odb"
-gds = "build/pompeii_rf/results/asap7/pompeii_rf/base/6_final.gds"
+odb = "build/pompeii_rf/results/asap7/pompeii_rf/$layout/6_final.odb"
+gds = "build/pompeii_rf/results/asap7/pompeii_rf/$layout/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -34,8 +34,15 @@ if {![file exists $spef]} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
 }
+# Sign-off's own extraction of a corner, copied in as 6_eco_in_slow.spef or 6_eco_in_fast.spef,
+# takes the place of the one file for that corner
 foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+  set corner_spef $::env(RESULTS_DIR)/6_eco_in_$corner.spef
+  if {[file exists $corner_spef]} {
+    read_spef -corner $corner $corner_spef
+  } else {
+    read_spef -corner $corner $spef
+  }
 }
 # RF_ECO_SDC names further SDC files read on top of the input's, such as the case analysis of the
 # functional mode that sign-off applies; they steer the edits only, and 6_1_fill.sdc stays the input's
@@ -96,17 +103,25 @@ if {$mode eq "swap"} {
   global_route -start_incremental
   # RF_ECO_SWAPS lists threshold swaps (INSTANCE:MASTER) of cells that the resizer may not choose,
   # such as clock gates, made ahead of its own; the check below holds them to threshold swaps too.
-  # An INSTANCE with a * is a pattern (string match on the instance name): every instance that it
-  # matches and whose master is MASTER's base cell in another flavour is swapped, and at least one
+  # An INSTANCE with a * or ? is a pattern (string match on the instance name, with ? standing for
+  # the brackets of a bus index): every instance that it matches and whose master is MASTER's base cell in another flavour is swapped, and at least one
   # must match.
+  # A listed instance that the flow holds from the repair (such as a lane buffer) is released for
+  # its swap alone and held again after it.
+  proc listed_swap {inst master} {
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell [$inst getName] $master
+    $inst setDoNotTouch $held
+  }
   foreach swap [eco_env RF_ECO_SWAPS ""] {
     lassign [split $swap :] name master
-    if {[string first * $name] < 0} {
+    if {[string first * $name] < 0 && [string first ? $name] < 0} {
       set inst [$block findInst $name]
       if {$inst eq "NULL"} {
         error "ECO swap: RF_ECO_SWAPS names $name, which the design does not hold"
       }
-      replace_cell $name $master
+      listed_swap $inst $master
       puts "ECO: $name swapped to $master as listed"
       continue
     }
@@ -119,7 +134,7 @@ if {$mode eq "swap"} {
       if {![string match $name $inst_name]} continue
       set old [[$inst getMaster] getName]
       if {$old eq $master || ![regexp "^${base}_ASAP7_75t_(L|R|SL)\$" $old]} continue
-      replace_cell [$inst getName] $master
+      listed_swap $inst $master
       incr matched
     }
     if {$matched == 0} {
@@ -129,6 +144,27 @@ if {$mode eq "swap"} {
   }
   repair_timing {*}$setup_args
   eco_report swap
+  # RF_ECO_POST_SWAPS names a file of INSTANCE:MASTER threshold swaps made after the resizer's
+  # (flow/rf_cluster/post_swaps.tcl writes one from sign-off's timing of an earlier run of this ECO);
+  # each instance must exist
+  if {[eco_env RF_ECO_POST_SWAPS ""] ne ""} {
+    set fh [open $::env(RF_ECO_POST_SWAPS)]
+    set posted 0
+    foreach line [split [read $fh] "\n"] {
+      if {$line eq "" || [string index $line 0] eq "#"} continue
+      set cut [string last : $line]
+      set name [string range $line 0 [expr {$cut - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "ECO swap: $::env(RF_ECO_POST_SWAPS) names $name, which the design does not hold"
+      }
+      listed_swap $inst [string range $line [expr {$cut + 1}] end]
+      incr posted
+    }
+    close $fh
+    puts "ECO: $posted swaps of $::env(RF_ECO_POST_SWAPS) made after the resizer's"
+    eco_report posted
+  }
   # Every edit must be a threshold swap of a cell in place: same instances, same base cell,
   # same location and orientation
   set swaps 0
@@ -174,7 +210,10 @@ if {$mode eq "swap"} {
     if {$target eq "NULL" || $master eq "NULL"} {
       error "ECO swap: $name or $new_master missing from the fresh database"
     }
+    set held [$target isDoNotTouch]
+    $target setDoNotTouch 0
     $target swapMaster $master
+    $target setDoNotTouch $held
     incr applied
   }
   set unwired 0
