@@ -47,11 +47,11 @@ rf_cluster,core_area_um2,13921.6
 rf_cluster,die_area_um2,14436
 rf_cluster,excepted_endpoints,430
 rf_cluster,exceptions,9
-rf_cluster,hold_slack_ns,0.0077
+rf_cluster,hold_slack_ns,0.008577
 rf_cluster,max_delays_ns,1.25
 rf_cluster,period_ns,1.25
-rf_cluster,power_mw,35.1917
-rf_cluster,setup_slack_ns,-3.45586
+rf_cluster,power_mw,36.5132
+rf_cluster,setup_slack_ns,-3.46394
 rf_cluster,synth_cells,48477
 rf_cluster,timed_endpoints,35625
 rf_cluster,wire_length_um,612162

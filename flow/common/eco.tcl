@@ -301,6 +301,53 @@ if {[eco_env RF_ECO_PROBE 0]} {
   report_stage 6_eco_probe
   exit
 }
+# The nets of the instances that abut a changed one in its row (within RF_ECO_HALO um, default 1)
+# are routed again too: on T21's first try the detailed router stopped 17 minutes in with DRT-1231
+# (a pin without an access point) at an unchanged flip-flop, as the closing notes say it can, and
+# their cure is to route that pin's nets again.
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round([eco_env RF_ECO_HALO 1] * $dbu)}]
+proc eco_neighbours {block inst halo} {
+  set box [$inst getBBox]
+  set found {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [[$other getMaster] isBlock]} continue
+    set obox [$other getBBox]
+    if {[$obox yMin] >= [$box yMax] || [$obox yMax] <= [$box yMin]} continue
+    if {[$obox xMin] > [$box xMax] + $halo || [$obox xMax] < [$box xMin] - $halo} continue
+    lappend found $other
+  }
+  return $found
+}
+proc eco_add_nets {nets_name inst} {
+  upvar $nets_name nets
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+# Rows are found by a sweep over the instances sorted by their lower edge, not by a search per
+# changed instance
+set by_row {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  dict lappend by_row [[$inst getBBox] yMin] $inst
+}
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  if {![dict exists $by_row [$box yMin]]} continue
+  foreach other [dict get $by_row [$box yMin]] {
+    if {$other eq $inst} continue
+    set obox [$other getBBox]
+    if {[$obox xMin] > [$box xMax] + $halo || [$obox xMax] < [$box xMin] - $halo} continue
+    eco_add_nets nets $other
+    incr neighbours
+  }
+}
+puts "ECO: [dict size $nets] nets to route again with those of $neighbours abutting instances"
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -308,6 +355,7 @@ dict for {name net} $nets {
   }
 }
 global_route -end_incremental
+orfs_write_db $::env(RESULTS_DIR)/6_eco_unrouted.odb
 
 # The routing layers and the global router's adjustments are those the database carries from the
 # floorplan and global routing stages
@@ -315,7 +363,44 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbos
 if {[eco_env DETAILED_ROUTE_END_ITERATION ""] ne ""} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route {*}$route_args
+# Should the router still stop on a pin without an access point, the nets of that pin's instance
+# and of its row neighbours lose their wires and the route starts again, up to RF_ECO_ROUTE_TRIES
+# times. The pin is read from the run's log, where the router names it.
+set tries [eco_env RF_ECO_ROUTE_TRIES 4]
+for {set try 1} {1} {incr try} {
+  if {![catch {detailed_route {*}$route_args} message]} break
+  if {$try >= $tries || ![string match *DRT-1231* $message]} {
+    error $message
+  }
+  flush stdout
+  after 2000
+  set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+  set pin ""
+  foreach line [split [read $log] "\n"] {
+    regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
+  }
+  close $log
+  set cut [string last / $pin]
+  set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$cut - 1}]]]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+  }
+  if {$pin eq "" || $inst eq "NULL"} {
+    error "ECO: the router stopped on a pin without an access point, but the log names no instance ($pin)"
+  }
+  set extra {}
+  eco_add_nets extra $inst
+  foreach other [eco_neighbours $block $inst $halo] {
+    eco_add_nets extra $other
+  }
+  dict for {name net} $extra {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: route try $try stopped at $pin; [dict size $extra] nets of its instance and neighbours lose their wires"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
