@@ -71,10 +71,12 @@ RF_ECO_SDC   ?= $(RF_ROOT)/constraints/rf_cluster_scan_off.sdc
 # with all 130 RVT gates in LVT (+1.0 ps in SLVT), hold at FF unchanged at +6.9 ps (+6.3 in SLVT);
 # the remaining worst endpoints are data registers behind the faster gates, which the resizer's swaps
 # then take.
-# The lane buffers, which the repair may not touch, go to SLVT: in a probe on R21 with sign-off's
-# parasitics, the worst lane read -59.7 ps at SS against -76.7 ps as built, and -24.4 against
-# -30.1 ps at FF. The operand-stage data registers that R21 missed setup on from stall (68 of its 75
-# failing endpoints, in eleven stage and source groups) are clocked later by their gated trees'
+# The lanes' input and middle buffers, which the repair may not touch, go to SLVT. With the output
+# buffers too, the worst lane read -59.7 ps at SS against R21's -76.7 ps, but the drop on VDD rose
+# from 0.47% to 0.56%, at the north edge among the SLVT output buffers; with the output buffers
+# in LVT the drop read 0.47% and the worst lane -67.0 ps in probes on that ECO.
+# The operand-stage data registers that R21 missed setup on from stall (68 of its 75 failing
+# endpoints, in eleven stage and source groups) are clocked later by their gated trees'
 # buffers in RVT: in the same probe, with the lanes too, the failing registers fell from 75 to 7
 # (-3.2 ps, from res_valid into the write buffer and the stall request), and hold read +8.6 ps at
 # FF against +7.7 ps and +13.2 ps at TT against +16.7 ps. Stage 5 source 3, whose registers the port
@@ -85,8 +87,8 @@ RF_ECO_SDC   ?= $(RF_ROOT)/constraints/rf_cluster_scan_off.sdc
 RF_ECO_LATE_GROUPS = 0.0 0.1 0.2 0.3 1.0 4.0 4.1 5.0 5.1 6.0 6.1
 RF_ECO_LATE_SWAPS  = \
 	$(foreach g,$(RF_ECO_LATE_GROUPS),$(foreach b,BUFx8 BUFx12,clkbuf_*_u_operand_pipe.g_stage?$(word 1,$(subst ., ,$(g)))?.g_source?$(word 2,$(subst ., ,$(g)))?.data_clk:$(b)_ASAP7_75t_R))
-RF_ECO_SWAPS ?= *u_icg:ICGx1_ASAP7_75t_L feed_*_buffer_*:BUFx12f_ASAP7_75t_SL \
-	feed_*_buffer_*:BUFx16f_ASAP7_75t_SL $(RF_ECO_LATE_SWAPS) \
+RF_ECO_SWAPS ?= *u_icg:ICGx1_ASAP7_75t_L feed_*_in_buffer_*:BUFx12f_ASAP7_75t_SL \
+	feed_*_mid_buffer_*:BUFx12f_ASAP7_75t_SL $(RF_ECO_LATE_SWAPS) \
 	clkbuf_*_u_write_buffer.g_entry*.entry_clk:BUFx8_ASAP7_75t_R \
 	clkbuf_*_u_write_buffer.g_entry*.entry_clk:BUFx12_ASAP7_75t_R
 # The resizer steers by the flow's timer, which the lanes' larger miss keeps from a few register

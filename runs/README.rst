@@ -506,3 +506,13 @@ their hold figure is before any hold repair.
      - 0 router violations after 20 passes (2 h 03 min); signoff: LVS and routing pass, DRC 45 markers at the partition stacks on the partitions' edges (M7.W.2 gone), IR VDD 1.79% (passes), VSS 2.10%
      - 1,163,967 um at global routing (M7 2.86%); 1,070,385 um routed
      - closure.rst
+   * - R22
+     - rf_cluster
+     - R21's routed database with the threshold-swap ECO of e5163bd (lane buffers in SLVT, the gated trees of the operand-stage groups and write-buffer entries that ``stall`` and ``res_valid`` missed into in RVT, the resizer's swaps, then the list from sign-off's timing); views; one whole sign-off run, recorded
+     - -59.7 (ECO, lanes); signoff -59.7 (lanes), -2.8 (``sel_valid[0]`` into the idle register), shift -3,463.9 (``scan_en`` into the ring chain)
+     - -16,383.9 (ECO)
+     - +6.0 (ECO, FF); signoff +8.6 (FF)
+     - 0
+     - R21's wires, every one kept; signoff: DRC, LVS, routing pass, IR 0.56% and 0.42%
+     - 612,161 um routed
+     - closure.rst

@@ -15,20 +15,24 @@ hooks.
 The routed partition R21, built from the present RTL, is in `doc/rf_cluster_r21_routed.png`. The top T19, the previous layout on the present RTL, is in `doc/pompeii_rf_t19_routed.png`, and T15, on the earlier RTL and finished with R15's views, in `doc/pompeii_rf_routed.png` (R15 in `doc/rf_cluster_r15_routed.png`).
 
 **Status: not signed off.** Neither level passes its sign-off run, and no
-release is declared. The partition's last whole sign-off run, R21, is the
-first built from the present RTL and constraints (the ring-crossing change
-under RTL freeze below). It reads SIGNOFF OPEN: 27 checks pass, IR drop
-among them (0.47% VDD and 0.42% VSS against 0.6%), and only slack is open:
-on the feedthrough lanes (-76.7 ps at SS against their 70 ps budget), at 75
-endpoints from `stall` into operand-stage registers (-10.1 ps; R19, on the
-earlier RTL, -2.9 ps at 9), and in shift mode, where `scan_en`, now timed at
-10 ns as an input of the core clock, reaches the ring chain and the ring's
-clock gates under the one-core-period bound between the clocks (-3,455.9 ps
-at SS at 75 endpoints, with no hold check there). The limits give no bound
-that a port enabling registers of both clocks can meet, and sign-off rejects
-the false paths between the clocks that would time such a port against each
-endpoint's own clock (with them, shift read +379.1 ps setup and +7.7 ps
-hold); `signoff/pending` gives the figures.
+release is declared. The partition's last whole sign-off run, R23, is
+R21's routed partition (the first built from the present RTL and
+constraints, after the ring-crossing change under RTL freeze below) with a
+threshold-swap ECO that leaves every cell and wire in place: the lanes'
+input and middle buffers in SLVT, the gated trees of the operand-stage and write-buffer
+registers that `stall` and `res_valid` reach clocked later by their
+buffers in RVT, and swaps on the paths that sign-off still found short. It
+reads SIGNOFF OPEN: 27 checks pass, IR drop among them (R23_IR), and only
+slack is open: on the feedthrough lanes (-67.0 ps at SS against their 70 ps
+budget), at one endpoint, `sel_valid[0]`
+into the idle register (-2.8 ps), and in shift mode, where `scan_en`, timed
+at 10 ns as an input of the core clock, reaches the ring chain and the
+ring's clock gates under the one-core-period bound between the clocks
+(-3,463.9 ps at SS at 75 endpoints, with no hold check there). The limits
+give no bound that a port enabling registers of both clocks can meet, and
+sign-off rejects the false paths between the clocks that would time such a
+port against each endpoint's own clock (with them, shift read +379.1 ps
+setup and +7.7 ps hold on R21); `signoff/pending` gives the figures.
 
 The top, T20, is built against R21's final views on the present RTL and
 constraints, with the six partitions' clock roots on one trunk, the `stall`
@@ -95,10 +99,10 @@ run's commit). Bench figures come from the sign-off runs of R21 and T20.
 | Operand reads per cycle, full load | 24 | 24.0, with the misses spread so that each slice serves two reads a cycle | bench `workload` |
 | Hit rate, random traffic | none | 0.722 (cache alone 0.357) | bench `random` |
 | Stall rate, random traffic | none | 0.164, contention alone 0.008 | bench `random` |
-| Core clock, partition | 1.25 ns, 40 ps uncertainty, 5% OCV | sign-off: setup -10.1 ps at SS at 75 of 12,631 endpoints (`stall` into operand-stage registers; R19, on the earlier RTL, -2.9 ps at 9); outputs -76.7 ps at SS, -47.4 ps at TT, -30.1 ps at FF on the feedthrough lanes against their 70 ps budget (348 of 2,030 endpoints at SS; R19 -75.5 ps); hold passes (+7.7 ps at FF) | R21 |
+| Core clock, partition | 1.25 ns, 40 ps uncertainty, 5% OCV | sign-off: setup -2.8 ps at SS at 1 of 12,631 endpoints (`sel_valid[0]` into the idle register; R21 -10.1 ps at 75, R19, on the earlier RTL, -2.9 ps at 9); outputs -67.0 ps at SS, -41.5 ps at TT, -26.9 ps at FF on the feedthrough lanes against their 70 ps budget (348 of 2,030 endpoints at SS; R21 -76.7 ps, R19 -75.5 ps); hold passes (+8.6 ps at FF) | R23 |
 | Core clock, top | as above | sign-off with R21's views: setup -166.5 ps at SS (396 of 18,577 endpoints, 9.68 ns in all, the result valids into the broadcast copies' clock-gate enables; T19 -307.6 ps at 405 on `stall`, T15 -198.7 ps at 381), TT passes, FF passes; flat timing -110.6 ps at SS | T20 |
 | Hold | no violation | partition passes at every corner in both modes (R21: +7.7 ps at FF; in shift, `scan_en`'s paths into the ring chain have no hold check); top -4.2 ps at FF (3 endpoints, the arbiter's lane 10 queue; T19 -6.0 ps at 10); flat -12.3 ps at SS and -4.2 ps at FF (a select port into u_cluster4's select register; T19 -36.3 and -24.5 ps) | R21, T20 |
-| Partition routing and DRC | no violation | 0 router violations after 16 passes (2 h 49 min on 12 threads), 612,161 um; DRC (on the 36 of 169 windows that sign-off draws), LVS by tracing and routing pass at sign-off | R21 |
+| Partition routing and DRC | no violation | 0 router violations after 16 passes (2 h 49 min on 12 threads), 612,161 um (R21, whose wires R23 keeps); DRC (on the 36 of 169 windows that sign-off draws), LVS by tracing and routing pass at sign-off | R23 |
 | Top routing and DRC | no overflow, no violation | 0 overflow; 0 router violations after 20 passes (2 h 03 min on 14 threads), 1,070,385 um; LVS by tracing and routing pass at sign-off; DRC: 45 markers (V8.S.1-2 28, V8.W.1 12, M8.L.1 4, M8.A.1 1) at the partition stacks on the partitions' edges, on the 266 of 1,326 windows drawn; M7.W.2 gone (T19 364 markers) | T20 |
 | Partition cells | 26,000 planned, 52,000 limit | 48,477 at synthesis; 53,486 at global routing and in the final netlist, with the lane buffers | R21 |
 | Partition outline | at most 14,500 um2 at 50% starting utilization | 120.15 x 120.15 um, 14,436 um2, 50% at the floorplan | R15 |
@@ -107,25 +111,25 @@ run's commit). Bench figures come from the sign-off runs of R21 and T20.
 | Flip-flops behind clock gates | at least 90% | partition 98.3% (R21), top 96.8% (T20), on the final netlists | R21, T20 |
 | Mutants caught | 26 of 30, 14 of 20 control | pass at both levels (`--only mutants` on the RTL of this pass); survivors partition 13, top 103 and 106, each answered by a proof in the own checks (13 only in part) | CI |
 | Line and branch coverage | 90% | passes at both levels' sign-off runs | R21, T20 |
-| Partition power, full load | none | 35.19 mW at sign-off (R19 35.17 mW), with the macros' stated figure (estimate) | R21 |
+| Partition power, full load | none | R23_POWER at sign-off (R21 35.19 mW), with the macros' stated figure (estimate) | R23 |
 | Top power, full load | none | sign-off 241.4 mW with each copy at R21's 35.19 mW; standard cells of both levels at SS 160.84 mW (own check, estimate on the abstract macro model) | T20 |
 | Idle power ratio | at most 15% of full load | 0.080 (12.84 of 160.84 mW) with invalid result ports holding their data, as the integration notes ask; estimate on the abstract macro model | own check on T20 and R21 |
 | Two-cluster power ratio | at most 45% of full load | 0.326 (52.45 of 160.84 mW); estimate on the abstract macro model | own check on T20 and R21 |
 | Static IR drop | 3% at 1.25 times full load (partition 0.6%, top 1.8%, at full load) | partition passes: 0.47% VDD, 0.42% VSS (R21); top 1.79% VDD (passes), 2.10% VSS (T20; T19 1.84% and 2.42%); summed at 1.25 times full load 3.22% (R21 with T20; T19 3.62%) | R21, T20 |
 | Channels between partitions | at most 12 um | 9.45 um between columns, 9.45 um between rows | T20 |
 
-Sign-off slack by mode and corner, worst slack in ps (R21 for the partition,
+Sign-off slack by mode and corner, worst slack in ps (R23 for the partition,
 on the present RTL and constraints, whose shift mode times `scan_en` as an input of the core clock;
 T20 with R21's views for the top, on the same RTL and constraints):
 
 | Level | Mode | Corner | Setup | Hold | Outputs (setup) |
 | --- | --- | --- | --- | --- | --- |
-| rf_cluster | func | SS | -10.1 (75 endpoints) | +22.4 | -76.7 (348 lanes) |
-| rf_cluster | func | TT | +74.1 | +16.7 | -47.4 (347 lanes) |
-| rf_cluster | func | FF | +112.8 | +7.7 | -30.1 (347 lanes) |
-| rf_cluster | shift | SS | -3,455.9 (75 `scan_en` paths into the ring; others +379.1) | +22.4 | +1,754 |
-| rf_cluster | shift | TT | -3,263.4 (the same 75; others +460.1) | +16.7 | +1,806 |
-| rf_cluster | shift | FF | -3,157.6 (the same 75; others +506.7) | +7.7 | +1,830 |
+| rf_cluster | func | SS | -2.8 (1 endpoint) | +25.3 | -67.0 (348 lanes) |
+| rf_cluster | func | TT | +70.3 | +15.0 | -41.5 (347 lanes) |
+| rf_cluster | func | FF | +110.1 | +8.6 | -26.9 (347 lanes) |
+| rf_cluster | shift | SS | -3,463.9 (75 `scan_en` paths into the ring; others +379.1) | +25.3 | +1,754 |
+| rf_cluster | shift | TT | -3,267.3 (the same 75; others +460.1) | +15.0 | +1,806 |
+| rf_cluster | shift | FF | -3,160.3 (the same 75; others +506.7) | +8.6 | +1,830 |
 | pompeii_rf | func | SS | -166.5 (396, 9.68 ns in all) | +27.1 | +142.5 |
 | pompeii_rf | func | TT | +14.1 | +8.2 | +253.0 |
 | pompeii_rf | func | FF | +113.4 | -4.2 (3) | +316.6 |
@@ -163,10 +167,13 @@ case that it must reject (`make own-checks-bad`).
   that the specification asks of the scheduler for them.
 * The pipeline model checks one hinted source per group, two clusters and
   one slice, and no single traffic has every stall cause at once.
-* The partition's fast feedthrough lanes cross in up to 150 ps at SS
-  against their 70 ps budget (R21: -76.7 ps); three buffers take about 95 ps
-  of that, and lanes whose pins lie over a macro have their buffers about
-  10 um from the pin.
+* The partition's fast feedthrough lanes cross in up to 137 ps at SS
+  against their 70 ps budget (R23: -67.0 ps, with each lane's input and
+  middle buffers in SLVT; R21 -76.7 ps in LVT), and lanes whose pins lie
+  over a macro have their buffers about 10 um from the pin. The output
+  buffers stay in LVT: in SLVT they took the lanes to -59.7 ps (R22) but
+  raised the drop on VDD, which peaks at the north edge among them, from
+  0.47% to 0.56%.
 * The top's paths through the lanes miss (T20: the result valids into the
   broadcast copies' clock-gate enables -166.5 ps at SS at sign-off, 396
   endpoints; T15 -198.7 ps at 381, so T20 misses by less at more endpoints).
@@ -174,17 +181,20 @@ case that it must reject (`make own-checks-bad`).
   clock roots share one trunk, so a path between partitions sees the 5%
   derate on the two branches alone, and `stall`, whose logic now sits at
   the middle of the band, no longer leads.
-* The partition misses setup by 10.1 ps at 75 endpoints (R21; R19, on the
-  earlier RTL and R18's route, 2.9 ps at 9), from `stall` and the selects,
-  which arrive at 750 and 900 ps of the cycle, into operand-stage registers
-  behind their clock gates. A threshold-swap probe with stage 0's 256 data registers in
-  SLVT read -6.2 ps at 61 endpoints but hold +3.7 ps at FF (R21 +7.7 ps)
-  and was not kept; the `stall` distribution inside the partition needs
-  larger buffers, which only a new placement and route can give.
+* The partition misses setup by 2.8 ps at one endpoint, `sel_valid[0]`
+  into the idle register, whose path is SLVT but for its flip-flop (R23;
+  R21 -10.1 ps at 75, R19, on the earlier RTL, -2.9 ps at 9). R23 reached
+  this by threshold swaps alone: the registers that `stall` and
+  `res_valid` missed into are clocked later through their gated trees'
+  buffers in RVT, and a list written from sign-off's own timing
+  (`flow/rf_cluster/post_swaps.tcl`) speeds the paths that the resizer,
+  steering by the flow's timer, had left. The selects' and `stall`'s
+  distribution inside the partition would need larger buffers, which only a
+  new placement and route can give.
 * In shift mode `scan_en` is timed as an input of the core clock, so its
   paths to the ring chain's 73 scan flops and the ring's two clock gates,
   which `cfg_clk` clocks, miss the one-core-period bound between the clocks
-  by 3,455.9 ps at SS (R21) and have no hold check; at the top, the same
+  by 3,463.9 ps at SS (R23) and have no hold check; at the top, the same
   paths through each partition's `scan_en` pin and into the top's own ring
   miss by 6,820.2 ps at SS at 43 endpoints (T20; T19 4,984.5 ps). T20's
   slew repair on the global route drove `scan_en` through a chain of 48
@@ -335,7 +345,7 @@ Other targets: `make model` (both Murphi models, about four minutes),
 | `model/` | Murphi models of the visibility protocol and of the read pipeline |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configurations and hooks of both levels |
-| `flow/retired/` | scripts of earlier ECOs that the present flow no longer runs, kept out of the build and CI: `grid_eco.tcl`, R17's edit of the partition's routed grid (the north M6 pair made one VSS strap), which runs at commit 64ecbe9 and is not needed since R18 places the north straps before global routing; `grid_edge_eco.tcl`, T20's removal of the partition stack vias off the partitions' M6 straps from its routed database, which runs at commit 5c03f0a on T20's `5_route.odb` (flow of 5df6a86) and is not needed since the grid script leaves the edge stacks as pdngen makes them; `grid_m9_eco.tcl`, T20's addition of the M8-to-M9 vias that its spread stacks lacked, which runs at commit 40dc6af on the output of the first and is not needed since the grid script spreads that via too |
+| `flow/retired/` | scripts of earlier ECOs that the present flow no longer runs, kept out of the build and CI: `grid_eco.tcl`, R17's edit of the partition's routed grid (the north M6 pair made one VSS strap), which runs at commit 64ecbe9 and is not needed since R18 places the north straps before global routing; `grid_edge_eco.tcl`, T20's removal of the partition stack vias off the partitions' M6 straps from its routed database, which runs at commit 5c03f0a on T20's `5_route.odb` (flow of 5df6a86) and is not needed since the grid script leaves the edge stacks as pdngen makes them; `grid_m9_eco.tcl`, T20's addition of the M8-to-M9 vias that its spread stacks lacked, which runs at commit 40dc6af on the output of the first and is not needed since the grid script spreads that via too; `grid_via8_eco.tcl`, the removal of the M8-to-M9 vias that those two left beside pdngen's arrays, on lone M8 pads and with jogs in M8, with its own check of the V8 cut spacing, which runs at commit e5163bd on T20's finished `6_final.odb` (after the other two) and gives T21's ECO its input; a top built from its floorplan with the present grid script has none of those vias |
 | `signoff/` | sign-off configurations, the specification's limits, open items |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, design review, models, integration notes |
