@@ -110,9 +110,17 @@ pompeii_rf-finish: pompeii_rf-route pompeii_rf-envelope-check pompeii_rf-views-c
 # is eco. The probe reports the edits without routing or writing. The modes hold and reroute route
 # again, with the route's thread count.
 POMPEII_RF_ECO      = $(POMPEII_RF_WORK)/results/asap7/pompeii_rf/eco
-# The top's ECO repairs slew, setup and hold and routes again (reroute)
-POMPEII_RF_ECO_MODE ?= reroute
-POMPEII_RF_ECO_ARGS = FLOW_VARIANT=eco RF_ECO_MODE=$(POMPEII_RF_ECO_MODE)
+# The top's ECO makes threshold swaps only (swap), which keep every wire: the reroute mode, with
+# slew, setup and hold repair, stopped twice in T21's detailed route on pins without an access
+# point (DRT-1231), at a scan flop's SE and, after those nets were routed again, at another's SI.
+# Before the resizer's swaps, the drivers of nets over the slew limit go to SLVT, and the three
+# flip-flops of the arbiter's lane 10 queue entry 4 that launch T20's hold misses at FF into
+# entry 3 (-4.2 ps) go to RVT, whose slower clock-to-output gave +6.4 ps in a probe with sign-off's
+# parasitics (their paths keep about 1 ns of setup).
+POMPEII_RF_ECO_MODE ?= swap
+POMPEII_RF_ECO_SWAPS = $(foreach b,8 10 11,u_arbiter.gen_lane?10?.u_queue.gen_entry?4?.request_q?$(b)??_DFF_P_:SDFHx1_ASAP7_75t_R)
+POMPEII_RF_ECO_ARGS = FLOW_VARIANT=eco RF_ECO_MODE=$(POMPEII_RF_ECO_MODE) RF_ECO_SLEW_SWAPS=1 \
+                      RF_ECO_SWAPS='$(POMPEII_RF_ECO_SWAPS)' 
 POMPEII_RF_ECO_ORFS = $(POMPEII_RF_ORFS) $(POMPEII_RF_ECO_ARGS)
 
 .PHONY: pompeii_rf-eco pompeii_rf-eco-input pompeii_rf-eco-probe

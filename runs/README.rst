@@ -35,8 +35,12 @@ floorplan with the flow of 5df6a86 (T19's synthesis, whose inputs changed only i
 against R21's final views; its routed database was given flow/retired/grid_edge_eco.tcl (at
 5c03f0a) and flow/retired/grid_m9_eco.tcl (at 40dc6af) before its finish, and its whole
 sign-off run (not recorded) and own checks read the pending rows of 5664254 and the
-constraints of that commit. ``runs/signoff.csv`` still holds T19's recorded figures. The
-eco2 probe of R21 ran at 5df6a86. README's figures name these runs.
+constraints of that commit. The
+eco2 probe of R21 ran at 5df6a86. R22's ECO and its recorded sign-off run ran with the flow of
+e5163bd, and R23's with that of dfe9331. T21 is T20's finished database given
+``flow/retired/grid_via8_eco.tcl`` at e5163bd and the top's ECO with the flow of the commit
+that records it; its whole sign-off run, recorded, read the pending rows of that commit.
+README's figures name these runs.
 
 One row per run that decided something. Slacks are in ps at the slow corner
 (setup) and the fast corner (hold), from the flow's own timer unless the row
@@ -515,4 +519,24 @@ their hold figure is before any hold repair.
      - 0
      - R21's wires, every one kept; signoff: DRC, LVS, routing pass, IR 0.56% and 0.42%
      - 612,161 um routed
+     - closure.rst
+   * - R23
+     - rf_cluster
+     - R22's ECO with the lanes' output buffers left in LVT (flow of dfe9331); views; one whole sign-off run, recorded
+     - -67.0 (ECO, lanes); signoff -67.0 (lanes), -2.8 (``sel_valid[0]`` into the idle register), shift -3,463.9
+     - -18,691.5 (ECO)
+     - +6.0 (ECO, FF); signoff +8.6 (FF)
+     - 0
+     - R21's wires, every one kept; signoff: R23_ROUTE
+     - 612,161 um routed
+     - closure.rst
+   * - T21
+     - pompeii_rf
+     - T20's finished database with ``flow/retired/grid_via8_eco.tcl`` and the top's threshold-swap ECO against R23's views (hold flip-flops to RVT, slew drivers to SLVT, the resizer's swaps); a first ECO in reroute mode stopped twice in its detailed route (DRT-1231); one whole sign-off run, recorded
+     - -129.8 (ECO, before); signoff T21_WNS
+     - -4,787.4 (ECO, before); signoff T21_TNS
+     - +6.4 (ECO, FF); signoff T21_HOLD
+     - 0
+     - T20's wires, every one kept; signoff: T21_ROUTE
+     - 1,070,385 um routed
      - closure.rst

@@ -142,6 +142,39 @@ if {$mode eq "swap"} {
     }
     puts "ECO: $matched instances matching $name swapped to $master as listed"
   }
+  # RF_ECO_SLEW_SWAPS=1 first puts the driver of every net that misses the slew limit above in its
+  # faster flavour (RVT to SLVT, LVT to SLVT), in up to three rounds; flip-flops and clock gates are
+  # left alone
+  if {[eco_env RF_ECO_SLEW_SWAPS 0]} {
+    set slew_report $::env(REPORTS_DIR)/6_eco_slew.rpt
+    for {set round 1} {$round <= 3} {incr round} {
+      report_check_types -max_slew -violators > $slew_report
+      set fh [open $slew_report]
+      set pins {}
+      while {[gets $fh line] >= 0} {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+          lappend pins $name
+        }
+      }
+      close $fh
+      set swapped 0
+      foreach name [lsort -unique $pins] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+          set inst [sta::sta_to_db_inst [$driver instance]]
+          set master [[$inst getMaster] getName]
+          if {[regexp {^(DFF|SDF|ICG)} $master] || [$inst isDoNotTouch]} continue
+          if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base]} continue
+          replace_cell [$inst getName] ${base}_ASAP7_75t_SL
+          incr swapped
+        }
+      }
+      puts "ECO: slew round $round, [llength [lsort -unique $pins]] pins over the limit, $swapped drivers to SLVT"
+      if {$swapped == 0} break
+    }
+    eco_report slew
+  }
   repair_timing {*}$setup_args
   eco_report swap
   # RF_ECO_POST_SWAPS names a file of INSTANCE:MASTER threshold swaps made after the resizer's
