@@ -39,7 +39,8 @@ constraints of that commit. The
 eco2 probe of R21 ran at 5df6a86. R22's ECO and its recorded sign-off run ran with the flow of
 e5163bd, and R23's with that of dfe9331. T21 is T20's finished database given
 ``flow/retired/grid_via8_eco.tcl`` at e5163bd and the top's ECO with the flow of the commit
-that records it; its whole sign-off run, recorded, read the pending rows of that commit.
+that records it; its whole sign-off run, recorded, read the pending rows of that commit
+(its drop row as put back before the run).
 README's figures name these runs.
 
 One row per run that decided something. Slacks are in ps at the slow corner
@@ -527,16 +528,16 @@ their hold figure is before any hold repair.
      - -18,691.5 (ECO)
      - +6.0 (ECO, FF); signoff +8.6 (FF)
      - 0
-     - R21's wires, every one kept; signoff: R23_ROUTE
+     - R21's wires, every one kept; signoff: DRC, LVS, routing pass, IR 0.47% and 0.42%
      - 612,161 um routed
      - closure.rst
    * - T21
      - pompeii_rf
      - T20's finished database with ``flow/retired/grid_via8_eco.tcl`` and the top's threshold-swap ECO against R23's views (hold flip-flops to RVT, slew drivers to SLVT, the resizer's swaps); a first ECO in reroute mode stopped twice in its detailed route (DRT-1231); one whole sign-off run, recorded
-     - -129.8 (ECO, before); signoff T21_WNS
-     - -4,787.4 (ECO, before); signoff T21_TNS
-     - +6.4 (ECO, FF); signoff T21_HOLD
+     - -129.8 (ECO, before); signoff -164.7 (``res_valid`` into a broadcast gate), shift -6,770.9 (``scan_en`` into the ring chains)
+     - -4,787.4 (ECO, before); signoff -2,240
+     - +6.4 (ECO, FF); signoff +1.8 (SS), +6.4 (FF)
      - 0
-     - T20's wires, every one kept; signoff: T21_ROUTE
+     - T20's wires, every one kept; signoff: LVS, routing and DRC pass (DRC on 266 of 1,326 windows), IR T21_IR_SHORT
      - 1,070,385 um routed
      - closure.rst
