@@ -39,8 +39,8 @@ constraints of that commit. The
 eco2 probe of R21 ran at 5df6a86. R22's ECO and its recorded sign-off run ran with the flow of
 e5163bd, and R23's with that of dfe9331. T21 is T20's finished database given
 ``flow/retired/grid_via8_eco.tcl`` at e5163bd and the top's ECO with the flow of the commit
-that records it; its whole sign-off run, recorded, read the pending rows of that commit
-(its drop row as put back before the run).
+that records it; its whole sign-off run, recorded, read the pending rows of 5781ab7 (whose
+texts were then given the run's figures).
 README's figures name these runs.
 
 One row per run that decided something. Slacks are in ps at the slow corner
@@ -538,6 +538,6 @@ their hold figure is before any hold repair.
      - -4,787.4 (ECO, before); signoff -2,240
      - +6.4 (ECO, FF); signoff +1.8 (SS), +6.4 (FF)
      - 0
-     - T20's wires, every one kept; signoff: LVS, routing and DRC pass (DRC on 266 of 1,326 windows), IR T21_IR_SHORT
+     - T20's wires, every one kept; signoff: LVS, routing and DRC pass (DRC on 266 of 1,326 windows), IR VDD 1.82%, VSS 2.14%
      - 1,070,385 um routed
      - closure.rst

@@ -51,7 +51,9 @@ into the broadcast copies' clock-gate enables through two partitions'
 lanes; in shift, `scan_en` into the ring chains of `cfg_clk`, -6,770.9
 ps, the partition's conflict between the limits again), slew at 78 pins
 and 2,461 ports without a buffer, clock slew (112.9 ps at TT against 60 ps
-at 63 pins), T21_IR_OPEN and the partition's own run. Hold and DRC pass.
+at 63 pins), IR drop at full load (1.82% on VDD, 2.14% on VSS against
+1.8%; T20 1.79% and 2.10%, T19 1.84% and 2.42%) and the partition's own
+run. Hold and DRC pass.
 
 Against the figures listed before the ring-crossing change (R19, T15):
 the top's setup at SS misses by less and at fewer endpoints (-164.7 ps at
@@ -59,7 +61,8 @@ the top's setup at SS misses by less and at fewer endpoints (-164.7 ps at
 is better (-137.7 ps against -207.2 ps), DRC passes (T15 23 markers), the
 partition's registers miss at one endpoint by 2.8 ps (R19 -2.9 ps at 9)
 and its lanes by 67.0 ps (R19 75.5 ps). Against T19 and R21, hold, clock
-slew, the top's and the partition's IR drop are as good or better, and the
+slew and the partition's IR drop are as good or better, the top's drop is
+better than T19's (1.82% and 2.14% against 1.84% and 2.42%), and the
 top's slew misses at more pins (78 against T19's 67), long wires that only a
 buffering repair with a new route can mend.
 
@@ -238,7 +241,11 @@ case that it must reject (`make own-checks-bad`).
   and T21's DRC passes on the 266 of 1,326 windows that sign-off draws
   (T15: V8.AUX.1 at 23; T19: M7.W.2 at 364). The script's own check finds
   no pair of V8 cuts closer than 0.045 um anywhere on the die.
-* T21_IR_BULLET
+* The top's drop misses at full load (T21: 1.82% on VDD, 2.14% on VSS
+  against 1.8%, at u_cluster1; T20 1.79% and 2.10%, T19 1.84% and 2.42%).
+  R23's partitions draw 35.86 mW each against R21's 35.19 mW, which takes
+  VDD just past the limit. Most of the drop lies in the M8 and M9 mesh
+  between the 50 um bumps.
 * The top's slew misses at 78 pins at SS (T21; T20 87; T19 67): long wires
   repaired on the global route whose detailed routes are longer. T21's
   drivers of those nets are in SLVT, which mended only the marginal ones;
