@@ -22,7 +22,7 @@ pompeii_rf,exceptions,9
 pompeii_rf,hold_slack_ns,0.001798
 pompeii_rf,max_delays_ns,1.25
 pompeii_rf,period_ns,1.25
-pompeii_rf,power_mw,30.5465
+pompeii_rf,power_mw,245.715
 pompeii_rf,setup_slack_ns,-6.77093
 pompeii_rf,synth_cells,25940
 pompeii_rf,timed_endpoints,45920

@@ -45,7 +45,8 @@ every signal wire: the M8-to-M9 vias that T20's two grid ECOs had left
 beside pdngen's arrays are removed, the three flip-flops that launched
 T20's hold misses are in RVT, the drivers of the nets over the slew target
 in SLVT, and the resizer's swaps follow. Its whole sign-off run, recorded,
-reads T21_VERDICT: T21_PASSES, and these are open: slack (setup
+reads SIGNOFF OPEN: 24 checks pass, LVS, DRC, routing, grid, power and
+gate-level simulation among them, and these are open: slack (setup
 -164.7 ps at SS at 94 endpoints, 2.24 ns in all, on the result valids
 into the broadcast copies' clock-gate enables through two partitions'
 lanes; in shift, `scan_en` into the ring chains of `cfg_clk`, -6,770.9
@@ -109,10 +110,10 @@ run's commit). Bench figures come from the sign-off runs of R23 and T21.
 | Mutants caught | 26 of 30, 14 of 20 control | pass at both levels (`--only mutants` on the RTL of this pass); survivors partition 13, top 103 and 106, each answered by a proof in the own checks (13 only in part) | CI |
 | Line and branch coverage | 90% | passes at both levels' sign-off runs | R23, T21 |
 | Partition power, full load | none | 35.86 mW at sign-off (R21 35.19 mW), with the macros' stated figure (estimate) | R23 |
-| Top power, full load | none | sign-off 241.4 mW with each copy at R21's 35.19 mW; standard cells of both levels at SS 160.84 mW (own check, estimate on the abstract macro model) | T20 |
+| Top power, full load | none | sign-off 245.7 mW with each copy at R23's 35.86 mW (T20 241.4 mW with R21's 35.19 mW); standard cells of both levels at SS 164.84 mW (own check, estimate on the abstract macro model) | T21 |
 | Idle power ratio | at most 15% of full load | 0.099 (16.24 of 164.84 mW; T20 with R21 0.080) with invalid result ports holding their data, as the integration notes ask; the SLVT cells of R23 and T21 leak more; estimate on the abstract macro model | own check on T21 and R23 |
 | Two-cluster power ratio | at most 45% of full load | 0.341 (56.15 of 164.84 mW; T20 with R21 0.326); estimate on the abstract macro model | own check on T21 and R23 |
-| Static IR drop | 3% at 1.25 times full load (partition 0.6%, top 1.8%, at full load) | partition passes: 0.47% VDD, 0.42% VSS (R21); top 1.79% VDD (passes), 2.10% VSS (T20; T19 1.84% and 2.42%); summed at 1.25 times full load 3.22% (R21 with T20; T19 3.62%) | R21, T20 |
+| Static IR drop | 3% at 1.25 times full load (partition 0.6%, top 1.8%, at full load) | partition passes: 0.47% VDD, 0.42% VSS (R23, as R21); top 1.82% VDD, 2.14% VSS (T21; T20 1.79% and 2.10%, T19 1.84% and 2.42%); summed at 1.25 times full load 3.27% (R23 with T21; R21 with T20 3.22%, with T19 3.62%) | R23, T21 |
 | Channels between partitions | at most 12 um | 9.45 um between columns, 9.45 um between rows | T21 |
 
 Sign-off slack by mode and corner, worst slack in ps (R23 for the partition,
@@ -150,7 +151,7 @@ case that it must reject (`make own-checks-bad`).
 | SLVT share, at most 25% | `slvt-share` | partition 8.4% (4,474 of 53,486 cells, R23), top 3.9% (1,607 of 41,068 cells, T21) | R23, T21 |
 | Flat timing of both levels in sta | `flat-timing` | fails: setup -137.7 ps at SS (`res_valid[7]` into gen_broadcast[2]'s result 7 clock-gate enable; T20 -110.6 ps, T15 -207.2 ps), hold -11.1 ps at SS and -0.6 ps at FF (a select-hint port into u_cluster4's select register at SS, a select-tag port into u_cluster5's late-capture register at FF; T20 -12.3 and -4.2 ps), shift setup -6,847.5 ps at SS (`scan_en` into the partitions' ring chains) | T21, R23 |
 | Power ratios from the testbench's activity | `power-ratios` | passes: idle 0.099 (limit 0.15), two clusters 0.341 (limit 0.45), every pin annotated | T21, R23 |
-| Summed static IR drop against 3% | `ir-total` | fails: 3.22% at 1.25 times full load (partition 0.59%, top 2.63%); R21 with T19 3.62%, R16 with T15 4.21% | R21, T20 |
+| Summed static IR drop against 3% | `ir-total` | fails: 3.27% at 1.25 times full load (partition 0.59%, top 2.68%); R21 with T20 3.22%, with T19 3.62%; R16 with T15 4.21% | R23, T21 |
 | Surviving mutants against the original (sby) | `mutant-equivalence` | passes: top 106 (write buffer, 1,752 s beside a 12-thread detailed route, against the 1,800 s time-out), partition 13's two properties (3 s), top 103 (17 s, PDR on lane 7's queue in a modelled environment of cluster 3 and the lane's deadline stall, which is not itself proven), and the ring's acknowledge synchronizer inverted (92 of an earlier draw, 88 s); each setup fails on a planted change (`mutant-equivalence-bad`). Partition 13 (a clock gate forced open) is shown only to leave the extra loads unused, not by a full comparison | RTL of this pass |
 | Ring fields cross only through synchronizers (Icarus unit testbench of the partition's ring and the top's enables) | `ring-crossing` | passes: 1,047 cases, the end of a core reset swept across an update in 1/16 core cycles with the fields 0 to 3/4 of a cycle behind the toggle, and seven restarts of a stopped partition with one or two updates; the bad case rejects an early reload (96 cases fail) and a flush without reload (4 fail) | RTL of this pass |
 | Placed pins against the pin-order files | `rf_cluster-pin-check`, `pompeii_rf-pin-check` | passes on the final databases: 4,007 pins (R23), 2,775 (T21) | R23, T21 |
