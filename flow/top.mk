@@ -110,6 +110,9 @@ pompeii_rf-finish: pompeii_rf-route pompeii_rf-envelope-check pompeii_rf-views-c
 # is eco. The probe reports the edits without routing or writing. The modes hold and reroute route
 # again, with the route's thread count.
 POMPEII_RF_ECO      = $(POMPEII_RF_WORK)/results/asap7/pompeii_rf/eco
+# The variant whose finished database sign-off, the own checks and the hand-off read: eco_repeat,
+# the repeater ECO below on top of this one
+POMPEII_RF_FINAL_VARIANT = eco_repeat
 # The top's ECO makes threshold swaps only (swap), which keep every wire: the reroute mode, with
 # slew, setup and hold repair, stopped twice in T21's detailed route on pins without an access
 # point (DRT-1231), at a scan flop's SE and, after those nets were routed again, at another's SI.
@@ -148,6 +151,33 @@ pompeii_rf-eco: pompeii_rf-eco-input pompeii_rf-views-check
 pompeii_rf-eco-probe: pompeii_rf-eco-input
 	$(POMPEII_RF_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RF_ECO_PROBE=1 \
 	  RUN_LOG_NAME_STEM=6_0_eco_probe
+
+# REPEATERS ON THE ECO'S LAYOUT
+# A second ECO on the swap ECO's finished database, in a variant of its own (eco_repeat), which
+# sign-off, the own checks and the hand-off read. Each net with a pin over 300 ps at the slow corner,
+# with the flow's extraction of that database, gets one buffer halfway from its driver to the centre
+# of those pins (RF_ECO_MODE=repeat in flow/common/eco.tcl); the new and changed nets and those of
+# the cells abutting a new buffer are routed again, with the route's thread count. It starts from
+# the swap ECO's files as they are, so it runs after pompeii_rf-eco (which `make signoff` runs
+# first) without running it again.
+POMPEII_RF_REPEAT      = $(POMPEII_RF_WORK)/results/asap7/pompeii_rf/eco_repeat
+POMPEII_RF_REPEAT_ARGS = FLOW_VARIANT=eco_repeat RF_ECO_MODE=repeat RF_ECO_ROUTE_ALL=1
+.PHONY: pompeii_rf-eco-repeat pompeii_rf-eco-repeat-input pompeii_rf-eco-repeat-probe
+pompeii_rf-eco-repeat-input:
+	test -f $(POMPEII_RF_ECO)/6_final.odb || (echo "$(POMPEII_RF_ECO) holds no finished ECO: make pompeii_rf-eco"; exit 1)
+	mkdir -p $(POMPEII_RF_REPEAT)
+	rm -f $(POMPEII_RF_REPEAT)/6_eco_in_*.spef
+	for ext in odb sdc spef; do cp $(POMPEII_RF_ECO)/6_final.$$ext $(POMPEII_RF_REPEAT)/6_eco_in.$$ext; done
+	cp $(POMPEII_RF_ECO)/6_final.sdc $(POMPEII_RF_ECO)/1_2_yosys.v $(POMPEII_RF_REPEAT)/
+
+pompeii_rf-eco-repeat: pompeii_rf-eco-repeat-input pompeii_rf-views-check
+	$(POMPEII_RF_ORFS_AT)$(POMPEII_RF_ROUTE_THREADS) $(POMPEII_RF_REPEAT_ARGS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(POMPEII_RF_ORFS) $(POMPEII_RF_REPEAT_ARGS) do-6_report do-gds
+
+pompeii_rf-eco-repeat-probe: pompeii_rf-eco-repeat-input
+	$(POMPEII_RF_ORFS) $(POMPEII_RF_REPEAT_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
+	  RF_ECO_PROBE=1 RUN_LOG_NAME_STEM=6_0_eco_probe
 
 # Probe of moving the stage clock gates on a fresh tree of the placed top (flow/pompeii_rf/gated_branches.tcl)
 GATED_TOLERANCE ?= 20

@@ -19,6 +19,8 @@
 #   hold     as reroute, with hold repair at the fast corner as its only edit.
 #   design_hold  as reroute without the setup repair: slew and capacitance, then hold. For a
 #            design whose setup misses need a change that an ECO cannot make.
+#   repeat   one repeater on each net with a pin over RF_ECO_REPEAT_SLEW (see below), no other
+#            edit; the new and changed nets are routed again as in reroute.
 # The detailed router stops after the pass that DETAILED_ROUTE_END_ITERATION names, when the
 # configuration sets it, as in the stock route stage.
 # RF_ECO_SDC adds SDC files that steer the edits (see below), and RF_ECO_SWAPS lists threshold swaps
@@ -267,12 +269,87 @@ if {$mode eq "swap"} {
   odb::write_db $fresh $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force $::env(RESULTS_DIR)/6_eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
   exit
-} elseif {$mode ni {reroute hold design_hold}} {
-  error "RF_ECO_MODE must be swap, reroute, hold or design_hold, not $mode"
+} elseif {$mode ni {reroute hold design_hold repeat}} {
+  error "RF_ECO_MODE must be swap, reroute, hold, design_hold or repeat, not $mode"
 }
 
 remove_fillers
 global_route -start_incremental
+
+# REPEATERS ON LONG NETS (repeat mode)
+# Every net with a pin over RF_ECO_REPEAT_SLEW (ps, at the slow corner with the parasitics read
+# above) gets one buffer halfway along the line from its driver to the centre of its pins over that
+# slew; the buffer drives those pins and every other load nearer to that centre than to the driver.
+# The wire's resistance and capacitance are each about halved on both sides, so its RC delay and
+# slew fall to about a quarter on each half: these nets are driven by strong buffers whose detailed
+# routes run on the lower metals, where the slew comes from the wire and not from the driver. Nets
+# driven by a port or a macro's pin are reported and left alone.
+proc eco_pin_xy {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {$mode eq "repeat"} {
+  set limit [eco_env RF_ECO_REPEAT_SLEW 300]
+  set cell [eco_env RF_ECO_REPEAT_CELL BUFx12f_ASAP7_75t_SL]
+  set slew_report $::env(REPORTS_DIR)/6_eco_repeat_slew.rpt
+  set_max_transition $limit [current_design]
+  report_check_types -max_slew -violators > $slew_report
+  set far {}
+  set fh [open $slew_report]
+  while {[gets $fh line] >= 0} {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+      dict set far [get_full_name [get_nets -of_objects $pin]] [sta::sta_to_db_pin $pin] 1
+    }
+  }
+  close $fh
+  set repeated 0
+  dict for {net_name pins} $far {
+    set net [sta::sta_to_db_net [get_nets $net_name]]
+    set driver ""
+    set fanout [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock] || [llength [$net getBTerms]]} {
+      puts "ECO repeat: $net_name is driven by a port or a macro pin, left alone"
+      continue
+    }
+    lassign [eco_pin_xy $driver] dx dy
+    set cx 0
+    set cy 0
+    foreach iterm [dict keys $pins] {
+      lassign [eco_pin_xy $iterm] x y
+      set cx [expr {$cx + $x}]
+      set cy [expr {$cy + $y}]
+    }
+    set cx [expr {$cx / [dict size $pins]}]
+    set cy [expr {$cy / [dict size $pins]}]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      lassign [eco_pin_xy $iterm] x y
+      if {[dict exists $pins $iterm]
+          || abs($x - $cx) + abs($y - $cy) < abs($x - $dx) + abs($y - $dy)} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    set mx [expr {($dx + $cx) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set my [expr {($dy + $cy) / 2.0 / [$block getDbUnitsPerMicron]}]
+    incr repeated
+    insert_buffer -buffer_cell $cell -net [get_nets $net_name] -load_pins $loads \
+      -location [list $mx $my] -buffer_name eco_repeat_$repeated -net_name eco_repeat_net_$repeated
+    puts [format "ECO repeat: %s, %d of %d loads (%d over %d ps) behind eco_repeat_%d at (%.1f, %.1f) um" \
+      $net_name [llength $loads] $fanout [dict size $pins] $limit \
+      $repeated $mx $my]
+  }
+  set_max_transition 300 [current_design]
+  puts "ECO repeat: $repeated repeaters on [dict size $far] nets with pins over $limit ps"
+  eco_report repeat
+}
 
 # Electrical repair first, then setup with a margin for the extraction difference to sign-off,
 # then hold on the fast corner
@@ -288,8 +365,10 @@ if {$mode eq "reroute"} {
   repair_timing {*}$setup_args
   eco_report setup
 }
-repair_timing -hold -hold_margin [eco_env RF_ECO_HOLD_MARGIN 8] -verbose
-eco_report hold
+if {$mode ne "repeat"} {
+  repair_timing -hold -hold_margin [eco_env RF_ECO_HOLD_MARGIN 8] -verbose
+  eco_report hold
+}
 
 # LEGALIZE ONLY WHAT CHANGED
 # Unchanged cells are locked while the detailed placer runs, so that only new and resized cells move
@@ -336,8 +415,8 @@ if {[eco_env RF_ECO_PROBE 0]} {
 }
 # The nets of the instances that abut a changed one in its row (within RF_ECO_HALO um, default 1)
 # are routed again too: on T21's first try the detailed router stopped 17 minutes in with DRT-1231
-# (a pin without an access point) at an unchanged flip-flop, as the closing notes say it can, and
-# their cure is to route that pin's nets again.
+# (a pin without an access point) at an unchanged flip-flop, as the sign-off command's help on closing (its ECO
+# section) says it can, and its cure there is to route that pin's nets again.
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round([eco_env RF_ECO_HALO 1] * $dbu)}]
 proc eco_neighbours {block inst halo} {
@@ -388,6 +467,24 @@ dict for {name net} $nets {
   }
 }
 global_route -end_incremental
+# RF_ECO_ROUTE_ALL=1 takes the wires of every signal net, so that the detailed router starts from the
+# global routes alone, as in the route stage, and not from the kept wires. On the top, the router
+# stopped with DRT-1231 at the same unchanged scan pin (u_arbiter lane 8, queue entry 3, request
+# bit 9, SE) in T21's reroute ECO and in T22's first repeater ECO, whatever the edits were, while
+# the route stage had routed that pin. The same help gives the whole route from the guides as the
+# other way past it.
+if {[eco_env RF_ECO_ROUTE_ALL 0]} {
+  set stripped 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr stripped
+    }
+  }
+  puts "ECO: every signal net's wires taken ($stripped nets); the detailed router routes all from the global routes"
+}
 orfs_write_db $::env(RESULTS_DIR)/6_eco_unrouted.odb
 
 # The routing layers and the global router's adjustments are those the database carries from the
