@@ -146,18 +146,18 @@ case that it must reject (`make own-checks-bad`).
 | Check | Target | Result | Netlist |
 | --- | --- | --- | --- |
 | Scan shift through every chain | `rf_cluster-scan-sim`, `pompeii_rf-scan-sim` | top: all 14 chains (5,404 and 35 top flops, 6,099 and 73 in each copy) shift intact, the trace following the lanes of the partitions that a chain crosses (T21 with R23); partition alone: chains of 6,099 and 73 flops shift intact (R23) | T21, R23 |
-| No unknown control output after reset (Icarus, four-state) | `four-state` | 0 unknown outputs on both RTLs and on R21's routed partition netlist (736 cycles) | R21 |
+| No unknown control output after reset (Icarus, four-state) | `four-state` | 0 unknown outputs on both RTLs (736 and 768 cycles) and on R23's routed partition netlist (736 cycles) | R23 |
 | Clock-gate coverage, at least 90% | `clock-gate-coverage` | partition 98.3% (6,069 of 6,172 flops, R23), top 96.8% (5,269 of 5,443 flops, T21) | R23, T21 |
 | SLVT share, at most 25% | `slvt-share` | partition 8.4% (4,474 of 53,486 cells, R23), top 3.9% (1,607 of 41,068 cells, T21) | R23, T21 |
 | Flat timing of both levels in sta | `flat-timing` | fails: setup -137.7 ps at SS (`res_valid[7]` into gen_broadcast[2]'s result 7 clock-gate enable; T20 -110.6 ps, T15 -207.2 ps), hold -11.1 ps at SS and -0.6 ps at FF (a select-hint port into u_cluster4's select register at SS, a select-tag port into u_cluster5's late-capture register at FF; T20 -12.3 and -4.2 ps), shift setup -6,847.5 ps at SS (`scan_en` into the partitions' ring chains) | T21, R23 |
 | Power ratios from the testbench's activity | `power-ratios` | passes: idle 0.099 (limit 0.15), two clusters 0.341 (limit 0.45), every pin annotated | T21, R23 |
 | Summed static IR drop against 3% | `ir-total` | fails: 3.27% at 1.25 times full load (partition 0.59%, top 2.68%); R21 with T20 3.22%, with T19 3.62%; R16 with T15 4.21% | R23, T21 |
-| Surviving mutants against the original (sby) | `mutant-equivalence` | passes: top 106 (write buffer, 1,752 s beside a 12-thread detailed route, against the 1,800 s time-out), partition 13's two properties (3 s), top 103 (17 s, PDR on lane 7's queue in a modelled environment of cluster 3 and the lane's deadline stall, which is not itself proven), and the ring's acknowledge synchronizer inverted (92 of an earlier draw, 88 s); each setup fails on a planted change (`mutant-equivalence-bad`). Partition 13 (a clock gate forced open) is shown only to leave the extra loads unused, not by a full comparison | RTL of this pass |
+| Surviving mutants against the original (sby) | `mutant-equivalence` | passes: top 106 (write buffer, 327 s against the 1,800 s time-out; 1,752 s in an earlier run beside a 12-thread detailed route), partition 13's two properties (4 s), top 103 (10 s, PDR on lane 7's queue in a modelled environment of cluster 3 and the lane's deadline stall, which is not itself proven), and the ring's acknowledge synchronizer inverted (92 of an earlier draw, 37 s); each setup fails on a planted change (`mutant-equivalence-bad`). Partition 13 (a clock gate forced open) is shown only to leave the extra loads unused, not by a full comparison | RTL of this pass |
 | Ring fields cross only through synchronizers (Icarus unit testbench of the partition's ring and the top's enables) | `ring-crossing` | passes: 1,047 cases, the end of a core reset swept across an update in 1/16 core cycles with the fields 0 to 3/4 of a cycle behind the toggle, and seven restarts of a stopped partition with one or two updates; the bad case rejects an early reload (96 cases fail) and a flush without reload (4 fail) | RTL of this pass |
 | Placed pins against the pin-order files | `rf_cluster-pin-check`, `pompeii_rf-pin-check` | passes on the final databases: 4,007 pins (R23), 2,775 (T21) | R23, T21 |
 | Floorplan: utilization, channels, pin sides, density | `rf_cluster-checks` | passes in CI on the placed partition | CI |
 | Partition views hold the finished partition's GDS | `pompeii_rf-views-check` | passes: R23's views against R23's final GDS, after T21's ECO | R23 |
-| Finished partition within the routing envelope that the top was routed against | `pompeii_rf-envelope-check` | passes: R21's LEF against the envelope of R21's final views, which T20 was routed against, so here it compares the views with themselves (R15's LEF against R14's global-route views passed for T15) | R21 |
+| Finished partition within the routing envelope that the top was routed against | `pompeii_rf-envelope-check` | passes: R23's LEF against the envelope of R23's final views, the views that T21's ECO read; R23 keeps R21's cells and wires, and T20 was routed against R21's final views, so here it compares the views with themselves (R15's LEF against R14's global-route views passed for T15) | R23 |
 
 ## Known weaknesses and open work of this pass
 
