@@ -71,7 +71,7 @@ rf_cluster-grt-views: rf_cluster-grt
 # (-k), and the target fails if any of them did.
 SIGNOFF_FINAL = CHECK_STAGE=6_final \
                 RF_CLUSTER_PIN_DESIGN=$(CURDIR)/build/rf_cluster/results/asap7/rf_cluster/eco/6_final.odb \
-                POMPEII_RF_PIN_DESIGN=$(CURDIR)/build/pompeii_rf/results/asap7/pompeii_rf/eco/6_final.odb
+                POMPEII_RF_PIN_DESIGN=$(CURDIR)/build/pompeii_rf/results/asap7/pompeii_rf/$(POMPEII_RF_FINAL_VARIANT)/6_final.odb
 
 # The partition is built to its final views first; the top is then built from synthesis against
 # those views (T16's recipe), so that its tree, hold repair and repair on the global route see the
@@ -85,6 +85,7 @@ signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_TOP) pompeii_rf-route
 	$(MAKE) --no-print-directory $(SIGNOFF_TOP) pompeii_rf-finish pompeii_rf-bumps
 	$(MAKE) --no-print-directory $(SIGNOFF_TOP) pompeii_rf-eco
+	$(MAKE) --no-print-directory $(SIGNOFF_TOP) pompeii_rf-eco-repeat
 	$(MAKE) --no-print-directory -k signoff-runs own-checks own-checks-bad
 
 signoff-runs: signoff-rf_cluster signoff-pompeii_rf

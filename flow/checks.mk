@@ -6,7 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 CHECK_STAGE           ?= 1_2_yosys
 CHECK_CLUSTER_NETLIST ?= build/rf_cluster/results/asap7/rf_cluster/$(if $(filter 6_final,$(CHECK_STAGE)),eco,base)/$(CHECK_STAGE).v
-CHECK_TOP_NETLIST     ?= build/pompeii_rf/results/asap7/pompeii_rf/$(if $(filter 6_final,$(CHECK_STAGE)),eco,base)/$(CHECK_STAGE).v
+CHECK_TOP_NETLIST     ?= build/pompeii_rf/results/asap7/pompeii_rf/$(if $(filter 6_final,$(CHECK_STAGE)),$(POMPEII_RF_FINAL_VARIANT),base)/$(CHECK_STAGE).v
 CHECK_WORK            ?= build/own_checks
 CHECK_LIBERTY          = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 

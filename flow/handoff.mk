@@ -8,7 +8,7 @@ HANDOFF_TOP      = $(HANDOFF_DIR)/pompeii_rf
 HANDOFF_THREADS ?= 4
 
 HANDOFF_CLUSTER_RESULTS ?= build/rf_cluster/results/asap7/rf_cluster/eco
-HANDOFF_TOP_RESULTS     ?= build/pompeii_rf/results/asap7/pompeii_rf/eco
+HANDOFF_TOP_RESULTS     ?= build/pompeii_rf/results/asap7/pompeii_rf/$(POMPEII_RF_FINAL_VARIANT)
 
 # Constraints of each mode, as sign-off reads them; the Liberty is written from the functional SDC
 HANDOFF_CLUSTER_FUNC_SDC  ?= constraints/rf_cluster_func.sdc constraints/rf_cluster_scan_off.sdc
@@ -68,6 +68,7 @@ $(HANDOFF_TOP_RESULTS)/6_final.odb:
 	$(MAKE) --no-print-directory $(SIGNOFF_TOP) pompeii_rf-route
 	$(MAKE) --no-print-directory $(SIGNOFF_TOP) pompeii_rf-finish
 	$(MAKE) --no-print-directory $(SIGNOFF_TOP) pompeii_rf-eco
+	$(MAKE) --no-print-directory $(SIGNOFF_TOP) pompeii_rf-eco-repeat
 
 $(HANDOFF_CLUSTER_RESULTS)/6_final.gds $(HANDOFF_CLUSTER_RESULTS)/6_final.v $(HANDOFF_CLUSTER_RESULTS)/6_final.spef: \
   $(HANDOFF_CLUSTER_RESULTS)/6_final.odb

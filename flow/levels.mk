@@ -1,6 +1,6 @@
 # BOTH LEVELS TOGETHER
 LEVELS_BUILD         ?= build/levels
-FLAT_TOP_RESULTS     ?= build/pompeii_rf/results/asap7/pompeii_rf/eco
+FLAT_TOP_RESULTS     ?= build/pompeii_rf/results/asap7/pompeii_rf/$(POMPEII_RF_FINAL_VARIANT)
 FLAT_CLUSTER_RESULTS ?= build/rf_cluster/results/asap7/rf_cluster/eco
 
 # FLAT TIMING

@@ -6,7 +6,7 @@ POWER_THREADS ?= 4
 POWER_WORK    ?= build/power
 
 POWER_CLUSTER_RESULTS ?= build/rf_cluster/results/asap7/rf_cluster/eco
-POWER_TOP_RESULTS     ?= build/pompeii_rf/results/asap7/pompeii_rf/eco
+POWER_TOP_RESULTS     ?= build/pompeii_rf/results/asap7/pompeii_rf/$(POMPEII_RF_FINAL_VARIANT)
 POWER_CLUSTER_NETLIST ?= $(POWER_CLUSTER_RESULTS)/6_final.v
 POWER_CLUSTER_SPEF    ?= $(POWER_CLUSTER_RESULTS)/6_final.spef
 POWER_TOP_NETLIST     ?= $(POWER_TOP_RESULTS)/6_final.v

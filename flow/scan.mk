@@ -5,7 +5,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 
 SCAN_SIM_WORK        ?= build/scan_sim
-SCAN_TOP_NETLIST     ?= build/pompeii_rf/results/asap7/pompeii_rf/eco/6_final.v
+SCAN_TOP_NETLIST     ?= build/pompeii_rf/results/asap7/pompeii_rf/$(POMPEII_RF_FINAL_VARIANT)/6_final.v
 SCAN_CLUSTER_NETLIST ?= build/rf_cluster/results/asap7/rf_cluster/eco/6_final.v
 SCAN_SIM_TOP          = FLOW_HOME=$(FLOW_HOME) python3 scripts/scan_shift_sim.py --top pompeii_rf \
                         --netlist $(SCAN_TOP_NETLIST) --partition rf_cluster \

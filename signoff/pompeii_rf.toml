@@ -7,9 +7,9 @@ patience = 4
 [vars]
 # CI points this at the early views of the placed partition
 views = "build/rf_cluster/views"
-# The flow variant whose layout is judged: eco, the ECO on the finished top (flow/top.mk), or base,
-# the finished top before it
-layout = "eco"
+# The flow variant whose layout is judged: eco_repeat, the repeater ECO on the swap ECO's layout
+# (flow/top.mk); eco, the swap ECO on the finished top; or base, the finished top before both
+layout = "eco_repeat"
 
 [files]
 synth = "build/pompeii_rf/results/asap7/pompeii_rf/base/1_2_yosys.v"
