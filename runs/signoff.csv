@@ -14,19 +14,19 @@ pompeii_rf,bench_two_clusters_window_end_ns,8544.4
 pompeii_rf,bench_two_clusters_window_start_ns,4304.4
 pompeii_rf,bench_window_end_ns,1464.4
 pompeii_rf,bench_window_start_ns,214.4
-pompeii_rf,cell_area_um2,6787.3
+pompeii_rf,cell_area_um2,6794.64
 pompeii_rf,core_area_um2,131028
 pompeii_rf,die_area_um2,131740
 pompeii_rf,excepted_endpoints,238
 pompeii_rf,exceptions,9
-pompeii_rf,hold_slack_ns,0.001798
+pompeii_rf,hold_slack_ns,0.006437
 pompeii_rf,max_delays_ns,1.25
 pompeii_rf,period_ns,1.25
-pompeii_rf,power_mw,245.715
-pompeii_rf,setup_slack_ns,-6.77093
+pompeii_rf,power_mw,245.717
+pompeii_rf,setup_slack_ns,-6.81031
 pompeii_rf,synth_cells,25940
 pompeii_rf,timed_endpoints,45920
-pompeii_rf,wire_length_um,1.07039e+06
+pompeii_rf,wire_length_um,1.06882e+06
 rf_cluster,bench_cache_hit_rate,0.3569
 rf_cluster,bench_contention_stall_rate,0.0076
 rf_cluster,bench_cycles,1192
