@@ -40,7 +40,9 @@ eco2 probe of R21 ran at 5df6a86. R22's ECO and its recorded sign-off run ran wi
 e5163bd, and R23's with that of dfe9331. T21 is T20's finished database given
 ``flow/retired/grid_via8_eco.tcl`` at e5163bd and the top's ECO with the flow of the commit
 that records it; its whole sign-off run, recorded, read the pending rows of 5781ab7 (whose
-texts were then given the run's figures).
+texts were then given the run's figures). T22 is T21's finished database given the top's
+repeater ECO with the flow of 0e69d00 (``RF_ECO_MODE=repeat RF_ECO_ROUTE_ALL=1``, detailed route
+on 14 threads); its whole sign-off run, recorded, read the pending rows of 274ba29.
 README's figures name these runs.
 
 One row per run that decided something. Slacks are in ps at the slow corner
@@ -540,4 +542,14 @@ their hold figure is before any hold repair.
      - 0
      - T20's wires, every one kept; signoff: LVS, routing and DRC pass (DRC on 266 of 1,326 windows), IR VDD 1.82%, VSS 2.14%
      - 1,070,385 um routed
+     - closure.rst
+   * - T22
+     - pompeii_rf
+     - T21's finished database with the top's repeater ECO (28 BUFx12f in SLVT, one halfway along each net with a pin over 300 ps at SS) and a detailed route of every net from the global routes (the first try, keeping the other wires, stopped with DRT-1231 at the scan pin where T21's reroute ECO had stopped); one whole sign-off run, recorded
+     - -176.6 (ECO, before), -176.1 (flow, final); signoff -166.3 (``res_valid`` into a broadcast gate), shift -6,810.3 (``scan_en`` into the ring chains)
+     - -3,440.5 (ECO, after the repeaters); signoff -2,326
+     - +6.5 (flow, FF); signoff +6.4 (SS), +6.5 (FF)
+     - 0
+     - 0 router violations after 20 passes (1 h 46 min on 14 threads); signoff: LVS, routing and DRC pass (DRC on 266 of 1,326 windows), slew passes, IR VDD 1.82%, VSS 2.14%
+     - 1,068,820 um routed
      - closure.rst

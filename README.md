@@ -10,9 +10,9 @@ registered result broadcast that forms the second bypass level. The block is
 built in ASAP7 at 800 MHz with OpenROAD-flow-scripts and the project's own Tcl
 hooks.
 
-![Top T21 (T20 routed and finished, with its ECO), with the six partitions as abstracts](doc/pompeii_rf_t21_routed.png)
+![Top T22 (T20's placement and tree with T21's swaps, 28 repeaters and a new detailed route), with the six partitions as abstracts](doc/pompeii_rf_t22_routed.png)
 
-The routed partition R21, built from the present RTL, is in `doc/rf_cluster_r21_routed.png`; R23 keeps its cells and wires and changes only threshold flavours. T20 before its ECOs looks as T21 does (`doc/pompeii_rf_t20_routed.png`). The top T19, the previous layout on the present RTL, is in `doc/pompeii_rf_t19_routed.png`, and T15, on the earlier RTL and finished with R15's views, in `doc/pompeii_rf_routed.png` (R15 in `doc/rf_cluster_r15_routed.png`).
+The routed partition R21, built from the present RTL, is in `doc/rf_cluster_r21_routed.png`; R23 keeps its cells and wires and changes only threshold flavours. T21, the same placement with T20's wires, is in `doc/pompeii_rf_t21_routed.png`, and T20 before its ECOs looks as T21 does (`doc/pompeii_rf_t20_routed.png`). The top T19, the previous layout on the present RTL, is in `doc/pompeii_rf_t19_routed.png`, and T15, on the earlier RTL and finished with R15's views, in `doc/pompeii_rf_routed.png` (R15 in `doc/rf_cluster_r15_routed.png`).
 
 **Status: not signed off.** Neither level passes its sign-off run, and no
 release is declared. The partition's last whole sign-off run, R23, is
@@ -35,37 +35,37 @@ sign-off rejects the false paths between the clocks that would time such a
 port against each endpoint's own clock (with them, shift read +379.1 ps
 setup and +7.7 ps hold on R21); `signoff/pending` gives the figures.
 
-The top, T21, is T20's layout, built against R21's final views on the
-present RTL and constraints (the six partitions' clock roots on one trunk,
-the `stall` logic at the middle of the band, partition via stacks whose M7
-pads stay under M7's maximum width, hold repaired with 20 ps of margin on
-the global route, routed to 0 violations in 20 passes), with its grid vias
-mended and a threshold-swap ECO against R23's views, both of which keep
-every signal wire: the M8-to-M9 vias that T20's two grid ECOs had left
-beside pdngen's arrays are removed, the three flip-flops that launched
-T20's hold misses are in RVT, the drivers of the nets over the slew target
-in SLVT, and the resizer's swaps follow. Its whole sign-off run, recorded,
-reads SIGNOFF OPEN: 24 checks pass, LVS, DRC, routing, grid, power and
-gate-level simulation among them, and these are open: slack (setup
--164.7 ps at SS at 94 endpoints, 2.24 ns in all, on the result valids
-into the broadcast copies' clock-gate enables through two partitions'
-lanes; in shift, `scan_en` into the ring chains of `cfg_clk`, -6,770.9
-ps, the partition's conflict between the limits again), slew at 78 pins
-and 2,461 ports without a buffer, clock slew (112.9 ps at TT against 60 ps
-at 63 pins), IR drop at full load (1.82% on VDD, 2.14% on VSS against
-1.8%; T20 1.79% and 2.10%, T19 1.84% and 2.42%) and the partition's own
-run. Hold and DRC pass.
+The top, T22, is T20's placement and clock tree, built against R21's final
+views on the present RTL and constraints (the six partitions' clock roots
+on one trunk, the `stall` logic at the middle of the band, partition via
+stacks whose M7 pads stay under M7's maximum width, hold repaired with
+20 ps of margin on the global route), given two ECOs. T21's keeps every
+wire: the M8-to-M9 vias that T20's two grid ECOs had left beside pdngen's
+arrays are removed, the three flip-flops that launched T20's hold misses
+are in RVT, the drivers of the nets over the slew target in SLVT, and the
+resizer's swaps follow, all against R23's views. T22's own ECO puts one
+buffer halfway along each of the 28 nets with a pin over 300 ps at SS and
+routes every net again from the global routes (0 violations after 20
+passes). Its whole sign-off run, recorded, reads SIGNOFF OPEN: 24 checks
+pass, LVS, DRC, routing, grid, power, hold and gate-level simulation among
+them, and slew and capacitance pass at every corner; these are open: slack
+(setup -166.3 ps at SS at 89 endpoints, 2.33 ns in all, on the result
+valids into the broadcast copies' clock-gate enables through two
+partitions' lanes; in shift, `scan_en` into the ring chains of `cfg_clk`,
+-6,810.3 ps, the partition's conflict between the limits again), 2,461
+ports without a buffer, clock slew (112.4 ps at TT against 60 ps at 55
+pins), IR drop at full load (1.82% on VDD, 2.14% on VSS against 1.8%; T20
+1.79% and 2.10%, T19 1.84% and 2.42%) and the partition's own run.
 
 Against the figures listed before the ring-crossing change (R19, T15):
-the top's setup at SS misses by less and at fewer endpoints (-164.7 ps at
-94 against -198.7 ps at 381), TT passes (T15 -10.0 ps), flat timing setup
-is better (-137.7 ps against -207.2 ps), DRC passes (T15 23 markers), the
+the top's setup at SS misses by less and at fewer endpoints (-166.3 ps at
+89 against -198.7 ps at 381), TT passes (T15 -10.0 ps), flat timing setup
+is better (-138.1 ps against -207.2 ps), DRC passes (T15 23 markers), the
 partition's registers miss at one endpoint by 2.8 ps (R19 -2.9 ps at 9)
-and its lanes by 67.0 ps (R19 75.5 ps). Against T19 and R21, hold, clock
-slew and the partition's IR drop are as good or better, the top's drop is
-better than T19's (1.82% and 2.14% against 1.84% and 2.42%), and the
-top's slew misses at more pins (78 against T19's 67), long wires that only a
-buffering repair with a new route can mend.
+and its lanes by 67.0 ps (R19 75.5 ps). Against T19 and R21, hold, slew,
+clock slew and the partition's IR drop are as good or better (the top's
+slew passes, T19 67 pins over), and the top's drop is better than T19's
+(1.82% and 2.14% against 1.84% and 2.42%).
 
 This pass reopened the RTL for three changes (see RTL freeze below): the
 late bypass capture, which lets a dependent operation issue two cycles after
@@ -89,7 +89,7 @@ the lanes or a pipeline stage on those paths is the next step.
 ## Targets and measured results
 
 Figures name the run that made them (see `runs/README.rst`, which gives each
-run's commit). Bench figures come from the sign-off runs of R23 and T21.
+run's commit). Bench figures come from the sign-off runs of R23 and T22.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -98,27 +98,27 @@ run's commit). Bench figures come from the sign-off runs of R23 and T21.
 | Hit rate, random traffic | none | 0.722 (cache alone 0.357) | bench `random` |
 | Stall rate, random traffic | none | 0.164, contention alone 0.008 | bench `random` |
 | Core clock, partition | 1.25 ns, 40 ps uncertainty, 5% OCV | sign-off: setup -2.8 ps at SS at 1 of 12,631 endpoints (`sel_valid[0]` into the idle register; R21 -10.1 ps at 75, R19, on the earlier RTL, -2.9 ps at 9); outputs -67.0 ps at SS, -41.5 ps at TT, -26.9 ps at FF on the feedthrough lanes against their 70 ps budget (348 of 2,030 endpoints at SS; R21 -76.7 ps, R19 -75.5 ps); hold passes (+8.6 ps at FF) | R23 |
-| Core clock, top | as above | sign-off with R23's views: setup -164.7 ps at SS (94 of 18,577 endpoints, 2.24 ns in all, the result valids into the broadcast copies' clock-gate enables; T20 -166.5 ps at 396, T15 -198.7 ps at 381), TT and FF pass; flat timing -137.7 ps at SS (T20 -110.6 ps, T15 -207.2 ps) | T21 |
-| Hold | no violation | partition passes at every corner in both modes (R23: +8.6 ps at FF; in shift, `scan_en`'s paths into the ring chain have no hold check); top passes (T21: +1.8 ps at SS, +6.4 ps at FF; T20 -4.2 ps at FF at 3); flat -11.1 ps at SS and -0.6 ps at FF (select ports into u_cluster4's select and u_cluster5's late-capture registers; T20 -12.3 and -4.2 ps) | R23, T21 |
+| Core clock, top | as above | sign-off with R23's views: setup -166.3 ps at SS (89 of 18,577 endpoints, 2.33 ns in all, the result valids into the broadcast copies' clock-gate enables; T21 -164.7 ps at 94, T20 -166.5 ps at 396, T15 -198.7 ps at 381), TT and FF pass; flat timing -138.1 ps at SS (T21 -137.7 ps, T20 -110.6 ps, T15 -207.2 ps) | T22 |
+| Hold | no violation | partition passes at every corner in both modes (R23: +8.6 ps at FF; in shift, `scan_en`'s paths into the ring chain have no hold check); top passes (T22: +6.4 ps at SS, +6.5 ps at FF; T21 +1.8 and +6.4 ps; T20 -4.2 ps at FF at 3); flat -4.8 ps at SS and -2.6 ps at FF (a select-hint port into u_cluster4's select register, result-data ports into u_cluster0's operand stage; T21 -11.1 and -0.6 ps, T20 -12.3 and -4.2 ps) | R23, T22 |
 | Partition routing and DRC | no violation | 0 router violations after 16 passes (2 h 49 min on 12 threads), 612,161 um (R21, whose wires R23 keeps); DRC (on the 36 of 169 windows that sign-off draws), LVS by tracing and routing pass at sign-off | R23 |
-| Top routing and DRC | no overflow, no violation | 0 overflow; 0 router violations after 20 passes (2 h 03 min on 14 threads), 1,070,385 um (T20, whose wires T21 keeps); LVS by tracing, routing and DRC pass at sign-off (DRC on the 266 of 1,326 windows drawn; T20 45 markers at the partition stacks, T15 23) | T21 |
+| Top routing and DRC | no overflow, no violation | 0 overflow (T20); 0 router violations after 20 passes (1 h 46 min on 14 threads), 1,068,820 um, every net routed again from T20's global routes and the ECO's; LVS by tracing, routing and DRC pass at sign-off (DRC on the 266 of 1,326 windows drawn; T20 45 markers at the partition stacks, T15 23) | T22 |
 | Partition cells | 26,000 planned, 52,000 limit | 48,477 at synthesis; 53,486 at global routing and in the final netlist, with the lane buffers | R21 |
 | Partition outline | at most 14,500 um2 at 50% starting utilization | 120.15 x 120.15 um, 14,436 um2, 50% at the floorplan | R15 |
-| Top bounding box | at most 132,000 um2 | 389.718 x 338.04 um, 131,740 um2 | T21 |
-| SLVT share | at most 25% of cells | partition 8.4% (R23), top 3.9% (T21), on the final netlists | R23, T21 |
-| Flip-flops behind clock gates | at least 90% | partition 98.3% (R23), top 96.8% (T21), on the final netlists | R23, T21 |
+| Top bounding box | at most 132,000 um2 | 389.718 x 338.04 um, 131,740 um2 | T22 |
+| SLVT share | at most 25% of cells | partition 8.4% (R23), top 4.0% (T22), on the final netlists | R23, T22 |
+| Flip-flops behind clock gates | at least 90% | partition 98.3% (R23), top 96.8% (T22), on the final netlists | R23, T22 |
 | Mutants caught | 26 of 30, 14 of 20 control | pass at both levels (`--only mutants` on the RTL of this pass); survivors partition 13, top 103 and 106, each answered by a proof in the own checks (13 only in part) | CI |
-| Line and branch coverage | 90% | passes at both levels' sign-off runs | R23, T21 |
+| Line and branch coverage | 90% | passes at both levels' sign-off runs | R23, T22 |
 | Partition power, full load | none | 35.86 mW at sign-off (R21 35.19 mW), with the macros' stated figure (estimate) | R23 |
-| Top power, full load | none | sign-off 245.7 mW with each copy at R23's 35.86 mW (T20 241.4 mW with R21's 35.19 mW); standard cells of both levels at SS 164.84 mW (own check, estimate on the abstract macro model) | T21 |
-| Idle power ratio | at most 15% of full load | 0.099 (16.24 of 164.84 mW; T20 with R21 0.080) with invalid result ports holding their data, as the integration notes ask; the SLVT cells of R23 and T21 leak more; estimate on the abstract macro model | own check on T21 and R23 |
-| Two-cluster power ratio | at most 45% of full load | 0.341 (56.15 of 164.84 mW; T20 with R21 0.326); estimate on the abstract macro model | own check on T21 and R23 |
-| Static IR drop | 3% at 1.25 times full load (partition 0.6%, top 1.8%, at full load) | partition passes: 0.47% VDD, 0.42% VSS (R23, as R21); top 1.82% VDD, 2.14% VSS (T21; T20 1.79% and 2.10%, T19 1.84% and 2.42%); summed at 1.25 times full load 3.27% (R23 with T21; R21 with T20 3.22%, with T19 3.62%) | R23, T21 |
-| Channels between partitions | at most 12 um | 9.45 um between columns, 9.45 um between rows | T21 |
+| Top power, full load | none | sign-off 245.7 mW with each copy at R23's 35.86 mW (T20 241.4 mW with R21's 35.19 mW); standard cells of both levels at SS 164.84 mW (own check, estimate on the abstract macro model) | T22 |
+| Idle power ratio | at most 15% of full load | 0.099 (16.24 of 164.84 mW; T20 with R21 0.080) with invalid result ports holding their data, as the integration notes ask; the SLVT cells of R23 and T21 leak more; estimate on the abstract macro model (T22 the same to the hundredth of a mW) | own check on T22 and R23 |
+| Two-cluster power ratio | at most 45% of full load | 0.341 (56.15 of 164.84 mW; T20 with R21 0.326); estimate on the abstract macro model | own check on T22 and R23 |
+| Static IR drop | 3% at 1.25 times full load (partition 0.6%, top 1.8%, at full load) | partition passes: 0.47% VDD, 0.42% VSS (R23, as R21); top 1.82% VDD, 2.14% VSS (T22, as T21; T20 1.79% and 2.10%, T19 1.84% and 2.42%); summed at 1.25 times full load 3.27% (R23 with T22, as with T21; R21 with T20 3.22%, with T19 3.62%) | R23, T22 |
+| Channels between partitions | at most 12 um | 9.45 um between columns, 9.45 um between rows | T22 |
 
 Sign-off slack by mode and corner, worst slack in ps (R23 for the partition,
 on the present RTL and constraints, whose shift mode times `scan_en` as an input of the core clock;
-T21 with R23's views for the top, on the same RTL and constraints):
+T22 with R23's views for the top, on the same RTL and constraints):
 
 | Level | Mode | Corner | Setup | Hold | Outputs (setup) |
 | --- | --- | --- | --- | --- | --- |
@@ -128,12 +128,12 @@ T21 with R23's views for the top, on the same RTL and constraints):
 | rf_cluster | shift | SS | -3,463.9 (75 `scan_en` paths into the ring; others +379.1) | +25.3 | +1,754 |
 | rf_cluster | shift | TT | -3,267.3 (the same 75; others +460.1) | +15.0 | +1,806 |
 | rf_cluster | shift | FF | -3,160.3 (the same 75; others +506.7) | +8.6 | +1,830 |
-| pompeii_rf | func | SS | -164.7 (94, 2.24 ns in all) | +1.8 | +102.1 |
-| pompeii_rf | func | TT | +13.2 | +10.3 | +231.6 |
-| pompeii_rf | func | FF | +113.6 | +6.4 | +305.7 |
-| pompeii_rf | shift | SS | -6,770.9 (43 `scan_en` paths into the ring chains; others +730.1) | +1.8 | +5,029 |
-| pompeii_rf | shift | TT | -5,756.7 (the same 43) | +10.3 | +5,249 |
-| pompeii_rf | shift | FF | -5,188.8 (the same 43) | +6.4 | +5,383 |
+| pompeii_rf | func | SS | -166.3 (89, 2.33 ns in all) | +6.4 | +93.2 |
+| pompeii_rf | func | TT | +12.7 | +9.7 | +221.8 |
+| pompeii_rf | func | FF | +113.7 | +6.5 | +295.3 |
+| pompeii_rf | shift | SS | -6,810.3 (43 `scan_en` paths into the ring chains; others +725.7) | +6.4 | +5,031 |
+| pompeii_rf | shift | TT | -5,797.4 (the same 43) | +9.7 | +5,250 |
+| pompeii_rf | shift | FF | -5,228.6 (the same 43) | +6.5 | +5,384 |
 
 The top's figures time each partition by its Liberty view; flat timing is in
 the own checks below.
@@ -145,19 +145,19 @@ case that it must reject (`make own-checks-bad`).
 
 | Check | Target | Result | Netlist |
 | --- | --- | --- | --- |
-| Scan shift through every chain | `rf_cluster-scan-sim`, `pompeii_rf-scan-sim` | top: all 14 chains (5,404 and 35 top flops, 6,099 and 73 in each copy) shift intact, the trace following the lanes of the partitions that a chain crosses (T21 with R23); partition alone: chains of 6,099 and 73 flops shift intact (R23) | T21, R23 |
+| Scan shift through every chain | `rf_cluster-scan-sim`, `pompeii_rf-scan-sim` | top: all 14 chains (5,404 and 35 top flops, 6,099 and 73 in each copy) shift intact, the trace following the lanes of the partitions that a chain crosses (T22 with R23); partition alone: chains of 6,099 and 73 flops shift intact (R23) | T22, R23 |
 | No unknown control output after reset (Icarus, four-state) | `four-state` | 0 unknown outputs on both RTLs (736 and 768 cycles) and on R23's routed partition netlist (736 cycles) | R23 |
-| Clock-gate coverage, at least 90% | `clock-gate-coverage` | partition 98.3% (6,069 of 6,172 flops, R23), top 96.8% (5,269 of 5,443 flops, T21) | R23, T21 |
-| SLVT share, at most 25% | `slvt-share` | partition 8.4% (4,474 of 53,486 cells, R23), top 3.9% (1,607 of 41,068 cells, T21) | R23, T21 |
-| Flat timing of both levels in sta | `flat-timing` | fails: setup -137.7 ps at SS (`res_valid[7]` into gen_broadcast[2]'s result 7 clock-gate enable; T20 -110.6 ps, T15 -207.2 ps), hold -11.1 ps at SS and -0.6 ps at FF (a select-hint port into u_cluster4's select register at SS, a select-tag port into u_cluster5's late-capture register at FF; T20 -12.3 and -4.2 ps), shift setup -6,847.5 ps at SS (`scan_en` into the partitions' ring chains) | T21, R23 |
-| Power ratios from the testbench's activity | `power-ratios` | passes: idle 0.099 (limit 0.15), two clusters 0.341 (limit 0.45), every pin annotated | T21, R23 |
-| Summed static IR drop against 3% | `ir-total` | fails: 3.27% at 1.25 times full load (partition 0.59%, top 2.68%); R21 with T20 3.22%, with T19 3.62%; R16 with T15 4.21% | R23, T21 |
+| Clock-gate coverage, at least 90% | `clock-gate-coverage` | partition 98.3% (6,069 of 6,172 flops, R23), top 96.8% (5,269 of 5,443 flops, T22) | R23, T22 |
+| SLVT share, at most 25% | `slvt-share` | partition 8.4% (4,474 of 53,486 cells, R23), top 4.0% (1,635 of 41,096 cells, T22) | R23, T22 |
+| Flat timing of both levels in sta | `flat-timing` | fails: setup -138.1 ps at SS (`res_valid[7]` into gen_broadcast[2]'s result 7 clock-gate enable; T21 -137.7 ps, T20 -110.6 ps, T15 -207.2 ps), hold -4.8 ps at SS and -2.6 ps at FF (a select-hint port into u_cluster4's select register at SS, result-data ports into u_cluster0's operand stage at FF; T21 -11.1 and -0.6 ps), shift setup -6,887.2 ps at SS (`scan_en` into the partitions' ring clock gates) | T22, R23 |
+| Power ratios from the testbench's activity | `power-ratios` | passes: idle 0.099 (limit 0.15), two clusters 0.341 (limit 0.45), every pin annotated | T22, R23 |
+| Summed static IR drop against 3% | `ir-total` | fails: 3.27% at 1.25 times full load (partition 0.59%, top 2.68%; R23 with T21 the same); R21 with T20 3.22%, with T19 3.62%; R16 with T15 4.21% | R23, T22 |
 | Surviving mutants against the original (sby) | `mutant-equivalence` | passes: top 106 (write buffer, 327 s against the 1,800 s time-out; 1,752 s in an earlier run beside a 12-thread detailed route), partition 13's two properties (4 s), top 103 (10 s, PDR on lane 7's queue in a modelled environment of cluster 3 and the lane's deadline stall, which is not itself proven), and the ring's acknowledge synchronizer inverted (92 of an earlier draw, 37 s); each setup fails on a planted change (`mutant-equivalence-bad`). Partition 13 (a clock gate forced open) is shown only to leave the extra loads unused, not by a full comparison | RTL of this pass |
 | Ring fields cross only through synchronizers (Icarus unit testbench of the partition's ring and the top's enables) | `ring-crossing` | passes: 1,047 cases, the end of a core reset swept across an update in 1/16 core cycles with the fields 0 to 3/4 of a cycle behind the toggle, and seven restarts of a stopped partition with one or two updates; the bad case rejects an early reload (96 cases fail) and a flush without reload (4 fail) | RTL of this pass |
-| Placed pins against the pin-order files | `rf_cluster-pin-check`, `pompeii_rf-pin-check` | passes on the final databases: 4,007 pins (R23), 2,775 (T21) | R23, T21 |
+| Placed pins against the pin-order files | `rf_cluster-pin-check`, `pompeii_rf-pin-check` | passes on the final databases: 4,007 pins (R23), 2,775 (T22) | R23, T22 |
 | Floorplan: utilization, channels, pin sides, density | `rf_cluster-checks` | passes in CI on the placed partition | CI |
-| Partition views hold the finished partition's GDS | `pompeii_rf-views-check` | passes: R23's views against R23's final GDS, after T21's ECO | R23 |
-| Finished partition within the routing envelope that the top was routed against | `pompeii_rf-envelope-check` | passes: R23's LEF against the envelope of R23's final views, the views that T21's ECO read; R23 keeps R21's cells and wires, and T20 was routed against R21's final views, so here it compares the views with themselves (R15's LEF against R14's global-route views passed for T15) | R23 |
+| Partition views hold the finished partition's GDS | `pompeii_rf-views-check` | passes: R23's views against R23's final GDS, after T22's ECO | R23 |
+| Finished partition within the routing envelope that the top was routed against | `pompeii_rf-envelope-check` | passes: R23's LEF against the envelope of R23's final views, the views that T21's and T22's ECOs read; R23 keeps R21's cells and wires, and T20 was routed against R21's final views, so here it compares the views with themselves (R15's LEF against R14's global-route views passed for T15) | R23 |
 
 ## Known weaknesses and open work of this pass
 
@@ -172,15 +172,21 @@ case that it must reject (`make own-checks-bad`).
   buffers stay in LVT: in SLVT they took the lanes to -59.7 ps (R22) but
   raised the drop on VDD, which peaks at the north edge among them, from
   0.47% to 0.56%.
-* The top's paths through the lanes miss (T21: the result valids into the
-  broadcast copies' clock-gate enables -164.7 ps at SS at sign-off, 94
-  endpoints; T20 -166.5 ps at 396, T15 -198.7 ps at 381). No repair of the
-  top can shorten a lane. Since T20 the six partitions' clock roots share
-  one trunk, so a path between partitions sees the 5% derate on the two
-  branches alone, and `stall`, whose logic sits at the middle of the band,
-  no longer leads. Flat timing reads the same path at -137.7 ps (T21), worse
-  than T20's flat -110.6 ps on another path; why flat timing lost there
-  while the views' timing gained was not traced.
+* The top's paths through the lanes miss (T22: the result valids into the
+  broadcast copies' clock-gate enables -166.3 ps at SS at sign-off, 89
+  endpoints; T21 -164.7 ps at 94, T20 -166.5 ps at 396, T15 -198.7 ps at
+  381). No repair of the top can shorten a lane. Since T20 the six
+  partitions' clock roots share one trunk, so a path between partitions
+  sees the 5% derate on the two branches alone, and `stall`, whose logic
+  sits at the middle of the band, no longer leads. Flat timing reads the
+  same path at -138.1 ps (T22; T21 -137.7 ps), worse than T20's flat
+  -110.6 ps (-91.8 ps on this path): T21's swap ECO put 56 of the top's
+  clock buffers in SLVT, among them the ten delay buffers in front of
+  gen_broadcast[2]'s gates, so the gate's clock arrives 65 ps earlier in
+  flat timing, while the partition register whose clock the port budget
+  counts from keeps its arrival. With the 56 back in LVT, a probe with
+  sign-off's parasitics of T21 read setup -166.2 ps at 259 endpoints
+  (6.14 ns in all) against -164.7 ps at 94, so they stay in SLVT.
 * The partition misses setup by 2.8 ps at one endpoint, `sel_valid[0]`
   into the idle register, whose path is SLVT but for its flip-flop (R23;
   R21 -10.1 ps at 75, R19, on the earlier RTL, -2.9 ps at 9). R23 reached
@@ -196,8 +202,8 @@ case that it must reject (`make own-checks-bad`).
   which `cfg_clk` clocks, miss the one-core-period bound between the clocks
   by 3,463.9 ps at SS (R23) and have no hold check; at the top, the same
   paths through each partition's `scan_en` pin and into the top's own ring
-  miss by 6,770.9 ps at SS at 43 endpoints (T21; T19 4,984.5 ps). T20's
-  slew repair on the global route, whose routing T21 keeps, drove
+  miss by 6,810.3 ps at SS at 43 endpoints (T22; T19 4,984.5 ps). T20's
+  slew repair on the global route, whose buffers T22 keeps, drove
   `scan_en` through a chain of 48 buffers (3.0 ns from the port to
   u_cluster5) instead of a tree. Timing
   these paths against `cfg_clk` needs false paths between the clocks, which
@@ -210,20 +216,23 @@ case that it must reject (`make own-checks-bad`).
   top's M8 of its own net (VDD at 116.44 um, VSS at 118.44 um). R17 had
   removed R16's VDD strap there in its ECO (VDD drop 0.59%); R18 reads
   0.48%.
-* The top passes hold with little to spare (T21: +1.8 ps at SS, a
-  select-hint port into u_cluster4; +6.4 ps at FF). T20 missed by 4.2 ps at
-  FF at 3 endpoints in the arbiter's lane 10 queue, where one gated clock
-  net had grown 19 ps in the route after the hold repair; T21 mends them by
-  their three launching flip-flops in RVT. The ECO's reroute mode, which
-  repairs slew and hold with buffers, stopped twice in its detailed route
-  on a pin without an access point (DRT-1231: a scan flip-flop's SE, then,
-  after those nets were routed again, another's SI), each time after
-  restarting the whole route; its cause in the router was not found, and
-  T21 was made by threshold swaps alone.
+* The top passes hold by 6.4 ps at SS and 6.5 ps at FF (T22; T21 +1.8 ps
+  at SS, a select-hint port into u_cluster4). T20 missed by 4.2 ps at FF at
+  3 endpoints in the arbiter's lane 10 queue, where one gated clock net had
+  grown 19 ps in the route after the hold repair; T21 mends them by their
+  three launching flip-flops in RVT, which T22 keeps.
+* The ECO's detailed router stops with DRT-1231 (a pin without an access
+  point) when the wires of the unchanged nets are kept: at the same scan
+  flip-flop's SE pin (u_arbiter lane 8, queue entry 3, request bit 9) in
+  T21's reroute ECO and in T22's first route, whose edits lay elsewhere
+  (T21's second try stopped at another's SI pin). Its cause in the router
+  was not found. T22 was routed with every net's wires taken, from the
+  global routes, which takes as long as the route stage (1 h 46 min on 14
+  threads).
 * The top's clock slew misses lie at gated leaves in the band, whose
-  global routes run two to four times their half-perimeter (T21, T20's
-  tree: 63 clock pins over 60 ps at sign-off, 112.9 ps at TT; T19 95 pins,
-  168.0 ps). A wire-length repair of the clock nets
+  global routes run two to four times their half-perimeter (T22, T20's
+  tree routed again: 55 clock pins over 60 ps at sign-off, 112.4 ps at TT;
+  T21 63 pins, 112.9 ps; T19 95 pins, 168.0 ps). A wire-length repair of the clock nets
   and clock routing from M2 made it worse in a probe; the band's congestion
   and the spread of each gated group are the causes left to treat.
 * The grid's stacks from the top's M9 straps to the partitions' M6 straps
@@ -239,21 +248,18 @@ case that it must reject (`make own-checks-bad`).
   width, M8 length and area) at the stacks on the partitions' east and west
   edges, where the mending ECO had put M8-to-M9 vias beside pdngen's
   arrays; a third script (`flow/retired/grid_via8_eco.tcl`) removed them,
-  and T21's DRC passes on the 266 of 1,326 windows that sign-off draws
+  and T21's and T22's DRC passes on the 266 of 1,326 windows that sign-off draws
   (T15: V8.AUX.1 at 23; T19: M7.W.2 at 364). The script's own check finds
   no pair of V8 cuts closer than 0.045 um anywhere on the die.
-* The top's drop misses at full load (T21: 1.82% on VDD, 2.14% on VSS
+* The top's drop misses at full load (T22 and T21: 1.82% on VDD, 2.14% on VSS
   against 1.8%, at u_cluster1; T20 1.79% and 2.10%, T19 1.84% and 2.42%).
   R23's partitions draw 35.86 mW each against R21's 35.19 mW, which takes
   VDD just past the limit. Most of the drop lies in the M8 and M9 mesh
   between the 50 um bumps.
-* The top's slew misses at 78 pins at SS (T21; T20 87; T19 67): long wires
-  repaired on the global route whose detailed routes are longer. T21's
-  drivers of those nets are in SLVT, which mended only the marginal ones;
-  the rest need buffers and a new route, which the ECO's reroute mode could
-  not finish (see hold above). The sign-off run also lists 2,461 ports wired
-  to partition pins or logic with no buffer between, under the same open
-  item.
+* The top's slew passes at every corner (T22; T21 78 pins over 0.32 ns at
+  SS, T19 67): the 28 nets with a pin over 300 ps at SS each have a
+  repeater halfway to their far pins. The sign-off run lists 2,461 ports
+  wired to partition pins or logic with no buffer between (open).
 * `make handoff` was not run on T21 or T20. It built every view of both levels from T19 and R21's final
   databases. Its pin check (4,007 and 2,775 pins against the GDS labels and
   the placed order) and its read check (the top's netlist linked against the
