@@ -335,8 +335,11 @@ on both levels and then every own check and its bad case. The partition is
 built first, to its threshold-swap ECO and its final views; the top is then
 built from synthesis against those views (T16's recipe), checked against the
 partition's routing envelope and GDS, finished, and given its threshold-swap
-ECO (`pompeii_rf-eco`, about 20 minutes with its report and GDS for T21),
-whose result sign-off judges. Run in sequence, the two
+ECO (`pompeii_rf-eco`, about 20 minutes with its report and GDS for T21)
+and then its repeater ECO (`pompeii_rf-eco-repeat`, which routes every net
+again: 1 h 46 min on fourteen threads for T22, with
+`POMPEII_RF_ROUTE_THREADS=14`; the default is twelve), whose result
+sign-off judges. Run in sequence, the two
 levels take longer than a working day on this machine: the partition's
 detailed route took 2 h 49 min on twelve threads (R21), and the top from its
 floorplan to its finish about 5 hours (T20: to the tree 25 minutes, the
