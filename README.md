@@ -260,14 +260,15 @@ case that it must reject (`make own-checks-bad`).
   SS, T19 67): the 28 nets with a pin over 300 ps at SS each have a
   repeater halfway to their far pins. The sign-off run lists 2,461 ports
   wired to partition pins or logic with no buffer between (open).
-* `make handoff` was not run on T21 or T20. It built every view of both levels from T19 and R21's final
-  databases. Its pin check (4,007 and 2,775 pins against the GDS labels and
-  the placed order) and its read check (the top's netlist linked against the
-  partition's LEF and Liberty at three corners) pass. Its timing check
-  fails: against flat timing, the partition's Liberty model reads setup up
-  to 269.9 ps optimistic at SS (at `cfg_rst_n` and the lanes' pins) and hold
-  from -84.9 to +100.7 ps, against its 10 ps margin (T15 and R15: 276.8 ps,
-  -91.8 to +59.0 ps), since OpenROAD's timing
+* `make handoff` built every view of both levels from T22's and R23's
+  final databases. Its pin check (4,007 and 2,775 pins against the GDS
+  labels and the placed order) and its read check (the top's netlist linked
+  against the partition's LEF and Liberty at three corners) pass. Its timing
+  check fails: against flat timing, the partition's Liberty model reads
+  setup up to 259.8 ps optimistic at SS (at `cfg_rst_n` and the lanes'
+  pins) and hold from -63.1 to +101.4 ps, against its 10 ps margin (T19 and
+  R21: 269.9 ps, -84.9 to +100.7 ps; T15 and R15: 276.8 ps, -91.8 to +59.0
+  ps), since OpenROAD's timing
   model keeps one delay per arc and scalar setup and hold at the ports. The
   top's sign-off with the Liberty views is therefore no substitute for
   flat timing, which the own checks run.
@@ -352,9 +353,9 @@ partition is routed (T15's recipe).
 `make handoff` builds the hand-off views of both levels (GDS, LEF, Liberty
 at SS, TT and FF, netlist, SPEF, SDC by mode) from the final databases and
 runs their checks (`make handoff-checks-bad` shows each check rejecting its
-bad case). It was last run on T19 and R21 (not on T20, T21 or R23): its pin and read checks pass and its timing check
-fails (see the weaknesses above); the partition's views took five minutes
-and the top's, with the checks, about 20 minutes on three threads.
+bad case). It was last run on T22 and R23: its pin and read checks pass and
+its timing check fails (see the weaknesses above); both levels' views and
+the checks took about 21 minutes.
 
 Other targets: `make model` (both Murphi models, about four minutes),
 `make rf_cluster-route`, `make rf_cluster-views`, `make pompeii_rf-route`,
