@@ -269,7 +269,9 @@ interface, section Rules for the scheduler and the execution units.
        cluster.
    * - R4
      - The results of one slice number at most n + 8 in any n consecutive
-       cycles.
+       cycles. Results that break it raise the write-buffer stall at 10
+       entries; the buffer then takes five more cycles of two results, and
+       in a sixth it drops the result of unit 2c+1.
    * - R5
      - Only registers written since power-up are read, and none whose result
        was still in a write buffer at a core reset.

@@ -257,7 +257,9 @@ traffic.
        results in any n consecutive cycles (B = 8).
      - The write buffer may reach its high-water mark, which raises
        ``stall`` (see below). A result that finds the buffer full is dropped
-       without a count, and its register keeps its old main-file value.
+       without a count, and its register keeps its old main-file value: a
+       main-file read of it returns the older result, while the bypass
+       levels and the register caches take the dropped result as any other.
    * - R5. Only registers that have been written since the block was powered
        are read, and no register is read whose result was still in a write
        buffer at a core reset.
@@ -414,7 +416,10 @@ It rises for exactly these reasons:
 * Port contention. A queued main-file read would miss its deadline (see
   Arbitration). Counted by the top's contention counter.
 * Write-buffer high-water mark. A partition's write buffer holds 10 or more
-  entries after an edge. ``stall`` is high in the next cycle.
+  entries after an edge. ``stall`` is high in the next cycle. From an edge
+  that leaves 10 entries, the buffer takes five more cycles of two results
+  each; in a sixth such cycle it drops a result (see Main-file writes and
+  forwarding).
 * Core reset. ``stall`` is high while the core reset synchronizer holds the
   core in reset, and low from the first cycle after the core reset ends
   unless another reason holds.
@@ -464,7 +469,12 @@ Main-file writes and forwarding
 
 A result of the cluster's own units enters its write buffer at the edge that
 ends its arrival cycle. The buffer has 16 entries and drains one entry a
-cycle, oldest first, into both macros of the slice. An entry whose register
+cycle, oldest first, into both macros of the slice. The entry that drains at
+an edge keeps its place until that edge and is not refilled there, so the
+results of an edge take only the entries that were free before it, that of
+unit 2c first: a buffer that holds 15 entries before an edge takes one result
+at that edge and drops the second, and no buffer holds more than 15 entries
+after an edge. An entry whose register
 has a newer entry in the buffer is drained without a macro write. A read
 compares its address with every buffer entry, the one draining at the same
 edge included, at the edge where the macro captures its address, and takes

@@ -182,14 +182,22 @@ derived together.
   reach. Legal traffic does not raise the write-buffer stall.
 * Traffic that breaks the limit grows the buffer by at most one entry a cycle
   (two in, one out), so the first edge above the bound shows 10 entries and 6
-  remain free.
+  are free.
+* The entry that drains at an edge is not refilled at that edge, because a
+  read that compares its address at that edge may still select it. The
+  results of an edge therefore take only the entries free before it, and no
+  edge leaves more than 15 entries: of the 6 free entries, 5 can fill.
 * After ``stall`` rises, no operation leaves O8, but the operations already
-  delivered still produce results. The six free entries hold six cycles of
-  them at the peak of two results a cycle, and any number at one a cycle or
-  less because the drain keeps pace.
-* B = 8 is the largest limit that keeps B + 1 below the mark with these six
-  entries in reserve. The 9 legal entries, the mark at 10 and the 6 above it
-  make up the 16.
+  delivered still produce results. The buffer holds five cycles of them at
+  the peak of two results a cycle, and any number at one a cycle or less
+  because the drain keeps pace. In a sixth cycle at the peak it takes the
+  result of unit 2c and drops that of unit 2c+1 (the ``wb_burst`` run drives
+  three such cycles).
+* B = 8 is the largest limit that keeps B + 1 below the mark. The 9 legal
+  entries, the mark at 10 and the 6 above it make up the 16. The reserve
+  after the mark was meant as six cycles of peak results, one for each free
+  entry; the buffer as built gives five, because the draining entry's place
+  is not reused at its own edge. This is listed among the known weaknesses.
 
 A result that finds the buffer full is dropped, as rule R4 states. The ring
 has no field that counts such drops.
@@ -846,7 +854,8 @@ Run                     Traffic and result
 ``hot_slice``           misses crowd one slice, deadline stalls
 ``reuse``               reallocation at the shortest legal distance
 ``wb_burst``            results at and beyond the burst limit, reads on the drain
-                        edge
+                        edge, results dropped at a full buffer and main-file
+                        reads of their registers
 ``core_reset``          core reset alone in mid-traffic, with clusters disabled;
                         a capture in a core reset after an odd number of
                         captures is dropped (DR-19)

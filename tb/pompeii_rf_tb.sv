@@ -786,7 +786,7 @@ module pompeii_rf_tb;
   function automatic bit write_ok(logic [8:0] p);
     return model.reg_readers[p] == 0 && !planned(p) && !training_conflict(p) && !booked_later(p) &&
            model.reg_hint_pending[p] == 0 && !(rc_window_on && model.pred_used(rc_window_cluster, p)) &&
-           !(cold_keep && model.in_cache(cold_cluster, p));
+           !(cold_keep && model.in_cache(cold_cluster, p)) && !model.drop_waiting(p);
   endfunction
 
   function automatic void plan_one(int u, logic [8:0] p);
@@ -852,7 +852,10 @@ module pompeii_rf_tb;
       if (mode != MODE_BURST || !model.burst_allowed[d]) begin
         while (want > 0 && !model.burst_ok(d, want)) want--;
       end
-      while (want > 0 && model.wb_size(d) - int'(model.wb_size(d) > 0) + want > WB_DEPTH) want--;
+      // The entry that drains at the edge is not refilled there
+      if (!model.wb_overflow_ok[d]) begin
+        while (want > 0 && model.wb_size(d) + want > WB_DEPTH) want--;
+      end
 
       // A promised result takes the place of one of the slice's results
       if (booked > 0) begin
@@ -1012,9 +1015,18 @@ module pompeii_rf_tb;
   endfunction
 
   // Misses timed so that the macro captures the address on the edge where the
-  // newest buffer entry of that register drains, or while it still waits
+  // newest buffer entry of that register drains, or while it still waits.
+  // A register whose newest result was dropped at a full buffer comes first.
   function automatic int pick_miss_drain(int c, int d);
     int target;
+    foreach (model.drop_log[k]) begin
+      logic [8:0] p;
+      p = model.drop_log[k];
+      if (int'(p[8:6]) != d || !readable_slice(d) || !model.reg_readable[p] || planned(p) ||
+          model.in_broadcast(p) || booked_later(p)) continue;
+      if (model.cfg_rc[c] && model.in_cache(c, p)) continue;
+      return int'(p);
+    end
     target = model.stall_expected() ? 3 : 2;
     for (int step = 0; step < 3; step++) begin
       for (int k = 0; k < model.wb_size(d); k++) begin
@@ -3153,6 +3165,7 @@ module pompeii_rf_tb;
 
   task automatic run_wb_burst();
     longint high_before;
+    longint drops_before;
     start_up();
     traffic_defaults();
     init_registers();
@@ -3194,7 +3207,25 @@ module pompeii_rf_tb;
       model.burst_allowed[d] = 0;
       require(model.cov_high_water - high_before, 2, $sformatf("high-water cycles of slice %0d", d));
     end
+
+    // Past the buffer's size: two results a cycle fill slice 0's buffer to 15
+    // entries after 14 cycles. The entry that drains at an edge is not
+    // refilled there, so in each of the next three cycles the buffer takes the
+    // result of unit 0 and drops that of unit 1, whose register keeps its
+    // older main-file value. Misses into slice 0 then read those registers
+    // from the main file. Slice 0 is the partition that the partition's own
+    // sign-off bench observes.
+    hot_slice    = 0;
+    drops_before = model.cov_wb_drops;
+    model.burst_allowed[0]  = 1;
+    model.wb_overflow_ok[0] = 1;
+    burst_phase(0, 17, 17, 0);
+    wait_cycles(40);
+    model.burst_allowed[0]  = 0;
+    model.wb_overflow_ok[0] = 0;
+    require(model.cov_wb_drops - drops_before, 3, "results dropped at a full buffer");
     drain();
+    require(model.cov_dropped_reads, 3, "main-file reads after a drop");
     require(model.cov_high_water, 10, "high-water cycles");
     require(model.cov_burst_breaks, 5, "cycles beyond the burst limit");
     require(model.cov_drain_edge, 10, "reads on the drain edge");

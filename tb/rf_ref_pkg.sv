@@ -247,8 +247,13 @@ package rf_ref_pkg;
   class rf_ref;
     longint      cycle;
 
-    // Register state: the newest accepted result of each register
+    // Register state: the newest accepted result of each register, and the
+    // value that a main-file read returns, which is the newest result that
+    // entered the write buffer (they differ after a result was dropped at a
+    // full buffer, rule R4)
     logic [63:0] reg_value         [REGS];
+    logic [63:0] mf_value          [REGS];
+    bit          reg_dropped       [REGS];
     bit          reg_readable      [REGS];
     longint      reg_written_at    [REGS];
     int          reg_readers       [REGS];
@@ -323,6 +328,11 @@ package rf_ref_pkg;
     int          burst_level   [CLUSTERS];
     bit          burst_allowed [CLUSTERS];
 
+    // Slices whose write buffer the bench fills on purpose, so that a result
+    // may find it full
+    bit          wb_overflow_ok [CLUSTERS];
+    logic [8:0]  drop_log [$];
+
     // Registers with two entries in their write buffer at once, and the older value
     bit          reg_double    [REGS];
 
@@ -339,6 +349,8 @@ package rf_ref_pkg;
     longint      cov_macro_reads;
     longint      cov_high_water;
     longint      cov_burst_breaks;
+    longint      cov_wb_drops;
+    longint      cov_dropped_reads;
     longint      cov_bypass1;
     longint      cov_bypass2;
     longint      cov_cache_hits;
@@ -390,9 +402,12 @@ package rf_ref_pkg;
     endfunction
 
     function void power_on();
+      drop_log.delete();
       cycle = 0;
       for (int p = 0; p < REGS; p++) begin
         reg_value[p]         = '0;
+        mf_value[p]          = '0;
+        reg_dropped[p]       = 0;
         reg_readable[p]      = 0;
         reg_written_at[p]    = -1000;
         reg_readers[p]       = 0;
@@ -410,6 +425,7 @@ package rf_ref_pkg;
         slice_dead[c]    = 0;
         burst_level[c]   = 0;
         burst_allowed[c] = 0;
+        wb_overflow_ok[c] = 0;
         race_select[c]   = 0;
         for (int q = 0; q < 4; q++) begin
           next_role[c][q]   = 0;
@@ -448,6 +464,8 @@ package rf_ref_pkg;
       cov_macro_reads     = 0;
       cov_high_water      = 0;
       cov_burst_breaks    = 0;
+      cov_wb_drops        = 0;
+      cov_dropped_reads   = 0;
       cov_bypass1         = 0;
       cov_bypass2         = 0;
       cov_cache_hits      = 0;
@@ -517,6 +535,21 @@ package rf_ref_pkg;
       hint_open = 0;
       deadline       = 0;
       cnt_contention = '0;
+    endfunction
+
+    // A dropped result leaves the list once a main-file read has fetched its
+    // register's older value, or once the register is written again
+    function void forget_drop(logic [8:0] p);
+      for (int k = drop_log.size() - 1; k >= 0; k--) begin
+        if (drop_log[k] == p) drop_log.delete(k);
+      end
+    endfunction
+
+    function bit drop_waiting(logic [8:0] p);
+      foreach (drop_log[k]) begin
+        if (drop_log[k] == p) return 1;
+      end
+      return 0;
     endfunction
 
     // QUERIES
@@ -1073,9 +1106,14 @@ package rf_ref_pkg;
               cov_cache_hits++;
               if (hit_hint[c][entry] < 0) hit_hint[c][entry] = int'(g.hint[q]);
             end else begin
-              g.kind[q] = SRC_MISS;
+              g.kind[q]  = SRC_MISS;
+              g.value[q] = mf_value[p];
               cnt[c].miss++;
               cov_misses++;
+              if (reg_dropped[p]) begin
+                cov_dropped_reads++;
+                forget_drop(p);
+              end
               misses.push_back(q);
               if (slice_dead[int'(p[8:6])]) begin
                 g.value[q] = '0;
@@ -1299,6 +1337,12 @@ package rf_ref_pkg;
         if (found < 0 && reg_double[captured[k].tag]) cov_double_drained++;
       end
       for (int d = 0; d < CLUSTERS; d++) begin
+        int room;
+
+        // The entry that drains at this edge keeps its place until the edge,
+        // so the results of the edge fill only what the entries held before
+        // it leave free, unit 2c first
+        room = WB_DEPTH - wb[d].size();
         if (wb[d].size() != 0) begin
           wb[d].drop();
           drained_per_slice[d] = 1;
@@ -1310,12 +1354,21 @@ package rf_ref_pkg;
             for (int i = 0; i < wb[d].size(); i++) begin
               if (wb[d].at(i).tag == res_t[u]) older = i;
             end
-            reg_double[res_t[u]] = older >= 0;
-            if (wb[d].size() < WB_DEPTH) begin
+            if (room > 0) begin
+              reg_double[res_t[u]] = older >= 0;
               wb[d].push(wb_entry_t'{tag: res_t[u], data: res_d[u]});
+              mf_value[res_t[u]]    = res_d[u];
+              reg_dropped[res_t[u]] = 0;
+              forget_drop(res_t[u]);
+              room--;
             end else begin
-              bench_fail("stimulus", $sformatf("cycle %0d: result for register %0d finds the write buffer of slice %0d full",
-                                               cycle, res_t[u], d));
+              reg_dropped[res_t[u]] = 1;
+              drop_log.push_back(res_t[u]);
+              cov_wb_drops++;
+              if (!wb_overflow_ok[d]) begin
+                bench_fail("stimulus", $sformatf("cycle %0d: result for register %0d finds the write buffer of slice %0d full",
+                                                 cycle, res_t[u], d));
+              end
             end
           end
         end
