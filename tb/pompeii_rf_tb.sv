@@ -1014,19 +1014,26 @@ module pompeii_rf_tb;
     return -1;
   endfunction
 
+  // A register whose newest result was dropped at a full buffer, which
+  // cluster c would read from the main file, or -1
+  function automatic int pick_dropped(int c, int d);
+    foreach (model.drop_log[k]) begin
+      logic [8:0] p;
+      p = model.drop_log[k];
+      if ((d >= 0 && int'(p[8:6]) != d) || !readable_slice(int'(p[8:6])) || !model.reg_readable[p] || planned(p) ||
+          model.in_broadcast(p) || booked_later(p)) continue;
+      if (model.cfg_rc[c] && model.in_cache(c, p)) continue;
+      return int'(p);
+    end
+    return -1;
+  endfunction
+
   // Misses timed so that the macro captures the address on the edge where the
   // newest buffer entry of that register drains, or while it still waits.
   // A register whose newest result was dropped at a full buffer comes first.
   function automatic int pick_miss_drain(int c, int d);
     int target;
-    foreach (model.drop_log[k]) begin
-      logic [8:0] p;
-      p = model.drop_log[k];
-      if (int'(p[8:6]) != d || !readable_slice(d) || !model.reg_readable[p] || planned(p) ||
-          model.in_broadcast(p) || booked_later(p)) continue;
-      if (model.cfg_rc[c] && model.in_cache(c, p)) continue;
-      return int'(p);
-    end
+    if (d >= 0 && pick_dropped(c, d) >= 0) return pick_dropped(c, d);
     target = model.stall_expected() ? 3 : 2;
     for (int step = 0; step < 3; step++) begin
       for (int k = 0; k < model.wb_size(d); k++) begin
@@ -1088,8 +1095,11 @@ module pompeii_rf_tb;
       MISS_SPREAD: d = readable_nth(int'((c + 1 + k + cyc) % n));
       MISS_HOT:    d = (chance(hot_pct) && readable_slice(hot_slice)) ? hot_slice : readable_nth(int'($urandom() % n));
       MISS_DRAIN: begin
-        d = -1;
-        for (int i = 0; i < CLUSTERS; i++) begin
+        // The slice of a dropped result that this cluster can miss on first
+        d = pick_dropped(c, -1);
+        if (d >= 0) d = d / 64;
+        if (d >= 0 && miss_budget[d] <= 0) d = -1;
+        for (int i = 0; i < CLUSTERS && d < 0; i++) begin
           int e;
           e = (hot_slice + i) % CLUSTERS;
           if (readable_slice(e) && miss_budget[e] > 0) begin
@@ -3213,17 +3223,27 @@ module pompeii_rf_tb;
     // refilled there, so in each of the next three cycles the buffer takes the
     // result of unit 0 and drops that of unit 1, whose register keeps its
     // older main-file value. Misses into slice 0 then read those registers
-    // from the main file. Slice 0 is the partition that the partition's own
-    // sign-off bench observes.
+    // from the main file, each from a cluster whose cache does not hold it;
+    // the other misses move to slice 3, so that slice 0's ports stay free for
+    // them, and slices 3 and 5 write one result a cycle, whose insertions
+    // evict cache entries until every dropped register has been read. Slice 0
+    // is the partition that the partition's own sign-off bench observes.
     hot_slice    = 0;
     drops_before = model.cov_wb_drops;
     model.burst_allowed[0]  = 1;
     model.wb_overflow_ok[0] = 1;
     burst_phase(0, 17, 17, 0);
+    hot_slice = 3;
+    burst_want[3] = 1;
+    burst_want[5] = 1;
     wait_cycles(40);
+    for (int i = 0; i < 400 && model.drop_log.size() != 0; i++) wait_cycles(1);
+    burst_want[3] = 0;
+    burst_want[5] = 0;
     model.burst_allowed[0]  = 0;
     model.wb_overflow_ok[0] = 0;
     require(model.cov_wb_drops - drops_before, 3, "results dropped at a full buffer");
+    require(model.cov_wb_drops - drops_before - model.drop_log.size(), 3, "dropped results' registers read");
     drain();
     require(model.cov_dropped_reads, 3, "main-file reads after a drop");
     require(model.cov_high_water, 10, "high-water cycles");
