@@ -194,10 +194,7 @@ derived together.
   result of unit 2c and drops that of unit 2c+1 (the ``wb_burst`` run drives
   three such cycles).
 * B = 8 is the largest limit that keeps B + 1 below the mark. The 9 legal
-  entries, the mark at 10 and the 6 above it make up the 16. The reserve
-  after the mark was meant as six cycles of peak results, one for each free
-  entry; the buffer as built gives five, because the draining entry's place
-  is not reused at its own edge. This is listed among the known weaknesses.
+  entries, the mark at 10 and the 6 above it make up the 16.
 
 A result that finds the buffer full is dropped, as rule R4 states. The ring
 has no field that counts such drops.

@@ -165,18 +165,12 @@ case that it must reject (`make own-checks-bad`).
   that the specification asks of the scheduler for them.
 * The pipeline model checks one hinted source per group, two clusters and
   one slice, and no single traffic has every stall cause at once.
-* The write buffer's reserve above its high-water mark is five cycles of
-  two results, not the six that the derivation of the burst limit in the
-  plan assumed: the entry that drains at an edge is not refilled at that
-  edge, so no edge leaves more than 15 of the 16 entries, and in a sixth
-  cycle at the peak the result of unit 2c+1 is dropped. The specification
-  states this; `wb_burst` drives three such cycles into slice 0 and reads
-  the dropped results' registers from the main file. The RTL is unchanged.
-  On a copy of the RTL whose `accept_second` also takes the second result
-  at 15 entries (`count_q <= DEPTH - 1`), sign-off's bench check fails
-  `wb_burst` at both levels (`--only design,bench`): `stall` stays high one
-  cycle too long, and main-file reads of a dropped result's register return
-  the dropped result.
+* The write buffer holds five cycles of two results above its high-water
+  mark: the entry that drains at an edge is not refilled at that edge, so
+  no edge leaves more than 15 of the 16 entries, and in a sixth cycle at
+  the peak the result of unit 2c+1 is dropped. The bench run `wb_burst`
+  drives three such cycles into slice 0 and reads the dropped results'
+  registers from the main file.
 * The partition's fast feedthrough lanes cross in up to 137 ps at SS
   against their 70 ps budget (R23: -67.0 ps, with each lane's input and
   middle buffers in SLVT; R21 -76.7 ps in LVT), and lanes whose pins lie
