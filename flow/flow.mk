@@ -97,11 +97,17 @@ RF_ECO_SWAPS ?= *u_icg:ICGx1_ASAP7_75t_L feed_*_in_buffer_*:BUFx12f_ASAP7_75t_SL
 # those paths after the resizer (R22: 208 swaps; in a probe, setup at SS from 49 register endpoints
 # at -6.4 ps to 1 at -2.8 ps, hold unchanged at every corner).
 RF_ECO_POST_SWAPS ?= $(RF_ROOT)/flow/rf_cluster/eco_post_swaps.txt
+# In shift, scan_en's paths into the ring's scan flops and clock gates, which cfg_clk clocks, miss the
+# bound between the clocks by the shift budget (listed in signoff/pending); their data path is the
+# input buffer and the scan-enable tree, which the functional mode of the resizer does not time.
+# The buffers that drive those pins go to SLVT.
+RF_ECO_FAST_PINS ?= u_ring.*/SE
 RF_CLUSTER_ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(RF_ROOT)/flow/rf_cluster/config.mk \
 	WORK_HOME=$(RF_CLUSTER_WORK) FLOW_VARIANT=$(RF_ECO_VARIANT) \
 	NUM_CORES=4 DONT_USE_CELLS='$(RF_DONT_USE)' RF_ECO_MODE=$(RF_ECO_MODE) \
-	RF_ECO_SDC='$(RF_ECO_SDC)' RF_ECO_SWAPS='$(RF_ECO_SWAPS)' RF_ECO_POST_SWAPS='$(RF_ECO_POST_SWAPS)'
+	RF_ECO_SDC='$(RF_ECO_SDC)' RF_ECO_SWAPS='$(RF_ECO_SWAPS)' RF_ECO_POST_SWAPS='$(RF_ECO_POST_SWAPS)' \
+	RF_ECO_FAST_PINS='$(RF_ECO_FAST_PINS)'
 
 .PHONY: rf_cluster-eco rf_cluster-eco-probe rf_cluster-eco-input
 # RF_ECO_PARASITICS names a sign-off run's parasitics folder, whose SS.spef and FF.spef the edits then

@@ -122,8 +122,14 @@ POMPEII_RF_FINAL_VARIANT = eco_repeat
 # parasitics (their paths keep about 1 ns of setup).
 POMPEII_RF_ECO_MODE ?= swap
 POMPEII_RF_ECO_SWAPS = $(foreach b,8 10 11,u_arbiter.gen_lane?10?.u_queue.gen_entry?4?.request_q?$(b)??_DFF_P_:SDFHx1_ASAP7_75t_R)
+# In shift, scan_en's paths into the partitions' scan_en pins and into the top's ring chain and ring
+# clock gates, which cfg_clk clocks, miss the bound between the clocks by the shift budget (listed in
+# signoff/pending). The flow's constraints give scan_en's paths the shift period, so the resizer
+# leaves them alone; the buffers that drive those pins go to SLVT (RF_ECO_FAST_PINS in
+# flow/common/eco.tcl), the hold buffers excepted.
+POMPEII_RF_ECO_FAST_PINS = u_cluster*/scan_en u_ring.*/SE
 POMPEII_RF_ECO_ARGS = FLOW_VARIANT=eco RF_ECO_MODE=$(POMPEII_RF_ECO_MODE) RF_ECO_SLEW_SWAPS=1 \
-                      RF_ECO_SWAPS='$(POMPEII_RF_ECO_SWAPS)' 
+                      RF_ECO_SWAPS='$(POMPEII_RF_ECO_SWAPS)' RF_ECO_FAST_PINS='$(POMPEII_RF_ECO_FAST_PINS)' 
 POMPEII_RF_ECO_ORFS = $(POMPEII_RF_ORFS) $(POMPEII_RF_ECO_ARGS)
 
 .PHONY: pompeii_rf-eco pompeii_rf-eco-input pompeii_rf-eco-probe
@@ -156,8 +162,9 @@ pompeii_rf-eco-probe: pompeii_rf-eco-input
 # A second ECO on the swap ECO's finished database, in a variant of its own (eco_repeat), which
 # sign-off, the own checks and the hand-off read. Each net with a pin over 300 ps at the slow corner,
 # with the flow's extraction of that database, gets one buffer halfway from its driver to the centre
-# of those pins (RF_ECO_MODE=repeat in flow/common/eco.tcl); the new and changed nets and those of
-# the cells abutting a new buffer are routed again, with the route's thread count. It starts from
+# of those pins (RF_ECO_MODE=repeat in flow/common/eco.tcl). RF_ECO_ROUTE_ALL=1 then removes the
+# wires of every signal net, and the detailed router routes all of them again from the global
+# routes, with the route's thread count. It starts from
 # the swap ECO's files as they are, so it runs after pompeii_rf-eco (which `make signoff` runs
 # first) without running it again.
 POMPEII_RF_REPEAT      = $(POMPEII_RF_WORK)/results/asap7/pompeii_rf/eco_repeat
@@ -213,3 +220,30 @@ RF_PROBE_CLOCK_WIRE ?=
 pompeii_rf-clock-probe:
 	$(POMPEII_RF_ORFS_AT)2 $(POMPEII_RF_EARLY) run RUN_SCRIPT=$(CURDIR)/flow/pompeii_rf/clock_probe.tcl \
 	  RF_PROBE_CLOCK_WIRE=$(RF_PROBE_CLOCK_WIRE) RUN_LOG_NAME_STEM=4_clock_probe_$(or $(RF_PROBE_CLOCK_WIRE),none)
+
+# Scan-enable probe on the tree database: each partition's scan_en pin traced back to the port, at
+# placement parasitics, on a global route and after the slew and wire repair of the repair hook on
+# the global route (flow/common/scan_en_probe.tcl; report only)
+.PHONY: pompeii_rf-scan-en-probe
+pompeii_rf-scan-en-probe:
+	$(POMPEII_RF_ORFS) $(POMPEII_RF_EARLY) run RUN_SCRIPT=$(CURDIR)/flow/common/scan_en_probe.tcl \
+	  RUN_LOG_NAME_STEM=4_scan_en_probe
+
+# The stall cone's buffer removal takes the cone's buffers only (flow/pompeii_rf/stall_cone_check.tcl);
+# the bad case gives remove_buffers instance objects, with which it removes every buffer, and must stop
+.PHONY: pompeii_rf-stall-cone-check pompeii_rf-stall-cone-check-bad
+pompeii_rf-stall-cone-check:
+	$(POMPEII_RF_ORFS) $(POMPEII_RF_EARLY) run RUN_SCRIPT=$(CURDIR)/flow/pompeii_rf/stall_cone_check.tcl \
+	  RUN_LOG_NAME_STEM=3_stall_cone_check
+
+pompeii_rf-stall-cone-check-bad:
+	mkdir -p $(POMPEII_RF_WORK)/stall_cone_bad
+	sed 's/remove_buffers {\*}$$names/remove_buffers [get_cells $$names]/' flow/pompeii_rf/stall_cone.tcl \
+	  > $(POMPEII_RF_WORK)/stall_cone_bad/stall_cone.tcl
+	! cmp -s flow/pompeii_rf/stall_cone.tcl $(POMPEII_RF_WORK)/stall_cone_bad/stall_cone.tcl
+	@if $(POMPEII_RF_ORFS) $(POMPEII_RF_EARLY) run RUN_SCRIPT=$(CURDIR)/flow/pompeii_rf/stall_cone_check.tcl \
+	  RF_STALL_CONE_SCRIPT=$(POMPEII_RF_WORK)/stall_cone_bad/stall_cone.tcl RUN_LOG_NAME_STEM=3_stall_cone_check_bad; then \
+	  echo "stall cone check accepted a removal of every buffer"; exit 1; \
+	else \
+	  echo "stall cone check rejected a removal of every buffer, as expected"; \
+	fi

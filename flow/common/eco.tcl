@@ -144,6 +144,59 @@ if {$mode eq "swap"} {
     }
     puts "ECO: $matched instances matching $name swapped to $master as listed"
   }
+  # RF_ECO_FAST_PINS names pins (get_pins patterns) whose driving chain of buffers and inverters,
+  # traced back from each pin to a port or to the first cell that is neither, goes to SLVT: paths
+  # that the resizer's constraints leave alone, such as scan_en's in shift (the partition's ECO
+  # holds scan_en low, the top's gives it the shift period). At least one pin must match, and each pin's chain
+  # must reach a port. The resizer's hold buffers (hold*) on such a chain keep their flavour, since
+  # they are there for the hold checks of the same net's other loads.
+  set fast_pins [eco_env RF_ECO_FAST_PINS ""]
+  if {$fast_pins ne ""} {
+    set pins [get_pins -quiet $fast_pins]
+    if {[llength $pins] == 0} {
+      error "ECO swap: RF_ECO_FAST_PINS matches no pin"
+    }
+    set fast {}
+    foreach pin $pins {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      set reached 0
+      while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]] > 0} {
+          set reached 1
+          break
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver $iterm
+            break
+          }
+        }
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} break
+        dict set fast [$inst getName] $inst
+        set net NULL
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} {
+            set net [$iterm getNet]
+            break
+          }
+        }
+      }
+      if {!$reached} {
+        error "ECO swap: the driving chain of [get_full_name $pin] ends before a port"
+      }
+    }
+    set swapped 0
+    dict for {name inst} $fast {
+      set master [[$inst getMaster] getName]
+      if {[string match hold* $name] || ![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base]} continue
+      listed_swap $inst ${base}_ASAP7_75t_SL
+      incr swapped
+    }
+    puts "ECO: [llength $pins] pins of RF_ECO_FAST_PINS, [dict size $fast] cells on their chains, $swapped to SLVT"
+  }
   # RF_ECO_SLEW_SWAPS=1 first puts the driver of every net that misses the slew limit above in its
   # faster flavour (RVT to SLVT, LVT to SLVT), in up to three rounds; flip-flops and clock gates are
   # left alone

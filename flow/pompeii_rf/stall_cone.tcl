@@ -16,6 +16,16 @@ proc stall_cone_sequential {inst} {
   return [string match *DFF* [[$inst getMaster] getName]]
 }
 
+proc stall_cone_buffer_count {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc place_stall_cone {port_name gap_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -66,9 +76,18 @@ proc place_stall_cone {port_name gap_um} {
   if {[llength $pins_x] < 2} {
     utl::error FLW 153 "the $port_name cone meets [llength $pins_x] partition pins"
   }
+  # remove_buffers takes instance names; given anything it cannot match (as a list of instance
+  # objects), it removes every buffer of the design, the scan-enable tree and the port buffers among
+  # them. The count of buffers afterwards confirms that only the cone's went.
   if {[llength $buffers]} {
     estimate_parasitics -placement
-    remove_buffers [get_cells [lmap inst $buffers {$inst getName}]]
+    set names [lmap inst $buffers {$inst getName}]
+    set before [stall_cone_buffer_count $block]
+    remove_buffers {*}$names
+    set removed [expr {$before - [stall_cone_buffer_count $block]}]
+    if {$removed != [llength $names]} {
+      utl::error FLW 154 "removing the $port_name cone's [llength $names] buffers removed $removed"
+    }
   }
   # The gates side by side at the middle of the partition pins that the cone meets, just north of
   # the highest of them; the detailed placer legalizes them
