@@ -96,12 +96,22 @@ signoff-rf_cluster:
 signoff-pompeii_rf:
 	signoff run -j 8 signoff/pompeii_rf.toml --out build/signoff/pompeii_rf
 
-own-checks:
+# The stall cone's check reads the top's database before global placement, built against the final views
+own-checks: own-checks-final own-checks-stall-cone
+own-checks-bad: own-checks-final-bad own-checks-stall-cone-bad
+
+own-checks-stall-cone:
+	$(MAKE) --no-print-directory $(SIGNOFF_TOP) pompeii_rf-stall-cone-check
+
+own-checks-stall-cone-bad:
+	$(MAKE) --no-print-directory $(SIGNOFF_TOP) pompeii_rf-stall-cone-check-bad
+
+own-checks-final:
 	$(MAKE) --no-print-directory -k $(SIGNOFF_FINAL) rf_cluster-checks rf_cluster-scan-sim pompeii_rf-scan-sim pompeii_rf-envelope-check pompeii_rf-views-check \
 	  four-state clock-gate-coverage slvt-share flat-timing power-ratios ir-total \
 	  rf_cluster-pin-check pompeii_rf-pin-check mutant-equivalence ring-crossing
 
-own-checks-bad:
+own-checks-final-bad:
 	$(MAKE) --no-print-directory -k rf_cluster-check-bad-floorplan rf_cluster-scan-sim-broken \
 	  pompeii_rf-scan-sim-broken pompeii_rf-envelope-check-bad pompeii_rf-views-check-bad four-state-bad clock-gate-coverage-bad slvt-share-bad flat-timing-bad \
 	  power-ratios-bad ir-total-bad rf_cluster-pin-check-bad pompeii_rf-pin-check-bad mutant-equivalence-bad \
@@ -119,3 +129,4 @@ own-checks-bad:
 -include flow/crossing.mk
 
 .PHONY: help bench model ci ci-top ci-cluster ci-flow rf_cluster-placed-views rf_cluster-grt-views signoff signoff-runs signoff-rf_cluster signoff-pompeii_rf own-checks own-checks-bad
+.PHONY: own-checks-final own-checks-final-bad own-checks-stall-cone own-checks-stall-cone-bad

@@ -905,7 +905,10 @@ it repeater sites. Each partition therefore has two feedthrough buses,
 ``feed_north_*`` (461 lanes, south edge to north edge) and
 ``feed_south_*`` (258 lanes, north edge to south edge), which the partition
 passes straight through and its flow buffers. The top decides which of its
-wires use them.
+wires use them. Each partition's ``scan_en`` pin has a buffer of its own
+beside the pin, on the net of the port's buffer, and is not a leaf of the
+tree that distributes ``scan_en`` to the top's own scan flops and clock
+gates.
 
 We compared the two places for the broadcast registers:
 
