@@ -156,36 +156,15 @@ if {$mode eq "swap"} {
     if {[llength $pins] == 0} {
       error "ECO swap: RF_ECO_FAST_PINS matches no pin"
     }
+    source $::env(RF_FLOW_COMMON)/driver_chain.tcl
     set fast {}
     foreach pin $pins {
-      set net [[sta::sta_to_db_pin $pin] getNet]
-      set reached 0
-      while {$net ne "NULL"} {
-        if {[llength [$net getBTerms]] > 0} {
-          set reached 1
-          break
-        }
-        set driver NULL
-        foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal]} {
-            set driver $iterm
-            break
-          }
-        }
-        if {$driver eq "NULL"} break
-        set inst [$driver getInst]
-        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} break
-        dict set fast [$inst getName] $inst
-        set net NULL
-        foreach iterm [$inst getITerms] {
-          if {[$iterm isInputSignal]} {
-            set net [$iterm getNet]
-            break
-          }
-        }
-      }
+      lassign [driver_chain [sta::sta_to_db_pin $pin]] reached cells
       if {!$reached} {
         error "ECO swap: the driving chain of [get_full_name $pin] ends before a port"
+      }
+      foreach inst $cells {
+        dict set fast [$inst getName] $inst
       }
     }
     set swapped 0

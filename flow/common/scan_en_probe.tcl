@@ -10,14 +10,7 @@ load_design $stage.odb $stage.sdc
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 
-proc probe_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
+source $::env(RF_FLOW_COMMON)/driver_chain.tcl
 
 # Each probed pin's chain back to the port: the buffers, their masters and locations, and the loads
 # of the net that each drives. RF_PROBE_PINS names the pins: the partitions' scan_en pins by default
@@ -27,32 +20,20 @@ proc probe_scan_en {label} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   foreach pin [get_pins $probe_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
+    lassign [driver_chain [sta::sta_to_db_pin $pin]] reached cells
     set chain {}
-    set net [$iterm getNet]
-    set hops 0
-    while {$net ne "NULL" && $hops < 200} {
-      set driver [probe_driver $net]
-      set loads [expr {[llength [$net getITerms]] - ($driver ne "NULL")}]
-      if {$driver eq "NULL"} {
-        lappend chain "[$net getName]: port, $loads loads"
-        break
-      }
-      set dinst [$driver getInst]
-      lassign [$dinst getLocation] x y
-      lappend chain [format "%s %s (%.1f, %.1f) um, %d loads" [$dinst getName] \
-        [[$dinst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $loads]
-      set input NULL
-      foreach candidate [$dinst getITerms] {
-        if {[$candidate isInputSignal]} {
-          set input $candidate
-          break
+    foreach inst $cells {
+      set loads 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
         }
       }
-      if {$input eq "NULL"} break
-      set net [$input getNet]
-      incr hops
+      lassign [$inst getLocation] x y
+      lappend chain [format "%s %s (%.1f, %.1f) um, %d loads" [$inst getName] \
+        [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $loads]
     }
+    lappend chain [expr {$reached ? "scan_en: port" : "not from a port"}]
     puts "scan_en probe ($label): [get_full_name $pin], [expr {[llength $chain] - 1}] cells back to the port"
     foreach hop $chain {
       puts "  $hop"
