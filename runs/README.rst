@@ -43,6 +43,12 @@ that records it; its whole sign-off run, recorded, read the pending rows of 5781
 texts were then given the run's figures). T22 is T21's finished database given the top's
 repeater ECO with the flow of 0e69d00 (``RF_ECO_MODE=repeat RF_ECO_ROUTE_ALL=1``, detailed route
 on 14 threads); its whole sign-off run, recorded, read the pending rows of 274ba29.
+R24 was built from the RTL with the flow of 774d86d (synthesis to the final stage, unchanged
+since R21), and its ECO, views and whole sign-off run (recorded) ran with the flow of 4d156a2.
+T23 was synthesized, placed and clocked against R24's views with the flow of 4d156a2; its
+global route was stopped when the session ended. The T23 probe is the top placed and clocked
+against R24's global-route views with three threads, in a folder of its own, for the
+scan-enable probe and the stall cone's check.
 README's figures name these runs.
 
 One row per run that decided something. Slacks are in ps at the slow corner
@@ -543,6 +549,16 @@ their hold figure is before any hold repair.
      - T20's wires, every one kept; signoff: LVS, routing and DRC pass (DRC on 266 of 1,326 windows), IR VDD 1.82%, VSS 2.14%
      - 1,070,385 um routed
      - closure.rst
+   * - R24
+     - rf_cluster
+     - the partition rebuilt from the RTL by ``make rf_cluster-views``, R21's layout repeated exactly, and R23's ECO with the 25 buffers that carry ``scan_en`` to the ring in SLVT; views; one whole sign-off run, recorded
+     - -67.0 (ECO, lanes); signoff -67.0 (lanes), -2.8 (``sel_valid[0]`` into the idle register), shift -3,399.5
+     - -18,691.5 (ECO)
+     - +6.0 (ECO, FF); signoff +8.6 (FF)
+     - 0
+     - 0 router violations after 16 passes, the counts of R21's passes (3 h 34 min on 12 threads, beside the top's probes and a CI run); signoff: DRC, LVS, routing pass, IR 0.47% and 0.42%
+     - 612,162 um routed
+     - closure.rst
    * - T22
      - pompeii_rf
      - T21's finished database with the top's repeater ECO (28 BUFx12f in SLVT, one halfway along each net with a pin over 300 ps at SS) and a detailed route of every net from the global routes (the first try, keeping the other wires, stopped with DRT-1231 at the scan pin where T21's reroute ECO had stopped); one whole sign-off run, recorded
@@ -552,4 +568,14 @@ their hold figure is before any hold repair.
      - 0
      - 0 router violations after 20 passes (1 h 46 min on 14 threads); signoff: LVS, routing and DRC pass (DRC on 266 of 1,326 windows), slew passes, IR VDD 1.82%, VSS 2.14%
      - 1,068,820 um routed
+     - closure.rst
+   * - T23
+     - pompeii_rf
+     - the top from synthesis against R24's views with the flow of 4d156a2 (the stall logic's step removes only its own buffers, a buffer of its own for each partition's ``scan_en`` pin, the grid script as mended after T20); placed and clocked, its global route stopped when the session ended
+     - -110.9 (tree, ``res_tag`` through u_cluster0's lanes into u_cluster3)
+     - -6,241.5 (tree)
+     - +10.0 (tree, FF)
+     - not run
+     - not run
+     - 2,773 port buffers kept at placement
      - closure.rst

@@ -50,8 +50,8 @@ rf_cluster,exceptions,9
 rf_cluster,hold_slack_ns,0.008577
 rf_cluster,max_delays_ns,1.25
 rf_cluster,period_ns,1.25
-rf_cluster,power_mw,35.8615
-rf_cluster,setup_slack_ns,-3.46394
+rf_cluster,power_mw,35.866
+rf_cluster,setup_slack_ns,-3.39948
 rf_cluster,synth_cells,48477
 rf_cluster,timed_endpoints,35625
 rf_cluster,wire_length_um,612162

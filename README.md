@@ -12,16 +12,18 @@ hooks.
 
 ![Top T22 (T20's placement and tree with T21's swaps, 28 repeaters and a new detailed route), with the six partitions as abstracts](doc/pompeii_rf_t22_routed.png)
 
-The routed partition R21, built from the present RTL, is in `doc/rf_cluster_r21_routed.png`; R23 keeps its cells and wires and changes only threshold flavours. T21, the same placement with T20's wires, is in `doc/pompeii_rf_t21_routed.png`, and T20 before its ECOs looks as T21 does (`doc/pompeii_rf_t20_routed.png`). The top T19, the previous layout on the present RTL, is in `doc/pompeii_rf_t19_routed.png`, and T15, on the earlier RTL and finished with R15's views, in `doc/pompeii_rf_routed.png` (R15 in `doc/rf_cluster_r15_routed.png`).
+The routed partition R21, built from the present RTL, is in `doc/rf_cluster_r21_routed.png`; R23, and R24 as `make signoff` builds it now, keep its cells and wires and change only threshold flavours. T21, the same placement with T20's wires, is in `doc/pompeii_rf_t21_routed.png`, and T20 before its ECOs looks as T21 does (`doc/pompeii_rf_t20_routed.png`). The top T19, the previous layout on the present RTL, is in `doc/pompeii_rf_t19_routed.png`, and T15, on the earlier RTL and finished with R15's views, in `doc/pompeii_rf_routed.png` (R15 in `doc/rf_cluster_r15_routed.png`).
 
 **Status: not signed off.** Neither level passes its sign-off run, and no
-release is declared. The partition's last whole sign-off run, R23, is
-R21's routed partition (the first built from the present RTL and
-constraints, after the ring-crossing change under RTL freeze below) with a
-threshold-swap ECO that leaves every cell and wire in place: the lanes'
+release is declared. The partition's last whole sign-off run, R24, is
+the partition as `make signoff` builds it from the present RTL and
+constraints: the flow repeats R21's routed layout exactly (the first built
+after the ring-crossing change under RTL freeze below), and its
+threshold-swap ECO leaves every cell and wire in place: the lanes'
 input and middle buffers in SLVT, the gated trees of the operand-stage and write-buffer
 registers that `stall` and `res_valid` reach clocked later by their
-buffers in RVT, and swaps on the paths that sign-off still found short. It
+buffers in RVT, swaps on the paths that sign-off still found short, and
+the buffers that carry `scan_en` to the ring in SLVT. It
 reads SIGNOFF OPEN: 27 checks pass, IR drop among them (0.47% VDD and 0.42%
 VSS against 0.6%), and only
 slack is open: on the feedthrough lanes (-67.0 ps at SS against their 70 ps
@@ -29,7 +31,8 @@ budget), at one endpoint, `sel_valid[0]`
 into the idle register (-2.8 ps), and in shift mode, where `scan_en`, timed
 at 10 ns as an input of the core clock, reaches the ring chain and the
 ring's clock gates under the one-core-period bound between the clocks
-(-3,463.9 ps at SS at 75 endpoints, with no hold check there). The limits
+(-3,399.5 ps at SS at 75 endpoints, with no hold check there; R23
+-3,463.9 ps). The limits
 give no bound that a port enabling registers of both clocks can meet, and
 sign-off rejects the false paths between the clocks that would time such a
 port against each endpoint's own clock (with them, shift read +379.1 ps
@@ -56,6 +59,15 @@ partitions' lanes; in shift, `scan_en` into the ring chains of `cfg_clk`,
 ports without a buffer, clock slew (112.4 ps at TT against 60 ps at 55
 pins), IR drop at full load (1.82% on VDD, 2.14% on VSS against 1.8%; T20
 1.79% and 2.10%, T19 1.84% and 2.42%) and the partition's own run.
+
+`make signoff` no longer builds T22. T22 rests on T20's routed database,
+which two grid ECOs now outside the build mended (`flow/retired/`), and on
+a placement step whose buffer removal took every buffer of the top. The
+flow now removes only the `stall` logic's buffers, gives each partition's
+`scan_en` pin a buffer of its own and builds the grid right from the
+floorplan; the top that it builds from R24's views, T23, has been placed
+and clocked (setup -110.9 ps at SS at the tree, TNS -6,241.5 ps, in the
+flow's timer) and not yet routed, finished or signed off.
 
 Against the figures listed before the ring-crossing change (R19, T15):
 the top's setup at SS misses by less and at fewer endpoints (-166.3 ps at
@@ -89,7 +101,7 @@ the lanes or a pipeline stage on those paths is the next step.
 ## Targets and measured results
 
 Figures name the run that made them (see `runs/README.rst`, which gives each
-run's commit). Bench figures come from the sign-off runs of R23 and T22.
+run's commit). Bench figures come from the sign-off runs of R24 and T22.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -97,10 +109,10 @@ run's commit). Bench figures come from the sign-off runs of R23 and T22.
 | Operand reads per cycle, full load | 24 | 24.0, with the misses spread so that each slice serves two reads a cycle | bench `workload` |
 | Hit rate, random traffic | none | 0.722 (cache alone 0.357) | bench `random` |
 | Stall rate, random traffic | none | 0.164, contention alone 0.008 | bench `random` |
-| Core clock, partition | 1.25 ns, 40 ps uncertainty, 5% OCV | sign-off: setup -2.8 ps at SS at 1 of 12,631 endpoints (`sel_valid[0]` into the idle register; R21 -10.1 ps at 75, R19, on the earlier RTL, -2.9 ps at 9); outputs -67.0 ps at SS, -41.5 ps at TT, -26.9 ps at FF on the feedthrough lanes against their 70 ps budget (348 of 2,030 endpoints at SS; R21 -76.7 ps, R19 -75.5 ps); hold passes (+8.6 ps at FF) | R23 |
+| Core clock, partition | 1.25 ns, 40 ps uncertainty, 5% OCV | sign-off: setup -2.8 ps at SS at 1 of 12,631 endpoints (`sel_valid[0]` into the idle register; R21 -10.1 ps at 75, R19, on the earlier RTL, -2.9 ps at 9); outputs -67.0 ps at SS, -41.5 ps at TT, -26.9 ps at FF on the feedthrough lanes against their 70 ps budget (348 of 2,030 endpoints at SS; R21 -76.7 ps, R19 -75.5 ps); hold passes (+8.6 ps at FF) | R24 |
 | Core clock, top | as above | sign-off with R23's views: setup -166.3 ps at SS (89 of 18,577 endpoints, 2.33 ns in all, the result valids into the broadcast copies' clock-gate enables; T21 -164.7 ps at 94, T20 -166.5 ps at 396, T15 -198.7 ps at 381), TT and FF pass; flat timing -138.1 ps at SS (T21 -137.7 ps, T20 -110.6 ps, T15 -207.2 ps) | T22 |
-| Hold | no violation | partition passes at every corner in both modes (R23: +8.6 ps at FF; in shift, `scan_en`'s paths into the ring chain have no hold check); top passes (T22: +6.4 ps at SS, +6.5 ps at FF; T21 +1.8 and +6.4 ps; T20 -4.2 ps at FF at 3); flat -4.8 ps at SS and -2.6 ps at FF (a select-hint port into u_cluster4's select register, result-data ports into u_cluster0's operand stage; T21 -11.1 and -0.6 ps, T20 -12.3 and -4.2 ps) | R23, T22 |
-| Partition routing and DRC | no violation | 0 router violations after 16 passes (2 h 49 min on 12 threads), 612,161 um (R21, whose wires R23 keeps); DRC (on the 36 of 169 windows that sign-off draws), LVS by tracing and routing pass at sign-off | R23 |
+| Hold | no violation | partition passes at every corner in both modes (R24, as R23: +8.6 ps at FF; in shift, `scan_en`'s paths into the ring chain have no hold check); top passes (T22: +6.4 ps at SS, +6.5 ps at FF; T21 +1.8 and +6.4 ps; T20 -4.2 ps at FF at 3); flat -4.8 ps at SS and -2.6 ps at FF (a select-hint port into u_cluster4's select register, result-data ports into u_cluster0's operand stage; T21 -11.1 and -0.6 ps, T20 -12.3 and -4.2 ps) | R24, T22 |
+| Partition routing and DRC | no violation | 0 router violations after 16 passes on 12 threads, 612,161 um (R24, which repeats R21's route pass for pass); DRC (on the 36 of 169 windows that sign-off draws), LVS by tracing and routing pass at sign-off | R24 |
 | Top routing and DRC | no overflow, no violation | 0 overflow (T20); 0 router violations after 20 passes (1 h 46 min on 14 threads), 1,068,820 um, every net routed again from T20's global routes and the ECO's; LVS by tracing, routing and DRC pass at sign-off (DRC on the 266 of 1,326 windows drawn; T20 45 markers at the partition stacks, T15 23) | T22 |
 | Partition cells | 26,000 planned, 52,000 limit | 48,477 at synthesis; 53,486 at global routing and in the final netlist, with the lane buffers | R21 |
 | Partition outline | at most 14,500 um2 at 50% starting utilization | 120.15 x 120.15 um, 14,436 um2, 50% at the floorplan | R15 |
@@ -108,15 +120,15 @@ run's commit). Bench figures come from the sign-off runs of R23 and T22.
 | SLVT share | at most 25% of cells | partition 8.4% (R23), top 4.0% (T22), on the final netlists | R23, T22 |
 | Flip-flops behind clock gates | at least 90% | partition 98.3% (R23), top 96.8% (T22), on the final netlists | R23, T22 |
 | Mutants caught | 26 of 30, 14 of 20 control | pass at both levels (`--only mutants` on the RTL of this pass); survivors partition 13, top 103 and 106, each answered by a proof in the own checks (13 only in part) | CI |
-| Line and branch coverage | 90% | passes at both levels' sign-off runs | R23, T22 |
-| Partition power, full load | none | 35.86 mW at sign-off (R21 35.19 mW), with the macros' stated figure (estimate) | R23 |
+| Line and branch coverage | 90% | passes at both levels' sign-off runs | R24, T22 |
+| Partition power, full load | none | 35.87 mW at sign-off (R23 35.86 mW, R21 35.19 mW), with the macros' stated figure (estimate) | R24 |
 | Top power, full load | none | sign-off 245.7 mW with each copy at R23's 35.86 mW (T20 241.4 mW with R21's 35.19 mW); standard cells of both levels at SS 164.84 mW (own check, estimate on the abstract macro model) | T22 |
 | Idle power ratio | at most 15% of full load | 0.099 (16.24 of 164.84 mW; T20 with R21 0.080) with invalid result ports holding their data, as the integration notes ask; the SLVT cells of R23 and T21 leak more; estimate on the abstract macro model (T22 the same to the hundredth of a mW) | own check on T22 and R23 |
 | Two-cluster power ratio | at most 45% of full load | 0.341 (56.15 of 164.84 mW; T20 with R21 0.326); estimate on the abstract macro model | own check on T22 and R23 |
-| Static IR drop | 3% at 1.25 times full load (partition 0.6%, top 1.8%, at full load) | partition passes: 0.47% VDD, 0.42% VSS (R23, as R21); top 1.82% VDD, 2.14% VSS (T22, as T21; T20 1.79% and 2.10%, T19 1.84% and 2.42%); summed at 1.25 times full load 3.27% (R23 with T22, as with T21; R21 with T20 3.22%, with T19 3.62%) | R23, T22 |
+| Static IR drop | 3% at 1.25 times full load (partition 0.6%, top 1.8%, at full load) | partition passes: 0.47% VDD, 0.42% VSS (R24, as R23 and R21); top 1.82% VDD, 2.14% VSS (T22, as T21; T20 1.79% and 2.10%, T19 1.84% and 2.42%); summed at 1.25 times full load 3.27% (R23 with T22, as with T21; R21 with T20 3.22%, with T19 3.62%) | R23, T22 |
 | Channels between partitions | at most 12 um | 9.45 um between columns, 9.45 um between rows | T22 |
 
-Sign-off slack by mode and corner, worst slack in ps (R23 for the partition,
+Sign-off slack by mode and corner, worst slack in ps (R24 for the partition,
 on the present RTL and constraints, whose shift mode times `scan_en` as an input of the core clock;
 T22 with R23's views for the top, on the same RTL and constraints):
 
@@ -125,9 +137,9 @@ T22 with R23's views for the top, on the same RTL and constraints):
 | rf_cluster | func | SS | -2.8 (1 endpoint) | +25.3 | -67.0 (348 lanes) |
 | rf_cluster | func | TT | +70.3 | +15.0 | -41.5 (347 lanes) |
 | rf_cluster | func | FF | +110.1 | +8.6 | -26.9 (347 lanes) |
-| rf_cluster | shift | SS | -3,463.9 (75 `scan_en` paths into the ring; others +379.1) | +25.3 | +1,754 |
-| rf_cluster | shift | TT | -3,267.3 (the same 75; others +460.1) | +15.0 | +1,806 |
-| rf_cluster | shift | FF | -3,160.3 (the same 75; others +506.7) | +8.6 | +1,830 |
+| rf_cluster | shift | SS | -3,399.5 (75 `scan_en` paths into the ring; others +379.1) | +25.3 | +1,754 |
+| rf_cluster | shift | TT | -3,233.8 (the same 75; others +460.1) | +15.0 | +1,806 |
+| rf_cluster | shift | FF | -3,141.5 (the same 75; others +506.7) | +8.6 | +1,830 |
 | pompeii_rf | func | SS | -166.3 (89, 2.33 ns in all) | +6.4 | +93.2 |
 | pompeii_rf | func | TT | +12.7 | +9.7 | +221.8 |
 | pompeii_rf | func | FF | +113.7 | +6.5 | +295.3 |
@@ -158,6 +170,7 @@ case that it must reject (`make own-checks-bad`).
 | Floorplan: utilization, channels, pin sides, density | `rf_cluster-checks` | passes in CI on the placed partition | CI |
 | Partition views hold the finished partition's GDS | `pompeii_rf-views-check` | passes: R23's views against R23's final GDS, after T22's ECO | R23 |
 | Finished partition within the routing envelope that the top was routed against | `pompeii_rf-envelope-check` | passes: R23's LEF against the envelope of R23's final views, the views that T21's and T22's ECOs read; R23 keeps R21's cells and wires, and T20 was routed against R21's final views, so here it compares the views with themselves (R15's LEF against R14's global-route views passed for T15) | R23 |
+| The `stall` logic's placement step removes only its own buffers | `pompeii_rf-stall-cone-check`, `pompeii_rf-stall-cone-check-bad` | passes: 3 buffers removed on the top's database before global placement (the T23 probe, placed against R24's global-route views); the bad case, which gives the removal instance objects in place of names, stops with FLW-0154 after 2,593 buffers went | T23 probe |
 
 ## Known weaknesses and open work of this pass
 
@@ -194,8 +207,8 @@ case that it must reject (`make own-checks-bad`).
   sign-off's parasitics of T21 read setup -166.2 ps at 259 endpoints
   (6.14 ns in all) against -164.7 ps at 94, so they stay in SLVT.
 * The partition misses setup by 2.8 ps at one endpoint, `sel_valid[0]`
-  into the idle register, whose path is SLVT but for its flip-flop (R23;
-  R21 -10.1 ps at 75, R19, on the earlier RTL, -2.9 ps at 9). R23 reached
+  into the idle register, whose path is SLVT but for its flip-flop (R24, as
+  R23; R21 -10.1 ps at 75, R19, on the earlier RTL, -2.9 ps at 9). R23 reached
   this by threshold swaps alone: the registers that `stall` and
   `res_valid` missed into are clocked later through their gated trees'
   buffers in RVT, and a list written from sign-off's own timing
@@ -206,12 +219,21 @@ case that it must reject (`make own-checks-bad`).
 * In shift mode `scan_en` is timed as an input of the core clock, so its
   paths to the ring chain's 73 scan flops and the ring's two clock gates,
   which `cfg_clk` clocks, miss the one-core-period bound between the clocks
-  by 3,463.9 ps at SS (R23) and have no hold check; at the top, the same
-  paths through each partition's `scan_en` pin and into the top's own ring
-  miss by 6,810.3 ps at SS at 43 endpoints (T22; T19 4,984.5 ps). T20's
-  slew repair on the global route, whose buffers T22 keeps, drove
-  `scan_en` through a chain of 48 buffers (3.0 ns from the port to
-  u_cluster5) instead of a tree. Timing
+  by 3,399.5 ps at SS (R24, whose ECO puts the 25 buffers that carry
+  `scan_en` to those pins in SLVT; R23 3,463.9 ps) and have no hold check;
+  at the top, the same paths through each partition's `scan_en` pin and
+  into the top's own ring miss by 6,810.3 ps at SS at 43 endpoints (T22;
+  T19 4,984.5 ps). T22 was placed with a step that moved the `stall`
+  logic and removed its buffers, and that call removed every buffer of
+  the top after global placement, the scan-enable tree and the port
+  buffers among them; the placer's repair then drove `scan_en` through a
+  chain of 48 buffers (3.0 ns from the port to u_cluster5). The flow now
+  removes only the `stall` logic's buffers and stops if any other goes,
+  gives each partition's `scan_en` pin a buffer of its own at the pin, and
+  puts the buffers on those paths in SLVT in its ECO; on the placed top
+  against the global-route views, the path from the port to u_cluster5's
+  pin took 375 ps at placement parasitics, against 2,278 ps with the old
+  removal. No top has been routed with these changes. Timing
   these paths against `cfg_clk` needs false paths between the clocks, which
   sign-off rejects.
 * The top's global route of T18 stopped with signal 11 in the router's pin
