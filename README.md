@@ -61,7 +61,7 @@ pins), IR drop at full load (1.82% on VDD, 2.14% on VSS against 1.8%; T20
 1.79% and 2.10%, T19 1.84% and 2.42%) and the partition's own run.
 
 `make signoff` no longer builds T22. T22 rests on T20's routed database,
-which two grid ECOs now outside the build mended (`flow/retired/`), and on
+which three grid ECOs now outside the build mended (`flow/retired/`), and on
 a placement step whose buffer removal took every buffer of the top. The
 flow now removes only the `stall` logic's buffers, gives each partition's
 `scan_en` pin a buffer of its own and builds the grid right from the
