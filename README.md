@@ -117,8 +117,8 @@ run's commit). Bench figures come from the sign-off runs of R24 and T22.
 | Partition cells | 26,000 planned, 52,000 limit | 48,477 at synthesis; 53,486 at global routing and in the final netlist, with the lane buffers | R21 |
 | Partition outline | at most 14,500 um2 at 50% starting utilization | 120.15 x 120.15 um, 14,436 um2, 50% at the floorplan | R15 |
 | Top bounding box | at most 132,000 um2 | 389.718 x 338.04 um, 131,740 um2 | T22 |
-| SLVT share | at most 25% of cells | partition 8.4% (R23), top 4.0% (T22), on the final netlists | R23, T22 |
-| Flip-flops behind clock gates | at least 90% | partition 98.3% (R23), top 96.8% (T22), on the final netlists | R23, T22 |
+| SLVT share | at most 25% of cells | partition 8.4% (R24), top 4.0% (T22), on the final netlists | R24, T22 |
+| Flip-flops behind clock gates | at least 90% | partition 98.3% (R24), top 96.8% (T22), on the final netlists | R24, T22 |
 | Mutants caught | 26 of 30, 14 of 20 control | pass at both levels (`--only mutants` on the RTL of this pass); survivors partition 13, top 103 and 106, each answered by a proof in the own checks (13 only in part) | CI |
 | Line and branch coverage | 90% | passes at both levels' sign-off runs | R24, T22 |
 | Partition power, full load | none | 35.87 mW at sign-off (R23 35.86 mW, R21 35.19 mW), with the macros' stated figure (estimate) | R24 |
@@ -157,18 +157,18 @@ case that it must reject (`make own-checks-bad`).
 
 | Check | Target | Result | Netlist |
 | --- | --- | --- | --- |
-| Scan shift through every chain | `rf_cluster-scan-sim`, `pompeii_rf-scan-sim` | top: all 14 chains (5,404 and 35 top flops, 6,099 and 73 in each copy) shift intact, the trace following the lanes of the partitions that a chain crosses (T22 with R23); partition alone: chains of 6,099 and 73 flops shift intact (R23) | T22, R23 |
-| No unknown control output after reset (Icarus, four-state) | `four-state` | 0 unknown outputs on both RTLs (736 and 768 cycles) and on R23's routed partition netlist (736 cycles) | R23 |
-| Clock-gate coverage, at least 90% | `clock-gate-coverage` | partition 98.3% (6,069 of 6,172 flops, R23), top 96.8% (5,269 of 5,443 flops, T22) | R23, T22 |
-| SLVT share, at most 25% | `slvt-share` | partition 8.4% (4,474 of 53,486 cells, R23), top 4.0% (1,635 of 41,096 cells, T22) | R23, T22 |
+| Scan shift through every chain | `rf_cluster-scan-sim`, `pompeii_rf-scan-sim` | top: all 14 chains (5,404 and 35 top flops, 6,099 and 73 in each copy) shift intact, the trace following the lanes of the partitions that a chain crosses (T22 with R23); partition alone: chains of 6,099 and 73 flops shift intact (R24) | T22, R24 |
+| No unknown control output after reset (Icarus, four-state) | `four-state` | 0 unknown outputs on both RTLs (736 and 768 cycles) and on R24's routed partition netlist (736 cycles) | R24 |
+| Clock-gate coverage, at least 90% | `clock-gate-coverage` | partition 98.3% (6,069 of 6,172 flops, R24), top 96.8% (5,269 of 5,443 flops, T22) | R24, T22 |
+| SLVT share, at most 25% | `slvt-share` | partition 8.4% (4,499 of 53,486 cells, R24; R23 4,474), top 4.0% (1,635 of 41,096 cells, T22) | R24, T22 |
 | Flat timing of both levels in sta | `flat-timing` | fails: setup -138.1 ps at SS (`res_valid[7]` into gen_broadcast[2]'s result 7 clock-gate enable; T21 -137.7 ps, T20 -110.6 ps, T15 -207.2 ps), hold -4.8 ps at SS and -2.6 ps at FF (a select-hint port into u_cluster4's select register at SS, result-data ports into u_cluster0's operand stage at FF; T21 -11.1 and -0.6 ps), shift setup -6,887.2 ps at SS (`scan_en` into the partitions' ring clock gates) | T22, R23 |
 | Power ratios from the testbench's activity | `power-ratios` | passes: idle 0.099 (limit 0.15), two clusters 0.341 (limit 0.45), every pin annotated | T22, R23 |
 | Summed static IR drop against 3% | `ir-total` | fails: 3.27% at 1.25 times full load (partition 0.59%, top 2.68%; R23 with T21 the same); R21 with T20 3.22%, with T19 3.62%; R16 with T15 4.21% | R23, T22 |
 | Surviving mutants against the original (sby) | `mutant-equivalence` | passes: top 106 (write buffer, 327 s against the 1,800 s time-out; 1,752 s in an earlier run beside a 12-thread detailed route), partition 13's two properties (4 s), top 103 (10 s, PDR on lane 7's queue in a modelled environment of cluster 3 and the lane's deadline stall, which is not itself proven), and the ring's acknowledge synchronizer inverted (92 of an earlier draw, 37 s); each setup fails on a planted change (`mutant-equivalence-bad`). Partition 13 (a clock gate forced open) is shown only to leave the extra loads unused, not by a full comparison | RTL of this pass |
 | Ring fields cross only through synchronizers (Icarus unit testbench of the partition's ring and the top's enables) | `ring-crossing` | passes: 1,047 cases, the end of a core reset swept across an update in 1/16 core cycles with the fields 0 to 3/4 of a cycle behind the toggle, and seven restarts of a stopped partition with one or two updates; the bad case rejects an early reload (96 cases fail) and a flush without reload (4 fail) | RTL of this pass |
-| Placed pins against the pin-order files | `rf_cluster-pin-check`, `pompeii_rf-pin-check` | passes on the final databases: 4,007 pins (R23), 2,775 (T22) | R23, T22 |
+| Placed pins against the pin-order files | `rf_cluster-pin-check`, `pompeii_rf-pin-check` | passes on the final databases: 4,007 pins (R24), 2,775 (T22) | R24, T22 |
 | Floorplan: utilization, channels, pin sides, density | `rf_cluster-checks` | passes in CI on the placed partition | CI |
-| Partition views hold the finished partition's GDS | `pompeii_rf-views-check` | passes: R23's views against R23's final GDS, after T22's ECO | R23 |
+| Partition views hold the finished partition's GDS | `pompeii_rf-views-check` | passes: R24's views against R24's final GDS | R24 |
 | Finished partition within the routing envelope that the top was routed against | `pompeii_rf-envelope-check` | passes: R23's LEF against the envelope of R23's final views, the views that T21's and T22's ECOs read; R23 keeps R21's cells and wires, and T20 was routed against R21's final views, so here it compares the views with themselves (R15's LEF against R14's global-route views passed for T15) | R23 |
 | The `stall` logic's placement step removes only its own buffers | `pompeii_rf-stall-cone-check`, `pompeii_rf-stall-cone-check-bad` | passes: 3 buffers removed on the top's database before global placement (the T23 probe, placed against R24's global-route views); the bad case, which gives the removal instance objects in place of names, stops with FLW-0154 after 2,593 buffers went | T23 probe |
 
