@@ -67,7 +67,13 @@ flow now removes only the `stall` logic's buffers, gives each partition's
 `scan_en` pin a buffer of its own and builds the grid right from the
 floorplan; the top that it builds from R24's views, T23, has been placed
 and clocked (setup -110.9 ps at SS at the tree, TNS -6,241.5 ps, in the
-flow's timer) and not yet routed, finished or signed off.
+flow's timer) and not yet routed, finished or signed off. Its first global
+route was stopped in the hold repair: the router had taken clock nets in
+the crowded middle of the band on detours, which made u_cluster2's clock
+106 ps late at FF. The top's global routes now weigh layer resistance, with
+which a probe of the same tree read the partitions' clock pins within 12 ps
+of each other and setup at -101.5 ps before repair (run records, T23's
+global route).
 
 Against the figures listed before the ring-crossing change (R19, T15):
 the top's setup at SS misses by less and at fewer endpoints (-166.3 ps at
@@ -240,6 +246,12 @@ case that it must reject (`make own-checks-bad`).
   access after its setup repair had cloned a gate whose input the router
   could not restore from the guides. T19's repair clones no gates and ran
   to its end; the router's fault itself was not investigated.
+* The hold repair of the top's global-route hook has no bound on its
+  iterations. In probes of T23's tree it reached its best figure within
+  about 600 iterations and then added one buffer an iteration without
+  changing its worst or total slack, until it was stopped; T23's own stage
+  did the same (2,285 buffers by its 1,600th iteration). Such buffers stay
+  in the layout.
 * R18 places the north M6 straps before global routing, each under the
   top's M8 of its own net (VDD at 116.44 um, VSS at 118.44 um). R17 had
   removed R16's VDD strap there in its ECO (VDD drop 0.59%); R18 reads
