@@ -410,7 +410,7 @@ Other targets: `make model` (both Murphi models, about four minutes),
 | `model/` | Murphi models of the visibility protocol and of the read pipeline |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configurations and hooks of both levels |
-| `flow/retired/` | scripts of earlier ECOs that the present flow no longer runs, kept out of the build and CI: `grid_eco.tcl`, R17's edit of the partition's routed grid (the north M6 pair made one VSS strap), which runs at commit 64ecbe9 and is not needed since R18 places the north straps before global routing; `grid_edge_eco.tcl`, T20's removal of the partition stack vias off the partitions' M6 straps from its routed database, which runs at commit 5c03f0a on T20's `5_route.odb` (flow of 5df6a86) and is not needed since the grid script leaves the edge stacks as pdngen makes them; `grid_m9_eco.tcl`, T20's addition of the M8-to-M9 vias that its spread stacks lacked, which runs at commit 40dc6af on the output of the first and is not needed since the grid script spreads that via too; `grid_via8_eco.tcl`, the removal of the M8-to-M9 vias that those two left beside pdngen's arrays, on lone M8 pads and with jogs in M8, with its own check of the V8 cut spacing, which runs at commit e5163bd on T20's finished `6_final.odb` (after the other two) and gives T21's ECO its input; a top built from its floorplan with the present grid script has none of those vias |
+| `flow/retired/` | scripts of earlier ECOs that the present flow no longer runs, kept out of the build and CI: `grid_eco.tcl`, R17's edit of the partition's routed grid (the north M6 pair made one VSS strap), which runs at commit 64ecbe9 and is not needed since R18 places the north straps before global routing; `grid_edge_eco.tcl`, T20's removal of the partition stack vias off the partitions' M6 straps from its routed database, which runs at commit 5c03f0a on T20's `5_route.odb` (flow of 5df6a86), for stacks that the grid script now leaves as pdngen makes them at the edges; `grid_m9_eco.tcl`, T20's addition of the M8-to-M9 vias that its spread stacks lacked, which runs at commit 40dc6af on the output of the first, for stacks whose M8-to-M9 via the grid script now spreads too; `grid_via8_eco.tcl`, the removal of the M8-to-M9 vias that those two left beside pdngen's arrays, on lone M8 pads and with jogs in M8, with its own check of the V8 cut spacing, which runs at commit e5163bd on T20's finished `6_final.odb` (after the other two) and gives T21's ECO its input. Run on T23's floorplan, which the present grid script built, the second finds no stack via to remove, the fourth no via to remove or replace and no two of the 21,657 M8-to-M9 vias closer than 0.045 um, and the third two VDD stacks at x 6.3 um on the north edges of u_cluster0 and u_cluster3 whose M7-to-M8 via no M8-to-M9 via covers; whether the finished top needs any of them is for T23's sign-off run, not yet made |
 | `signoff/` | sign-off configurations, the specification's limits, open items |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, design review, models, integration notes |
