@@ -176,7 +176,7 @@ case that it must reject (`make own-checks-bad`).
 | Floorplan: utilization, channels, pin sides, density | `rf_cluster-checks` | passes in CI on the placed partition | CI |
 | Partition views hold the finished partition's GDS | `pompeii_rf-views-check` | passes: R24's views against R24's final GDS | R24 |
 | Finished partition within the routing envelope that the top was routed against | `pompeii_rf-envelope-check` | passes: R23's LEF against the envelope of R23's final views, the views that T21's and T22's ECOs read; R23 keeps R21's cells and wires, and T20 was routed against R21's final views, so here it compares the views with themselves (R15's LEF against R14's global-route views passed for T15) | R23 |
-| The `stall` logic's placement step removes only its own buffers | `pompeii_rf-stall-cone-check`, `pompeii_rf-stall-cone-check-bad` | passes: 3 buffers removed on the top's database before global placement (the T23 probe, placed against R24's global-route views); the bad case, which gives the removal instance objects in place of names, stops with FLW-0154 after 2,593 buffers went | T23 probe |
+| The `stall` logic's placement step removes only its own buffers | `pompeii_rf-stall-cone-check`, `pompeii_rf-stall-cone-check-bad` | passes: 3 buffers removed on T23's database before global placement (as on the earlier probe placed against R24's global-route views); the bad case, which gives the removal instance objects in place of names, stops with FLW-0154 after 2,593 buffers went | T23 |
 
 ## Known weaknesses and open work of this pass
 
