@@ -102,14 +102,15 @@ export MAX_ROUTING_LAYER     = M7
 export FASTROUTE_TCL         = $(POMPEII_FLOW)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(POMPEII_FLOW)/partition_obstructions.tcl
 export POST_GLOBAL_ROUTE_TCL = $(POMPEII_FLOW)/grt_repair.tcl
-# The global router weighs each layer's resistance. Without it, T23's global route took the clock
-# nets in the crowded middle of the band on detours: the hub's net carried 69.9 fF against 33.7 fF
-# estimated at placement, u_cluster2's clock pin arrived 106 ps later at FF than at placement,
-# and before any repair setup read -424.6 ps at SS (TNS -254.8 ns) and hold -46.9 ps at FF on
-# u_cluster2's result-data pins. A probe of T23's tree database routed with it read the six
-# partitions' clock pins within 12 ps of each other at FF, setup -101.5 ps (TNS -9.3 ns, on the
-# res_tag paths that lead at the tree) and hold +0.4 ps, before any repair.
-export ENABLE_RESISTANCE_AWARE = 1
+# The global router does not weigh layer resistance (ENABLE_RESISTANCE_AWARE, which the hook's and
+# the ECO's incremental routes follow). T23's global route took the clock nets in the crowded middle
+# of the band on detours: the hub's net carried 69.9 fF against 33.7 fF estimated at placement,
+# u_cluster2's clock pin arrived 106 ps later at FF than at placement, and before any repair setup
+# read -424.6 ps at SS (TNS -254.8 ns) and hold -46.9 ps at FF on u_cluster2's result-data pins.
+# Routed with ENABLE_RESISTANCE_AWARE = 1, a probe of the same tree read the six partitions' clock
+# pins within 12 ps of each other at FF, setup -101.5 ps and hold +0.4 ps before any repair; but
+# the stage itself then stopped in the hook's slew repair with GRT-0183 (heap underflow in 3D maze
+# routing) on a net that the repair had just made, so the option stays off.
 # The stock repair after global routing stays off (in T3 it stopped for over 20 minutes on one net
 # with 10,019 nets to go); the hook repairs slew, capacitance, setup and hold on the global route.
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -70,10 +70,12 @@ and clocked (setup -110.9 ps at SS at the tree, TNS -6,241.5 ps, in the
 flow's timer) and not yet routed, finished or signed off. Its first global
 route was stopped in the hold repair: the router had taken clock nets in
 the crowded middle of the band on detours, which made u_cluster2's clock
-106 ps late at FF. The top's global routes now weigh layer resistance, with
-which a probe of the same tree read the partitions' clock pins within 12 ps
-of each other and setup at -101.5 ps before repair (run records, T23's
-global route).
+106 ps late at FF. Routed with the router's weighing of layer resistance,
+a probe of the same tree read the partitions' clock pins within 12 ps of
+each other and setup at -101.5 ps before repair, but the stage run so then
+stopped in the hook's slew repair with an error of the router (GRT-0183,
+heap underflow), and the option stays off; the top's global route is open
+(run records, T23's global route).
 
 Against the figures listed before the ring-crossing change (R19, T15):
 the top's setup at SS misses by less and at fewer endpoints (-166.3 ps at
