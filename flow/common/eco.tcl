@@ -498,7 +498,7 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-# The top's global route weighs resistance (ENABLE_RESISTANCE_AWARE), and so does this route
+# With ENABLE_RESISTANCE_AWARE = 1 the global route weighs layer resistance, and so does this route
 global_route -end_incremental {*}[expr {[eco_env ENABLE_RESISTANCE_AWARE 0] == 1 ? "-resistance_aware" : ""}]
 # RF_ECO_ROUTE_ALL=1 takes the wires of every signal net, so that the detailed router starts from the
 # global routes alone, as in the route stage, and not from the kept wires. On the top, the router

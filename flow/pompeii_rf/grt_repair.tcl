@@ -25,7 +25,7 @@ global_route -start_incremental
 detailed_placement
 # The repair's buffers left three gcells in the band over capacity by one track each in T13, and the
 # incremental route stops the flow on any overflow. The detailed router takes them.
-# The incremental route weighs resistance as the global route did (ENABLE_RESISTANCE_AWARE).
+# The incremental route weighs layer resistance when the global route did (ENABLE_RESISTANCE_AWARE = 1).
 set resistance_aware [expr {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) == 1 ? "-resistance_aware" : ""}]
 global_route -end_incremental -allow_congestion {*}$resistance_aware \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
